@@ -1,0 +1,159 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding
+below is a concrete case worked through the plan until it failed. Findings R1 to R11
+come from the architecture review, and C1 to C4 from a second review of the plan after
+the first fixes. Severity is serious (S) or minor (M). Each fix is now part of the
+specification or the interface specification. Bench runs are named by their plusargs,
+and flow runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 37 32 22
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - S
+     - With one valid flag per terminal, terminal 3 bursts at cycle 0 and again at 400
+       after reset. The second burst must fold into the first burst's averages, but the
+       first update, which writes its taps only near cycle 690, must still use a unit
+       tap. One flag cannot answer both, so either stale PRIOR contents reach the output
+       or the second burst overwrites the first.
+     - Two flags per terminal, both cleared by the core reset. The averager sets the
+       averages flag at a complete burst, and the compounding engine sets the taps flag
+       at its write-back.
+     - ``+test=reset_core`` (one terminal repeating at 400 from reset),
+       ``+test=reset_min`` (random start state, RTL and netlist)
+   * - R2
+     - S
+     - Two bursts 128 to 136 cycles apart. The second update waits for IFFT_X and
+       completes 776 to 886 cycles after its last bin, over the 720 limit, and the
+       contention test that the plan asked for needs that very traffic.
+     - An input contract of 400 cycles between bursts, under which the latency is
+       promised. Closer bursts are folded and their updates served in order or dropped
+       and counted. Runs outside the contract print no latency figure.
+     - ``+test=workload`` (latency and interval figures against their goals),
+       ``+test=close_bursts`` (order, no lost bins, drop count)
+   * - R3
+     - S
+     - Averager, weight pipeline and APB on one bank ask for 1/2 + 1/2 + 1/8 of its
+       cycles. Each single wait stays within two accesses, yet the averager falls
+       further behind for as long as the weight pipeline reads, and up to 6 bins pile
+       up, more than a skid buffer sized for one wait holds.
+     - While the averager folds a burst into a bank, that bank grants the weight
+       pipeline at most once in three cycles. The skid depth (8) is derived from the
+       worst backlog under that throttle.
+     - ``+test=arbitration`` (skid high-water figure against the depth, two-access
+       assertions at requester and bank)
+   * - R4
+     - S
+     - A reset of one domain cleared registers that the other domain was sampling.
+       ``apb_presetn`` falling 8 ns after the request rises gave the core a torn write,
+       and ``rst_n`` during the read-data capture gave the master torn PRDATA with
+       PREADY high.
+     - The holding registers of the crossing have no reset in either direction. Only
+       the handshake control is reset, and the outcome of each reset on a pending
+       access is stated.
+     - ``+test=reset_transfer`` (each reset in each cycle of a transfer),
+       ``+test=reset_core``, ``+test=reset_apb``
+   * - R5
+     - S
+     - No SRAM read path could meet the 20% synthesis margin. 7.14 ns less 0.2 ns of
+       uncertainty, a derated access of 5.47 ns and 0.32 ns of setup leaves 1.15 ns
+       against 1.43 ns, because the early SRAM clock exists only after the tree.
+     - Before the tree, the constraints model the planned advance as a clock latency
+       on the SRAM clock pins. Propagated clocks replace it after the tree.
+     - Synthesis and placement margin checks (SRAM read paths in their reports), clock
+       tree stage report (advance as built)
+   * - R6
+     - S
+     - With the macros in two columns, every bank bus crossed macro rows in the 231 um
+       beside them, about 620 to 650 nets against about 577 usable tracks, so global
+       routing overflowed at the lower rows.
+     - Four rows of two macros with two logic bands. All four banks face band A, so no
+       averaging bus crosses a row. The specification counts the nets through each row
+       against its tracks.
+     - Placement global route (overflow map), full-pass global route
+   * - R7
+     - M
+     - IFFT_X and IFFT_Y had no test path (BIST tied off, no APB access, disabled in
+       shift), so a stuck bit would corrupt every transform unseen.
+     - APB indirect access to all eight memories, the IFFT buffers while the pipeline
+       is idle.
+     - ``+test=apb`` (all eight memories with patterns)
+   * - R8
+     - M
+     - Stitching by location could end the APB chain on a synchronizer's first stage
+       next to its ``scan_out``, which the crossing check fails after layout. With the
+       reset bypass, a single reset-crossing entry fails in shift.
+     - No chain ends on a synchronizer's first stage. The reset crossing is declared
+       for ``func``, and ``shift`` gets a separate entry.
+     - Scan target check (chain ends), the crossing check of sign-off in both modes
+   * - R9
+     - M
+     - The rule that prior taps are read only after every earlier update has written
+       back deadlocks after a dropped update, which never writes back.
+     - The compounding engine takes updates in order and waits only for its own
+       previous write-back. A dropped update never reaches it.
+     - ``+test=backpressure`` (drops, then later updates complete)
+   * - R10
+     - M
+     - STATE had three users and no port. The compounding engine's write-back and the
+       averager's noise write for another terminal can fall in one cycle on the
+       single-port macro.
+     - A STATE port (averager, compounding engine, APB, in that priority) and a PRIOR
+       port (compounding engine, APB), with APB's wait bounded. The interface
+       specification states the outcome wherever APB meets a unit on one word.
+     - ``+test=workload`` (APB polls PRIOR and STATE during updates), ``+test=apb``
+       (bounded waits)
+   * - R11
+     - M
+     - IFFT_X was said to be busy about 330 cycles per update, but holding it from the
+       weight start made it 337 to 392 of the 400.
+     - The specification derives the occupancy step by step, from the weight start to
+       the end of the window read: 355 cycles, within the 390 that the input contract
+       leaves between updates.
+     - ``+test=workload`` (interval figure at 400)
+   * - C1
+     - S
+     - The input contract bounded only the spacing of burst starts. A burst that
+       trickles in over 390 cycles, followed by a full-rate burst at 400, puts the two
+       updates 136 cycles apart, and the second misses the 720 limit while waiting for
+       IFFT_X.
+     - Every bin of a burst must arrive within 136 cycles of its bin 0 (126 at the peak
+       rate and 10 for gaps), so updates are queued at least 390 cycles apart.
+     - ``+test=random`` (random gaps within the bound), ``+test=workload``
+   * - C2
+     - S
+     - A memory command on IFFT_X or IFFT_Y waited for the buffers to be free. Under
+       sustained load the next weight start takes them in the cycle they are released,
+       so the command, and with it the APB bus, could wait without bound.
+     - The command completes at once with PSLVERR and no access while the buffers are
+       held or a weight start falls in the same cycle. Software tests them while the
+       pipeline is idle.
+     - ``+test=apb`` (IFFT access while held)
+   * - C3
+     - M
+     - A foreign bin ended a burst, but nothing said what became of that bin. If it was
+       another terminal's bin 0, dropping it lost that terminal's whole burst, and if
+       each later bin of the broken burst counted an error, ERR_COUNT depended on how
+       many followed.
+     - A breaking bin with index 0 opens a burst for its own terminal. Any other
+       breaking bin and the bins after it are discarded, with one error, until the
+       next bin 0.
+     - ``+test=malformed`` (exact beats and ERR_COUNT)
+   * - C4
+     - S
+     - With the throttle, a plain round-robin pointer moved past the throttled weight
+       pipeline. The averager and APB could then take turns ahead of it, and when it
+       became eligible the pointer could point at the averager, so it waited behind
+       more than two accesses of others.
+     - While the weight pipeline requests and is throttled, the pointer stays on it,
+       so it wins in the first cycle it is eligible again.
+     - ``+test=arbitration`` (two-access assertions at requester and bank)

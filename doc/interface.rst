@@ -1,0 +1,310 @@
+==============================================
+Pre-equalizer trainer: interface specification
+==============================================
+
+The trainer takes preamble bins from the receive FFT on an AXI4-Stream input without
+backpressure, and sends each terminal's new pre-equalizer taps out on an AXI4-Stream
+output, 16 beats per update. Software configures it, reads its counters and reaches its
+eight memories over APB4 on a separate clock. This document gives what is seen at
+those ports and registers. How the block works, the arithmetic behind the taps, the
+burst rules and the input contract are in the specification.
+
+
+Ports
+=====
+
+The ports are listed in the order of the module header of ``pet_trainer``, which has no
+parameters overridden at the top.
+
+======================  ===  =====  ============  ========================================================
+Port                    Dir  Width  Clock         Meaning
+======================  ===  =====  ============  ========================================================
+``clk``                 in   1                    core clock, 140 MHz
+``rst_n``               in   1      async         core reset, active low
+``s_axis_bin_tvalid``   in   1      ``clk``       a bin in this cycle
+``s_axis_bin_tdata``    in   32     ``clk``       [31:16] I, [15:0] Q, two's complement
+``s_axis_bin_tuser``    in   11     ``clk``       [10:6] terminal, [5:0] bin index
+``m_axis_coef_tvalid``  out  1      ``clk``       a tap on the output
+``m_axis_coef_tready``  in   1      ``clk``       the sink takes the tap
+``m_axis_coef_tdata``   out  32     ``clk``       [31:16] I, [15:0] Q of the tap
+``m_axis_coef_tuser``   out  9      ``clk``       [8:4] terminal, [3:0] tap index
+``m_axis_coef_tlast``   out  1      ``clk``       high on tap 15
+``apb_pclk``            in   1                    APB clock, 40 MHz, asynchronous to ``clk``
+``apb_presetn``         in   1      async         APB reset, active low
+``apb_psel``            in   1      ``apb_pclk``
+``apb_penable``         in   1      ``apb_pclk``
+``apb_pwrite``          in   1      ``apb_pclk``
+``apb_paddr``           in   12     ``apb_pclk``  byte address, [1:0] ignored
+``apb_pwdata``          in   32     ``apb_pclk``
+``apb_pstrb``           in   4      ``apb_pclk``  byte strobes
+``apb_pprot``           in   3      ``apb_pclk``  ignored
+``apb_prdata``          out  32     ``apb_pclk``
+``apb_pready``          out  1      ``apb_pclk``
+``apb_pslverr``         out  1      ``apb_pclk``
+``scan_en``             in   1                    shift enable, low in functional mode
+``test_mode``           in   1                    bypasses the reset synchronizers, low in functional mode
+``scan_in``             in   8                    scan chain inputs
+``scan_out``            out  8                    scan chain outputs
+======================  ===  =====  ============  ========================================================
+
+Every functional output comes from a flip-flop. The bin input ports go straight into flip-flops,
+and ``m_axis_coef_tready`` reaches only the output register slice. ``scan_out`` is tied
+low in the RTL and driven by the last flip-flop of each chain once the chains are
+stitched, so it carries functional values in ``func`` mode. The modes are described in
+the specification, section Modes, scan and clock gating.
+
+
+Bin input
+=========
+
+The bin input is an AXI4-Stream interface without TREADY. On each rising edge of ``clk``
+at which ``s_axis_bin_tvalid`` is high, the block samples one bin: its sample from
+``s_axis_bin_tdata`` and its terminal and bin index from ``s_axis_bin_tuser``. The block
+never stalls the input, so the source sends bins when it has them.
+
+The source must keep bins at least two cycles apart. Bins are then sorted into bursts,
+folded, and turned into updates by the rules of the specification, sections Bursts and
+Update queue and drops. The latency and the rate hold for bins that keep the input
+contract of the specification, section Input contract. Bins outside a burst are
+discarded, and broken bursts are counted in ERR_COUNT.
+
+Bins sampled while the core is in reset are ignored. After ``rst_n`` rises, the bins
+sampled at the first two rising edges of ``clk`` are ignored, the one at the third edge
+may be ignored when ``rst_n`` rose close to the first edge, and bins from the fourth edge
+on are taken.
+
+
+Coefficient output
+==================
+
+The coefficient output is an AXI4-Stream master with TVALID, TREADY, TDATA, TUSER and
+TLAST. Each update sends 16 beats, taps 0 to 15 of one terminal in order, with
+``m_axis_coef_tuser`` = {terminal, tap index} and ``m_axis_coef_tlast`` high on tap 15.
+Updates are sent whole, one after another, in the order of their bursts. The tap values
+are given by the specification, section Arithmetic.
+
+Once ``m_axis_coef_tvalid`` is high, it stays high and TDATA, TUSER and TLAST stay
+stable until the beat is accepted (``m_axis_coef_tvalid`` and ``m_axis_coef_tready``
+both high at a rising edge of ``clk``). The sink may hold ``m_axis_coef_tready`` low for
+as long as it wants. The block then keeps the update, the pipeline behind it stops, and
+later updates are dropped and counted in DROP_COUNT while the input goes on. An update
+counts as complete, and UPDATE_COUNT goes up, when its tap 15 is accepted.
+
+While ``m_axis_coef_tvalid`` is low, TDATA is undefined, and TUSER and TLAST hold their
+last values, or zero after a core reset.
+
+
+APB interface
+=============
+
+The APB interface is an APB4 slave with 32-bit data and a 12-bit byte address, of which
+bits [1:0] are ignored. PPROT is ignored. Writes to RW fields obey PSTRB, byte by byte.
+
+Every access crosses into the ``clk`` domain and back, so PREADY is low in the first
+access-phase cycle and rises when the core has performed the access. PSLVERR and PRDATA
+are valid in the cycle in which PREADY is high. In every other cycle PREADY, PSLVERR and
+PRDATA are 0. With the core out of reset, PREADY rises within 16 ``apb_pclk`` cycles of
+the start of the access phase, waits behind the memory ports included. The core sees the
+request after at most three ``clk`` edges, performs a register access in a few cycles and
+a memory access after at most eight accesses of others and a read latency of three, and
+the acknowledge comes back through three ``apb_pclk`` edges, so the longest access takes
+about nine ``apb_pclk`` cycles.
+
+An access to an unmapped offset completes with PSLVERR, read data 0 and no effect.
+Writes to read-only registers (ID, STATUS, AVG_FLAGS, TAPS_FLAGS, MEM_RDATA_LO and
+MEM_RDATA_HI) are ignored without an error. Reserved bits read as 0 and ignore writes.
+
+
+Registers
+=========
+
+All registers are in the ``clk`` domain. Offsets are byte addresses.
+
+======  ==============  ================  ===========  ================================================
+Offset  Name            Access            Reset        Fields
+======  ==============  ================  ===========  ================================================
+0x000   ID              RO                0x5045_5401  [31:0] identification
+0x004   CTRL            RW                0x001C_0231  [0] enable, [6:4] avg_shift, [10:8] blend_shift,
+                                                       [21:16] gain
+0x008   NOISE_INIT      RW                0x0010_0000  [31:0] noise for a terminal's first burst
+0x00C   STATUS          RO                0x0000_0000  [0] busy, [1] ifft_busy, [3:2] queue level,
+                                                       [4] burst open
+0x010   ERR_COUNT       RO, write clears  0x0000_0000  [15:0] broken bursts, saturating
+0x014   DROP_COUNT      RO, write clears  0x0000_0000  [15:0] dropped updates, saturating
+0x018   UPDATE_COUNT    RO, write clears  0x0000_0000  [31:0] completed updates, wrapping
+0x01C   SKID_MAX        RO, write clears  0x0000_0000  [3:0] highest fill of the skid buffer
+0x020   AVG_FLAGS       RO                0x0000_0000  [31:0] bit t is terminal t's averages flag
+0x024   TAPS_FLAGS      RO                0x0000_0000  [31:0] bit t is terminal t's taps flag
+0x030   MEM_ADDR        RW                0x0000_0000  [10:8] memory, [7:0] word
+0x034   MEM_WDATA_LO    RW                0x0000_0000  [31:0] write data, word bits [31:0]
+0x038   MEM_WDATA_HI    RW                0x0000_0000  [31:0] write data, word bits [63:32]
+0x03C   MEM_CMD         WO, reads 0                    [31:0] command
+0x040   MEM_RDATA_LO    RO                0x0000_0000  [31:0] read data, word bits [31:0]
+0x044   MEM_RDATA_HI    RO                0x0000_0000  [31:0] read data, word bits [63:32]
+======  ==============  ================  ===========  ================================================
+
+Configuration
+-------------
+
+===========  ================  =====  ===============================================================
+Field        Bits              Reset  Meaning
+===========  ================  =====  ===============================================================
+enable       CTRL[0]           1      a bin 0 opens a burst only while enable is 1
+avg_shift    CTRL[6:4]         3      averaging shift S of the running average and the noise estimate
+blend_shift  CTRL[10:8]        2      blend shift B of the compounding
+gain         CTRL[21:16]       28     weight gain, the weights scale as 2^gain
+NOISE_INIT   NOISE_INIT[31:0]  2^20   noise estimate of a terminal whose averages flag is clear
+===========  ================  =====  ===============================================================
+
+The configuration is captured when a burst's bin 0 is taken, and that burst and its
+update use the captured values to the end. Clearing enable does not stop a burst that is
+already open.
+
+Status and flags
+----------------
+
+STATUS.busy is 1 while an update is queued or any unit is working, the averager with an
+open burst included, up to the acceptance of the last update's tap 15. STATUS.ifft_busy is 1 while the
+IFFT buffers are held by an update, from its weight start until its window has been
+read. STATUS[3:2] is the number of queued updates (0 to 2), and STATUS[4] is 1 while a
+burst is open.
+
+AVG_FLAGS and TAPS_FLAGS show the two flags of each terminal. Both are cleared by the
+core reset. An averages flag is set when its terminal's burst completes, and a taps flag
+when its terminal's taps are written back.
+
+Counters
+--------
+
+============  ============================================================  ==========
+Counter       Goes up by one when                                           At the top
+============  ============================================================  ==========
+ERR_COUNT     a bin breaks an open burst                                    stays
+DROP_COUNT    an update is pushed onto a full queue, or a queued update is  stays
+              removed because its terminal opened a new burst
+UPDATE_COUNT  an update's tap 15 is accepted                                wraps to 0
+============  ============================================================  ==========
+
+SKID_MAX holds the highest fill of the skid buffer seen since it was last cleared, 0 to
+8. A write of any value to one of the three counters clears it to 0, whatever PSTRB. A
+write to SKID_MAX restarts it from the fill in that cycle, which is 0 while no bins wait.
+All four are cleared by the core reset and kept through an APB reset.
+
+
+Memory access
+=============
+
+Software reads and writes the eight memories one 64-bit word at a time, through
+MEM_ADDR, MEM_WDATA_LO, MEM_WDATA_HI, MEM_CMD, MEM_RDATA_LO and MEM_RDATA_HI. The word
+layouts and address maps of the memories are in the specification, section Memories.
+
+==============  ============  =====
+MEM_ADDR[10:8]  Memory        Words
+==============  ============  =====
+0 to 3          AVG0 to AVG3  256
+4               PRIOR         256
+5               STATE         64
+6               IFFT_X        64
+7               IFFT_Y        64
+==============  ============  =====
+
+MEM_CMD
+-------
+
+A write to MEM_CMD starts a command, which takes PWDATA whole, whatever PSTRB.
+
+* 1 reads the word at MEM_ADDR into MEM_RDATA_HI and MEM_RDATA_LO.
+* 2 writes MEM_WDATA_HI and MEM_WDATA_LO to the word at MEM_ADDR.
+
+The APB write completes only after the memory access is done, so a read of MEM_RDATA
+after it returns the new data. A read of MEM_CMD returns 0 without an error.
+
+A command completes with PSLVERR, no memory access and MEM_RDATA unchanged when:
+
+* the value written is not 1 or 2,
+* the memory is STATE, IFFT_X or IFFT_Y and the word address is 64 or more,
+* the memory is IFFT_X or IFFT_Y and the IFFT buffers are held by an update
+  (STATUS.ifft_busy), or the weight pipeline starts an update in the cycle in which the
+  core performs the command. The pipeline has priority.
+
+An error on the IFFT buffers comes at once, because the buffers can be held for most of
+every 400 cycles under load. A command that waited for them could wait for as long as
+updates keep coming. Software tests IFFT_X and IFFT_Y while the pipeline is idle.
+
+
+Reset behaviour at the ports
+============================
+
+===============================================  ===============================  ============================
+Port                                             While ``rst_n`` is low           While ``apb_presetn`` is low
+===============================================  ===============================  ============================
+``s_axis_bin_*``                                 bins ignored                     unaffected
+``m_axis_coef_tvalid``                           0                                unaffected
+``m_axis_coef_tuser``, ``m_axis_coef_tlast``     0                                unaffected
+APB inputs                                       accesses served by the APB side  ignored
+``apb_pready``, ``apb_pslverr``, ``apb_prdata``  0, except to complete an access  0
+===============================================  ===============================  ============================
+
+While the core is in reset, as the APB side sees it, an access completes in its first
+access-phase cycle with PSLVERR = 1, PRDATA = 0 and no effect. The APB side sees the core
+in reset from the fall of ``rst_n`` until the second ``apb_pclk`` edge after ``rst_n``
+rises, or the third when ``rst_n`` rises close to an edge. An access that was pending
+when either reset was asserted completes whole or not at all, as the specification
+gives in section Resets. After ``apb_presetn`` rises, the APB side serves the first access
+normally, holding PREADY low until it has left reset and performed the access. The
+minimum length of each reset is given in the specification, section Resets.
+
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+Software gets a definite result by writing a memory only while its terminal, or the
+pipeline, is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Resource
+     - Outcome
+   * - A word of an averaging bank (averager, weight pipeline, APB)
+     - Accesses take effect in the order of their grants, each word whole. An APB read
+       returns the word as it is at the APB grant. An APB write that lands between the
+       averager's read and write of the same word is lost, because the averager writes
+       back the folded old value. The weight pipeline reads only words of the terminal
+       it is updating, and it stays ahead of a new burst of that terminal, so it reads
+       the averages as that terminal's previous burst left them.
+   * - A STATE word (averager, compounding engine, APB)
+     - Fixed priority, averager first and APB last. The averager uses word {t, 0} (noise
+       read at bin 0, written at the end of the burst) and the compounding engine word
+       {t, 1} (count read at the start, written at the write-back), so the two units
+       never share a word. An APB write that lands between a unit's read and write of
+       the same word is lost. An APB read returns the word as it is at its grant. APB
+       waits behind at most three accesses of the units.
+   * - A PRIOR word (compounding engine, APB)
+     - Fixed priority, compounding engine first. An APB write that lands between the
+       engine's read of the prior taps and its write-back is lost. While a terminal's
+       taps flag is clear its PRIOR words are not read, so an APB write there has no
+       effect on the taps and is overwritten by the first write-back. APB waits behind at most
+       eight accesses of the engine.
+   * - IFFT_X and IFFT_Y (the update that holds them, APB)
+     - A command to either buffer completes with PSLVERR and no access while the buffers
+       are held, or when the weight pipeline starts in the same cycle. A command
+       performed while they are free completes normally, and a read returns what the
+       last update left there.
+   * - A burst start and a queued update of the same terminal
+     - When bin 0 of terminal t opens a burst, a queued update of t whose weights have
+       not started is removed and counted in DROP_COUNT. An update whose weights start
+       in the same cycle counts as started. It is kept, and it reads the averages as
+       they were before the new burst.
+   * - A configuration write and a burst's bin 0
+     - A write to CTRL or NOISE_INIT that has completed on APB before a burst's bin 0
+       is sampled applies to that burst. For a write still in progress when bin 0 is
+       sampled, it is free whether that burst uses the old or the new value. Later
+       bursts use the new value.
+   * - A counter written by APB while it counts
+     - The counter is cleared in the ``clk`` cycle in which the core performs the write.
+       An event in that same cycle is counted after the clear, so no event is lost. A
+       read returns the value in the cycle the core performs it. SKID_MAX restarts from
+       the fill in the cycle of the write.

@@ -1,0 +1,834 @@
+=======================================
+Pre-equalizer trainer: specification
+=======================================
+
+The trainer turns the preambles that each terminal sends into new taps for that
+terminal's transmit pre-equalizer. For each burst of 64 preamble bins it updates the
+terminal's channel average and noise estimate, computes MMSE weights, transforms them
+into 64 time-domain taps, keeps a 16-tap window around the cursor, compounds the window
+with the taps that the terminal already uses, and streams the blended taps out. It
+serves 32 terminals at a sustained rate of one update every 400 cycles of a 140 MHz
+clock. The block is built on IHP SG13G2 with eight single-port SRAMs, hardened flat as
+one level named ``pet_trainer``, and handed to chip integration as an abstract and a
+timing model.
+
+What is seen at the ports and registers is specified in the interface specification.
+The integration notes give the block's views, pins, supplies and port budgets.
+
+
+Operation
+=========
+
+We follow one terminal through one update. Take terminal 13 (binary 01101). Its
+channel averages live in bank AVG1 (terminal bits [1:0] are 1), in words 96 to 127. Its
+prior taps are PRIOR words 104 to 111, and its noise, cursor and update count are STATE
+words 26 and 27.
+
+The receive FFT sends terminal 13's preamble as bins 0 to 63, one every two cycles,
+say from cycle 0 to cycle 126. When bin 0 arrives, the averager captures the
+configuration registers, and if the terminal's averages flag is set it reads the old
+noise estimate from STATE word 26. For each bin it strips the known preamble symbol.
+For each bin pair it reads one word of AVG1, folds both bins into the running average
+and writes the word back. Along the way it sums the power of the difference between
+each new bin and the old average. When bin 63 has been folded, the averager writes the
+new noise estimate to STATE word 26, sets the averages flag and pushes an update for
+terminal 13 into the update queue, about 12 cycles after the last bin.
+
+The weight pipeline takes the update, reads the 32 words of averages back and computes
+one MMSE weight per bin, conj(H) / (abs(H)^2 + noise), which it writes into IFFT_X. The
+IFFT transforms the weights into 64 taps in six radix-2 stages, reading one buffer and
+writing the other, so the taps end up in IFFT_X. While the last stage is written, the
+IFFT finds the cursor, the strongest tap. The compounding engine then reads the 16 taps
+around the cursor, convolves them with the 16 prior taps from PRIOR (or with a unit tap
+on the terminal's first update), keeps the 16 outputs around the cursor, moves the prior
+taps towards them by a power-of-two step, writes the result back to PRIOR and STATE,
+and streams the 16 taps to the pre-equalizer. The last tap is accepted about 573 cycles
+after the last bin, at cycle 699 or so.
+
+Terminal 13 may send its next preamble from cycle 400 on. Those bins fold into the
+averages while the first update is still in the IFFT, which is harmless because the
+weight pipeline read the averages long before. The second update reads the prior taps
+only after the first update has written them back, so the recursion sees the updates
+in turn.
+
+
+Units and pipeline
+==================
+
+========================  ====================  =====================================================
+Unit                      Module                Work per update
+========================  ====================  =====================================================
+Input skid buffer         ``pet_bin_skid``      registers the bins at the pins and holds those that
+                                                arrive while the averager waits for its bank
+Channel averager          ``pet_averager``      strips the preamble, folds each bin pair into its word
+                                                of AVG0 to AVG3, sums the residual power, writes the
+                                                noise estimate to STATE, pushes the update
+Bank ports                ``pet_bank_port``     one per averaging bank, round-robin between averager,
+                                                weight pipeline and APB
+MMSE weight pipeline      ``pet_weight``        reads 32 words of averages, computes one weight per bin
+                                                per cycle, writes IFFT_X
+IFFT                      ``pet_ifft``          64-point radix-2 over IFFT_X and IFFT_Y, one butterfly
+                                                per cycle, cursor search
+Window and compounding    ``pet_compound``      reads the window from IFFT_X, convolves it with the
+                                                prior taps, blends, writes PRIOR and STATE, streams
+STATE port                ``pet_state_port``    fixed priority: averager, compounding engine, APB
+PRIOR port                ``pet_prior_port``    fixed priority: compounding engine, APB
+Sequencer                 ``pet_sequencer``     update queue, hand-offs, IFFT_X ownership, the two flags
+                                                per terminal, drop and update counters
+APB bridge and registers  ``pet_apb``           APB4 slave, crossing into ``clk``, register file,
+                                                indirect access to all eight memories
+Coefficient writer        ``pet_coef_writer``   two-entry register slice on the AXI4-Stream output
+========================  ====================  =====================================================
+
+The stages hand over by start and done pulses, and each works on one update at a time,
+in order. The weight pipeline starts the head of the queue when it is idle and IFFT_X is
+free. IFFT_X is then held by that update until the compounding engine has read its
+window, so the weights, the six IFFT stages and the window read of one update do not
+overlap those of another. The IFFT starts when the weights are written, and the
+compounding engine starts when the IFFT is done and the engine is idle. IFFT_Y is used
+only by the IFFT and goes with IFFT_X.
+
+Bins come at most one every two cycles and cannot be stalled, so everything from the
+skid buffer to the bank write runs at the peak bin rate. Later stages may stall, and only
+the coefficient sink can stall them for long.
+
+Each memory word holds two bins, and each IFFT stage pairs bins differently from the
+word pairing of the stage before. The IFFT therefore keeps a re-pairing register of two
+words, reads one word and writes one word per cycle, and still does one butterfly per
+cycle.
+
+
+Memories
+========
+
+All eight memories are single-port macros from the kit, each behind a wrapper
+(``pet_sram_256x64`` or ``pet_sram_64x64``). The wrapper instances are ``u_mem_avg0`` to
+``u_mem_avg3``, ``u_mem_prior``, ``u_mem_state``, ``u_mem_ifft_x`` and ``u_mem_ifft_y``.
+
+==============  ===============================  =====  ==========================================
+Memory          Macro                            Words  Word address
+==============  ===============================  =====  ==========================================
+AVG0 to AVG3    RM_IHPSG13_1P_256x64_c2_bm_bist  256    bank = terminal[1:0],
+                                                        word = {terminal[4:2], bin[5:1]}
+PRIOR           RM_IHPSG13_1P_256x64_c2_bm_bist  256    {terminal, k}, k = 0 to 7
+STATE           RM_IHPSG13_1P_64x64_c2_bm_bist   64     {terminal, half}, half = 0 or 1
+IFFT_X, IFFT_Y  RM_IHPSG13_1P_64x64_c2_bm_bist   64     {slot, q[5:1]} for position q
+==============  ===============================  =====  ==========================================
+
+Each bank holds eight terminals, and PRIOR holds 16 taps for each of the 32 terminals.
+The IFFT buffers have two slots of 32 words. The sequencer gives each update a slot, and
+because one update holds the buffers at a time, the slot has no effect on the results.
+
+Word layouts
+------------
+
+A complex sample is 32 bits, with I in [31:16] and Q in [15:0], each a 16-bit two's
+complement number. Each 64-bit word holds two samples, the even-numbered one in [31:0]
+and the odd-numbered one in [63:32].
+
+=====================  =====================  ==================================================
+Word                   [63:32]                [31:0]
+=====================  =====================  ==================================================
+AVG word w             average of bin 2w+1    average of bin 2w
+PRIOR word {t, k}      tap 2k+1               tap 2k
+IFFT word {slot, w}    position 2w+1          position 2w
+STATE word {t, 0}      zero                   noise, unsigned
+STATE word {t, 1}      zero                   update count [31:16], zero [15:6], cursor [5:0]
+=====================  =====================  ==================================================
+
+Wrappers
+--------
+
+A wrapper registers ``req``, ``we``, ``addr`` and ``wdata`` of cycle t at the end of t.
+The macro sees them during t+1 and acts at the end of t+1, and the read data is captured
+in a flip-flop at the macro's pins at the end of t+2. Read data requested in cycle t is
+therefore valid during cycle t+3. The read-data flip-flop has no logic in front of it,
+no enable and no reset, because the macro's access time leaves no room for anything
+else (section Timing plan). Only ``req_q`` is reset.
+
+The wrapper drives A_MEN from ``req_q`` and holds it low while ``scan_en`` is high,
+drives A_WEN and A_REN from ``req_q`` and ``we_q``, and ties A_BM high, A_DLY high and
+all A_BIST inputs low. The macro instance inside each wrapper is ``u_macro``.
+
+Flags instead of clearing
+-------------------------
+
+Memories are not cleared after reset. Instead each terminal has two flags in
+flip-flops, both cleared by the core reset. The averages flag is set by the averager
+when it has folded a complete burst, and while it is clear a burst overwrites the
+averages instead of folding into them. The taps flag is set by the compounding engine
+when it writes the taps back, and while it is clear the engine uses a unit tap in place
+of the prior taps and does not read PRIOR. Two flags are needed because the two facts
+become true about 550 cycles apart. A terminal may burst again at cycle 400 and must fold
+into the first burst's averages, while its first update, which has not written taps yet,
+must still use the unit tap.
+
+
+Arithmetic
+==========
+
+This section is bit exact. The reference model and the RTL are both built from it and
+must agree on every bit. Nothing rounds except where a step says so, and each step is
+exact integer arithmetic on the widths given.
+
+Notation: ``>>>`` is an arithmetic shift right (rounding towards minus infinity), ``>>``
+and ``<<`` are logical shifts of unsigned values, ``sat16(x)`` clamps to -32768 to 32767,
+``sat32u(x)`` clamps to 0 to 2^32-1, and ``{a, b}`` is a concatenation. Complex values
+have components ``_I`` and ``_Q``.
+
+Preamble strip
+--------------
+
+Bit k of the two constants below belongs to bin k::
+
+   PRE_I = 64'hB3A5_1C6E_F024_9D87
+   PRE_Q = 64'h5E19_C2A7_3B60_D4F8
+
+==============================  ===========================================================
+Quantity                        Definition
+==============================  ===========================================================
+preamble symbol P = a + jb      a = -1 if PRE_I[k] else +1, b = -1 if PRE_Q[k] else +1
+H_I                             sat16((a*I + b*Q) >>> 1), the sum 18-bit signed
+H_Q                             sat16((a*Q - b*I) >>> 1), the sum 18-bit signed
+==============================  ===========================================================
+
+This is H = Y * conj(P) / 2, and since abs(P)^2 = 2, H is the channel gain in the units
+of the input. For example bin 0 has P = -1 + j, and an input of (1000, 200) gives
+H = (-400, -600).
+
+Running average
+---------------
+
+The averaging shift S is CTRL.avg_shift, captured at bin 0. If the terminal's averages
+flag was clear at bin 0, the new average is A' = H. If it was set,
+A'_I = A_I + ((H_I - A_I) >>> S), and the same for Q. The difference is 17-bit signed,
+and the result always fits 16 bits.
+
+Noise estimate
+--------------
+
+The averager estimates the noise only when the averages flag was set at bin 0.
+
+==================================  ========================================================
+Quantity                            Definition
+==================================  ========================================================
+residual d of each bin              H - A with the old average A, 17 bits a component
+power e                             d_I^2 + d_Q^2, unsigned, below 2^33
+sum E                               sum of e over the 64 bins, 40-bit unsigned
+N_burst                             E >> 6
+new noise, flag clear at bin 0      NOISE_INIT, captured at bin 0
+new noise, flag set at bin 0        sat32u(noise + ((N_burst - noise) >>> S)), the
+                                    difference 36-bit signed
+==================================  ========================================================
+
+Here noise is the terminal's previous value, STATE word {t, 0} bits [31:0]. At the end
+of a complete burst the averager writes {32'b0, noise'} to STATE word {t, 0}, sets the
+averages flag, and pushes the update {terminal, noise', gain, blend} into the queue, with
+gain and blend as captured at bin 0.
+
+MMSE weight
+-----------
+
+The weight pipeline handles bins k = 0 to 63 in order, with H the average of bin k and
+noise and gain taken from the update.
+
+=======  ==========================================================  =======================
+Step     Definition                                                  Width
+=======  ==========================================================  =======================
+D        H_I^2 + H_Q^2 + noise, and if D = 0 then W = (0, 0)         33-bit unsigned
+p        position of the leading one of D                            0 to 32
+M        D >> (p - 15) if p >= 15, else D << (15 - p)                16 bits, 2^15 to 2^16-1
+i        M[14:9]                                                     6-bit table index
+R0       SEED[i] = floor(2^31 / (32768 + 512*i + 256) + 0.5)         16-bit unsigned
+P        M * R0                                                      32-bit unsigned
+V        P >> 15                                                     17 bits
+T        2^17 - V                                                    17-bit unsigned
+R1       min((R0 * T) >> 16, 65535), about 2^31 / M                  16-bit unsigned
+PW       PW_I = H_I * R1, PW_Q = -(H_Q * R1)                         33-bit signed
+s        16 + p - gain                                               signed, gain 0 to 63
+W        if s >= 0, sat16(PW >>> min(s, 40)) for each component,     16-bit signed
+         and if s < 0, 0 when PW = 0, else 32767 or -32768 by sign
+=======  ==========================================================  =======================
+
+SEED[0] is 65028 and SEED[63] is 32897. W approximates
+conj(H) / (abs(H)^2 + noise) * 2^gain. The three multiplies on the reciprocal path are
+M*R0, R0*T and H*R1. Weight k is written to IFFT_X word {slot, k >> 1}, half k & 1.
+
+As an example, take H = (12000, -5000), noise = 2^20 and gain = 28. Then D = 170048576,
+p = 27, M = 41515, i = 17, R0 = 51464, V = 65201, T = 65871, R1 = 51727, s = 15 and
+W = (18942, 7892), against the true values 18943.0 and 7892.9. The size of W is about
+2^gain / abs(H), so the reset value of gain (28) suits channels near abs(H) = 2^14,
+where the weights come out near 2^14. Stronger channels give smaller weights and weaker
+ones saturate, so software sets gain for the channel strengths it expects.
+
+IFFT
+----
+
+The IFFT is a 64-point radix-2 transform by decimation in frequency, natural order in,
+bit-reversed order out. The twiddles are in Q1.14, for m = 0 to 31::
+
+   WC[m] = floor(16384 * cos(2*pi*m/64) + 0.5)      (WC[0] = 16384)
+   WS[m] = floor(16384 * sin(2*pi*m/64) + 0.5)
+
+Stage s = 0 to 5 has span L = 32 >> s. For each position i with (i mod 2L) < L, the
+pair is a = x[i] and b = x[i+L], with twiddle index m = (i mod L) << s::
+
+   x'[i]   I = (a_I + b_I) >>> 1
+           Q = (a_Q + b_Q) >>> 1
+   d       a - b, 17 bits a component
+   x'[i+L] I = sat16((d_I*WC[m] - d_Q*WS[m]) >>> 15)
+           Q = sat16((d_I*WS[m] + d_Q*WC[m]) >>> 15)
+
+Stage 0 reads IFFT_X and writes IFFT_Y, stage 1 reads Y and writes X, and so on, so
+stage 5 reads IFFT_Y and writes IFFT_X. Position q lives in word {slot, q >> 1}, half
+q & 1, in both buffers. After stage 5, position q of IFFT_X holds tap h[n] with
+n = bitrev6(q), and h[n] = (1/64) * sum over k of W[k] * exp(+j*2*pi*k*n/64), up to
+rounding. Each stage halves the values, which is where the 1/64 comes from. The order of
+butterflies inside a stage is free, but a stage starts only after the previous one has
+written all positions.
+
+Cursor and window
+-----------------
+
+The magnitude of a tap is mag(n) = abs(h_I[n]) + abs(h_Q[n]), 17 bits, and the cursor is
+the smallest n with the largest mag(n). The window keeps WINDOW_TAPS taps (a parameter,
+16, accepted from 12 to 16) with PRE_W = WINDOW_TAPS / 4 of them ahead of the cursor
+(4 for 16 taps, 3 for 12)::
+
+   g[j] = h[(cursor - PRE_W + j) mod 64],   j = 0 .. WINDOW_TAPS-1
+
+With a cursor of 62 and 16 taps, for example, the window holds h[58] to h[63] and h[0]
+to h[9]. A word of IFFT_X holds h[n] and h[n+32], which cannot fall in one window, so the
+window read takes one word per tap.
+
+Prior taps
+----------
+
+The prior taps p[0] to p[15] have their cursor at index 4. If the terminal's taps flag
+is clear, p[4] = (16384, 0), all other p are (0, 0), and PRIOR is not read. Otherwise
+p comes from PRIOR words {t, k}, k = 0 to 7.
+
+Truncated convolution
+---------------------
+
+Only the 16 kept outputs are computed. For i = 0 to 15::
+
+   acc[i] = sum of g[j] * p[i + PRE_W - j]
+            over j = 0 .. WINDOW_TAPS-1 with 0 <= i + PRE_W - j <= 15
+   real term = g_I*p_I - g_Q*p_Q,   imaginary term = g_I*p_Q + g_Q*p_I
+   c[i] = (sat16(acc_I >>> 14), sat16(acc_Q >>> 14))
+
+The accumulators are 40-bit signed and cannot overflow. With 16 window taps the sums
+take 180 complex multiply-accumulates in all, and 150 with 12. Because only the kept
+outputs are computed, the count grows with the window length and not with its square.
+
+Blend, write back and stream
+----------------------------
+
+With B = CTRL.blend_shift captured at bin 0, each output is
+out[i] = p[i] + ((c[i] - p[i]) >>> B) per component (17-bit difference, the result fits
+16 bits). out[0] to out[15] are written to PRIOR words {t, k} and streamed as 16 beats,
+tap 0 first. The compounding engine sets the terminal's taps flag when it writes the
+taps back, and writes STATE word {t, 1} with the cursor and the update count. The count
+is 1 if the taps flag was clear when the update started, and otherwise the old count
+(STATE word {t, 1} bits [31:16]) plus one, wrapping at 16 bits. An update is complete
+when its tap 15 is accepted at the output.
+
+
+Bursts
+======
+
+A burst is bins 0 to 63 of one terminal, in order. The averager has at most one burst
+open at a time.
+
+* While no burst is open, a bin with index 0 opens one if CTRL.enable is 1 when that bin
+  is taken. Any other bin is discarded without an error.
+* While a burst of terminal t is open and expects bin k, the bin (t, k) is folded.
+* Any other bin breaks the burst. ERR_COUNT goes up by one and the burst ends with no
+  update. Bins already folded stay folded, and the averages flag and STATE are left as
+  they were.
+* If the bin that breaks a burst has index 0, it opens a new burst for its own terminal
+  and is folded as that burst's bin 0. Any other breaking bin is discarded, and so are
+  later bins, without further errors, until the next bin with index 0.
+* Configuration (CTRL and NOISE_INIT) is captured when a burst's bin 0 is taken, and
+  applies to that burst and its update.
+
+The rule for the breaking bin matters when one terminal's preamble is cut short and the
+next terminal's follows at once. Its bin 0 then starts a good burst, and the broken burst
+costs one error, however many of its bins follow.
+
+
+Input contract
+==============
+
+Bins must come at most one every two cycles. That is the peak rate that the averager and
+its bank are built for, and closer bins are outside the design and may be lost. Within
+that rule, the block promises its latency and rate for bins that keep this contract:
+
+* bursts start at least 400 cycles apart, bin 0 to bin 0, in any order of terminals,
+  with one terminal repeating as soon as 400 cycles later,
+* every bin of a burst arrives within 136 cycles of the burst's bin 0.
+
+Under the contract, with the coefficient sink always ready, every update completes
+within 720 cycles of its last bin and none is dropped. Outside it, bursts are still
+folded and their updates are served in order, but they may wait longer or be dropped
+and counted. Nothing else ever stalls the input.
+
+The 400 cycles are the sustained rate of the requirement. The 136 cycles are the 126
+that 64 bins take at the peak rate plus 10 cycles for gaps. Without a bound on the
+length of a burst, the spacing of bursts says nothing about the spacing of their last
+bins. A burst that trickles in over 390 cycles followed by a full-rate burst at 400
+would put two updates 136 cycles apart, and the second would wait behind the first for
+the IFFT buffers and miss the 720-cycle limit. With the bound, the updates of two bursts
+are queued at least 400 - 10 = 390 cycles apart (section Latency and throughput).
+
+
+Update queue and drops
+======================
+
+The update queue holds two entries, served in order.
+
+* A push onto a full queue drops the new update.
+* When bin 0 opens a burst of terminal t, a queued update of t whose weights have not
+  started is removed, because the averages it would read are about to change.
+* A dropped update never reaches the weight pipeline or the compounding engine, and the
+  flags are not affected by drops. DROP_COUNT counts both kinds of drop.
+
+The compounding engine takes updates in order and reads an update's prior taps only
+after its own previous write-back. A dropped update never reaches it, so nothing waits
+for a write-back that will not come. An update whose weights have started always
+completes, although a stalled sink can hold it in the compounding engine.
+
+With the sink stalled, the compounding engine stops, then the IFFT and the weight
+pipeline wait for IFFT_X, and the queue fills. Later updates are then dropped and
+counted while the averager goes on folding at the full bin rate.
+
+
+Latency and throughput
+======================
+
+The latency is counted from the cycle in which bin 63 is at the input pins to the cycle
+in which tap 15 is accepted, under the input contract with the sink always ready. The
+cycles below are what the pipelines of this specification need. The RTL may use a few
+more in a step, since only the sum is a requirement, and the testbench measures the sum
+(``FIGURE update_latency_cycles``) in each run whose sink is always ready.
+
+================================  ======================================================  ======
+Step after bin 63                 Derivation                                              Cycles
+================================  ======================================================  ======
+input register and skid buffer    one register at the pins, one FIFO stage                2
+last fold, noise, queue push      fold and write of word 31 (read with bin 62), residual  10
+                                  power, noise update, STATE write, push
+wait for IFFT_X                   none under the contract (below)                         0
+weight start                      sequencer hand-off                                      1
+weights                           32 reads at one every two cycles (64), read latency 3,  80
+                                  12 pipeline stages, write 1
+IFFT start                        hand-off                                                1
+IFFT                              six stages of 32 reads and a drain of 10 (read 3,       252
+                                  butterfly 4, re-pairing 1, write 2), 6 x 42
+cursor                            final compare after the last write                      2
+compounding start                 hand-off                                                1
+window read                       16 reads and read latency 3, PRIOR and STATE read       19
+                                  alongside
+convolution                       180 multiply-accumulates at one a cycle, drain 5        185
+blend, write back and stream      blend 2, 16 beats through the two-entry slice, accept   20
+total                             against the limit of 720                                573
+================================  ======================================================  ======
+
+That leaves 147 cycles, about 20%, so one multiply-accumulate per cycle is enough and
+the convolution is not doubled. With 12 window taps the window read and the convolution
+take 34 cycles less.
+
+Why nothing waits under the contract
+------------------------------------
+
+IFFT_X is the busiest resource. It is held from the weight start to the end of the
+window read, which is 80 + 1 + 252 + 2 + 1 + 19 = 355 cycles per update. Under the
+contract, an update is queued 138 to 148 cycles after its bin 0 (126 to 136 cycles of
+bins plus 12), so two updates are queued at least 390 cycles apart, and 355 fits with
+35 cycles to spare. The weight pipeline (80 cycles) and the compounding engine (224
+cycles from its start to tap 15) are free well before the next update reaches them. By
+induction each update starts its weights as soon as it is queued.
+
+Under the contract the weight pipeline also finishes its bank reads within about 215
+cycles of its burst's bin 0, long before the next burst starts, so it does not meet the
+averager on a bank and is not throttled. Outside the contract a throttled weight
+pipeline reads one word every three cycles, which takes 32 cycles more and holds IFFT_X
+for 387 cycles, still under 400.
+
+The sustained rate is one update per 400 cycles, and the workload run of the testbench
+measures it as ``FIGURE update_interval_cycles``, with a burst every 400 cycles and one
+terminal repeating at 400. Per update, IFFT_X is busy 355 of 400 cycles, the compounding
+engine 224, the averager 126 to 136 and the weight pipeline 80.
+
+
+Bank bandwidth and skid depth
+=============================
+
+Each averaging bank is a single-port macro shared by three requesters. The averager
+makes one access every two cycles while it folds a burst into the bank (a read and a
+write per bin pair), and the weight pipeline one read every two cycles while it reads an
+update's averages. An APB access makes a four-phase round trip through two synchronizers
+in each direction, which takes more than 100 ns, so APB presents at most one access in
+14 cycles. We count below with one in 8, to leave margin.
+
+Arbitration
+-----------
+
+Each bank port (``pet_bank_port``) arbitrates round-robin between requester 0 (the
+averager), 1 (the weight pipeline) and 2 (APB), in the usual rotate-after-grant form of
+*Arbiters — fixed priority & round-robin*, with one rule added for the throttle.
+
+* In each cycle the search starts at the pointer ``next`` and goes ``next``, ``next+1``,
+  ``next+2`` (mod 3). The first requester that is requesting and eligible is granted,
+  in the same cycle.
+* All requesters are eligible, except the weight pipeline while it is throttled. While
+  the averager has a burst open on this bank, the weight pipeline is not eligible in the
+  two cycles after each of its grants, so it gets at most one grant in any three cycles.
+* If the weight pipeline requests and is throttled in a cycle, ``next`` becomes 1, so it
+  keeps its place and wins in the first cycle it is eligible again. Otherwise, if
+  someone is granted, ``next`` becomes the granted requester plus one (mod 3), and if no
+  one is, ``next`` is kept. ``next`` resets to 0.
+* A requester holds ``req``, ``we``, ``addr`` and ``wdata`` stable from the cycle it
+  raises ``req`` to the cycle it sees ``gnt``.
+
+The promise is that no requester waits behind more than two accesses of others. It is
+counted in accesses, not cycles, and checked at both ends, as *Fairness and Starvation*
+recommends. Assertions in each requester count the grants to others while it waits, and
+an assertion in the bank port counts them at the bank. The pointer rule for the throttle
+is what keeps the promise. If the pointer simply moved past a throttled weight pipeline,
+the averager and APB could take turns ahead of it for as long as the throttle lasts, and
+its wait would exceed two accesses.
+
+Worst backlog
+-------------
+
+The skid buffer holds the bins that the averager has not yet taken. The averager needs
+one bank access per bin, so when it falls behind on its bank, bins pile up in the skid
+buffer, one for each access it is short. Alone on its bank the averager leaves at most
+one bin pair waiting, the pair whose word is being read.
+
+All three requesters meet on one bank only outside the contract, when a sink stall has
+delayed a weight start, or when bursts come closer than 400 cycles and one update's
+weights are read from the bank that the next burst folds into. The throttle is then in
+force. Take any T consecutive cycles in which the averager keeps a request pending. The
+bank grants someone in each of them. The weight pipeline gets at most ceil(T/3) of the
+grants and APB at most ceil(T/8), so the averager gets at least
+T - ceil(T/3) - ceil(T/8), while at most ceil(T/2) new bins arrive.
+
+=======================================  =====  =====  =====  =====  =====  =====
+Window T (cycles)                        1      3      7      14     48     96
+=======================================  =====  =====  =====  =====  =====  =====
+bins arriving, at most                   1      2      4      7      24     48
+grants to the averager, at least         0      1      3      7      26     52
+shortfall, at most                       1      1      1      0      -2     -4
+=======================================  =====  =====  =====  =====  =====  =====
+
+The shortfall is at most one access over any window, and none over any window longer
+than 25 cycles. Demand is 1/2 + 1/3 + 1/8, below one access a cycle, so the backlog
+drains. Together with the two-access bound, the averager is at most two accesses
+behind, and the worst backlog with the throttle in force is four bins: the pair whose
+word is being read, and two bins for the two accesses that others took first.
+
+Without the throttle the weight pipeline alone would take half the bank, and the same
+count leaves the averager one access short every 8 to 14 cycles for as long as the
+weight pipeline reads, 64 cycles or more. That piles up 5 to 8 bins and overflows a
+buffer sized for a single wait.
+
+The skid buffer is 8 deep, twice the worst backlog. The margin covers an averager that
+holds bins a little longer than the minimum, and SKID_MAX (4 bits) can report any fill
+from 0 to 8. The testbench's arbitration run puts all three requesters on one bank,
+prints ``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth.
+
+
+Clocks
+======
+
+============  ========================  ==========================================  ======================================
+Clock         Port                      Period                                      Domain
+============  ========================  ==========================================  ======================================
+``clk``       ``clk``                   7.14 ns (140 MHz) at slow, 1.08 V, 125 C    everything but the APB interface
+``apb_pclk``  ``apb_pclk``              25 ns (40 MHz), asynchronous to ``clk``     APB request and response registers
+scan shift    ``clk``, ``apb_pclk``     40 ns (25 MHz)                              every scan chain
+============  ========================  ==========================================  ======================================
+
+All configuration and status registers are in the ``clk`` domain. Each APB access
+crosses into ``clk`` by a four-phase request and acknowledge handshake with two-flop
+synchronizers (``pet_sync``) in each direction. The holding registers (address, write
+data, strobes, direction, read data and error) stay stable while the request or the
+acknowledge is high, so their paths between the domains need only arrive within one
+``clk`` period (section Timing plan).
+
+The SRAM clock pins are taken from the tree ahead of the registers, 0.6 to 0.8 ns early
+at the slow corner, for the read path (section Timing plan). The register tree itself is
+balanced.
+
+
+Resets
+======
+
+There are two resets, ``rst_n`` for the core and ``apb_presetn`` for the APB side, both
+active low. Each is asserted asynchronously and released through a two-flop reset
+synchronizer (``pet_reset_sync``) in its domain. The APB side also has a synchronizer
+of ``rst_n`` clocked by ``apb_pclk``, cleared at once by ``rst_n`` and released two
+``apb_pclk`` edges after ``rst_n`` rises. That is how the APB side knows that the core
+is in reset.
+
+The holding registers of the crossing have no reset in either direction. Only the
+request, acknowledge and response control is reset. A reset of one domain can therefore
+abort an access or let it finish, but it cannot change what the other domain is
+sampling, and no access is ever torn.
+
+Core reset alone
+----------------
+
+``rst_n`` clears the whole core: the queue, the flags, the counters, the configuration
+(to its reset values), all units, the skid buffer and the coefficient stream
+(``m_axis_coef_tvalid`` is 0). It does not clear the memories. A word that a macro is
+writing in the cycle that ``rst_n`` falls may be left undefined, but after a core reset
+the flags are clear, so no such word is used before it is rewritten.
+
+The APB side is not reset. An access that begins while the core is in reset, as the APB
+side sees it, completes in its first access-phase cycle with PSLVERR and no effect. An
+access that was already pending keeps waiting. The core-side handshake is reset, and when
+the core leaves reset it performs the access and acknowledges, so the access completes
+whole after the core reset, on the core's reset register values. A pending MEM_CMD, for
+example, performs its command on MEM_ADDR and MEM_WDATA as they are after the reset, that
+is on word 0 of AVG0 with write data 0. Software should not reset the core under a
+pending memory command.
+
+APB reset alone
+---------------
+
+``apb_presetn`` clears only the APB side's control. Configuration, counters and traffic
+in the core go on untouched. If an access is pending, the APB side drops its request and
+PREADY. If the core has already seen the request, it completes the access whole and
+acknowledges, and otherwise the access does not happen. After ``apb_presetn`` rises the
+APB side starts no new request until it has seen the acknowledge low (its acknowledge
+synchronizer resets to 1), so an old acknowledge cannot complete a new access.
+
+Minimum lengths
+---------------
+
+Both resets clear their flip-flops asynchronously, so the logic itself needs only the
+cells' minimum pulse width and the insertion delay of the reset tree, a few nanoseconds.
+The length comes from the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Reset
+     - What must see it
+     - Minimum
+   * - ``rst_n``
+     - The APB side's acknowledge synchronizer must see the acknowledge low, so that an
+       access pending at the assertion completes only on an acknowledge given after the
+       reset. That takes three ``apb_pclk`` edges, two for the synchronizer and one lost
+       to metastability, 75 ns.
+     - 100 ns (4 ``apb_pclk`` or 14 ``clk`` periods)
+   * - ``apb_presetn``
+     - The core's request synchronizer must see the request low, so that a dropped
+       request is seen as dropped. That takes three ``clk`` edges, 21 ns, and the APB
+       side's synchronizers need two ``apb_pclk`` edges.
+     - 100 ns (4 ``apb_pclk`` periods)
+
+We round both to 100 ns, so that one figure serves both resets and the testbench tests
+one length, alone and together. Both clocks must run during a reset of that length.
+With ``test_mode`` high the reset synchronizers are bypassed and the resets act directly.
+
+
+Modes, scan and clock gating
+============================
+
+The block has two modes. In ``func``, ``scan_en`` and ``test_mode`` are low. In
+``shift``, both are high and both clock ports carry the 25 MHz shift clock.
+
+Full scan uses mux-D scan flip-flops in eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``), one clock domain per chain: seven chains for ``clk`` and one for
+``apb_pclk``. The chains are stitched by location after placement. No chain ends on the
+first flip-flop of a synchronizer, because the crossing check would then see a path from
+that flip-flop to a port. ``test_mode`` bypasses the reset synchronizers, so the reset
+crossing is declared for ``func`` and ``shift`` gets a separate entry. ``scan_en`` holds
+A_MEN of all eight SRAMs low, so the memories keep their contents during shift.
+
+The SRAMs have no BIST in this block (the BIST inputs are tied low). All eight are tested
+through APB indirect access in functional mode, IFFT_X and IFFT_Y while the pipeline is
+idle (the interface specification, section MEM_CMD).
+
+Clock gates are instantiated in the RTL through ``pet_clock_gate``, a wrapper of
+sg13g2_slgcp_1 with ``scan_en`` on its test enable. Each unit gates its datapath registers
+when it is idle, and the compounding engine's window, prior and result tap arrays sit
+behind a separate gate.
+
+
+Floorplan
+=========
+
+The outline is a 1.5:1 landscape rectangle fixed at RTL freeze. The core area is the
+macro area (617,371 um2) plus the synthesized cell area, at 56% utilization of the whole
+core, and the floorplan stage computes it from the netlist. With about 0.6 mm2 of cells
+the core is about 1.80 x 1.20 mm, and the counts below use that width.
+
+The SRAMs' supply pins run upright on Metal4 and are crossed by horizontal Metal5
+stripes, so all macros lie with their long edge horizontal and none is rotated (R0 with
+its pins facing south, MX facing north). All signal pins of a macro are on its long edge.
+
+Rows and bands
+--------------
+
+The macros stand in four rows of two across the width, and the logic lies in bands, each
+between a row whose pins face down and a row whose pins face up.
+
+================================  ======  ======  ===============================================
+Row or band, top to bottom        West    East    Logic
+================================  ======  ======  ===============================================
+row 1, pins facing south          AVG0    AVG1
+band A (averaging)                                bin input and skid buffer at the west edge,
+                                                  averager, the four bank ports at their banks'
+                                                  pins, weight pipeline
+row 2, pins facing north          AVG2    AVG3
+row 3, pins facing south          IFFT_X  IFFT_Y
+band B (transform, compounding)                   IFFT between its buffers, compounding engine,
+                                                  PRIOR and STATE ports, coefficient writer at
+                                                  the east edge
+row 4, pins facing north          PRIOR   STATE
+south band                                        sequencer, APB bridge and register file, scan
+================================  ======  ======  ===============================================
+
+All four banks face band A, so all bank traffic stays inside the band and no averaging
+bus crosses a macro row. Rows 2 and 3 stand back to back with only their halos between.
+IFFT_X and IFFT_Y face band B, where the IFFT and the compounding engine use them, and
+PRIOR and STATE face it from below. Bins enter on the west edge at band A's height, taps
+leave on the east edge at band B's height, and APB, clocks, resets and scan sit on the
+south edge, next to the band that uses them.
+
+Nets through the macro rows
+---------------------------
+
+Over a macro there is no vertical signal layer. Metal2 to Metal4 are blocked, and Metal5
+runs horizontally. A net that crosses a row must pass through the gap beside it,
+1800 - 2 x 784.48 = 231 um wide in all (one channel, or split between the edges). The
+vertical layers Metal2 and Metal4 have a pitch of 0.48 um, so the gap has 481 tracks on
+each, 962 in all. The flow's global-route capacity adjustments keep back 65% of Metal2
+for cell pins and 15% of Metal4, which leaves 168 + 409 = 577 usable tracks. We place the
+macros so that the gaps of all four rows line up, and the crossing nets run straight
+down one channel.
+
+Row 1 has nothing above it. The nets that cross rows 2 and 3, between band A and the
+bands below, counted from the unit ports:
+
+=====================================================================================  =========
+Bus                                                                                    Nets
+=====================================================================================  =========
+weight writes into IFFT_X (request, 6 address, 64 data)                                71
+averager's STATE traffic (request, write, 6 address, 32 data each way, grant, valid)   74
+update push to the queue (valid, terminal, noise, gain, blend)                         47
+weight start and done (start, terminal, noise, gain, slot, busy, done)                 47
+configuration to the averager (CTRL fields, NOISE_INIT)                                45
+averager events and status (burst open and terminal, error, flag, high water)          14
+APB memory bus (request, select, write, 8 address, 64 data each way, done)             142
+clocks, resets, scan enable, chain links                                               about 12
+total through rows 2 and 3                                                             about 452
+=====================================================================================  =========
+
+The nets that cross row 4 are the band A buses that go on to the south band (the push,
+the weight start, the configuration, the events and the APB memory bus, 295), the
+sequencer's controls of the IFFT and the compounding engine (about 40) and the clocks,
+about 345 in all. APB's address and write data reach all eight memories as one shared
+bus, and the read data of each band is selected within the band, next to the ports it
+serves, so that one 64-bit read bus crosses each row. Separate read buses from each memory
+to the register file would put more than 700 nets through row 4.
+
+So rows 2 and 3 use about 78% of their usable tracks and row 4 about 60%. Each
+micrometre of core width adds 2.5 usable tracks. If the synthesized area gives a core
+narrower than about 1.77 mm, rows 2 and 3 pass 90%, and the first relief is to let the
+placer move the update queue next to the averager and the weight pipeline, which takes
+the push and the weight start (94 nets) out of the rows. The first placement's global
+route (its overflow map) and the first full pass confirm or change this floorplan.
+
+
+Power grid
+==========
+
+The macros block Metal1 to Metal4, so the grid is built on Metal5 and TopMetal1.
+Metal1 rails run along the cell rows. Horizontal Metal5 stripes run across the core and
+over the macros, where they cross the SRAMs' upright Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!) and join them in a macro grid. Vertical TopMetal1 straps cross the
+Metal5 stripes and the Metal1 rails and are the block's supply pins, VDD and VSS.
+TopMetal2 is left to the chip, which feeds the TopMetal1 straps from it. Signals route on
+Metal2 to Metal5.
+
+The via stacks under the TopMetal1 straps take some vertical tracks on Metal2 to Metal4.
+That is part of the capacity kept back in the track count above, and the strap pitch over
+the row gaps must not take more.
+
+The static IR drop is held to 3% of the supply on each rail, measured from the TopMetal1
+pins. The chip's drop to those pins adds to it and is the chip's share. Current
+density is held to the limits in the technology LEF.
+
+
+Timing plan
+===========
+
+The design is timed at the slow corner (1.08 V, 125 C) for setup and at the slow and fast
+corners for hold, with 0.2 ns of setup uncertainty, 50 ps of hold uncertainty and 5% of
+early and late derate on cells and nets. The port budgets are in the integration notes,
+section Port budgets. The crossings between ``clk`` and ``apb_pclk`` and the asynchronous
+resets have a maximum delay of one ``clk`` period and no hold check, because all paths
+there end in a synchronizer or in a holding register that is stable while it is read.
+
+Stage margins
+-------------
+
+Each flow stage fails unless its worst setup slack holds the stage's margin. The margin
+covers what the later stages are expected to lose.
+
+=============================  ========  ==================================
+Stage                          Margin    Worst setup slack at 7.14 ns
+=============================  ========  ==================================
+after synthesis                20%       1.43 ns
+after placement                10%       0.71 ns
+after the clock tree           6%        0.43 ns
+after global route             3%        0.21 ns
+=============================  ========  ==================================
+
+The known long paths are the reciprocal (normalization and three 16x16 multiplies,
+pipelined one multiply to a stage), the IFFT's 17x16 twiddle multiplies, and the
+compounding engine's 40-bit accumulate, which closes in one cycle from registered
+addends. In the RTL each multiply sits alone in its stage between registers, and adds
+of 34 bits or more, the leading-one detection with its normalizing shift, and each final
+shift with saturation get a separate stage.
+
+SRAM read path
+--------------
+
+The SRAM read path binds. It starts at the macro's clock pin and ends at the read-data
+flip-flop at its pins, with only a short wire between.
+
+=====================================================  =======  =======
+Item                                                   ns       Left
+=====================================================  =======  =======
+period                                                 7.14     7.14
+setup uncertainty                                      -0.20    6.94
+access time, about 5.3 ns, with 5% derate              -5.57    1.37
+setup of the scan flip-flop at the slow corner         -0.30    1.07
+=====================================================  =======  =======
+
+With balanced clocks that leaves about 1.07 ns for the wire and the slack, and 0.92 ns
+with the slowest access of 5.45 ns. The synthesis margin asks for 1.43 ns, so the path
+would fail with balanced clocks before placement. We therefore take the SRAM clock pins
+from the tree ahead of the registers, 0.6 to 0.8 ns early at the slow corner. The slack
+then becomes about 1.6 to 1.8 ns (1.5 to 1.7 ns with the slowest access), which holds
+the synthesis margin.
+
+The early clock costs the paths into the macro the same amount, and they can afford it.
+The address, data and enables come straight from the wrapper's flip-flops, with a setup
+time below 1 ns at the macro, so they keep more than 4 ns of slack. The early clock also
+helps the macro's input hold of up to 1.05 ns at the slow corner, since the registers
+now launch 0.6 to 0.8 ns after the macro's clock. Hold repair covers the rest.
+
+Before the clock tree exists, the constraints model the advance as a clock latency of
+-0.7 ns on the SRAM clock pins, so that the synthesis and placement margins judge the
+read path as it will be built. After the tree, propagated clocks replace it, and the
+clock tree stage's report shows the advance as built.
