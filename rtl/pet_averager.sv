@@ -1,0 +1,622 @@
+// Channel averager. Bins are checked against the open burst, stripped of the preamble and paired into records of
+// one bank word. Each record is read from its bank, folded into the running average and written back, in order,
+// with at most four records in flight. The residual power of every bin is summed, and at the end of a complete
+// burst a short job reads the terminal's noise from STATE, updates it, writes it back and pushes the update.
+module pet_averager (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             bin_valid,
+  input  logic [31:0]      bin_data,
+  input  logic [10:0]      bin_user,
+  output logic             bin_pop,
+  input  logic             cfg_enable,
+  input  logic [2:0]       cfg_avg_shift,
+  input  logic [2:0]       cfg_blend_shift,
+  input  logic [5:0]       cfg_gain,
+  input  logic [31:0]      cfg_noise_init,
+  input  logic [31:0]      avg_flags,
+  output logic             avg_flag_set,
+  output logic [4:0]       avg_flag_terminal,
+  output logic             burst_open,
+  output logic             burst_opened,
+  output logic [4:0]       burst_terminal,
+  output logic             burst_error,
+  output logic [3:0]       fold_active,
+  output logic             busy,
+  output logic [3:0]       bank_req,
+  output logic             bank_we,
+  output logic [7:0]       bank_addr,
+  output logic [63:0]      bank_wdata,
+  input  logic [3:0]       bank_gnt,
+  input  logic [3:0]       bank_rvalid,
+  input  logic [3:0][63:0] bank_rdata,
+  output logic             state_req,
+  output logic             state_we,
+  output logic [5:0]       state_addr,
+  output logic [63:0]      state_wdata,
+  input  logic             state_gnt,
+  input  logic             state_rvalid,
+  input  logic [63:0]      state_rdata,
+  output logic             update_valid,
+  output logic             update_superseded,
+  output logic [4:0]       update_terminal,
+  output logic [31:0]      update_noise,
+  output logic [5:0]       update_gain,
+  output logic [2:0]       update_blend
+);
+
+  localparam logic [63:0] PRE_I = 64'hB3A5_1C6E_F024_9D87;
+  localparam logic [63:0] PRE_Q = 64'h5E19_C2A7_3B60_D4F8;
+  localparam int RECORDS = 4;
+
+  typedef enum logic [2:0] {
+    RECORD_FREE,
+    RECORD_FILLING,
+    RECORD_READY,
+    RECORD_READING,
+    RECORD_WRITABLE
+  } record_state_t;
+
+  typedef enum logic [3:0] {
+    JOB_IDLE,
+    JOB_WAIT,
+    JOB_READ,
+    JOB_DATA,
+    JOB_DIFF,
+    JOB_SHIFT,
+    JOB_ADD,
+    JOB_SATURATE,
+    JOB_WRITE,
+    JOB_PUSH
+  } job_state_t;
+
+  // Records of one bank word: the bins' H, then the folded word
+  typedef struct packed {
+    logic [1:0] folded;
+    logic       average;
+    logic [2:0] shift;
+    logic       first;
+    logic       last;
+  } tag_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [1:0]  bank;
+    logic [7:0]  word;
+    tag_t        tag;
+  } record_t;
+
+  function automatic logic [15:0] saturate16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [15:0] fold(input logic [15:0] average, input logic [16:0] difference,
+                                       input logic [2:0] shift);
+    logic signed [16:0] step;
+    logic signed [16:0] sum;
+    step = $signed(difference) >>> shift;
+    sum = $signed({average[15], average}) + step;
+    return sum[15:0];
+  endfunction
+
+  logic datapath_clk;
+
+  record_state_t [RECORDS-1:0] record_state;
+  record_t [RECORDS-1:0]       record;
+  logic [1:0]                  fill_pointer;
+  logic [1:0]                  read_pointer;
+  logic [1:0]                  data_pointer;
+  logic [1:0]                  write_pointer;
+
+  job_state_t job_state;
+
+  // Burst tracking and the configuration of the open burst
+  logic        open;
+  logic [4:0]  terminal;
+  logic [5:0]  expected;
+  logic        burst_average;
+  logic [2:0]  burst_shift;
+  logic [2:0]  burst_blend;
+  logic [5:0]  burst_gain;
+  logic [31:0] burst_noise_init;
+
+  logic [4:0]  bin_terminal;
+  logic [5:0]  bin_index;
+  logic        bin_matches;
+  logic        opening;
+  logic        folding;
+  logic        aborting;
+  logic        discarding;
+  logic        fold_allowed;
+  logic        even_bin;
+  logic        fold_average;
+  logic [2:0]  fold_shift;
+
+  assign bin_terminal = bin_user[10:6];
+  assign bin_index = bin_user[5:0];
+  assign even_bin = ~bin_index[0];
+  assign bin_matches = (bin_terminal == terminal) & (bin_index == expected);
+
+  // An even bin needs a free record, and a burst only completes when the previous noise job is finished
+  assign fold_allowed = (~even_bin | (record_state[fill_pointer] == RECORD_FREE))
+                      & ((bin_index != 6'd63) | (job_state == JOB_IDLE));
+
+  assign opening = bin_valid & ~open & (bin_index == 6'd0) & cfg_enable & fold_allowed;
+  assign folding = opening | (bin_valid & open & bin_matches & fold_allowed);
+  assign aborting = bin_valid & open & ~bin_matches;
+  assign discarding = bin_valid & ~open & ((bin_index != 6'd0) | ~cfg_enable);
+  assign bin_pop = folding | discarding;
+
+  assign fold_average = open ? burst_average : avg_flags[bin_terminal];
+  assign fold_shift = open ? burst_shift : cfg_avg_shift;
+
+  assign burst_open = open;
+  assign burst_opened = opening;
+  assign burst_terminal = bin_terminal;
+  assign burst_error = aborting;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_fold_active
+    assign fold_active[bank] = open & (terminal[1:0] == bank);
+  end
+
+  // Preamble strip: H = Y * conj(P) / 2
+  logic signed [15:0] bin_i;
+  logic signed [15:0] bin_q;
+  logic signed [17:0] term_ii;
+  logic signed [17:0] term_qq;
+  logic signed [17:0] term_iq;
+  logic signed [17:0] term_qi;
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
+  logic [31:0]        stripped;
+
+  assign bin_i = bin_data[31:16];
+  assign bin_q = bin_data[15:0];
+  assign term_ii = PRE_I[bin_index] ? -18'(bin_i) : 18'(bin_i);
+  assign term_qq = PRE_Q[bin_index] ? -18'(bin_q) : 18'(bin_q);
+  assign term_iq = PRE_I[bin_index] ? -18'(bin_q) : 18'(bin_q);
+  assign term_qi = PRE_Q[bin_index] ? 18'(bin_i) : -18'(bin_i);
+  assign sum_i = term_ii + term_qq;
+  assign sum_q = term_iq + term_qi;
+  assign stripped = {saturate16(sum_i >>> 1), saturate16(sum_q >>> 1)};
+
+  // Record issue: writes go first, and a held request keeps its choice until granted
+  logic       write_ready;
+  logic       read_ready;
+  logic       read_alias;
+  logic       read_granted_last;
+  logic       locked;
+  logic       locked_write;
+  logic       issue_write;
+  logic       issue_read;
+  logic       issue_gnt;
+  logic [1:0] issue_pointer;
+
+  always_comb begin
+    read_alias = 1'b0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if ((record_state[i] == RECORD_READING || record_state[i] == RECORD_WRITABLE)
+          && record[i].bank == record[read_pointer].bank && record[i].word == record[read_pointer].word) begin
+        read_alias = 1'b1;
+      end
+    end
+  end
+
+  // Reads are at least two cycles apart, so the squarers see the even bins and then the odd bins of a record
+  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE);
+  assign read_ready = (record_state[read_pointer] == RECORD_READY) & ~read_alias & ~read_granted_last;
+  assign issue_write = locked ? locked_write : write_ready;
+  assign issue_read = locked ? ~locked_write : (~write_ready & read_ready);
+  assign issue_pointer = issue_write ? write_pointer : read_pointer;
+  assign issue_gnt = |(bank_gnt & bank_req);
+
+  always_comb begin
+    bank_req = 4'b0000;
+    bank_req[record[issue_pointer].bank] = issue_write | issue_read;
+  end
+
+  assign bank_we = issue_write;
+  assign bank_addr = record[issue_pointer].word;
+  assign bank_wdata = record[write_pointer].data;
+
+  // Fold pipeline: capture, difference, new word and squares, energy
+  logic        capture_valid;
+  logic [1:0]  capture_pointer;
+  logic [63:0] capture_average;
+  logic [63:0] capture_h;
+  tag_t        capture_tag;
+  logic [63:0] read_word;
+
+  logic        difference_valid;
+  logic [1:0]  difference_pointer;
+  logic [63:0] difference_average;
+  logic [63:0] difference_h;
+  tag_t        difference_tag;
+  logic [3:0][16:0] difference;
+  logic [3:0][16:0] difference_next;
+
+  logic        operand_even;
+  logic        operand_odd;
+  logic        operand_first;
+  logic        operand_last;
+  logic [16:0] operand_i;
+  logic [16:0] operand_q;
+  logic        product_even;
+  logic        product_odd;
+  logic        product_first;
+  logic        product_last;
+  logic [33:0] square_i;
+  logic [33:0] square_q;
+
+  logic        energy_even;
+  logic        energy_odd;
+  logic        energy_first;
+  logic        energy_last;
+  logic [32:0] energy_term;
+  logic [39:0] energy;
+  logic [39:0] energy_sum;
+
+  logic [63:0] folded_word;
+
+  assign read_word = bank_rdata[record[data_pointer].bank];
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int part = 0; part < 2; part++) begin
+        difference_next[2 * half + part] = 17'($signed(capture_h[32 * half + 16 * (1 - part) +: 16]))
+                                         - 17'($signed(capture_average[32 * half + 16 * (1 - part) +: 16]));
+      end
+    end
+  end
+
+  // Difference index: 0 even I, 1 even Q, 2 odd I, 3 odd Q
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int part = 0; part < 2; part++) begin
+        if (!difference_tag.folded[half]) begin
+          folded_word[32 * half + 16 * (1 - part) +: 16] = difference_average[32 * half + 16 * (1 - part) +: 16];
+        end else if (!difference_tag.average) begin
+          folded_word[32 * half + 16 * (1 - part) +: 16] = difference_h[32 * half + 16 * (1 - part) +: 16];
+        end else begin
+          folded_word[32 * half + 16 * (1 - part) +: 16] = fold(difference_average[32 * half + 16 * (1 - part) +: 16],
+                                                                difference[2 * half + part], difference_tag.shift);
+        end
+      end
+    end
+  end
+
+  assign energy_sum = ((energy_even && energy_first) ? 40'd0 : energy) + 40'(energy_term);
+
+  // Noise job
+  logic [4:0]         job_terminal;
+  logic               job_average;
+  logic [2:0]         job_shift;
+  logic [5:0]         job_gain;
+  logic [2:0]         job_blend;
+  logic [31:0]        job_noise_init;
+  logic [33:0]        job_energy;
+  logic [31:0]        job_noise;
+  logic signed [36:0] job_value;
+  logic [31:0]        job_result;
+  logic               job_superseded;
+  logic               job_written;
+  logic               job_summed;
+  logic               completing;
+  logic               last_written;
+
+  assign completing = folding & (bin_index == 6'd63);
+  assign last_written = issue_gnt & issue_write & record[write_pointer].tag.last;
+
+  assign state_req = (job_state == JOB_READ) | (job_state == JOB_WRITE);
+  assign state_we = (job_state == JOB_WRITE);
+  assign state_addr = {job_terminal, 1'b0};
+  assign state_wdata = {32'd0, job_result};
+
+  assign update_valid = (job_state == JOB_PUSH);
+  assign update_superseded = job_superseded | (burst_opened & (burst_terminal == job_terminal));
+  assign update_terminal = job_terminal;
+  assign update_noise = job_result;
+  assign update_gain = job_gain;
+  assign update_blend = job_blend;
+
+  assign avg_flag_set = completing;
+  assign avg_flag_terminal = terminal;
+
+  // Control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      terminal <= 5'd0;
+      expected <= 6'd0;
+      for (int i = 0; i < RECORDS; i++) begin
+        record_state[i] <= RECORD_FREE;
+      end
+      fill_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      data_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      read_granted_last <= 1'b0;
+      locked <= 1'b0;
+      locked_write <= 1'b0;
+      capture_valid <= 1'b0;
+      difference_valid <= 1'b0;
+      operand_even <= 1'b0;
+      operand_odd <= 1'b0;
+      product_even <= 1'b0;
+      product_odd <= 1'b0;
+      energy_even <= 1'b0;
+      energy_odd <= 1'b0;
+      job_state <= JOB_IDLE;
+      job_superseded <= 1'b0;
+      job_written <= 1'b0;
+      job_summed <= 1'b0;
+    end else begin
+      // Burst
+      if (opening) begin
+        open <= 1'b1;
+        terminal <= bin_terminal;
+        expected <= 6'd1;
+      end else if (folding) begin
+        expected <= expected + 6'd1;
+        if (bin_index == 6'd63) begin
+          open <= 1'b0;
+        end
+      end else if (aborting) begin
+        open <= 1'b0;
+      end
+
+      // A burst that ends after an even bin still writes that bin back
+      if (folding && even_bin) begin
+        record_state[fill_pointer] <= RECORD_FILLING;
+      end else if ((folding && !even_bin) || (aborting && expected[0])) begin
+        record_state[fill_pointer] <= RECORD_READY;
+        fill_pointer <= fill_pointer + 2'd1;
+      end
+
+      // Issue
+      read_granted_last <= issue_gnt & issue_read;
+      locked <= (issue_write | issue_read) & ~issue_gnt;
+      if (!locked) begin
+        locked_write <= issue_write;
+      end
+      if (issue_gnt && issue_write) begin
+        record_state[write_pointer] <= RECORD_FREE;
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (issue_gnt && issue_read) begin
+        record_state[read_pointer] <= RECORD_READING;
+        read_pointer <= read_pointer + 2'd1;
+      end
+
+      // Pipeline valids
+      capture_valid <= |bank_rvalid;
+      if (|bank_rvalid) begin
+        data_pointer <= data_pointer + 2'd1;
+      end
+      difference_valid <= capture_valid;
+      if (difference_valid) begin
+        record_state[difference_pointer] <= RECORD_WRITABLE;
+      end
+      operand_even <= capture_valid;
+      operand_odd <= operand_even;
+      product_even <= operand_even;
+      product_odd <= operand_odd;
+      energy_even <= product_even;
+      energy_odd <= product_odd;
+
+      // Noise job
+      if (job_state != JOB_IDLE && burst_opened && burst_terminal == job_terminal) begin
+        job_superseded <= 1'b1;
+      end
+      if (last_written) begin
+        job_written <= 1'b1;
+      end
+      if (energy_odd && energy_last) begin
+        job_summed <= 1'b1;
+      end
+      case (job_state)
+        JOB_IDLE: begin
+          if (completing) begin
+            job_state <= JOB_WAIT;
+            job_superseded <= 1'b0;
+            job_written <= 1'b0;
+            job_summed <= 1'b0;
+          end
+        end
+        JOB_WAIT: begin
+          if (job_written && job_summed) begin
+            job_state <= job_average ? JOB_READ : JOB_WRITE;
+          end
+        end
+        JOB_READ: begin
+          if (state_gnt) begin
+            job_state <= JOB_DATA;
+          end
+        end
+        JOB_DATA: begin
+          if (state_rvalid) begin
+            job_state <= JOB_DIFF;
+          end
+        end
+        JOB_DIFF: begin
+          job_state <= JOB_SHIFT;
+        end
+        JOB_SHIFT: begin
+          job_state <= JOB_ADD;
+        end
+        JOB_ADD: begin
+          job_state <= JOB_SATURATE;
+        end
+        JOB_SATURATE: begin
+          job_state <= JOB_WRITE;
+        end
+        JOB_WRITE: begin
+          if (state_gnt) begin
+            job_state <= JOB_PUSH;
+          end
+        end
+        default: begin
+          job_state <= JOB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Datapath registers
+  pet_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (bin_valid | busy),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
+    // Burst configuration, captured at bin 0
+    if (opening) begin
+      burst_average <= avg_flags[bin_terminal];
+      burst_shift <= cfg_avg_shift;
+      burst_blend <= cfg_blend_shift;
+      burst_gain <= cfg_gain;
+      burst_noise_init <= cfg_noise_init;
+    end
+
+    // Record assembly
+    if (folding && even_bin) begin
+      record[fill_pointer].data[31:0] <= stripped;
+      record[fill_pointer].bank <= bin_terminal[1:0];
+      record[fill_pointer].word <= {bin_terminal[4:2], bin_index[5:1]};
+      record[fill_pointer].tag.folded <= 2'b01;
+      record[fill_pointer].tag.average <= fold_average;
+      record[fill_pointer].tag.shift <= fold_shift;
+      record[fill_pointer].tag.first <= (bin_index == 6'd0);
+      record[fill_pointer].tag.last <= 1'b0;
+    end
+    if (folding && !even_bin) begin
+      record[fill_pointer].data[63:32] <= stripped;
+      record[fill_pointer].tag.folded <= 2'b11;
+      record[fill_pointer].tag.last <= (bin_index == 6'd63);
+    end
+    if (difference_valid) begin
+      record[difference_pointer].data <= folded_word;
+    end
+
+    // Capture of the read word
+    if (|bank_rvalid) begin
+      capture_pointer <= data_pointer;
+      capture_average <= read_word;
+      capture_h <= record[data_pointer].data;
+      capture_tag <= record[data_pointer].tag;
+    end
+
+    // Difference
+    if (capture_valid) begin
+      difference_pointer <= capture_pointer;
+      difference_average <= capture_average;
+      difference_h <= capture_h;
+      difference_tag <= capture_tag;
+      difference <= difference_next;
+    end
+
+    // Squares, the even bin first and the odd bin a cycle later
+    if (capture_valid) begin
+      operand_i <= difference_next[0];
+      operand_q <= difference_next[1];
+      operand_first <= capture_tag.first;
+      operand_last <= 1'b0;
+    end else if (difference_valid) begin
+      operand_i <= difference[2];
+      operand_q <= difference[3];
+      operand_first <= 1'b0;
+      operand_last <= difference_tag.last;
+    end
+    square_i <= 34'($signed(operand_i) * $signed(operand_i));
+    square_q <= 34'($signed(operand_q) * $signed(operand_q));
+    product_first <= operand_first;
+    product_last <= operand_last;
+
+    // Energy of the burst
+    energy_term <= square_i[32:0] + square_q[32:0];
+    energy_first <= product_first;
+    energy_last <= product_last;
+    if (energy_even || energy_odd) begin
+      energy <= energy_sum;
+    end
+
+    // Noise job
+    if (completing) begin
+      job_terminal <= terminal;
+      job_average <= burst_average;
+      job_shift <= burst_shift;
+      job_gain <= burst_gain;
+      job_blend <= burst_blend;
+      job_noise_init <= burst_noise_init;
+    end
+    if (energy_odd && energy_last) begin
+      job_energy <= energy_sum[39:6];
+    end
+    if (job_state == JOB_WAIT) begin
+      job_result <= job_noise_init;
+    end
+    if (state_rvalid) begin
+      job_noise <= state_rdata[31:0];
+    end
+    case (job_state)
+      JOB_DIFF: begin
+        job_value <= $signed({3'b000, job_energy}) - $signed({5'b00000, job_noise});
+      end
+      JOB_SHIFT: begin
+        job_value <= job_value >>> job_shift;
+      end
+      JOB_ADD: begin
+        job_value <= job_value + $signed({5'b00000, job_noise});
+      end
+      JOB_SATURATE: begin
+        if (job_value < 0) begin
+          job_result <= 32'd0;
+        end else if (job_value[36:32] != 5'd0) begin
+          job_result <= 32'hffff_ffff;
+        end else begin
+          job_result <= job_value[31:0];
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  logic records_busy;
+
+  always_comb begin
+    records_busy = 1'b0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_state[i] != RECORD_FREE) begin
+        records_busy = 1'b1;
+      end
+    end
+  end
+
+  assign busy = open | records_busy | capture_valid | difference_valid | operand_even
+              | operand_odd | product_even | product_odd | energy_even | energy_odd | (job_state != JOB_IDLE);
+
+  // Own wait at the bank port: at most two cycles
+  logic [1:0] wait_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_cycles <= 2'd0;
+    end else if ((|bank_req) && !issue_gnt) begin
+      wait_cycles <= (wait_cycles == 2'd3) ? 2'd3 : wait_cycles + 2'd1;
+    end else begin
+      wait_cycles <= 2'd0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !((|bank_req) && !issue_gnt) || (wait_cycles < 2'd2));
+
+endmodule

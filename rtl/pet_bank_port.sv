@@ -1,0 +1,129 @@
+// Averaging bank port. Round-robin between the averager (0), the weight pipeline (1) and APB (2), starting at the
+// pointer. While the averager folds a burst into this bank the weight pipeline sits out the two cycles after each
+// of its grants, and while it waits out that throttle the pointer stays on it so that it keeps its place. Read
+// data comes from the wrapper, and each requester gets its own valid three cycles after the grant.
+module pet_bank_port (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            fold_active,
+  input  logic [2:0]      req,
+  input  logic [2:0]      we,
+  input  logic [2:0][7:0] addr,
+  input  logic [2:0][63:0] wdata,
+  output logic [2:0]      gnt,
+  output logic [2:0]      rvalid,
+  output logic            mem_req,
+  output logic            mem_we,
+  output logic [7:0]      mem_addr,
+  output logic [63:0]     mem_wdata
+);
+
+  localparam int AVERAGER = 0;
+  localparam int WEIGHT = 1;
+  localparam int APB = 2;
+
+  logic [1:0] next;
+  logic [1:0] weight_recent;
+  logic       throttled;
+  logic [2:0] eligible;
+
+  // Weight pipeline throttle
+  assign throttled = fold_active & (|weight_recent);
+  assign eligible = req & {1'b1, ~throttled, 1'b1};
+
+  // Search from the pointer
+  always_comb begin
+    gnt = 3'b000;
+    case (next)
+      2'd1: begin
+        if (eligible[1]) begin
+          gnt = 3'b010;
+        end else if (eligible[2]) begin
+          gnt = 3'b100;
+        end else if (eligible[0]) begin
+          gnt = 3'b001;
+        end
+      end
+      2'd2: begin
+        if (eligible[2]) begin
+          gnt = 3'b100;
+        end else if (eligible[0]) begin
+          gnt = 3'b001;
+        end else if (eligible[1]) begin
+          gnt = 3'b010;
+        end
+      end
+      default: begin
+        if (eligible[0]) begin
+          gnt = 3'b001;
+        end else if (eligible[1]) begin
+          gnt = 3'b010;
+        end else if (eligible[2]) begin
+          gnt = 3'b100;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next <= 2'd0;
+      weight_recent <= 2'b00;
+    end else begin
+      weight_recent <= {weight_recent[0], gnt[WEIGHT]};
+      if (req[WEIGHT] && throttled) begin
+        next <= 2'd1;
+      end else if (gnt[AVERAGER]) begin
+        next <= 2'd1;
+      end else if (gnt[WEIGHT]) begin
+        next <= 2'd2;
+      end else if (gnt[APB]) begin
+        next <= 2'd0;
+      end
+    end
+  end
+
+  // Memory request
+  assign mem_req = |gnt;
+  assign mem_we = |(gnt & we);
+  assign mem_addr = ({8{gnt[0]}} & addr[0]) | ({8{gnt[1]}} & addr[1]) | ({8{gnt[2]}} & addr[2]);
+  assign mem_wdata = ({64{gnt[0]}} & wdata[0]) | ({64{gnt[1]}} & wdata[1]) | ({64{gnt[2]}} & wdata[2]);
+
+  // Read valid three cycles after the grant
+  logic [2:0] read_stage1;
+  logic [2:0] read_stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage1 <= 3'b000;
+      read_stage2 <= 3'b000;
+      rvalid <= 3'b000;
+    end else begin
+      read_stage1 <= gnt & ~we;
+      read_stage2 <= read_stage1;
+      rvalid <= read_stage2;
+    end
+  end
+
+  // Fairness at the bank: a requester sees at most two grants to others before its own
+  logic [2:0][1:0] others_granted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      others_granted <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (!req[i] || gnt[i]) begin
+          others_granted[i] <= 2'd0;
+        end else if (|gnt && others_granted[i] != 2'd3) begin
+          others_granted[i] <= others_granted[i] + 2'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_fairness
+    assert property (@(posedge clk) disable iff (!rst_n) !(req[i] && !gnt[i] && (|gnt)) || (others_granted[i] < 2'd2));
+  end
+
+endmodule

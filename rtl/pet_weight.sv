@@ -1,0 +1,329 @@
+// MMSE weight pipeline. It reads the 32 average words of one terminal from its bank, at most one read every two
+// cycles, and splits each word into its two bins, so one bin enters the pipeline per cycle. Each bin goes through
+// the squares, the noise add, leading-one normalization, a seed table and one Newton step for the reciprocal, and
+// the product conj(H) * R1 is shifted by the gain. Two weights make one IFFT_X word.
+module pet_weight (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic [4:0]  start_terminal,
+  input  logic [31:0] start_noise,
+  input  logic [5:0]  start_gain,
+  input  logic        start_slot,
+  output logic        busy,
+  output logic        done,
+  output logic [1:0]  bank_sel,
+  output logic        bank_req,
+  output logic [7:0]  bank_addr,
+  input  logic        bank_gnt,
+  input  logic        bank_rvalid,
+  input  logic [63:0] bank_rdata,
+  output logic        x_req,
+  output logic [5:0]  x_addr,
+  output logic [63:0] x_wdata
+);
+
+  // Seed table, round(2^31 / (32768 + 512 i + 256))
+  function automatic logic [63:0][15:0] seed_table();
+    logic [63:0][15:0] table_value;
+    for (int i = 0; i < 64; i++) begin
+      logic [33:0] divisor;
+      divisor = 34'(2 * (32768 + 512 * i + 256));
+      table_value[i] = 16'((34'h1_0000_0000 + divisor / 2) / divisor);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [63:0][15:0] SEED = seed_table();
+
+  logic datapath_clk;
+
+  pet_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (start | busy),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // Update control
+  logic        read_active;
+  logic        odd_pending;
+  logic        write_odd;
+  logic [4:0]  write_word;
+  logic [9:0]  valid;
+  logic [31:0] noise;
+  logic [5:0]  gain;
+  logic        slot;
+  logic        x_req_next;
+
+  assign x_req_next = valid[9] & write_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      bank_req <= 1'b0;
+      read_active <= 1'b0;
+    end else begin
+      done <= x_req_next & (write_word == 5'd31);
+      if (start) begin
+        busy <= 1'b1;
+      end else if (done) begin
+        busy <= 1'b0;
+      end
+
+      // One read every two cycles, so a word is split into bins before the next one lands
+      if (start) begin
+        bank_req <= 1'b1;
+        read_active <= 1'b1;
+      end else if (bank_req && bank_gnt) begin
+        bank_req <= 1'b0;
+        if (bank_addr[4:0] == 5'd31) begin
+          read_active <= 1'b0;
+        end
+      end else if (read_active) begin
+        bank_req <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (start) begin
+      bank_sel <= start_terminal[1:0];
+      bank_addr <= {start_terminal[4:2], 5'd0};
+      noise <= start_noise;
+      gain <= start_gain;
+      slot <= start_slot;
+    end else if (bank_req && bank_gnt) begin
+      bank_addr[4:0] <= bank_addr[4:0] + 5'd1;
+    end
+  end
+
+  // Bin split
+  logic [31:0] odd_bin;
+  logic [15:0] h0_i;
+  logic [15:0] h0_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_pending <= 1'b0;
+      valid <= '0;
+    end else begin
+      odd_pending <= bank_rvalid;
+      valid <= {valid[8:0], bank_rvalid | odd_pending};
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (bank_rvalid) begin
+      h0_i <= bank_rdata[31:16];
+      h0_q <= bank_rdata[15:0];
+      odd_bin <= bank_rdata[63:32];
+    end else begin
+      h0_i <= odd_bin[31:16];
+      h0_q <= odd_bin[15:0];
+    end
+  end
+
+  // Squares
+  logic [31:0] square_i;
+  logic [31:0] square_q;
+  logic [15:0] h1_i;
+  logic [15:0] h1_q;
+
+  always_ff @(posedge datapath_clk) begin
+    square_i <= 32'($signed(h0_i) * $signed(h0_i));
+    square_q <= 32'($signed(h0_q) * $signed(h0_q));
+    h1_i <= h0_i;
+    h1_q <= h0_q;
+  end
+
+  // Power and noise
+  logic [31:0] power;
+  logic [32:0] denominator;
+  logic [15:0] h2_i;
+  logic [15:0] h2_q;
+  logic [15:0] h3_i;
+  logic [15:0] h3_q;
+
+  always_ff @(posedge datapath_clk) begin
+    power <= square_i + square_q;
+    h2_i <= h1_i;
+    h2_q <= h1_q;
+    denominator <= {1'b0, power} + {1'b0, noise};
+    h3_i <= h2_i;
+    h3_q <= h2_q;
+  end
+
+  // Leading-one normalization
+  logic [32:0] normal[6];
+  logic [5:0]  zeros;
+
+  always_comb begin
+    normal[0] = denominator;
+    zeros[5] = normal[0][32:1] == '0;
+    normal[1] = zeros[5] ? {normal[0][0], 32'd0} : normal[0];
+    zeros[4] = normal[1][32:17] == '0;
+    normal[2] = zeros[4] ? {normal[1][16:0], 16'd0} : normal[1];
+    zeros[3] = normal[2][32:25] == '0;
+    normal[3] = zeros[3] ? {normal[2][24:0], 8'd0} : normal[2];
+    zeros[2] = normal[3][32:29] == '0;
+    normal[4] = zeros[2] ? {normal[3][28:0], 4'd0} : normal[3];
+    zeros[1] = normal[4][32:31] == '0;
+    normal[5] = zeros[1] ? {normal[4][30:0], 2'd0} : normal[4];
+    zeros[0] = !normal[5][32];
+  end
+
+  logic [15:0] mantissa4;
+  logic [5:0]  leading_zeros;
+  logic [15:0] h4_i;
+  logic [15:0] h4_q;
+
+  always_ff @(posedge datapath_clk) begin
+    mantissa4 <= zeros[0] ? normal[5][31:16] : normal[5][32:17];
+    leading_zeros <= zeros;
+    h4_i <= h3_i;
+    h4_q <= h3_q;
+  end
+
+  // Seed and output shift
+  // The shift is 16 + p - gain with p = 32 - leading zeros. Shifts past 33 give the same result as 33.
+  // A denominator of zero means H = 0, so the product and the weight are zero whatever the shift.
+  logic signed [7:0] shift_signed;
+  logic [15:0] mantissa5;
+  logic [15:0] seed5;
+  logic [5:0]  shift5;
+  logic        overflow5;
+  logic [15:0] h5_i;
+  logic [15:0] h5_q;
+
+  assign shift_signed = 8'sd48 - $signed({2'b00, leading_zeros}) - $signed({2'b00, gain});
+
+  always_ff @(posedge datapath_clk) begin
+    seed5 <= SEED[mantissa4[14:9]];
+    mantissa5 <= mantissa4;
+    overflow5 <= shift_signed < 0;
+    shift5 <= (shift_signed > 8'sd33) ? 6'd33 : shift_signed[5:0];
+    h5_i <= h4_i;
+    h5_q <= h4_q;
+  end
+
+  // Newton step, R1 = R0 (2^17 - M R0 / 2^15) / 2^16
+  logic [16:0] scaled6;
+  logic [15:0] seed6;
+  logic [15:0] seed7;
+  logic [16:0] step7;
+  logic [15:0] reciprocal8;
+  logic [5:0]  shift6;
+  logic [5:0]  shift7;
+  logic [5:0]  shift8;
+  logic        overflow6;
+  logic        overflow7;
+  logic        overflow8;
+  logic [15:0] h6_i;
+  logic [15:0] h6_q;
+  logic [15:0] h7_i;
+  logic [15:0] h7_q;
+  logic [15:0] h8_i;
+  logic [16:0] h8_q_negated;
+  logic [31:0] seed_product;
+  logic [32:0] step_product;
+
+  assign seed_product = mantissa5 * seed5;
+  assign step_product = seed7 * step7;
+
+  // The Newton result never exceeds 65532 for a normalized mantissa, so R1 needs no clamp
+  always_ff @(posedge datapath_clk) begin
+    scaled6 <= seed_product[31:15];
+    seed6 <= seed5;
+    step7 <= 17'd0 - scaled6;
+    seed7 <= seed6;
+    reciprocal8 <= step_product[31:16];
+    shift6 <= shift5;
+    shift7 <= shift6;
+    shift8 <= shift7;
+    overflow6 <= overflow5;
+    overflow7 <= overflow6;
+    overflow8 <= overflow7;
+    h6_i <= h5_i;
+    h6_q <= h5_q;
+    h7_i <= h6_i;
+    h7_q <= h6_q;
+    h8_i <= h7_i;
+    h8_q_negated <= 17'sd0 - $signed({h7_q[15], h7_q});
+  end
+
+  // Weight products, conj(H) * R1
+  logic signed [32:0] product9_i;
+  logic signed [32:0] product9_q;
+  logic [5:0]  shift9;
+  logic        overflow9;
+
+  always_ff @(posedge datapath_clk) begin
+    product9_i <= 33'($signed(h8_i) * $signed({1'b0, reciprocal8}));
+    product9_q <= 33'($signed(h8_q_negated) * $signed({1'b0, reciprocal8}));
+    shift9 <= shift8;
+    overflow9 <= overflow8;
+  end
+
+  // Gain shift and saturation
+  function automatic logic [15:0] scale(logic signed [32:0] product, logic [5:0] shift, logic overflow);
+    logic signed [32:0] shifted;
+    logic saturate;
+    shifted = product >>> shift;
+    if (overflow) begin
+      saturate = product != '0;
+    end else begin
+      saturate = (shifted[32:15] != '0) && (shifted[32:15] != '1);
+    end
+    if (saturate) begin
+      scale = product[32] ? 16'h8000 : 16'h7fff;
+    end else if (overflow) begin
+      scale = 16'd0;
+    end else begin
+      scale = shifted[15:0];
+    end
+  endfunction
+
+  logic [15:0] weight_i;
+  logic [15:0] weight_q;
+
+  assign weight_i = scale(product9_i, shift9, overflow9);
+  assign weight_q = scale(product9_q, shift9, overflow9);
+
+  // IFFT_X writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_req <= 1'b0;
+      write_odd <= 1'b0;
+      write_word <= '0;
+    end else begin
+      x_req <= x_req_next;
+      if (start) begin
+        write_odd <= 1'b0;
+        write_word <= '0;
+      end else if (valid[9]) begin
+        write_odd <= !write_odd;
+        if (write_odd) begin
+          write_word <= write_word + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (valid[9] && !write_odd) begin
+      x_wdata[31:0] <= {weight_i, weight_q};
+    end
+    if (x_req_next) begin
+      x_wdata[63:32] <= {weight_i, weight_q};
+      x_addr <= {slot, write_word};
+    end
+  end
+
+  // Read pacing
+  assert property (@(posedge clk) disable iff (!rst_n) !(bank_rvalid && odd_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
+
+endmodule
