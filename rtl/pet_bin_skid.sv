@@ -1,5 +1,6 @@
 // Input skid buffer. Bins are registered at the pins and written into a FIFO that the averager pops whenever its
-// bank lets it fold, since the input cannot be stalled. The fill level after each cycle feeds a high-water mark.
+// bank lets it fold, since the input cannot be stalled. The oldest bin waits in an output register, so that the
+// averager's burst checks start from a flip-flop. The bins held after each cycle feed a high-water mark.
 module pet_bin_skid #(
   parameter int DEPTH = 8
 ) (
@@ -44,11 +45,14 @@ module pet_bin_skid #(
   logic [POINTER_WIDTH:0]   fill_next;
   logic                     push;
   logic                     pop_taken;
+  logic                     load;
+  logic [POINTER_WIDTH+1:0] held_next;
 
   assign push = pin_valid;
   assign pop_taken = pop & head_valid;
-  assign fill_next = fill + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(pop_taken);
-  assign head_valid = (fill != '0);
+  assign load = (fill != '0) & (~head_valid | pop_taken);
+  assign fill_next = fill + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(load);
+  assign held_next = (POINTER_WIDTH+2)'(fill_next) + (POINTER_WIDTH+2)'(load | (head_valid & ~pop_taken));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,14 +64,14 @@ module pet_bin_skid #(
       if (push) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (pop_taken) begin
+      if (load) begin
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       fill <= fill_next;
       if (high_water_clear) begin
-        high_water <= 4'(fill_next);
-      end else if (4'(fill_next) > high_water) begin
-        high_water <= 4'(fill_next);
+        high_water <= 4'(held_next);
+      end else if (4'(held_next) > high_water) begin
+        high_water <= 4'(held_next);
       end
     end
   end
@@ -87,10 +91,23 @@ module pet_bin_skid #(
     storage[write_pointer] <= {pin_user, pin_data};
   end
 
-  assign head_user = storage[read_pointer][42:32];
-  assign head_data = storage[read_pointer][31:0];
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= load | (head_valid & ~pop_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_user <= storage[read_pointer][42:32];
+      head_data <= storage[read_pointer][31:0];
+    end
+  end
 
   // A bin arriving on a full buffer would be lost
-  assert property (@(posedge clk) disable iff (!rst_n) !push || pop_taken || (fill < (POINTER_WIDTH+1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !push || load || (fill < (POINTER_WIDTH+1)'(DEPTH)));
 
 endmodule

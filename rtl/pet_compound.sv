@@ -108,9 +108,9 @@ module pet_compound #(
   logic [3:0]  prior_index;
   logic        mac_first;
   logic        mac_last;
-  logic [3:0]  tag_valid;
-  logic [2:0]  tag_first;
-  logic [3:0]  tag_last;
+  logic [4:0]  tag_valid;
+  logic [3:0]  tag_first;
+  logic [4:0]  tag_last;
   logic        blend_valid;
   logic [3:0]  blend_index;
 
@@ -244,10 +244,10 @@ module pet_compound #(
       end else if (window_received && prior_received) begin
         fetching <= 1'b0;
       end
-      tag_valid <= {tag_valid[2:0], convolving};
-      tag_first <= {tag_first[1:0], mac_first};
-      tag_last <= {tag_last[2:0], mac_last};
-      blend_valid <= tag_valid[3] & tag_last[3];
+      tag_valid <= {tag_valid[3:0], convolving};
+      tag_first <= {tag_first[2:0], mac_first};
+      tag_last <= {tag_last[3:0], mac_last};
+      blend_valid <= tag_valid[4] & tag_last[4];
 
       // Results and stream
       if (start) begin
@@ -416,6 +416,33 @@ module pet_compound #(
     operand_index <= output_index;
   end
 
+  // Partial products
+  // Each product takes two cycles, the window tap times the unsigned low byte and the signed high byte of the
+  // prior tap, then their sum. A full 16 x 16 multiply does not fit one stage with margin at the slow corner.
+  logic signed [24:0] partial_ii_low;
+  logic signed [24:0] partial_ii_high;
+  logic signed [24:0] partial_qq_low;
+  logic signed [24:0] partial_qq_high;
+  logic signed [24:0] partial_iq_low;
+  logic signed [24:0] partial_iq_high;
+  logic signed [24:0] partial_qi_low;
+  logic signed [24:0] partial_qi_high;
+  logic [31:0] partial_prior;
+  logic [3:0]  partial_index;
+
+  always_ff @(posedge datapath_clk) begin
+    partial_ii_low <= $signed(operand_window[31:16]) * $signed({1'b0, operand_prior[23:16]});
+    partial_ii_high <= $signed(operand_window[31:16]) * $signed(operand_prior[31:24]);
+    partial_qq_low <= $signed(operand_window[15:0]) * $signed({1'b0, operand_prior[7:0]});
+    partial_qq_high <= $signed(operand_window[15:0]) * $signed(operand_prior[15:8]);
+    partial_iq_low <= $signed(operand_window[31:16]) * $signed({1'b0, operand_prior[7:0]});
+    partial_iq_high <= $signed(operand_window[31:16]) * $signed(operand_prior[15:8]);
+    partial_qi_low <= $signed(operand_window[15:0]) * $signed({1'b0, operand_prior[23:16]});
+    partial_qi_high <= $signed(operand_window[15:0]) * $signed(operand_prior[31:24]);
+    partial_prior <= operand_prior;
+    partial_index <= operand_index;
+  end
+
   // Products
   logic signed [31:0] product_ii;
   logic signed [31:0] product_qq;
@@ -425,13 +452,13 @@ module pet_compound #(
   logic [3:0]  product_index;
 
   always_ff @(posedge datapath_clk) begin
-    product_ii <= $signed(operand_window[31:16]) * $signed(operand_prior[31:16]);
-    product_qq <= $signed(operand_window[15:0]) * $signed(operand_prior[15:0]);
-    product_iq <= $signed(operand_window[31:16]) * $signed(operand_prior[15:0]);
-    product_qi <= $signed(operand_window[15:0]) * $signed(operand_prior[31:16]);
-    product_index <= operand_index;
-    if (tag_valid[0] && tag_last[0]) begin
-      blend_prior <= operand_prior;
+    product_ii <= 32'(partial_ii_low) + (32'(partial_ii_high) <<< 8);
+    product_qq <= 32'(partial_qq_low) + (32'(partial_qq_high) <<< 8);
+    product_iq <= 32'(partial_iq_low) + (32'(partial_iq_high) <<< 8);
+    product_qi <= 32'(partial_qi_low) + (32'(partial_qi_high) <<< 8);
+    product_index <= partial_index;
+    if (tag_valid[1] && tag_last[1]) begin
+      blend_prior <= partial_prior;
     end
   end
 
@@ -453,8 +480,8 @@ module pet_compound #(
   logic signed [39:0] accumulator_q;
   logic [3:0]  accumulator_index;
 
-  assign sum_i = (tag_first[2] ? 40'sd0 : accumulator_i) + 40'(term_i);
-  assign sum_q = (tag_first[2] ? 40'sd0 : accumulator_q) + 40'(term_q);
+  assign sum_i = (tag_first[3] ? 40'sd0 : accumulator_i) + 40'(term_i);
+  assign sum_q = (tag_first[3] ? 40'sd0 : accumulator_q) + 40'(term_q);
 
   always_ff @(posedge datapath_clk) begin
     accumulator_i <= sum_i;

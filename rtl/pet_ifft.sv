@@ -113,8 +113,8 @@ module pet_ifft (
   logic        stage_end;
   logic        result_valid;
   logic        result_high;
-  logic [2:0]  butterfly_valid;
-  logic [2:0]  butterfly_high;
+  logic [3:0]  butterfly_valid;
+  logic [3:0]  butterfly_high;
   logic        magnitude_valid;
   logic        magnitude_last;
   logic        pair_valid;
@@ -181,10 +181,10 @@ module pet_ifft (
       end else if (butterfly_start) begin
         butterfly_count <= butterfly_count + 5'd1;
       end
-      butterfly_valid <= {butterfly_valid[1:0], butterfly_start};
-      butterfly_high <= {butterfly_high[1:0], butterfly_start_high};
-      result_valid <= butterfly_valid[2];
-      result_high <= butterfly_high[2];
+      butterfly_valid <= {butterfly_valid[2:0], butterfly_start};
+      butterfly_high <= {butterfly_high[2:0], butterfly_start_high};
+      result_valid <= butterfly_valid[3];
+      result_high <= butterfly_high[3];
 
       // Writes, in read order
       write_second <= result_valid & result_high & !last_stage;
@@ -270,6 +270,7 @@ module pet_ifft (
   logic [31:0] top0;
   logic [31:0] top1;
   logic [31:0] top2;
+  logic [31:0] top3;
 
   assign sum_i = $signed({operand_a[31], operand_a[31:16]}) + $signed({operand_b[31], operand_b[31:16]});
   assign sum_q = $signed({operand_a[15], operand_a[15:0]}) + $signed({operand_b[15], operand_b[15:0]});
@@ -281,6 +282,33 @@ module pet_ifft (
     {cosine, sine} <= twiddle(twiddle_index);
   end
 
+  // Twiddle partial products
+  // Each product takes two cycles, a twiddle times the unsigned low byte and the signed high part of the
+  // difference, then their sum. A full 17 x 16 multiply does not fit one stage with margin at the slow corner.
+  logic signed [15:0] sine_signed;
+  logic signed [24:0] partial_ic_low;
+  logic signed [24:0] partial_ic_high;
+  logic signed [24:0] partial_qs_low;
+  logic signed [24:0] partial_qs_high;
+  logic signed [24:0] partial_is_low;
+  logic signed [24:0] partial_is_high;
+  logic signed [24:0] partial_qc_low;
+  logic signed [24:0] partial_qc_high;
+
+  assign sine_signed = $signed({1'b0, sine});
+
+  always_ff @(posedge datapath_clk) begin
+    partial_ic_low <= cosine * $signed({1'b0, difference_i[7:0]});
+    partial_ic_high <= cosine * $signed(difference_i[16:8]);
+    partial_qs_low <= sine_signed * $signed({1'b0, difference_q[7:0]});
+    partial_qs_high <= sine_signed * $signed(difference_q[16:8]);
+    partial_is_low <= sine_signed * $signed({1'b0, difference_i[7:0]});
+    partial_is_high <= sine_signed * $signed(difference_i[16:8]);
+    partial_qc_low <= cosine * $signed({1'b0, difference_q[7:0]});
+    partial_qc_high <= cosine * $signed(difference_q[16:8]);
+    top1 <= top0;
+  end
+
   // Twiddle products
   logic signed [31:0] product_ic;
   logic signed [31:0] product_qs;
@@ -288,11 +316,11 @@ module pet_ifft (
   logic signed [31:0] product_qc;
 
   always_ff @(posedge datapath_clk) begin
-    product_ic <= 32'(difference_i * cosine);
-    product_qs <= 32'(difference_q * $signed({1'b0, sine}));
-    product_is <= 32'(difference_i * $signed({1'b0, sine}));
-    product_qc <= 32'(difference_q * cosine);
-    top1 <= top0;
+    product_ic <= 32'(partial_ic_low) + (32'(partial_ic_high) <<< 8);
+    product_qs <= 32'(partial_qs_low) + (32'(partial_qs_high) <<< 8);
+    product_is <= 32'(partial_is_low) + (32'(partial_is_high) <<< 8);
+    product_qc <= 32'(partial_qc_low) + (32'(partial_qc_high) <<< 8);
+    top2 <= top1;
   end
 
   // Rotation sums
@@ -302,7 +330,7 @@ module pet_ifft (
   always_ff @(posedge datapath_clk) begin
     rotated_i <= 33'(product_ic) - 33'(product_qs);
     rotated_q <= 33'(product_is) + 33'(product_qc);
-    top2 <= top1;
+    top3 <= top2;
   end
 
   // Scale and saturation
@@ -318,7 +346,7 @@ module pet_ifft (
   logic [31:0] result_bottom;
 
   always_ff @(posedge datapath_clk) begin
-    result_top <= top2;
+    result_top <= top3;
     result_bottom <= {scale(rotated_i), scale(rotated_q)};
   end
 

@@ -51,13 +51,13 @@ module pet_weight (
   logic        odd_pending;
   logic        write_odd;
   logic [4:0]  write_word;
-  logic [9:0]  valid;
+  logic [13:0] valid;
   logic [31:0] noise;
   logic [5:0]  gain;
   logic        slot;
   logic        x_req_next;
 
-  assign x_req_next = valid[9] & write_odd;
+  assign x_req_next = valid[13] & write_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +111,7 @@ module pet_weight (
       valid <= '0;
     end else begin
       odd_pending <= bank_rvalid;
-      valid <= {valid[8:0], bank_rvalid | odd_pending};
+      valid <= {valid[12:0], bank_rvalid | odd_pending};
     end
   end
 
@@ -126,34 +126,53 @@ module pet_weight (
     end
   end
 
-  // Squares
-  logic [31:0] square_i;
-  logic [31:0] square_q;
+  // Square partial products
+  // Every multiply in this pipeline takes two cycles, partial products of one operand split into bytes, then
+  // their sum. A full 16 x 16 multiply does not fit one stage with margin at the slow corner.
+  logic signed [24:0] square_low_i;
+  logic signed [24:0] square_high_i;
+  logic signed [24:0] square_low_q;
+  logic signed [24:0] square_high_q;
   logic [15:0] h1_i;
   logic [15:0] h1_q;
 
   always_ff @(posedge datapath_clk) begin
-    square_i <= 32'($signed(h0_i) * $signed(h0_i));
-    square_q <= 32'($signed(h0_q) * $signed(h0_q));
+    square_low_i <= $signed(h0_i) * $signed({1'b0, h0_i[7:0]});
+    square_high_i <= $signed(h0_i) * $signed(h0_i[15:8]);
+    square_low_q <= $signed(h0_q) * $signed({1'b0, h0_q[7:0]});
+    square_high_q <= $signed(h0_q) * $signed(h0_q[15:8]);
     h1_i <= h0_i;
     h1_q <= h0_q;
+  end
+
+  // Squares
+  logic [31:0] square_i;
+  logic [31:0] square_q;
+  logic [15:0] h2_i;
+  logic [15:0] h2_q;
+
+  always_ff @(posedge datapath_clk) begin
+    square_i <= 32'(square_low_i) + (32'(square_high_i) <<< 8);
+    square_q <= 32'(square_low_q) + (32'(square_high_q) <<< 8);
+    h2_i <= h1_i;
+    h2_q <= h1_q;
   end
 
   // Power and noise
   logic [31:0] power;
   logic [32:0] denominator;
-  logic [15:0] h2_i;
-  logic [15:0] h2_q;
   logic [15:0] h3_i;
   logic [15:0] h3_q;
+  logic [15:0] h4_i;
+  logic [15:0] h4_q;
 
   always_ff @(posedge datapath_clk) begin
     power <= square_i + square_q;
-    h2_i <= h1_i;
-    h2_q <= h1_q;
-    denominator <= {1'b0, power} + {1'b0, noise};
     h3_i <= h2_i;
     h3_q <= h2_q;
+    denominator <= {1'b0, power} + {1'b0, noise};
+    h4_i <= h3_i;
+    h4_q <= h3_q;
   end
 
   // Leading-one normalization
@@ -175,96 +194,138 @@ module pet_weight (
     zeros[0] = !normal[5][32];
   end
 
-  logic [15:0] mantissa4;
+  logic [15:0] mantissa5;
   logic [5:0]  leading_zeros;
-  logic [15:0] h4_i;
-  logic [15:0] h4_q;
+  logic [15:0] h5_i;
+  logic [15:0] h5_q;
 
   always_ff @(posedge datapath_clk) begin
-    mantissa4 <= zeros[0] ? normal[5][31:16] : normal[5][32:17];
+    mantissa5 <= zeros[0] ? normal[5][31:16] : normal[5][32:17];
     leading_zeros <= zeros;
-    h4_i <= h3_i;
-    h4_q <= h3_q;
+    h5_i <= h4_i;
+    h5_q <= h4_q;
   end
 
   // Seed and output shift
   // The shift is 16 + p - gain with p = 32 - leading zeros. Shifts past 33 give the same result as 33.
   // A denominator of zero means H = 0, so the product and the weight are zero whatever the shift.
   logic signed [7:0] shift_signed;
-  logic [15:0] mantissa5;
-  logic [15:0] seed5;
-  logic [5:0]  shift5;
-  logic        overflow5;
-  logic [15:0] h5_i;
-  logic [15:0] h5_q;
+  logic [15:0] mantissa6;
+  logic [15:0] seed6;
+  logic [5:0]  shift6;
+  logic        overflow6;
+  logic [15:0] h6_i;
+  logic [15:0] h6_q;
 
   assign shift_signed = 8'sd48 - $signed({2'b00, leading_zeros}) - $signed({2'b00, gain});
 
   always_ff @(posedge datapath_clk) begin
-    seed5 <= SEED[mantissa4[14:9]];
-    mantissa5 <= mantissa4;
-    overflow5 <= shift_signed < 0;
-    shift5 <= (shift_signed > 8'sd33) ? 6'd33 : shift_signed[5:0];
-    h5_i <= h4_i;
-    h5_q <= h4_q;
+    seed6 <= SEED[mantissa5[14:9]];
+    mantissa6 <= mantissa5;
+    overflow6 <= shift_signed < 0;
+    shift6 <= (shift_signed > 8'sd33) ? 6'd33 : shift_signed[5:0];
+    h6_i <= h5_i;
+    h6_q <= h5_q;
   end
 
   // Newton step, R1 = R0 (2^17 - M R0 / 2^15) / 2^16
-  logic [16:0] scaled6;
-  logic [15:0] seed6;
+  logic [23:0] seed_low7;
+  logic [23:0] seed_high7;
+  logic [31:0] seed_product8;
+  logic [16:0] step9;
+  logic [24:0] step_low10;
+  logic [24:0] step_high10;
+  logic [31:0] step_product11;
   logic [15:0] seed7;
-  logic [16:0] step7;
-  logic [15:0] reciprocal8;
-  logic [5:0]  shift6;
+  logic [15:0] seed8;
+  logic [15:0] seed9;
   logic [5:0]  shift7;
   logic [5:0]  shift8;
-  logic        overflow6;
+  logic [5:0]  shift9;
+  logic [5:0]  shift10;
+  logic [5:0]  shift11;
+  logic [5:0]  shift12;
   logic        overflow7;
   logic        overflow8;
-  logic [15:0] h6_i;
-  logic [15:0] h6_q;
+  logic        overflow9;
+  logic        overflow10;
+  logic        overflow11;
+  logic        overflow12;
   logic [15:0] h7_i;
   logic [15:0] h7_q;
   logic [15:0] h8_i;
-  logic [16:0] h8_q_negated;
-  logic [31:0] seed_product;
-  logic [32:0] step_product;
+  logic [15:0] h8_q;
+  logic [15:0] h9_i;
+  logic [15:0] h9_q;
+  logic [15:0] h10_i;
+  logic [15:0] h10_q;
+  logic [15:0] h11_i;
+  logic [16:0] h11_q_negated;
 
-  assign seed_product = mantissa5 * seed5;
-  assign step_product = seed7 * step7;
-
-  // The Newton result never exceeds 65532 for a normalized mantissa, so R1 needs no clamp
+  // The Newton result never exceeds 65532 for a normalized mantissa, so R1 needs no clamp and R0 T stays
+  // below 2^32
   always_ff @(posedge datapath_clk) begin
-    scaled6 <= seed_product[31:15];
-    seed6 <= seed5;
-    step7 <= 17'd0 - scaled6;
+    seed_low7 <= mantissa6 * seed6[7:0];
+    seed_high7 <= mantissa6 * seed6[15:8];
     seed7 <= seed6;
-    reciprocal8 <= step_product[31:16];
-    shift6 <= shift5;
+    seed_product8 <= 32'(seed_low7) + {seed_high7, 8'd0};
+    seed8 <= seed7;
+    step9 <= 17'd0 - seed_product8[31:15];
+    seed9 <= seed8;
+    step_low10 <= seed9 * step9[7:0];
+    step_high10 <= seed9 * step9[16:8];
+    step_product11 <= 32'(step_low10) + {step_high10[23:0], 8'd0};
     shift7 <= shift6;
     shift8 <= shift7;
-    overflow6 <= overflow5;
+    shift9 <= shift8;
+    shift10 <= shift9;
+    shift11 <= shift10;
+    shift12 <= shift11;
     overflow7 <= overflow6;
     overflow8 <= overflow7;
-    h6_i <= h5_i;
-    h6_q <= h5_q;
+    overflow9 <= overflow8;
+    overflow10 <= overflow9;
+    overflow11 <= overflow10;
+    overflow12 <= overflow11;
     h7_i <= h6_i;
     h7_q <= h6_q;
     h8_i <= h7_i;
-    h8_q_negated <= 17'sd0 - $signed({h7_q[15], h7_q});
+    h8_q <= h7_q;
+    h9_i <= h8_i;
+    h9_q <= h8_q;
+    h10_i <= h9_i;
+    h10_q <= h9_q;
+    h11_i <= h10_i;
+    h11_q_negated <= 17'sd0 - $signed({h10_q[15], h10_q});
   end
 
-  // Weight products, conj(H) * R1
-  logic signed [32:0] product9_i;
-  logic signed [32:0] product9_q;
-  logic [5:0]  shift9;
-  logic        overflow9;
+  // Weight partial products, conj(H) times the bytes of R1
+  logic [15:0] reciprocal11;
+  logic signed [25:0] weight_low12_i;
+  logic signed [25:0] weight_high12_i;
+  logic signed [25:0] weight_low12_q;
+  logic signed [25:0] weight_high12_q;
+
+  assign reciprocal11 = step_product11[31:16];
 
   always_ff @(posedge datapath_clk) begin
-    product9_i <= 33'($signed(h8_i) * $signed({1'b0, reciprocal8}));
-    product9_q <= 33'($signed(h8_q_negated) * $signed({1'b0, reciprocal8}));
-    shift9 <= shift8;
-    overflow9 <= overflow8;
+    weight_low12_i <= $signed(h11_i) * $signed({1'b0, reciprocal11[7:0]});
+    weight_high12_i <= $signed(h11_i) * $signed({1'b0, reciprocal11[15:8]});
+    weight_low12_q <= $signed(h11_q_negated) * $signed({1'b0, reciprocal11[7:0]});
+    weight_high12_q <= $signed(h11_q_negated) * $signed({1'b0, reciprocal11[15:8]});
+  end
+
+  // Weight products
+  logic signed [32:0] product13_i;
+  logic signed [32:0] product13_q;
+  logic [5:0]  shift13;
+  logic        overflow13;
+
+  always_ff @(posedge datapath_clk) begin
+    product13_i <= 33'(weight_low12_i) + (33'(weight_high12_i) <<< 8);
+    product13_q <= 33'(weight_low12_q) + (33'(weight_high12_q) <<< 8);
+    shift13 <= shift12;
+    overflow13 <= overflow12;
   end
 
   // Gain shift and saturation
@@ -289,8 +350,8 @@ module pet_weight (
   logic [15:0] weight_i;
   logic [15:0] weight_q;
 
-  assign weight_i = scale(product9_i, shift9, overflow9);
-  assign weight_q = scale(product9_q, shift9, overflow9);
+  assign weight_i = scale(product13_i, shift13, overflow13);
+  assign weight_q = scale(product13_q, shift13, overflow13);
 
   // IFFT_X writes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,7 +364,7 @@ module pet_weight (
       if (start) begin
         write_odd <= 1'b0;
         write_word <= '0;
-      end else if (valid[9]) begin
+      end else if (valid[13]) begin
         write_odd <= !write_odd;
         if (write_odd) begin
           write_word <= write_word + 5'd1;
@@ -313,7 +374,7 @@ module pet_weight (
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (valid[9] && !write_odd) begin
+    if (valid[13] && !write_odd) begin
       x_wdata[31:0] <= {weight_i, weight_q};
     end
     if (x_req_next) begin
