@@ -140,9 +140,9 @@ module pet_apb_regs (
     endcase
   end
 
-  // Memory command checks
-  assign command_read = (written_value == 32'd1);
-  assign command_write = (written_value == 32'd2);
+  // Memory command checks, on PWDATA whole whatever PSTRB
+  assign command_read = (access_wdata == 32'd1);
+  assign command_write = (access_wdata == 32'd2);
   assign target = mem_addr[10:8];
   assign target_bank = ~target[2];
   assign target_ifft = target[2] & target[1];

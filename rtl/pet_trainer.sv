@@ -2,7 +2,9 @@
 // MMSE weights, transformed to taps, windowed around the cursor, compounded with the terminal's previous taps
 // and streamed out. The sequencer hands each update from unit to unit, and the APB register file reaches the
 // configuration, the counters and every memory.
-module pet_trainer (
+module pet_trainer #(
+  parameter int WINDOW_TAPS = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        s_axis_bin_tvalid,
@@ -412,7 +414,7 @@ module pet_trainer (
   logic        tap_last;
 
   pet_compound #(
-    .WINDOW_TAPS (16)
+    .WINDOW_TAPS (WINDOW_TAPS)
   ) u_compound (
     .clk                (clk),
     .rst_n              (core_rst_n),

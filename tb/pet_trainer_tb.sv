@@ -1,0 +1,2334 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of pet_trainer
+module pet_trainer_tb;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_NOISE_INIT   = 12'h008;
+  localparam logic [11:0] REG_STATUS       = 12'h00C;
+  localparam logic [11:0] REG_ERR_COUNT    = 12'h010;
+  localparam logic [11:0] REG_DROP_COUNT   = 12'h014;
+  localparam logic [11:0] REG_UPDATE_COUNT = 12'h018;
+  localparam logic [11:0] REG_SKID_MAX     = 12'h01C;
+  localparam logic [11:0] REG_AVG_FLAGS    = 12'h020;
+  localparam logic [11:0] REG_TAPS_FLAGS   = 12'h024;
+  localparam logic [11:0] REG_MEM_ADDR     = 12'h030;
+  localparam logic [11:0] REG_MEM_WDATA_LO = 12'h034;
+  localparam logic [11:0] REG_MEM_WDATA_HI = 12'h038;
+  localparam logic [11:0] REG_MEM_CMD      = 12'h03C;
+  localparam logic [11:0] REG_MEM_RDATA_LO = 12'h040;
+  localparam logic [11:0] REG_MEM_RDATA_HI = 12'h044;
+
+  // Reset values and writable bits
+  localparam logic [31:0] ID_VALUE         = 32'h5045_5401;
+  localparam logic [31:0] CTRL_RESET       = 32'h001C_0231;
+  localparam logic [31:0] NOISE_INIT_RESET = 32'h0010_0000;
+  localparam logic [31:0] CTRL_MASK        = 32'h003F_0771;
+  localparam logic [31:0] MEM_ADDR_MASK    = 32'h0000_07FF;
+
+  // Memories behind MEM_CMD
+  localparam int MEM_PRIOR  = 4;
+  localparam int MEM_STATE  = 5;
+  localparam int MEM_IFFT_X = 6;
+  localparam int MEM_IFFT_Y = 7;
+
+  // Limits
+  // Skid depth and worst backlog derived in the specification, section Bank bandwidth and skid depth
+  localparam int SKID_LIMIT     = 8;
+  localparam int BACKLOG_LIMIT  = 4;
+  localparam int LATENCY_LIMIT  = 720;
+  localparam int INTERVAL_LIMIT = 400;
+  // PREADY bound from the interface specification, section APB interface
+  localparam int APB_WAIT_LIMIT = 16;
+  localparam int MAX_RECORDS    = 16384;
+  localparam int MAX_BEATS      = 4096;
+  localparam int MAX_UPDATES    = MAX_BEATS / 16;
+
+  // Sink behaviour
+  localparam int SINK_READY   = 0;
+  localparam int SINK_STALLED = 1;
+  localparam int SINK_RANDOM  = 2;
+  localparam int SINK_PATTERN = 3;
+
+  // Checks made on an APB response
+  localparam int CHECK_NONE  = 0;
+  localparam int CHECK_OK    = 1;
+  localparam int CHECK_VALUE = 2;
+  localparam int CHECK_ERROR = 3;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waits;
+    realtime setup_time;
+    realtime done_time;
+  } apb_result_t;
+
+  // DUT ports
+  logic clk = 1'b0;
+  logic rst_n;
+  logic s_axis_bin_tvalid = 1'b0;
+  logic [31:0] s_axis_bin_tdata = '0;
+  logic [10:0] s_axis_bin_tuser = '0;
+  logic m_axis_coef_tvalid;
+  logic m_axis_coef_tready = 1'b1;
+  logic [31:0] m_axis_coef_tdata;
+  logic [8:0] m_axis_coef_tuser;
+  logic m_axis_coef_tlast;
+  logic apb_pclk = 1'b0;
+  logic apb_presetn;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  pet_trainer dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .s_axis_bin_tvalid  (s_axis_bin_tvalid),
+    .s_axis_bin_tdata   (s_axis_bin_tdata),
+    .s_axis_bin_tuser   (s_axis_bin_tuser),
+    .m_axis_coef_tvalid (m_axis_coef_tvalid),
+    .m_axis_coef_tready (m_axis_coef_tready),
+    .m_axis_coef_tdata  (m_axis_coef_tdata),
+    .m_axis_coef_tuser  (m_axis_coef_tuser),
+    .m_axis_coef_tlast  (m_axis_coef_tlast),
+    .apb_pclk           (apb_pclk),
+    .apb_presetn        (apb_presetn),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr),
+    .apb_pwdata         (apb_pwdata),
+    .apb_pstrb          (apb_pstrb),
+    .apb_pprot          (apb_pprot),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // Clocks
+  real clk_period_ns = 7.14;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // apb_pclk starts 1.003 ns late so that none of its edges meets an edge of the 7.14 ns clk.
+  initial begin
+    #1.003;
+    forever #12.5 apb_pclk = ~apb_pclk;
+  end
+
+  // Run state
+  string test_name = "";
+  int error_count = 0;
+  string first_error = "";
+  longint cycle = 0;
+  longint watchdog_cycles = 150000;
+  bit core_checks_on = 1'b0;
+  bit apb_checks_on = 1'b0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count == 1)
+      first_error = message;
+    if (error_count <= 40)
+      $display("ERROR at %t: %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("Test %s failed with %0d errors, the first: %s", test_name, error_count, first_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  function automatic string direction(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string reg_name(input logic [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      REG_ID:           return "ID";
+      REG_CTRL:         return "CTRL";
+      REG_NOISE_INIT:   return "NOISE_INIT";
+      REG_STATUS:       return "STATUS";
+      REG_ERR_COUNT:    return "ERR_COUNT";
+      REG_DROP_COUNT:   return "DROP_COUNT";
+      REG_UPDATE_COUNT: return "UPDATE_COUNT";
+      REG_SKID_MAX:     return "SKID_MAX";
+      REG_AVG_FLAGS:    return "AVG_FLAGS";
+      REG_TAPS_FLAGS:   return "TAPS_FLAGS";
+      REG_MEM_ADDR:     return "MEM_ADDR";
+      REG_MEM_WDATA_LO: return "MEM_WDATA_LO";
+      REG_MEM_WDATA_HI: return "MEM_WDATA_HI";
+      REG_MEM_CMD:      return "MEM_CMD";
+      REG_MEM_RDATA_LO: return "MEM_RDATA_LO";
+      REG_MEM_RDATA_HI: return "MEM_RDATA_HI";
+      default:          return $sformatf("offset %03h", addr);
+    endcase
+  endfunction
+
+  // Coefficient stream monitor
+
+  logic [41:0] rx_beat [0:MAX_BEATS-1];
+  int rx_count = 0;
+  int rx_updates = 0;
+  int rx_in_update = 0;
+  int rx_update_terminal [0:MAX_UPDATES-1];
+  longint rx_update_cycle [0:MAX_UPDATES-1];
+  int rx_update_match [0:MAX_UPDATES-1];
+  int rx_updates_of [0:31];
+  int rx_last_update_of [0:31];
+  int match_pointer = 0;
+  int mismatch_count = 0;
+  bit prev_valid = 1'b0;
+  bit prev_ready = 1'b0;
+  bit prev_in_reset = 1'b1;
+  logic [41:0] prev_beat = '0;
+  logic [9:0] held_user_last = '0;
+
+  // Case under test
+  logic [63:0] stim_mem [0:MAX_RECORDS-1];
+  logic [63:0] exp_mem [0:MAX_BEATS];
+  logic [63:0] meta_mem [0:7];
+  logic [63:0] avg_mem [0:1023];
+  longint record_cycle [0:MAX_RECORDS-1];
+  string case_name = "";
+  bit case_active = 1'b0;
+  bit case_exact = 1'b1;
+  bit case_has_averages = 1'b0;
+  int stim_count = 0;
+  int exp_beats = 0;
+  int exp_updates = 0;
+  logic [31:0] meta_err = '0;
+  logic [31:0] meta_drop = '0;
+  logic [31:0] meta_update = '0;
+  bit meta_contract = 1'b0;
+  bit stim_done = 1'b1;
+  int current_terminal = 0;
+
+  // Bursts as the stimulus makes them
+  int burst_count = 0;
+  int burst_terminal [0:MAX_UPDATES-1];
+  int burst_last_record [0:MAX_UPDATES-1];
+  logic [31:0] burst_noise_init [0:MAX_UPDATES-1];
+  int bursts_of [0:31];
+  int tracked_errors = 0;
+  bit open_at_end = 1'b0;
+  logic [31:0] final_ctrl = CTRL_RESET;
+  logic [31:0] final_noise_init = NOISE_INIT_RESET;
+  logic [31:0] ctrl_shadow = CTRL_RESET;
+  logic [31:0] noise_shadow = NOISE_INIT_RESET;
+
+  function automatic logic [63:0] expected_word(input int update, input int word);
+    return {exp_mem[update * 16 + 2 * word + 1][31:0], exp_mem[update * 16 + 2 * word][31:0]};
+  endfunction
+
+  function automatic logic [63:0] received_word(input int update, input int word);
+    return {rx_beat[update * 16 + 2 * word + 1][31:0], rx_beat[update * 16 + 2 * word][31:0]};
+  endfunction
+
+  // Index of the nth expected update of a terminal, or -1
+  function automatic int expected_update_of(input int terminal, input int nth);
+    int seen = 0;
+    for (int update = 0; update < exp_updates; update++) begin
+      if (exp_mem[update * 16][40:36] == terminal) begin
+        if (seen == nth)
+          return update;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void show_beat_mismatch(input int beat, input logic [41:0] expected, input logic [41:0] got);
+    $display("MISMATCH case %s beat %0d (update %0d): expected tlast %0d tuser %03h tdata %08h, got tlast %0d tuser %03h tdata %08h",
+             case_name, beat, beat / 16, expected[41], expected[40:32], expected[31:0], got[41], got[40:32], got[31:0]);
+  endfunction
+
+  function automatic int match_update(input int first);
+    bit same;
+    int candidate;
+    for (int update = match_pointer; update < exp_updates; update++) begin
+      same = 1'b1;
+      for (int tap = 0; tap < 16; tap++)
+        if (rx_beat[first + tap] !== exp_mem[update * 16 + tap][41:0])
+          same = 1'b0;
+      if (same) begin
+        match_pointer = update + 1;
+        return update;
+      end
+    end
+
+    // No later expected update matches: show the nearest one of the same terminal
+    mismatch_count++;
+    candidate = -1;
+    for (int update = match_pointer; update < exp_updates && candidate < 0; update++)
+      if (exp_mem[update * 16][40:36] == rx_beat[first][40:36])
+        candidate = update;
+    fail($sformatf("case %s: received update %0d (terminal %0d) matches no remaining expected update",
+                   case_name, first / 16, rx_beat[first][40:36]));
+    if (candidate >= 0 && mismatch_count <= 4)
+      for (int tap = 0, shown = 0; tap < 16 && shown < 4; tap++)
+        if (rx_beat[first + tap] !== exp_mem[candidate * 16 + tap][41:0]) begin
+          show_beat_mismatch(candidate * 16 + tap, exp_mem[candidate * 16 + tap][41:0], rx_beat[first + tap]);
+          shown++;
+        end
+    return -1;
+  endfunction
+
+  function automatic void take_beat(input logic [41:0] beat);
+    int terminal;
+    int tap;
+    terminal = beat[40:36];
+    tap = beat[35:32];
+    if (rx_count >= MAX_BEATS) begin
+      fail("more output beats than the bench can hold");
+      return;
+    end
+
+    // Update framing
+    if (tap != rx_in_update)
+      fail($sformatf("output beat %0d: tap index %0d, expected %0d", rx_count, tap, rx_in_update));
+    if (beat[41] != (rx_in_update == 15))
+      fail($sformatf("output beat %0d: tlast %0d on tap %0d", rx_count, beat[41], rx_in_update));
+    if (rx_in_update > 0 && terminal != rx_beat[rx_count - 1][40:36])
+      fail($sformatf("output beat %0d: terminal changed inside an update", rx_count));
+
+    // Bit-exact comparison
+    if (case_active && case_exact) begin
+      if (rx_count >= exp_beats) begin
+        mismatch_count++;
+        fail($sformatf("case %s: extra output beat %0d (tuser %03h tdata %08h)", case_name, rx_count, beat[40:32], beat[31:0]));
+      end else if (beat !== exp_mem[rx_count][41:0]) begin
+        mismatch_count++;
+        if (mismatch_count == 1)
+          fail($sformatf("case %s: output beat %0d differs from the model", case_name, rx_count));
+        if (mismatch_count <= 8)
+          show_beat_mismatch(rx_count, exp_mem[rx_count][41:0], beat);
+      end
+    end
+    rx_beat[rx_count] = beat;
+    rx_count++;
+    rx_in_update++;
+
+    // Update complete
+    if (rx_in_update == 16) begin
+      rx_in_update = 0;
+      if (rx_updates < MAX_UPDATES) begin
+        rx_update_terminal[rx_updates] = terminal;
+        rx_update_cycle[rx_updates] = cycle;
+        rx_update_match[rx_updates] = rx_updates;
+        if (case_active && !case_exact)
+          rx_update_match[rx_updates] = match_update(rx_count - 16);
+        rx_updates_of[terminal]++;
+        rx_last_update_of[terminal] = rx_updates;
+        rx_updates++;
+      end
+    end
+  endfunction
+
+  function automatic void clear_receiver();
+    rx_count = 0;
+    rx_updates = 0;
+    rx_in_update = 0;
+    match_pointer = 0;
+    mismatch_count = 0;
+    for (int terminal = 0; terminal < 32; terminal++) begin
+      rx_updates_of[terminal] = 0;
+      rx_last_update_of[terminal] = -1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    logic [41:0] beat;
+    cycle = cycle + 1;
+    beat = {m_axis_coef_tlast, m_axis_coef_tuser, m_axis_coef_tdata};
+    if (core_checks_on) begin
+      if (!rst_n) begin
+        if (m_axis_coef_tvalid || m_axis_coef_tuser != '0 || m_axis_coef_tlast)
+          fail($sformatf("m_axis_coef tvalid %0d, tuser %03h, tlast %0d while rst_n is low", m_axis_coef_tvalid,
+                         m_axis_coef_tuser, m_axis_coef_tlast));
+        rx_in_update = 0;
+        held_user_last = '0;
+      end else begin
+        if (!prev_in_reset && prev_valid && !prev_ready) begin
+          if (!m_axis_coef_tvalid)
+            fail("m_axis_coef_tvalid fell before tready");
+          else if (beat !== prev_beat)
+            fail("m_axis_coef payload changed while waiting for tready");
+        end
+        if (!m_axis_coef_tvalid && {m_axis_coef_tlast, m_axis_coef_tuser} !== held_user_last)
+          fail($sformatf("m_axis_coef tuser %03h and tlast %0d changed while tvalid was low", m_axis_coef_tuser,
+                         m_axis_coef_tlast));
+        if (m_axis_coef_tvalid && m_axis_coef_tready) begin
+          take_beat(beat);
+          held_user_last = beat[41:32];
+        end
+      end
+    end
+    prev_valid = m_axis_coef_tvalid;
+    prev_ready = m_axis_coef_tready;
+    prev_beat = beat;
+    prev_in_reset = !rst_n;
+  end
+
+  // Sink
+  int sink_mode = SINK_READY;
+  longint pattern_start = 0;
+  longint pattern_length = 1;
+
+  always @(negedge clk) begin
+    longint elapsed;
+    case (sink_mode)
+      SINK_READY:   m_axis_coef_tready = 1'b1;
+      SINK_STALLED: m_axis_coef_tready = 1'b0;
+      SINK_RANDOM:  m_axis_coef_tready = 1'($urandom_range(0, 1));
+      default: begin
+        // Random at first, then one long stall, random again, and ready from the end of the stimulus
+        elapsed = cycle - pattern_start;
+        if (elapsed < pattern_length / 4)
+          m_axis_coef_tready = 1'($urandom_range(0, 1));
+        else if (elapsed < 3 * pattern_length / 4)
+          m_axis_coef_tready = 1'b0;
+        else if (elapsed < pattern_length)
+          m_axis_coef_tready = 1'($urandom_range(0, 3) != 0);
+        else
+          m_axis_coef_tready = 1'b1;
+      end
+    endcase
+  end
+
+  // APB master
+
+  bit apb_busy = 1'b0;
+  bit reset_window = 1'b0;
+  bit poll_stop = 1'b0;
+  int poll_running = 0;
+  bit poll_in_mem_cmd = 1'b0;
+  int apb_max_waits = 0;
+  logic [63:0] stim_apb_queue [$];
+
+  always @(posedge apb_pclk) begin
+    if (apb_checks_on) begin
+      if (!apb_presetn) begin
+        if (apb_pready || apb_pslverr || apb_prdata != '0)
+          fail("APB outputs not all 0 while apb_presetn is low");
+      end else begin
+        if (apb_pready && !(apb_psel && apb_penable))
+          fail("apb_pready high outside an access phase");
+        if (!apb_pready && (apb_pslverr || apb_prdata != '0))
+          fail($sformatf("apb_pslverr %0d or apb_prdata %08h outside a completing cycle", apb_pslverr, apb_prdata));
+      end
+    end
+  end
+
+  // Background traffic gives way to every other request, and nothing starts inside an APB reset window.
+  int foreground_waiting = 0;
+
+  task automatic apb_acquire(input bit background = 1'b0);
+    if (!background)
+      foreground_waiting++;
+    while (apb_busy || reset_window || (background && (foreground_waiting != 0 || stim_apb_queue.size() != 0)))
+      @(negedge apb_pclk);
+    apb_busy = 1'b1;
+    if (!background)
+      foreground_waiting--;
+  endtask
+
+  function automatic void apb_release();
+    apb_busy = 1'b0;
+  endfunction
+
+  function automatic void apb_idle_bus();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'($urandom());
+    apb_pwdata = $urandom();
+    apb_pstrb = 4'($urandom());
+  endfunction
+
+  // APB work is done by one process, so that a call only posts a request. Verilator copies a task into
+  // every place that calls it, and the bench would otherwise grow to tens of megabytes of C++.
+  localparam int KIND_TRANSFER  = 0;
+  localparam int KIND_MEM_READ  = 1;
+  localparam int KIND_MEM_WRITE = 2;
+
+  event request_event;
+  event response_event;
+  int request_kind = KIND_TRANSFER;
+  bit request_write = 1'b0;
+  logic [11:0] request_addr = '0;
+  logic [63:0] request_wdata = '0;
+  logic [3:0] request_strb = '0;
+  int request_limit = APB_WAIT_LIMIT;
+  bit request_now = 1'b0;
+  int request_check = CHECK_NONE;
+  logic [63:0] request_expected = '0;
+  string request_when = "";
+  apb_result_t response;
+  logic [63:0] response_data = '0;
+  apb_result_t transfer;
+
+  // start_now drives the setup phase at once and must be used on a falling edge of apb_pclk.
+  task automatic apb_post(input int kind, input bit write, input logic [11:0] addr, input logic [63:0] wdata,
+                          input logic [3:0] strb, input int check, input logic [63:0] expected, input string when,
+                          input int wait_limit, input bit start_now);
+    request_kind = kind;
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_strb = strb;
+    request_check = check;
+    request_expected = expected;
+    request_when = when;
+    request_limit = wait_limit;
+    request_now = start_now;
+    -> request_event;
+    @(response_event);
+  endtask
+
+  // Inputs change on the falling edge of apb_pclk, where PREADY is also sampled, so a transfer
+  // completes on the rising edge after PREADY is seen.
+  task automatic serve_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                                input bit start_now);
+    transfer.rdata = '0;
+    transfer.slverr = 1'b0;
+    transfer.aborted = 1'b0;
+    transfer.waits = 0;
+    transfer.done_time = 0.0;
+    if (!start_now)
+      @(negedge apb_pclk);
+    transfer.setup_time = $realtime;
+    if (!apb_presetn) begin
+      transfer.aborted = 1'b1;
+      return;
+    end
+
+    // Setup phase
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : $urandom();
+    apb_pstrb = write ? strb : 4'b0000;
+    apb_pprot = 3'($urandom());
+
+    // Access phase
+    @(negedge apb_pclk);
+    if (apb_presetn)
+      apb_penable = 1'b1;
+    while (apb_presetn && !apb_pready && transfer.waits < request_limit) begin
+      @(negedge apb_pclk);
+      transfer.waits++;
+    end
+    if (!apb_presetn) begin
+      transfer.aborted = 1'b1;
+      apb_idle_bus();
+      return;
+    end
+    if (!apb_pready) begin
+      fail($sformatf("access to %s: no PREADY after %0d apb_pclk cycles", reg_name(addr), request_limit));
+      transfer.aborted = 1'b1;
+      apb_idle_bus();
+      return;
+    end
+    transfer.rdata = apb_prdata;
+    transfer.slverr = apb_pslverr;
+    @(posedge apb_pclk);
+    transfer.done_time = $realtime;
+    if (!apb_presetn) begin
+      transfer.aborted = 1'b1;
+      transfer.rdata = '0;
+      transfer.slverr = 1'b0;
+    end
+    if (transfer.waits > apb_max_waits)
+      apb_max_waits = transfer.waits;
+    @(negedge apb_pclk);
+    apb_idle_bus();
+  endtask
+
+  initial begin
+    forever begin
+      @(request_event);
+      response_data = '0;
+      if (request_kind == KIND_TRANSFER) begin
+        serve_transfer(request_write, request_addr, request_wdata[31:0], request_strb, request_now);
+        response = transfer;
+        check_response();
+      end else begin
+        // MEM_CMD sequence on one word
+        serve_transfer(1'b1, REG_MEM_ADDR, request_addr, 4'hF, 1'b0);
+        if (!transfer.aborted && !transfer.slverr && request_kind == KIND_MEM_WRITE) begin
+          serve_transfer(1'b1, REG_MEM_WDATA_LO, request_wdata[31:0], 4'hF, 1'b0);
+          serve_transfer(1'b1, REG_MEM_WDATA_HI, request_wdata[63:32], 4'hF, 1'b0);
+        end
+        serve_transfer(1'b1, REG_MEM_CMD, request_kind == KIND_MEM_WRITE ? 32'd2 : 32'd1, 4'hF, 1'b0);
+        response = transfer;
+        if (!transfer.aborted && !transfer.slverr && request_kind == KIND_MEM_READ) begin
+          serve_transfer(1'b0, REG_MEM_RDATA_LO, '0, 4'h0, 1'b0);
+          response_data[31:0] = transfer.rdata;
+          serve_transfer(1'b0, REG_MEM_RDATA_HI, '0, 4'h0, 1'b0);
+          response_data[63:32] = transfer.rdata;
+        end
+        check_memory_response();
+      end
+      -> response_event;
+    end
+  end
+
+  function automatic void check_response();
+    string access;
+    access = {direction(request_write), " of ", reg_name(request_addr)};
+    case (request_check)
+      CHECK_OK, CHECK_VALUE: begin
+        if (response.aborted)
+          fail($sformatf("%s%s did not complete", request_when, access));
+        else if (response.slverr)
+          fail($sformatf("%s%s: unexpected PSLVERR", request_when, access));
+        else if (request_check == CHECK_VALUE && response.rdata !== request_expected[31:0])
+          fail($sformatf("%s%s gave %08h, expected %08h", request_when, access, response.rdata, request_expected[31:0]));
+      end
+      CHECK_ERROR:
+        if (response.aborted || !response.slverr || response.rdata !== '0)
+          fail($sformatf("%s%s gave PSLVERR %0d and PRDATA %08h, expected an error with PRDATA 0", request_when, access,
+                         response.slverr, response.rdata));
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_memory_response();
+    string access;
+    access = $sformatf("MEM_CMD %0d for memory %0d word %0d", request_kind, request_addr[10:8], request_addr[7:0]);
+    if (request_check == CHECK_NONE)
+      return;
+    if (response.aborted)
+      fail($sformatf("%s%s did not complete", request_when, access));
+    else if (response.slverr)
+      fail($sformatf("%s%s: unexpected PSLVERR", request_when, access));
+    else if (request_check == CHECK_VALUE && response_data !== request_expected)
+      fail($sformatf("%s%s gave %016h, expected %016h", request_when, access, response_data, request_expected));
+  endfunction
+
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                              input int wait_limit, output apb_result_t result, input bit start_now = 1'b0);
+    apb_post(KIND_TRANSFER, write, addr, {32'd0, wdata}, strb, CHECK_NONE, '0, "", wait_limit, start_now);
+    result = response;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                            output apb_result_t result, input bit background = 1'b0, input int wait_limit = APB_WAIT_LIMIT);
+    apb_acquire(background);
+    apb_post(KIND_TRANSFER, write, addr, {32'd0, wdata}, strb, CHECK_NONE, '0, "", wait_limit, 1'b0);
+    result = response;
+    apb_release();
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    apb_acquire();
+    apb_post(KIND_TRANSFER, 1'b1, addr, {32'd0, data}, strb, CHECK_OK, '0, "", APB_WAIT_LIMIT, 1'b0);
+    apb_release();
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    apb_acquire();
+    apb_post(KIND_TRANSFER, 1'b0, addr, '0, 4'h0, CHECK_OK, '0, "", APB_WAIT_LIMIT, 1'b0);
+    data = response.rdata;
+    apb_release();
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected, input string when);
+    apb_acquire();
+    apb_post(KIND_TRANSFER, 1'b0, addr, '0, 4'h0, CHECK_VALUE, {32'd0, expected}, {when, ": "}, APB_WAIT_LIMIT, 1'b0);
+    apb_release();
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input string when);
+    apb_acquire();
+    apb_post(KIND_TRANSFER, write, addr, {32'd0, wdata}, 4'hF, CHECK_ERROR, '0, {when, ": "}, APB_WAIT_LIMIT, 1'b0);
+    apb_release();
+  endtask
+
+  // MEM_CMD access to one word
+  function automatic logic [31:0] mem_address(input int memory, input int word);
+    return {21'd0, 3'(memory), 8'(word)};
+  endfunction
+
+  task automatic mem_write(input int memory, input int word, input logic [63:0] data);
+    apb_acquire();
+    apb_post(KIND_MEM_WRITE, 1'b1, 12'(mem_address(memory, word)), data, 4'hF, CHECK_OK, '0, "", APB_WAIT_LIMIT, 1'b0);
+    apb_release();
+  endtask
+
+  task automatic mem_read(input int memory, input int word, output logic [63:0] data);
+    apb_acquire();
+    apb_post(KIND_MEM_READ, 1'b1, 12'(mem_address(memory, word)), '0, 4'hF, CHECK_OK, '0, "", APB_WAIT_LIMIT, 1'b0);
+    data = response_data;
+    apb_release();
+  endtask
+
+  task automatic mem_check(input int memory, input int word, input logic [63:0] expected, input string when);
+    apb_acquire();
+    apb_post(KIND_MEM_READ, 1'b1, 12'(mem_address(memory, word)), '0, 4'hF, CHECK_VALUE, expected, {when, ": "},
+             APB_WAIT_LIMIT, 1'b0);
+    apb_release();
+  endtask
+
+  // Background read of one word, with ok clear when an APB reset cut it short
+  task automatic mem_read_background(input int memory, input int word, output logic [63:0] data, output bit ok);
+    apb_result_t result;
+    ok = 1'b0;
+    data = '0;
+    apb_access(1'b1, REG_MEM_ADDR, mem_address(memory, word), 4'hF, result, 1'b1);
+    if (result.aborted)
+      return;
+    poll_in_mem_cmd = 1'b1;
+    apb_access(1'b1, REG_MEM_CMD, 32'd1, 4'hF, result, 1'b1);
+    poll_in_mem_cmd = 1'b0;
+    if (result.aborted)
+      return;
+    if (result.slverr) begin
+      fail($sformatf("MEM_CMD read of memory %0d word %0d: unexpected PSLVERR", memory, word));
+      return;
+    end
+    apb_access(1'b0, REG_MEM_RDATA_LO, '0, 4'h0, result, 1'b1);
+    if (result.aborted)
+      return;
+    data[31:0] = result.rdata;
+    apb_access(1'b0, REG_MEM_RDATA_HI, '0, 4'h0, result, 1'b1);
+    if (result.aborted)
+      return;
+    data[63:32] = result.rdata;
+    ok = 1'b1;
+  endtask
+
+  // Stimulus records of kind 1 and 2 are written in order by one process.
+  initial begin
+    logic [63:0] record;
+    apb_result_t result;
+    forever begin
+      while (stim_apb_queue.size() == 0)
+        @(negedge apb_pclk);
+      record = stim_apb_queue[0];
+      apb_access(1'b1, record[63:60] == 4'd1 ? REG_CTRL : REG_NOISE_INIT, record[31:0], 4'hF, result);
+      if (result.aborted || result.slverr)
+        fail($sformatf("stimulus write of %08h to %s failed", record[31:0], reg_name(record[63:60] == 4'd1 ? REG_CTRL : REG_NOISE_INIT)));
+      else if (record[63:60] == 4'd1)
+        ctrl_shadow = record[31:0] & CTRL_MASK;
+      else
+        noise_shadow = record[31:0];
+      void'(stim_apb_queue.pop_front());
+    end
+  end
+
+  // Resets and bins
+
+  task automatic power_on_reset();
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (2) @(negedge clk);
+    core_checks_on = 1'b1;
+    apb_checks_on = 1'b1;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (6) @(negedge apb_pclk);
+    clear_receiver();
+    ctrl_shadow = CTRL_RESET;
+    noise_shadow = NOISE_INIT_RESET;
+  endtask
+
+  function automatic void drive_idle_bin();
+    s_axis_bin_tvalid = 1'b0;
+    s_axis_bin_tdata = $urandom();
+    s_axis_bin_tuser = 11'($urandom());
+  endfunction
+
+  function automatic void drive_bin(input int terminal, input int bin, input logic [31:0] data);
+    s_axis_bin_tvalid = 1'b1;
+    s_axis_bin_tuser = {5'(terminal), 6'(bin)};
+    s_axis_bin_tdata = data;
+  endfunction
+
+  // Bins first..last of a terminal, one every two cycles, with random samples
+  task automatic send_bins(input int terminal, input int first, input int last, input int skip = -1);
+    for (int bin = first; bin <= last; bin++) begin
+      @(negedge clk);
+      if (bin == skip)
+        drive_idle_bin();
+      else
+        drive_bin(terminal, bin, {16'($urandom_range(0, 16383) - 8192), 16'($urandom_range(0, 16383) - 8192)});
+      @(negedge clk);
+      drive_idle_bin();
+    end
+  endtask
+
+  task automatic play_stimulus(input int lead_cycles);
+    logic [63:0] record;
+    int gap;
+    bit bin_now;
+    stim_done = 1'b0;
+    bin_now = 1'b0;
+    for (int index = 0; index < stim_count; index++) begin
+      record = stim_mem[index];
+      gap = int'(record[59:44]) + (index == 0 ? lead_cycles : 0);
+      if (gap > 0)
+        bin_now = 1'b0;
+      repeat (gap) begin
+        @(negedge clk);
+        drive_idle_bin();
+      end
+      case (record[63:60])
+        4'd0: begin
+          if (bin_now)
+            fail($sformatf("case %s: stimulus record %0d is a second bin in one cycle", case_name, index));
+          drive_bin(record[42:38], record[37:32], record[31:0]);
+          record_cycle[index] = cycle + 1;
+          current_terminal = record[42:38];
+          bin_now = 1'b1;
+        end
+        4'd1, 4'd2:
+          stim_apb_queue.push_back(record);
+        4'd15:
+          break;
+        default:
+          fail($sformatf("case %s: stimulus record %0d has unknown kind %0d", case_name, index, record[63:60]));
+      endcase
+    end
+    @(negedge clk);
+    drive_idle_bin();
+    while (stim_apb_queue.size() != 0)
+      @(negedge clk);
+    stim_done = 1'b1;
+  endtask
+
+  // Cases
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Bursts, errors and configuration as the rules for bursts make them from the stimulus
+  function automatic void track_bursts();
+    logic [31:0] ctrl;
+    logic [31:0] noise;
+    logic [31:0] open_noise;
+    bit open;
+    int open_terminal;
+    int next_bin;
+    int terminal;
+    int bin;
+    ctrl = CTRL_RESET;
+    noise = NOISE_INIT_RESET;
+    open_noise = noise;
+    open = 1'b0;
+    open_terminal = 0;
+    next_bin = 0;
+    burst_count = 0;
+    tracked_errors = 0;
+    for (int t = 0; t < 32; t++)
+      bursts_of[t] = 0;
+    for (int index = 0; index < stim_count; index++) begin
+      case (stim_mem[index][63:60])
+        4'd1: ctrl = stim_mem[index][31:0] & CTRL_MASK;
+        4'd2: noise = stim_mem[index][31:0];
+        4'd0: begin
+          terminal = stim_mem[index][42:38];
+          bin = stim_mem[index][37:32];
+          if (open && terminal == open_terminal && bin == next_bin) begin
+            next_bin++;
+            if (next_bin == 64) begin
+              open = 1'b0;
+              if (burst_count < MAX_UPDATES) begin
+                burst_terminal[burst_count] = terminal;
+                burst_last_record[burst_count] = index;
+                burst_noise_init[burst_count] = open_noise;
+              end
+              burst_count++;
+              bursts_of[terminal]++;
+            end
+          end else begin
+            if (open)
+              tracked_errors++;
+            open = 1'b0;
+            if (bin == 0 && ctrl[0]) begin
+              open = 1'b1;
+              open_terminal = terminal;
+              next_bin = 1;
+              open_noise = noise;
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+    open_at_end = open;
+    final_ctrl = ctrl;
+    final_noise_init = noise;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (stim_mem[index])
+      stim_mem[index] = {4'd15, 60'd0};
+    foreach (exp_mem[index])
+      exp_mem[index] = '1;
+    foreach (meta_mem[index])
+      meta_mem[index] = '0;
+    if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"}) || !file_exists({folder, "meta.hex"})) begin
+      fail($sformatf("case %s: vector files missing in %s", name, folder));
+      finish_run();
+    end
+    $readmemh({folder, "stimulus.hex"}, stim_mem);
+    $readmemh({folder, "expected.hex"}, exp_mem);
+    $readmemh({folder, "meta.hex"}, meta_mem);
+    case_has_averages = file_exists({folder, "averages.hex"});
+    if (case_has_averages)
+      $readmemh({folder, "averages.hex"}, avg_mem);
+
+    // Header checks
+    stim_count = int'(meta_mem[0]);
+    exp_beats = int'(meta_mem[1]);
+    exp_updates = exp_beats / 16;
+    meta_err = meta_mem[2][31:0];
+    meta_drop = meta_mem[3][31:0];
+    meta_update = meta_mem[4][31:0];
+    meta_contract = meta_mem[5][0];
+    case_exact = meta_drop != 32'hFFFF_FFFF;
+    if (stim_count < 1 || stim_count > MAX_RECORDS || exp_beats > MAX_BEATS - 1 || exp_beats % 16 != 0) begin
+      fail($sformatf("case %s: meta.hex gives %0d records and %0d beats, which the bench cannot take", name, stim_count, exp_beats));
+      finish_run();
+    end
+    if (stim_mem[stim_count - 1][63:60] != 4'd15)
+      fail($sformatf("case %s: record %0d is not the end of the stimulus", name, stim_count - 1));
+    if (exp_mem[exp_beats] !== '1)
+      fail($sformatf("case %s: expected.hex does not end after %0d beats", name, exp_beats));
+
+    track_bursts();
+    if (tracked_errors != int'(meta_err))
+      fail($sformatf("case %s: the bench counts %0d malformed bursts in the stimulus, the model %0d", name, tracked_errors, meta_err));
+    if (case_exact && int'(meta_drop) + int'(meta_update) != burst_count)
+      fail($sformatf("case %s: %0d complete bursts, but the model gives %0d updates and %0d drops", name, burst_count, meta_update, meta_drop));
+    if (case_exact && int'(meta_update) != exp_updates)
+      fail($sformatf("case %s: meta.hex gives %0d updates, expected.hex %0d", name, meta_update, exp_updates));
+    if (case_exact)
+      $display("Case %s: %0d records, %0d bursts, %0d expected updates in order", name, stim_count, burst_count, exp_updates);
+    else
+      $display("Case %s: %0d records, %0d bursts, %0d expected updates, drops allowed", name, stim_count, burst_count,
+               exp_updates);
+  endtask
+
+  function automatic logic [31:0] averaged_terminals();
+    logic [31:0] mask;
+    mask = '0;
+    for (int terminal = 0; terminal < 32; terminal++)
+      mask[terminal] = bursts_of[terminal] != 0;
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] updated_terminals();
+    logic [31:0] mask;
+    mask = '0;
+    for (int terminal = 0; terminal < 32; terminal++)
+      mask[terminal] = rx_updates_of[terminal] != 0;
+    return mask;
+  endfunction
+
+  task automatic begin_case(input int lead_cycles);
+    clear_receiver();
+    case_active = 1'b1;
+    stim_done = 1'b0;
+    fork
+      play_stimulus(lead_cycles);
+    join_none
+  endtask
+
+  task automatic stop_pollers();
+    poll_stop = 1'b1;
+    while (poll_running != 0)
+      @(negedge apb_pclk);
+    poll_stop = 1'b0;
+  endtask
+
+  // Reads a register again when an APB reset cut the read short
+  task automatic reg_read_retry(input logic [11:0] addr, output logic [31:0] data);
+    apb_result_t result;
+    do begin
+      apb_access(1'b0, addr, '0, 4'h0, result);
+    end while (result.aborted);
+    data = result.rdata;
+    if (result.slverr)
+      fail($sformatf("read of %s: unexpected PSLVERR", reg_name(addr)));
+  endtask
+
+  // Waits until the block is idle and no beat has come for a while
+  task automatic wait_idle(input string when, input int limit_cycles = 20000);
+    logic [31:0] status;
+    int quiet;
+    int last_count;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 2) begin
+      last_count = rx_count;
+      repeat (200) @(negedge clk);
+      reg_read_retry(REG_STATUS, status);
+      if (status[3:0] == 4'd0 && rx_count == last_count)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: block not idle after %0d cycles (STATUS %08h)", when, limit_cycles, status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_case_end();
+    wait (stim_done);
+    wait_idle($sformatf("case %s", case_name));
+  endtask
+
+  // memory_checks: 0 none, 1 STATE and PRIOR, 2 also every averaging word of the case's terminals
+  task automatic check_case_end(input int memory_checks);
+    logic [31:0] value;
+    logic [63:0] data;
+    case_active = 1'b0;
+
+    // Stream
+    if (rx_in_update != 0)
+      fail($sformatf("case %s: stream ended inside an update", case_name));
+    if (case_exact) begin
+      if (rx_count != exp_beats)
+        fail($sformatf("case %s: received %0d beats, expected %0d", case_name, rx_count, exp_beats));
+    end
+    if (mismatch_count != 0)
+      fail($sformatf("case %s: %0d beats or updates differ from the model", case_name, mismatch_count));
+
+    // Counters
+    reg_check(REG_ERR_COUNT, meta_err, $sformatf("case %s", case_name));
+    reg_check(REG_UPDATE_COUNT, rx_updates, $sformatf("case %s, updates received", case_name));
+    if (case_exact) begin
+      reg_check(REG_DROP_COUNT, meta_drop, $sformatf("case %s", case_name));
+    end else begin
+      reg_read(REG_DROP_COUNT, value);
+      if (int'(value) + rx_updates != burst_count)
+        fail($sformatf("case %s: DROP_COUNT %0d and %0d updates received, for %0d bursts", case_name, value, rx_updates, burst_count));
+      $display("Case %s: %0d of %0d updates received, DROP_COUNT %0d", case_name, rx_updates, burst_count, value);
+      for (int update = 0; update < rx_updates; update++)
+        $display("  received update %0d: expected update %0d, terminal %0d", update, rx_update_match[update],
+                 rx_update_terminal[update]);
+    end
+
+    // Flags and status
+    reg_check(REG_AVG_FLAGS, averaged_terminals(), $sformatf("case %s", case_name));
+    reg_check(REG_TAPS_FLAGS, updated_terminals(), $sformatf("case %s", case_name));
+    reg_check(REG_STATUS, {27'd0, open_at_end, 4'd0}, $sformatf("case %s", case_name));
+    reg_check(REG_CTRL, final_ctrl, $sformatf("case %s", case_name));
+    reg_check(REG_NOISE_INIT, final_noise_init, $sformatf("case %s", case_name));
+    reg_read(REG_SKID_MAX, value);
+    $display("Case %s: SKID_MAX %0d", case_name, value);
+    if (value > SKID_LIMIT)
+      fail($sformatf("case %s: SKID_MAX %0d over the skid depth %0d", case_name, value, SKID_LIMIT));
+    else if (value > BACKLOG_LIMIT)
+      fail($sformatf("case %s: SKID_MAX %0d over the worst backlog %0d", case_name, value, BACKLOG_LIMIT));
+
+    if (memory_checks == 0)
+      return;
+
+    // STATE and PRIOR
+    for (int t = 0; t < 32; t++) begin
+      if (bursts_of[t] != 0) begin
+        mem_read(MEM_STATE, 2 * t, data);
+        if (data[63:32] != '0)
+          fail($sformatf("case %s: STATE word %0d reads %016h, upper half not 0", case_name, 2 * t, data));
+        if (bursts_of[t] == 1)
+          for (int burst = 0; burst < burst_count; burst++)
+            if (burst_terminal[burst] == t && data[31:0] != burst_noise_init[burst])
+              fail($sformatf("case %s: terminal %0d noise %08h after its first burst, expected NOISE_INIT %08h",
+                             case_name, t, data[31:0], burst_noise_init[burst]));
+      end
+      if (rx_updates_of[t] != 0) begin
+        mem_read(MEM_STATE, 2 * t + 1, data);
+        if (data[63:32] != '0 || data[15:6] != '0 || data[31:16] != 16'(rx_updates_of[t]))
+          fail($sformatf("case %s: terminal %0d STATE word %016h, expected count %0d", case_name, t, data, rx_updates_of[t]));
+        for (int word = 0; word < 8; word++)
+          mem_check(MEM_PRIOR, 8 * t + word, received_word(rx_last_update_of[t], word),
+                    $sformatf("case %s, terminal %0d prior taps", case_name, t));
+      end
+    end
+
+    // Averages
+    if (memory_checks < 2 || !case_has_averages)
+      return;
+    for (int t = 0; t < 32; t++)
+      if (bursts_of[t] != 0)
+        for (int word = 0; word < 32; word++)
+          mem_check(t % 4, 32 * (t / 4) + word, avg_mem[256 * (t % 4) + 32 * (t / 4) + word],
+                    $sformatf("case %s, terminal %0d averages", case_name, t));
+  endtask
+
+  // Worst latency from the last bin of a burst to tap 15 of its update, and the update interval
+  task automatic report_latency(input bit with_interval);
+    longint latency;
+    longint worst;
+    longint span;
+    longint interval;
+    worst = 0;
+    if (!case_exact || meta_drop != 0 || rx_updates != burst_count || rx_updates < 2) begin
+      fail($sformatf("case %s: updates cannot be paired with bursts for the latency", case_name));
+      return;
+    end
+    for (int update = 0; update < rx_updates; update++) begin
+      if (burst_terminal[update] != rx_update_terminal[update])
+        fail($sformatf("case %s: update %0d is for terminal %0d, burst %0d was terminal %0d", case_name, update,
+                       rx_update_terminal[update], update, burst_terminal[update]));
+      latency = rx_update_cycle[update] - record_cycle[burst_last_record[update]];
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE update_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("case %s: update latency %0d cycles over %0d", case_name, worst, LATENCY_LIMIT));
+    if (!with_interval)
+      return;
+    span = rx_update_cycle[rx_updates - 1] - rx_update_cycle[0];
+    interval = (2 * span + rx_updates - 1) / (2 * (rx_updates - 1));
+    $display("FIGURE update_interval_cycles %0d", interval);
+    if (interval > INTERVAL_LIMIT)
+      fail($sformatf("case %s: update interval %0d cycles over %0d", case_name, interval, INTERVAL_LIMIT));
+  endtask
+
+  // Case loading and checking also run in a process of their own, called from many tests
+  localparam int SERVICE_LOAD         = 0;
+  localparam int SERVICE_CHECK        = 1;
+  localparam int SERVICE_RESET_VALUES = 2;
+
+  event service_event;
+  event service_done;
+  int service_command = SERVICE_LOAD;
+  int service_level = 0;
+  string service_text = "";
+
+  task automatic call_service(input int command, input int level, input string text);
+    service_command = command;
+    service_level = level;
+    service_text = text;
+    -> service_event;
+    @(service_done);
+  endtask
+
+  initial begin
+    forever begin
+      @(service_event);
+      case (service_command)
+        SERVICE_LOAD:  load_case(service_text);
+        SERVICE_CHECK: check_case_end(service_level);
+        default:       check_reset_values(service_text);
+      endcase
+      -> service_done;
+    end
+  end
+
+  task automatic open_case(input string name);
+    call_service(SERVICE_LOAD, 0, name);
+  endtask
+
+  task automatic check_case(input int memory_checks);
+    call_service(SERVICE_CHECK, memory_checks, "");
+  endtask
+
+  task automatic expect_reset_values(input string when);
+    call_service(SERVICE_RESET_VALUES, 0, when);
+  endtask
+
+  // Background APB traffic
+
+  // PRIOR and STATE words of terminals under update, checked against the updates around the read
+  task automatic poll_prior_state();
+    logic [63:0] data;
+    bit ok;
+    bit found;
+    int terminal;
+    int word;
+    int received_before;
+    int received_after;
+    int update;
+    int count;
+    int polls;
+    poll_running++;
+    polls = 0;
+    while (!poll_stop) begin
+      if (rx_updates < exp_updates && $urandom_range(0, 2) != 0)
+        terminal = exp_mem[rx_updates * 16][40:36];
+      else
+        terminal = exp_mem[16 * $urandom_range(0, exp_updates - 1)][40:36];
+
+      // Prior taps
+      word = $urandom_range(0, 7);
+      received_before = rx_updates_of[terminal];
+      mem_read_background(MEM_PRIOR, 8 * terminal + word, data, ok);
+      received_after = rx_updates_of[terminal];
+      if (ok && received_before > 0) begin
+        found = 1'b0;
+        for (int nth = received_before - 1; nth <= received_after; nth++) begin
+          update = expected_update_of(terminal, nth);
+          if (update >= 0 && data == expected_word(update, word))
+            found = 1'b1;
+        end
+        if (!found)
+          fail($sformatf("case %s: PRIOR word %0d of terminal %0d reads %016h, which no update around the read wrote",
+                         case_name, word, terminal, data));
+      end
+
+      // Count and noise
+      received_before = rx_updates_of[terminal];
+      mem_read_background(MEM_STATE, 2 * terminal + 1, data, ok);
+      received_after = rx_updates_of[terminal];
+      count = data[31:16];
+      if (ok && received_before > 0 && (data[63:32] != '0 || data[15:6] != '0 || count < received_before || count > received_after + 1))
+        fail($sformatf("case %s: STATE word %0d reads %016h with %0d to %0d updates received", case_name,
+                       2 * terminal + 1, data, received_before, received_after));
+      received_before = rx_updates_of[terminal];
+      mem_read_background(MEM_STATE, 2 * terminal, data, ok);
+      if (ok && received_before > 0) begin
+        if (data[63:32] != '0)
+          fail($sformatf("case %s: STATE word %0d reads %016h, upper half not 0", case_name, 2 * terminal, data));
+        for (int burst = 0; burst < burst_count; burst++)
+          if (bursts_of[terminal] == 1 && burst_terminal[burst] == terminal && data[31:0] != burst_noise_init[burst])
+            fail($sformatf("case %s: terminal %0d noise reads %08h, expected %08h", case_name, terminal, data[31:0],
+                           burst_noise_init[burst]));
+      end
+      polls++;
+    end
+    $display("Polled PRIOR and STATE %0d times", polls);
+    poll_running--;
+  endtask
+
+  // MEM_CMD reads of one averaging bank, near the words that the averager is folding
+  task automatic poll_bank(input int bank);
+    apb_result_t result;
+    int terminal;
+    int commands;
+    poll_running++;
+    commands = 0;
+    while (!poll_stop) begin
+      terminal = current_terminal % 4 == bank ? current_terminal : bank;
+      apb_access(1'b1, REG_MEM_ADDR, mem_address(bank, 32 * (terminal / 4) + $urandom_range(0, 31)), 4'hF, result, 1'b1);
+      for (int repeat_count = 0; repeat_count < 6 && !poll_stop; repeat_count++) begin
+        apb_access(1'b1, REG_MEM_CMD, 32'd1, 4'hF, result, 1'b1);
+        if (result.slverr)
+          fail($sformatf("MEM_CMD read of bank %0d: unexpected PSLVERR", bank));
+        commands++;
+      end
+      apb_access(1'b0, REG_MEM_RDATA_LO, '0, 4'h0, result, 1'b1);
+    end
+    $display("Bank %0d: %0d MEM_CMD reads", bank, commands);
+    poll_running--;
+  endtask
+
+  // Runs on the model's cases
+
+  task automatic run_plain_case(input string name, input bit latency, input bit interval);
+    power_on_reset();
+    open_case(name);
+    sink_mode = SINK_READY;
+    begin_case(100);
+    wait_case_end();
+    check_case(1);
+    if (latency && meta_contract)
+      report_latency(interval);
+  endtask
+
+  task automatic test_workload();
+    power_on_reset();
+    open_case("workload");
+    if (!meta_contract || !case_exact)
+      fail("case workload must keep the input contract and give an exact order");
+    sink_mode = SINK_READY;
+    begin_case(100);
+    fork
+      poll_prior_state();
+    join_none
+    wait_case_end();
+    stop_pollers();
+    check_case(1);
+    report_latency(1'b1);
+  endtask
+
+  task automatic test_backpressure();
+    bit later_update;
+    power_on_reset();
+    open_case("backpressure");
+    pattern_start = cycle + 100;
+    pattern_length = 0;
+    for (int index = 0; index < stim_count; index++)
+      pattern_length += stim_mem[index][59:44];
+    sink_mode = SINK_PATTERN;
+    begin_case(100);
+    wait_case_end();
+    sink_mode = SINK_READY;
+    check_case(1);
+
+    // Drops must have happened, and updates after a drop must still complete
+    later_update = 1'b0;
+    for (int update = 0; update < rx_updates; update++)
+      if (rx_update_match[update] > (update == 0 ? 0 : rx_update_match[update - 1] + 1))
+        later_update = 1'b1;
+    if (rx_updates == burst_count)
+      fail("case backpressure: no update was dropped, so the stalls were too short");
+    else if (!later_update)
+      fail("case backpressure: no update completed after a dropped one");
+  endtask
+
+  task automatic test_close_bursts();
+    power_on_reset();
+    open_case("close_bursts");
+    sink_mode = SINK_READY;
+    begin_case(100);
+    wait_case_end();
+    check_case(2);
+  endtask
+
+  task automatic test_arbitration();
+    logic [31:0] value;
+    int bank;
+    power_on_reset();
+    open_case("arbitration");
+    bank = -1;
+    for (int index = 0; index < stim_count && bank < 0; index++)
+      if (stim_mem[index][63:60] == 4'd0)
+        bank = stim_mem[index][39:38];
+    for (int index = 0; index < stim_count; index++)
+      if (stim_mem[index][63:60] == 4'd0 && stim_mem[index][39:38] != 2'(bank))
+        fail($sformatf("case arbitration: record %0d is not on bank %0d", index, bank));
+    sink_mode = SINK_READY;
+    current_terminal = bank;
+    begin_case(100);
+    fork
+      poll_bank(bank);
+    join_none
+    wait_case_end();
+    stop_pollers();
+    check_case(2);
+
+    // Skid high-water mark
+    reg_read(REG_SKID_MAX, value);
+    $display("FIGURE skid_high_water %0d", value);
+    if (value > SKID_LIMIT)
+      fail($sformatf("skid high-water mark %0d over the depth %0d", value, SKID_LIMIT));
+    else if (value > BACKLOG_LIMIT)
+      fail($sformatf("skid high-water mark %0d over the worst backlog %0d", value, BACKLOG_LIMIT));
+    if (value == 0)
+      fail("SKID_MAX is 0 after three requesters met on one bank");
+    reg_write(REG_SKID_MAX, 32'hFFFF_FFFF);
+    reg_check(REG_SKID_MAX, 32'd0, "SKID_MAX after its write-clear");
+  endtask
+
+  // Register and memory access
+
+  localparam logic [11:0] REGISTER_LIST [16] = '{REG_ID, REG_CTRL, REG_NOISE_INIT, REG_STATUS, REG_ERR_COUNT,
+    REG_DROP_COUNT, REG_UPDATE_COUNT, REG_SKID_MAX, REG_AVG_FLAGS, REG_TAPS_FLAGS, REG_MEM_ADDR, REG_MEM_WDATA_LO,
+    REG_MEM_WDATA_HI, REG_MEM_CMD, REG_MEM_RDATA_LO, REG_MEM_RDATA_HI};
+
+  function automatic logic [31:0] reset_value(input logic [11:0] addr);
+    case (addr)
+      REG_ID:         return ID_VALUE;
+      REG_CTRL:       return CTRL_RESET;
+      REG_NOISE_INIT: return NOISE_INIT_RESET;
+      default:        return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] writable_bits(input logic [11:0] addr);
+    case (addr)
+      REG_CTRL:                                           return CTRL_MASK;
+      REG_MEM_ADDR:                                       return MEM_ADDR_MASK;
+      REG_NOISE_INIT, REG_MEM_WDATA_LO, REG_MEM_WDATA_HI: return 32'hFFFF_FFFF;
+      default:                                            return 32'd0;
+    endcase
+  endfunction
+
+  task automatic check_reset_values(input string when);
+    for (int index = 0; index < 16; index++)
+      reg_check(REGISTER_LIST[index], reset_value(REGISTER_LIST[index]), when);
+  endtask
+
+  function automatic logic [31:0] lane_mask(input logic [3:0] strb);
+    return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+  endfunction
+
+  // Byte lanes, patterns and random merges on one RW register
+  task automatic check_rw_register(input logic [11:0] addr, input logic [31:0] mask);
+    logic [31:0] model;
+    logic [31:0] value;
+    logic [3:0] strb;
+    string when;
+    when = $sformatf("RW test of %s", reg_name(addr));
+    reg_write(addr, 32'hFFFF_FFFF);
+    reg_check(addr, mask, when);
+    reg_write(addr, 32'h0000_0000);
+    reg_check(addr, 32'd0, when);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(addr, 32'hFFFF_FFFF, 4'(1 << lane));
+      reg_check(addr, mask & lane_mask(4'(1 << lane)), $sformatf("%s, lane %0d set", when, lane));
+      reg_write(addr, 32'h0000_0000, 4'(1 << lane));
+      reg_check(addr, 32'd0, $sformatf("%s, lane %0d cleared", when, lane));
+    end
+    reg_write(addr, 32'h5555_5555);
+    reg_check(addr, mask & 32'h5555_5555, when);
+    reg_write(addr, 32'hAAAA_AAAA);
+    reg_check(addr, mask & 32'hAAAA_AAAA, when);
+    reg_write(addr, 32'h1234_5678, 4'b0000);
+    reg_check(addr, mask & 32'hAAAA_AAAA, $sformatf("%s, no strobes", when));
+    model = mask & 32'hAAAA_AAAA;
+    for (int trial = 0; trial < 6; trial++) begin
+      value = $urandom();
+      strb = 4'($urandom());
+      reg_write(addr, value, strb);
+      model = ((model & ~lane_mask(strb)) | (value & lane_mask(strb))) & mask;
+      reg_check(addr, model, $sformatf("%s, strobes %04b", when, strb));
+    end
+  endtask
+
+  // Words of a memory that toggle every address bit
+  function automatic int pattern_word(input int memory, input int index);
+    int depth;
+    depth = memory < 5 ? 256 : 64;
+    if (index == 0)
+      return 0;
+    if (index == 1)
+      return depth - 1;
+    return (1 << (index - 2)) ^ (index % 2 == 1 ? depth - 1 : 0);
+  endfunction
+
+  function automatic int pattern_count(input int memory);
+    return memory < 5 ? 10 : 8;
+  endfunction
+
+  function automatic logic [63:0] pattern_data(input int memory, input int word, input bit inverted);
+    logic [63:0] data;
+    data = {8'(memory), 8'(word), 16'hA5C3 ^ 16'(word * 769), ~8'(memory), ~8'(word), 16'h3C5A ^ 16'(memory * 4099)};
+    return inverted ? ~data : data;
+  endfunction
+
+  task automatic check_memories();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int memory = 0; memory < 8; memory++)
+        for (int index = 0; index < pattern_count(memory); index++)
+          mem_write(memory, pattern_word(memory, index), pattern_data(memory, pattern_word(memory, index), pass[0]));
+      for (int memory = 0; memory < 8; memory++)
+        for (int index = 0; index < pattern_count(memory); index++)
+          mem_check(memory, pattern_word(memory, index), pattern_data(memory, pattern_word(memory, index), pass[0]),
+                    $sformatf("memory pattern %0d", pass));
+    end
+  endtask
+
+  // A MEM_CMD write that must be refused at once, with MEM_RDATA and the addressed word untouched
+  task automatic mem_cmd_refused(input logic [31:0] address, input logic [31:0] command, input string when, input int wait_bound);
+    apb_result_t result;
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(REG_MEM_RDATA_LO, low);
+    reg_read(REG_MEM_RDATA_HI, high);
+    reg_write(REG_MEM_ADDR, address);
+    reg_write(REG_MEM_WDATA_LO, 32'hDEAD_0000 | command[15:0]);
+    reg_write(REG_MEM_WDATA_HI, 32'hBEEF_0000 | address[15:0]);
+    apb_access(1'b1, REG_MEM_CMD, command, 4'hF, result);
+    if (result.aborted || !result.slverr)
+      fail($sformatf("%s: MEM_CMD %0h at MEM_ADDR %03h gave no PSLVERR", when, command, address));
+    if (result.waits > wait_bound)
+      fail($sformatf("%s: refused MEM_CMD took %0d wait cycles, a register access %0d", when, result.waits, wait_bound));
+    reg_check(REG_MEM_RDATA_LO, low, when);
+    reg_check(REG_MEM_RDATA_HI, high, when);
+  endtask
+
+  task automatic test_apb();
+    apb_result_t result;
+    logic [31:0] value;
+    logic [31:0] noise;
+    logic [63:0] data;
+    int register_waits;
+    power_on_reset();
+
+    // Reset values, with PADDR[1:0] and PPROT ignored
+    expect_reset_values("after reset");
+    reg_check(12'h001, ID_VALUE, "byte address 001");
+    reg_check(12'h002, ID_VALUE, "byte address 002");
+    reg_check(12'h007, CTRL_RESET, "byte address 007");
+
+    // Unmapped offsets
+    for (int index = 0; index < 11; index++) begin
+      logic [11:0] addr;
+      addr = index == 0 ? 12'h028 : index == 1 ? 12'h02C : index == 2 ? 12'h048 : index == 3 ? 12'h04C :
+             index == 4 ? 12'h080 : index == 5 ? 12'h0FC : index == 6 ? 12'h100 : index == 7 ? 12'h404 :
+             index == 8 ? 12'h808 : index == 9 ? 12'hFFC : 12'h02A;
+      reg_expect_error(1'b0, addr, '0, "unmapped read");
+      reg_expect_error(1'b1, addr, 32'hFFFF_FFFF, "unmapped write");
+    end
+    expect_reset_values("after unmapped writes");
+
+    // RW fields
+    for (int index = 1; index < 16; index++)
+      if (writable_bits(REGISTER_LIST[index]) != '0)
+        check_rw_register(REGISTER_LIST[index], writable_bits(REGISTER_LIST[index]));
+
+    // No two registers share storage
+    reg_write(REG_CTRL, 32'h0015_0561);
+    reg_write(REG_NOISE_INIT, 32'h8765_4321);
+    reg_write(REG_MEM_ADDR, 32'h0000_05A3);
+    reg_write(REG_MEM_WDATA_LO, 32'h0F1E_2D3C);
+    reg_write(REG_MEM_WDATA_HI, 32'h4B5A_6978);
+
+    // RO registers ignore writes without an error
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_AVG_FLAGS, 32'hFFFF_FFFF);
+    reg_write(REG_TAPS_FLAGS, 32'hFFFF_FFFF);
+    reg_write(REG_MEM_RDATA_LO, 32'hFFFF_FFFF);
+    reg_write(REG_MEM_RDATA_HI, 32'hFFFF_FFFF);
+    reg_check(REG_ID, ID_VALUE, "RO write");
+    reg_check(REG_STATUS, 32'd0, "RO write");
+    reg_check(REG_AVG_FLAGS, 32'd0, "RO write");
+    reg_check(REG_TAPS_FLAGS, 32'd0, "RO write");
+    reg_check(REG_MEM_RDATA_LO, 32'd0, "RO write");
+    reg_check(REG_MEM_RDATA_HI, 32'd0, "RO write");
+    reg_check(REG_MEM_CMD, 32'd0, "MEM_CMD read");
+    reg_check(REG_CTRL, 32'h0015_0561, "register aliasing");
+    reg_check(REG_NOISE_INIT, 32'h8765_4321, "register aliasing");
+    reg_check(REG_MEM_ADDR, 32'h0000_05A3, "register aliasing");
+    reg_check(REG_MEM_WDATA_LO, 32'h0F1E_2D3C, "register aliasing");
+    reg_check(REG_MEM_WDATA_HI, 32'h4B5A_6978, "register aliasing");
+
+    // Register access time, the bound for refused commands
+    register_waits = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      apb_access(1'b0, REG_ID, '0, 4'h0, result);
+      if (result.waits > register_waits)
+        register_waits = result.waits;
+    end
+
+    // All eight memories, IFFT buffers while idle
+    check_memories();
+
+    // MEM_CMD takes its value whole, whatever PSTRB
+    reg_write(REG_MEM_ADDR, mem_address(0, 16));
+    reg_write(REG_MEM_CMD, 32'd1, 4'b0000);
+    reg_check(REG_MEM_RDATA_LO, pattern_data(0, 16, 1'b1) & 32'hFFFF_FFFF, "MEM_CMD read with no strobes");
+    reg_check(REG_MEM_RDATA_HI, pattern_data(0, 16, 1'b1) >> 32, "MEM_CMD read with no strobes");
+    mem_read(MEM_STATE, 63, data);
+    reg_write(REG_MEM_WDATA_LO, 32'h0F1E_2D3C);
+    reg_write(REG_MEM_WDATA_HI, 32'h4B5A_6978);
+    reg_check(REG_MEM_RDATA_LO, data[31:0], "MEM_RDATA after a write of MEM_WDATA");
+
+    // Refused commands: bad values, then words above the depth of the 64-word memories
+    for (int index = 0; index < 5; index++)
+      mem_cmd_refused(mem_address(1, 4), index == 0 ? 32'd0 : index == 1 ? 32'd3 : index == 2 ? 32'd4 :
+                      index == 3 ? 32'h0000_0101 : 32'hFFFF_FFFF, "bad MEM_CMD value", register_waits + 1);
+    mem_check(1, 4, pattern_data(1, 4, 1'b1), "word after refused commands");
+    for (int memory = MEM_STATE; memory <= MEM_IFFT_Y; memory++) begin
+      for (int index = 0; index < 8; index++)
+        mem_cmd_refused(mem_address(memory, 64 + 63 * (index / 2)), 32'(1 + index % 2), "word above the depth",
+                        register_waits + 1);
+      for (int index = 0; index < 3; index++)
+        mem_check(memory, index == 0 ? 0 : index == 1 ? 63 : 61,
+                  pattern_data(memory, index == 0 ? 0 : index == 1 ? 63 : 61, 1'b1), "word after refused writes above the depth");
+    end
+
+    // With the sink stalled, five bursts fill the pipeline and the queue, and the fifth is dropped
+    reg_write(REG_CTRL, CTRL_RESET);
+    noise = 32'h0012_3456;
+    reg_write(REG_NOISE_INIT, noise);
+    clear_receiver();
+    sink_mode = SINK_STALLED;
+    fork
+      send_bins(9, 0, 63);
+      begin
+        repeat (40) @(negedge clk);
+        reg_check(REG_STATUS, 32'h0000_0011, "STATUS inside the first burst");
+      end
+    join
+    for (int terminal = 10; terminal <= 13; terminal++) begin
+      repeat (400 - 128) @(negedge clk);
+      send_bins(terminal, 0, 63);
+    end
+    repeat (300) @(negedge clk);
+    reg_check(REG_STATUS, 32'h0000_000B, "STATUS with the sink stalled and the queue full");
+    reg_check(REG_DROP_COUNT, 32'd1, "queue full");
+    reg_check(REG_UPDATE_COUNT, 32'd0, "sink stalled");
+    reg_check(REG_AVG_FLAGS, 32'h0000_3E00, "five bursts");
+
+    // Commands to the IFFT buffers are refused at once while an update holds them
+    for (int index = 0; index < 4; index++)
+      mem_cmd_refused(mem_address(index < 2 ? MEM_IFFT_X : MEM_IFFT_Y, index < 2 ? 5 : 40), 32'(1 + index % 2),
+                      "IFFT buffer while held", register_waits + 1);
+    reg_check(REG_STATUS, 32'h0000_000B, "STATUS after the refused IFFT accesses");
+
+    // A new burst of a queued terminal removes its update
+    send_bins(12, 0, 63);
+    repeat (100) @(negedge clk);
+    reg_check(REG_DROP_COUNT, 32'd2, "burst of a queued terminal");
+    reg_check(REG_STATUS, 32'h0000_000B, "STATUS after the queued update was replaced");
+
+    // Malformed bursts, one with a skipped bin and one cut by another terminal's bin 0 (whose burst
+    // completes and whose update meets a full queue)
+    send_bins(14, 0, 63, 5);
+    repeat (20) @(negedge clk);
+    reg_check(REG_ERR_COUNT, 32'd1, "skipped bin");
+    reg_check(REG_STATUS, 32'h0000_000B, "STATUS after a broken burst");
+    send_bins(15, 0, 20);
+    send_bins(16, 0, 63);
+    repeat (100) @(negedge clk);
+    reg_check(REG_ERR_COUNT, 32'd2, "burst cut by another terminal");
+    reg_check(REG_DROP_COUNT, 32'd3, "update onto a full queue");
+
+    // Once the sink is released, terminals 9, 10, 11 and the second burst of 12 complete
+    sink_mode = SINK_RANDOM;
+    wait_idle("after the sink was released");
+    sink_mode = SINK_READY;
+    if (rx_updates != 4 || rx_update_terminal[0] != 9 || rx_update_terminal[1] != 10 || rx_update_terminal[2] != 11 ||
+        rx_update_terminal[3] != 12)
+      fail($sformatf("expected updates of terminals 9, 10, 11, 12, received %0d updates, the first for terminal %0d",
+                     rx_updates, rx_updates > 0 ? rx_update_terminal[0] : -1));
+    reg_check(REG_STATUS, 32'd0, "STATUS when idle");
+    reg_check(REG_UPDATE_COUNT, 32'd4, "after the stall");
+    reg_check(REG_DROP_COUNT, 32'd3, "after the stall");
+    reg_check(REG_ERR_COUNT, 32'd2, "after the stall");
+    reg_check(REG_AVG_FLAGS, 32'h0001_3E00, "after the stall");
+    reg_check(REG_TAPS_FLAGS, 32'h0000_1E00, "after the stall");
+    mem_check(MEM_STATE, 2 * 13, {32'd0, noise}, "noise of a dropped update's terminal");
+    mem_check(MEM_STATE, 2 * 16, {32'd0, noise}, "noise of terminal 16");
+    for (int terminal = 9; terminal <= 12; terminal++) begin
+      mem_read(MEM_STATE, 2 * terminal + 1, data);
+      if (data[63:16] != 48'd1 || data[15:6] != '0)
+        fail($sformatf("terminal %0d STATE word %016h, expected a count of 1", terminal, data));
+      for (int word = 0; word < 8; word++)
+        mem_check(MEM_PRIOR, 8 * terminal + word, received_word(rx_last_update_of[terminal], word),
+                  $sformatf("terminal %0d prior taps", terminal));
+    end
+
+    // Write-clears, one counter at a time
+    reg_read(REG_SKID_MAX, value);
+    if (value > SKID_LIMIT)
+      fail($sformatf("SKID_MAX %0d over the skid depth", value));
+    reg_write(REG_ERR_COUNT, 32'h0000_1234);
+    reg_check(REG_ERR_COUNT, 32'd0, "ERR_COUNT write-clear");
+    reg_check(REG_DROP_COUNT, 32'd3, "ERR_COUNT write-clear");
+    reg_check(REG_UPDATE_COUNT, 32'd4, "ERR_COUNT write-clear");
+    reg_check(REG_SKID_MAX, value, "ERR_COUNT write-clear");
+    reg_write(REG_DROP_COUNT, 32'h0000_0000, 4'b0000);
+    reg_check(REG_DROP_COUNT, 32'd0, "DROP_COUNT write-clear with no strobes");
+    reg_check(REG_UPDATE_COUNT, 32'd4, "DROP_COUNT write-clear");
+    reg_check(REG_SKID_MAX, value, "DROP_COUNT write-clear");
+    reg_write(REG_UPDATE_COUNT, 32'hFFFF_FFFF);
+    reg_check(REG_UPDATE_COUNT, 32'd0, "UPDATE_COUNT write-clear");
+    reg_check(REG_SKID_MAX, value, "UPDATE_COUNT write-clear");
+    reg_write(REG_SKID_MAX, 32'h0000_0001);
+    reg_check(REG_SKID_MAX, 32'd0, "SKID_MAX write-clear");
+    reg_check(REG_AVG_FLAGS, 32'h0001_3E00, "after the write-clears");
+    reg_check(REG_TAPS_FLAGS, 32'h0000_1E00, "after the write-clears");
+    reg_check(REG_CTRL, CTRL_RESET, "after the write-clears");
+    reg_check(REG_NOISE_INIT, noise, "after the write-clears");
+
+    $display("Longest APB wait: %0d apb_pclk cycles", apb_max_waits);
+  endtask
+
+  // Resets
+
+  task automatic test_reset_core();
+    apb_result_t result;
+    realtime assert_time;
+    realtime release_time;
+    logic [31:0] value;
+    logic [63:0] data;
+    int updates_at_reset;
+    power_on_reset();
+
+    // Core reset in mid-traffic and in mid-access, with the sink stalled inside an update, a burst open
+    // and a write pending
+    reg_write(REG_CTRL, 32'h0015_0561);
+    reg_write(REG_NOISE_INIT, 32'h0000_4321);
+    clear_receiver();
+    sink_mode = SINK_READY;
+    send_bins(9, 0, 63);
+    for (int wait_cycles = 0; wait_cycles < 2000 && rx_count < 3; wait_cycles++)
+      @(negedge clk);
+    sink_mode = SINK_STALLED;
+    if (rx_count < 3)
+      fail("no output for terminal 9 within 2000 cycles");
+    fork
+      send_bins(10, 0, 63);
+    join_none
+    repeat (20) @(negedge clk);
+    apb_acquire();
+    fork
+      apb_transfer(1'b1, REG_NOISE_INIT, 32'h00AB_CDEF, 4'hF, 400, result);
+      begin
+        repeat (3) @(negedge apb_pclk);
+        if (!m_axis_coef_tvalid)
+          fail("m_axis_coef_tvalid low with the sink stalled inside an update");
+        rst_n = 1'b0;
+        assert_time = $realtime;
+        updates_at_reset = rx_updates;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    apb_release();
+    sink_mode = SINK_READY;
+    if (result.aborted || result.slverr)
+      fail("write pending across the core reset did not complete cleanly");
+    if (result.done_time > release_time)
+      $display("Core reset in mid-update; the pending write completed after the reset");
+    else
+      $display("Core reset in mid-update; the pending write completed inside the reset");
+    reg_check(REG_NOISE_INIT, result.done_time > release_time ? 32'h00AB_CDEF : NOISE_INIT_RESET, "write pending across the core reset");
+    reg_check(REG_CTRL, CTRL_RESET, "after the core reset");
+    repeat (300) @(negedge clk);
+    check_idle_after_core_reset("after the core reset in mid-traffic");
+    repeat (1200) @(negedge clk);
+    if (rx_updates != updates_at_reset || rx_in_update != 0)
+      fail("output beats after the core reset, with no burst since");
+    reg_check(REG_ERR_COUNT, 32'd0, "bins after the core reset");
+    reg_check(REG_STATUS, 32'd0, "bins after the core reset");
+    reg_check(REG_UPDATE_COUNT, 32'd0, "after the core reset");
+
+    // A memory command pending across the core reset runs on MEM_ADDR and MEM_WDATA as the reset leaves
+    // them, so it writes 0 to word 0 of AVG0. The core may also have run it once before the reset, and the
+    // memories keep that word.
+    mem_write(0, 0, 64'h0123_4567_89AB_CDEF);
+    mem_write(MEM_PRIOR, 5, 64'h1111_2222_3333_4444);
+    reg_write(REG_MEM_ADDR, mem_address(MEM_PRIOR, 5));
+    reg_write(REG_MEM_WDATA_LO, 32'h5A5A_0005);
+    reg_write(REG_MEM_WDATA_HI, 32'hA5A5_0005);
+    apb_acquire();
+    fork
+      apb_transfer(1'b1, REG_MEM_CMD, 32'd2, 4'hF, 400, result);
+      begin
+        repeat (3) @(negedge apb_pclk);
+        rst_n = 1'b0;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    apb_release();
+    repeat (4) @(negedge apb_pclk);
+    if (result.aborted || result.slverr)
+      fail("memory command pending across the core reset did not complete cleanly");
+    if (result.done_time > release_time) begin
+      mem_check(0, 0, 64'd0, "memory command completed after the core reset");
+      mem_read(MEM_PRIOR, 5, data);
+      if (data !== 64'h1111_2222_3333_4444 && data !== 64'hA5A5_0005_5A5A_0005)
+        fail($sformatf("memory command across the core reset left PRIOR word 5 at %016h", data));
+    end else begin
+      mem_check(0, 0, 64'h0123_4567_89AB_CDEF, "memory command completed inside the core reset");
+      mem_check(MEM_PRIOR, 5, 64'hA5A5_0005_5A5A_0005, "memory command completed inside the core reset");
+    end
+
+    // An access in the first apb_pclk cycle after rst_n rises is refused, and the next one works
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    apb_acquire();
+    @(negedge apb_pclk);
+    rst_n = 1'b1;
+    apb_transfer(1'b1, REG_NOISE_INIT, 32'h0000_7777, 4'hF, APB_WAIT_LIMIT, result, 1'b1);
+    if (result.aborted || !result.slverr || result.waits != 0)
+      fail($sformatf("access in the first apb_pclk cycle after rst_n rose: PSLVERR %0d after %0d waits, expected at once",
+                     result.slverr, result.waits));
+    apb_transfer(1'b0, REG_NOISE_INIT, '0, 4'h0, APB_WAIT_LIMIT, result);
+    if (result.aborted || result.slverr || result.rdata !== NOISE_INIT_RESET)
+      fail($sformatf("access just after the refused one: PSLVERR %0d, NOISE_INIT %08h", result.slverr, result.rdata));
+    apb_release();
+
+    // Stale words in memory must not leak into the first updates after reset
+    for (int word = 0; word < 8; word++) begin
+      mem_write(MEM_PRIOR, 8 * 3 + word, {$urandom(), $urandom()});
+      mem_write(MEM_PRIOR, 8 * 17 + word, {$urandom(), $urandom()});
+    end
+    mem_write(MEM_STATE, 2 * 3, {$urandom(), $urandom()});
+    mem_write(MEM_STATE, 2 * 3 + 1, {$urandom(), $urandom()});
+    mem_write(MEM_STATE, 2 * 30 + 1, {$urandom(), $urandom()});
+
+    // Bins while in reset are ignored, and the case starts on the third clk edge after rst_n rises
+    open_case("reset_repeat");
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int bin = 0; bin < 10; bin++) begin
+      @(negedge clk);
+      drive_bin(3, bin, $urandom());
+      @(negedge clk);
+      drive_idle_bin();
+    end
+    rst_n = 1'b1;
+    begin_case(2);
+    wait_case_end();
+    check_case(1);
+  endtask
+
+  task automatic check_idle_after_core_reset(input string when);
+    reg_check(REG_AVG_FLAGS, 32'd0, when);
+    reg_check(REG_TAPS_FLAGS, 32'd0, when);
+    reg_check(REG_DROP_COUNT, 32'd0, when);
+    reg_check(REG_MEM_ADDR, 32'd0, when);
+  endtask
+
+  // apb_presetn pulses while a case runs and the poller keeps the bus busy
+  int apb_resets_done = 0;
+  int apb_resets_mid_access = 0;
+  int apb_resets_mid_command = 0;
+  logic [31:0] held_wdata = '0;
+
+  task automatic apb_reset_storm(input int count);
+    apb_result_t result;
+    logic [31:0] expected;
+    logic [11:0] addr;
+    for (int pulse = 0; pulse < count; pulse++) begin
+      repeat ($urandom_range(250, 700)) @(negedge clk);
+      if (pulse % 2 == 1)
+        for (int tries = 0; tries < 2000 && !poll_in_mem_cmd; tries++)
+          @(negedge clk);
+      #($urandom_range(0, 40));
+      while (stim_apb_queue.size() != 0)
+        @(negedge clk);
+
+      // Pulse
+      reset_window = 1'b1;
+      if (apb_busy)
+        apb_resets_mid_access++;
+      if (poll_in_mem_cmd && apb_busy)
+        apb_resets_mid_command++;
+      apb_presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_resets_done++;
+      #($urandom_range(100, 180));
+      while (apb_busy)
+        @(negedge apb_pclk);
+      apb_busy = 1'b1;
+
+      // First access in the first apb_pclk cycle after the release
+      case (pulse % 3)
+        0: begin addr = REG_CTRL; expected = ctrl_shadow; end
+        1: begin addr = REG_NOISE_INIT; expected = noise_shadow; end
+        default: begin addr = REG_MEM_WDATA_LO; expected = held_wdata; end
+      endcase
+      @(negedge apb_pclk);
+      apb_presetn = 1'b1;
+      apb_transfer(1'b0, addr, '0, 4'h0, 40, result, 1'b1);
+      if (result.aborted || result.slverr || result.rdata !== expected)
+        fail($sformatf("first access after apb_presetn: %s reads %08h (PSLVERR %0d), expected %08h",
+                       reg_name(addr), result.rdata, result.slverr, expected));
+      apb_busy = 1'b0;
+      reset_window = 1'b0;
+    end
+  endtask
+
+  // Register reads during the APB resets, dropping those cut short
+  task automatic poll_registers();
+    apb_result_t result;
+    logic [63:0] data;
+    bit ok;
+    int received_before;
+    int received_after;
+    int terminal;
+    poll_running++;
+    while (!poll_stop) begin
+      case ($urandom_range(0, 3))
+        0: begin
+          received_before = rx_updates;
+          apb_access(1'b0, REG_UPDATE_COUNT, '0, 4'h0, result, 1'b1);
+          received_after = rx_updates;
+          if (!result.aborted && (result.slverr || int'(result.rdata) < received_before || int'(result.rdata) > received_after))
+            fail($sformatf("UPDATE_COUNT reads %0d with %0d to %0d updates received", result.rdata, received_before, received_after));
+        end
+        1: begin
+          apb_access(1'b0, REG_CTRL, '0, 4'h0, result, 1'b1);
+          if (!result.aborted && (result.slverr || result.rdata !== ctrl_shadow))
+            fail($sformatf("CTRL reads %08h, last written %08h", result.rdata, ctrl_shadow));
+        end
+        2: begin
+          apb_access(1'b0, REG_ERR_COUNT, '0, 4'h0, result, 1'b1);
+          if (!result.aborted && (result.slverr || result.rdata > meta_err))
+            fail($sformatf("ERR_COUNT reads %0d", result.rdata));
+        end
+        default: begin
+          terminal = current_terminal;
+          received_before = rx_updates_of[terminal];
+          mem_read_background(MEM_STATE, 2 * terminal + 1, data, ok);
+          received_after = rx_updates_of[terminal];
+          if (ok && received_before > 0 && (data[31:16] < received_before || data[31:16] > received_after + 1))
+            fail($sformatf("terminal %0d count %0d with %0d to %0d updates received", terminal, data[31:16], received_before, received_after));
+        end
+      endcase
+    end
+    poll_running--;
+  endtask
+
+  task automatic test_reset_apb();
+    apb_result_t result;
+    power_on_reset();
+    held_wdata = 32'h6C5B_4A39;
+    reg_write(REG_MEM_WDATA_LO, held_wdata);
+    reg_write(REG_MEM_WDATA_HI, 32'h1827_3645);
+
+    // Case config with APB resets throughout
+    open_case("config");
+    sink_mode = SINK_READY;
+    begin_case(100);
+    fork
+      poll_registers();
+      apb_reset_storm(12);
+    join_none
+    wait (apb_resets_done == 12 && !reset_window);
+    wait_case_end();
+    stop_pollers();
+    check_case(1);
+    reg_check(REG_MEM_WDATA_LO, held_wdata, "after the APB resets");
+    reg_check(REG_MEM_WDATA_HI, 32'h1827_3645, "after the APB resets");
+    $display("APB resets: %0d, %0d in mid-access, %0d in a memory command", apb_resets_done, apb_resets_mid_access,
+             apb_resets_mid_command);
+    if (apb_resets_mid_access == 0 || apb_resets_mid_command == 0)
+      fail("no APB reset met an access in progress");
+
+    // Configuration, counters and flags are kept
+    reg_write(REG_CTRL, 32'h0015_0561);
+    reg_write(REG_NOISE_INIT, 32'h0BAD_F00D);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (4) @(negedge apb_pclk);
+    apb_acquire();
+    apb_presetn = 1'b1;
+    apb_transfer(1'b0, REG_UPDATE_COUNT, '0, 4'h0, 40, result, 1'b1);
+    apb_release();
+    if (result.aborted || result.slverr || result.rdata !== meta_update)
+      fail($sformatf("UPDATE_COUNT in the first cycle after apb_presetn: %0d, expected %0d", result.rdata, meta_update));
+    reg_check(REG_CTRL, 32'h0015_0561, "after apb_presetn");
+    reg_check(REG_NOISE_INIT, 32'h0BAD_F00D, "after apb_presetn");
+    reg_check(REG_ERR_COUNT, meta_err, "after apb_presetn");
+    reg_check(REG_DROP_COUNT, meta_drop, "after apb_presetn");
+    reg_check(REG_AVG_FLAGS, averaged_terminals(), "after apb_presetn");
+    reg_check(REG_TAPS_FLAGS, updated_terminals(), "after apb_presetn");
+  endtask
+
+  // Each reset alone at its minimum length from a random state, then both together. rst_n falls before
+  // the first clk edge, because the RTL's assertions would otherwise judge the core's random state.
+  task automatic test_reset_min();
+    clear_receiver();
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+
+    // rst_n alone, 100 ns. A synchronized reset that starts low makes no edge, so outputs are judged
+    // only after the first clock edge in reset.
+    #1.0;
+    rst_n = 1'b0;
+    fork
+      #100.0 rst_n = 1'b1;
+    join_none
+    @(negedge clk);
+    core_checks_on = 1'b1;
+    wait (rst_n);
+
+    // apb_presetn alone, 100 ns
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    fork
+      #100.0 apb_presetn = 1'b1;
+    join_none
+    @(negedge apb_pclk);
+    apb_checks_on = 1'b1;
+    wait (apb_presetn);
+    repeat (4) @(negedge apb_pclk);
+
+    // The APB side was random while the core left reset and may have written a RW register, so only the
+    // registers that it cannot set are checked here
+    for (int index = 0; index < 16; index++)
+      if (writable_bits(REGISTER_LIST[index]) == '0 && REGISTER_LIST[index] != REG_MEM_RDATA_LO &&
+          REGISTER_LIST[index] != REG_MEM_RDATA_HI)
+        reg_check(REGISTER_LIST[index], reset_value(REGISTER_LIST[index]), "after each reset alone");
+
+    // Dirty state, then apb_presetn alone keeps it and rst_n alone clears it
+    dirty_state();
+    @(negedge clk);
+    apb_presetn = 1'b0;
+    #100.0;
+    apb_presetn = 1'b1;
+    repeat (2) @(negedge apb_pclk);
+    check_dirty_state("after apb_presetn alone");
+    @(negedge clk);
+    rst_n = 1'b0;
+    #100.0;
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+    expect_reset_values("after rst_n alone");
+
+    // Both together
+    dirty_state();
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #100.0;
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    repeat (10) @(negedge clk);
+    expect_reset_values("after both resets");
+    ctrl_shadow = CTRL_RESET;
+    noise_shadow = NOISE_INIT_RESET;
+
+    // Case reset_repeat with the sink stalled from the first tap until terminal 3's second update waits
+    // behind its first, so that the second starts as soon as the first is out
+    open_case("reset_repeat");
+    sink_mode = SINK_STALLED;
+    begin_case(100);
+    while (!m_axis_coef_tvalid)
+      @(negedge clk);
+    repeat (300) @(negedge clk);
+    sink_mode = SINK_READY;
+    wait_case_end();
+    check_case(1);
+  endtask
+
+  // Registers, counters and flags away from their reset values
+  task automatic dirty_state();
+    logic [63:0] data;
+    reg_write(REG_NOISE_INIT, 32'h0000_2000);
+    clear_receiver();
+    send_bins(2, 0, 63);
+    send_bins(7, 0, 30, 12);
+    wait_idle("dirtying the state");
+    reg_write(REG_CTRL, 32'h0015_0561);
+    reg_write(REG_MEM_WDATA_LO, 32'h1111_2222);
+    reg_write(REG_MEM_WDATA_HI, 32'h3333_4444);
+    mem_read(MEM_STATE, 2 * 2, data);
+    if (data !== 64'h0000_0000_0000_2000)
+      fail($sformatf("noise of terminal 2 reads %016h", data));
+  endtask
+
+  task automatic check_dirty_state(input string when);
+    reg_check(REG_CTRL, 32'h0015_0561, when);
+    reg_check(REG_NOISE_INIT, 32'h0000_2000, when);
+    reg_check(REG_ERR_COUNT, 32'd1, when);
+    reg_check(REG_UPDATE_COUNT, 32'd1, when);
+    reg_check(REG_AVG_FLAGS, 32'h0000_0004, when);
+    reg_check(REG_TAPS_FLAGS, 32'h0000_0004, when);
+    reg_check(REG_MEM_ADDR, mem_address(MEM_STATE, 4), when);
+    reg_check(REG_MEM_WDATA_LO, 32'h1111_2222, when);
+    reg_check(REG_MEM_WDATA_HI, 32'h3333_4444, when);
+    reg_check(REG_MEM_RDATA_LO, 32'h0000_2000, when);
+    reg_check(REG_MEM_RDATA_HI, 32'h0000_0000, when);
+  endtask
+
+  // Trial outcomes, four for rst_n (before the setup edge, after completion, completion inside the reset,
+  // completion after it) and four for apb_presetn (after completion, aborted writes that landed or did not,
+  // aborted reads)
+  int trial_outcomes [8] = '{default: 0};
+
+  // One access with a reset of one domain at a given offset from its setup phase
+  task automatic transfer_trial(input bit core_reset, input bit write, input real offset_ns);
+    apb_result_t trial;
+    apb_result_t follow;
+    realtime setup_time;
+    realtime assert_time;
+    realtime release_time;
+    realtime setup_edge;
+    logic [31:0] value;
+    string label;
+    logic [31:0] preset_noise;
+    logic [31:0] preset_ctrl;
+    logic [31:0] preset_wdata;
+    logic [31:0] new_noise;
+    preset_noise = 32'h1357_9BDF;
+    preset_ctrl = 32'h0025_0560;
+    preset_wdata = 32'h2468_ACE0;
+    new_noise = ~NOISE_INIT_RESET;
+    label = $sformatf("apb_presetn at %.2f ns into a %s", offset_ns, direction(write));
+    if (core_reset)
+      label = $sformatf("rst_n at %.2f ns into a %s", offset_ns, direction(write));
+
+    reg_write(REG_NOISE_INIT, preset_noise);
+    reg_write(REG_CTRL, preset_ctrl);
+    reg_write(REG_MEM_WDATA_LO, preset_wdata);
+
+    // Trial access and the reset
+    apb_acquire();
+    @(negedge apb_pclk);
+    setup_time = $realtime;
+    setup_edge = setup_time + 12.5;
+    follow.aborted = 1'b1;
+    fork
+      apb_transfer(write, write ? REG_NOISE_INIT : REG_CTRL, new_noise, 4'hF, 400, trial, 1'b1);
+      begin
+        #(offset_ns);
+        assert_time = $realtime;
+        if (core_reset) begin
+          rst_n = 1'b0;
+          #107.1;
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end else begin
+          apb_presetn = 1'b0;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          #100.0;
+          @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+          release_time = $realtime;
+          apb_transfer(1'b0, REG_MEM_WDATA_LO, '0, 4'h0, 40, follow, 1'b1);
+        end
+      end
+    join
+    if (core_reset)
+      repeat (4) @(negedge apb_pclk);
+    apb_release();
+
+    // Outcome
+    if (core_reset) begin
+      if (assert_time < setup_edge) begin
+        trial_outcomes[0]++;
+        if (trial.aborted || !trial.slverr || trial.rdata !== '0 || trial.waits != 0)
+          fail($sformatf("%s: PSLVERR %0d, PRDATA %08h after %0d waits, expected a refusal at once", label, trial.slverr,
+                         trial.rdata, trial.waits));
+        if (write)
+          reg_check(REG_NOISE_INIT, NOISE_INIT_RESET, label);
+      end else begin
+        if (trial.aborted || trial.slverr)
+          fail($sformatf("%s: access did not complete cleanly", label));
+        if (trial.done_time < release_time) begin
+          trial_outcomes[trial.done_time < assert_time ? 1 : 2]++;
+          if (!write && trial.rdata !== preset_ctrl)
+            fail($sformatf("%s: completed before the reset ended with %08h, expected %08h", label, trial.rdata, preset_ctrl));
+          if (write)
+            reg_check(REG_NOISE_INIT, NOISE_INIT_RESET, $sformatf("%s, completed before the reset ended", label));
+        end else begin
+          trial_outcomes[3]++;
+          if (!write && trial.rdata !== CTRL_RESET)
+            fail($sformatf("%s: completed after the reset with %08h, expected %08h", label, trial.rdata, CTRL_RESET));
+          if (write)
+            reg_check(REG_NOISE_INIT, new_noise, $sformatf("%s, completed after the reset", label));
+        end
+      end
+      reg_check(REG_CTRL, CTRL_RESET, label);
+      reg_check(REG_MEM_WDATA_LO, 32'd0, label);
+    end else begin
+      if (follow.aborted || follow.slverr || follow.rdata !== preset_wdata)
+        fail($sformatf("%s: access in the first cycle after the reset read %08h (PSLVERR %0d), expected %08h", label,
+                       follow.rdata, follow.slverr, preset_wdata));
+      if (!trial.aborted) begin
+        trial_outcomes[4]++;
+        if (trial.slverr || trial.done_time > assert_time)
+          fail($sformatf("%s: access completed across the reset", label));
+        if (!write && trial.rdata !== preset_ctrl)
+          fail($sformatf("%s: read %08h, expected %08h", label, trial.rdata, preset_ctrl));
+        if (write)
+          reg_check(REG_NOISE_INIT, new_noise, label);
+      end else if (write) begin
+        reg_read(REG_NOISE_INIT, value);
+        if (value === new_noise)
+          trial_outcomes[5]++;
+        else if (value === preset_noise)
+          trial_outcomes[6]++;
+        else
+          fail($sformatf("%s: NOISE_INIT %08h, neither the old %08h nor the new %08h", label, value, preset_noise, new_noise));
+      end else begin
+        trial_outcomes[7]++;
+      end
+      reg_check(REG_CTRL, preset_ctrl, label);
+      reg_check(REG_MEM_WDATA_LO, preset_wdata, label);
+    end
+  endtask
+
+  task automatic test_reset_transfer();
+    apb_result_t result;
+    real duration [2];
+    real step;
+    real offset;
+    int trials;
+    power_on_reset();
+
+    // Plain transfer times from the setup phase
+    for (int write = 0; write < 2; write++) begin
+      duration[write] = 0.0;
+      for (int trial = 0; trial < 4; trial++) begin
+        apb_access(write[0], write ? REG_NOISE_INIT : REG_CTRL, 32'h1357_9BDF, 4'hF, result);
+        if (result.done_time - result.setup_time > duration[write])
+          duration[write] = result.done_time - result.setup_time;
+      end
+    end
+
+    // Every offset in apb_pclk steps and in clk steps, up to past the completion
+    trials = 0;
+    for (int core_reset = 1; core_reset >= 0; core_reset--)
+      for (int write = 0; write < 2; write++)
+        for (int clock = 0; clock < 2; clock++) begin
+          step = clock == 0 ? 25.0 : clk_period_ns;
+          for (int index = 0; index * step <= duration[write] + 50.0; index++) begin
+            offset = index * step;
+            transfer_trial(core_reset[0], write[0], offset);
+            trials++;
+          end
+        end
+    $display("Reset-transfer trials: %0d, plain write %.1f ns, plain read %.1f ns", trials, duration[1], duration[0]);
+    $display("rst_n: %0d refused, %0d completed before it, %0d completed inside it, %0d completed after it",
+             trial_outcomes[0], trial_outcomes[1], trial_outcomes[2], trial_outcomes[3]);
+    $display("apb_presetn: %0d completed before it, %0d aborted writes landed, %0d did not, %0d aborted reads",
+             trial_outcomes[4], trial_outcomes[5], trial_outcomes[6], trial_outcomes[7]);
+    if (trial_outcomes[0] == 0 || trial_outcomes[1] == 0 || trial_outcomes[3] == 0 || trial_outcomes[4] == 0 ||
+        trial_outcomes[5] == 0 || trial_outcomes[6] == 0 || trial_outcomes[7] == 0)
+      fail("the offsets did not reach every outcome of a reset during a transfer");
+  endtask
+
+  // Main
+
+  localparam string TEST_NAMES [12] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer"};
+
+  int selected = -1;
+  bit test_done = 1'b0;
+
+  initial begin
+    $timeformat(-9, 2, " ns", 12);
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // Watchdogs at about three times each run's length
+    case (test_name)
+      "workload", "apb":                          watchdog_cycles = 150000;
+      "random", "close_bursts", "arbitration":    watchdog_cycles = 100000;
+      "reset_transfer":                           watchdog_cycles = 70000;
+      "backpressure", "malformed":                watchdog_cycles = 50000;
+      default:                                    watchdog_cycles = 40000;
+    endcase
+
+    for (int index = 0; index < 12; index++)
+      if (test_name == TEST_NAMES[index])
+        selected = index;
+    if (selected < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    wait (test_done);
+    repeat (10) @(negedge clk);
+    finish_run();
+  end
+
+  // One process per test, so that Verilator keeps each one a function of its own
+  initial begin
+    wait (selected == 0);
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 1);
+    run_plain_case("random", 1'b1, 1'b0);
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 2);
+    test_backpressure();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 3);
+    test_close_bursts();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 4);
+    test_arbitration();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 5);
+    run_plain_case("malformed", 1'b0, 1'b0);
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 6);
+    run_plain_case("config", 1'b1, 1'b0);
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 7);
+    test_apb();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 8);
+    test_reset_core();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 9);
+    test_reset_apb();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 10);
+    test_reset_min();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_reset_transfer();
+    test_done = 1'b1;
+  end
+
+endmodule
