@@ -53,6 +53,11 @@ low in the RTL and driven by the last flip-flop of each chain once the chains ar
 stitched, so it carries functional values in ``func`` mode. The modes are described in
 the specification, section Modes, scan and clock gating.
 
+While ``scan_en`` is high, A_MEN of every SRAM is held low, so the memories keep their
+contents and a MEM_CMD does not reach them. Every clock gate is open at the same time, so
+the core's functional state is not kept, and the core must be reset (``rst_n``) after
+``scan_en`` falls and before it is used again.
+
 
 Bin input
 =========

@@ -11,8 +11,8 @@ UPDATE_COUNT and the input contract flag, FFFFFFFF where the sink decides.
 averages.hex holds the four banks after the case, bank 0 first, with x in
 every half word that was never written.
 Cases: workload (48 bursts at 400), random, backpressure (sink stalled),
-close_bursts (128 apart), arbitration (pairs on bank 0), malformed, config and
-reset_repeat.
+queue_removal (sink stalled, a queued update removed), close_bursts (128
+apart), arbitration (pairs on bank 0), malformed, config and reset_repeat.
 """
 
 import argparse
@@ -69,6 +69,12 @@ def received(rng, channel, snr_db=20.0):
     return samples
 
 
+def stripped_to(k, h):
+    """Bin k whose preamble strip gives exactly h."""
+    a, b = model.preamble_symbol(k)
+    return a * h[0] - b * h[1], b * h[0] + a * h[1]
+
+
 def full_scale(sign):
     """Bins at the rails, so that every stripped value saturates to sign."""
     samples = []
@@ -84,9 +90,10 @@ def full_scale(sign):
 # Stimulus
 
 class Case:
-    def __init__(self, name, sink_ready=True, contract=True, drops_known=True, averages=False):
+    def __init__(self, name, sink_ready=True, contract=True, drops_known=True, averages=False, sink_stalled=False):
         self.name = name
         self.sink_ready = sink_ready
+        self.sink_stalled = sink_stalled
         self.contract = contract
         self.drops_known = drops_known
         self.averages = averages
@@ -118,7 +125,8 @@ class Case:
         if len(set(times)) != len(times):
             raise ValueError(f"{self.name}: two records in one cycle")
 
-        trainer = model.Trainer(window_taps=window_taps, sink_ready=self.sink_ready)
+        trainer = model.Trainer(window_taps=window_taps, sink_ready=self.sink_ready,
+                                sink_stalled=self.sink_stalled)
         records = []
         previous = 0
         for time, kind, payload in events:
@@ -292,6 +300,19 @@ def case_backpressure():
     return case
 
 
+def case_queue_removal():
+    """The bench stalls the sink until the stimulus is over. Terminal 20's first
+    update waits second in the queue when its next burst opens, which removes it."""
+    rng = random.Random(3103)
+    case = Case("queue_removal", contract=False, sink_stalled=True)
+    case.ctrl(0, model.make_ctrl(gain=26))
+    for n, terminal in enumerate((3, 7, 11, 20, 20)):
+        if n < 4:
+            channel = multipath_channel(rng, channel_level(rng))
+        case.burst(300 + 400 * n, terminal, received(rng, channel, rng.uniform(18, 24)))
+    return case
+
+
 def case_close_bursts():
     rng = random.Random(4004)
     case = Case("close_bursts", contract=False, drops_known=False, averages=True)
@@ -358,6 +379,13 @@ def case_malformed():
 
     for n, terminal in enumerate([6, 7, 8, 10, 2]):
         case.burst(4200 + 400 * n, terminal, samples(terminal))
+
+    # Bins 0 to 18 of an averaged terminal, then silence until a stray bin
+    # breaks the burst, so that its last record is written back with nothing
+    # else busy.
+    last = case.burst(6400, 6, samples(6), indices=list(range(19)))
+    case.bin(last + 60, 9, 30, samples(9)[30])
+    case.burst(6800, 6, samples(6))
     return case
 
 
@@ -397,7 +425,35 @@ def case_config():
     case.ctrl(4550, model.make_ctrl(gain=26))
     burst(4800, 20)
     burst(5300, 23)
+
+    # Weights at the rails put h[0] at (-32768, -32768), the only tap with
+    # |I| + |Q| = 65536, and the bins one LSB off give small taps after it in
+    # the cursor search.
+    noise, gain = 0, 28
+    case.ctrl(5450, model.make_ctrl(blend_shift=0, gain=gain))
+    case.noise_init(5530, noise)
+    averages = rail_weight_averages(noise, gain, off_bins=(5, 17, 40))
+    case.burst(5800, 24, [stripped_to(k, h) for k, h in enumerate(averages)])
     return case
+
+
+def rail_weight_averages(noise, gain, off_bins):
+    rail = (-32768, -32768)
+    saturated = (-4000, 4000)
+    off = next((-4096, q) for q in range(4095, 0, -1)
+               if model.mmse_weight((-4096, q), noise, gain) == (-32768, -32767))
+    averages = [off if k in off_bins else saturated for k in range(model.BINS)]
+    weights = [model.mmse_weight(h, noise, gain) for h in averages]
+    if weights.count(rail) != model.BINS - len(off_bins):
+        raise ValueError("rail weights: the saturated bins miss the rail")
+
+    # A search that compared 16 bits of |I| + |Q| would leave h[0] for any later nonzero
+    # tap. The search takes taps n and n + 32 together, starting with 0 and 32.
+    taps = model.ifft(weights)
+    lost = [n for n in range(1, model.BINS) if n != 32 and taps[n] != (0, 0)]
+    if taps[0] != rail or model.find_cursor(taps) != 0 or not lost:
+        raise ValueError("rail weights: no small taps beside h[0] = (-32768, -32768)")
+    return averages
 
 
 def case_reset_repeat():
@@ -411,7 +467,7 @@ def case_reset_repeat():
     return case
 
 
-CASES = [case_workload, case_random, case_backpressure, case_close_bursts,
+CASES = [case_workload, case_random, case_backpressure, case_queue_removal, case_close_bursts,
          case_arbitration, case_malformed, case_config, case_reset_repeat]
 
 

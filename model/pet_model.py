@@ -219,13 +219,16 @@ class Trainer:
 
     Every update that survives the queue rules is run in push order by
     finish(), as it would be with an always-ready sink and no full-queue drop.
+    With sink_stalled the sink takes no beat before the last input, so every
+    update after the first waits for the compounding engine meanwhile.
     """
 
-    def __init__(self, window_taps=16, sink_ready=True):
+    def __init__(self, window_taps=16, sink_ready=True, sink_stalled=False):
         if not 12 <= window_taps <= 16:
             raise ValueError("WINDOW_TAPS must be 12 to 16")
         self.window_taps = window_taps
-        self.sink_ready = sink_ready
+        self.sink_ready = sink_ready and not sink_stalled
+        self.sink_stalled = sink_stalled
 
         self.ctrl = CTRL_RESET
         self.noise_init = NOISE_INIT_RESET
@@ -329,11 +332,14 @@ class Trainer:
     # Queue timing
 
     def _schedule(self):
+        # The compounding engine is idle for the first update, which therefore
+        # lets IFFT_X go whatever the sink does.
         release = (-math.inf, -math.inf)
-        hold_max = HOLD_MAX if self.sink_ready else math.inf
-        for update in self.queue:
+        for n, update in enumerate(self.queue):
             update.start = (max(update.push[0], release[0]), max(update.push[1], release[1]))
-            release = (update.start[0] + HOLD_MIN, update.start[1] + hold_max)
+            hold_min = math.inf if self.sink_stalled and n > 0 else HOLD_MIN
+            hold_max = HOLD_MAX if self.sink_ready or n == 0 else math.inf
+            release = (update.start[0] + hold_min, update.start[1] + hold_max)
 
     def _remove_queued(self, time, terminal):
         for update in list(self.queue):

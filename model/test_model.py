@@ -374,6 +374,24 @@ def queued_update_removed():
 
 
 @test
+def stalled_sink_removal():
+    samples = samples_for(channel())
+    for stalled in (True, False):
+        trainer = m.Trainer(sink_ready=False, sink_stalled=stalled)
+        try:
+            for n, terminal in enumerate((3, 7, 11, 20, 20)):
+                feed_burst(trainer, 400 * n, terminal, samples)
+        except m.TimingRefused:
+            check(not stalled, "removal refused with the sink stalled")
+            continue
+        check(stalled, "removal accepted with a sink that may take beats")
+        trainer.finish()
+        check(trainer.drop_count == 1 and not trainer.drop_possible, "one removal, no full queue")
+        check([u.terminal for u in trainer.done] == [3, 7, 11, 20], "the second update of terminal 20 runs")
+        check(trainer.done[3].result["prior"] == m.unit_prior(), "removed update never wrote taps")
+
+
+@test
 def ambiguous_timing_refused():
     samples = samples_for(channel())
     for start in (128 + 126 + 20, 128 + 126 + 270):

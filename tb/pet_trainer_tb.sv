@@ -237,6 +237,7 @@ module pet_trainer_tb;
   logic [31:0] meta_update = '0;
   bit meta_contract = 1'b0;
   bit stim_done = 1'b1;
+  int stim_played = 0;
   int current_terminal = 0;
 
   // Bursts as the stimulus makes them
@@ -807,6 +808,7 @@ module pet_trainer_tb;
     stim_done = 1'b0;
     bin_now = 1'b0;
     for (int index = 0; index < stim_count; index++) begin
+      stim_played = index;
       record = stim_mem[index];
       gap = int'(record[59:44]) + (index == 0 ? lead_cycles : 0);
       if (gap > 0)
@@ -982,6 +984,7 @@ module pet_trainer_tb;
     clear_receiver();
     case_active = 1'b1;
     stim_done = 1'b0;
+    stim_played = 0;
     fork
       play_stimulus(lead_cycles);
     join_none
@@ -1323,6 +1326,36 @@ module pet_trainer_tb;
       fail("case backpressure: no update was dropped, so the stalls were too short");
     else if (!later_update)
       fail("case backpressure: no update completed after a dropped one");
+
+    test_queue_removal();
+  endtask
+
+  // Case queue_removal with the sink stalled until the stimulus is over. The last bin 0 meets its
+  // terminal's update second in the queue, behind one update and with two more held further on.
+  task automatic test_queue_removal();
+    int last_open;
+    power_on_reset();
+    open_case("queue_removal");
+    last_open = -1;
+    for (int index = 0; index < stim_count; index++)
+      if (stim_mem[index][63:60] == 4'd0 && stim_mem[index][37:32] == 6'd0)
+        last_open = index;
+    if (last_open < 0 || meta_drop != 32'd1)
+      fail("case queue_removal must end with a bin 0 and give one drop");
+    sink_mode = SINK_STALLED;
+    begin_case(100);
+    wait (stim_played > last_open);
+    repeat (10) @(negedge clk);
+    reg_check(REG_DROP_COUNT, meta_drop, "case queue_removal, bin 0 of a queued terminal");
+    reg_check(REG_STATUS, 32'h0000_0017, "case queue_removal, inside the last burst");
+    wait (stim_done);
+    repeat (300) @(negedge clk);
+    reg_check(REG_STATUS, 32'h0000_000B, "case queue_removal, sink stalled");
+    reg_check(REG_DROP_COUNT, meta_drop, "case queue_removal, sink stalled");
+    reg_check(REG_UPDATE_COUNT, 32'd0, "case queue_removal, sink stalled");
+    sink_mode = SINK_READY;
+    wait_case_end();
+    check_case(1);
   endtask
 
   task automatic test_close_bursts();
@@ -1487,6 +1520,55 @@ module pet_trainer_tb;
     reg_check(REG_MEM_RDATA_HI, high, when);
   endtask
 
+  // An accepted memory command right after an access that ended with PSLVERR, write and then read
+  task automatic mem_cmd_after_error(input int memory, input int word, input logic [63:0] data, input bit refused_first);
+    apb_result_t result;
+    string when;
+    when = $sformatf("MEM_CMD on memory %0d word %0d after %s", memory, word,
+                     refused_first ? "a refused MEM_CMD" : "an unmapped access");
+    reg_write(REG_MEM_ADDR, mem_address(memory, word));
+    reg_write(REG_MEM_WDATA_LO, data[31:0]);
+    reg_write(REG_MEM_WDATA_HI, data[63:32]);
+    for (int command = 2; command >= 1; command--) begin
+      if (refused_first)
+        reg_expect_error(1'b1, REG_MEM_CMD, 32'd3, when);
+      else
+        reg_expect_error(command == 2, 12'h04C, 32'd2, when);
+      apb_access(1'b1, REG_MEM_CMD, 32'(command), 4'hF, result);
+      if (result.aborted || result.slverr || result.rdata !== '0)
+        fail($sformatf("%s: command %0d gave PSLVERR %0d and PRDATA %08h", when, command, result.slverr, result.rdata));
+    end
+    reg_check(REG_MEM_RDATA_LO, data[31:0], when);
+    reg_check(REG_MEM_RDATA_HI, data[63:32], when);
+  endtask
+
+  // Memory writes with scan_en high must not land. Every clock gate is open meanwhile, so the core is
+  // reset before the words are read back.
+  task automatic check_scan_enable_writes();
+    apb_result_t result;
+    int word;
+    word = pattern_word(0, 2);
+    @(negedge clk);
+    scan_en = 1'b1;
+    for (int memory = 0; memory < 8; memory++) begin
+      apb_access(1'b1, REG_MEM_ADDR, mem_address(memory, word), 4'hF, result);
+      apb_access(1'b1, REG_MEM_WDATA_LO, ~pattern_data(memory, word, 1'b1) & 32'hFFFF_FFFF, 4'hF, result);
+      apb_access(1'b1, REG_MEM_WDATA_HI, ~pattern_data(memory, word, 1'b1) >> 32, 4'hF, result);
+      apb_access(1'b1, REG_MEM_CMD, 32'd2, 4'hF, result);
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge apb_pclk);
+    for (int memory = 0; memory < 8; memory++)
+      mem_check(memory, word, pattern_data(memory, word, 1'b1), "word written while scan_en was high");
+  endtask
+
+  bit bins_sent = 1'b0;
+
   task automatic test_apb();
     apb_result_t result;
     logic [31:0] value;
@@ -1579,19 +1661,30 @@ module pet_trainer_tb;
                   pattern_data(memory, index == 0 ? 0 : index == 1 ? 63 : 61, 1'b1), "word after refused writes above the depth");
     end
 
+    // Errors do not stick to the next memory command, on every kind of port
+    for (int index = 0; index < 8; index++)
+      mem_cmd_after_error(index < 2 ? 2 : index < 4 ? MEM_PRIOR : index < 6 ? MEM_STATE : MEM_IFFT_X, 9 + index,
+                          {32'hC0DE_0000 | 32'(index), ~32'(index)}, index[0]);
+
+    check_scan_enable_writes();
+
     // With the sink stalled, five bursts fill the pipeline and the queue, and the fifth is dropped
     reg_write(REG_CTRL, CTRL_RESET);
     noise = 32'h0012_3456;
     reg_write(REG_NOISE_INIT, noise);
     clear_receiver();
     sink_mode = SINK_STALLED;
+    // fork-join_none and a flag here: Verilator loses a fork's sync variable when it splits this task
+    bins_sent = 1'b0;
     fork
-      send_bins(9, 0, 63);
       begin
-        repeat (40) @(negedge clk);
-        reg_check(REG_STATUS, 32'h0000_0011, "STATUS inside the first burst");
+        send_bins(9, 0, 63);
+        bins_sent = 1'b1;
       end
-    join
+    join_none
+    repeat (40) @(negedge clk);
+    reg_check(REG_STATUS, 32'h0000_0011, "STATUS inside the first burst");
+    wait (bins_sent);
     for (int terminal = 10; terminal <= 13; terminal++) begin
       repeat (400 - 128) @(negedge clk);
       send_bins(terminal, 0, 63);
@@ -1608,8 +1701,18 @@ module pet_trainer_tb;
                       "IFFT buffer while held", register_waits + 1);
     reg_check(REG_STATUS, 32'h0000_000B, "STATUS after the refused IFFT accesses");
 
-    // A new burst of a queued terminal removes its update
-    send_bins(12, 0, 63);
+    // A new burst of a queued terminal removes its update at its bin 0, and its own update is queued later
+    bins_sent = 1'b0;
+    fork
+      begin
+        send_bins(12, 0, 63);
+        bins_sent = 1'b1;
+      end
+    join_none
+    repeat (10) @(negedge clk);
+    reg_check(REG_DROP_COUNT, 32'd2, "bin 0 of a queued terminal");
+    reg_check(REG_STATUS, 32'h0000_0017, "STATUS inside the burst of a queued terminal");
+    wait (bins_sent);
     repeat (100) @(negedge clk);
     reg_check(REG_DROP_COUNT, 32'd2, "burst of a queued terminal");
     reg_check(REG_STATUS, 32'h0000_000B, "STATUS after the queued update was replaced");
