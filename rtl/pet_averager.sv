@@ -277,9 +277,12 @@ module pet_averager (
 
   // Difference index: 0 even I, 1 even Q, 2 odd I, 3 odd Q
   always_comb begin
+    logic [1:0] folded;
+
+    folded = difference_tag.folded;
     for (int half = 0; half < 2; half++) begin
       for (int part = 0; part < 2; part++) begin
-        if (!difference_tag.folded[half]) begin
+        if (!folded[half]) begin
           folded_word[32 * half + 16 * (1 - part) +: 16] = difference_average[32 * half + 16 * (1 - part) +: 16];
         end else if (!difference_tag.average) begin
           folded_word[32 * half + 16 * (1 - part) +: 16] = difference_h[32 * half + 16 * (1 - part) +: 16];
@@ -431,7 +434,7 @@ module pet_averager (
         end
         JOB_WAIT: begin
           if (job_written && job_summed) begin
-            job_state <= job_average ? JOB_READ : JOB_WRITE;
+            job_state <= job_state_t'(job_average ? JOB_READ : JOB_WRITE);
           end
         end
         JOB_READ: begin
@@ -476,6 +479,32 @@ module pet_averager (
     .gated_clk   (datapath_clk)
   );
 
+  // Record assembly
+  // We write each record in its own block with a constant index, because Icarus cannot assign a member of a
+  // record selected by a variable index.
+  for (genvar index = 0; index < RECORDS; index++) begin : g_record
+    always_ff @(posedge datapath_clk) begin
+      if (folding && even_bin && fill_pointer == index) begin
+        record[index].data[31:0] <= stripped;
+        record[index].bank <= bin_terminal[1:0];
+        record[index].word <= {bin_terminal[4:2], bin_index[5:1]};
+        record[index].tag.folded <= 2'b01;
+        record[index].tag.average <= fold_average;
+        record[index].tag.shift <= fold_shift;
+        record[index].tag.first <= (bin_index == 6'd0);
+        record[index].tag.last <= 1'b0;
+      end
+      if (folding && !even_bin && fill_pointer == index) begin
+        record[index].data[63:32] <= stripped;
+        record[index].tag.folded <= 2'b11;
+        record[index].tag.last <= (bin_index == 6'd63);
+      end
+      if (difference_valid && difference_pointer == index) begin
+        record[index].data <= folded_word;
+      end
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
     // Burst configuration, captured at bin 0
     if (opening) begin
@@ -484,26 +513,6 @@ module pet_averager (
       burst_blend <= cfg_blend_shift;
       burst_gain <= cfg_gain;
       burst_noise_init <= cfg_noise_init;
-    end
-
-    // Record assembly
-    if (folding && even_bin) begin
-      record[fill_pointer].data[31:0] <= stripped;
-      record[fill_pointer].bank <= bin_terminal[1:0];
-      record[fill_pointer].word <= {bin_terminal[4:2], bin_index[5:1]};
-      record[fill_pointer].tag.folded <= 2'b01;
-      record[fill_pointer].tag.average <= fold_average;
-      record[fill_pointer].tag.shift <= fold_shift;
-      record[fill_pointer].tag.first <= (bin_index == 6'd0);
-      record[fill_pointer].tag.last <= 1'b0;
-    end
-    if (folding && !even_bin) begin
-      record[fill_pointer].data[63:32] <= stripped;
-      record[fill_pointer].tag.folded <= 2'b11;
-      record[fill_pointer].tag.last <= (bin_index == 6'd63);
-    end
-    if (difference_valid) begin
-      record[difference_pointer].data <= folded_word;
     end
 
     // Capture of the read word

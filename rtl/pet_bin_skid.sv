@@ -92,6 +92,10 @@ module pet_bin_skid #(
   end
 
   // Output register
+  logic [42:0] read_entry;
+
+  assign read_entry = storage[read_pointer];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -102,8 +106,8 @@ module pet_bin_skid #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      head_user <= storage[read_pointer][42:32];
-      head_data <= storage[read_pointer][31:0];
+      head_user <= read_entry[42:32];
+      head_data <= read_entry[31:0];
     end
   end
 

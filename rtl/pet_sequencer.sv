@@ -77,7 +77,7 @@ module pet_sequencer (
   logic start_weight_now;
   logic start_compound_now;
 
-  assign incoming = '{terminal: update_terminal, noise: update_noise, gain: update_gain, blend: update_blend};
+  assign incoming = {update_terminal, update_noise, update_gain, update_blend};
 
   // Stage hand-offs
   assign start_weight_now = entry_valid[0] & ~weight_active & ~buffers_held;

@@ -232,7 +232,7 @@ module pet_trainer #(
       .clk         (clk),
       .rst_n       (core_rst_n),
       .fold_active (fold_active[bank]),
-      .req         ({apb_bank_req[bank], weight_bank_req & (weight_bank_sel == bank), averager_bank_req[bank]}),
+      .req         ({apb_bank_req[bank], weight_bank_req & (weight_bank_sel == 2'(bank)), averager_bank_req[bank]}),
       .we          ({apb_bank_we, 1'b0, averager_bank_we}),
       .addr        ({apb_bank_addr, weight_bank_addr, averager_bank_addr}),
       .wdata       ({apb_bank_wdata, 64'd0, averager_bank_wdata}),
