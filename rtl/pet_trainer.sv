@@ -3,7 +3,7 @@
 // and streamed out. The sequencer hands each update from unit to unit, and the APB register file reaches the
 // configuration, the counters and every memory.
 module pet_trainer #(
-  parameter int WINDOW_TAPS = 16
+  parameter int WINDOW_TAPS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
