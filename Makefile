@@ -1,0 +1,43 @@
+# pet_trainer: verification, implementation and sign-off
+
+SIGNOFF_CONFIG = signoff/pet_trainer.toml
+PYTHON ?= python3
+
+.PHONY: all vectors check-vectors model-test bench mutants xcheck early check-floorplan test signoff clean
+all: place
+
+include flow/Makefile
+
+# Reference model and vectors
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+check-vectors:
+	$(PYTHON) model/gen_vectors.py --check
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Bench, coverage and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Four-state check of the control outputs after reset
+xcheck:
+	bash tests/xcheck/run.sh
+
+# Constraints and floorplan of the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/4_place.odb
+
+check-floorplan: place
+	openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# What CI runs on every landing
+test:
+	bash scripts/ci_test.sh
+
+clean: flow_clean

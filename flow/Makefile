@@ -1,0 +1,74 @@
+# Implementation flow of pet_trainer, included from the top Makefile
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+STAGE_DIR = $(PROJECT_DIR)/build/pet_trainer
+PLATFORM_COPY = $(PROJECT_DIR)/build/platform/ihp-sg13g2
+STOCK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_THREADS = 8
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(STAGE_DIR)/orfs \
+	PROJECT_DIR=$(PROJECT_DIR) \
+	RTL_DIR=$(RTL_DIR) \
+	NUM_CORES=$(FLOW_THREADS)
+ORFS_RESULTS = $(STAGE_DIR)/orfs/results/ihp-sg13g2/pet_trainer/base
+
+# Own stages run in the ORFS environment, so they see the same kit, corners and settings.
+run_stage = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) STAGE_DIR=$(STAGE_DIR)
+
+.PHONY: setup synth floorplan pdn place flow_clean
+setup: $(PLATFORM_COPY)/config.mk
+synth: $(STAGE_DIR)/1_synth.v
+floorplan: $(STAGE_DIR)/2_floorplan.odb
+pdn: $(STAGE_DIR)/3_pdn.odb
+place: $(STAGE_DIR)/4_place.odb
+
+# Content stamps
+# A stamp changes only when the content of its files does, so that a touched but unchanged file
+# starts no stage again.
+define content_stamp
+$(STAGE_DIR)/stamps/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) /dev/null > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,setup,$(FLOW_DIR)/setup/platform.tcl $(STOCK_PLATFORM)/config.mk))
+$(eval $(call content_stamp,rtl,$(sort $(wildcard $(RTL_DIR)/*.sv))))
+$(eval $(call content_stamp,settings,$(FLOW_DIR)/config.mk $(PROJECT_DIR)/constraints/func.sdc $(FLOW_DIR)/scripts/stage.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOW_DIR)/scripts/floorplan.tcl))
+$(eval $(call content_stamp,pdn,$(FLOW_DIR)/scripts/pdn.tcl))
+$(eval $(call content_stamp,place,$(FLOW_DIR)/scripts/place.tcl))
+
+.PHONY: FORCE
+FORCE:
+
+# Set-up
+$(PLATFORM_COPY)/config.mk: $(STAGE_DIR)/stamps/setup.md5
+	STOCK_PLATFORM_DIR=$(STOCK_PLATFORM) PLATFORM_DIR=$(PLATFORM_COPY) \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/setup/platform.tcl
+
+# Synthesis
+# The netlist is published only once its timing check has passed.
+$(STAGE_DIR)/1_synth.v: $(PLATFORM_COPY)/config.mk $(STAGE_DIR)/stamps/rtl.md5 $(STAGE_DIR)/stamps/settings.md5 \
+		$(FLOW_DIR)/scripts/synth_check.tcl
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	$(call run_stage,synth_check) NETLIST=$(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Own stages
+$(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/stamps/floorplan.md5 $(STAGE_DIR)/stamps/settings.md5
+	$(call run_stage,floorplan)
+
+$(STAGE_DIR)/3_pdn.odb: $(STAGE_DIR)/2_floorplan.odb $(STAGE_DIR)/stamps/pdn.md5
+	$(call run_stage,pdn)
+
+$(STAGE_DIR)/4_place.odb: $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/stamps/place.md5
+	$(call run_stage,place)
+
+flow_clean:
+	rm -rf $(STAGE_DIR) $(PLATFORM_COPY)

@@ -1,0 +1,90 @@
+# Placement of pet_trainer
+source [file join [file dirname [info script]] stage.tcl]
+
+read_db $::stage_dir/3_pdn.odb
+read_libs
+set_dont_use $::env(DONT_USE_CELLS)
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+
+# Timing repair
+# Sizing and buffering on the legal placement win back what the removed buffers of ABC and the
+# wires took from the long multiply stages. The kit has no stronger XOR, so buffering is needed.
+estimate_parasitics -placement
+set margin [expr {$::env(MARGIN_PLACE_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
+repair_timing -setup -setup_margin $margin
+
+# Rebuffer chains
+# repair_timing can string dozens of rebuffer cells in series on a side path. Every one that a
+# rebuffer cell drives goes again, which leaves one buffer where a chain was.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match *rebuffer* [[$driver getInst] getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+}
+# An empty or partly unmatched list would make remove_buffers strip every buffer.
+set cells [get_cells -quiet $chained]
+puts "place: [llength $chained] chained rebuffer cells to remove"
+if {[llength $cells] != [llength $chained]} {
+  stage_fail "only [llength $cells] of [llength $chained] chained rebuffer cells found"
+} elseif {[llength $cells]} {
+  remove_buffers {*}$cells
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $margin -skip_buffering
+}
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $::report_dir/place_check.rpt} message]} {
+  stage_fail "check_placement: $message"
+}
+
+# Checks
+estimate_parasitics -placement
+check_macros
+check_supplies all
+check_constrained place
+check_margin place margin_place $::env(MARGIN_PLACE_PCT)
+report_design_area
+save_stage_db 4_place.odb
+
+# Global route for the records
+# Metal2 and Metal3 keep most of their capacity for pin access, which halves detailed routing here.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+utl::teeStringBegin
+global_route -allow_congestion -congestion_report_file $::report_dir/place_congestion.rpt -verbose
+set log [utl::teeStringEnd]
+set out [open $::report_dir/place_global_route.rpt w]
+puts $out $log
+close $out
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+  stage_fail "no overflow total in the global route report"
+} else {
+  puts "place: global route overflow $overflow"
+}
+
+finish_stage place 4_place.odb

@@ -1,0 +1,242 @@
+# Shared steps of the own flow stages
+
+set ::stage_dir $::env(STAGE_DIR)
+set ::report_dir $::env(STAGE_DIR)/reports
+file mkdir $::report_dir
+set ::stage_failures {}
+
+proc stage_fail {message} {
+  puts "FAIL: $message"
+  lappend ::stage_failures $message
+}
+
+# Kit and SRAM views
+proc read_lefs {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+
+proc read_libs {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The functional constraints, with scan_en and test_mode left free (see the SDC). Any STA warning
+# that an object was not found fails the stage, since the constraint behind it then matches nothing.
+proc read_constraints {} {
+  set ::leave_scan_free 1
+  utl::teeStringBegin
+  set code [catch {read_sdc $::env(SDC_FILE)} message]
+  set log [utl::teeStringEnd]
+  if {$code} {
+    stage_fail "reading $::env(SDC_FILE): $message"
+  }
+  foreach line [split $log "\n"] {
+    if {[string match -nocase "*not found*" $line]} {
+      stage_fail "constraint matches nothing: $line"
+    }
+  }
+}
+
+# check_setup, except that the scan inputs and enables of scan flops may float until the chains
+# are stitched
+proc unstitched_scan_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [$pin net] ne "NULL"} {
+    return 0
+  }
+  set cell [[$pin instance] liberty_cell]
+  if {$cell eq "NULL" || [$cell test_cell] eq "NULL"} {
+    return 0
+  }
+  set port [[$cell test_cell] find_liberty_port [[$pin liberty_port] name]]
+  expr {$port ne "NULL" && [$port scan_signal_type] ne "none"}
+}
+
+proc check_constrained {stage} {
+  set file $::report_dir/${stage}_check_setup.rpt
+  set out [open $file w]
+  set unstitched 0
+  foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects [lrange $error 1 end]
+    if {[string match "*unconstrained endpoints*" [lindex $error 0]]} {
+      set open_pins {}
+      foreach name $objects {
+        if {[unstitched_scan_pin $name]} {
+          incr unstitched
+        } else {
+          lappend open_pins $name
+        }
+      }
+      set objects $open_pins
+    }
+    if {[llength $objects]} {
+      puts $out [lindex $error 0]
+      puts $out "  [join $objects "\n  "]"
+      stage_fail "[lindex $error 0] ([llength $objects]), see $file"
+    }
+  }
+  if {$unstitched} {
+    puts $out "$unstitched scan inputs and enables float until the chains are stitched"
+    puts "$stage: $unstitched scan inputs and enables float until the chains are stitched"
+  }
+  close $out
+}
+
+# Pending list: one line 'KEY reason'
+proc pending_reason {key} {
+  set path $::env(PROJECT_DIR)/signoff/pending
+  if {![file exists $path]} {
+    return ""
+  }
+  set in [open $path]
+  set lines [split [read $in] "\n"]
+  close $in
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s+(.*\S)} $line -> name reason] && $name eq $key} {
+      return $reason
+    }
+  }
+  return ""
+}
+
+# Worst setup slack at the slow corner against the stage's margin
+# Before placement the reset trees and scan_en are not buffered yet, so those stages judge the setup
+# checks of data pins and outputs alone and leave recovery to placement. A stage without a margin
+# only reports.
+proc check_margin {stage key percent {scope all}} {
+  set period [get_property [get_clocks clk] period]
+  set ::sta_recovery_removal_checks_enabled [expr {$scope eq "all"}]
+  set slack [worst_slack -corner slow -max]
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 5 -sort_by_slack]
+  set worst {}
+  foreach end [lrange $ends 0 4] {
+    set start [get_full_name [[[$end path] start_path] pin]]
+    lappend worst [format "  %-50s %-50s %8.3f" $start [get_full_name [$end pin]] [get_property $end slack]]
+  }
+  set tns [total_negative_slack -corner slow -max]
+  set file $::report_dir/${stage}_timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
+    -format full_clock_expanded > $file
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $file
+  puts [format "%s: worst setup slack %.3f ns at the slow corner (%s), TNS %.3f ns" $stage $slack \
+    [expr {$scope eq "all" ? "every check" : "recovery left out"}] $tns]
+  puts "$stage: worst paths (start, end, slack)"
+  puts [join $worst "\n"]
+  if {$percent eq ""} {
+    return
+  }
+  set margin [expr {$percent / 100.0 * $period}]
+  puts [format "%s: margin %.3f ns (%s%% of %.2f ns)" $stage $margin $percent $period]
+  if {$slack < $margin} {
+    set reason [pending_reason $key]
+    if {$reason ne ""} {
+      puts [format "%s: margin missed by %.3f ns, pending (%s): %s" $stage [expr {$margin - $slack}] $key $reason]
+    } else {
+      stage_fail [format "worst setup slack %.3f ns does not hold the margin of %.3f ns (%s)" $slack $margin $key]
+    }
+  }
+}
+
+# Macros: placed, inside the core, on the grid, R0 or MX, apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    lappend macros $inst
+    if {![$inst isFixed]} {
+      stage_fail "macro $name is not placed and fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      stage_fail "macro $name is turned [$inst getOrient]"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      stage_fail "macro $name lies off the manufacturing grid"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      stage_fail "macro $name lies outside the core"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        stage_fail "macros [$first getName] and [$second getName] overlap"
+      }
+    }
+  }
+}
+
+# Every supply pin of every instance on a supply net. With a grid (floorplan: macros only, or all),
+# each net's grid must be joined.
+proc check_supplies {with_grid} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[$mterm getName]"
+        }
+      }
+    }
+  }
+  if {$open} {
+    stage_fail "$open supply pins are not connected"
+  }
+  if {$with_grid ne "none"} {
+    set scope [expr {$with_grid eq "floorplan" ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+      if {[catch {check_power_grid -net $net {*}$scope -error_file $::report_dir/grid_$net.rpt} message]} {
+        stage_fail "power grid of $net: $message"
+      }
+    }
+  }
+}
+
+# Database out, published only when the stage has passed
+proc save_stage_db {database} {
+  write_db $::stage_dir/$database.partial
+  set ::stage_saved $database
+}
+
+proc finish_stage {stage database} {
+  if {![info exists ::stage_saved]} {
+    save_stage_db $database
+  }
+  set path $::stage_dir/$database
+  if {[llength $::stage_failures]} {
+    puts "$stage failed ([llength $::stage_failures]): the database is left in $path.partial"
+    foreach failure $::stage_failures {
+      puts "  $failure"
+    }
+    exit 1
+  }
+  file rename -force $path.partial $path
+  puts "$stage passed: $path"
+}
