@@ -113,6 +113,8 @@ module pet_compound #(
   logic [4:0]  tag_last;
   logic        blend_valid;
   logic [3:0]  blend_index;
+  logic        mixed_valid;
+  logic [3:0]  mixed_index;
 
   // Outputs i take window taps j with 0 <= i + PRE_CURSOR - j <= 15
   assign output_span = {1'b0, output_index} + 5'(PRE_CURSOR);
@@ -154,6 +156,7 @@ module pet_compound #(
       tag_first <= '0;
       tag_last <= '0;
       blend_valid <= 1'b0;
+      mixed_valid <= 1'b0;
     end else begin
       done <= busy & !done & stream_finished & prior_written & state_written;
       if (start) begin
@@ -248,6 +251,7 @@ module pet_compound #(
       tag_first <= {tag_first[2:0], mac_first};
       tag_last <= {tag_last[3:0], mac_last};
       blend_valid <= tag_valid[4] & tag_last[4];
+      mixed_valid <= blend_valid;
 
       // Results and stream
       if (start) begin
@@ -255,7 +259,7 @@ module pet_compound #(
         stream_next <= '0;
         stream_finished <= 1'b0;
       end else begin
-        if (blend_valid) begin
+        if (mixed_valid) begin
           results_ready <= results_ready + 5'd1;
         end
         if (stream_load) begin
@@ -299,6 +303,7 @@ module pet_compound #(
   logic [2:0]  window_half;
   logic [31:0] window_data;
   logic [31:0] blend_data;
+  logic [31:0] mixed_tap;
   logic [5:0]  window_tap;
 
   assign window_data = window_half[2] ? x_rdata[63:32] : x_rdata[31:0];
@@ -346,13 +351,13 @@ module pet_compound #(
 
     pet_clock_gate u_gate (
       .clk         (clk),
-      .enable      (blend_valid && blend_index == 4'(entry)),
+      .enable      (mixed_valid && mixed_index == 4'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_tap <= blend_data;
+      entry_tap <= mixed_tap;
     end
 
     assign result_taps[entry] = entry_tap;
@@ -377,13 +382,13 @@ module pet_compound #(
     end else if (prior_req && prior_gnt && !prior_we) begin
       prior_addr[2:0] <= prior_addr[2:0] + 3'd1;
     end else if (prior_write_stage) begin
-      prior_addr <= {terminal, blend_index[3:1]};
+      prior_addr <= {terminal, mixed_index[3:1]};
     end
-    if (blend_valid && !blend_index[0]) begin
-      prior_wdata[31:0] <= blend_data;
+    if (mixed_valid && !mixed_index[0]) begin
+      prior_wdata[31:0] <= mixed_tap;
     end
     if (prior_write_stage) begin
-      prior_wdata[63:32] <= blend_data;
+      prior_wdata[63:32] <= mixed_tap;
     end
     if (start) begin
       count <= 16'd1;
@@ -392,7 +397,7 @@ module pet_compound #(
     end
   end
 
-  assign prior_write_stage = blend_valid & blend_index[0];
+  assign prior_write_stage = mixed_valid & mixed_index[0];
 
   // Operands, with a unit tap at index 4 while the terminal has no taps
   logic [31:0] operand_window;
@@ -514,6 +519,12 @@ module pet_compound #(
 
   assign blend_data = {mix(convolved[31:16], blend_prior[31:16], blend), mix(convolved[15:0], blend_prior[15:0], blend)};
 
+  // Blended tap registered once before it fans out to the result array and PRIOR
+  always_ff @(posedge datapath_clk) begin
+    mixed_tap <= blend_data;
+    mixed_index <= blend_index;
+  end
+
   // Tap stream
   always_ff @(posedge datapath_clk) begin
     if (stream_load) begin
@@ -524,7 +535,7 @@ module pet_compound #(
   end
 
   // Write-back pacing
-  assert property (@(posedge clk) disable iff (!rst_n) !(blend_valid && prior_req));
+  assert property (@(posedge clk) disable iff (!rst_n) !(mixed_valid && prior_req));
   assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
 
 endmodule
