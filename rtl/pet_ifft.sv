@@ -105,26 +105,28 @@ module pet_ifft (
   logic [4:0]  write_count;
   logic [4:0]  butterfly_count;
   logic        slot;
+  logic        read_from_x;
   logic [2:0]  read_valid;
   logic [2:0]  read_second;
-  logic        high_pending;
+  logic [2:0]  read_x;
+  logic        load_first;
+  logic        select_low;
+  logic        select_high;
+  logic        select_last;
   logic        write_second;
   logic        write_enable;
   logic        stage_end;
   logic        result_valid;
   logic        result_high;
-  logic [3:0]  butterfly_valid;
-  logic [3:0]  butterfly_high;
+  logic [4:0]  butterfly_valid;
+  logic [4:0]  butterfly_high;
   logic        magnitude_valid;
   logic        magnitude_last;
   logic        pair_valid;
   logic        pair_last;
   logic        butterfly_start;
-  logic        butterfly_start_high;
 
-  assign last_stage = stage == 3'd5;
-  assign butterfly_start = (read_valid[2] & (read_second[2] | last_stage)) | high_pending;
-  assign butterfly_start_high = high_pending;
+  assign butterfly_start = select_low | select_high | select_last;
   assign write_enable = last_stage ? result_valid : ((result_valid & result_high) | write_second);
   assign stage_end = write_enable & (write_count == 5'd31);
 
@@ -133,13 +135,19 @@ module pet_ifft (
       busy <= 1'b0;
       done <= 1'b0;
       stage <= '0;
+      last_stage <= 1'b0;
+      read_from_x <= 1'b1;
       reading <= 1'b0;
       read_count <= '0;
       write_count <= '0;
       butterfly_count <= '0;
       read_valid <= '0;
       read_second <= '0;
-      high_pending <= 1'b0;
+      read_x <= '0;
+      load_first <= 1'b0;
+      select_low <= 1'b0;
+      select_high <= 1'b0;
+      select_last <= 1'b0;
       butterfly_valid <= '0;
       butterfly_high <= '0;
       result_valid <= 1'b0;
@@ -160,6 +168,8 @@ module pet_ifft (
       // Reads, one stage after the other
       if (start) begin
         stage <= '0;
+        last_stage <= 1'b0;
+        read_from_x <= 1'b1;
         reading <= 1'b1;
         read_count <= '0;
       end else if (reading) begin
@@ -169,22 +179,30 @@ module pet_ifft (
         end
       end else if (stage_end && !last_stage) begin
         stage <= stage + 3'd1;
+        last_stage <= stage == 3'd4;
+        read_from_x <= stage[0];
         reading <= 1'b1;
       end
       read_valid <= {read_valid[1:0], reading};
       read_second <= {read_second[1:0], read_count[0]};
+      read_x <= {read_x[1:0], read_from_x};
+
+      // Operand selects, decoded a cycle ahead of their read data
+      load_first <= read_valid[1] & !read_second[1] & !last_stage;
+      select_low <= read_valid[1] & read_second[1] & !last_stage;
+      select_high <= select_low;
+      select_last <= read_valid[1] & last_stage;
 
       // Butterflies
-      high_pending <= read_valid[2] & read_second[2] & !last_stage;
       if (start) begin
         butterfly_count <= '0;
       end else if (butterfly_start) begin
         butterfly_count <= butterfly_count + 5'd1;
       end
-      butterfly_valid <= {butterfly_valid[2:0], butterfly_start};
-      butterfly_high <= {butterfly_high[2:0], butterfly_start_high};
-      result_valid <= butterfly_valid[3];
-      result_high <= butterfly_high[3];
+      butterfly_valid <= {butterfly_valid[3:0], butterfly_start};
+      butterfly_high <= {butterfly_high[3:0], select_high};
+      result_valid <= butterfly_valid[4];
+      result_high <= butterfly_high[4];
 
       // Writes, in read order
       write_second <= result_valid & result_high & !last_stage;
@@ -212,51 +230,41 @@ module pet_ifft (
   logic [5:0]  read_address;
   logic [5:0]  write_address;
   logic [63:0] write_data;
-  logic        read_from_x;
   logic [63:0] read_data;
 
   assign read_address = {slot, word_order(stage, read_count)};
   assign write_address = {slot, word_order(stage, write_count)};
-  assign read_from_x = !stage[0];
-  assign read_data = read_from_x ? x_mem_rdata : y_mem_rdata;
+  assign read_data = read_x[2] ? x_mem_rdata : y_mem_rdata;
 
   // Butterfly operands
+  // The operands are registered, and every select ahead of them comes straight from a flip-flop, so the sums and
+  // differences start from flip-flops and the stage counter never reaches the read-data mux.
   logic [63:0] first_word;
   logic [31:0] second_high;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
 
-  always_comb begin
-    if (last_stage) begin
-      operand_a = read_data[31:0];
-      operand_b = read_data[63:32];
-    end else if (high_pending) begin
-      operand_a = first_word[63:32];
-      operand_b = second_high;
-    end else begin
-      operand_a = first_word[31:0];
-      operand_b = read_data[31:0];
-    end
-  end
-
   always_ff @(posedge datapath_clk) begin
-    if (read_valid[2] && !read_second[2]) begin
+    if (load_first) begin
       first_word <= read_data;
     end
     second_high <= read_data[63:32];
+    operand_a <= ({32{select_last}} & read_data[31:0]) | ({32{select_low}} & first_word[31:0]) | ({32{select_high}} & first_word[63:32]);
+    operand_b <= ({32{select_last}} & read_data[63:32]) | ({32{select_low}} & read_data[31:0]) | ({32{select_high}} & second_high);
   end
 
-  // Twiddle index (position mod span) << stage. Butterfly k works on pair k / 2, on its high half when k is odd.
+  // Twiddle index (position mod span) << stage, registered with the operands. Butterfly k works on pair k / 2, on its
+  // high half when k is odd.
   logic [4:0] twiddle_index;
 
-  always_comb begin
+  always_ff @(posedge datapath_clk) begin
     case (stage)
-      3'd0: twiddle_index = butterfly_count;
-      3'd1: twiddle_index = {butterfly_count[3:1], butterfly_count[0], 1'b0};
-      3'd2: twiddle_index = {butterfly_count[2:1], butterfly_count[0], 2'd0};
-      3'd3: twiddle_index = {butterfly_count[1], butterfly_count[0], 3'd0};
-      3'd4: twiddle_index = {butterfly_count[0], 4'd0};
-      default: twiddle_index = '0;
+      3'd0: twiddle_index <= butterfly_count;
+      3'd1: twiddle_index <= {butterfly_count[3:1], butterfly_count[0], 1'b0};
+      3'd2: twiddle_index <= {butterfly_count[2:1], butterfly_count[0], 2'd0};
+      3'd3: twiddle_index <= {butterfly_count[1], butterfly_count[0], 3'd0};
+      3'd4: twiddle_index <= {butterfly_count[0], 4'd0};
+      default: twiddle_index <= '0;
     endcase
   end
 
