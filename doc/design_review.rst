@@ -7,7 +7,7 @@ below is a concrete case worked through the plan until it failed. Findings R1 to
 come from the architecture review, and C1 to C4 from a second review of the plan after
 the first fixes. Severity is serious (S) or minor (M). Each fix is now part of the
 specification or the interface specification. Bench runs are named by their plusargs,
-and flow runs by their stage.
+and flow runs by their stage or their name in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ and flow runs by their stage.
        averages flag at a complete burst, and the compounding engine sets the taps flag
        at its write-back.
      - ``+test=reset_core`` (one terminal repeating at 400 from reset),
-       ``+test=reset_min`` (random start state, RTL and netlist)
+       ``+test=reset_min`` (each reset at its minimum length from a random start state)
    * - R2
      - S
      - Two bursts 128 to 136 cycles apart. The second update waits for IFFT_X and
@@ -47,10 +47,9 @@ and flow runs by their stage.
        further behind for as long as the weight pipeline reads, and up to 6 bins pile
        up, more than a skid buffer sized for one wait holds.
      - While the averager folds a burst into a bank, that bank grants the weight
-       pipeline at most once in three cycles. The skid depth (8) is derived from the
-       worst backlog under that throttle.
-     - ``+test=arbitration`` (skid high-water figure against the depth, two-access
-       assertions at requester and bank)
+       pipeline at most once in three cycles. The skid depth (8) covers the worst fill
+       under that throttle.
+     - ``+test=arbitration`` (skid high-water figure against the depth)
    * - R4
      - S
      - A reset of one domain cleared registers that the other domain was sampling.
@@ -79,14 +78,16 @@ and flow runs by their stage.
      - Four rows of two macros with two logic bands. All four banks face band A, so no
        averaging bus crosses a row. The specification counts the nets through each row
        against its tracks.
-     - Placement global route (overflow map), full-pass global route
+     - Placement global route (no overflow in runs P2 and P3), full-pass global route
+       (not yet run)
    * - R7
      - M
      - IFFT_X and IFFT_Y had no test path (BIST tied off, no APB access, disabled in
        shift), so a stuck bit would corrupt every transform unseen.
      - APB indirect access to all eight memories, the IFFT buffers while the pipeline
        is idle.
-     - ``+test=apb`` (all eight memories with patterns)
+     - ``+test=apb`` (all eight memories with patterns, no write landing while
+       ``scan_en`` holds A_MEN low)
    * - R8
      - M
      - Stitching by location could end the APB chain on a synchronizer's first stage
@@ -101,7 +102,8 @@ and flow runs by their stage.
        back deadlocks after a dropped update, which never writes back.
      - The compounding engine takes updates in order and waits only for its own
        previous write-back. A dropped update never reaches it.
-     - ``+test=backpressure`` (drops, then later updates complete)
+     - ``+test=backpressure`` (drops, then later updates complete, and its
+       queue_removal case for an update removed by its terminal's next burst)
    * - R10
      - M
      - STATE had three users and no port. The compounding engine's write-back and the
@@ -117,8 +119,8 @@ and flow runs by their stage.
      - IFFT_X was said to be busy about 330 cycles per update, but holding it from the
        weight start made it 337 to 392 of the 400.
      - The specification derives the occupancy step by step, from the weight start to
-       the end of the window read: 355 cycles, within the 390 that the input contract
-       leaves between updates.
+       the end of the window read: 360 cycles as built, within the 382 that the input
+       contract leaves between updates.
      - ``+test=workload`` (interval figure at 400)
    * - C1
      - S
@@ -127,7 +129,7 @@ and flow runs by their stage.
        updates 136 cycles apart, and the second misses the 720 limit while waiting for
        IFFT_X.
      - Every bin of a burst must arrive within 136 cycles of its bin 0 (126 at the peak
-       rate and 10 for gaps), so updates are queued at least 390 cycles apart.
+       rate and 10 for gaps), so updates are queued at least 382 cycles apart.
      - ``+test=random`` (random gaps within the bound), ``+test=workload``
    * - C2
      - S
@@ -156,4 +158,5 @@ and flow runs by their stage.
        more than two accesses of others.
      - While the weight pipeline requests and is throttled, the pointer stays on it,
        so it wins in the first cycle it is eligible again.
-     - ``+test=arbitration`` (two-access assertions at requester and bank)
+     - The assertion in ``pet_bank_port`` and the requesters' own wait assertions,
+       exercised by ``+test=arbitration``

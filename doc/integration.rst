@@ -4,9 +4,9 @@ Integration notes
 
 The pre-equalizer trainer is delivered as one hard block, ``pet_trainer``, hardened flat
 on IHP SG13G2 with eight SRAM macros inside. Its outline is a 1.5:1 landscape rectangle,
-fixed at RTL freeze. Bins come in on the west edge from the receive FFT, taps leave on
-the east edge towards the pre-equalizer, and APB, clocks, resets and scan are on the
-south edge.
+fixed at RTL freeze, with the size given in the specification, section Floorplan. Bins
+come in on the west edge from the receive FFT, taps leave on the east edge towards the
+pre-equalizer, and APB, clocks, resets and scan are on the south edge.
 
 
 Views

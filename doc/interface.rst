@@ -13,8 +13,8 @@ burst rules and the input contract are in the specification.
 Ports
 =====
 
-The ports are listed in the order of the module header of ``pet_trainer``, which has no
-parameters overridden at the top.
+The ports are listed in the order of the module header of ``pet_trainer``. Its one
+parameter, WINDOW_TAPS, changes no port and is left at its default.
 
 ======================  ===  =====  ============  ========================================================
 Port                    Dir  Width  Clock         Meaning
@@ -190,9 +190,10 @@ DROP_COUNT    an update is pushed onto a full queue, or a queued update is  stay
 UPDATE_COUNT  an update's tap 15 is accepted                                wraps to 0
 ============  ============================================================  ==========
 
-SKID_MAX holds the highest fill of the skid buffer seen since it was last cleared, 0 to
-8. A write of any value to one of the three counters clears it to 0, whatever PSTRB. A
-write to SKID_MAX restarts it from the fill in that cycle, which is 0 while no bins wait.
+SKID_MAX holds the highest fill of the skid buffer seen since it was last cleared, its
+output register included, 0 to 9. A write of any value to one of the three counters
+clears it to 0, whatever PSTRB. A write to SKID_MAX restarts it from the fill in that
+cycle, which is 0 while no bins wait.
 All four are cleared by the core reset and kept through an APB reset.
 
 
@@ -221,8 +222,10 @@ A write to MEM_CMD starts a command, which takes PWDATA whole, whatever PSTRB.
 * 1 reads the word at MEM_ADDR into MEM_RDATA_HI and MEM_RDATA_LO.
 * 2 writes MEM_WDATA_HI and MEM_WDATA_LO to the word at MEM_ADDR.
 
-The APB write completes only after the memory access is done, so a read of MEM_RDATA
-after it returns the new data. A read of MEM_CMD returns 0 without an error.
+The APB write completes when the command is done. A write command is done when the
+memory port grants it, and a read command when the word is in MEM_RDATA_HI and
+MEM_RDATA_LO, so a read of MEM_RDATA after it returns the new data. A read of MEM_CMD
+returns 0 without an error.
 
 A command completes with PSLVERR, no memory access and MEM_RDATA unchanged when:
 
@@ -253,11 +256,45 @@ APB inputs                                       accesses served by the APB side
 While the core is in reset, as the APB side sees it, an access completes in its first
 access-phase cycle with PSLVERR = 1, PRDATA = 0 and no effect. The APB side sees the core
 in reset from the fall of ``rst_n`` until the second ``apb_pclk`` edge after ``rst_n``
-rises, or the third when ``rst_n`` rises close to an edge. An access that was pending
-when either reset was asserted completes whole or not at all, as the specification
-gives in section Resets. After ``apb_presetn`` rises, the APB side serves the first access
-normally, holding PREADY low until it has left reset and performed the access. The
-minimum length of each reset is given in the specification, section Resets.
+rises, or the third when ``rst_n`` rises close to an edge. After ``apb_presetn`` rises,
+the APB side serves the first access normally, holding PREADY low until it has left
+reset and performed the access. The minimum length of each reset is given in the
+specification, section Resets.
+
+Accesses caught by a reset
+--------------------------
+
+Each APB access crosses into the core by a four-phase request and acknowledge, and a
+reset never tears it (the specification, section Resets). A register write can land
+twice, though, and a memory command can run twice. The outcome depends on how far the
+access has got.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset, and where the access is
+     - Outcome
+   * - ``rst_n`` before the core has acknowledged
+     - The APB side keeps waiting with PREADY low. After the core reset the core performs
+       the access on its reset register values and acknowledges. A MEM_CMD then runs on
+       MEM_ADDR and MEM_WDATA as reset, that is on word 0 of AVG0 with write data 0.
+   * - ``rst_n`` after the core has acknowledged, before the APB side has seen the
+       acknowledge
+     - The APB side takes the acknowledge only while the core is out of reset, so it keeps
+       waiting, and the core performs the access again after the reset. A register write
+       lands twice, with the reset value in between, and a MEM_CMD runs twice, the second
+       time on the reset values as above.
+   * - ``apb_presetn`` before the core has seen the request
+     - The APB side drops its request and PREADY, and the access does not happen.
+   * - ``apb_presetn`` while the core performs the access
+     - The APB side drops its request and PREADY. The core raises the acknowledge as soon
+       as it sees the request drop, holds it until the access ends, and completes the
+       access whole. After ``apb_presetn`` rises, the APB side starts no new request until
+       it has seen the acknowledge low (its acknowledge synchronizer resets to 1), so the
+       holding registers never change under a running access.
+
+Software should not reset the core under a pending memory command.
 
 
 Requests that meet

@@ -5,12 +5,12 @@ Pre-equalizer trainer: specification
 The trainer turns the preambles that each terminal sends into new taps for that
 terminal's transmit pre-equalizer. For each burst of 64 preamble bins it updates the
 terminal's channel average and noise estimate, computes MMSE weights, transforms them
-into 64 time-domain taps, keeps a 16-tap window around the cursor, compounds the window
-with the taps that the terminal already uses, and streams the blended taps out. It
-serves 32 terminals at a sustained rate of one update every 400 cycles of a 140 MHz
-clock. The block is built on IHP SG13G2 with eight single-port SRAMs, hardened flat as
-one level named ``pet_trainer``, and handed to chip integration as an abstract and a
-timing model.
+into 64 time-domain taps, keeps a window of 12 taps around the cursor, compounds the
+window with the 16 taps that the terminal already uses, and streams the blended taps
+out. It serves 32 terminals at a sustained rate of one update every 400 cycles of a
+140 MHz clock. The block is built on IHP SG13G2 with eight single-port SRAMs, hardened
+flat as one level named ``pet_trainer``, and handed to chip integration as an abstract
+and a timing model.
 
 What is seen at the ports and registers is specified in the interface specification.
 The integration notes give the block's views, pins, supplies and port budgets.
@@ -32,18 +32,19 @@ For each bin pair it reads one word of AVG1, folds both bins into the running av
 and writes the word back. Along the way it sums the power of the difference between
 each new bin and the old average. When bin 63 has been folded, the averager writes the
 new noise estimate to STATE word 26, sets the averages flag and pushes an update for
-terminal 13 into the update queue, about 12 cycles after the last bin.
+terminal 13 into the update queue, 23 cycles after the last bin at the pins (15 on the
+terminal's first burst, which has no noise estimate to update).
 
 The weight pipeline takes the update, reads the 32 words of averages back and computes
 one MMSE weight per bin, conj(H) / (abs(H)^2 + noise), which it writes into IFFT_X. The
 IFFT transforms the weights into 64 taps in six radix-2 stages, reading one buffer and
 writing the other, so the taps end up in IFFT_X. While the last stage is written, the
-IFFT finds the cursor, the strongest tap. The compounding engine then reads the 16 taps
+IFFT finds the cursor, the strongest tap. The compounding engine then reads the 12 taps
 around the cursor, convolves them with the 16 prior taps from PRIOR (or with a unit tap
 on the terminal's first update), keeps the 16 outputs around the cursor, moves the prior
 taps towards them by a power-of-two step, writes the result back to PRIOR and STATE,
-and streams the 16 taps to the pre-equalizer. The last tap is accepted about 573 cycles
-after the last bin, at cycle 699 or so.
+and streams the 16 taps to the pre-equalizer. The last tap is accepted at most 545 cycles
+after the last bin, around cycle 671.
 
 Terminal 13 may send its next preamble from cycle 400 on. Those bins fold into the
 averages while the first update is still in the IFFT, which is harmless because the
@@ -55,30 +56,32 @@ in turn.
 Units and pipeline
 ==================
 
-========================  ====================  =====================================================
-Unit                      Module                Work per update
-========================  ====================  =====================================================
-Input skid buffer         ``pet_bin_skid``      registers the bins at the pins and holds those that
-                                                arrive while the averager waits for its bank
-Channel averager          ``pet_averager``      strips the preamble, folds each bin pair into its word
+=========================  ===================  =====================================================
+Unit                       Module               Work per update
+=========================  ===================  =====================================================
+Input skid buffer          ``pet_bin_skid``     registers the bins at the pins, holds those that
+                                                arrive while the averager waits for its bank, keeps
+                                                the oldest in an output register
+Channel averager           ``pet_averager``     strips the preamble, folds each bin pair into its word
                                                 of AVG0 to AVG3, sums the residual power, writes the
                                                 noise estimate to STATE, pushes the update
-Bank ports                ``pet_bank_port``     one per averaging bank, round-robin between averager,
+Bank ports                 ``pet_bank_port``    one per averaging bank, round-robin between averager,
                                                 weight pipeline and APB
-MMSE weight pipeline      ``pet_weight``        reads 32 words of averages, computes one weight per bin
+MMSE weight pipeline       ``pet_weight``       reads 32 words of averages, computes one weight per bin
                                                 per cycle, writes IFFT_X
-IFFT                      ``pet_ifft``          64-point radix-2 over IFFT_X and IFFT_Y, one butterfly
-                                                per cycle, cursor search
-Window and compounding    ``pet_compound``      reads the window from IFFT_X, convolves it with the
-                                                prior taps, blends, writes PRIOR and STATE, streams
-STATE port                ``pet_state_port``    fixed priority: averager, compounding engine, APB
-PRIOR port                ``pet_prior_port``    fixed priority: compounding engine, APB
-Sequencer                 ``pet_sequencer``     update queue, hand-offs, IFFT_X ownership, the two flags
+IFFT                       ``pet_ifft``         64-point radix-2 over IFFT_X and IFFT_Y, one butterfly
+                                                per cycle from registered operands, cursor search
+Window and compounding     ``pet_compound``     reads the window from IFFT_X, convolves it with the
+                                                prior taps, registers each blended tap, writes PRIOR
+                                                and STATE, streams
+STATE port                 ``pet_state_port``   fixed priority: averager, compounding engine, APB
+PRIOR port                 ``pet_prior_port``   fixed priority: compounding engine, APB
+Sequencer                  ``pet_sequencer``    update queue, hand-offs, IFFT_X ownership, the two flags
                                                 per terminal, drop and update counters
-APB bridge and registers  ``pet_apb``           APB4 slave, crossing into ``clk``, register file,
-                                                indirect access to all eight memories
-Coefficient writer        ``pet_coef_writer``   two-entry register slice on the AXI4-Stream output
-========================  ====================  =====================================================
+APB bridge                 ``pet_apb_bridge``   APB4 slave, crossing into ``clk``
+Register file              ``pet_apb_regs``     registers, indirect access to all eight memories
+Coefficient writer         ``pet_coef_writer``  two-entry register slice on the AXI4-Stream output
+=========================  ===================  =====================================================
 
 The stages hand over by start and done pulses, and each works on one update at a time,
 in order. The weight pipeline starts the head of the queue when it is idle and IFFT_X is
@@ -96,6 +99,10 @@ Each memory word holds two bins, and each IFFT stage pairs bins differently from
 word pairing of the stage before. The IFFT therefore keeps a re-pairing register of two
 words, reads one word and writes one word per cycle, and still does one butterfly per
 cycle.
+
+Every multiply in the weight pipeline, the IFFT and the compounding engine takes two
+pipeline stages. The first forms two half-width partial products and registers them, and
+the second adds them with the shift (section Timing plan).
 
 
 Memories
@@ -159,7 +166,7 @@ when it has folded a complete burst, and while it is clear a burst overwrites th
 averages instead of folding into them. The taps flag is set by the compounding engine
 when it writes the taps back, and while it is clear the engine uses a unit tap in place
 of the prior taps and does not read PRIOR. Two flags are needed because the two facts
-become true about 550 cycles apart. A terminal may burst again at cycle 400 and must fold
+become true about 520 cycles apart. A terminal may burst again at cycle 400 and must fold
 into the first burst's averages, while its first update, which has not written taps yet,
 must still use the unit tap.
 
@@ -291,14 +298,17 @@ Cursor and window
 -----------------
 
 The magnitude of a tap is mag(n) = abs(h_I[n]) + abs(h_Q[n]), 17 bits, and the cursor is
-the smallest n with the largest mag(n). The window keeps WINDOW_TAPS taps (a parameter,
-16, accepted from 12 to 16) with PRE_W = WINDOW_TAPS / 4 of them ahead of the cursor
-(4 for 16 taps, 3 for 12)::
+the smallest n with the largest mag(n). The window keeps WINDOW_TAPS taps with
+PRE_W = WINDOW_TAPS / 4 of them ahead of the cursor (integer division, so 3 for 12 to 15
+taps and 4 for 16)::
 
    g[j] = h[(cursor - PRE_W + j) mod 64],   j = 0 .. WINDOW_TAPS-1
 
-With a cursor of 62 and 16 taps, for example, the window holds h[58] to h[63] and h[0]
-to h[9]. A word of IFFT_X holds h[n] and h[n+32], which cannot fall in one window, so the
+WINDOW_TAPS is a parameter of ``pet_trainer``, accepted from 12 to 16, and the block is
+built with its default of 12. It was set at the first synthesis, as the end of the range
+nearest the planned size, but it moves only about 300 cells (section Floorplan). With a
+cursor of 62 and 12 taps, for example, the window holds h[59] to h[63] and h[0] to
+h[6]. A word of IFFT_X holds h[n] and h[n+32], which cannot fall in one window, so the
 window read takes one word per tap.
 
 Prior taps
@@ -318,9 +328,11 @@ Only the 16 kept outputs are computed. For i = 0 to 15::
    real term = g_I*p_I - g_Q*p_Q,   imaginary term = g_I*p_Q + g_Q*p_I
    c[i] = (sat16(acc_I >>> 14), sat16(acc_Q >>> 14))
 
-The accumulators are 40-bit signed and cannot overflow. With 16 window taps the sums
-take 180 complex multiply-accumulates in all, and 150 with 12. Because only the kept
-outputs are computed, the count grows with the window length and not with its square.
+The accumulators are 40-bit signed and cannot overflow. With 12 window taps and
+PRE_W = 3, output i takes the taps j = max(0, i - 12) to min(11, i + 3), which is 4 to
+12 terms and 150 complex multiply-accumulates in all. The same rule gives 157, 163 and
+168 for 13 to 15 taps and 180 for 16. Because only the kept outputs are computed, the
+count grows with the window length and not with its square.
 
 Blend, write back and stream
 ----------------------------
@@ -380,7 +392,7 @@ length of a burst, the spacing of bursts says nothing about the spacing of their
 bins. A burst that trickles in over 390 cycles followed by a full-rate burst at 400
 would put two updates 136 cycles apart, and the second would wait behind the first for
 the IFFT buffers and miss the 720-cycle limit. With the bound, the updates of two bursts
-are queued at least 400 - 10 = 390 cycles apart (section Latency and throughput).
+are queued at least 382 cycles apart (section Latency and throughput).
 
 
 Update queue and drops
@@ -409,57 +421,60 @@ Latency and throughput
 
 The latency is counted from the cycle in which bin 63 is at the input pins to the cycle
 in which tap 15 is accepted, under the input contract with the sink always ready. The
-cycles below are what the pipelines of this specification need. The RTL may use a few
-more in a step, since only the sum is a requirement, and the testbench measures the sum
-(``FIGURE update_latency_cycles``) in each run whose sink is always ready.
+testbench measures it (``FIGURE update_latency_cycles``) in each run whose sink is always
+ready, and fails above 720. The steps below are as built, counted between the units'
+start and done pulses in the workload run, and they add up to the worst latency that the
+workload and random runs report.
 
 ================================  ======================================================  ======
 Step after bin 63                 Derivation                                              Cycles
 ================================  ======================================================  ======
-input register and skid buffer    one register at the pins, one FIFO stage                2
-last fold, noise, queue push      fold and write of word 31 (read with bin 62), residual  10
-                                  power, noise update, STATE write, push
+input register and skid buffer    pin register, FIFO, output register                     3
+last fold, noise, queue push      fold and write of word 31, residual power, noise        20
+                                  update, STATE write, push (12 on a terminal's first
+                                  burst, whose noise is NOISE_INIT)
 wait for IFFT_X                   none under the contract (below)                         0
-weight start                      sequencer hand-off                                      1
-weights                           32 reads at one every two cycles (64), read latency 3,  80
-                                  12 pipeline stages, write 1
+weight start                      sequencer hand-off                                      2
+weights                           32 reads at one every two cycles, read latency 3,       82
+                                  pipeline, write
 IFFT start                        hand-off                                                1
-IFFT                              six stages of 32 reads and a drain of 10 (read 3,       252
-                                  butterfly 4, re-pairing 1, write 2), 6 x 42
-cursor                            final compare after the last write                      2
-compounding start                 hand-off                                                1
-window read                       16 reads and read latency 3, PRIOR and STATE read       19
-                                  alongside
-convolution                       180 multiply-accumulates at one a cycle, drain 5        185
-blend, write back and stream      blend 2, 16 beats through the two-entry slice, accept   20
-total                             against the limit of 720                                573
+IFFT                              six stages of 32 reads and a drain of 11 (6 x 43),      259
+                                  the last stage 2 shorter, start 1, cursor compare 2
+compounding start                 hand-off                                                2
+window read                       12 reads, read latency 3, done, with PRIOR and STATE    16
+                                  read alongside
+convolution, blend and stream     150 multiply-accumulates at one a cycle, the multiply   160
+                                  and accumulate pipeline, blend and its register, the
+                                  two-entry slice, accept of tap 15
+total                             against the limit of 720                                545
 ================================  ======================================================  ======
 
-That leaves 147 cycles, about 20%, so one multiply-accumulate per cycle is enough and
-the convolution is not doubled. With 12 window taps the window read and the convolution
-take 34 cycles less.
+That leaves 175 cycles, about 24%, so one multiply-accumulate per cycle is enough and
+the convolution is not doubled. With 16 window taps the window read and the convolution
+take about 34 cycles more (run S3).
 
 Why nothing waits under the contract
 ------------------------------------
 
 IFFT_X is the busiest resource. It is held from the weight start to the end of the
-window read, which is 80 + 1 + 252 + 2 + 1 + 19 = 355 cycles per update. Under the
-contract, an update is queued 138 to 148 cycles after its bin 0 (126 to 136 cycles of
-bins plus 12), so two updates are queued at least 390 cycles apart, and 355 fits with
-35 cycles to spare. The weight pipeline (80 cycles) and the compounding engine (224
-cycles from its start to tap 15) are free well before the next update reaches them. By
-induction each update starts its weights as soon as it is queued.
+window read, which is 82 + 1 + 259 + 2 + 16 = 360 cycles per update. Under the
+contract, an update is queued 141 to 159 cycles after its bin 0 (126 to 136 cycles of
+bins plus 15 to 23), so two updates are queued at least 400 - 18 = 382 cycles apart,
+and 360 fits with 22 cycles to spare. The weight pipeline (82 cycles) and the
+compounding engine (176 cycles from its start to tap 15) are free well before the next
+update reaches them. By induction each update starts its weights as soon as it is
+queued.
 
-Under the contract the weight pipeline also finishes its bank reads within about 215
+Under the contract the weight pipeline also finishes its bank reads within about 230
 cycles of its burst's bin 0, long before the next burst starts, so it does not meet the
 averager on a bank and is not throttled. Outside the contract a throttled weight
 pipeline reads one word every three cycles, which takes 32 cycles more and holds IFFT_X
-for 387 cycles, still under 400.
+for 392 cycles, still under 400.
 
 The sustained rate is one update per 400 cycles, and the workload run of the testbench
-measures it as ``FIGURE update_interval_cycles``, with a burst every 400 cycles and one
-terminal repeating at 400. Per update, IFFT_X is busy 355 of 400 cycles, the compounding
-engine 224, the averager 126 to 136 and the weight pipeline 80.
+measures it as ``FIGURE update_interval_cycles`` (400), with a burst every 400 cycles and
+one terminal repeating at 400. Per update, IFFT_X is busy 360 of 400 cycles, the
+compounding engine 177, the averager 126 to 136 and the weight pipeline 82.
 
 
 Bank bandwidth and skid depth
@@ -490,23 +505,27 @@ averager), 1 (the weight pipeline) and 2 (APB), in the usual rotate-after-grant 
   someone is granted, ``next`` becomes the granted requester plus one (mod 3), and if no
   one is, ``next`` is kept. ``next`` resets to 0.
 * A requester holds ``req``, ``we``, ``addr`` and ``wdata`` stable from the cycle it
-  raises ``req`` to the cycle it sees ``gnt``.
+  raises ``req`` to the cycle it sees ``gnt``, and raises no new request in the cycle
+  right after its own grant.
 
 The promise is that no requester waits behind more than two accesses of others. It is
 counted in accesses, not cycles, and checked at both ends, as *Fairness and Starvation*
-recommends. Assertions in each requester count the grants to others while it waits, and
-an assertion in the bank port counts them at the bank. The pointer rule for the throttle
-is what keeps the promise. If the pointer simply moved past a throttled weight pipeline,
-the averager and APB could take turns ahead of it for as long as the throttle lasts, and
-its wait would exceed two accesses.
+recommends. The averager and the register file each assert that they wait at most two
+cycles for a grant, and an assertion in the bank port counts the grants to others while
+each requester waits. The pointer rule for the throttle is what keeps the promise. If the
+pointer simply moved past a throttled weight pipeline, the averager and APB could take
+turns ahead of it for as long as the throttle lasts, and its wait would exceed two
+accesses. Since the pointer stays on a throttled weight pipeline, the search effectively
+starts at APB in each throttled cycle, and the bound holds only because no requester
+raises a new request in the cycle right after its own grant. Without that rule, APB
+could win twice in a row ahead of a waiting averager.
 
 Worst backlog
 -------------
 
 The skid buffer holds the bins that the averager has not yet taken. The averager needs
-one bank access per bin, so when it falls behind on its bank, bins pile up in the skid
-buffer, one for each access it is short. Alone on its bank the averager leaves at most
-one bin pair waiting, the pair whose word is being read.
+one bank access per bin and keeps up to four bank words in flight, so when it falls
+behind on its bank, bins pile up in the skid buffer.
 
 All three requesters meet on one bank only outside the contract, when a sink stall has
 delayed a weight start, or when bursts come closer than 400 cycles and one update's
@@ -526,19 +545,27 @@ shortfall, at most                       1      1      1      0      -2     -4
 
 The shortfall is at most one access over any window, and none over any window longer
 than 25 cycles. Demand is 1/2 + 1/3 + 1/8, below one access a cycle, so the backlog
-drains. Together with the two-access bound, the averager is at most two accesses
-behind, and the worst backlog with the throttle in force is four bins: the pair whose
-word is being read, and two bins for the two accesses that others took first.
+drains. Without the throttle the weight pipeline alone would take half the bank, and the
+same count leaves the averager one access short every 8 to 14 cycles for as long as the
+weight pipeline reads, 64 cycles or more.
 
-Without the throttle the weight pipeline alone would take half the bank, and the same
-count leaves the averager one access short every 8 to 14 cycles for as long as the
-weight pipeline reads, 64 cycles or more. That piles up 5 to 8 bins and overflows a
-buffer sized for a single wait.
+A cycle model of the skid buffer, the averager's requests and the bank port counts the
+fill cycle by cycle. It was run over all phase offsets of the bins, a weight start
+offset of 0 to 11 cycles and an APB access every 10 to 30 cycles.
 
-The skid buffer is 8 deep, twice the worst backlog. The margin covers an averager that
-holds bins a little longer than the minimum, and SKID_MAX (4 bits) can report any fill
-from 0 to 8. The testbench's arbitration run puts all three requesters on one bank,
-prints ``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth.
+======================  =========  =======================
+Worst fill (bins)       One burst  Two bursts back to back
+======================  =========  =======================
+with the throttle       2          2
+without the throttle    4          11
+======================  =========  =======================
+
+The FIFO is 8 deep, four times the worst fill with the throttle, and the output register
+holds one more bin, so the buffer holds up to DEPTH + 1 = 9 bins. Without the throttle
+two bursts would overflow it. SKID_MAX counts the output register as well and reports a
+fill from 0 to 9. The testbench's arbitration run puts all three requesters on one bank,
+prints ``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth. It
+reads 1.
 
 
 Clocks
@@ -554,10 +581,12 @@ scan shift    ``clk``, ``apb_pclk``     40 ns (25 MHz)                          
 
 All configuration and status registers are in the ``clk`` domain. Each APB access
 crosses into ``clk`` by a four-phase request and acknowledge handshake with two-flop
-synchronizers (``pet_sync``) in each direction. The holding registers (address, write
-data, strobes, direction, read data and error) stay stable while the request or the
-acknowledge is high, so their paths between the domains need only arrive within one
-``clk`` period (section Timing plan).
+synchronizers (``pet_sync``) in each direction. The request holding registers (address,
+write data, strobes, direction) stay stable while the request or the acknowledge is high.
+The response holding registers (read data, error) stay stable while the acknowledge is
+high, but not over the whole request, because the core writes them while it performs the
+access. Their paths between the domains therefore need only arrive within one ``clk``
+period (section Timing plan).
 
 The SRAM clock pins are taken from the tree ahead of the registers, 0.6 to 0.8 ns early
 at the slow corner, for the read path (section Timing plan). The register tree itself is
@@ -588,24 +617,15 @@ Core reset alone
 writing in the cycle that ``rst_n`` falls may be left undefined, but after a core reset
 the flags are clear, so no such word is used before it is rewritten.
 
-The APB side is not reset. An access that begins while the core is in reset, as the APB
-side sees it, completes in its first access-phase cycle with PSLVERR and no effect. An
-access that was already pending keeps waiting. The core-side handshake is reset, and when
-the core leaves reset it performs the access and acknowledges, so the access completes
-whole after the core reset, on the core's reset register values. A pending MEM_CMD, for
-example, performs its command on MEM_ADDR and MEM_WDATA as they are after the reset, that
-is on word 0 of AVG0 with write data 0. Software should not reset the core under a
-pending memory command.
+The APB side is not reset, and the core-side handshake is. What becomes of an APB access
+caught by either reset is given in the interface specification, section Reset behaviour
+at the ports.
 
 APB reset alone
 ---------------
 
 ``apb_presetn`` clears only the APB side's control. Configuration, counters and traffic
-in the core go on untouched. If an access is pending, the APB side drops its request and
-PREADY. If the core has already seen the request, it completes the access whole and
-acknowledges, and otherwise the access does not happen. After ``apb_presetn`` rises the
-APB side starts no new request until it has seen the acknowledge low (its acknowledge
-synchronizer resets to 1), so an old acknowledge cannot complete a new access.
+in the core go on untouched, and so does an access that the core is already performing.
 
 Minimum lengths
 ---------------
@@ -666,9 +686,34 @@ Floorplan
 =========
 
 The outline is a 1.5:1 landscape rectangle fixed at RTL freeze. The core area is the
-macro area (617,371 um2) plus the synthesized cell area, at 56% utilization of the whole
-core, and the floorplan stage computes it from the netlist. With about 0.6 mm2 of cells
-the core is about 1.80 x 1.20 mm, and the counts below use that width.
+macro area (617,370 um2) plus the cell area, at 56% utilization of the whole core, and
+the floorplan stage computes it from the netlist. The plan assumed about 32,000
+instances and 0.6 mm2 of cells, which gave a core of about 1.80 x 1.20 mm. The built
+design is about twice that. Synthesis gives about 66,000 cells (about 62,300 without
+ABC's buffers) and about 0.89 mm2 of standard cells. Most of it is the split multiplies,
+the averager's squarers and about 8,100 flip-flops, and the window length moves it by
+only about 300 cells (run S3):
+
+===========  ======  =========================
+WINDOW_TAPS  Cells   Standard-cell area (um2)
+===========  ======  =========================
+16           66,328  939,162
+12           66,027  932,380
+===========  ======  =========================
+
+The block was therefore placed on a larger outline (runs P2 and P3):
+
+=============================================  ==============================
+Item                                           As placed (run P3)
+=============================================  ==============================
+die                                            2148.96 x 1432.62 um (1.500:1)
+core                                           2128.80 x 1409.94 um
+utilization, cells and macros over the core    56.1%
+band A, band B, south band (height)            438.5, 446.0, 84.7 um
+=============================================  ==============================
+
+The utilization counts the cells as the floorplan sees them, after ABC's buffers are
+removed and the flip-flops are replaced by scan flip-flops, about 1.07 mm2.
 
 The SRAMs' supply pins run upright on Metal4 and are crossed by horizontal Metal5
 stripes, so all macros lie with their long edge horizontal and none is rotated (R0 with
@@ -707,13 +752,15 @@ Nets through the macro rows
 ---------------------------
 
 Over a macro there is no vertical signal layer. Metal2 to Metal4 are blocked, and Metal5
-runs horizontally. A net that crosses a row must pass through the gap beside it,
-1800 - 2 x 784.48 = 231 um wide in all (one channel, or split between the edges). The
-vertical layers Metal2 and Metal4 have a pitch of 0.48 um, so the gap has 481 tracks on
-each, 962 in all. The flow's global-route capacity adjustments keep back 65% of Metal2
-for cell pins and 15% of Metal4, which leaves 168 + 409 = 577 usable tracks. We place the
-macros so that the gaps of all four rows line up, and the crossing nets run straight
-down one channel.
+runs horizontally. A net that crosses a row must pass through the channel between the
+west and east macros. The macros stand against the west and east core edges, so the
+channel is the core width less two macro widths, 2128.80 - 2 x 784.48 = 559.84 um. The
+vertical layers Metal2 and Metal4 have a pitch of 0.48 um, so the channel has 1166
+tracks on each, 2332 in all. The flow's global-route capacity adjustments keep back 65%
+of Metal2 for cell pins and 15% of Metal4, which leaves 408 + 991 = 1399 usable tracks.
+The channels of all four rows line up, and the crossing nets run straight down the one
+channel. No cells are placed in the channel beside rows 2 and 3, and beside row 4 it
+keeps half its placement capacity (run P1).
 
 Row 1 has nothing above it. The nets that cross rows 2 and 3, between band A and the
 bands below, counted from the unit ports:
@@ -740,12 +787,10 @@ bus, and the read data of each band is selected within the band, next to the por
 serves, so that one 64-bit read bus crosses each row. Separate read buses from each memory
 to the register file would put more than 700 nets through row 4.
 
-So rows 2 and 3 use about 78% of their usable tracks and row 4 about 60%. Each
-micrometre of core width adds 2.5 usable tracks. If the synthesized area gives a core
-narrower than about 1.77 mm, rows 2 and 3 pass 90%, and the first relief is to let the
-placer move the update queue next to the averager and the weight pipeline, which takes
-the push and the weight start (94 nets) out of the rows. The first placement's global
-route (its overflow map) and the first full pass confirm or change this floorplan.
+So rows 2 and 3 use about a third of their 1399 usable tracks (452) and row 4 about a
+quarter (345). The wider core leaves the channel far more room than the 577 tracks of
+the planned 1.80 mm. Global routing of the placement had no overflow in runs P2 and P3,
+and in run P3 it used 49% of Metal2, 52% of Metal3, 21% of Metal4 and 29% of Metal5.
 
 
 Power grid
@@ -793,12 +838,30 @@ after the clock tree           6%        0.43 ns
 after global route             3%        0.21 ns
 =============================  ========  ==================================
 
-The known long paths are the reciprocal (normalization and three 16x16 multiplies,
-pipelined one multiply to a stage), the IFFT's 17x16 twiddle multiplies, and the
-compounding engine's 40-bit accumulate, which closes in one cycle from registered
-addends. In the RTL each multiply sits alone in its stage between registers, and adds
-of 34 bits or more, the leading-one detection with its normalizing shift, and each final
-shift with saturation get a separate stage.
+The known long paths are the reciprocal (normalization and three 16x16 multiplies),
+the IFFT's 17x16 twiddle multiplies, and the compounding engine's 40-bit accumulate,
+which closes in one cycle from registered addends. Adds of 34 bits or more, the
+leading-one detection with its normalizing shift, and each final shift with saturation
+get a separate stage. The runs so far added four more registers, each the answer to a
+worst path:
+
+=============================================  ===================================  ===
+Register                                       Path it cuts                         Run
+=============================================  ===================================  ===
+partial products of every multiply             a full 16 x 16 product in one        S1
+(section Units and pipeline)                   stage, about 5.5 ns at slow corner
+skid buffer's output register                  FIFO read mux into the burst checks  S1
+                                               and the drop counter
+blended tap, before the result array           blend into all sixteen result taps   P2
+                                               and the PRIOR write data
+IFFT butterfly operands, with their selects    stage counter through the read-data  P3
+decoded a cycle ahead                          select into the sums
+=============================================  ===================================  ===
+
+Placement has so far reached a worst setup slack of -0.854 ns (run P3), against its
+margin of 0.714 ns, and that stands as an open item. The IFFT's operand registers answer
+the worst path of that run, but no placement with them is recorded yet. The compounding
+engine's partial products (-0.479 ns in run P3) also miss the margin.
 
 SRAM read path
 --------------
