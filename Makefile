@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/pet_trainer.toml
 PYTHON ?= python3
 
-.PHONY: all vectors check-vectors model-test bench mutants xcheck early check-floorplan test signoff clean
+.PHONY: all vectors check-vectors model-test bench mutants xcheck early check-floorplan picture test clean
 all: place
 
 include flow/Makefile
@@ -23,7 +23,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Four-state check of the control outputs after reset
 xcheck:
@@ -41,3 +41,13 @@ test:
 	bash scripts/ci_test.sh
 
 clean: flow_clean
+
+# Placement picture for runs/ and the README
+PICTURE_LEFS = $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+picture: place
+	echo "read_db $(STAGE_DIR)/4_place.odb; write_def $(STAGE_DIR)/4_place.def" > $(STAGE_DIR)/write_def.tcl
+	openroad -exit -no_init $(STAGE_DIR)/write_def.tcl
+	$(PYTHON) flow/scripts/picture.py $(STAGE_DIR)/4_place.def runs/place_layout.png --lef $(PICTURE_LEFS)

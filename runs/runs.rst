@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. Slack is setup slack at the slow corner (1.08 V,
+125 C) with 5% derates and 0.2 ns uncertainty, from the stage's own report. Before the clock tree
+the clocks are ideal and the SRAM clock pins carry the planned -0.7 ns. Hold, DRC and LVS are not
+judged before routing (n/r). Cells are the synthesized netlist's, ABC's buffers included, and area is
+its standard-cell area without the 617,370 um2 of the eight SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 10 9 9 7 9 7 11 25
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+     - Record
+   * - S1
+     - first full RTL, 16 taps
+     - synthesis
+     - +0.37
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 66,555; 910,357
+     - `First synthesis <s1_first_synthesis.rst>`_
+   * - P1
+     - as S1, first floorplan
+     - placement
+     - -3.45
+     - -491
+     - n/r
+     - 1,758
+     - n/r
+     - n/a
+     - `First placements <p1_first_placements.rst>`_
+   * - S2
+     - multiplies split, skid head registered
+     - synthesis
+     - +1.94
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 66,328; 939,162
+     - `Multiplies in two stages <s2_multiply_split.rst>`_
+   * - S3
+     - as S2, WINDOW_TAPS 12
+     - synthesis
+     - n/a
+     - n/a
+     - n/r
+     - n/r
+     - n/r
+     - 66,027; 932,380
+     - `Window length and size <s3_window_length.rst>`_
+   * - P2
+     - as S2, placement density 0.60
+     - placement
+     - -0.454
+     - -23.7
+     - n/r
+     - 0
+     - n/r
+     - 66,897; 891,235 without buffers
+     - `Placement at density 0.60 <p2_density.rst>`_
+   * - P3
+     - WINDOW_TAPS 12, blend registered
+     - placement
+     - -0.854
+     - -3.56
+     - n/r
+     - 0
+     - n/r
+     - 66,746; 935,745
+     - `IFFT operand select <p3_ifft_select.rst>`_
+   * - P4
+     - IFFT operands registered
+     - placement
+     - -0.290
+     - -2.49
+     - n/r
+     - 0
+     - n/r
+     - 66,756; 888,889 without buffers
+     - `Registered IFFT operands <p4_registered_operands.rst>`_
