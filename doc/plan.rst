@@ -101,8 +101,11 @@ words, reads one word and writes one word per cycle, and still does one butterfl
 cycle.
 
 Every multiply in the weight pipeline, the IFFT and the compounding engine takes two
-pipeline stages. The first forms two half-width partial products and registers them, and
-the second adds them with the shift (section Timing plan).
+pipeline stages. The first forms partial products and registers them, and the second adds
+them with their shifts (section Timing plan). The weight pipeline and the IFFT split one
+operand into two bytes. The compounding engine splits both operands, so each of its
+products is four byte products, and each product has its own registered copy of its
+operands to keep the fan-out of an operand bit low.
 
 
 Memories
@@ -858,10 +861,10 @@ IFFT butterfly operands, with their selects    stage counter through the read-da
 decoded a cycle ahead                          select into the sums
 =============================================  ===================================  ===
 
-Placement has so far reached a worst setup slack of -0.854 ns (run P3), against its
-margin of 0.714 ns, and that stands as an open item. The IFFT's operand registers answer
-the worst path of that run, but no placement with them is recorded yet. The compounding
-engine's partial products (-0.479 ns in run P3) also miss the margin.
+With the IFFT's operand registers, placement reached a worst setup slack of -0.290 ns
+(run P4), against its margin of 0.714 ns, and that stands as an open item. Every worst
+path of P4 was a partial product of the compounding engine, which now uses byte products
+with their own operand copies (run P5).
 
 SRAM read path
 --------------

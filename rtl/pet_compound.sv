@@ -400,10 +400,12 @@ module pet_compound #(
   assign prior_write_stage = mixed_valid & mixed_index[0];
 
   // Operands, with a unit tap at index 4 while the terminal has no taps
-  logic [31:0] operand_window;
-  logic [31:0] operand_prior;
+  logic [31:0] window_value;
   logic [31:0] prior_value;
+  logic [31:0] operand_prior;
   logic [3:0]  operand_index;
+
+  assign window_value = window_taps[window_index];
 
   always_comb begin
     if (taps_valid) begin
@@ -416,51 +418,63 @@ module pet_compound #(
   end
 
   always_ff @(posedge datapath_clk) begin
-    operand_window <= window_taps[window_index];
     operand_prior <= prior_value;
     operand_index <= output_index;
   end
 
-  // Partial products
-  // Each product takes two cycles, the window tap times the unsigned low byte and the signed high byte of the
-  // prior tap, then their sum. A full 16 x 16 multiply does not fit one stage with margin at the slow corner.
-  logic signed [24:0] partial_ii_low;
-  logic signed [24:0] partial_ii_high;
-  logic signed [24:0] partial_qq_low;
-  logic signed [24:0] partial_qq_high;
-  logic signed [24:0] partial_iq_low;
-  logic signed [24:0] partial_iq_high;
-  logic signed [24:0] partial_qi_low;
-  logic signed [24:0] partial_qi_high;
+  // Real products ii, iq, qi and qq
+  // Each product takes two cycles, the four products of the operand bytes (low byte unsigned, high byte signed)
+  // and then their shifted sum. Every product registers its own copy of its two operands, kept through synthesis,
+  // because merged copies leave each operand bit driving four byte multipliers through a long buffer tree.
+  logic signed [31:0] products[4];
   logic [31:0] partial_prior;
   logic [3:0]  partial_index;
 
+  for (genvar term = 0; term < 4; term++) begin : g_product
+    localparam int WINDOW_LOW = 16 - 16 * (term / 2);
+    localparam int PRIOR_LOW = 16 - 16 * (term % 2);
+
+    logic [15:0] window_operand;
+    logic [15:0] prior_operand;
+    logic [15:0] partial_low_low;
+    logic signed [15:0] partial_low_high;
+    logic signed [15:0] partial_high_low;
+    logic signed [15:0] partial_high_high;
+    logic signed [31:0] product;
+
+    (* keep *)
+    always_ff @(posedge datapath_clk) begin
+      window_operand <= window_value[WINDOW_LOW +: 16];
+      prior_operand <= prior_value[PRIOR_LOW +: 16];
+    end
+
+    // Byte products, window byte first
+    always_ff @(posedge datapath_clk) begin
+      partial_low_low <= window_operand[7:0] * prior_operand[7:0];
+      partial_low_high <= $signed({1'b0, window_operand[7:0]}) * $signed(prior_operand[15:8]);
+      partial_high_low <= $signed(window_operand[15:8]) * $signed({1'b0, prior_operand[7:0]});
+      partial_high_high <= $signed(window_operand[15:8]) * $signed(prior_operand[15:8]);
+    end
+
+    // High and low byte products occupy separate bits and are concatenated
+    always_ff @(posedge datapath_clk) begin
+      product <= $signed({partial_high_high, partial_low_low}) + (32'(partial_low_high) <<< 8)
+                 + (32'(partial_high_low) <<< 8);
+    end
+
+    assign products[term] = product;
+  end
+
   always_ff @(posedge datapath_clk) begin
-    partial_ii_low <= $signed(operand_window[31:16]) * $signed({1'b0, operand_prior[23:16]});
-    partial_ii_high <= $signed(operand_window[31:16]) * $signed(operand_prior[31:24]);
-    partial_qq_low <= $signed(operand_window[15:0]) * $signed({1'b0, operand_prior[7:0]});
-    partial_qq_high <= $signed(operand_window[15:0]) * $signed(operand_prior[15:8]);
-    partial_iq_low <= $signed(operand_window[31:16]) * $signed({1'b0, operand_prior[7:0]});
-    partial_iq_high <= $signed(operand_window[31:16]) * $signed(operand_prior[15:8]);
-    partial_qi_low <= $signed(operand_window[15:0]) * $signed({1'b0, operand_prior[23:16]});
-    partial_qi_high <= $signed(operand_window[15:0]) * $signed(operand_prior[31:24]);
     partial_prior <= operand_prior;
     partial_index <= operand_index;
   end
 
-  // Products
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
+  // Product tags
   logic [31:0] blend_prior;
   logic [3:0]  product_index;
 
   always_ff @(posedge datapath_clk) begin
-    product_ii <= 32'(partial_ii_low) + (32'(partial_ii_high) <<< 8);
-    product_qq <= 32'(partial_qq_low) + (32'(partial_qq_high) <<< 8);
-    product_iq <= 32'(partial_iq_low) + (32'(partial_iq_high) <<< 8);
-    product_qi <= 32'(partial_qi_low) + (32'(partial_qi_high) <<< 8);
     product_index <= partial_index;
     if (tag_valid[1] && tag_last[1]) begin
       blend_prior <= partial_prior;
@@ -473,8 +487,8 @@ module pet_compound #(
   logic [3:0]  term_index;
 
   always_ff @(posedge datapath_clk) begin
-    term_i <= 33'(product_ii) - 33'(product_qq);
-    term_q <= 33'(product_iq) + 33'(product_qi);
+    term_i <= 33'(products[0]) - 33'(products[3]);
+    term_q <= 33'(products[1]) + 33'(products[2]);
     term_index <= product_index;
   end
 
