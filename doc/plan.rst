@@ -862,9 +862,11 @@ decoded a cycle ahead                          select into the sums
 =============================================  ===================================  ===
 
 With the IFFT's operand registers, placement reached a worst setup slack of -0.290 ns
-(run P4), against its margin of 0.714 ns, and that stands as an open item. Every worst
-path of P4 was a partial product of the compounding engine, which now uses byte products
-with their own operand copies (run P5).
+(run P4). Every worst path of P4 was a partial product of the compounding engine, which
+now uses byte products with their own operand copies. Placement then reached +0.321 ns
+with no failing endpoint (run P5), still 0.393 ns short of its margin of 0.714 ns, and
+that stands as an open item. The remaining paths are the byte products' operand fan-out
+and the sum of two products into the complex term.
 
 SRAM read path
 --------------

@@ -13,13 +13,6 @@ worst paths are now all compounding partial products::
 Repair started from -2.196 ns with 886 violating endpoints after global placement and removed 369
 chained rebuffer cells. Global routing had no overflow (Metal2 to Metal5 as in P3, 2 min 7 s).
 
-The picture (place_layout.png) shows the plan's bands. The averager's noise logic sits in band B
-beside STATE, its own request port, and part of the compounding engine spills under row 4 into the
-south band beside PRIOR. Both follow the memories they use.
-
-The early sign-off on this database passed lock, sdc (23 items), constrained (19) and exceptions
-(3), with the scan pins undriven until stitching. The floorplan check held every target.
-
 We also tried ORFS's wrapped arithmetic operators (Booth multipliers and parallel-prefix adders) on
 this RTL. The flow needs OPENROAD_HIERARCHICAL for them, and the netlist timed worse at synthesis
 (-13.6 ns on the compounding engine's prior-tap select), so it was not taken further.

@@ -92,3 +92,13 @@ its standard-cell area without the 617,370 um2 of the eight SRAMs.
      - n/r
      - 66,756; 888,889 without buffers
      - `Registered IFFT operands <p4_registered_operands.rst>`_
+   * - P5
+     - compounding byte products
+     - placement
+     - +0.321
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 66,586; 893,140 without buffers
+     - `Byte products in the compounding engine <p5_byte_products.rst>`_

@@ -9,7 +9,7 @@ the production flow on this kit.
 
 ![Placement of pet_trainer](runs/place_layout.png)
 
-The picture shows run P4's placement: the eight SRAMs in four rows of two (light blue), band A with the skid
+The picture shows run P5's placement: the eight SRAMs in four rows of two (light blue), band A with the skid
 buffer (orange), averager (red), bank ports (yellow) and weight pipeline (green), band B with the IFFT (blue) and
 compounding engine (purple), and the APB logic (brown).
 
@@ -18,8 +18,8 @@ compounding engine (purple), and the APB logic (brown).
 The design is **not signed off**. RTL, bench, model, constraints and the flow through placement are in place;
 clock tree, routing, GDS and the whole sign-off run are open. RTL freeze has not been declared.
 
-Figures below come from the RTL and flow of commit `5bf7b1e` (runs P4, bench and mutants on the same RTL)
-unless a row says otherwise.
+Figures below come from commit `2be8789` (run P5, and the landing test on the same commit, which
+ran the bench, coverage and mutants) unless a row says otherwise.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,12 +29,13 @@ unless a row says otherwise.
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | signoff --only mutants |
 | Coverage, lines and branches | 90% | 99.1% / 98.1% | signoff --only coverage |
 | Four-state check after reset | no unknown control output | pass | tests/xcheck |
-| Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.882 ns | runs P4 (synthesis) |
-| Placement setup margin | 10% = 0.714 ns | -0.290 ns, TNS -2.487 ns | runs P4, **open** |
-| Cells (planned about 32,000) | at most 96,000 at synthesis | 62,303 (66,756 with ABC buffers) | runs P4 |
-| Starting utilization | 56% | 56.0% | runs P4 (floorplan) |
-| Outline | 1.5:1 | 2154.72 x 1436.40 um | runs P4 (floorplan) |
-| Global-route overflow of the placement | none | 0 | runs P4 |
+| Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.882 ns | runs P5 (synthesis) |
+| Placement setup margin | 10% = 0.714 ns | +0.321 ns, TNS 0 | runs P5, **open** (0.393 ns short) |
+| Cells at synthesis, buffers aside (planned 32,000, corrected to about 66,000 in the specification, run S3) | at most 96,000 (locked bar) | 62,218 (66,586 with ABC buffers) | runs P5 |
+| Placed slow-corner WNS within 5% of the period (trial netlist) | -0.36 ns or better | +0.321 ns | runs P5 |
+| Starting utilization | 56% | 55.9% | runs P5 (floorplan) |
+| Outline | 1.5:1 | 2160.48 x 1440.18 um | runs P5 (floorplan) |
+| Global-route overflow of the placement | none | 0 | runs P5 |
 | Setup margins after CTS (6%) and global route (3%) | | not run | open |
 | Hold at slow and fast corners, 50 ps uncertainty | met | not run | open |
 | Static IR drop per rail | 3% | not run | open |
@@ -54,7 +55,7 @@ Icarus Verilog 13 and Python 3. `build/` holds every result; nothing in it is co
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through placement, the early sign-off and the floorplan check |
+| `make test` | the landing test that CI runs (`.ci/run`, about 22 minutes on 15 cores): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through placement, the early sign-off and the floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make setup synth floorplan pdn place` | the flow stage by stage, each saving its database in `build/pet_trainer/` |
