@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size, about 32,000 instances: the bar is twice that
+# Planned size: the requirements estimate about 32,000 instances, and the setting is twice that
 cells = 64000
 
 [limits]
@@ -84,5 +84,10 @@ figure = "bench_update_interval_cycles"
 max = 400
 
 [[goal]]
-figure = "bench_max_update_latency_cycles"
+figure = "bench_update_latency_cycles"
 max = 720
+
+# Outline fixed at RTL freeze: 2160.48 x 1440.18 um (1.5:1) at the starting utilization of 56%
+[[goal]]
+figure = "die_area_um2"
+max = 3111500
