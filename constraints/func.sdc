@@ -16,12 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Scan shift and the reset bypass are off in functional mode. The flow leaves both inputs free
-# (::leave_scan_free) so that shift paths are repaired together with the functional ones.
-if {![info exists ::leave_scan_free] || !$::leave_scan_free} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Scan shift and the reset bypass are off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -19,7 +19,7 @@ ORFS_RESULTS = $(STAGE_DIR)/orfs/results/ihp-sg13g2/pet_trainer/base
 # Own stages run in the ORFS environment, so they see the same kit, corners and settings.
 run_stage = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) STAGE_DIR=$(STAGE_DIR)
 
-.PHONY: setup synth floorplan pdn place scan cts grt route final gds flow_clean
+.PHONY: setup synth floorplan pdn place scan cts grt route eco final gds flow_clean
 setup: $(PLATFORM_COPY)/config.mk
 synth: $(STAGE_DIR)/1_synth.v
 floorplan: $(STAGE_DIR)/2_floorplan.odb
@@ -29,6 +29,7 @@ scan: $(STAGE_DIR)/4_scan.odb
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_grt.odb
 route: $(STAGE_DIR)/5_route.odb
+eco: $(STAGE_DIR)/5_eco.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 
@@ -47,7 +48,9 @@ $(eval $(call content_stamp,rtl,$(sort $(wildcard $(RTL_DIR)/*.sv))))
 $(eval $(call content_stamp,synth_settings,$(FLOW_DIR)/config.mk $(PROJECT_DIR)/constraints/func.sdc))
 $(eval $(call content_stamp,stage,$(FLOW_DIR)/scripts/stage.tcl))
 $(eval $(call content_stamp,backend,$(FLOW_DIR)/backend.mk))
-$(foreach stage,synth_check floorplan pdn place scan cts grt route final,\
+$(eval $(call content_stamp,rc,$(FLOW_DIR)/rc/layer_rc.tcl))
+$(eval $(call content_stamp,clock_report,$(PROJECT_DIR)/scripts/clock_report.tcl))
+$(foreach stage,synth_check floorplan pdn place scan cts grt route eco final,\
   $(eval $(call content_stamp,$(stage),$(FLOW_DIR)/scripts/$(stage).tcl)))
 
 .PHONY: FORCE
@@ -75,13 +78,13 @@ $(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/stamps/floorpl
 $(STAGE_DIR)/3_pdn.odb: $(STAGE_DIR)/2_floorplan.odb $(STAGE_DIR)/stamps/pdn.md5
 	$(call run_stage,pdn)
 
-$(STAGE_DIR)/4_place.odb: $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/stamps/place.md5
+$(STAGE_DIR)/4_place.odb: $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/stamps/place.md5 $(STAGE_DIR)/stamps/rc.md5
 	$(call run_stage,place)
 
 $(STAGE_DIR)/4_scan.odb: $(STAGE_DIR)/4_place.odb $(STAGE_DIR)/stamps/scan.md5
 	$(call run_stage,scan)
 
-$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_scan.odb $(STAGE_DIR)/stamps/cts.md5 $(STAGE_DIR)/stamps/backend.md5
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_scan.odb $(STAGE_DIR)/stamps/cts.md5 $(STAGE_DIR)/stamps/backend.md5 $(STAGE_DIR)/stamps/clock_report.md5
 	$(call run_stage,cts)
 
 $(STAGE_DIR)/5_grt.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md5
@@ -90,7 +93,10 @@ $(STAGE_DIR)/5_grt.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md5
 $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5
 	$(call run_stage,route)
 
-$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/stamps/final.md5
+$(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/stamps/eco.md5
+	$(call run_stage,eco)
+
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_eco.odb $(STAGE_DIR)/stamps/final.md5
 	$(call run_stage,final)
 
 # GDS

@@ -1,8 +1,5 @@
 # ORFS settings of pet_trainer from the clock tree on, included by config.mk
 
-# Estimates before extraction
-export LAYER_RC_FILE = $(PLATFORM_DIR)/setRC.tcl
-
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock buffers too, so leaf clusters hold 8 sinks at most.
 export CTS_CLUSTER_SIZE = 8
@@ -14,17 +11,30 @@ export SRAM_CLOCK_ADVANCE_NS = 0.7
 export SRAM_CLOCK_ADVANCE_WINDOW_NS = 0.6 0.8
 export MARGIN_CTS_PCT = 6
 export HOLD_MARGIN_NS = 0.05
+# Sign-off's clock-pin slew limit, read at the typical corner
+export CLOCK_SLEW_LIMIT_NS = 0.150
 
 # Global route
 export MARGIN_GRT_PCT = 3
-export GRT_ADJUSTMENT_METAL2 = 0.65
+# The router put 1.45 times less wire on Metal2 than the global route did at 0.65 (run RC1), so
+# Metal2 keeps a quarter of its capacity here and the estimate follows the routed layers.
+export GRT_ADJUSTMENT_METAL2 = 0.75
 export GRT_ADJUSTMENT_METAL3 = 0.5
 export GRT_ADJUSTMENT_UPPER = 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_RATIO_MARGIN = 10
 
+# Hold ECO on the routed database
+# Via resistance as the technology LEF gives it, for the extraction
+export RCX_VIA_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+# Capacitance of each corner against the rules' nominal extraction, as sign-off scales it
+export RCX_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
+export ECO_ROUTE_ITERATIONS = 20
+
 # Detailed route and finishing
+export ROUTE_ITERATIONS = 10
+export ROUTE_ROUNDS = 3
 # Decap cells are left out of the fill, because next to some cells they break the kit's M1.b rule.
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)

@@ -7,6 +7,7 @@ export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/ihp-sg13g2
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
 
 # SRAMs, read in place from the kit
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -14,11 +15,12 @@ SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Corners
-# Synthesis maps at the slow corner, where the clock is specified.
-export CORNERS = slow fast
+# Synthesis maps at the slow corner, where the clock is specified. Hold is repaired at all three.
+export CORNERS = slow typ fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
@@ -43,6 +45,10 @@ export SCAN_EXEMPT =
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Estimates before extraction
+# Layer and wire RC fitted to OpenRCX on this block (scripts/fit_rc.py)
+export LAYER_RC_FILE = $(PROJECT_DIR)/flow/rc/layer_rc.tcl
 
 # Placement
 # Cells fill about half the free core, so a target density of 0.60 leaves room near every cell for

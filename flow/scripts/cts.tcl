@@ -21,6 +21,72 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates at their sinks
+# A gate whose registers span more than one leaf cluster is cloned, one gate for each group of at
+# most CTS_CLUSTER_SIZE registers, and each gate stands at its group's centre. The gated branches
+# then need no subtree of their own below the gate, and the gate's clock arrives close to its
+# registers' time, which is what its enable is checked against. Groups come from halving the sinks
+# along the longer side of their box until each is small enough.
+proc sink_groups {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set parts [expr {int(ceil([llength $sinks] / double($size)))}]
+  set half [expr {int(round([llength $sinks] * ($parts / 2) / double($parts)))}]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [sink_groups [lrange $sorted $half end] $size]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set clones 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [sink_groups $sinks $::env(CTS_CLUSTER_SIZE)]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set cell $gate
+    } else {
+      set cell [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+      foreach pin {CLK GATE SCE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    $cell setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $cell setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: $clones clock gates cloned"
+detailed_placement
+
 # Register tree
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks.
 set buffers [lmap line [split [string trim [exec grep -v {^#} $::env(PLATFORM_DIR)/clock_cells.txt]] "\n"] {
@@ -41,9 +107,6 @@ unset_clock_latency [get_pins */u_macro/A_CLK]
 set ::clock_tree_built 1
 read_constraints
 
-# test_mode is static in use and is held by case analysis in every sign-off mode that times it,
-# so from the tree on the flow holds it low and leaves only scan_en free.
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Latest arrival of a rising clock at a pin, at one corner
@@ -174,14 +237,19 @@ if {[dict size $srams]} {
 detailed_placement
 
 # Timing repair
-# Setup keeps the stage's margin, and hold is repaired at both corners with a small margin of its own.
+# Setup keeps the stage's margin. Hold is repaired at every corner with a small margin of its own,
+# and may take setup slack down to zero.
 estimate_parasitics -placement
 set margin [expr {$::env(MARGIN_CTS_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 remove_rebuffer_chains cts $margin
+repair_electrical placement
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+repair_electrical placement
+detailed_placement
+shift_pass cts placement
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose -report_file_name $::report_dir/cts_check.rpt} message]} {
@@ -199,14 +267,26 @@ dict for {name early} $advances {
     stage_fail [format "%s advance %.3f ns lies outside %s to %s ns" $name $early $least $most]
   }
 }
-set hold [worst_slack -min]
-puts [format "cts: worst hold slack %.3f ns over both corners" $hold]
-if {$hold < 0} {
-  stage_fail [format "hold slack %.3f ns after repair" $hold]
+check_hold cts hold_cts placement
+
+# Clock tree figures
+# Insertion delay, skew and clock-pin slew of each clock at every corner. The tree fails on a
+# clock-pin slew over the limit that sign-off reads at the typical corner.
+source $::env(PROJECT_DIR)/scripts/clock_report.tcl
+estimate_parasitics -placement
+set over [clock_report cts $::report_dir/cts_clocks.txt $::env(CLOCK_SLEW_LIMIT_NS) typ]
+if {$over} {
+  set reason [pending_reason clock_slew_cts]
+  if {$reason ne ""} {
+    puts "cts: $over clock pins over the slew limit, pending (clock_slew_cts): $reason"
+  } else {
+    stage_fail "$over clock pins over the slew limit of $::env(CLOCK_SLEW_LIMIT_NS) ns at typical"
+  }
 }
 check_macros
 check_supplies all
 check_constrained cts
+check_electrical cts electrical_cts placement
 check_margin cts margin_cts $::env(MARGIN_CTS_PCT)
 report_design_area
 finish_stage cts 4_cts.odb

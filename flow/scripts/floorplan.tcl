@@ -179,6 +179,38 @@ set band_a_range [list [expr {$row1_bottom - $band_a}] $row1_bottom]
 set band_b_range [list [expr {$row3_bottom - $band_b}] $row3_bottom]
 puts [format "floorplan: band A %.1f um, band B %.1f um, south band %.1f um high" $band_a $band_b $band_south]
 
+# Compounding region
+# A region can keep the compounding engine, the ports of PRIOR and STATE and the coefficient writer
+# to the lower strip of band B, above row 4, sized from their cell area at the placement density.
+# It is off: with it, the transform and the control were pushed over row 4 into the south band, and
+# the global route overflowed on 2,834 edges above the row (run P6).
+set compound_region 0
+if {$compound_region} {
+  set region_units {u_compound u_prior_port u_state_port u_mem_prior u_mem_state u_coef_writer}
+  set region_cells {}
+  set region_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [lsearch -exact $region_units [lindex [split [$inst getName] /] 0]] < 0} {
+      continue
+    }
+    lappend region_cells $inst
+    set region_area [expr {$region_area + [master_area $master]}]
+  }
+  set region_bottom [expr {[lindex $band_b_range 0] + $halo_y}]
+  set region_height [on_rows [expr {$region_area / ($::env(PLACE_DENSITY) * $core_width)}]]
+  set region_top [expr {min($region_bottom + $region_height, [lindex $band_b_range 1] - $halo_y)}]
+  set region [odb::dbRegion_create $block compounding]
+  odb::dbBox_create $region [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $region_bottom] \
+    [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $region_top]
+  set group [odb::dbGroup_create $region compounding]
+  foreach inst $region_cells {
+    $group addInst $inst
+  }
+  puts [format "floorplan: compounding region %.1f to %.1f um, %d cells of %.0f um2" \
+    $region_bottom $region_top [llength $region_cells] $region_area]
+}
+
 # Rows
 source $::env(PLATFORM_DIR)/tapcell.tcl
 

@@ -6,7 +6,6 @@ read_libs
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_constraints
-set_case_analysis 0 [get_ports test_mode]
 source_rc
 set block [ord::get_db_block]
 
@@ -45,21 +44,30 @@ routed first -congestion_report_file $::report_dir/grt_congestion.rpt -verbose
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement
 routed design -end_incremental
+
 # Chained rebuffer cells stay here: remove_buffers on a routed net crashes the router (GRT removeNet),
 # inside an incremental route too.
 estimate_parasitics -global_routing
 set margin [expr {$::env(MARGIN_GRT_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 global_route -start_incremental
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
-# The scan paths that need hold buffers have ample setup slack, but hold repair stops at once while
-# any setup path fails, so it may use setup slack here.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -allow_setup_violations
+repair_design
 detailed_placement
 routed timing -end_incremental
+
+# Hold in both modes, at every corner
+# Hold repair may take setup slack down to zero.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+shift_pass grt global_routing 1 0
+repair_design
+detailed_placement
+routed hold -end_incremental
 
 # Antennas
 # Diodes go in where the technology LEF's ratios are broken on the global route; each round routes
@@ -78,15 +86,15 @@ if {[catch {check_placement -verbose -report_file_name $::report_dir/grt_check.r
 }
 
 # Checks
+check_hold grt hold_grt global_routing
+check_shift grt global_routing 1
+source $::env(PROJECT_DIR)/scripts/clock_report.tcl
 estimate_parasitics -global_routing
-set hold [worst_slack -min]
-puts [format "grt: worst hold slack %.3f ns over both corners" $hold]
-if {$hold < 0} {
-  stage_fail [format "hold slack %.3f ns after repair" $hold]
-}
+clock_report grt $::report_dir/grt_clocks.txt $::env(CLOCK_SLEW_LIMIT_NS) typ
 check_macros
 check_supplies all
 check_constrained grt
+check_electrical grt electrical_grt global_routing
 check_margin grt margin_grt $::env(MARGIN_GRT_PCT)
 report_design_area
 finish_stage grt 5_grt.odb

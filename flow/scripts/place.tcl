@@ -5,15 +5,15 @@ read_db $::stage_dir/3_pdn.odb
 read_libs
 set_dont_use $::env(DONT_USE_CELLS)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source_rc
 
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Electrical repair
 estimate_parasitics -placement
-buffer_ports
-repair_design
+with_scan_ports_free buffer_ports
+repair_electrical placement
 
 # Legal placement
 detailed_placement
@@ -55,6 +55,7 @@ if {[llength $cells] != [llength $chained]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $margin -skip_buffering
 }
+repair_electrical placement
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $::report_dir/place_check.rpt} message]} {
@@ -66,15 +67,16 @@ estimate_parasitics -placement
 check_macros
 check_supplies all
 check_constrained place
+check_electrical place electrical_place placement
 check_margin place margin_place $::env(MARGIN_PLACE_PCT)
 report_design_area
 save_stage_db 4_place.odb
 
 # Global route for the records
 # Metal2 and Metal3 keep most of their capacity for pin access, which halves detailed routing here.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT_UPPER)
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file $::report_dir/place_congestion.rpt -verbose
 set log [utl::teeStringEnd]

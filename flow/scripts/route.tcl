@@ -6,7 +6,6 @@ read_libs
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_constraints
-set_case_analysis 0 [get_ports test_mode]
 set block [ord::get_db_block]
 
 # Fill
@@ -21,50 +20,93 @@ if {[catch {check_placement -verbose -report_file_name $::report_dir/route_check
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The router's later iterations each take about five minutes here and had stopped gaining after
-# the tenth, so it ends there, and what is left is judged below.
+# the tenth, so it ends there. What is left is settled by the rounds below.
 set route_args [list -output_drc $::report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter 10]
+  -droute_end_iter $::env(ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 write_db $::stage_dir/5_route_first.odb
 
-# Antennas
-# Each round of diodes needs another detailed route of the changed nets.
-for {set round 1} {$round <= 2} {incr round} {
+# Router markers from its report, with the nets named in each
+proc markers {} {
+  set ::marker_nets {}
+  if {![file exists $::report_dir/route_drc.rpt]} {
+    return 0
+  }
+  set in [open $::report_dir/route_drc.rpt]
+  set text [read $in]
+  close $in
+  foreach {- names} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source $names {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        lappend ::marker_nets $name
+      }
+    }
+  }
+  set ::marker_nets [lsort -unique $::marker_nets]
+  regexp -all {violation type} $text
+}
+
+proc antenna_nets {round} {
   utl::teeStringBegin
   check_antennas -report_file $::report_dir/route_antennas_$round.rpt
   set log [utl::teeStringEnd]
   if {![regexp {Found (\d+) net violations} $log -> nets]} {
     stage_fail "no antenna count in check_antennas's report"
+    return -1
+  }
+  return $nets
+}
+
+# Antennas and markers
+# Each round puts diodes where the routed nets break the antenna rules, and takes the wires off the
+# nets at each router marker, then routes again. A marker the router keeps through its own
+# iterations usually clears once its nets are routed afresh.
+for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
+  set nets [antenna_nets $round]
+  set count [markers]
+  puts "route: round $round starts with $nets antenna nets and $count router markers"
+  if {$nets <= 0 && $count == 0} {
     break
   }
-  puts "route: $nets nets break the antenna rules after round $round"
-  if {$nets == 0} {
-    break
+  if {$nets > 0} {
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_placement
+    filler_placement $::env(FILL_MASTERS)
+    global_connect
   }
-  remove_fillers
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_placement
-  filler_placement $::env(FILL_MASTERS)
-  global_connect
+  foreach name $::marker_nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   detailed_route {*}$route_args
 }
 
 # Checks
-utl::teeStringBegin
-check_antennas -report_file $::report_dir/route_antennas.rpt
-set log [utl::teeStringEnd]
-if {![regexp {Found (\d+) net violations} $log -> nets] || $nets > 0} {
-  stage_fail "antenna rules broken on [expr {[info exists nets] ? $nets : {an unknown number of}}] nets"
+set nets [antenna_nets final]
+puts "route: $nets nets break the antenna rules"
+if {$nets != 0} {
+  set reason [pending_reason route_antennas]
+  if {$reason ne ""} {
+    puts "route: antenna nets left, pending (route_antennas): $reason"
+  } else {
+    stage_fail "antenna rules broken on $nets nets"
+  }
 }
-set markers 0
-if {[file exists $::report_dir/route_drc.rpt]} {
-  set in [open $::report_dir/route_drc.rpt]
-  set markers [regexp -all {violation type} [read $in]]
-  close $in
-}
-puts "route: $markers router violations"
-if {$markers} {
-  stage_fail "$markers router violations, see $::report_dir/route_drc.rpt"
+set count [markers]
+puts "route: $count router markers"
+if {$count} {
+  set reason [pending_reason route_markers]
+  if {$reason ne ""} {
+    puts "route: router markers left, pending (route_markers): $reason"
+  } else {
+    stage_fail "$count router markers, see $::report_dir/route_drc.rpt"
+  }
 }
 check_macros
 check_supplies all

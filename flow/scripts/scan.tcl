@@ -12,7 +12,7 @@ read_db $::stage_dir/4_place.odb
 read_libs
 set_dont_use $::env(DONT_USE_CELLS)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source_rc
 set block [ord::get_db_block]
 
 # Clock domain of a register: its clock pin traced back through clock gates and buffers to a port
@@ -234,24 +234,45 @@ foreach chain $chains {
 close $report
 
 # Buffer trees for scan_en and the chain ends
-estimate_parasitics -placement
-repair_design
+# scan_en is held by case analysis in both modes, so its tree is built for fanout and capacitance
+# alone. The shift pass then repairs the chains under the shift constraints.
+repair_electrical placement
+detailed_placement
+shift_pass scan placement 0
 detailed_placement
 estimate_parasitics -placement
 set margin [expr {$::env(MARGIN_PLACE_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 remove_rebuffer_chains scan $margin
+repair_electrical placement
 detailed_placement
 
 # Legalizing can move a repaired path's cells apart, so a second round repairs what that cost.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 remove_rebuffer_chains scan $margin
+repair_electrical placement
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose -report_file_name $::report_dir/scan_check.rpt} message]} {
   stage_fail "check_placement: $message"
 }
+
+# scan_en tree
+set scan_en_buffers 0
+set nets [list [$block findNet scan_en]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *buf* [[$inst getMaster] getName]]} {
+      incr scan_en_buffers
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "scan: $scan_en_buffers buffers in the scan_en tree"
 
 # Checks: every scan pin is driven now
 set open 0
@@ -270,6 +291,7 @@ estimate_parasitics -placement
 check_macros
 check_supplies all
 check_constrained scan
+check_electrical scan electrical_scan placement
 check_margin scan margin_place $::env(MARGIN_PLACE_PCT)
 report_design_area
 finish_stage scan 4_scan.odb

@@ -28,21 +28,28 @@ proc read_libs {} {
   }
 }
 
-# The functional constraints, with scan_en and test_mode left free (see the SDC). Any STA warning
+# Constraints of one mode
+# Functional mode holds scan_en and test_mode low by case analysis, as sign-off does. Any STA warning
 # that an object was not found fails the stage, since the constraint behind it then matches nothing.
-proc read_constraints {} {
-  set ::leave_scan_free 1
+proc read_mode {mode} {
+  set file [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+  set ::leave_scan_free 0
   utl::teeStringBegin
-  set code [catch {read_sdc $::env(SDC_FILE)} message]
+  set code [catch {read_sdc $file} message]
   set log [utl::teeStringEnd]
   if {$code} {
-    stage_fail "reading $::env(SDC_FILE): $message"
+    stage_fail "reading $file: $message"
   }
   foreach line [split $log "\n"] {
     if {[string match -nocase "*not found*" $line]} {
       stage_fail "constraint matches nothing: $line"
     }
   }
+  set ::mode $mode
+}
+
+proc read_constraints {} {
+  read_mode func
 }
 
 # check_setup, except that the scan inputs and enables of scan flops may float until the chains
@@ -127,6 +134,105 @@ proc remove_rebuffer_chains {stage margin} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $margin -skip_buffering
   }
+}
+
+# Parasitics of the stage: placement estimates, global route, or the extraction read in
+proc estimate {source} {
+  if {$source ne "extracted"} {
+    estimate_parasitics -$source
+  }
+}
+
+# Electrical repair
+# Every timing repair is followed by this, since sizing and buffering for slack can leave a weak
+# driver on a long net (a 5 ns slew on a clock-gate enable in an earlier run).
+proc repair_electrical {source} {
+  estimate $source
+  with_scan_ports_free repair_design
+}
+
+# scan_en and test_mode switch on the tester, but both modes hold them by case analysis, under which
+# buffer_ports and repair_design leave their nets alone. They are let free while buffering.
+proc with_scan_ports_free {args} {
+  set ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $ports
+  uplevel 1 $args
+  set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] $ports
+}
+
+# Slew, capacitance and fanout left at every corner
+proc check_electrical {stage key source} {
+  estimate $source
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::report_dir/${stage}_electrical_$::mode.rpt
+  puts "$stage: $slew slew, $capacitance capacitance and $fanout fanout violations ($::mode)"
+  if {$slew + $capacitance + $fanout == 0} {
+    return
+  }
+  set reason [pending_reason $key]
+  if {$reason ne ""} {
+    puts "$stage: electrical violations left, pending ($key): $reason"
+  } else {
+    stage_fail "$slew slew, $capacitance capacitance and $fanout fanout violations in $::mode, see $::report_dir/${stage}_electrical_$::mode.rpt"
+  }
+}
+
+# Hold at every loaded corner
+proc check_hold {stage key source} {
+  estimate $source
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    set slack [worst_slack -corner $corner -min]
+    puts [format "%s: worst hold slack %.3f ns at the %s corner (%s)" $stage $slack $corner $::mode]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  report_checks -path_delay min -group_path_count 10 -format end > $::report_dir/${stage}_hold_$::mode.rpt
+  if {$worst >= 0} {
+    return
+  }
+  set reason [pending_reason $key]
+  if {$reason ne ""} {
+    puts "$stage: hold missed, pending ($key): $reason"
+  } else {
+    stage_fail [format "hold slack %.3f ns in %s" $worst $::mode]
+  }
+}
+
+# Shift pass
+# Scan shift has its own constraints: scan_en and test_mode high and a 40 ns shift clock. The chains
+# and the scan_en tree get their electrical and hold repair here, and the functional constraints are
+# read again afterwards. Inside an incremental global route the checks wait for the route.
+proc shift_pass {stage source {hold 1} {checks 1}} {
+  read_mode shift
+  repair_electrical $source
+  if {$hold} {
+    estimate $source
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+  }
+  if {$checks} {
+    check_shift $stage $source $hold
+  }
+  read_mode func
+}
+
+proc check_shift {stage source hold} {
+  read_mode shift
+  estimate $source
+  set setup [worst_slack -corner slow -max]
+  puts [format "%s: worst setup slack %.3f ns at the slow corner (shift)" $stage $setup]
+  if {$setup < 0} {
+    stage_fail [format "setup slack %.3f ns in shift" $setup]
+  }
+  check_electrical $stage electrical_$stage $source
+  if {$hold} {
+    check_hold $stage hold_$stage $source
+  }
+  read_mode func
 }
 
 # Pending list: one line 'KEY reason'

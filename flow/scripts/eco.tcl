@@ -1,0 +1,156 @@
+# Hold ECO of pet_trainer on the routed database, timed on its own extraction
+source [file join [file dirname [info script]] stage.tcl]
+
+read_db $::stage_dir/5_route.odb
+read_libs
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# Extraction
+# With the flow's rules and the technology LEF's via resistance, as sign-off extracts. The rules give
+# one nominal model, and each corner scales its capacitance through the SPEF's C_UNIT as sign-off's
+# corners do (max RC at slow, min RC at fast).
+proc extract {name} {
+  foreach {layer ohms} $::env(RCX_VIA_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::stage_dir/eco_$name.spef
+  write_spef $nominal
+  foreach {corner scale} $::env(RCX_CAP_SCALE) {
+    set in [open $nominal]
+    set spef $::stage_dir/eco_${name}_$corner.spef
+    set out [open $spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "$nominal has '$line' where *C_UNIT 1 PF is expected"
+        }
+        puts $out "*C_UNIT $scale PF"
+        set scaled 1
+        break
+      }
+      puts $out $line
+    }
+    if {!$scaled} {
+      error "$nominal has no *C_UNIT line"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -corner $corner $spef
+  }
+}
+extract before
+
+# Hold before the ECO
+proc worst_hold {} {
+  set worst ""
+  foreach mode {func shift} {
+    read_mode $mode
+    foreach corner $::env(CORNERS) {
+      set slack [worst_slack -corner $corner -min]
+      puts [format "eco: worst hold slack %.3f ns at the %s corner (%s)" $slack $corner $mode]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  read_mode func
+  return $worst
+}
+set hold [worst_hold]
+
+# Repair
+# Only new and resized cells may move: the others are locked around legalization. Every net whose
+# pins changed or whose cells moved loses its wires and is routed again.
+if {$hold < $::env(HOLD_MARGIN_NS)} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+  read_mode shift
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+  read_mode func
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {![dict exists $before $inst_name] || [lindex [dict get $before $inst_name] 0] ne [$inst getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets routed again"
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $::report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  filler_placement $::env(FILL_MASTERS)
+  global_connect
+  extract after
+  set hold [worst_hold]
+}
+
+# Checks
+check_hold eco hold_eco extracted
+check_shift eco extracted 1
+check_electrical eco electrical_eco extracted
+set markers 0
+if {[file exists $::report_dir/eco_drc.rpt]} {
+  set in [open $::report_dir/eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $in]]
+  close $in
+}
+puts "eco: $markers router violations"
+if {$markers} {
+  stage_fail "$markers router violations after the ECO, see $::report_dir/eco_drc.rpt"
+}
+utl::teeStringBegin
+check_antennas -report_file $::report_dir/eco_antennas.rpt
+set log [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $log -> nets] || $nets > 0} {
+  stage_fail "antenna rules broken on [expr {[info exists nets] ? $nets : {an unknown number of}}] nets after the ECO"
+}
+check_margin eco margin_eco ""
+check_macros
+check_supplies all
+finish_stage eco 5_eco.odb
