@@ -4,10 +4,12 @@ SIGNOFF_CONFIG = signoff/pet_trainer.toml
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
-.PHONY: all vectors check-vectors model-test bench mutants xcheck early check-floorplan picture layout-picture test clean signoff
+.PHONY: all vectors check-vectors model-test bench mutants xcheck early check-floorplan picture layout-picture test clean signoff views check-views update-views lists check-lists
 all: gds
 
 include flow/Makefile
+include flow/lists.mk
+include flow/views.mk
 
 # Reference model and vectors
 vectors:
@@ -38,7 +40,7 @@ check-floorplan: scan
 	openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # Whole sign-off of the final layout, then the project's own checks
-signoff: gds
+signoff: gds views
 	bash scripts/signoff.sh
 
 # What CI runs on every landing

@@ -8,6 +8,15 @@ synth = "build/pet_trainer/1_synth.v"
 odb = "build/pet_trainer/6_final.odb"
 gds = "build/pet_trainer/6_final.gds"
 
+# Hand-off views, rebuilt by make views
+[[rebuilt]]
+committed = "views/pet_trainer.lef"
+built = "build/pet_trainer/views/pet_trainer.lef"
+
+[[rebuilt]]
+committed = "views/pet_trainer_*.lib"
+built = "build/pet_trainer/views/pet_trainer_*.lib"
+
 # Kit SRAMs, views read from the kit
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
