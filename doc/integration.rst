@@ -4,66 +4,131 @@ Integration notes
 
 The pre-equalizer trainer is delivered as one hard block, ``pet_trainer``, hardened flat
 on IHP SG13G2 with eight SRAM macros inside. Its outline is a 1.5:1 landscape rectangle,
-fixed at RTL freeze, with the size given in the specification, section Floorplan. Bins
-come in on the west edge from the receive FFT, taps leave on the east edge towards the
-pre-equalizer, and APB, clocks, resets and scan are on the south edge.
+fixed at RTL freeze. Bins come in on the west edge from the receive FFT, taps leave on
+the east edge towards the pre-equalizer, and APB, clocks, resets and scan are on the
+south edge.
+
+The physical and timing figures below come from run F1, the whole sign-off run of the
+first routed layout (run R1, ``build/pet_trainer/6_final.odb`` with MD5 aa7b68243ff1).
+F1 did not sign off (setup, hold, electrical limits and clock slew are open), so the
+figures will move with the next full run, and the delivered views are the reference. In F1 the
+die is 2160.48 x 1440.18 um and the core 2140.32 x 1417.50 um, with the die's lower left
+corner at (0, 0).
 
 
 Views
 =====
 
-The hand-off target of the block's Makefile builds all views from the final routed
-database.
+``make views`` builds every view from the final routed database into
+``build/pet_trainer/views/``. The LEF and the three Liberty files are committed in
+``views/``, with a header line that names their generator.
 
 ==================  ==============================================================
 View                Contents
 ==================  ==============================================================
 GDS                 full layout, SRAM macros included
-LEF                 abstract with pins, TopMetal1 supply pins and obstructions
-Liberty             timing model at the slow and fast corners, one per corner
-Verilog netlist     gate-level netlist with the scan chains stitched
-SPEF                extracted parasitics of the block
+LEF                 abstract with the signal pins, the TopMetal1 supply pins and
+                    obstructions on Metal1 to TopMetal1, nothing on TopMetal2
+Liberty             timing model in ``func`` at the slow, typical and fast corners
+Verilog netlist     gate-level netlist with the scan chains stitched, with and
+                    without supply pins
+SPEF                extracted parasitics at each corner
 SDC                 constraints for ``func`` and for ``shift``
 ==================  ==============================================================
 
+Each Liberty file is written in a session that loads its corner alone, from the
+extracted parasitics of that corner, with ``scan_en`` and ``test_mode`` held at 0. The
+SDC for the views sets no driving cell on the clock ports, so that the model does not
+count that driver into its arcs. The model includes the block's clock tree, so the
+latency and the SRAM clock advance of section Clocks are in its arcs.
 
-Pins and sides
-==============
+=======  ==================  ==================
+Corner   Standard cells      SRAM views
+=======  ==================  ==================
+slow     1.08 V, 125 C       1.08 V, 125 C
+typ      1.20 V, 25 C        1.20 V, 25 C
+fast     1.32 V, -40 C       1.32 V, -55 C
+=======  ==================  ==================
 
-=========  ================================================================  =====================
-Edge       Ports                                                             Position
-=========  ================================================================  =====================
-west       ``s_axis_bin_*``                                                  height of band A
-east       ``m_axis_coef_*``                                                 height of band B
-south      ``apb_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-           ``scan_in[7:0]``, ``scan_out[7:0]``
-over core  VDD, VSS on TopMetal1 straps
-=========  ================================================================  =====================
+The kit's SRAM views have no fast corner at -40 C, so the fast model pairs the cells at
+-40 C with the SRAMs at -55 C, as the block's sign-off does.
 
-The port list and the behaviour at each port are in the interface specification. Bands
-A and B are described in the specification, section Floorplan.
+The model was checked against flat timing of the routed block in OpenSTA (``make
+check-views``: input setup and hold and clock to output, every arc within 2% or 10 ps). Three
+points matter when it is read elsewhere:
+
+- The output load is left out when the model is written. Its clock-to-output tables start from
+  the net's own load, and OpenSTA adds the output pin's capacitance (up to 6 fF) to the parent's
+  load. A timer that leaves that capacitance out reads those arcs up to 76 ps early at slow.
+- Clock to output is the latest arrival only. Hold checks at the parent through these outputs are
+  therefore optimistic by the spread between the earliest and latest path, which was not measured.
+- The arcs hold with propagated clocks at the parent. With ideal clocks the model's clock-tree arc
+  (about 3.3 ns at slow) is subtracted and clock to output turns negative.
+
+
+Pins
+====
+
+Every signal pin sits on the die edge, on Metal3 on the west and east edges and on
+Metal2 on the south edge. The north edge has none. A Metal3 pin is 0.72 um deep and
+0.20 um wide, and a Metal2 pin 0.20 um wide and 0.72 um deep. The positions are pin
+centres in F1's database. Pins are placed again in every floorplan, so the LEF of the
+delivered views gives the final ones.
+
+=====  =======  =====================================================  ====  =========================
+Edge   Layer    Ports                                                  Pins  Position (um)
+=====  =======  =====================================================  ====  =========================
+west   Metal3   ``s_axis_bin_tdata``, ``tuser``, ``tvalid``            44    y 872.34 to 908.46
+east   Metal3   ``m_axis_coef_tdata``, ``tuser``, ``tvalid``,          44    y 632.10 to 668.22
+                ``tlast``, ``tready``
+south  Metal2   ``scan_out[7:0]``, ``apb_paddr[1:0]``,                 22    x 795.36 to 815.52
+                ``apb_pprot``, ``clk``, ``scan_in[7:0]``
+south  Metal2   every other APB port, ``apb_pclk``,                    88    x 1038.24 to 1121.76
+                ``apb_presetn``, ``rst_n``, ``scan_en``,
+                ``test_mode``
+=====  =======  =====================================================  ====  =========================
+
+On each edge the pins stand 0.96 um (Metal2) or 0.84 um (Metal3) apart at the least.
+The west pins face band A and the east pins band B, as the specification, section
+Floorplan, describes. The south pins sit at the foot of the channel between the macro
+rows, where every net to the south band crosses. The port list and the behaviour at each
+port are in the interface specification, section Ports.
 
 
 Supplies
 ========
 
 The block has one supply, VDD and VSS. Its pins are vertical TopMetal1 straps across the
-core. The block uses nothing above TopMetal1. TopMetal2 belongs to the chip, which feeds
-the block by dropping vias onto the TopMetal1 straps from its TopMetal2 straps, and
-may route TopMetal2 anywhere over the block. Where two TopMetal2 lines over the block
-run side by side for more than 50 um and one is wider than 5 um, the kit's TM2.bR rule
-asks for 5 um between them, power straps included.
+core. The block uses nothing above TopMetal1. In F1 there are 29 straps of each net, 2.2
+um wide, VSS and VDD in turn 36.48 um apart from x = 45.46 um (VSS) to x = 2127.02 um
+(VDD), each from y = 10.71 um (VSS) or 11.12 um (VDD) to y = 1429.06 um.
 
-The block's drop is judged with the chip grid that we assume here. Horizontal TopMetal2
+TopMetal2 belongs to the chip, which feeds the block by dropping vias onto the TopMetal1
+straps from its TopMetal2 straps, and may route TopMetal2 anywhere over the block. The
+block's drop is judged with the chip grid that we assume here. Horizontal TopMetal2
 straps alternate VDD and VSS every 50 um, the first VDD strap 25 um above the core's
 lower edge, and each one feeds the TopMetal1 straps of its net where it crosses them
 (406 feed points on each net). A chip grid with fewer or narrower straps must be checked
 again with its own feed points. signoff/power_sources.toml holds the points and is
 written by scripts/power_sources.tcl.
 
+IR drop
+-------
+
 The block holds its static IR drop to 3% of the supply on each rail, measured from its
-TopMetal1 pins. The chip's drop down to those pins adds to it, and must come out of the
-chip's share of the supply tolerance.
+TopMetal1 pins. The chip's drop down to those pins adds to it, so the chip's budget for
+the path from its supply to the block's cells is the chip's own drop plus the block's.
+In run F1, with the feed points above, the block's worst static drop was 0.31% of the
+supply (3.7 mV) on VSS and 0.18% (2.1 mV) on VDD, so the block uses 0.31% of its 3%.
+
+TopMetal2 rules for the chip
+----------------------------
+
+The block draws no TopMetal2, so the kit's TopMetal2 rules over its area are the chip's
+to meet (the kit's layout rules, section TopMetal2). Where two TopMetal2 lines over the
+block run side by side for more than 50 um and one is wider than 5 um, rule TM2.bR asks
+for 5 um between them, power straps included. The block's area also counts as empty in
+the chip's global TopMetal2 density (TM2.c, at least 25%).
 
 
 Clocks
@@ -75,8 +140,49 @@ and ``apb_pclk`` are asynchronous, so the chip needs no phase relation between t
 
 The block's timing assumes 0.2 ns of setup uncertainty and 50 ps of hold uncertainty at
 each clock pin, driven through an sg13g2_buf_8. The chip's jitter and its skew to the
-block's neighbours must fit inside that. The SRAM clocks are taken early from the
-block's tree, and that is included in its timing model.
+block's neighbours must fit inside that.
+
+Latency and skew
+----------------
+
+The port budgets count from the mean clock arrival at the block's registers, so that
+mean is the latency that the chip's tree must allow for at each clock pin. The table
+gives F1's figures on its extracted parasitics. Port skew is the largest distance of a
+register on a port path from the mean, which sign-off holds to 0.5 ns on ``clk`` and
+0.75 ns on ``apb_pclk`` in ``func``.
+
+============  ======  =================  ====================  ==============
+Clock         Corner  Mean arrival (ns)  Registers (ns)        Port skew (ns)
+============  ======  =================  ====================  ==============
+``clk``       slow    2.634              2.355 to 3.421        0.470
+``clk``       typ     1.702              1.515 to 2.303        0.375
+``clk``       fast    1.185              1.049 to 1.670        0.315
+``apb_pclk``  slow    0.458              0.446 to 0.466        0.012
+``apb_pclk``  typ     0.291              0.278 to 0.300        0.013
+``apb_pclk``  fast    0.198              0.184 to 0.208        0.014
+============  ======  =================  ====================  ==============
+
+The ``clk`` registers spread over 1.07 ns at the slow corner (the clock skew that
+sign-off reports). That spread lies between the block's own registers and is timed inside
+the block. Towards the chip only the port registers count, and they stay within 0.47 ns
+of the mean.
+
+SRAM clock advance
+------------------
+
+Each SRAM clock pin is taken from the ``clk`` tree ahead of the registers, by 0.6 to 0.8
+ns at the slow corner as designed (specification, section Timing plan), for the SRAM
+read path. The chip needs to do nothing about it, since it lies inside the block and is
+in the timing model. Measured with OpenSTA on F1's database and extracted parasitics,
+without derates (the mean arrival then equals sign-off's), the advance was:
+
+======  ================  ===================================================
+Corner  Advance (ns)      Remark
+======  ================  ===================================================
+slow    0.563 to 0.789    IFFT_X (0.563) and PRIOR (0.597) below 0.6 ns
+typ     0.373 to 0.529
+fast    0.263 to 0.376
+======  ================  ===================================================
 
 
 Port budgets
@@ -110,24 +216,53 @@ Resets
 
 ``rst_n`` and ``apb_presetn`` are active low. Both may be asserted and released
 asynchronously, since each is synchronized inside the block, and they need no order
-between them. Each must stay low at least as long as the specification, section Resets,
-gives, with both clocks running. What each reset alone does, and what the ports show
-during it, are in the interface specification, section Reset behaviour at the ports.
+between them. Each must stay low for at least 100 ns with both clocks running (the
+specification, section Resets, gives the reason). What each reset alone does, and what
+the ports show during it, are in the interface specification, section Reset behaviour at
+the ports. With ``test_mode`` high the reset synchronizers are bypassed, and the resets
+act directly.
 
 
-Test modes
-==========
+APB
+===
+
+The block is an APB4 slave with a 12-bit byte address, so the chip's decoder gives it a
+4 KB window and drives ``apb_psel`` for it. The register map, the access timing and the
+response to an unmapped offset are in the interface specification, sections APB
+interface and Registers.
+
+
+Test
+====
 
 =========  ===========  =============  ====================================================
 Mode       ``scan_en``  ``test_mode``  Clocks
 =========  ===========  =============  ====================================================
 func       0            0              ``clk`` and ``apb_pclk`` at their functional rates
-shift      1            1              shift clock on ``clk`` and ``apb_pclk``
+shift      1            1              shift clock, 40 ns, on ``clk`` and ``apb_pclk``
 =========  ===========  =============  ====================================================
 
-The block has eight scan chains, seven on ``clk`` and one on ``apb_pclk``, from
-``scan_in[7:0]`` to ``scan_out[7:0]``. Its clock gates pass the clock while ``scan_en``
-is high, and ``test_mode`` bypasses the reset synchronizers so that the tester controls
-the resets directly. The SRAMs have no BIST. They are tested through APB in ``func``,
-as the interface specification, section Memory access, describes. The chip must hold
-``scan_en`` and ``test_mode`` low in functional operation.
+The chip must hold ``scan_en`` and ``test_mode`` low in functional operation. In
+``shift`` the two clock ports need no phase relation, since every chain keeps to one
+clock domain. The block's clock gates pass the clock while ``scan_en`` is high, and
+``test_mode`` bypasses the reset synchronizers so that the tester controls the resets
+directly. Both resets must be asserted before ``scan_en`` falls (interface specification,
+section Ports).
+
+Scan chains
+-----------
+
+======  ============  ===============  ================  =================
+Chain   Clock         Flops            In                Out
+======  ============  ===============  ================  =================
+0 to 6  ``clk``       1,152 each       ``scan_in[6:0]``  ``scan_out[6:0]``
+7       ``apb_pclk``  88               ``scan_in[7]``    ``scan_out[7]``
+======  ============  ===============  ================  =================
+
+The chains are stitched by location after placement, so their order changes with every
+placement. The scan stage writes it to ``build/pet_trainer/scan_chains.txt``, one line a
+chain from ``scan_in`` to ``scan_out``, and the counts above are those of the chains in
+F1's layout (stitched in run SC1). Each chain has a buffer at each end.
+
+The SRAMs have no BIST. They are tested through APB in ``func``, as the interface
+specification, section Memory access, describes.

@@ -67,5 +67,15 @@ expect em_garbled 1 "not read" python3 scripts/check_em.py "$scratch/em_garbled"
 mkdir -p "$scratch/em_half" && cp "$ir_dir/VDD.current.csv" "$scratch/em_half/"
 expect em_missing_vss 1 "VSS.current.csv is missing" python3 scripts/check_em.py "$scratch/em_half" --odb "$em_odb"
 
+# Platform lists, clock report and Liberty model, each with its own set of bad inputs
+for script in lists_bad clock_slew_bad liberty_bad; do
+  if bash tests/checks/$script.sh > "$scratch/$script.log" 2>&1; then
+    echo "ok $script"
+  else
+    echo "MISS $script: see $scratch/$script.log"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,438 @@
+===================
+Implementation flow
+===================
+
+The block goes from RTL to GDS through the make targets of ``flow/Makefile``. Synthesis is the
+ORFS synthesis step. Every later stage is one of our own OpenROAD scripts in ``flow/scripts/``, run
+inside the ORFS environment so that it sees the kit, the corners and the settings of
+``flow/config.mk`` and ``flow/backend.mk``. A stage reads the database of the stage before it,
+repairs, checks, and publishes its own database in ``build/pet_trainer/`` only when every check has
+passed. A stage that fails leaves its database beside it as a ``.partial`` file. A margin, hold,
+electrical or clock-slew check that misses, and an antenna net or marker that the route stage
+leaves, are let through only when the check's key stands in ``signoff/pending`` with a reason, which
+the stage then prints.
+
+A stage runs again when the content of its inputs changes, which the flow follows by MD5 stamps in
+``build/pet_trainer/stamps/``. The shared procedures of the stages (reading views and constraints,
+the checks, electrical repair, the shift pass and publishing) are in ``flow/scripts/stage.tcl``.
+
+
+Stages
+======
+
+=========  ================================  ==========================  ==========================================
+Target     Script                            Database                    Work
+=========  ================================  ==========================  ==========================================
+setup      ``flow/setup/platform.tcl``       ``build/platform/``         run-time platform copy and cell lists
+synth      ORFS, then ``synth_check.tcl``    ``1_synth.v``               netlist mapped at the slow corner
+floorplan  ``floorplan.tcl``                 ``2_floorplan.odb``         scan flops, outline, macros, region, pins
+pdn        ``pdn.tcl``                       ``3_pdn.odb``               power grid
+place      ``place.tcl``                     ``4_place.odb``             placement, timing and electrical repair
+scan       ``scan.tcl``                      ``4_scan.odb``              scan chains stitched by location
+cts        ``cts.tcl``                       ``4_cts.odb``               clock gates, clock tree, SRAM clocks, hold
+grt        ``grt.tcl``                       ``5_grt.odb``               global route, repair, antenna diodes
+route      ``route.tcl``                     ``5_route.odb``             fill, detailed route, antenna rounds
+eco        ``eco.tcl``                       ``5_eco.odb``               hold ECO on the extracted routed design
+final      ``final.tcl``                     ``6_final.odb``             database, DEF and netlist
+gds        ORFS ``do-gds``                   ``6_final.gds``             stream-out with the SRAM layouts
+=========  ================================  ==========================  ==========================================
+
+Set-up
+------
+
+The set-up links every file of the installed ihp-sg13g2 platform into ``build/platform/ihp-sg13g2``
+and replaces the platform's ``config.mk``, tracks and tap rules with its own. It derives the cell
+lists from the kit's LEF and slow Liberty. Tracks on Metal1 to Metal5 follow the cells' pin grid
+(0.48 um across, 0.42 um upward), because the stock Metal5 pitch of 3.48 um misses that grid and
+slows the router. The kit has no well-tap or end-cap cell, so the tap rules only cut rows under the
+macros and their halos, and the set-up fails if the kit ever gains such a cell. Hold cells are the
+buffers with over twice the intrinsic delay of the fastest one. The clock cells are the buffers and
+inverters less the weakest of each kind, whose slew on a clock net of eight loads is poor. The
+do-not-use list adds the cells that the Liberty marks ``dont_use`` and every three-state cell to the
+platform's own list. The lists are committed (section Generated lists).
+
+Synthesis
+---------
+
+Yosys reads the RTL through slang and maps at the slow corner, where the clock is specified. The
+units stay modules (``SYNTH_HIERARCHICAL``), so that their cells keep the instance paths that the
+bands, the placement region and the constraints use. ABC runs its area script, which maps for delay
+and gave the faster logic on this kit. ``synth_check.tcl`` then counts the cells without ABC's
+buffers and judges setup on data pins and outputs only, since the reset trees are not buffered
+yet. The netlist is published only when that check passes.
+
+Floorplan
+---------
+
+Tie cells get one load each before ABC's buffers are removed. The flops are then replaced by scan
+flops, ahead of the power grid, because ``scan_replace`` crashes on this kit once the grid exists.
+
+The outline is a 1.5:1 rectangle whose core holds cells and macros at 56% utilization, with margins
+of about 10 um in whole sites and rows. The eight SRAMs stand in four rows of two against the west
+and east core edges, each turned so that its pins face the band it serves, with a 20 um halo. The
+heights of band A, band B and the south band follow the cell area of their units (specification,
+section Floorplan). The floorplan can put the compounding engine, the PRIOR and STATE ports and the
+coefficient writer in a placement region, the lower strip of band B above row 4, whose height follows
+their cell area at the placement density (``compound_region``). It is off, because with it the
+transform and the control spilled over row 4 and the global route overflowed above the row (run P6).
+
+No cell is placed in the channel between the macros beside rows 2 and 3, and beside row 4 the
+channel keeps half its capacity, because every net that crosses a row runs there. The bin inputs go
+on the west edge at band A's height, the taps on the east edge at band B's height, and every other
+port on the south edge at the foot of the channel.
+
+Power grid
+----------
+
+Metal1 rails follow the rows and join the TopMetal1 straps directly. The straps are vertical, 2.2 um
+wide, and spread evenly over the core on the layer's track pitch, a VDD and a VSS strap about every
+75 um. Horizontal Metal5 stripes (1.6 um, every
+8 rows) lie midway between rails, since a stripe over a rail of the other net blocks that rail's via
+stack. Over each SRAM a macro grid of 1.2 um Metal5 stripes every 12 um crosses the upright Metal4
+supply pins of the macro and joins TopMetal1. The TopMetal1 straps are the block's supply pins, and
+TopMetal2 is left to the chip.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.60. Cells fill about half of the free
+core, and at 0.70 the worst slack after placement was 0.9 ns lower. The ports get buffers, and
+electrical repair, legalization and pin mirroring follow. Setup repair then works to the stage's
+margin. Repair can string dozens of rebuffer cells in series on a side path, so every rebuffer cell
+that another one drives is removed again and the path is repaired by sizing alone. Electrical repair
+and legalization close the stage, and a global route records the overflow.
+
+Scan
+----
+
+The scan stage stitches eight chains, one clock domain each. Chain 7 holds every ``apb_pclk`` flop.
+The ``clk`` flops are cut into seven columns of equal count, and each chain climbs its column in
+horizontal strips from ``scan_in`` on the south edge. No chain ends on the first stage of a
+synchronizer, because the crossing check would then see a path from it to a port. Each scan port
+gets an sg13g2_buf_4, the ``scan_out`` ports leave their tie cells, and the order is written to
+``scan_chains.txt``. scan_en is held by case analysis in both modes, so its buffer tree is built for
+fanout and capacitance alone. Two rounds of setup repair, rebuffer removal, electrical repair and
+legalization follow, since legalizing can move a repaired path apart.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the clock net first. A clock gate whose registers span more than
+one leaf cluster is then cloned, one gate for each group of at most eight registers, and each gate is
+placed at its group's centre. Groups come from halving the registers along the longer side of their
+box. A gated branch then needs no subtree of its own, and each gate's clock arrives close to its
+registers' time, which is what its enable is checked against.
+
+The register tree is built with leaf clusters of at most 8 sinks and 60 um, a buffer every 100 um
+and sg13g2_buf_16 at the root, from the clock cells of the set-up. The constraints are read again
+with the tree built, so clocks propagate and the port delays count from the registers' mean clock
+arrival, as sign-off counts them. Each SRAM clock pin then gets its own sg13g2_buf_8, fed from the
+nearest tree buffer that reaches the ``clk`` port through buffers alone and brings the pin 0.6 to 0.8
+ns ahead of the mean register arrival at the slow corner (specification, section Timing plan). A tap
+behind a clock gate would stop the memory whenever that unit is idle.
+
+Setup repair to the stage's margin, rebuffer removal, electrical repair and hold repair at every
+corner follow. Hold repair keeps a margin of 0.05 ns and may spend setup slack down to zero. The
+stage checks the SRAM advance again after repair and writes a clock report (insertion delay, skew
+and clock-pin slew at the typical corner), and it fails on a clock pin over sign-off's 150 ps.
+
+Global route
+------------
+
+The global router may use a quarter of the capacity of Metal2, half of Metal3 and 85% of Metal4 and
+Metal5, and the rest is left to pin access in detailed routing. At the earlier Metal2 adjustment of
+0.65 the global route put 1.45 times as much wire on Metal2 as the detailed route did (run RC1).
+Any overflow fails the stage. On the global route's parasitics the stage repairs slew and
+capacitance, setup to its margin and then hold in both modes, each time inside an incremental route
+with electrical repair after it. Chained rebuffer cells stay in place
+here, because removing them crashed the router (run G1). Antenna diodes (sg13g2_antennanp) go in
+where the technology LEF's ratios are broken, in up to five rounds with a ratio margin of 10%.
+
+Detailed route
+--------------
+
+Fill goes in ahead of routing, without decap cells, which break the kit's M1.b rule next to some
+cells. The router stops after its tenth iteration, because its later iterations took about five
+minutes each and had stopped gaining (run R1). Up to three rounds then follow. Each puts diodes on
+the nets that break the antenna rules, takes the wires off the nets at every router marker, and
+routes again. The stage fails on any antenna net or marker that is left.
+
+Hold ECO
+--------
+
+The ECO stage extracts the routed design with OpenRCX, the flow's rules and the technology LEF's via
+resistance, as sign-off does, and times hold at every corner in both modes. Where hold is short of
+0.05 ns it repairs hold in functional and then shift mode. Only new and resized cells may move, the
+nets whose pins changed or whose cells moved lose their wires and are routed again, fill is put
+back, and the design is extracted again for the checks. The rules hold one nominal model, which the
+stage uses at every corner. Sign-off scales the capacitance by 1.12 at slow and 0.88 at fast, so the
+stage reads fast-corner hold a little better than sign-off does.
+
+
+Timing in the flow
+==================
+
+Every stage times the block in functional mode with ``constraints/func.sdc``, the file that sign-off
+reads, where scan_en and test_mode are held low by case analysis. A constraint that matches nothing
+fails the stage. Synthesis maps at the slow corner (1.08 V, 125 C), and our own stages load the slow,
+typical and fast corners, judge setup at slow and repair and check hold at all three. Before the tree the clocks are ideal, and the
+SRAM clock pins carry the planned advance as a latency of -0.7 ns.
+
+The scan, clock tree and global route stages also make a shift pass. It reads
+``constraints/shift.sdc`` (scan_en and test_mode high, a 40 ns shift clock on both clock ports),
+repairs slew, capacitance and fanout, and from the clock tree on also hold, and then reads the
+functional constraints again. The ECO repairs hold in shift as well. Each of these stages then checks
+shift setup and electrical limits, and hold where it repaired it.
+
+Every timing repair is followed by electrical repair (slew, capacitance and fanout), since sizing and
+buffering for slack can leave a weak driver on a long net. In run F1 one nor2_1 drove 392 fF onto a
+clock-gate enable with a 5.0 ns slew, and that was the worst setup path. From placement on, each
+stage counts what is left and fails on any violation, and the stages with a shift pass and the ECO
+do so in both modes.
+
+Before extraction the stages estimate parasitics with the per-layer RC of ``flow/rc/layer_rc.tcl``
+(``LAYER_RC_FILE``), fitted to OpenRCX on this block (section RC correlation). Placement, scan
+stitching and the clock tree use Steiner trees with the signal and clock wire RC, and the global
+route uses each layer's RC on its routed length.
+
+Setup margins
+-------------
+
+Each stage fails unless its worst setup slack at the slow corner holds the stage's margin, which
+covers what the later stages are expected to lose at the 7.14 ns ``clk`` period.
+
+=================  ========  ===========  ==============================================
+Stage              Margin    Slack (ns)   Checks judged
+=================  ========  ===========  ==============================================
+synthesis          20%       1.428        data pins and outputs, recovery left out
+placement, scan    10%       0.714        every check
+clock tree         6%        0.428        every check
+global route       3%        0.214        every check
+=================  ========  ===========  ==============================================
+
+The floorplan and the power grid add no logic, so they report their slack without a margin, and so
+does the ECO on its extraction. Each of these stages writes its figures to
+``build/pet_trainer/reports/margin_STAGE.txt``, and ``scripts/margin_table.py`` holds them against
+the margins above and the pending list.
+
+Checks of each stage
+--------------------
+
+Besides its margin, each stage fails on the checks marked below.
+
+================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Check                             synth  floor  pdn    place  scan   cts    grt    route  eco
+================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+unconstrained endpoints           x      x      x      x      x      x      x
+macros placed and apart                  x      x      x      x      x      x      x      x
+supply pins connected                    x      x      x      x      x      x      x      x
+power grid joined                               x      x      x      x      x      x      x
+legal placement                                        x      x      x      x      x
+electrical, func                                       x      x      x      x             x
+scan pins driven                                              x
+shift setup, electrical                                       x      x      x             x
+hold, every corner, both modes                                       x      x             x
+SRAM clock advance                                                   x
+clock-pin slew at typical                                            x
+global-route overflow                                                       x
+antenna nets                                                                       x      x
+router markers                                                                     x      x
+================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The placement stage's global route is only for the record, and fails only when its report has no
+overflow line.
+
+
+Settings
+========
+
+The settings are in ``flow/config.mk`` up to placement and in ``flow/backend.mk`` from the clock tree
+on. The values below are those of the flow as it stands.
+
+============  =================================  ==========================================  =========================================
+Stage         Setting                            Value                                       Reason
+============  =================================  ==========================================  =========================================
+synthesis     ``SYNTH_HDL_FRONTEND``             slang
+              ``SYNTH_HIERARCHICAL``             1                                           units keep their instance paths
+              ``ABC_AREA``                       1                                           faster logic on this kit
+              ``REMOVE_ABC_BUFFERS``             1                                           placement repair rebuilds what is needed
+              ``CORNERS``                        slow typ fast                               hold at every corner
+floorplan     ``CORE_UTILIZATION``               56                                          specification, section Floorplan
+              ``OUTLINE_ASPECT_RATIO``           1.5                                         fixed at RTL freeze
+              ``MACRO_PLACE_HALO``               20 20
+              ``MIN_ROUTING_LAYER``              Metal2                                      signals on Metal2 to Metal5
+              ``MAX_ROUTING_LAYER``              Metal5                                      TopMetal1 for supplies, TopMetal2 for the chip
+              ``SCAN_EXEMPT``                    empty                                       every flop is in a chain
+placement     ``PLACE_DENSITY``                  0.60                                        room for repair buffers
+              ``LAYER_RC_FILE``                  ``flow/rc/layer_rc.tcl``                    fitted to this block (run RC1)
+clock tree    ``CTS_CLUSTER_SIZE``               8                                           Liberty's fanout limit binds clocks too
+              ``CTS_CLUSTER_DIAMETER``           60 um
+              ``CTS_BUF_DISTANCE``               100 um
+              ``CTS_ROOT_BUF``                   sg13g2_buf_16
+              ``SRAM_CLOCK_BUF``                 sg13g2_buf_8
+              ``SRAM_CLOCK_ADVANCE_NS``          0.7, window 0.6 to 0.8                      SRAM read path
+              ``HOLD_MARGIN_NS``                 0.05
+              ``CLOCK_SLEW_LIMIT_NS``            0.150                                       sign-off's limit at typical
+global route  ``GRT_ADJUSTMENT_METAL2``          0.75                                        Metal2 estimate follows the router
+              ``GRT_ADJUSTMENT_METAL3``          0.5
+              ``GRT_ADJUSTMENT_UPPER``           0.15
+              ``ANTENNA_CELL``                   sg13g2_antennanp
+              ``ANTENNA_ITERATIONS``             5
+              ``ANTENNA_RATIO_MARGIN``           10
+route         ``ROUTE_ITERATIONS``               10                                          no gain after the tenth (run R1)
+              ``ROUTE_ROUNDS``                   3                                           antenna and marker rounds
+              ``FILL_MASTERS``                   sg13g2_fill_8, 4, 2, 1                      no decap (M1.b)
+eco           ``RCX_VIA_RESISTANCE``             technology LEF values                       as sign-off extracts
+              ``ECO_ROUTE_ITERATIONS``           20
+============  =================================  ==========================================  =========================================
+
+The margins are ``MARGIN_SYNTH_PCT``, ``MARGIN_PLACE_PCT``, ``MARGIN_CTS_PCT`` and
+``MARGIN_GRT_PCT``. The flow runs at 8 threads (``FLOW_THREADS``), and the same commit placed twice
+gave the same DEF.
+
+
+A new block
+===========
+
+A new block keeps the set-up and its lists, the procedures of ``stage.tcl``, the order of the
+stages and their checks, the track and layer settings, the power grid scheme, the clock tree
+settings, fill, antenna repair, the route rounds and the ECO. It must change the parts that describe
+this block.
+
+==================  ==============================================================================
+Item                Where, and what to change
+==================  ==============================================================================
+floorplan           ``floorplan.tcl``: the units of each band (``band_units``), the outline and the
+                    channel blockages, and ``CORE_UTILIZATION`` and ``OUTLINE_ASPECT_RATIO``
+pins                ``floorplan.tcl``: the ports of each edge and their ranges
+macro rows          ``floorplan.tcl``: the rows of SRAM instances and their orientation, and the
+                    count of eight macros. ``SRAMS`` in ``config.mk`` names their views.
+regions             ``floorplan.tcl``: the units of the compounding region, its strip, and whether
+                    it is used (``compound_region``)
+SRAM clock taps     ``SRAM_CLOCK_ADVANCE_NS`` and its window from the new block's read path, with
+                    the same latency on the SRAM clock pins in the constraints
+scan                the chain count (``set_dft_config`` in ``floorplan.tcl``) and the clock of each
+                    chain in ``scan.tcl``, and ``SCAN_EXEMPT``
+constraints         ``constraints/func.sdc`` and ``shift.sdc``
+margins             the four ``MARGIN_*_PCT`` settings and the keys in ``signoff/pending``
+fitted RC           this block's fit at first, refitted on the new block's first route with
+                    ``scripts/fit_rc.py`` and held against extraction with ``scripts/correlate_rc.py``
+==================  ==============================================================================
+
+The scripts also name ``clk`` and ``apb_pclk``, the SRAM pins (``A_CLK``, ``u_macro``) and the clock
+gate cell (sg13g2_slgcp_1), which a block with other clocks or macros must follow.
+
+
+Generated lists
+===============
+
+The lists that the set-up writes are committed in ``flow/lists/``, so that a change in the kit, the
+platform or the set-up shows in review. Each file starts with a header line that names its generator,
+``scripts/platform_lists.py``, and machine paths in it are written as ``$(FLOW_HOME)`` and
+``$(PROJECT_DIR)``. The flow itself reads the run-time copy in ``build/platform/``, never these
+files.
+
+===================  ==========================================================================
+List                 Contents
+===================  ==========================================================================
+``dont_use.txt``     cells that synthesis and repair must not use
+``hold_cells.txt``   delay cells for hold repair
+``clock_cells.txt``  clock tree buffers and inverters, with their kind
+``make_tracks.tcl``  routing tracks of every layer
+``tapcell.tcl``      the tap rules (row cuts under the macros)
+``config.mk``        the platform configuration that reads the lists
+===================  ==========================================================================
+
+``make lists`` runs the set-up when its inputs have changed and writes the lists again, and
+``make check-lists`` fails when a committed list differs from a fresh one, is missing, or is no longer
+written. The fitted RC has its own generator (``scripts/fit_rc.py``) and stays in ``flow/rc/``.
+``tests/checks/lists_bad.sh`` runs the check on an altered, a missing and a stale list and on broken
+set-up outputs, which it must each reject.
+
+
+RC correlation
+==============
+
+Before extraction the stages estimate wire RC per layer. The platform's values were fitted on other
+designs, so we fitted them to OpenRCX on this block's routed database and hold the global-route
+estimate against the extraction. The targets are a median capacitance error within 5% on every layer
+that carries wire (nets over 100 um, a layer counted for a net that has 10% of its length there), and
+a worst setup slack within 0.2 ns of the extracted one. ``scripts/fit_rc.py`` writes the file and
+``scripts/correlate_rc.py`` checks it, and the file's header names the database it was fitted on.
+
+The table holds the figures of the last fit. A new fit replaces a row together with its run.
+
+.. list-table:: Fitted RC and estimated against extracted capacitance
+   :header-rows: 1
+
+   * - Layer
+     - C (pF/um)
+     - R (kohm/um)
+     - Median C error
+     - Run
+   * - Metal2
+     - 1.441e-4
+     - 4.577e-4
+     - +39.3% (miss)
+     - RC1
+   * - Metal3
+     - 1.694e-4
+     - 4.451e-4
+     - -2.9%
+     - RC1
+   * - Metal4
+     - 1.638e-4
+     - 4.412e-4
+     - +2.0%
+     - RC1
+   * - Metal5
+     - 1.946e-4
+     - 4.420e-4
+     - +1.7%
+     - RC1
+   * - Whole net, global route
+     -
+     -
+     - +7.6%
+     - RC1
+   * - Signal wire (placement)
+     - 1.681e-4
+     - 1.630e-3
+     - not judged
+     - RC1
+   * - Clock wire (placement)
+     - 1.602e-4
+     - 3.097e-3
+     - not judged
+     - RC1
+   * - Via1 to Via4
+     -
+     - 20 ohm a cut
+     -
+     - RC1
+
+.. list-table:: Worst setup slack at the slow corner, global route against extraction
+   :header-rows: 1
+
+   * - RC file
+     - Global route (ns)
+     - Extracted (ns)
+     - Difference (ns)
+     - Run
+   * - platform
+     - -1.309
+     - -2.379
+     - +1.070 (miss)
+     - RC1
+   * - fitted
+     - -2.384
+     - -2.379
+     - -0.005
+     - RC1
+
+Run RC1 fitted the first routed database (after run G1, 9,124 nets over 100 um). Metal2 matches the
+extraction per routed micron, but the global route put 1.45 times as much wire on Metal2 as the
+router did, which is what the Metal2 miss measures and what the higher Metal2 adjustment of the
+global route is meant to correct. The fit is to the rules' nominal model, while sign-off times the
+slow corner with 12% more capacitance, so the stages read somewhat less wire delay there than
+sign-off. The record of run RC1 gives the method and what it left unchecked.
