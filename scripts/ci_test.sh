@@ -5,23 +5,30 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 log=build/ci
 mkdir -p "$log"
-passed=0
-failed=0
-failures=()
+rm -f "$log"/*.result
 
+# The flow keeps its own 8 threads, and the function checks take the cores it leaves on a 15-core runner.
+function_cores=${FUNCTION_CORES:-6}
+steps=(function model vectors xcheck place lists early scan floorplan)
+
+# Each step leaves a result file, so that steps in the background are counted like the others
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$log/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass $name ($((SECONDS - start)) s)"
+    echo "pass $name ($((SECONDS - start)) s)" > "$log/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log/$name.log:"
-    tail -n 25 "$log/$name.log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log/$name.log:"
+      tail -n 25 "$log/$name.log" | sed 's/^/    /'
+    } > "$log/$name.result"
   fi
+  cat "$log/$name.result"
+}
+
+not_run() {
+  echo "FAIL $1 (not run: $2)" | tee "$log/$1.result"
 }
 
 # signoff ends with SIGNOFF PARTIAL or OPEN on success; anything else fails the step
@@ -34,26 +41,45 @@ verdict() {
   [ $code -eq 0 ] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log/$name.verdict"
 }
 
-# Function checks and the flow run side by side
-step function verdict function signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants &
-function_job=$!
+# Checks beside the flow
+step function verdict function signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants \
+  -j "$function_cores" --out "$log/function" &
+{
+  step model make -s model-test
+  step vectors make -s check-vectors
+  step xcheck make -s xcheck
+} &
 
-step model make -s model-test
-step vectors make -s check-vectors
-step xcheck make -s xcheck
-step place make -s scan
-step early verdict early signoff run signoff/pet_trainer.toml --early build/pet_trainer/4_place.odb
-step floorplan make -s check-floorplan
-
-wait $function_job
-# The background step counted in its own shell, so read its verdict from the log
-if grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log/function.verdict" 2>/dev/null; then
-  passed=$((passed + 1))
+# Flow
+# The early sign-off reads only the placed database, so it runs while the scan chains are stitched.
+step place make -s place
+step lists make -s check-lists
+if grep -q '^pass' "$log/place.result"; then
+  step early verdict early signoff run signoff/pet_trainer.toml --early build/pet_trainer/4_place.odb -j 2 \
+    --out "$log/early" &
+  step scan make -s scan
+  if grep -q '^pass' "$log/scan.result"; then
+    step floorplan make -s check-floorplan
+  else
+    not_run floorplan "scan failed"
+  fi
 else
-  failed=$((failed + 1))
-  failures+=("function")
+  not_run early "place failed"
+  not_run scan "place failed"
+  not_run floorplan "place failed"
 fi
+wait
 
+# Summary
+passed=0
+failures=()
+for name in "${steps[@]}"; do
+  if grep -q '^pass' "$log/$name.result" 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failures+=("$name")
+  fi
+done
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]

@@ -40,6 +40,12 @@ module pet_trainer_tb;
   localparam int BACKLOG_LIMIT  = 4;
   localparam int LATENCY_LIMIT  = 720;
   localparam int INTERVAL_LIMIT = 400;
+  // As-built latency steps and the throttled weight read, from the specification, sections Latency and
+  // throughput and Why nothing waits under the contract
+  localparam int LATENCY_AS_BUILT = 545;
+  localparam int THROTTLE_EXTRA   = 32;
+  // Gap allowance of a burst from the input contract
+  localparam int CONTRACT_GAP     = 10;
   // PREADY bound from the interface specification, section APB interface
   localparam int APB_WAIT_LIMIT = 16;
   localparam int MAX_RECORDS    = 16384;
@@ -1137,6 +1143,11 @@ module pet_trainer_tb;
     $display("FIGURE update_latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       fail($sformatf("case %s: update latency %0d cycles over %0d", case_name, worst, LATENCY_LIMIT));
+
+    // The step table of the specification is exact, so a worst latency either side of it means a step moved
+    if (worst != LATENCY_AS_BUILT)
+      fail($sformatf("case %s: worst update latency %0d cycles, the specification's steps give %0d", case_name, worst,
+                     LATENCY_AS_BUILT));
     if (!with_interval)
       return;
     span = rx_update_cycle[rx_updates - 1] - rx_update_cycle[0];
@@ -1303,6 +1314,56 @@ module pet_trainer_tb;
     report_latency(1'b1);
   endtask
 
+  // Case random, then one burst at the peak rate and the same burst with its bin 63 late by the contract's whole
+  // gap allowance. The late bin leaves the averager's noise job waiting on the last record alone, with no other
+  // record write in flight, and the two updates must carry the same taps.
+  task automatic test_random();
+    run_plain_case("random", 1'b1, 1'b0);
+    test_late_last_bin();
+  endtask
+
+  function automatic logic [31:0] burst_sample(input int bin);
+    return {16'(2000 + 97 * bin), 16'(61 * bin - 1500)};
+  endfunction
+
+  task automatic send_burst(input int terminal, input int late, output longint last_bin);
+    for (int bin = 0; bin < 64; bin++) begin
+      @(negedge clk);
+      drive_bin(terminal, bin, burst_sample(bin));
+      last_bin = cycle + 1;
+      @(negedge clk);
+      drive_idle_bin();
+      if (bin == 62)
+        repeat (late) @(negedge clk);
+    end
+  endtask
+
+  task automatic test_late_last_bin();
+    longint last_bin [2];
+    longint latency;
+    power_on_reset();
+    sink_mode = SINK_READY;
+    for (int index = 0; index < 2; index++) begin
+      send_burst(6 + index, index * CONTRACT_GAP, last_bin[index]);
+      wait_idle($sformatf("burst with bin 63 %0d cycles late", index * CONTRACT_GAP));
+    end
+    if (rx_updates != 2 || rx_update_terminal[0] != 6 || rx_update_terminal[1] != 7) begin
+      fail($sformatf("late bin 63: %0d updates received, expected one each for terminals 6 and 7", rx_updates));
+      return;
+    end
+    for (int tap = 0; tap < 16; tap++)
+      if (rx_beat[16 + tap][35:0] !== rx_beat[tap][35:0])
+        fail($sformatf("late bin 63: tap %0d is %08h, %08h with bin 63 on time", tap, rx_beat[16 + tap][31:0],
+                       rx_beat[tap][31:0]));
+    latency = rx_update_cycle[1] - last_bin[1];
+    $display("Late bin 63: update after %0d cycles", latency);
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("late bin 63: update latency %0d cycles over %0d", latency, LATENCY_LIMIT));
+    reg_check(REG_UPDATE_COUNT, 32'd2, "late bin 63");
+    reg_check(REG_ERR_COUNT, 32'd0, "late bin 63");
+    reg_check(REG_AVG_FLAGS, 32'h0000_00C0, "late bin 63");
+  endtask
+
   task automatic test_backpressure();
     bit later_update;
     power_on_reset();
@@ -1370,6 +1431,10 @@ module pet_trainer_tb;
   task automatic test_arbitration();
     logic [31:0] value;
     int bank;
+    int alone;
+    longint last_bin;
+    longint latency;
+    longint longest;
     power_on_reset();
     open_case("arbitration");
     bank = -1;
@@ -1388,6 +1453,32 @@ module pet_trainer_tb;
     wait_case_end();
     stop_pollers();
     check_case(2);
+
+    // Throttled weight reads
+    // While its bank is throttled the weight pipeline keeps its place and wins the first cycle it is eligible
+    // again, so its 32 reads take at most THROTTLE_EXTRA cycles more. We hold every update whose predecessor had
+    // completed before its last bin, and so found IFFT_X free, to the as-built latency plus that.
+    alone = 0;
+    longest = 0;
+    if (rx_updates != burst_count) begin
+      fail($sformatf("case arbitration: %0d updates for %0d bursts", rx_updates, burst_count));
+    end else begin
+      for (int update = 0; update < rx_updates; update++) begin
+        last_bin = record_cycle[burst_last_record[update]];
+        if (update == 0 || rx_update_cycle[update - 1] < last_bin) begin
+          alone++;
+          latency = rx_update_cycle[update] - last_bin;
+          if (latency > longest)
+            longest = latency;
+          if (latency > LATENCY_AS_BUILT + THROTTLE_EXTRA)
+            fail($sformatf("case arbitration: update %0d took %0d cycles with IFFT_X free, over %0d", update, latency,
+                           LATENCY_AS_BUILT + THROTTLE_EXTRA));
+        end
+      end
+    end
+    if (alone == 0)
+      fail("case arbitration: no update found IFFT_X free");
+    $display("Case arbitration: %0d updates found IFFT_X free, the longest took %0d cycles", alone, longest);
 
     // Skid high-water mark
     reg_read(REG_SKID_MAX, value);
@@ -2390,7 +2481,7 @@ module pet_trainer_tb;
 
   initial begin
     wait (selected == 1);
-    run_plain_case("random", 1'b1, 1'b0);
+    test_random();
     test_done = 1'b1;
   end
 

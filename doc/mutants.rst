@@ -1,0 +1,138 @@
+=================
+Surviving mutants
+=================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs the bench on each. A mutant is caught when a bench run fails or
+hangs. The bars are 26 of 30 and 14 of 20. Every mutant that the bench lets through is
+answered here, either by a test that catches it or by a proof that it changes no output.
+Mutants are named by their number in ``mutants/mutants.csv`` of the sign-off run, and
+the draw depends only on the text of each expression, so the numbers hold while the RTL
+is frozen.
+
+Results
+=======
+
+The figures come from ``signoff run signoff/pet_trainer.toml --only
+lock,design,bench,coverage,mutants`` on the RTL of commit ``2be8789`` and the bench of
+this record, and from the same command on the previous bench. Coverage is unchanged by
+the new tests.
+
+=========================  ===================  ==================
+Figure                     Previous bench       This bench
+=========================  ===================  ==================
+Mutants, all modules       27 of 30             28 of 30
+Mutants, control logic     18 of 20             19 of 20
+Lines / branches covered   99.3% / 98.2%        99.3% / 98.2%
+Bench runs                 12 of 12 pass        12 of 12 pass
+=========================  ===================  ==================
+
+Answers
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Mutant
+     - Change
+     - Answer
+     - Status
+   * - 18
+     - ``u_averager.last_written`` sees the inverted ``tag.last``, so the noise job
+       counts any record write as the last one
+     - The random run ends with a burst whose bin 63 comes 10 cycles late, the input
+       contract's whole gap allowance, after the same burst on time for another
+       terminal. The last record is then the only write in flight, and the mutant's
+       noise job waits for ever. The two updates must carry the same taps.
+     - caught by ``+test=random``
+   * - 105
+     - ``job_summed`` is not cleared when a noise job starts, so a later job leaves
+       its wait state 2 cycles early
+     - The values stay right, but every update after the first completes 2 cycles
+       sooner. The step table of the specification (section Latency and throughput) is
+       exact, so the runs that report the latency now fail unless the worst latency is
+       545 cycles.
+     - caught by ``+test=workload``, ``+test=random`` and ``+test=config``
+   * - 109
+     - ``u_weight.write_word`` is not cleared at a weight start
+     - Proof that the clear never changes the counter: at every start the counter is
+       already where its own step would leave it (below).
+     - equivalent, ``weight_start`` proof passes
+   * - 21
+     - ``u_averager.product_odd`` loses its reset
+     - Proof that the lost reset shows only while the core reset is asserted, and that
+       what it can change there is reloaded before use (below).
+     - equivalent, ``averager_reset`` proof passes
+   * - 8
+     - In bank port 0, bit 0 of the pointer's next value is inverted whenever the
+       weight pipeline is not throttled. After an averager grant the search starts at
+       the averager again, and after a weight grant it starts at 0.
+     - No test at the ports. With the mutation written into a copy of the RTL, APB
+       waits behind up to five accesses of others at bank 0 in ``+test=arbitration``,
+       against the promise of two, and the register file's own wait assertion fails
+       there. The mutant check simulates without assertions, and the bench may not
+       reach inside the design. At the ports, about one MEM_CMD read in 30 takes one
+       ``apb_pclk`` cycle longer (6 wait cycles instead of at most 5), far inside the
+       16 that the interface specification promises. That step is not derived from the
+       specification, so no check is built on it.
+     - survivor, listed
+
+Mutants 8, 21 and 109 remain survivors in the command's count, since it counts only
+what a bench run catches.
+
+Throttled weight reads
+----------------------
+
+The arbitration run also checks the pointer rule for the throttle at the ports. A
+throttled weight pipeline wins the bank in the first cycle it is eligible again, so its
+32 reads take at most 32 cycles more than at the peak rate (the specification, section
+Why nothing waits under the contract). Each update of that run whose predecessor has
+completed before its bin 63 finds IFFT_X free, and must complete within 545 + 32 = 577
+cycles. It takes 568. A bank port whose pointer moves to the averager while the weight
+pipeline is throttled, as in review finding C4, makes it 594 and the run fails. That
+pointer change is not one of the drawn mutants.
+
+Proofs
+======
+
+Both proofs are run by ``tests/proofs/run.sh`` with SymbiYosys, and each has three
+tasks. ``prove`` must pass by k-induction, ``cover`` must reach the case that matters,
+and ``bad`` repeats the proof with part of its environment removed and must fail. The
+kit's clock gate cell is replaced by a latch and an AND gate (``clock_gate.sv``), with
+both clocks modelled (``multiclock on``). Each proof starts from a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Proof
+     - Set-up
+     - Result
+   * - ``weight_start``
+     - ``pet_weight`` under the real ``pet_sequencer``, whose other inputs are free.
+       The bank may grant the weight pipeline at any time while it requests, and returns
+       read valid three cycles after each grant, as ``pet_bank_port`` does. ``bad``
+       lets the bank grant without a request.
+     - At every start, ``write_word`` plus its own step is 0, so the clear changes
+       nothing and the mutant's state follows the RTL's in every cycle. Helper
+       invariants count the bins of an update from grant to write. The cover reaches a
+       second start after a whole update.
+   * - ``averager_reset``
+     - ``pet_averager`` behind ``pet_reset_sync``, with every input free except that
+       bins, grants and read valids are low while the core reset is asserted, as the
+       skid buffer and the ports, which share that reset, make them. The averager's own
+       wait assertion is left out. ``bad`` drops the quiet inputs during reset.
+     - Outside reset, ``product_odd`` equals the mutant's. During reset no datapath
+       load condition holds, so the one extra clock pulse that the mutant's ``busy`` can
+       open loads only the square and energy stages, and those are reloaded before
+       ``energy_even`` or ``energy_odd`` reads them. The cover reaches a reset with
+       ``product_odd`` high followed by a completed energy sum.
+
+Two steps of the argument are read from the RTL rather than proved. The mutation of 109
+changes only the next value of ``write_word`` in a start cycle, and the square and energy
+stages are the only registers of the averager's datapath assigned without a condition.
+The averager's ``busy`` reaches only the sequencer's STATUS bit, which nothing samples
+while the core is in reset. Both mutants were read from the mutated netlist of the
+sign-off run: 21 holds the flip-flop's reset pin inactive, and 109 removes the start
+term from the select of the counter's clear.
