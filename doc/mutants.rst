@@ -115,7 +115,7 @@ both clocks modelled (``multiclock on``). Each proof starts from a reset.
        read valid three cycles after each grant, as ``pet_bank_port`` does. ``bad``
        lets the bank grant without a request.
      - At every start, ``write_word`` plus its own step is 0, so the clear changes
-       nothing and the mutant's state follows the RTL's in every cycle. Helper
+       nothing and the mutant's state follows the RTL's in every cycle. Auxiliary
        invariants count the bins of an update from grant to write. The cover reaches a
        second start after a whole update.
    * - ``averager_reset``

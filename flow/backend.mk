@@ -6,9 +6,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_GATE_CLONES = 8
+export CTS_MAX_WIRE_LENGTH = 300
 export SRAM_CLOCK_BUF = sg13g2_buf_8
 export SRAM_CLOCK_ADVANCE_NS = 0.7
 export SRAM_CLOCK_ADVANCE_WINDOW_NS = 0.6 0.8
+export SRAM_CLOCK_ADVANCE_GUARD_NS = 0.03
 export MARGIN_CTS_PCT = 6
 export HOLD_MARGIN_NS = 0.05
 # Sign-off's clock-pin slew limit, read at the typical corner

@@ -7,7 +7,7 @@ Every run that decided something, newest last. Slack is setup slack at the slow 
 the clocks are ideal and the SRAM clock pins carry the planned -0.7 ns. Hold, DRC and LVS are not
 judged before routing (n/r). Cells are the synthesized netlist's, ABC's buffers included, and area is
 its standard-cell area without the 617,370 um2 of the eight SRAMs. From the scan stage on, area is the
-stage's design area (cells and SRAMs) and hold is the stage's worst over both corners.
+stage's design area (cells and SRAMs) and hold is the stage's worst over its corners (slow and fast until C1, slow, typical and fast in both modes from C2 on).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,53 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over both co
      - 1 (M2.b), LVS pass
      - n/a
      - `First detailed route and whole sign-off <f1_first_full_pass.rst>`_
+   * - P6
+     - RTL 2be8789, flow 5661d58 with the compounding region on: func with scan held, fitted RC, electrical checks
+     - placement, scan
+     - -0.286; -0.397 after scan
+     - -0.32; -1.04
+     - n/r
+     - 4,123 (Metal2 at 0.75), 2,834 (0.65)
+     - n/r
+     - 1,766,535 (design)
+     - `Compounding region and functional timing in the flow <p6_compounding_region.rst>`_
+   * - P7
+     - as P6, region off
+     - placement
+     - +0.414
+     - 0
+     - n/r
+     - 0 (Metal2 at 0.75)
+     - n/r
+     - n/r
+     - `Estimates before extraction <estimates.rst>`_
+   * - SC2
+     - P7, scan_en tree for fanout and capacitance, shift pass
+     - scan
+     - +0.401; shift +1.956
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 1,477 scan_en buffers
+     - `Scan enable timed as in sign-off <scan_enable.rst>`_
+   * - C2
+     - SC2, gates cloned into groups of 8, three corners
+     - clock tree (failed)
+     - -1.531
+     - -47.0
+     - +0.050
+     - n/r
+     - n/r
+     - 777 clock gates
+     - `Gated clock tree <c2_c3_gated_clock_tree.rst>`_
+   * - C3
+     - SC2, at most 8 copies of a gate, long tree nets buffered
+     - clock tree (failed: fanout 16 on 3 buffers, shift setup -0.869)
+     - -0.538
+     - -1.07
+     - +0.050
+     - n/r
+     - n/r
+     - 232 clock gates
+     - `Gated clock tree <c2_c3_gated_clock_tree.rst>`_

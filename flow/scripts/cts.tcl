@@ -22,10 +22,11 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates at their sinks
-# A gate whose registers span more than one leaf cluster is cloned, one gate for each group of at
-# most CTS_CLUSTER_SIZE registers, and each gate stands at its group's centre. The gated branches
-# then need no subtree of their own below the gate, and the gate's clock arrives close to its
-# registers' time, which is what its enable is checked against. Groups come from halving the sinks
+# A gate whose registers span more than one leaf cluster is cloned, and each copy stands at the
+# centre of its group of registers, so that the gated branches are short and the gate's clock
+# arrives close to its registers' time, which is what its enable is checked against. A gate gets at
+# most CTS_GATE_CLONES copies: with one copy for every 8 registers (C2) the enables fanned out to up
+# to 150 gates through buffer trees and missed setup by 1.5 ns. Groups come from halving the sinks
 # along the longer side of their box until each is small enough.
 proc sink_groups {sinks size} {
   if {[llength $sinks] <= $size} {
@@ -56,7 +57,8 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set groups [sink_groups $sinks $::env(CTS_CLUSTER_SIZE)]
+  set size [expr {max($::env(CTS_CLUSTER_SIZE), int(ceil([llength $sinks] / double($::env(CTS_GATE_CLONES)))))}]
+  set groups [sink_groups $sinks $size]
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -99,6 +101,12 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $buffers -root_buf $::env(CTS_ROOT_BUF) \
   -repair_clock_nets -dont_use_dummy_load
+
+# Long tree nets
+# Where the macro rows and the channel keep tree buffers away from their sinks, a net of the tree ran
+# 800 um with registers on it and a 0.41 ns clock slew (C2). Such nets get buffers along their length.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+detailed_placement
 
 # Propagated clocks
 # The constraints are read again with the tree built, which replaces the SRAMs' modelled advance by
@@ -214,7 +222,8 @@ dict for {name old_net} $srams {
     }
     set sram_arrival [expr {$sram_arrival * 1e9}]
     set early [expr {$mean - $sram_arrival}]
-    if {$early >= $least && $early <= $most} {
+    # Repair later moves the advance by a few picoseconds, so a tap must land inside a guard band.
+    if {$early >= $least + $::env(SRAM_CLOCK_ADVANCE_GUARD_NS) && $early <= $most - $::env(SRAM_CLOCK_ADVANCE_GUARD_NS)} {
       set kept [list [$tap getName] $early]
       break
     }
@@ -236,14 +245,80 @@ if {[dict size $srams]} {
 }
 detailed_placement
 
+# Fanout of the tree
+# Liberty's fanout limit of 8 binds clock buffers too. The tree builder left the root buffers of some
+# gated subtrees with 16 loads, and each SRAM tap adds a load to a tree buffer (C3). Such a buffer gets
+# copies on the same input, each at the centre of its share of the loads, and the pass repeats for
+# the buffers above.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set split 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $::buffers} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend loads [list $iterm $x $y]
+        }
+      }
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set index 0
+      foreach group [sink_groups $loads $limit] {
+        if {$index > 0} {
+          set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+          [$copy findITerm A] connect [[$inst findITerm A] getNet]
+          set net [odb::dbNet_create $block "[$output getName]_split_$index"]
+          $net setSigType CLOCK
+          [$copy findITerm X] connect $net
+          foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $net
+          }
+          set xs [lmap load $group {lindex $load 1}]
+          set ys [lmap load $group {lindex $load 2}]
+          $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+          $copy setPlacementStatus PLACED
+          incr copies
+        }
+        incr index
+      }
+      incr split
+    }
+    if {!$split} {
+      break
+    }
+  }
+  puts "cts: $copies clock buffers added to keep the tree's fanout to $limit"
+}
+split_clock_fanout $::env(CTS_CLUSTER_SIZE)
+detailed_placement
+
 # Timing repair
 # Setup keeps the stage's margin. Hold is repaired at every corner with a small margin of its own,
 # and may take setup slack down to zero.
+# The electrical repair goes first, and timing repair ends with a pass of sizing alone, so that the
+# weak fanout buffers of repair_design are never left on a critical path (C2: 1 ns slews on a clock
+# gate's enable tree).
+repair_electrical placement
 estimate_parasitics -placement
 set margin [expr {$::env(MARGIN_CTS_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 remove_rebuffer_chains cts $margin
 repair_electrical placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0

@@ -56,6 +56,7 @@ set margin [expr {$::env(MARGIN_GRT_PCT) / 100.0 * [get_property [get_clocks clk
 global_route -start_incremental
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 repair_design
+repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal
 detailed_placement
 routed timing -end_incremental
 

@@ -204,12 +204,16 @@ proc check_hold {stage key source} {
 }
 
 # Shift pass
-# Scan shift has its own constraints: scan_en and test_mode high and a 40 ns shift clock. The chains
-# and the scan_en tree get their electrical and hold repair here, and the functional constraints are
-# read again afterwards. Inside an incremental global route the checks wait for the route.
+# Scan shift has its own constraints: scan_en and test_mode high and a 40 ns shift clock. The chains,
+# the scan_en tree and the reset bypass get their electrical, setup and hold repair here, and the
+# functional constraints are read again afterwards. Inside an incremental global route the checks
+# wait for the route.
 proc shift_pass {stage source {hold 1} {checks 1}} {
   read_mode shift
   repair_electrical $source
+  # The reset bypass is timed in shift alone, from rst_n to every register under the 7.14 ns bound.
+  estimate $source
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
   if {$hold} {
     estimate $source
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0

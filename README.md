@@ -15,37 +15,61 @@ TopMetal1 supply straps and the logic bands between the rows. The placement pict
 
 ## Status
 
-The design is **not signed off**. The first full pass is done: scan chains, clock tree, routing, GDS and a whole
-sign-off run (F1) of the routed layout. Its verdict is FAIL, and its misses were then listed in `signoff/pending`: setup
-and hold, slew and capacitance, clock slew, 20 antenna nets, one routing marker and the DRC marker it makes are open (record
-`runs/f1_first_full_pass.rst`). **RTL freeze is declared at commit `2be8789`**: from now on an RTL change needs a
-reason from a report, a review finding or a failing test.
+The design is **not signed off**. **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason
+from a report, a review finding or a failing test. The last whole sign-off run is F1 (verdict FAIL, record
+`runs/f1_first_full_pass.rst`), on the flow of `b3b7378`.
 
-The physical figures below come from runs F1 and R1 on commit `b3b7378` (the flow, bench and configuration of
-that commit, RTL of `2be8789`), the earlier stage figures from the runs named in each row.
+Closure is under way on a reworked flow (records in `runs/`):
+
+- Functional timing in every stage with `scan_en` and `test_mode` held low, as sign-off times it, and a shift
+  pass of its own (`runs/scan_enable.rst`).
+- Electrical repair after every timing repair, and a slew, capacitance and fanout check that fails each
+  stage (`runs/electrical.rst`).
+- The fitted RC from placement on and a Metal2 adjustment of 0.75 in the global route (`runs/estimates.rst`).
+- Clock gates cloned to their registers, long tree nets buffered, tree fanout held to 8, and an own clock
+  report that fails the tree stage on a clock-pin slew over 150 ps (`runs/c2_c3_gated_clock_tree.rst`).
+- Hold repaired at slow, typical and fast in both modes from the tree on, antenna and marker rounds inside
+  the route stage, and a hold ECO stage on the routed database (`make eco`).
+- A placement region for the compounding engine was tried and is off: the global route overflowed above
+  row 4 (`runs/p6_compounding_region.rst`).
+
+The reworked flow has reached the clock tree. Its last complete tree run (C3) failed on three tree buffers
+with 16 loads and on shift setup through the reset bypass; both causes are fixed in the flow and not yet
+rerun to the end. Global route, routing, the ECO and a whole `make signoff` from a clean checkout have not
+been run on it. Stage figures of the reworked flow, flow of this commit's parent series:
+
+| Stage figure | Limit | Measured | Run |
+|---|---|---|---|
+| Placement setup margin (slow) | 10% = 0.714 ns | +0.414 ns, overflow 0 | P7, **open** |
+| Scan stage setup, func / shift | 0.714 ns / 0 | +0.401 ns / +1.956 ns | SC2, **open** |
+| scan_en tree | fanout and capacitance only | 1,477 buffers (1,555 before) | SC2 |
+| Slew, capacitance, fanout after placement and scan | none | 0 / 0 / 0 | P7, SC2 |
+| Clock-tree setup margin (slow) | 6% = 0.428 ns | -0.538 ns, TNS -1.07 ns | C3, **open** |
+| Hold after the tree, func and shift, three corners | 0 | +0.050 ns | C3 |
+| Clock-pin slew at typical after the tree | 150 ps | 112 ps, 0 pins over | C3 (placement estimates) |
+| Clock insertion at typical, skew | report | 2.43 to 3.08 ns, 0.65 ns | C3 (placement estimates) |
+| SRAM clock advance | 0.6 to 0.8 ns | 0.678 to 0.738 ns | C3 |
+
+The sign-off figures of the last routed layout (F1, flow `b3b7378`, RTL `2be8789`):
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Update interval, sustained workload | at most 400 cycles | 400 | F1 (bench) |
 | Update latency, last bin to last tap | at most 720 cycles | 545 | F1 (bench) |
 | Bench runs on the RTL / gate simulation of both netlists | all pass | 12 of 12 / 24 of 24 | F1 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | F1 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (28 of 30 / 19 of 20 with the current bench, one survivor) | F1; current bench: own run, `doc/mutants.rst` |
 | Coverage, lines and branches | 90% | 99.1% / 98.1% | F1 (coverage) |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | F1 |
 | Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), commit b3b7378 |
 | Scan shift through all eight chains | every chain returns its pattern | 8 of 8 (1,152 x 7 and 88 flops) | own check on 6_final.odb |
 | Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.882 ns | P5 |
-| Placement setup margin | 10% = 0.714 ns | +0.321 ns (scan stage +0.293 ns) | P5, SC1, **open** |
-| Clock-tree setup margin | 6% = 0.428 ns | -0.566 ns | C1, **open** |
-| Global-route setup margin | 3% = 0.214 ns | -1.309 ns, TNS -1,458 ns | G1, **open** |
 | Setup at sign-off, func / shift (slow corner) | 0 | -3.223 ns (107 endpoints, -49.2 ns in all) / -1.264 ns (1); typical and fast met | F1, **open** |
 | Hold at sign-off, func slow / typ / fast | 0 | -0.141 / -0.090 / -0.071 ns | F1, **open** |
 | Slew, capacitance, fanout | Liberty and SDC limits | 48 / 96 / 1 pins over | F1, **open** |
 | Clock pin slew at typical | 150 ps | 1,049 ps on 198 pins | F1, **open** |
-| SRAM clock advance | 0.6 to 0.8 ns | 0.68 to 0.73 ns | C1 |
 | Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,218 | P5, F1 (size) |
 | Starting utilization | 56% | 55.9% | P5 (floorplan) |
-| Outline | 1.5:1 | die 2160.48 x 1440.18 um, core 2140.32 x 1417.50 um | F1 |
+| Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | F1 |
 | Utilization at sign-off (cells, taps and SRAMs over the core) | report | 62.7%, 84,006 placed cells | F1 |
 | Power on the bench workload, typical corner | report | 43.9 mW (clock network 23.0 mW) | F1 |
 | Clock latency and skew (the command's figures) | report | 2.63 ns, skew 1.07 ns | F1 |
@@ -58,14 +82,14 @@ that commit, RTL of `2be8789`), the earlier stage figures from the runs named in
 | Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +39.3%, Metal3 -2.9%, Metal4 +2.0%, Metal5 +1.7% | RC1, **Metal2 open** |
 | Global-route WNS against extracted WNS | within 0.2 ns | 0.005 ns with the fitted RC (1.07 ns with the platform's) | RC1 |
 
-`make signoff` does not yet run through from a clean checkout. The global-route stage fails its hold check
-and the route stage its marker count (their margins are pending), and F1's databases were published past those
-failures by hand. The route stage of this commit also repairs antennas and routes
-again, which F1's database did not (record `runs/f1_first_full_pass.rst`). Both are open.
+The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) and their check against
+flat timing (`make check-views`, 1,743 arcs within 2% or 10 ps) were built on F1's database; the committed
+`views/` files are from that database and must be rebuilt from the closed one. `doc/flow.rst` describes the
+flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
 
 What is open is listed in `signoff/pending`: rows whose key starts with `pet_trainer:` are the sign-off
-command's, the others are the flow's stage margins. The fitted RC (`flow/rc/layer_rc.tcl`) is committed but not
-yet used by the flow, which still estimates with the platform's values (run RC1 shows why it should).
+command's, the others are the flow's stage checks. Mutant 8 (the bank port's round-robin pointer) still
+survives; `doc/mutants.rst` has the record.
 
 ## Building and testing
 
@@ -76,13 +100,15 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`, about 28 minutes on 15 cores): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`, about 26 minutes on 15 cores): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
-| `make setup synth floorplan pdn place scan cts grt route final gds` | the flow stage by stage, each saving its database in `build/pet_trainer/` |
+| `make setup synth floorplan pdn place scan cts grt route eco final gds` | the flow stage by stage, each saving its database in `build/pet_trainer/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
+| `make views`, `make check-views`, `make update-views` | the hand-off views from the final database, their check against flat timing, and the copy into `views/` |
+| `make lists`, `make check-lists` | the platform lists in `flow/lists/` and their check against a fresh set-up |
 | `make picture`, `make layout-picture` | the placement picture and the final layout picture in `runs/` |
 | `tests/checks/selftest.sh` | runs the own layout, EM and margin checks on bad inputs that each must reject |
 
@@ -98,8 +124,9 @@ of its inputs changes (stamps in `build/pet_trainer/stamps/`).
 | `model/` | the bit-exact reference model, the vector generator and the skid-depth cycle model |
 | `tests/` | vectors (`cases/`, generated by `model/gen_vectors.py`), the four-state check, the scan shift bench and the own checks' bad inputs |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | platform set-up, ORFS settings (`config.mk`, `backend.mk`), the own Tcl stages and the fitted RC |
+| `flow/` | platform set-up, ORFS settings (`config.mk`, `backend.mk`), the own Tcl stages, the views' rules, the fitted RC and the generated platform lists |
+| `views/` | the committed LEF abstract and Liberty models, generated by `make views` |
 | `signoff/` | sign-off configuration, the locked limits, the chip grid's feed points and the pending list |
-| `doc/` | specification, interface specification, design review, integration notes |
+| `doc/` | specification, interface specification, design review, integration notes, flow description, mutant record |
 | `runs/` | run table, run records, `signoff.csv` and the layout pictures |
 | `scripts/` | the landing test, the sign-off script and the own checks |
