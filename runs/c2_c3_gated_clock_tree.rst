@@ -88,3 +88,20 @@ to every register missed the 7.14 ns bound by 0.96 ns. The shift pass repaired h
 setup. Both are fixed in the flow (fanout split, setup repair in the shift pass) and the stage runs
 again. The latency rose by 1 ns with the buffers on long tree nets; a tree that reaches the far
 rows with fewer levels is still to be designed.
+
+C4: fanout split and shift setup
+--------------------------------
+
+With the tree buffers over the fanout limit copied (3 buffers added) and setup repaired in the shift
+pass, the tree stage passed every check but its margin::
+
+  cts: worst setup slack 0.009 ns at the slow corner (shift)
+  cts: 0 slew, 0 capacitance and 0 fanout violations (shift)
+  cts: worst hold slack 0.044 ns at the fast corner (func)
+  clock_report: clk at typ: insertion 2.432 to 3.082 ns, skew 0.650 ns, worst slew 0.112 ns, 0 of 8064 register pins over 0.150 ns
+  cts: worst setup slack -0.538 ns at the slow corner (every check), TNS -1.069 ns
+
+The worst functional path is a byte product of the compounding engine
+(``g_product[3].window_operand[1]`` into ``partial_low_low[14]``, -0.445 ns), and the margin miss
+stays listed under ``margin_cts``. The hold slack of +0.044 ns at fast is below the 0.05 ns repair
+margin and above zero.

@@ -213,3 +213,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - 232 clock gates
      - `Gated clock tree <c2_c3_gated_clock_tree.rst>`_
+   * - C4
+     - as C3 with the tree fanout split and setup repair in the shift pass
+     - clock tree
+     - -0.538; shift +0.009
+     - -1.07
+     - +0.044
+     - n/r
+     - n/r
+     - 232 clock gates, 3 tree buffers copied
+     - `Gated clock tree <c2_c3_gated_clock_tree.rst>`_
