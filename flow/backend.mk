@@ -19,9 +19,10 @@ export CLOCK_SLEW_LIMIT_NS = 0.150
 
 # Global route
 export MARGIN_GRT_PCT = 3
-# The router put 1.45 times less wire on Metal2 than the global route did at 0.65 (run RC1), so
-# Metal2 keeps a quarter of its capacity here and the estimate follows the routed layers.
-export GRT_ADJUSTMENT_METAL2 = 0.75
+# The router put less wire on Metal2 than the global route did at 0.65 (300 against 436 mm, run
+# RC1). At 0.70 and 0.75 the routed clock tree of C4 overflowed above row 4 (38 and 308 edges), so
+# Metal2 stays at 0.65 until the placement leaves more room there (run G2).
+export GRT_ADJUSTMENT_METAL2 = 0.65
 export GRT_ADJUSTMENT_METAL3 = 0.5
 export GRT_ADJUSTMENT_UPPER = 0.15
 export ANTENNA_CELL = sg13g2_antennanp

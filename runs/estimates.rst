@@ -11,8 +11,8 @@ Changes
 
 - Every stage before extraction sources ``flow/rc/layer_rc.tcl``, from placement on (``LAYER_RC_FILE``
   in ``flow/config.mk``). The file is a content stamp of the placement stage.
-- The global route's Metal2 adjustment goes from 0.65 to 0.75, in the global-route stage and in the
-  placement's record route alike. The router's Metal2 use was 300/436 of the global route's, so the
+- The global route's Metal2 adjustment went from 0.65 to 0.75, in the global-route stage and in the
+  placement's record route alike (runs P6 to C4; withdrawn after G2, see below). The router's Metal2 use was 300/436 of the global route's, so the
   global route's Metal2 capacity is cut by about that share, and the rest of the wire goes up to
   Metal3 as the router takes it. Metal2's RC is not scaled to absorb the difference.
 
@@ -49,3 +49,7 @@ platform's (P5), on the same outline. Whether the Metal2 length now follows the 
 correlation targets (median capacitance error within 5% on each layer, global-route WNS within 0.2 ns
 of the extracted WNS), is measured by ``scripts/correlate_rc.py`` on the next routed run; it has not
 been run on this flow yet.
+
+After the clock tree (C4) the global route did not converge at 0.75, nor at 0.70, and converged at
+0.65 only with the clock nets on the default rule (record ``g2_global_route.rst``). The adjustment is
+back at 0.65, so the Metal2 estimate is expected to stay over the extraction; the miss stays listed.

@@ -39,6 +39,14 @@ proc routed {name args} {
   }
 }
 
+# Clock nets route on the default rule. With the tree's double-spacing rule on its upper levels, the
+# route of C4 did not converge even at a Metal2 adjustment of 0.65, and without it it did (run G2).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 pin_access
 routed first -congestion_report_file $::report_dir/grt_congestion.rpt -verbose
 
