@@ -25,7 +25,8 @@ Closure is under way on a reworked flow (records in `runs/`):
   pass of its own (`runs/scan_enable.rst`).
 - Electrical repair after every timing repair, and a slew, capacitance and fanout check that fails each
   stage (`runs/electrical.rst`).
-- The fitted RC from placement on and a Metal2 adjustment of 0.75 in the global route (`runs/estimates.rst`).
+- The fitted RC from placement on (`runs/estimates.rst`). A Metal2 adjustment of 0.75, to make the global
+  route's Metal2 follow the router's, did not converge after the clock tree and was withdrawn (`runs/g2_global_route.rst`).
 - Clock gates cloned to their registers, long tree nets buffered, tree fanout held to 8, and an own clock
   report that fails the tree stage on a clock-pin slew over 150 ps (`runs/c2_c3_gated_clock_tree.rst`).
 - Hold repaired at slow, typical and fast in both modes from the tree on, antenna and marker rounds inside
