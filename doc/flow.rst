@@ -29,7 +29,7 @@ floorplan  ``floorplan.tcl``                 ``2_floorplan.odb``         scan fl
 pdn        ``pdn.tcl``                       ``3_pdn.odb``               power grid
 place      ``place.tcl``                     ``4_place.odb``             placement, timing and electrical repair
 scan       ``scan.tcl``                      ``4_scan.odb``              scan chains stitched by location
-cts        ``cts.tcl``                       ``4_cts.odb``               clock gates, clock tree, SRAM clocks, hold
+cts        ``cts.tcl``                       ``4_cts.odb``               gate copies, tree, SRAM taps, fanout, hold
 grt        ``grt.tcl``                       ``5_grt.odb``               global route, repair, antenna diodes
 route      ``route.tcl``                     ``5_route.odb``             fill, detailed route, antenna rounds
 eco        ``eco.tcl``                       ``5_eco.odb``               hold ECO on the extracted routed design
@@ -111,42 +111,71 @@ horizontal strips from ``scan_in`` on the south edge. No chain ends on the first
 synchronizer, because the crossing check would then see a path from it to a port. Each scan port
 gets an sg13g2_buf_4, the ``scan_out`` ports leave their tie cells, and the order is written to
 ``scan_chains.txt``. scan_en is held by case analysis in both modes, so its buffer tree is built for
-fanout and capacitance alone. Two rounds of setup repair, rebuffer removal, electrical repair and
-legalization follow, since legalizing can move a repaired path apart.
+fanout and capacitance alone. The shift pass follows (section Timing in the flow), then two rounds of
+setup repair, rebuffer removal, electrical repair and legalization, since legalizing can move a
+repaired path apart.
 
 Clock tree
 ----------
 
 The SRAM clock pins are taken off the clock net first. A clock gate whose registers span more than
-one leaf cluster is then cloned, one gate for each group of at most eight registers, and each gate is
-placed at its group's centre. Groups come from halving the registers along the longer side of their
-box. A gated branch then needs no subtree of its own, and each gate's clock arrives close to its
-registers' time, which is what its enable is checked against.
+one leaf cluster is then cloned, and each copy is placed at the centre of its group of registers, so
+that the gate's clock arrives close to its registers' time, which is what its enable is checked
+against. Groups come from halving the registers along the longer side of their box, down to eight
+registers or an eighth of the gate's registers, whichever is more, so a gate has at most eight
+copies (``CTS_GATE_CLONES``). In run C2, with one copy for every eight registers, the enables fanned
+out to up to 122 gates and missed setup by 1.5 ns.
 
 The register tree is built with leaf clusters of at most 8 sinks and 60 um, a buffer every 100 um
-and sg13g2_buf_16 at the root, from the clock cells of the set-up. The constraints are read again
-with the tree built, so clocks propagate and the port delays count from the registers' mean clock
-arrival, as sign-off counts them. Each SRAM clock pin then gets its own sg13g2_buf_8, fed from the
-nearest tree buffer that reaches the ``clk`` port through buffers alone and brings the pin 0.6 to 0.8
-ns ahead of the mean register arrival at the slow corner (specification, section Timing plan). A tap
-behind a clock gate would stop the memory whenever that unit is idle.
+and sg13g2_buf_16 at the root, from the clock cells of the set-up. A gate whose groups hold more than
+eight registers gets a subtree of its own. Every tree net longer than 300 um
+(``CTS_MAX_WIRE_LENGTH``) then gets buffers along its length. Where the macro rows and the channel
+keep tree buffers away from their sinks, one tree net of run C2 ran 800 um across rows 2 and 3 and
+left four register clock pins at 0.41 ns of slew. These buffers cost about 1 ns of insertion delay
+(mean register arrival at slow 2.82 ns in C2 and 3.89 ns in C3, on placement estimates).
 
-Setup repair to the stage's margin, rebuffer removal, electrical repair and hold repair at every
-corner follow. Hold repair keeps a margin of 0.05 ns and may spend setup slack down to zero. The
-stage checks the SRAM advance again after repair and writes a clock report (insertion delay, skew
-and clock-pin slew at the typical corner), and it fails on a clock pin over sign-off's 150 ps.
+The constraints are read again with the tree built, so clocks propagate and the port delays count
+from the registers' mean clock arrival, as sign-off counts them. Each SRAM clock pin then gets its own
+sg13g2_buf_8, fed from the nearest tree buffer that reaches the ``clk`` port through buffers alone
+and brings the pin 0.6 to 0.8 ns ahead of the mean register arrival at the slow corner
+(specification, section Timing plan). A tap behind a clock gate would stop the memory whenever that
+unit is idle. The tap must land 30 ps inside the window (``SRAM_CLOCK_ADVANCE_GUARD_NS``), because
+the later repair moves the advance by a few picoseconds, and in run C2 it moved two SRAMs out of the
+window.
+
+The builder can leave a tree buffer with more than Liberty's fanout limit of 8, and each SRAM tap
+adds a load to a tree buffer. In run C3 three roots of gated subtrees in ``u_weight`` and ``u_ifft``
+drove 16 loads each. Every clock buffer over the limit therefore gets copies on the same input, each
+at the centre of its share of the loads, and the pass repeats (up to six times) for the buffers
+above.
+
+Timing repair starts with electrical repair. Setup repair to the stage's margin, rebuffer removal,
+electrical repair and a setup pass by sizing alone follow, then hold repair at every corner,
+electrical repair and the shift pass. Hold repair keeps a margin of 0.05 ns and may spend setup
+slack down to zero. The stage checks the SRAM advance again after repair against the full window,
+writes a clock report (insertion delay, skew and clock-pin slew at the typical corner), and fails on
+a clock pin over sign-off's 150 ps.
 
 Global route
 ------------
 
-The global router may use a quarter of the capacity of Metal2, half of Metal3 and 85% of Metal4 and
-Metal5, and the rest is left to pin access in detailed routing. At the earlier Metal2 adjustment of
-0.65 the global route put 1.45 times as much wire on Metal2 as the detailed route did (run RC1).
-Any overflow fails the stage. On the global route's parasitics the stage repairs slew and
-capacitance, setup to its margin and then hold in both modes, each time inside an incremental route
-with electrical repair after it. Chained rebuffer cells stay in place
-here, because removing them crashed the router (run G1). Antenna diodes (sg13g2_antennanp) go in
-where the technology LEF's ratios are broken, in up to five rounds with a ratio margin of 10%.
+The global router may use 35% of the capacity of Metal2, half of Metal3 and 85% of Metal4 and Metal5,
+and the rest is left to pin access in detailed routing. The placement's record route uses the same
+adjustments. Clock nets are routed on the default rule like every other net, because with the
+tree's double-spacing rule on its upper levels the route of run C4's tree did not converge even at a
+Metal2 adjustment of 0.65 (run G2). Any overflow fails the stage.
+
+At a Metal2 adjustment of 0.65 the global route puts more wire on Metal2 than the detailed route does
+(1.45 times as much in run RC1), so runs P6 to C4 used 0.75. With the clock tree in place the route
+then overflowed above row 4 (308 edges at 0.75 and 38 at 0.70, run G2), so the adjustment is back
+at 0.65 and the Metal2 estimate stays high until the placement leaves more room there.
+
+On the global route's parasitics the stage repairs slew and capacitance first. Setup repair to its
+margin follows, with electrical repair and a setup pass by sizing alone after it, and then hold
+repair and the shift pass with electrical repair after them. Each of these steps runs inside an
+incremental route. Chained rebuffer cells stay in place here, because removing them crashed the
+router (run G1). Antenna diodes (sg13g2_antennanp) go in where the technology LEF's ratios are
+broken, in up to five rounds with a ratio margin of 10%.
 
 Detailed route
 --------------
@@ -164,9 +193,9 @@ The ECO stage extracts the routed design with OpenRCX, the flow's rules and the 
 resistance, as sign-off does, and times hold at every corner in both modes. Where hold is short of
 0.05 ns it repairs hold in functional and then shift mode. Only new and resized cells may move, the
 nets whose pins changed or whose cells moved lose their wires and are routed again, fill is put
-back, and the design is extracted again for the checks. The rules hold one nominal model, which the
-stage uses at every corner. Sign-off scales the capacitance by 1.12 at slow and 0.88 at fast, so the
-stage reads fast-corner hold a little better than sign-off does.
+back, and the design is extracted again for the checks. The rules hold one nominal model, so the
+stage writes it as SPEF and reads one copy for each corner with the capacitance unit scaled as
+sign-off scales its corners (``RCX_CAP_SCALE``).
 
 
 Timing in the flow
@@ -174,21 +203,27 @@ Timing in the flow
 
 Every stage times the block in functional mode with ``constraints/func.sdc``, the file that sign-off
 reads, where scan_en and test_mode are held low by case analysis. A constraint that matches nothing
-fails the stage. Synthesis maps at the slow corner (1.08 V, 125 C), and our own stages load the slow,
-typical and fast corners, judge setup at slow and repair and check hold at all three. Before the tree the clocks are ideal, and the
-SRAM clock pins carry the planned advance as a latency of -0.7 ns.
+fails the stage. Synthesis maps at the slow corner (1.08 V, 125 C), and our own stages load the
+slow, typical and fast corners, judge setup at slow and repair and check hold at all three. Before
+the tree the clocks are ideal, and the SRAM clock pins carry the planned advance as a latency of
+-0.7 ns.
 
 The scan, clock tree and global route stages also make a shift pass. It reads
 ``constraints/shift.sdc`` (scan_en and test_mode high, a 40 ns shift clock on both clock ports),
-repairs slew, capacitance and fanout, and from the clock tree on also hold, and then reads the
-functional constraints again. The ECO repairs hold in shift as well. Each of these stages then checks
-shift setup and electrical limits, and hold where it repaired it.
+repairs slew, capacitance and fanout, then setup without a margin, from the clock tree on also hold,
+and then reads the functional constraints again. Setup matters in shift because the reset
+synchronizers are bypassed there, so rst_n and apb_presetn must reach every flop within one core
+period (7.14 ns). In run C3 the clock tree stage missed that bound, because the pass did not repair
+setup then. The ECO repairs hold in shift as well. Each of these stages then checks shift setup and
+electrical limits, and hold where it repaired it.
 
-Every timing repair is followed by electrical repair (slew, capacitance and fanout), since sizing and
-buffering for slack can leave a weak driver on a long net. In run F1 one nor2_1 drove 392 fF onto a
-clock-gate enable with a 5.0 ns slew, and that was the worst setup path. From placement on, each
-stage counts what is left and fails on any violation, and the stages with a shift pass and the ECO
-do so in both modes.
+Every timing repair is followed by electrical repair (slew, capacitance and fanout), since sizing
+and buffering for slack can leave a weak driver on a long net. In run F1 one nor2_1 drove 392 fF
+onto a clock-gate enable with a 5.0 ns slew, and that was the worst setup path. The clock tree and
+global route stages also repair electrical limits before their first timing repair and end setup
+repair with a pass of sizing alone, since the sg13g2_buf_1 fanout trees of electrical repair left
+1 ns slews on a clock gate's enable in run C2. From placement on, each stage counts what is left and
+fails on any violation, and the stages with a shift pass and the ECO do so in both modes.
 
 Before extraction the stages estimate parasitics with the per-layer RC of ``flow/rc/layer_rc.tcl``
 (``LAYER_RC_FILE``), fitted to OpenRCX on this block (section RC correlation). Placement, scan
@@ -269,11 +304,14 @@ clock tree    ``CTS_CLUSTER_SIZE``               8                              
               ``CTS_CLUSTER_DIAMETER``           60 um
               ``CTS_BUF_DISTANCE``               100 um
               ``CTS_ROOT_BUF``                   sg13g2_buf_16
+              ``CTS_GATE_CLONES``                8                                           enable fanout (run C2)
+              ``CTS_MAX_WIRE_LENGTH``            300 um                                      800 um tree net (run C2)
               ``SRAM_CLOCK_BUF``                 sg13g2_buf_8
               ``SRAM_CLOCK_ADVANCE_NS``          0.7, window 0.6 to 0.8                      SRAM read path
+              ``SRAM_CLOCK_ADVANCE_GUARD_NS``    0.03                                        repair moves the advance (run C2)
               ``HOLD_MARGIN_NS``                 0.05
               ``CLOCK_SLEW_LIMIT_NS``            0.150                                       sign-off's limit at typical
-global route  ``GRT_ADJUSTMENT_METAL2``          0.75                                        Metal2 estimate follows the router
+global route  ``GRT_ADJUSTMENT_METAL2``          0.65                                        0.70 and 0.75 overflow (run G2)
               ``GRT_ADJUSTMENT_METAL3``          0.5
               ``GRT_ADJUSTMENT_UPPER``           0.15
               ``ANTENNA_CELL``                   sg13g2_antennanp
@@ -283,6 +321,7 @@ route         ``ROUTE_ITERATIONS``               10                             
               ``ROUTE_ROUNDS``                   3                                           antenna and marker rounds
               ``FILL_MASTERS``                   sg13g2_fill_8, 4, 2, 1                      no decap (M1.b)
 eco           ``RCX_VIA_RESISTANCE``             technology LEF values                       as sign-off extracts
+              ``RCX_CAP_SCALE``                  slow 1.12, typ 1.0, fast 0.88               as sign-off's corners
               ``ECO_ROUTE_ITERATIONS``           20
 ============  =================================  ==========================================  =========================================
 
@@ -432,7 +471,8 @@ The table holds the figures of the last fit. A new fit replaces a row together w
 
 Run RC1 fitted the first routed database (after run G1, 9,124 nets over 100 um). Metal2 matches the
 extraction per routed micron, but the global route put 1.45 times as much wire on Metal2 as the
-router did, which is what the Metal2 miss measures and what the higher Metal2 adjustment of the
-global route is meant to correct. The fit is to the rules' nominal model, while sign-off times the
-slow corner with 12% more capacitance, so the stages read somewhat less wire delay there than
-sign-off. The record of run RC1 gives the method and what it left unchecked.
+router did, which is what the Metal2 miss measures. A Metal2 adjustment of 0.75 was meant to correct
+it, but the global route no longer converged with it after the clock tree (run G2), so the miss
+stands. The fit is to the rules' nominal model, while sign-off times the slow corner with 12% more
+capacitance, so the stages before the ECO read somewhat less wire delay there than sign-off. The
+record of run RC1 gives the method and what it left unchecked.

@@ -24,7 +24,7 @@ C2: one gate for every eight registers
 --------------------------------------
 
 The first version cloned every gate into groups of 8, 734 copies in all. The enables then fanned out to
-up to 122 gates each through trees of ``buf_1`` that electrical repair had built, and the gates' own
+up to 150 gates each (122 for the compounding engine's datapath gate) through trees of ``buf_1`` that electrical repair had built, and the gates' own
 clock arrived 0.7 ns before their registers'::
 
   u_sequencer/compound_start -> u_compound/u_datapath_gate/u_cell_clone_74/GATE  -1.531
@@ -84,7 +84,8 @@ layout, so the columns are not strictly alike. Clock power was not measured at t
 
 C3 still failed: three tree buffers that the builder made with 16 loads (the roots of gated
 subtrees of ``u_weight`` and ``u_ifft``), and setup in shift, where the reset bypass from ``rst_n``
-to every register missed the 7.14 ns bound by 0.96 ns. The shift pass repaired hold and slew but not
+to every register missed the 7.14 ns bound (-0.869 ns in the stage's check, -0.96 ns in a later probe
+of the same database). The shift pass repaired hold and slew but not
 setup. Both are fixed in the flow (fanout split, setup repair in the shift pass) and the stage runs
 again. The latency rose by 1 ns with the buffers on long tree nets; a tree that reaches the far
 rows with fewer levels is still to be designed.
