@@ -46,7 +46,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 # An empty or partly unmatched list would make remove_buffers strip every buffer.
-set cells [get_cells -quiet $chained]
+set chained [lsort -unique $chained]
+set cells [lmap name $chained {
+  # Exact lookup: get_cells reads brackets in an escaped name as a pattern and can miss the cell.
+  set cell [sta::find_instance $name]
+  if {$cell eq "NULL"} continue
+  set cell
+}]
 puts "place: [llength $chained] chained rebuffer cells to remove"
 if {[llength $cells] != [llength $chained]} {
   stage_fail "only [llength $cells] of [llength $chained] chained rebuffer cells found"

@@ -125,7 +125,12 @@ proc remove_rebuffer_chains {stage margin} {
   }
   # An empty or partly unmatched list would make remove_buffers strip every buffer.
   set chained [lsort -unique $chained]
-  set cells [get_cells -quiet $chained]
+  set cells [lmap name $chained {
+    # Exact lookup: get_cells reads brackets in an escaped name as a pattern and can miss the cell.
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL"} continue
+    set cell
+  }]
   puts "$stage: [llength $chained] chained rebuffer cells to remove"
   if {[llength $cells] != [llength $chained]} {
     stage_fail "only [llength $cells] of [llength $chained] chained rebuffer cells found"
