@@ -35,8 +35,10 @@ Closure is under way on a reworked flow (records in `runs/`):
   row 4 (`runs/p6_compounding_region.rst`).
 
 The reworked flow has passed the clock tree stage (C4), with its setup margin pending. C3 had failed on
-three tree buffers with 16 loads and on shift setup through the reset bypass; C4 has both fixed. Global
-route, routing, the ECO and a whole `make signoff` from a clean checkout have not been run on it. Stage figures of the reworked flow, flow of this commit's parent series:
+three tree buffers with 16 loads and on shift setup through the reset bypass; C4 has both fixed. The global
+route of C4 (G2) converged only with Metal2 at 0.65 and the clock nets on the default rule, and its repair
+passes had not finished when this README was written, so it has no timing figure yet. Routing, the ECO and
+a whole `make signoff` from a clean checkout have not been run on the reworked flow. Stage figures of the reworked flow, flow of this commit's parent series:
 
 | Stage figure | Limit | Measured | Run |
 |---|---|---|---|
