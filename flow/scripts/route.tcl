@@ -78,6 +78,7 @@ for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
     filler_placement $::env(FILL_MASTERS)
     global_connect
   }
+  puts "route: taking the wires off [llength $::marker_nets] nets at the markers"
   foreach name $::marker_nets {
     set wire [[[ord::get_db_block] findNet $name] getWire]
     if {$wire ne "NULL"} {
