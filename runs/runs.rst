@@ -223,3 +223,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - 232 clock gates, 3 tree buffers copied
      - `Gated clock tree <c2_c3_gated_clock_tree.rst>`_
+   * - G2
+     - C4, flow af1f378: clock nets on the default rule, Metal2 at 0.65
+     - global route (first route only; repair routes not finished)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (probes: 308 at Metal2 0.75, 38 at 0.70)
+     - n/r
+     - n/a
+     - `Global route of the reworked flow <g2_global_route.rst>`_

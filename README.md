@@ -10,7 +10,7 @@ the production flow on this kit.
 ![Final layout of pet_trainer](runs/final_layout.png)
 
 The picture shows the routed layout of run F1 (Metal1 to TopMetal1): the eight SRAMs in four rows of two, the
-TopMetal1 supply straps and the logic bands between the rows. The placement picture of run P5 is in
+TopMetal1 supply straps and the logic bands between the rows. The placement picture of run P7 (flow of `5661d58`) is in
 `runs/place_layout.png`.
 
 ## Status
@@ -37,8 +37,9 @@ Closure is under way on a reworked flow (records in `runs/`):
 The reworked flow has passed the clock tree stage (C4), with its setup margin pending. C3 had failed on
 three tree buffers with 16 loads and on shift setup through the reset bypass; C4 has both fixed. The global
 route of C4 (G2) converged only with Metal2 at 0.65 and the clock nets on the default rule, and its repair
-passes had not finished when this README was written, so it has no timing figure yet. Routing, the ECO and
-a whole `make signoff` from a clean checkout have not been run on the reworked flow. Stage figures of the reworked flow, flow of this commit's parent series:
+passes had not finished when this README was written (record `runs/g2_global_route.rst`, flow of `af1f378`), so it has no timing figure yet. Routing, the ECO and
+a whole `make signoff` from a clean checkout have not been run on the reworked flow. Stage figures of the reworked flow (RTL `2be8789`; P7 and SC2 on the flow of
+`5661d58`, C4 on the flow of `33e1e0a`):
 
 | Stage figure | Limit | Measured | Run |
 |---|---|---|---|
