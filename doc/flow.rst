@@ -31,7 +31,8 @@ place      ``place.tcl``                     ``4_place.odb``             placeme
 scan       ``scan.tcl``                      ``4_scan.odb``              scan chains stitched by location
 cts        ``cts.tcl``                       ``4_cts.odb``               gate copies, tree, SRAM taps, fanout, hold
 grt        ``grt.tcl``                       ``5_grt.odb``               global route, repair, antenna diodes
-route      ``route.tcl``, ``eco.tcl``        ``5_route.odb``             fill, detailed route, antenna rounds, ECO
+route      ``route.tcl``                     ``5_route.odb``             fill, detailed route, antenna rounds
+eco        ``eco.tcl``                       ``5_eco.odb``               extraction, setup and hold ECO, reroute
 final      ``final.tcl``                     ``6_final.odb``             database, DEF and netlist
 gds        ORFS ``do-gds``                   ``6_final.gds``             stream-out with the SRAM layouts
 =========  ================================  ==========================  ==========================================
@@ -188,9 +189,11 @@ incremental route. Chained rebuffer cells stay in place here, because removing t
 router (run G1). Antenna diodes (sg13g2_antennanp) go in where the technology LEF's ratios are
 broken, in up to five rounds with a ratio margin of 30%. With 10%, 20 nets still broke the rules
 after detailed routing (run R1), and each round of repair there costs another detailed route. A
-diode loads a net that may already stand near its slew or fanout limit, so an electrical repair in
-one more incremental route follows. In run G3, without it, the diodes left a 4.38 ns slew and fanouts
-of 9 to 11, and setup fell from +0.07 to -1.6 ns.
+diode loads a net that may already stand near its slew or fanout limit, and the antenna pass routes
+the nets it changes again. In run G3 the diodes left a 4.38 ns slew and fanouts of 9 to 11, and setup
+fell from +0.07 to -1.6 ns and hold from +0.05 to -0.20 ns. One more incremental route therefore
+repeats the repair after the diodes: electrical, setup to the margin, hold, the shift pass and
+electrical again.
 
 Detailed route
 --------------
@@ -204,26 +207,27 @@ routes again. The stage fails on any antenna net or marker that is left.
 ECO
 ---
 
-The route stage ends with an ECO in the router's own session (``eco.tcl``, also reached as ``make
-eco``). Read back from disk, a routed database cannot be routed again here: off-grid SRAM pin stubs
-stop the router with DRT-1010, and on one database it found over 700,000 shorts and minimum-area errors
-in the old wires. The ECO extracts the routed design with OpenRCX, the flow's rules and the technology
-LEF's via resistance, as sign-off does, and times setup and hold at every corner in both modes. Where
-hold is short of 0.05 ns, or setup is short, it repairs setup by sizing alone and then hold in
-functional and then shift mode. Rebuffering on a routed design stopped with RSZ-0074 in a trial, and
-removing a buffer from a routed net crashes the router. Only new and resized cells may move. The nets
-whose pins changed or whose cells moved lose their wires and get new guides from an incremental global
-route with the global-route stage's layer adjustments. Without them that route stopped with GRT-0116
-(run R2); with them it left one Metal2 edge over, which ``-allow_congestion`` lets through to the
-detailed router. Fill is put back, and the design is extracted again for the checks. The rules hold
-one nominal model, so the stage writes it as SPEF and reads one copy for each corner with the
-capacitance unit scaled as sign-off scales its corners (``RCX_CAP_SCALE``).
+The ECO stage reads the routed database, extracts it with OpenRCX, the flow's rules and the
+technology LEF's via resistance, as sign-off does, and times setup and hold at every corner in both
+modes. Where hold is short of 0.05 ns, or setup is short, it repairs setup by sizing alone and then
+hold in functional and then shift mode. Rebuffering on a routed design stopped with RSZ-0074 in a
+trial, and removing a buffer from a routed net crashes the router. Only new and resized cells may
+move. The nets whose pins changed or whose cells moved lose their wires and get new guides from an
+incremental global route with the global-route stage's layer adjustments. Without them that route
+stopped with GRT-0116 (run R2); with them it left one Metal2 edge over, which ``-allow_congestion``
+lets through to the detailed router. Fill is put back, and the design is extracted again for the
+checks. The rules hold one nominal model, so the stage writes it as SPEF and reads one copy for each
+corner with the capacitance unit scaled as sign-off scales its corners (``RCX_CAP_SCALE``). The
+stage fails on any antenna net or router marker that is left, as the route stage does.
 
-In run R3 the ECO took setup from -1.893 to -1.148 ns (TNS -57.1 to -9.1 ns) and hold from -0.155 to
--0.007 ns at the fast corner, with 53 cells resized and 10 hold buffers, and the router ended at zero
-markers. Its layout then broke the minimum-area rules on Metal2 to Metal4 in 76,414 places at sign-off
-(run F3), which the layout before the ECO does not (F2). Until that is found, the ECO's database cannot
-be signed off.
+OpenRCX reorders every net's wire when it extracts and drops the router's patches, the small
+rectangles that meet the minimum-area rules. In run F3, whose ECO still ran inside the router's
+session, the layout after the ECO broke the minimum-area rules on Metal2 to Metal4 in 76,414 places,
+and a routed database saved after an extraction could not be routed again (DRT-1010 on SRAM pin
+stubs, and over 700,000 shorts and minimum-area errors in a trial). The stage therefore copies each
+wire aside before the extraction and puts it back unchanged afterwards. With that, a routed database
+read from disk can be routed again, so the ECO is a stage of its own and can be rerun without the
+route (run E1).
 
 Timing in the flow
 ==================

@@ -29,7 +29,7 @@ scan: $(STAGE_DIR)/4_scan.odb
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_grt.odb
 route: $(STAGE_DIR)/5_route.odb
-eco: route
+eco: $(STAGE_DIR)/5_eco.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 
@@ -52,6 +52,7 @@ $(eval $(call content_stamp,rc,$(FLOW_DIR)/rc/layer_rc.tcl))
 $(eval $(call content_stamp,clock_report,$(PROJECT_DIR)/scripts/clock_report.tcl))
 $(foreach stage,synth_check floorplan pdn place scan cts grt route eco final,\
   $(eval $(call content_stamp,$(stage),$(FLOW_DIR)/scripts/$(stage).tcl)))
+$(eval $(call content_stamp,route_checks,$(FLOW_DIR)/scripts/route_checks.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -90,12 +91,15 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_scan.odb $(STAGE_DIR)/stamps/cts.md5 $(ST
 $(STAGE_DIR)/5_grt.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md5
 	$(call run_stage,grt)
 
-# The ECO runs inside the route stage, in the router's session (flow/scripts/eco.tcl).
-$(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5 $(STAGE_DIR)/stamps/eco.md5 \
+$(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5 $(STAGE_DIR)/stamps/route_checks.md5 \
 		$(STAGE_DIR)/stamps/backend.md5
 	$(call run_stage,route)
 
-$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/stamps/final.md5
+$(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/stamps/eco.md5 $(STAGE_DIR)/stamps/route_checks.md5 \
+		$(STAGE_DIR)/stamps/backend.md5
+	$(call run_stage,eco)
+
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_eco.odb $(STAGE_DIR)/stamps/final.md5
 	$(call run_stage,final)
 
 # GDS

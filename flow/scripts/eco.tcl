@@ -1,22 +1,75 @@
-# Setup and hold ECO of pet_trainer, sourced by the route stage once the router has finished
-# The ECO runs in the router's own session. Read back from a saved database, the routed wires gave the
-# router's ECO pass over 700,000 shorts and minimum-area errors, and off-grid SRAM pin stubs stopped it
-# with DRT-1010 (trials on an earlier routed database).
+# Setup and hold ECO of pet_trainer on the routed database
+source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] route_checks.tcl]
+
+read_db $::stage_dir/5_route.odb
+read_libs
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_constraints
 source_rc
 set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Extraction
 # With the flow's rules and the technology LEF's via resistance, as sign-off extracts. The rules give
 # one nominal model, and each corner scales its capacitance through the SPEF's C_UNIT as sign-off's
 # corners do (max RC at slow, min RC at fast).
+# OpenRCX rewrites every net's wire in its own order and drops the router's patches (the RECT shapes
+# that meet the minimum-area rules): after one extraction the routed design wrote 2 RECT shapes instead
+# of 129,599, and a sign-off after the ECO found 76,414 minimum-area errors (run F3). Each wire is copied
+# to the net's global-wire slot before the extraction and copied back after it, unchanged.
+proc save_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set copy [$net getGlobalWire]
+    if {$copy ne "NULL"} {
+      error "net [$net getName] already has a global wire"
+    }
+    set copy [odb::dbWire_create $net 1]
+    $copy append $wire
+    incr count
+  }
+  return $count
+}
+
+proc restore_wires {saved} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set copy [$net getGlobalWire]
+    if {$copy eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net 0]
+    $wire append $copy
+    odb::dbWire_destroy $copy
+    incr count
+  }
+  if {$count != $saved} {
+    error "$saved wires saved before the extraction but $count restored"
+  }
+  puts "eco: $count wires restored after the extraction"
+}
+
 proc extract {name} {
   foreach {layer ohms} $::env(RCX_VIA_RESISTANCE) {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
+  set saved [save_wires]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set nominal $::stage_dir/eco_$name.spef
   write_spef $nominal
+  restore_wires $saved
   foreach {corner scale} $::env(RCX_CAP_SCALE) {
     set in [open $nominal]
     set spef $::stage_dir/eco_${name}_$corner.spef
@@ -130,10 +183,10 @@ if {$hold < $::env(HOLD_MARGIN_NS) || $setup < 0} {
     }
   }
   puts "eco: $touched nets routed again"
-  # In the router's session the incremental route stopped with GRT-0116 without the layer adjustments,
-  # and with them it left one Metal2 edge over in a trial; the detailed router settles that.
+  # Without the layer adjustments the incremental route stopped with GRT-0116, and with them it left
+  # one Metal2 edge over in a trial; the detailed router settles that.
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::report_dir/route_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  detailed_route -output_drc $::report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   filler_placement $::env(FILL_MASTERS)
   global_connect
   extract after
@@ -147,3 +200,27 @@ check_hold eco hold_eco extracted
 check_shift eco extracted 1
 check_electrical eco electrical_eco extracted
 check_margin eco margin_eco ""
+
+set nets [antenna_nets eco final]
+puts "eco: $nets nets break the antenna rules"
+if {$nets != 0} {
+  set reason [pending_reason eco_antennas]
+  if {$reason ne ""} {
+    puts "eco: antenna nets left, pending (eco_antennas): $reason"
+  } else {
+    stage_fail "antenna rules broken on $nets nets"
+  }
+}
+set count [markers $::report_dir/eco_drc.rpt]
+puts "eco: $count router markers"
+if {$count} {
+  set reason [pending_reason eco_markers]
+  if {$reason ne ""} {
+    puts "eco: router markers left, pending (eco_markers): $reason"
+  } else {
+    stage_fail "$count router markers, see $::report_dir/eco_drc.rpt"
+  }
+}
+check_macros
+check_supplies all
+finish_stage eco 5_eco.odb

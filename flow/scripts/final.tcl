@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of pet_trainer
 source [file join [file dirname [info script]] stage.tcl]
 
-read_db $::stage_dir/5_route.odb
+read_db $::stage_dir/5_eco.odb
 read_libs
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1

@@ -88,11 +88,18 @@ repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -rat
 detailed_placement
 routed antennas -end_incremental
 
-# Electrical repair after the diodes
-# A diode loads a net that may already stand near its slew or fanout limit: in run G3 the diodes left
-# a 4.38 ns slew and fanouts of 9 to 11, and took setup from +0.07 to -1.6 ns.
+# Repair after the diodes
+# A diode loads a net that may already stand near its slew or fanout limit, and the antenna pass routes
+# the nets it changes again: in run G3 the diodes left a 4.38 ns slew and fanouts of 9 to 11, and took
+# setup from +0.07 to -1.6 ns and hold from +0.05 to -0.20 ns, with no repair after them. Electrical
+# repair comes first, then setup and hold in both modes as before the diodes, then electrical repair
+# of what they changed.
 estimate_parasitics -global_routing
 global_route -start_incremental
+with_scan_ports_free repair_design
+repair_timing -setup -setup_margin $margin -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+shift_pass grt global_routing 1 0
 with_scan_ports_free repair_design
 detailed_placement
 routed electrical -end_incremental

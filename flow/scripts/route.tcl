@@ -26,47 +26,15 @@ set route_args [list -output_drc $::report_dir/route_drc.rpt -drc_report_iter_st
 detailed_route {*}$route_args
 write_db $::stage_dir/5_route_first.odb
 
-# Router markers from its report, with the nets named in each
-proc markers {} {
-  set ::marker_nets {}
-  if {![file exists $::report_dir/route_drc.rpt]} {
-    return 0
-  }
-  set in [open $::report_dir/route_drc.rpt]
-  set text [read $in]
-  close $in
-  foreach {- names} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source $names {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
-      }
-      if {[[ord::get_db_block] findNet $name] ne "NULL"} {
-        lappend ::marker_nets $name
-      }
-    }
-  }
-  set ::marker_nets [lsort -unique $::marker_nets]
-  regexp -all {violation type} $text
-}
-
-proc antenna_nets {round} {
-  utl::teeStringBegin
-  check_antennas -report_file $::report_dir/route_antennas_$round.rpt
-  set log [utl::teeStringEnd]
-  if {![regexp {Found (\d+) net violations} $log -> nets]} {
-    stage_fail "no antenna count in check_antennas's report"
-    return -1
-  }
-  return $nets
-}
+source [file join [file dirname [info script]] route_checks.tcl]
 
 # Antennas and markers
 # Each round puts diodes where the routed nets break the antenna rules, and takes the wires off the
 # nets at each router marker, then routes again. A marker the router keeps through its own
 # iterations usually clears once its nets are routed afresh.
 for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
-  set nets [antenna_nets $round]
-  set count [markers]
+  set nets [antenna_nets route $round]
+  set count [markers $::report_dir/route_drc.rpt]
   puts "route: round $round starts with $nets antenna nets and $count router markers"
   if {$nets <= 0 && $count == 0} {
     break
@@ -88,13 +56,8 @@ for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
   detailed_route {*}$route_args
 }
 
-write_db $::stage_dir/5_route_rounds.odb
-
-# ECO on the extraction
-source [file join [file dirname [info script]] eco.tcl]
-
 # Checks
-set nets [antenna_nets final]
+set nets [antenna_nets route final]
 puts "route: $nets nets break the antenna rules"
 if {$nets != 0} {
   set reason [pending_reason route_antennas]
@@ -104,7 +67,7 @@ if {$nets != 0} {
     stage_fail "antenna rules broken on $nets nets"
   }
 }
-set count [markers]
+set count [markers $::report_dir/route_drc.rpt]
 puts "route: $count router markers"
 if {$count} {
   set reason [pending_reason route_markers]

@@ -128,7 +128,7 @@ committed.
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
-| `make setup synth floorplan pdn place scan cts grt route final gds` | the flow stage by stage, each saving its database in `build/pet_trainer/`; the route stage ends with the ECO (`make eco` is the same target) |
+| `make setup synth floorplan pdn place scan cts grt route eco final gds` | the flow stage by stage, each saving its database in `build/pet_trainer/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make views`, `make check-views`, `make update-views` | the hand-off views from the final database, their check against flat timing, and the copy into `views/` |
