@@ -30,7 +30,8 @@ pdn        ``pdn.tcl``                       ``3_pdn.odb``               power g
 place      ``place.tcl``                     ``4_place.odb``             placement, timing and electrical repair
 scan       ``scan.tcl``                      ``4_scan.odb``              scan chains stitched by location
 cts        ``cts.tcl``                       ``4_cts.odb``               gate copies, tree, SRAM taps, fanout, hold
-grt        ``grt.tcl``                       ``5_grt.odb``               global route, repair, antenna diodes
+grt        ``grt.tcl``, ``grt_repair.tcl``   ``5_grt.odb``               global route, repair, antenna diodes,
+                                                                         repair after the diodes
 route      ``route.tcl``                     ``5_route.odb``             fill, detailed route, antenna rounds
 eco        ``eco.tcl``                       ``5_eco.odb``               extraction, setup and hold ECO, reroute
 final      ``final.tcl``                     ``6_final.odb``             database, DEF and netlist
@@ -191,9 +192,11 @@ broken, in up to five rounds with a ratio margin of 30%. With 10%, 20 nets still
 after detailed routing (run R1), and each round of repair there costs another detailed route. A
 diode loads a net that may already stand near its slew or fanout limit, and the antenna pass routes
 the nets it changes again. In run G3 the diodes left a 4.38 ns slew and fanouts of 9 to 11, and setup
-fell from +0.07 to -1.6 ns and hold from +0.05 to -0.20 ns. One more incremental route therefore
-repeats the repair after the diodes: electrical, setup to the margin, hold, the shift pass and
-electrical again.
+fell from +0.07 to -1.6 ns and hold from +0.05 to -0.20 ns. The repair is therefore repeated after
+the diodes: electrical, setup to the margin, hold, the shift pass and electrical again. In the
+antenna pass's own session every repair after it stopped with EST-0104 (inconsistent parasitics
+state), with jumpers and without, so the stage saves ``5_grt_diodes.odb`` and ``grt_repair.tcl``
+runs the repair and the stage's checks in a new session on a fresh global route of that database.
 
 Detailed route
 --------------

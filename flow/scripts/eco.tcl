@@ -97,7 +97,7 @@ proc extract {name} {
 }
 extract before
 
-# Hold before the ECO
+# Worst slacks
 proc worst_hold {} {
   set worst ""
   foreach mode {func shift} {
@@ -113,17 +113,47 @@ proc worst_hold {} {
   read_mode func
   return $worst
 }
-set hold [worst_hold]
-set setup [worst_slack -corner slow -max]
-puts [format "eco: worst setup slack %.3f ns at the slow corner (func)" $setup]
 
 # Repair
-# Setup first, by sizing only, then hold in both modes; hold repair may take setup slack down to zero.
-# Rebuffering on the routed database stops with RSZ-0074 (no route tree from the global routes), and
-# removing a buffer from a routed net crashes the router. Only new and resized cells may move: the
-# others are locked around legalization. Every net whose pins changed or whose cells moved loses its
-# wires and is routed again.
-if {$hold < $::env(HOLD_MARGIN_NS) || $setup < 0} {
+# Setup first, by sizing only, in both modes, then hold in both modes; hold repair may take setup slack
+# down to zero. Rebuffering on the routed database stops with RSZ-0074 (no route tree from the global
+# routes), and removing a buffer from a routed net crashes the router. Only new and resized cells may
+# move: the others are locked around legalization. Every net whose pins changed or whose cells moved
+# loses its wires and is routed again. The new wires and hold buffers move the slacks again, so the
+# pass repeats on the new extraction, up to three times (one pass left -0.007 ns of hold at the fast
+# corner in run E1, and a second pass took it to +0.050 ns in run E2).
+proc worst_setup {} {
+  set worst ""
+  foreach mode {func shift} {
+    read_mode $mode
+    set slack [worst_slack -corner slow -max]
+    puts [format "eco: worst setup slack %.3f ns at the slow corner (%s)" $slack $mode]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  read_mode func
+  return $worst
+}
+
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT_UPPER)
+set passes 3
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set hold [worst_hold]
+  set setup [worst_setup]
+  if {$hold >= $::env(HOLD_MARGIN_NS) && $setup >= 0} {
+    break
+  }
+  if {$pass > 1 && $setup <= $last_setup + 0.001 &&
+      ($hold >= $::env(HOLD_MARGIN_NS) || $hold <= $last_hold + 0.001)} {
+    puts "eco: pass [expr {$pass - 1}] gained nothing that is left to repair, no further pass"
+    break
+  }
+  set last_setup $setup
+  set last_hold $hold
+  puts "eco: pass $pass"
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -133,18 +163,17 @@ if {$hold < $::env(HOLD_MARGIN_NS) || $setup < 0} {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
   }
   remove_fillers
-  set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
-  set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
-  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT_UPPER)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal
+    foreach mode {func shift} {
+      read_mode $mode
+      repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal
+    }
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
-  read_mode shift
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+  foreach mode {func shift} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+  }
   read_mode func
   set locked {}
   foreach inst [$block getInsts] {
@@ -189,10 +218,7 @@ if {$hold < $::env(HOLD_MARGIN_NS) || $setup < 0} {
   detailed_route -output_drc $::report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   filler_placement $::env(FILL_MASTERS)
   global_connect
-  extract after
-  set hold [worst_hold]
-  puts [format "eco: worst setup slack %.3f ns at the slow corner (func) after the ECO" \
-    [worst_slack -corner slow -max]]
+  extract pass$pass
 }
 
 # Checks
