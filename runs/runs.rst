@@ -323,3 +323,83 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 76,414 (minimum area), LVS pass
      - 84,949 placed cells
      - `Routing and sign-off of the reworked flow <f2_reworked_flow.rst>`_
+   * - E1
+     - R3's routed database from disk, the ECO with its wires kept through the extraction, on a copy of the flow
+     - ECO (one pass)
+     - -1.244 (extracted)
+     - -10.6
+     - -0.007 (extracted)
+     - n/a
+     - 0 router violations
+     - 71 cells resized, 10 hold buffers
+     - `ECO on the saved routed design <e1_eco_stage.rst>`_
+   * - E2
+     - as E1, the ECO stage of ``b401e97``
+     - ECO (two passes; stopped in the third)
+     - -1.274 (extracted)
+     - n/a
+     - +0.050 (extracted)
+     - n/a
+     - 0 router violations
+     - 4 more hold buffers
+     - `ECO on the saved routed design <e1_eco_stage.rst>`_
+   * - E3
+     - as E1, three ways of buffering in the ECO, on a copy of the flow (not kept)
+     - ECO (stopped: EST-0104, RSZ-0074, signal 11)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/r
+     - n/a
+     - `Whole pass of the reworked flow <f4_full_pass.rst>`_
+   * - C6
+     - ``b401e97`` from an empty build (P10 and SC4 reproduce P8 and SC3)
+     - clock tree
+     - -0.287
+     - -0.487
+     - +0.050
+     - n/r
+     - n/r
+     - 193 gate copies
+     - `Whole pass of the reworked flow <f4_full_pass.rst>`_
+   * - G4
+     - C6, repair after the antenna diodes in a new session
+     - global route
+     - -0.719; shift +0.009
+     - -4.81
+     - +0.051
+     - 0 and 0
+     - n/r
+     - 248 antenna diodes
+     - `Whole pass of the reworked flow <f4_full_pass.rst>`_
+   * - R4
+     - G4
+     - detailed route and antenna rounds
+     - -1.010 (extracted, before the ECO)
+     - n/a
+     - -0.026 (extracted)
+     - n/a
+     - 0 markers
+     - 0 antenna nets (254 diodes in three rounds)
+     - `Whole pass of the reworked flow <f4_full_pass.rst>`_
+   * - E4
+     - R4, ECO stage
+     - ECO (three passes)
+     - -0.994 (extracted); shift -0.080
+     - -7.51
+     - +0.024 (extracted)
+     - n/a
+     - 0 markers
+     - 2 antenna nets, 44 hold buffers
+     - `Whole pass of the reworked flow <f4_full_pass.rst>`_
+   * - F4
+     - E4, whole sign-off (``make signoff``), flow ``b401e97``
+     - sign-off (FAIL on two stale pending rows; F4s: timing OPEN)
+     - -0.994; shift -0.080
+     - -7.51
+     - +0.024
+     - n/a
+     - 0, LVS pass
+     - 84,814 placed cells
+     - `Whole pass of the reworked flow <f4_full_pass.rst>`_

@@ -9,17 +9,19 @@ the production flow on this kit.
 
 ![Final layout of pet_trainer](runs/final_layout.png)
 
-The picture shows the routed layout of run F2 (Metal1 to TopMetal1): the eight SRAMs in four rows of two,
+The picture shows the routed layout of run F4 (Metal1 to TopMetal1): the eight SRAMs in four rows of two,
 the TopMetal1 supply straps and the logic bands between the rows. The placement picture of run P7 is in
 `runs/place_layout.png`.
 
 ## Status
 
 The design is **not signed off**. **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason
-from a report, a review finding or a failing test. The last whole sign-off run is F2 (verdict FAIL, record
-`runs/f2_reworked_flow.rst`), the first routed layout of the reworked flow (flow of `81bb07b`). F2 is not a
-`make signoff` from a clean checkout: its global route (G3) failed its own checks and was published from its
-partial database by hand, and the route stage's ECO stopped, so the layout went to sign-off without it.
+from a report, a review finding or a failing test. The last whole sign-off run is F4 (record
+`runs/f4_full_pass.rst`): `make views`, `make update-views` and `make signoff` from an empty
+`build/pet_trainer` with the flow of `b401e97`, every stage published by the flow itself. Its verdict was
+SIGNOFF FAIL only because two pending rows no longer failed (hold and recovery are now met); with those rows
+removed, the timing group alone reads OPEN (run F4s). What is left open is listed below and in
+`signoff/pending`.
 
 What the reworked flow has closed (records in `runs/`):
 
@@ -27,90 +29,89 @@ What the reworked flow has closed (records in `runs/`):
   pass of its own (`runs/scan_enable.rst`).
 - Electrical repair after every timing repair, and a slew, capacitance and fanout check in every stage
   (`runs/electrical.rst`).
-- Clock gates cloned to their registers, and the tree stage's own clock report (`runs/c2_c3_gated_clock_tree.rst`).
-  Clock-pin slew at sign-off fell from 1,049 ps on 198 pins (F1) to 279 ps on 36 pins (F2).
-- Every SRAM on its row's bottom edge: the global route after the tree converges at once and its repair ends
-  in 26 minutes (`runs/g3_macro_rows.rst`).
-- Routing: zero router markers after the fourth iteration and three antenna rounds; DRC clean (862 rules),
-  LVS pass, one antenna net left (F2).
+- Clock gates cloned to their registers, and kept to one band between macro rows; the tree stage's own clock
+  report (`runs/c2_c3_gated_clock_tree.rst`, `runs/f4_full_pass.rst`). Clock-pin slew at sign-off fell from
+  1,049 ps on 198 pins (F1) and 279 ps on 36 pins (F2) to 203 ps on one pin (F4).
+- Repair after the antenna diodes at the global route, in a session of its own: global-route setup from
+  -1.612 to -0.719 ns, hold from -0.202 to +0.051 ns (G3 against G4).
+- The ECO as a stage on the routed database, with the router's minimum-area patches kept through the
+  extraction (`runs/e1_eco_stage.rst`); hold met at every corner in both modes at sign-off (F4).
+- Routing: zero router markers and zero antenna nets after the route stage; DRC clean (862 rules); LVS pass (F4).
 
-What is open, from F2 and its stages (every row in `signoff/pending`):
+What is open (every row in `signoff/pending`):
 
-- Setup -1.893 ns (func, slow), -0.731 ns (shift), recovery -0.059 ns (shift); hold -0.155 ns at fast; 29 slew
-  and 57 capacitance pins; clock-pin slew 279 ps; port-register skew 0.823 ns against 0.5 ns. Most of these
-  are nets with pins on both sides of a macro row: the SRAMs block Metal1 to Metal4, Metal5 runs
-  horizontally, so such nets detour through the central channel, which placement and the tree do not see
-  (76 clock nets and 478 signal nets after the tree). Others come from antenna diodes put on nets after
-  the last electrical repair.
-- The ECO in the route stage stopped at its incremental global route (GRT-0116) in R2. With the global
-  route's layer adjustments (run R3, on a copy of the flow) it completed, and the sign-off of its layout (F3)
-  read setup -1.148 ns, shift -0.148 ns and hold -0.007 ns, but 76,414 minimum-area DRC errors on Metal2 to
-  Metal4 that F2 does not have. Their cause is open, so F2 stays the reference layout.
-- Stage margins: placement -0.230 ns, clock tree -0.284 ns, global route -1.612 ns.
-- Metal2 wire capacitance +41.3% against extraction (target 5%).
-- Clock power rose to 32.2 of 53.2 mW (F1: 23.0 of 43.9 mW).
+- Setup at sign-off, slow corner: -0.994 ns in func (16 endpoints, TNS -7.51 ns) and -0.080 ns in shift (one
+  endpoint). The two func classes are an IFFT register placed 745 um from its driver across rows 2 and 3,
+  and the compounding blend into `u_compound/mixed_tap` (about 40 logic levels), which sizing alone does not
+  close. Three ways of letting the ECO buffer stopped in the tool (EST-0104, RSZ-0074, a crash).
+- 23 slew and 51 capacitance pins over at slow: diodes of the route stage's antenna rounds on nets near
+  their limits, and SRAM output pins over their 64 fF limit.
+- Clock-pin slew 203 ps on one pin; port-register skew 0.974 ns against 0.5 ns on one scan-out register
+  (`u_mem_avg1/rdata[40]`).
+- Two antenna nets left by the ECO's reroute.
+- Stage margins: placement -0.230 ns, clock tree -0.287 ns, global route -0.719 ns.
+- Metal2 wire capacitance +41.9% against extraction (target 5%; own check, G4 against F4).
 
-Changes made after F2 and not yet run through the whole flow: the gate copies and the SRAM clock taps keep to
-one band between macro rows (a trial on C5's database cut the crossing clock nets from 76 to 23 and the
-register pins over 150 ps at global route from 40 to 1); an electrical repair after the antenna diodes at the
-global route; the ECO with the global route's layer adjustments and `-allow_congestion` (run R3); a pending
-key for shift setup in the stages; and the landing test without the placement's record route. A region per
-logic band was tried on a copy of the flow and not kept (`runs/p9_band_regions.rst`).
-
-Stage figures of the reworked flow (RTL `2be8789`, flow of `81bb07b`):
+Stage figures of this pass (RTL `2be8789`, flow of `b401e97`, 8 threads):
 
 | Stage figure | Limit | Measured | Run |
 |---|---|---|---|
-| Placement setup margin (slow) | 10% = 0.714 ns | -0.230 ns (one ifft path; next +0.411 ns), overflow 0 | P8, **open** |
-| Scan stage setup, func / shift | 0.714 ns / 0 | -0.092 ns / +1.712 ns | SC3, **open** |
-| scan_en tree | fanout and capacitance only | 1,460 buffers (1,555 in G1) | SC3 |
-| Clock-tree setup margin (slow) | 6% = 0.428 ns | -0.284 ns, TNS -1.70 ns; shift +0.043 ns | C5, **open** |
-| Hold after the tree, func and shift, three corners | 0 | +0.050 ns | C5 |
-| Slew, capacitance, fanout after placement, scan and tree | none | 0 / 0 / 0 | P8, SC3, C5 |
-| Clock-pin slew at typical after the tree | 150 ps | 99 ps, 0 pins over | C5 (placement estimates) |
-| Clock insertion at typical, skew | report | 2.07 to 2.87 ns, 0.81 ns | C5 (placement estimates) |
-| SRAM clock advance (slow) | 0.6 to 0.8 ns | 0.652 to 0.731 ns | C5 (placement estimates) |
-| Global-route setup margin (slow) | 3% = 0.214 ns | -1.612 ns, TNS -44.9 ns; hold -0.202 ns | G3, **open** |
+| Synthesis setup margin | 20% = 1.428 ns | +1.882 ns | P5 (same netlist) |
+| Placement setup margin (slow) | 10% = 0.714 ns | -0.230 ns (one ifft path; next +0.411 ns), overflow 0 | P10, **open** |
+| Scan stage setup, func / shift | 0.714 ns / 0 | -0.092 ns / +1.712 ns | SC4, **open** |
+| scan_en tree | fanout and capacitance only | 1,460 buffers | SC4 |
+| Clock-tree setup margin (slow) | 6% = 0.428 ns | -0.287 ns, TNS -0.487 ns; shift +0.049 ns | C6, **open** |
+| Hold after the tree, func and shift, three corners | 0 | +0.050 ns | C6 |
+| Clock-pin slew at typical after the tree | 150 ps | 98 ps, 0 pins over | C6 (placement estimates) |
+| Clock insertion at typical, skew | report | 2.01 to 2.77 ns, 0.76 ns | C6 (placement estimates) |
+| SRAM clock advance (slow) | 0.6 to 0.8 ns | 0.639 to 0.729 ns | C6 (placement estimates) |
+| Global-route setup margin (slow) | 3% = 0.214 ns | -0.719 ns, TNS -4.81 ns; shift +0.009 ns | G4, **open** |
+| Hold after the global route | 0 | +0.051 ns | G4 |
+| Slew, capacitance, fanout after the global route | none | 0 / 1 (an SRAM output, 0.07 pF on 0.06 pF) / 0 | G4, **open** |
+| Global-route overflow, first route and after the diodes | none | 0 and 0 (Metal2 55.6%, Metal3 55.9%) | G4 |
+| Route: router markers, antenna nets | none | 0 after five iterations; 0 after three rounds | R4 |
+| ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 | E4 |
 
-The sign-off figures of the last routed layout (F2, flow `81bb07b`, RTL `2be8789`; the bench rows from the same
-run):
+The sign-off figures of F4 (flow `b401e97`, RTL `2be8789`; the bench rows from the same run):
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Update interval, sustained workload | at most 400 cycles | 400 | F2 (bench) |
-| Update latency, last bin to last tap | at most 720 cycles | 545 | F2 (bench) |
-| Bench runs on the RTL / gate simulation of both netlists | all pass | 12 of 12 / 24 of 24 | F2 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 21 and 109, each with a proof) | F2, `doc/mutants.rst` |
-| Coverage, lines and branches | 90% | 99.3% / 98.2% | F2 (coverage) |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | F2 |
-| Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), F2 |
-| Scan shift through all eight chains | every chain returns its pattern | 8 of 8 (1,152 x 7 and 88 flops) | own check on F2's database |
-| Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.882 ns | P5 |
-| Setup at sign-off, func / shift (slow corner) | 0 | -1.893 ns (168 endpoints, -57.1 ns in all) / -0.731 ns (18); typical and fast met | F2, **open** |
-| Recovery at sign-off, shift (slow) | 0 | -0.059 ns (30 endpoints) | F2, **open** |
-| Hold at sign-off, func slow / typ / fast | 0 | -0.028 / -0.104 / -0.155 ns (shift -0.104 / -0.155) | F2, **open** |
-| Slew, capacitance, fanout | Liberty and SDC limits | 29 / 57 / 0 pins over (slow) | F2, **open** |
-| Clock pin slew at typical | 150 ps | 279 ps on 36 pins | F2, **open** |
-| Port-register skew (slow) | 0.5 ns | 0.823 ns (1 of 145) | F2, **open** |
-| Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,218 | P5, F2 (size) |
+| Update interval, sustained workload | at most 400 cycles | 400 | F4 (bench) |
+| Update latency, last bin to last tap | at most 720 cycles | 545 | F4 (bench) |
+| Bench runs on the RTL / gate simulation of both netlists | all pass | 12 of 12 / 24 of 24 | F4 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 21 and 109, each with a proof) | F4, `doc/mutants.rst` |
+| Coverage, lines and branches | 90% | 99.3% / 98.2% | F4 (coverage) |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | F4 |
+| Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), F4 |
+| Scan shift through all eight chains | every chain returns its pattern | 8 of 8 | own check on F4's database |
+| Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.882 ns | P5 (same netlist) |
+| Setup at sign-off, func slow / typ / fast | 0 | -0.994 ns (16 of 17,134 endpoints, -7.51 ns in all) / +1.552 / +2.196 ns | F4, **slow open** |
+| Setup at sign-off, shift slow / typ / fast | 0 | -0.080 ns (one endpoint) / +2.739 / +4.242 ns | F4, **slow open** |
+| Recovery at sign-off, func / shift (slow) | 0 | +2.998 / +0.034 ns | F4 |
+| Hold at sign-off, func slow / typ / fast | 0 | +0.051 / +0.055 / +0.024 ns | F4 |
+| Hold at sign-off, shift slow / typ / fast | 0 | +0.122 / +0.084 / +0.051 ns | F4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 23 / 51 / 0 pins over at slow (22 and 6 capacitance pins at typical and fast) | F4, **open** |
+| Clock pin slew at typical | 150 ps | 203 ps on 1 of 8,152 pins | F4, **open** |
+| Port-register skew, slow / typ / fast | 0.5 ns | 0.974 / 0.582 / 0.372 ns (1 of 145) | F4, **open** |
+| Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,188 | F4 (size) |
 | Starting utilization | 56% | 55.9% | P8 (floorplan) |
-| Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | F2 |
-| Utilization at sign-off (cells, taps and SRAMs over the core) | report | 64.0%, 84,890 placed cells | F2 |
-| Power on the bench workload, typical corner | report | 53.2 mW (clock network 32.2 mW) | F2 |
-| Clock latency and skew (the command's figures) | report | 3.42 ns, skew 1.44 ns | F2 |
-| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | held, 0 findings | own check on F2's GDS and database |
-| Global-route overflow | none | 0 (Metal2 56.5%, Metal3 56.4%) | G3 |
-| DRC / LVS | clean | 0 (862 rules; density not checked by the command) / pass (11 of 11) | F2 |
-| Router markers, antennas | none | 0 / 1 net (a clock net, ratio 215.7 against 200) | F2, **antenna open** |
-| Static IR drop per rail | 3% | 0.34% VSS, 0.19% VDD | F2 (ir) |
-| DC electromigration | technology LEF | 0 over, worst 0.352 of the limit | own check on F2's currents |
-| Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +41.3%, Metal3 -3.3%, Metal4 +1.2%, Metal5 +3.2% | own check, G3 against F2, **Metal2 open** |
-| Global-route WNS against extracted WNS | within 0.2 ns | 0.184 ns (-1.612 against -1.428 ns) | own check, G3 against F2 |
+| Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | F4 |
+| Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.7%, 84,814 placed cells | F4 |
+| Power on the bench workload, typical corner | report | 52.2 mW (clock network 31.2 mW) | F4 |
+| Clock latency and skew (the command's figures) | report | 3.23 ns, skew 1.47 ns | F4 |
+| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | held, 0 findings | own check on F4's GDS and database |
+| Global-route overflow | none | 0 | G4 |
+| DRC / LVS | clean | 0 (862 rules; density not checked by the command) / pass (11 of 11) | F4 |
+| Router markers, antennas | none | 0 / 2 nets (ratios 212.2 and 432.9 against 200) | F4, **antenna open** |
+| Static IR drop per rail | 3% | 0.20% VSS, 0.18% VDD | F4 (ir) |
+| DC electromigration | technology LEF | 0 over, worst 0.340 of the limit | own check on F4's currents |
+| Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +41.9%, Metal3 -3.9%, Metal4 +3.4%, Metal5 +4.0% | own check, G4 against F4, **Metal2 open** |
+| Global-route WNS against extracted WNS | within 0.2 ns | 0.019 ns (-0.719 against -0.699 ns) | own check, G4 against F4 |
 
-The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) were built from F2's
-database, and the committed `views/` files are copies of them; their check against flat timing (`make
-check-views`) passed with 1,743 arcs within 2% or 10 ps. `doc/flow.rst` describes the flow for the next block,
-and `flow/lists/` holds the generated platform lists (`make check-lists`).
+The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) were built from F4's
+database, and the committed `views/` files are copies of them (sign-off's rebuilt check: 4 of 4).
+Their check against flat timing (`make check-views`) passed in the sign-off script of F4. `doc/flow.rst` describes the flow for the next block, and `flow/lists/` holds the generated
+platform lists (`make check-lists`).
 
 What is open is listed in `signoff/pending`: rows whose key starts with `pet_trainer:` are the sign-off
 command's, the others are the flow's stage checks.
@@ -124,7 +125,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`, 1,397 s on 15 cores in a clean-clone run of commit `42d18c6`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`, 1,409 s on 15 cores in a clean-clone run while a sign-off ran beside it; 1,157 s on a less loaded machine): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
