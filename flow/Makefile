@@ -46,7 +46,7 @@ endef
 $(eval $(call content_stamp,setup,$(FLOW_DIR)/setup/platform.tcl $(STOCK_PLATFORM)/config.mk))
 $(eval $(call content_stamp,rtl,$(sort $(wildcard $(RTL_DIR)/*.sv))))
 $(eval $(call content_stamp,synth_settings,$(FLOW_DIR)/config.mk $(PROJECT_DIR)/constraints/func.sdc))
-$(eval $(call content_stamp,stage,$(FLOW_DIR)/scripts/stage.tcl))
+$(eval $(call content_stamp,stage,$(FLOW_DIR)/scripts/stage.tcl $(FLOW_DIR)/scripts/grid_check.tcl))
 $(eval $(call content_stamp,backend,$(FLOW_DIR)/backend.mk))
 $(eval $(call content_stamp,rc,$(FLOW_DIR)/rc/layer_rc.tcl))
 $(eval $(call content_stamp,clock_report,$(PROJECT_DIR)/scripts/clock_report.tcl))
@@ -67,7 +67,7 @@ $(PLATFORM_COPY)/config.mk: $(STAGE_DIR)/stamps/setup.md5
 # The netlist is published only once its timing check has passed.
 $(ORFS_RESULTS)/1_2_yosys.v: $(PLATFORM_COPY)/config.mk $(STAGE_DIR)/stamps/rtl.md5 $(STAGE_DIR)/stamps/synth_settings.md5
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) $@
 
 $(STAGE_DIR)/1_synth.v: $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_DIR)/stamps/stage.md5 $(STAGE_DIR)/stamps/synth_check.md5
 	$(call run_stage,synth_check) NETLIST=$(ORFS_RESULTS)/1_2_yosys.v
@@ -85,6 +85,15 @@ $(STAGE_DIR)/4_place.odb: $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/stamps/place.md5 $
 
 $(STAGE_DIR)/4_scan.odb: $(STAGE_DIR)/4_place.odb $(STAGE_DIR)/stamps/scan.md5
 	$(call run_stage,scan)
+
+# Closing checks apart from their stage
+# A run with STAGE_CHECKS=apart publishes the placed and the stitched database before these checks,
+# and runs them here beside the next step. They have no prerequisites, so that no second make judges
+# the content stamps at the same time as the make of that step.
+.PHONY: check-place check-scan
+check-place check-scan:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/checks.tcl RUN_LOG_NAME_STEM=$@ STAGE_DIR=$(STAGE_DIR) \
+	  CHECK_STAGE=$(@:check-%=%)
 
 $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_scan.odb $(STAGE_DIR)/stamps/cts.md5 $(STAGE_DIR)/stamps/backend.md5 $(STAGE_DIR)/stamps/clock_report.md5
 	$(call run_stage,cts)

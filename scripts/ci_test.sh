@@ -9,7 +9,7 @@ rm -f "$log"/*.result
 
 # The flow keeps its own 8 threads, and the function checks take the cores it leaves on a 15-core runner.
 function_cores=${FUNCTION_CORES:-6}
-steps=(function model vectors xcheck place lists early scan floorplan)
+steps=(function model vectors xcheck place lists early place-checks scan scan-checks floorplan)
 
 # Each step leaves a result file, so that steps in the background are counted like the others
 step() {
@@ -51,22 +51,27 @@ step function verdict function signoff run signoff/pet_trainer.toml --only lock,
 } &
 
 # Flow
-# The early sign-off reads only the placed database, so it runs while the scan chains are stitched.
-step place env PLACE_RECORD_ROUTE=0 make -s place
+# The early sign-off and the closing checks of placement read only the placed database, so they run
+# while the scan chains are stitched. The stages publish their databases before the closing checks
+# (STAGE_CHECKS=apart), and the checks of the stitched database run beside the floorplan check.
+step place env PLACE_RECORD_ROUTE=0 STAGE_CHECKS=apart make -s place
 step lists make -s check-lists
 if grep -q '^pass' "$log/place.result"; then
   step early verdict early signoff run signoff/pet_trainer.toml --early build/pet_trainer/4_place.odb -j 2 \
     --out "$log/early" &
-  step scan make -s scan
+  step place-checks make -s check-place &
+  step scan env STAGE_CHECKS=apart make -s scan
   if grep -q '^pass' "$log/scan.result"; then
+    step scan-checks make -s check-scan &
     step floorplan make -s check-floorplan
   else
+    not_run scan-checks "scan failed"
     not_run floorplan "scan failed"
   fi
 else
-  not_run early "place failed"
-  not_run scan "place failed"
-  not_run floorplan "place failed"
+  for name in early place-checks scan scan-checks floorplan; do
+    not_run $name "place failed"
+  done
 fi
 wait
 

@@ -69,14 +69,12 @@ if {[catch {check_placement -verbose -report_file_name $::report_dir/place_check
 }
 
 # Checks
-estimate_parasitics -placement
-check_macros
-check_supplies all
-check_constrained place
-check_electrical place electrical_place placement
-check_margin place margin_place $::env(MARGIN_PLACE_PCT)
-report_design_area
 save_stage_db 4_place.odb
+if {[checks_apart]} {
+  puts "place: closing checks left to make check-place"
+} else {
+  closing_checks place margin_place $::env(MARGIN_PLACE_PCT) $::stage_dir/4_place.odb.partial
+}
 
 # Global route for the records
 # Metal2 and Metal3 keep most of their capacity for pin access, which halves detailed routing here.

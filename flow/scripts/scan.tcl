@@ -287,11 +287,10 @@ foreach inst [$block getInsts] {
 if {$open} {
   stage_fail "$open scan pins are not connected"
 }
-estimate_parasitics -placement
-check_macros
-check_supplies all
-check_constrained scan
-check_electrical scan electrical_scan placement
-check_margin scan margin_place $::env(MARGIN_PLACE_PCT)
-report_design_area
+save_stage_db 4_scan.odb
+if {[checks_apart]} {
+  puts "scan: closing checks left to make check-scan"
+} else {
+  closing_checks scan margin_place $::env(MARGIN_PLACE_PCT) $::stage_dir/4_scan.odb.partial
+}
 finish_stage scan 4_scan.odb

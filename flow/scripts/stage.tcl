@@ -1,6 +1,7 @@
 # Shared steps of the own flow stages
 
 set ::stage_dir $::env(STAGE_DIR)
+set ::script_dir [file dirname [file normalize [info script]]]
 set ::report_dir $::env(STAGE_DIR)/reports
 file mkdir $::report_dir
 set ::stage_failures {}
@@ -166,13 +167,19 @@ proc with_scan_ports_free {args} {
 }
 
 # Slew, capacitance and fanout left at every corner
-proc check_electrical {stage key source} {
-  estimate $source
+# A caller that has just estimated the parasitics and changed nothing since passes estimated 1, which
+# saves a second estimate and the full timing update after it.
+proc check_electrical {stage key source {estimated 0}} {
+  if {!$estimated} {
+    estimate $source
+  }
+  # The report goes first, because in a session that has run no repair the fanout count crashes
+  # until report_check_types has set up the fanout checks.
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::report_dir/${stage}_electrical_$::mode.rpt
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::report_dir/${stage}_electrical_$::mode.rpt
   puts "$stage: $slew slew, $capacitance capacitance and $fanout fanout violations ($::mode)"
   if {$slew + $capacitance + $fanout == 0} {
     return
@@ -186,8 +193,10 @@ proc check_electrical {stage key source} {
 }
 
 # Hold at every loaded corner
-proc check_hold {stage key source} {
-  estimate $source
+proc check_hold {stage key source {estimated 0}} {
+  if {!$estimated} {
+    estimate $source
+  }
   set worst ""
   foreach corner $::env(CORNERS) {
     set slack [worst_slack -corner $corner -min]
@@ -243,9 +252,9 @@ proc check_shift {stage source hold} {
       stage_fail [format "setup slack %.3f ns in shift" $setup]
     }
   }
-  check_electrical $stage electrical_$stage $source
+  check_electrical $stage electrical_$stage $source 1
   if {$hold} {
-    check_hold $stage hold_$stage $source
+    check_hold $stage hold_$stage $source 1
   }
   read_mode func
 }
@@ -384,6 +393,55 @@ proc check_supplies {with_grid} {
       }
     }
   }
+}
+
+# Power grid checks
+# check_power_grid takes about half a minute a net on the placed design, on one thread. Each net is
+# checked by a process of its own on the saved database, while the timing checks go on here.
+proc start_grid_checks {database} {
+  set exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set script [file join $::script_dir grid_check.tcl]
+  set ::grid_checks {}
+  foreach net {VDD VSS} {
+    set ::env(GRID_DATABASE) $database
+    set ::env(GRID_NET) $net
+    set ::env(GRID_REPORT) $::report_dir/grid_$net.rpt
+    lappend ::grid_checks $net [open "|[list $exe -exit -no_init -no_splash -threads 1 $script] 2>@1" r]
+  }
+}
+
+proc finish_grid_checks {} {
+  foreach {net pipe} $::grid_checks {
+    puts -nonewline [read $pipe]
+    if {[catch {close $pipe}]} {
+      stage_fail "power grid check of $net failed, see the lines above and $::report_dir/grid_$net.rpt"
+    }
+  }
+  set ::grid_checks {}
+}
+
+# Closing checks of a placed database
+# The database must be saved already, for the power grid checks. With STAGE_CHECKS=apart the stage
+# leaves these checks out, and flow/scripts/checks.tcl runs them on the published database beside
+# the next stage.
+proc checks_apart {} {
+  set mode [expr {[info exists ::env(STAGE_CHECKS)] ? $::env(STAGE_CHECKS) : "inline"}]
+  if {$mode ni {inline apart}} {
+    error "STAGE_CHECKS is '$mode', not inline or apart"
+  }
+  expr {$mode eq "apart"}
+}
+
+proc closing_checks {stage key percent database} {
+  start_grid_checks $database
+  estimate_parasitics -placement
+  check_macros
+  check_supplies none
+  check_constrained $stage
+  check_electrical $stage electrical_$stage placement 1
+  check_margin $stage $key $percent
+  report_design_area
+  finish_grid_checks
 }
 
 # Database out, published only when the stage has passed

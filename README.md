@@ -131,6 +131,7 @@ committed.
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
 | `make setup synth floorplan pdn place scan cts grt route eco final gds` | the flow stage by stage, each saving its database in `build/pet_trainer/` |
 | `make early` | `signoff run --early` on the placed database |
+| `make check-place`, `make check-scan` | the closing checks of the placed or stitched database, for a run with `STAGE_CHECKS=apart` that publishes the database first (the landing test runs them beside the next step) |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make views`, `make check-views`, `make update-views` | the hand-off views from the final database, their check against flat timing, and the copy into `views/` |
 | `make lists`, `make check-lists` | the platform lists in `flow/lists/` and their check against a fresh set-up |
