@@ -21,7 +21,9 @@ from a report, a review finding or a failing test. The last whole sign-off run i
 `build/pet_trainer` with the flow of `b401e97`, every stage published by the flow itself. Its verdict was
 SIGNOFF FAIL only because two pending rows no longer failed (hold and recovery are now met); with those rows
 removed, the timing group alone reads OPEN (run F4s). What is left open is listed below and in
-`signoff/pending`.
+`signoff/pending`. The commit after the records (`176073a`) changes only where the closing checks of
+placement and scan run in the landing test; their databases were compared bit for bit, but the whole
+flow was not rerun on it.
 
 What the reworked flow has closed (records in `runs/`):
 
