@@ -3,8 +3,8 @@ ECO on the saved routed design
 ==============================
 
 The layout of run F3 broke the minimum-area rules on Metal2 to Metal4 in 76,414 places after the
-ECO, and the layout before it (F2) did not. Runs E1 to E3 found the cause and made the ECO a stage
-of its own. Each read R3's routed database before its ECO (``5_route_rounds.odb``, RTL ``2be8789``,
+ECO, and the layout before it (F2) did not. Runs E1 and E2 found the cause and made the ECO a stage
+of its own; the buffering trials E3 are in the record of the whole pass (F4). Each read R3's routed database before its ECO (``5_route_rounds.odb``, RTL ``2be8789``,
 flow ``81bb07b``) from disk and ran on a copy of the flow with 4 threads.
 
 Cause

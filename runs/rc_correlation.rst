@@ -201,3 +201,21 @@ Not checked
 - Nets of 100 um or less, and clock nets, in the capacitance target.
 - The port delays are set from the mean clock arrival when the SDC is read, before any parasitics,
   on both sides alike.
+
+Final run (G4 against F4)
+-------------------------
+
+The sign-off script's correlation on the whole pass of ``b401e97`` (global route G4, routed and ECO'd
+layout F4, same fitted file) gave:
+
+::
+
+   layer        nets   median  abs med  10 %ile  90 %ile  result
+   Metal2       3915   +41.9%    43.7%    +6.9%   +99.4%  FAIL
+   Metal3       6201    -3.9%    12.9%   -26.5%   +23.6%  PASS
+   Metal4       4184    +3.4%    18.3%   -23.7%   +50.7%  PASS
+   Metal5       3500    +4.0%    14.8%   -17.9%   +63.8%  PASS
+   global route  -0.719 ns, extracted  -0.699 ns, difference -0.019 ns  PASS
+
+Metal2 stays open for the same cause as in RC1 and F2 (the global route's length on Metal2). The
+RC was not refitted on F4.

@@ -403,3 +403,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0, LVS pass
      - 84,814 placed cells
      - `Whole pass of the reworked flow <f4_full_pass.rst>`_
+   * - F4s
+     - F4's layout, ``signoff run --only slack`` with the stale hold and recovery rows removed
+     - timing group of sign-off
+     - -0.994; shift -0.080
+     - -7.51
+     - +0.024
+     - n/a
+     - n/r
+     - verdict OPEN (PARTIAL run)
+     - `Whole pass of the reworked flow <f4_full_pass.rst>`_
