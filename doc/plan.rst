@@ -855,7 +855,7 @@ The known long paths are the reciprocal (normalization and three 16x16 multiplie
 the IFFT's 17x16 twiddle multiplies, and the compounding engine's 40-bit accumulate,
 which closes in one cycle from registered addends. Adds of 34 bits or more, the
 leading-one detection with its normalizing shift, and each final shift with saturation
-get a separate stage. The runs so far added four more registers, each the answer to a
+get a separate stage. The runs so far added four more registers and moved one, each the answer to a
 worst path:
 
 =============================================  ===================================  ===
@@ -869,6 +869,8 @@ blended tap, before the result array           blend into all sixteen result tap
                                                and the PRIOR write data
 IFFT butterfly operands, with their selects    stage counter through the read-data  P3
 decoded a cycle ahead                          select into the sums
+blend difference c - p, in place of the        subtract, shift and add of the       F4
+convolution result register (no added cycle)   blend in one stage, about 45 levels
 =============================================  ===================================  ===
 
 With the IFFT's operand registers, placement reached a worst setup slack of -0.290 ns

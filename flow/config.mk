@@ -55,6 +55,12 @@ export LAYER_RC_FILE = $(PROJECT_DIR)/flow/rc/layer_rc.tcl
 # repair buffers and legalization. At 0.70 the worst slack after placement was 0.9 ns lower.
 export PLACE_DENSITY = 0.60
 
+# Electrical repair margins, in percent of the Liberty limits (design_margins in flow/scripts/stage.tcl)
+# Repair works to half the slew limit (about 1.25 ns at the slow corner for most pins) and to four
+# fifths of the capacitance limit.
+export REPAIR_SLEW_MARGIN_PCT = 50
+export REPAIR_CAP_MARGIN_PCT = 20
+
 # Stage setup margins, in percent of the clock period
 # The floorplan and the power grid add no logic and hold no margin of their own: they report their
 # slack, which the unbuffered scan_en and reset nets dominate until placement.

@@ -517,21 +517,31 @@ module pet_compound #(
     end
   endfunction
 
-  logic [31:0] convolved;
+  // Convolution result less its prior tap, c - p, one 17-bit difference per half. The subtraction
+  // sits in this stage, after the short saturation, so that the blend stage keeps only the shift and
+  // one add: subtract, shift and add in one stage made the worst path of run F4 (about 45 cell levels
+  // from the convolution result into the blended tap). blend_prior holds p[i] from the last product
+  // of output i until its blend, so it is the same value in both stages.
+  logic [15:0]        convolved_i;
+  logic [15:0]        convolved_q;
+  logic signed [16:0] difference_i;
+  logic signed [16:0] difference_q;
+
+  assign convolved_i = truncate(accumulator_i);
+  assign convolved_q = truncate(accumulator_q);
 
   always_ff @(posedge datapath_clk) begin
-    convolved <= {truncate(accumulator_i), truncate(accumulator_q)};
+    difference_i <= $signed({convolved_i[15], convolved_i}) - $signed({blend_prior[31], blend_prior[31:16]});
+    difference_q <= $signed({convolved_q[15], convolved_q}) - $signed({blend_prior[15], blend_prior[15:0]});
     blend_index <= accumulator_index;
   end
 
   // Blend, p + ((c - p) >>> B)
-  function automatic logic [15:0] mix(logic [15:0] result, logic [15:0] prior, logic [2:0] shift);
-    logic signed [16:0] difference;
-    difference = $signed({result[15], result}) - $signed({prior[15], prior});
+  function automatic logic [15:0] mix(logic signed [16:0] difference, logic [15:0] prior, logic [2:0] shift);
     mix = prior + 16'(difference >>> shift);
   endfunction
 
-  assign blend_data = {mix(convolved[31:16], blend_prior[31:16], blend), mix(convolved[15:0], blend_prior[15:0], blend)};
+  assign blend_data = {mix(difference_i, blend_prior[31:16], blend), mix(difference_q, blend_prior[15:0], blend)};
 
   // Blended tap registered once before it fans out to the result array and PRIOR
   always_ff @(posedge datapath_clk) begin

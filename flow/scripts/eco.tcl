@@ -221,6 +221,16 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   extract pass$pass
 }
 
+# Antennas and markers on the rerouted nets
+# The reroute puts no diodes on the nets that it changes, and two of them broke the antenna rules after
+# the ECO of run E4. The route stage's rounds run here too, and a round that routed is followed by a
+# new extraction, on which the checks below are made.
+set eco_route_args [list -output_drc $::report_dir/eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+if {[repair_rounds eco $::env(ROUTE_ROUNDS) $::report_dir/eco_drc.rpt $eco_route_args]} {
+  extract rounds
+}
+
 # Checks
 check_hold eco hold_eco extracted
 check_shift eco extracted 1

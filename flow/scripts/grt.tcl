@@ -33,7 +33,7 @@ routed first -congestion_report_file $::report_dir/grt_congestion.rpt -verbose
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}[design_margins]
 detailed_placement
 routed design -end_incremental
 
@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 set margin [expr {$::env(MARGIN_GRT_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 global_route -start_incremental
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
-repair_design
+repair_design {*}[design_margins]
 repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal
 detailed_placement
 routed timing -end_incremental
@@ -54,7 +54,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
 shift_pass grt global_routing 1 0
-repair_design
+repair_design {*}[design_margins]
 detailed_placement
 routed hold -end_incremental
 

@@ -30,11 +30,11 @@ routed diodes -verbose
 estimate_parasitics -global_routing
 set margin [expr {$::env(MARGIN_GRT_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 global_route -start_incremental
-with_scan_ports_free repair_design
+with_scan_ports_free repair_design {*}[design_margins]
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
 shift_pass grt global_routing 1 0
-with_scan_ports_free repair_design
+with_scan_ports_free repair_design {*}[design_margins]
 detailed_placement
 routed electrical -end_incremental
 global_connect

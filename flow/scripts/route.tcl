@@ -29,32 +29,7 @@ write_db $::stage_dir/5_route_first.odb
 source [file join [file dirname [info script]] route_checks.tcl]
 
 # Antennas and markers
-# Each round puts diodes where the routed nets break the antenna rules, and takes the wires off the
-# nets at each router marker, then routes again. A marker the router keeps through its own
-# iterations usually clears once its nets are routed afresh.
-for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
-  set nets [antenna_nets route $round]
-  set count [markers $::report_dir/route_drc.rpt]
-  puts "route: round $round starts with $nets antenna nets and $count router markers"
-  if {$nets <= 0 && $count == 0} {
-    break
-  }
-  if {$nets > 0} {
-    remove_fillers
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    detailed_placement
-    filler_placement $::env(FILL_MASTERS)
-    global_connect
-  }
-  puts "route: taking the wires off [llength $::marker_nets] nets at the markers"
-  foreach name $::marker_nets {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route {*}$route_args
-}
+repair_rounds route $::env(ROUTE_ROUNDS) $::report_dir/route_drc.rpt $route_args
 
 # Checks
 set nets [antenna_nets route final]

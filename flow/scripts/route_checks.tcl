@@ -33,3 +33,36 @@ proc antenna_nets {stage round} {
   }
   return $nets
 }
+
+# Antenna and marker rounds
+# Each round puts diodes where the routed nets break the antenna rules, and takes the wires off the
+# nets at each router marker, then routes again. A marker the router keeps through its own
+# iterations usually clears once its nets are routed afresh. Returns the number of rounds that routed.
+proc repair_rounds {stage rounds drc_report route_args} {
+  set routed 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [antenna_nets $stage $round]
+    set count [markers $drc_report]
+    puts "$stage: round $round starts with $nets antenna nets and $count router markers"
+    if {$nets <= 0 && $count == 0} {
+      break
+    }
+    if {$nets > 0} {
+      remove_fillers
+      repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+      detailed_placement
+      filler_placement $::env(FILL_MASTERS)
+      global_connect
+    }
+    puts "$stage: taking the wires off [llength $::marker_nets] nets at the markers"
+    foreach name $::marker_nets {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route {*}$route_args
+    incr routed
+  }
+  return $routed
+}

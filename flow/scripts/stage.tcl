@@ -154,7 +154,17 @@ proc estimate {source} {
 # driver on a long net (a 5 ns slew on a clock-gate enable in an earlier run).
 proc repair_electrical {source} {
   estimate $source
-  with_scan_ports_free repair_design
+  with_scan_ports_free repair_design {*}[design_margins]
+}
+
+# Margins of the electrical repair
+# The Liberty limits let a slew reach 2.5 ns, and F4 signed off its worst paths with one such stage
+# on a long net: 2.2 ns on an xor2_1 into u_ifft/partial_ic_high[23] (1.7 ns of cell delay and 0.7 ns
+# more setup time at the flip-flop) and 2.4 ns on a nand3_1 in the APB read path. Repair therefore works
+# to fractions of the limits, so that extracted wires and routing detours round the macro rows stay
+# well inside them; the capacitance margin also keeps the SRAM outputs under their 64 fF.
+proc design_margins {} {
+  list -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_CAP_MARGIN_PCT)
 }
 
 # scan_en and test_mode switch on the tester, but both modes hold them by case analysis, under which
