@@ -4,7 +4,17 @@
 # Liberty's fanout limit of 8 binds the clock buffers too, so leaf clusters hold 8 sinks at most.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Buffers along the tree's trunks every 300 um: at 100 um the slow-corner mean register arrival was
+# 3.32 ns (F4) and trunks held chains of four buf_16 in series. On F4's stitched database, 300 um
+# took the mean to 2.85 ns and the skew at typical from 0.76 to 0.65 ns, and the tree stage's
+# worst setup slack from -0.19 to +0.08 ns (trials against F4's database, gate clusters below in both).
+export CTS_BUF_DISTANCE = 300
+# The tree builder takes the clock gates as macro sinks, with their subtrees' insertion delay, and by
+# default clusters them four to a leaf over up to 1,649 um (F4): one leaf net then reached gates far
+# apart, repair_clock_nets hung weak wire buffers on it, and the gates' clocks differed by up to
+# 0.8 ns (F4's worst paths lost 0.44 and 0.48 ns to that skew).
+export CTS_GATE_CLUSTER_SIZE = 4
+export CTS_GATE_CLUSTER_DIAMETER = 100
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_GATE_CLONES = 8
 export CTS_MAX_WIRE_LENGTH = 300
@@ -12,6 +22,9 @@ export SRAM_CLOCK_BUF = sg13g2_buf_8
 export SRAM_CLOCK_ADVANCE_NS = 0.7
 export SRAM_CLOCK_ADVANCE_WINDOW_NS = 0.6 0.8
 export SRAM_CLOCK_ADVANCE_GUARD_NS = 0.03
+# Port registers further than this from the mean clock arrival (slow) are moved to a closer leaf;
+# sign-off allows 0.5 ns.
+export PORT_CLOCK_WINDOW_NS = 0.25
 export MARGIN_CTS_PCT = 6
 export HOLD_MARGIN_NS = 0.05
 # Sign-off's clock-pin slew limit, read at the typical corner

@@ -21,47 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Logic bands
-# The SRAMs obstruct Metal1 to Metal4 and Metal5 runs horizontally, so a clock net with sinks on
-# both sides of a macro row is routed round through the central channel. In C5 such nets ran up to
-# 1.7 mm at global route. The bands are the spans of y between macro rows, and every group that the
-# tree is built from below stays inside one band. A point inside a row belongs to the nearer band.
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend rows [list [$box yMin] [$box yMax]]
-  }
-}
-set core [$block getCoreArea]
-set bands {}
-set low [$core yMin]
-foreach row [lsort -integer -index 0 $rows] {
-  lassign $row bottom top
-  if {$bottom > $low} {
-    lappend bands [list $low $bottom]
-  }
-  set low [expr {max($low, $top)}]
-}
-if {[$core yMax] > $low} {
-  lappend bands [list $low [$core yMax]]
-}
-puts "cts: bands [join [lmap band $bands {format %.0f-%.0f [expr {[lindex $band 0] / 1000.0}] [expr {[lindex $band 1] / 1000.0}]}] {, }] um"
-
-proc band_of {y} {
-  set nearest ""
-  set index 0
-  foreach band $::bands {
-    lassign $band low high
-    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
-    if {$nearest eq "" || $distance < $least} {
-      set nearest $index
-      set least $distance
-    }
-    incr index
-  }
-  return $nearest
-}
+source [file join [file dirname [info script]] clock_taps.tcl]
 
 # Clock gates at their sinks
 # A gate whose registers span more than one leaf cluster is cloned, and each copy stands at the
@@ -147,14 +107,12 @@ detailed_placement
 
 # Register tree
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks.
-set buffers [lmap line [split [string trim [exec grep -v {^#} $::env(PLATFORM_DIR)/clock_cells.txt]] "\n"] {
-  if {[lindex $line 1] ne "buffer"} continue
-  lindex $line 0
-}]
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -buf_list $buffers -root_buf $::env(CTS_ROOT_BUF) \
   -repair_clock_nets -dont_use_dummy_load
 
@@ -172,25 +130,6 @@ set ::clock_tree_built 1
 read_constraints
 
 estimate_parasitics -placement
-
-# Latest arrival of a rising clock at a pin, at one corner
-proc clock_arrival {name corner {clock_name clk}} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock] && $path_corner eq $corner && $clock eq $clock_name} {
-      set time [$path arrival]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
 
 # Whether a clock buffer is fed from the clk port through buffers alone, never through a clock gate
 proc ungated {inst} {
@@ -363,6 +302,8 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 detailed_placement
+
+retap_port_registers placement $::env(PORT_CLOCK_WINDOW_NS) $::env(CTS_CLUSTER_SIZE)
 
 # Timing repair
 # Setup keeps the stage's margin. Hold is repaired at every corner with a small margin of its own,

@@ -84,12 +84,23 @@ if {![info exists ::env(PLACE_RECORD_ROUTE)] || $::env(PLACE_RECORD_ROUTE)} {
   set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
   set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT_UPPER)
   utl::teeStringBegin
-  global_route -allow_congestion -congestion_report_file $::report_dir/place_congestion.rpt -verbose
+  set code [catch {global_route -allow_congestion -congestion_report_file $::report_dir/place_congestion.rpt -verbose} message]
   set log [utl::teeStringEnd]
   set out [open $::report_dir/place_global_route.rpt w]
   puts $out $log
+  if {$code} {
+    puts $out "global route stopped: $message"
+  }
   close $out
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+  if {$code} {
+    # A stop of the router is a failed record, listed under its key in signoff/pending or failing the stage.
+    set reason [pending_reason place_record_route]
+    if {$reason ne ""} {
+      puts "place: global route for the records stopped ($message), pending (place_record_route): $reason"
+    } else {
+      stage_fail "global route for the records stopped: $message"
+    }
+  } elseif {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
     stage_fail "no overflow total in the global route report"
   } else {
     puts "place: global route overflow $overflow"
