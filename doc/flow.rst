@@ -104,7 +104,16 @@ core, and at 0.70 the worst slack after placement was 0.9 ns lower. The ports ge
 electrical repair, legalization and pin mirroring follow. Setup repair then works to the stage's
 margin. Repair can string dozens of rebuffer cells in series on a side path, so every rebuffer cell
 that another one drives is removed again and the path is repaired by sizing alone. Electrical repair
-and legalization close the stage, and a global route records the overflow.
+and legalization close the stage, and a global route records the overflow. That route checks
+nothing, and when the router stops in it (GRT-0229 with an edge usage of 65,535 in run P11, the first
+placement of pass F5) the stage goes on only under the pending row ``place_record_route``.
+
+Electrical repair in every stage works to margins on the Liberty limits (``REPAIR_SLEW_MARGIN_PCT``
+50, ``REPAIR_CAP_MARGIN_PCT`` 20). The kit's limits let a slew reach 2.5 ns, and run F4 signed off
+its worst paths with one such stage on a long net: 2.2 ns on an xor2_1 into
+``u_ifft/partial_ic_high[23]``, which cost 1.7 ns of cell delay and 0.7 ns more setup time, and 2.4 ns
+on a nand3_1 of the APB read path. With the margins the placement of the next pass reached +0.407 ns
+against F4's -0.230 ns (run P11, with the blend's subtraction moved a stage earlier in the RTL).
 
 Scan
 ----
@@ -139,8 +148,16 @@ put 0.56 ns on its registers' clock (run G3). A trial of the split on C5's datab
 nets, all in the builder's own upper levels, and one register pin over 150 ps at the global route
 instead of 40.
 
-The register tree is built with leaf clusters of at most 8 sinks and 60 um, a buffer every 100 um
-and sg13g2_buf_16 at the root, from the clock cells of the set-up. A gate whose groups hold more than
+The register tree is built with leaf clusters of at most 8 sinks and 60 um, a buffer every 300 um
+and sg13g2_buf_16 at the root, from the clock cells of the set-up. The builder takes the clock gates
+as macro sinks, with the insertion delay of their subtrees, and clusters them four to a leaf within
+100 um. Its default diameter for them was 1,649 um here (run F4): one leaf net then reached gates far
+apart, the long-net repair hung weak buffers on it, and the gates' clocks differed by up to 0.8 ns,
+which cost F4's two worst paths 0.44 and 0.48 ns. With buffers every 100 um the trunks held chains of
+four sg13g2_buf_16 in series and the mean register arrival at slow was 3.32 ns (F4). Trials of the
+clock-tree stage on F4's stitched database (runs CT1 and CT2) gave, with the gate clusters alone,
+a typical skew of 0.76 ns and a worst setup slack of -0.19 ns, and with the 300 um spacing as well a
+mean arrival of 2.85 ns, a skew of 0.65 ns and +0.08 ns. A gate whose groups hold more than
 eight registers gets a subtree of its own. Every tree net longer than 300 um
 (``CTS_MAX_WIRE_LENGTH``) then gets buffers along its length. Where the macro rows and the channel
 keep tree buffers away from their sinks, one tree net of run C2 ran 800 um across rows 2 and 3 and
@@ -161,6 +178,16 @@ adds a load to a tree buffer. In run C3 three roots of gated subtrees in ``u_wei
 drove 16 loads each. Every clock buffer over the limit therefore gets copies on the same input, each
 at the centre of its share of the loads, and the pass repeats (up to six times) for the buffers
 above.
+
+Sign-off holds every register on a port path to within 0.5 ns of the mean clock arrival, and the
+builder's tail can miss that: in run F4 the last register of scan chain 6, beside AVG1, hung on a leaf
+whose branch point had been moved into the band below, 1 mm away, and arrived 0.97 ns late at slow.
+A port register whose arrival lies more than 0.25 ns from the mean (``PORT_CLOCK_WINDOW_NS``) is
+therefore moved to the leaf of a tree buffer within 200 um, in the same band and the same gating
+domain (the same clock gate or one of its clones, or none), whose arrival is nearest the mean and
+which has a load to spare (``flow/scripts/clock_taps.tcl``). The tree stage does this on placement
+estimates, and the global-route stage again on the global routes, where the detours round the macro
+rows show: F4's late register arrived at 3.09 ns against a mean of 3.33 ns on the tree's estimates.
 
 Timing repair starts with electrical repair. Setup repair to the stage's margin, rebuffer removal,
 electrical repair and a setup pass by sizing alone follow, then hold repair at every corner,
@@ -193,7 +220,11 @@ after detailed routing (run R1), and each round of repair there costs another de
 diode loads a net that may already stand near its slew or fanout limit, and the antenna pass routes
 the nets it changes again. In run G3 the diodes left a 4.38 ns slew and fanouts of 9 to 11, and setup
 fell from +0.07 to -1.6 ns and hold from +0.05 to -0.20 ns. The repair is therefore repeated after
-the diodes: electrical, setup to the margin, hold, the shift pass and electrical again. In the
+the diodes: electrical, setup to the margin, hold, the shift pass and electrical again. The port
+registers' leaves (section Clock tree) are moved just before the antenna pass, since in trials on
+F4's database every repair after those moves in the same session stopped with EST-0104 as well, in
+the moves' own incremental route and in the next; the repair session after the diodes then repairs
+setup and hold round them. In the
 antenna pass's own session every repair after it stopped with EST-0104 (inconsistent parasitics
 state), with jumpers and without, so the stage saves ``5_grt_diodes.odb`` and ``grt_repair.tcl``
 runs the repair and the stage's checks in a new session on a fresh global route of that database.
@@ -219,7 +250,9 @@ move. The nets whose pins changed or whose cells moved lose their wires and get 
 incremental global route with the global-route stage's layer adjustments. Without them that route
 stopped with GRT-0116 (run R2); with them it left one Metal2 edge over, which ``-allow_congestion``
 lets through to the detailed router. Fill is put back, and the design is extracted again for the
-checks. The rules hold one nominal model, so the stage writes it as SPEF and reads one copy for each
+checks. The reroute puts no diodes on the nets that it changes, and two of them broke the antenna
+rules after the ECO of run E4, so the route stage's antenna and marker rounds follow the passes, with
+a new extraction when a round routed. The rules hold one nominal model, so the stage writes it as SPEF and reads one copy for each
 corner with the capacitance unit scaled as sign-off scales its corners (``RCX_CAP_SCALE``). The
 stage fails on any antenna net or router marker that is left, as the route stage does.
 
@@ -334,10 +367,15 @@ floorplan     ``CORE_UTILIZATION``               56                             
               ``MAX_ROUTING_LAYER``              Metal5                                      TopMetal1 for supplies, TopMetal2 for the chip
               ``SCAN_EXEMPT``                    empty                                       every flop is in a chain
 placement     ``PLACE_DENSITY``                  0.60                                        room for repair buffers
+              ``REPAIR_SLEW_MARGIN_PCT``         50                                          2.2 to 2.4 ns slews on F4's worst paths
+              ``REPAIR_CAP_MARGIN_PCT``          20                                          SRAM outputs over 64 fF (run F4)
               ``LAYER_RC_FILE``                  ``flow/rc/layer_rc.tcl``                    fitted to this block (run RC1)
 clock tree    ``CTS_CLUSTER_SIZE``               8                                           Liberty's fanout limit binds clocks too
               ``CTS_CLUSTER_DIAMETER``           60 um
-              ``CTS_BUF_DISTANCE``               100 um
+              ``CTS_BUF_DISTANCE``               300 um                                      latency and skew (runs CT1, CT2)
+              ``CTS_GATE_CLUSTER_SIZE``          4                                           clock gates per leaf
+              ``CTS_GATE_CLUSTER_DIAMETER``      100 um                                      gate clock skew (run F4)
+              ``PORT_CLOCK_WINDOW_NS``           0.25                                        port-register skew (run F4)
               ``CTS_ROOT_BUF``                   sg13g2_buf_16
               ``CTS_GATE_CLONES``                8                                           enable fanout (run C2)
               ``CTS_MAX_WIRE_LENGTH``            300 um                                      800 um tree net (run C2)

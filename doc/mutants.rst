@@ -7,8 +7,8 @@ control logic, and runs the bench on each. A mutant is caught when a bench run f
 hangs. The bars are 26 of 30 and 14 of 20. Every mutant that the bench lets through is
 answered here, either by a test that catches it or by a proof that it changes no output.
 Mutants are named by their number in ``mutants/mutants.csv`` of the sign-off run, and
-the draw depends only on the text of each expression, so the numbers hold while the RTL
-is frozen.
+the draw depends only on the text of each expression, so the numbers hold while the
+expressions that they mutate are unchanged.
 
 Results
 =======
@@ -18,6 +18,13 @@ lock,design,bench,coverage,mutants -j 4`` on commit ``cea3205`` with the bench o
 record (RTL unchanged since ``2be8789``). The previous bench's column is carried over
 from the last version of this record, made with the same command on the RTL of
 ``2be8789``. Coverage is unchanged by the new check.
+
+Commit ``757d3af`` moved the blend's subtraction one stage earlier in ``pet_compound``
+(the blend made the worst path of run F4). The same command without ``-j 4`` on that
+commit drew the same mutants and gave the same figures: 29 of 30 and 19 of 20 caught,
+survivors 21 and 109 as below, lines 99.3% and branches 98.2%, latency 545 and interval
+400 cycles. The proofs below concern ``pet_weight`` and ``pet_averager``, which that
+change left alone.
 
 =========================  ===================  ==================
 Figure                     Previous bench       This bench

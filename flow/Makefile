@@ -99,11 +99,12 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_scan.odb $(STAGE_DIR)/stamps/cts.md5 $(ST
 		$(STAGE_DIR)/stamps/clock_taps.md5
 	$(call run_stage,cts)
 
-$(STAGE_DIR)/5_grt_diodes.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md5 $(STAGE_DIR)/stamps/grt_routed.md5
+$(STAGE_DIR)/5_grt_diodes.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md5 $(STAGE_DIR)/stamps/grt_routed.md5 \
+		$(STAGE_DIR)/stamps/clock_taps.md5
 	$(call run_stage,grt)
 
 $(STAGE_DIR)/5_grt.odb: $(STAGE_DIR)/5_grt_diodes.odb $(STAGE_DIR)/stamps/grt_repair.md5 \
-		$(STAGE_DIR)/stamps/grt_routed.md5 $(STAGE_DIR)/stamps/clock_taps.md5 $(STAGE_DIR)/stamps/clock_report.md5
+		$(STAGE_DIR)/stamps/grt_routed.md5 $(STAGE_DIR)/stamps/clock_report.md5
 	$(call run_stage,grt_repair)
 
 $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5 $(STAGE_DIR)/stamps/route_checks.md5 \

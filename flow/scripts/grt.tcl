@@ -58,6 +58,18 @@ repair_design {*}[design_margins]
 detailed_placement
 routed hold -end_incremental
 
+# Port registers' leaves
+# Port registers whose clock arrives far from the mean on the global routes move to a closer leaf
+# (clock_taps.tcl), and their clock nets are routed again. In trials on F4's database every repair
+# after these moves in the same session stopped with EST-0104, in the moves' own incremental route
+# and in the next, so they are made here, where only the antenna pass follows, and the repair stage
+# (grt_repair.tcl, a new session) repairs setup and hold round them.
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] clock_taps.tcl]
+global_route -start_incremental
+retap_port_registers global_routing $::env(PORT_CLOCK_WINDOW_NS) $::env(CTS_CLUSTER_SIZE)
+routed leaves -end_incremental
+
 # Antennas
 # Diodes go in where the technology LEF's ratios are broken on the global route; each round routes
 # the changed nets again.

@@ -30,9 +30,6 @@ routed diodes -verbose
 estimate_parasitics -global_routing
 set margin [expr {$::env(MARGIN_GRT_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 global_route -start_incremental
-# Port registers whose leaf arrives far from the mean on the global routes move to a closer leaf.
-source [file join [file dirname [info script]] clock_taps.tcl]
-retap_port_registers global_routing $::env(PORT_CLOCK_WINDOW_NS) $::env(CTS_CLUSTER_SIZE)
 with_scan_ports_free repair_design {*}[design_margins]
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
