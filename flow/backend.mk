@@ -22,6 +22,9 @@ export SRAM_CLOCK_BUF = sg13g2_buf_8
 export SRAM_CLOCK_ADVANCE_NS = 0.7
 export SRAM_CLOCK_ADVANCE_WINDOW_NS = 0.6 0.8
 export SRAM_CLOCK_ADVANCE_GUARD_NS = 0.03
+# Slew at an SRAM clock pin on the tree's estimates, below the SRAM's limit of 0.38 ns at the slow
+# corner with room for the routes
+export SRAM_CLOCK_SLEW_NS = 0.30
 # Port registers further than this from the mean clock arrival (slow) are moved to a closer leaf;
 # sign-off allows 0.5 ns.
 export PORT_CLOCK_WINDOW_NS = 0.25

@@ -221,7 +221,12 @@ dict for {name old_net} $srams {
     set sram_arrival [expr {$sram_arrival * 1e9}]
     set early [expr {$mean - $sram_arrival}]
     # Repair later moves the advance by a few picoseconds, so a tap must land inside a guard band.
-    if {$early >= $least + $::env(SRAM_CLOCK_ADVANCE_GUARD_NS) && $early <= $most - $::env(SRAM_CLOCK_ADVANCE_GUARD_NS)} {
+    # The SRAM buffer stands near its tap and drives the wire to the pin, so the pin's slew is held
+    # below SRAM_CLOCK_SLEW_NS as well: in the tree of run C7 (on P12's placement) STATE's clock pin had a slew
+    # of 0.54 ns against the SRAM's limit of 0.38 ns, and the stage failed.
+    set slew [get_property [get_pins $name/A_CLK] slew_max]
+    if {$early >= $least + $::env(SRAM_CLOCK_ADVANCE_GUARD_NS) && $early <= $most - $::env(SRAM_CLOCK_ADVANCE_GUARD_NS)
+        && $slew <= $::env(SRAM_CLOCK_SLEW_NS)} {
       set kept [list [$tap getName] $early]
       break
     }
