@@ -413,3 +413,63 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - verdict OPEN (PARTIAL run)
      - `Whole pass of the reworked flow <f4_full_pass.rst>`_
+   * - CT1
+     - trial of the clock-tree stage on F4's stitched database (RTL ``2be8789``): clock gates clustered within 100 um
+     - clock tree (FAIL: one SRAM clock-pin slew)
+     - -0.188
+     - -0.461
+     - +0.040
+     - n/r
+     - n/r
+     - typical skew 0.757 ns
+     - `Pass F5 <f5_pass.rst>`_
+   * - CT2
+     - as CT1, with tree buffers every 300 um
+     - clock tree
+     - +0.079
+     - 0
+     - +0.035
+     - n/r
+     - n/r
+     - typical skew 0.649 ns, mean arrival 2.845 ns at slow
+     - `Pass F5 <f5_pass.rst>`_
+   * - P11
+     - RTL ``757d3af`` (blend subtraction a stage earlier), flow ``b7f63e0``: electrical repair to 50% of the slew and 80% of the capacitance limits
+     - placement (stopped in the record route, GRT-0229)
+     - +0.407
+     - 0
+     - n/r
+     - n/r (router stopped)
+     - n/r
+     - 58% utilization
+     - `Pass F5 <f5_pass.rst>`_
+   * - P12
+     - as P11, record route under a pending row
+     - placement
+     - +0.407
+     - 0
+     - n/r
+     - n/r (router stopped)
+     - n/r
+     - 58% utilization
+     - `Pass F5 <f5_pass.rst>`_
+   * - SC5
+     - P12 stitched
+     - scan
+     - +0.356
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 1,468 scan_en buffers
+     - `Pass F5 <f5_pass.rst>`_
+   * - C7
+     - SC5, flow ``cd04782``: clustered gates, 300 um buffer distance, port-register leaves
+     - clock tree (FAIL: STATE clock-pin slew 0.54 ns)
+     - -0.097
+     - -0.309
+     - +0.047
+     - n/r
+     - n/r
+     - typical skew 0.805 ns
+     - `Pass F5 <f5_pass.rst>`_

@@ -209,34 +209,47 @@ dict for {name old_net} $srams {
     lassign $candidate other_band distance tap arrival
     set tap_net [[$tap findITerm X] getNet]
     lassign [$tap getLocation] x y
-    $buffer setLocation [expr {$x + ($pin_x - $x) / 8}] [expr {$y + ($pin_y - $y) / 8}]
-    $buffer setPlacementStatus PLACED
+    # The SRAM buffer first stands an eighth of the way from its tap to the pin, and drives the wire
+    # to the pin. Its pin's slew is held below SRAM_CLOCK_SLEW_NS as well as the advance inside the
+    # window: in the tree of run C7 (on P12's placement) STATE's clock pin had a slew of 0.54 ns against
+    # the SRAM's limit of 0.38 ns, and the stage failed. Where only the slew misses, the buffer moves
+    # to seven eighths of the way, so that the tap's stronger buffer drives the long wire; with the
+    # slew test alone, C8 found no tap for IFFT_Y among its 25 nearest.
     [$buffer findITerm A] connect $tap_net
-    estimate_parasitics -placement
-    set sram_arrival [clock_arrival "$name/A_CLK" slow]
-    if {$sram_arrival eq ""} {
-      stage_fail "no clock arrives at $name/A_CLK"
-      break
+    foreach eighths {1 7} {
+      $buffer setLocation [expr {$x + ($pin_x - $x) * $eighths / 8}] [expr {$y + ($pin_y - $y) * $eighths / 8}]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set sram_arrival [clock_arrival "$name/A_CLK" slow]
+      if {$sram_arrival eq ""} {
+        stage_fail "no clock arrives at $name/A_CLK"
+        break
+      }
+      set sram_arrival [expr {$sram_arrival * 1e9}]
+      set early [expr {$mean - $sram_arrival}]
+      # Repair later moves the advance by a few picoseconds, so a tap must land inside a guard band.
+      set in_window [expr {$early >= $least + $::env(SRAM_CLOCK_ADVANCE_GUARD_NS)
+        && $early <= $most - $::env(SRAM_CLOCK_ADVANCE_GUARD_NS)}]
+      set slew [get_property [get_pins $name/A_CLK] slew_max]
+      if {$in_window && $slew <= $::env(SRAM_CLOCK_SLEW_NS)} {
+        set kept [list [$tap getName] $early $slew $eighths]
+        break
+      }
+      if {$slew <= $::env(SRAM_CLOCK_SLEW_NS)} {
+        break
+      }
     }
-    set sram_arrival [expr {$sram_arrival * 1e9}]
-    set early [expr {$mean - $sram_arrival}]
-    # Repair later moves the advance by a few picoseconds, so a tap must land inside a guard band.
-    # The SRAM buffer stands near its tap and drives the wire to the pin, so the pin's slew is held
-    # below SRAM_CLOCK_SLEW_NS as well: in the tree of run C7 (on P12's placement) STATE's clock pin had a slew
-    # of 0.54 ns against the SRAM's limit of 0.38 ns, and the stage failed.
-    set slew [get_property [get_pins $name/A_CLK] slew_max]
-    if {$early >= $least + $::env(SRAM_CLOCK_ADVANCE_GUARD_NS) && $early <= $most - $::env(SRAM_CLOCK_ADVANCE_GUARD_NS)
-        && $slew <= $::env(SRAM_CLOCK_SLEW_NS)} {
-      set kept [list [$tap getName] $early]
+    if {$kept ne ""} {
       break
     }
     [$buffer findITerm A] disconnect
   }
   if {$kept eq ""} {
-    stage_fail "no tap gives $name an advance of $least to $most ns"
+    stage_fail "no tap gives $name an advance of $least to $most ns with a clock-pin slew up to $::env(SRAM_CLOCK_SLEW_NS) ns"
   } else {
-    lassign $kept tap early
-    puts [format "cts: %s clocked from %s, %.3f ns ahead of the registers" $name $tap $early]
+    lassign $kept tap early slew eighths
+    puts [format "cts: %s clocked from %s, %.3f ns ahead of the registers, pin slew %.3f ns, buffer %d/8 of the way" \
+      $name $tap $early $slew $eighths]
     dict set advances $name $early
   }
 }
