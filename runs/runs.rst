@@ -473,3 +473,43 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - typical skew 0.805 ns
      - `Pass F5 <f5_pass.rst>`_
+   * - C8
+     - SC5, flow ``f58317a`` (SRAM taps held to a pin slew of 0.30 ns)
+     - clock tree (stopped: no tap for IFFT_Y)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - -
+     - `Pass F5 <f5_pass.rst>`_
+   * - C9
+     - SC5, flow ``80d546a`` (SRAM buffer at 7/8 of the way where only the slew misses)
+     - clock tree
+     - -0.097
+     - -0.889
+     - +0.051
+     - n/r
+     - n/r
+     - typical skew 0.805 ns, 0 clock pins over 150 ps
+     - `Pass F5 <f5_pass.rst>`_
+   * - G5
+     - C9, flow ``80d546a``
+     - global route
+     - -0.583; shift +0.158
+     - -5.14
+     - +0.050
+     - 0 and 0
+     - n/r
+     - 193 diodes, 2 slew pins over
+     - `Pass F5 <f5_pass.rst>`_
+   * - R5
+     - G5, flow ``80d546a``
+     - detailed route
+     - -0.793; shift -0.173 (extracted before the ECO)
+     - n/r
+     - -0.002 (extracted, fast)
+     - n/a
+     - 0 markers
+     - 107, 14, 2, 0 antenna nets in the rounds, 215 diodes
+     - `Pass F5 <f5_pass.rst>`_

@@ -16,14 +16,24 @@ the TopMetal1 supply straps and the logic bands between the rows. The placement 
 ## Status
 
 The design is **not signed off**. **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason
-from a report, a review finding or a failing test. The last whole sign-off run is F4 (record
-`runs/f4_full_pass.rst`): `make views`, `make update-views` and `make signoff` from an empty
-`build/pet_trainer` with the flow of `b401e97`, every stage published by the flow itself. Its verdict was
-SIGNOFF FAIL only because two pending rows no longer failed (hold and recovery are now met); with those rows
-removed, the timing group alone reads OPEN (run F4s). What is left open is listed below and in
-`signoff/pending`. The commit after the records (`176073a`) changes only where the closing checks of
-placement and scan run in the landing test; their databases were compared bit for bit, but the whole
-flow was not rerun on it.
+from a report, a review finding or a failing test. One change has been made since, in `757d3af`: the blend's
+subtraction moved one stage earlier in `pet_compound` (no added cycle), because the blend made the worst path
+of F4's sign-off timing report (-0.993 ns, about 45 cell levels). The bench (latency 545, interval 400
+cycles), coverage and the same 50 mutants with the same results were rerun on it (`doc/mutants.rst`).
+
+The last whole sign-off run is F4 (record `runs/f4_full_pass.rst`): `make views`, `make update-views` and
+`make signoff` from an empty `build/pet_trainer` with the flow of `b401e97`, every stage published by the
+flow itself. Its verdict was SIGNOFF FAIL only because two pending rows no longer failed (hold and recovery
+are now met); with those rows removed, the timing group alone reads OPEN (run F4s). The sign-off figures
+below are F4's.
+
+Pass F5 (record `runs/f5_pass.rst`, RTL `757d3af`, flow `80d546a`) answers F4's worst paths at their
+causes: the retimed blend, electrical repair to margins on the Liberty limits, clock gates clustered
+within 100 um with trunk buffers every 300 um, port registers moved to leaves near the mean clock arrival,
+SRAM clock taps held to a pin slew, and antenna rounds after the ECO. At this landing F5 had reached its
+ECO stage: placement, scan and the clock tree gained 0.64, 0.45 and 0.19 ns over F4, the global route
+0.14 ns, and the extracted setup slack before the ECO was -0.793 ns against F4's -1.010 ns. Its ECO,
+views and sign-off had not finished, so F5 has no sign-off figures yet.
 
 What the reworked flow has closed (records in `runs/`):
 
@@ -42,37 +52,47 @@ What the reworked flow has closed (records in `runs/`):
 
 What is open (every row in `signoff/pending`):
 
-- Setup at sign-off, slow corner: -0.994 ns in func (16 endpoints, TNS -7.51 ns) and -0.080 ns in shift (one
-  endpoint). The two func classes are an IFFT register placed 745 um from its driver across rows 2 and 3,
-  and the compounding blend into `u_compound/mixed_tap` (about 40 logic levels), which sizing alone does not
-  close. Three ways of letting the ECO buffer stopped in the tool (EST-0104, RSZ-0074, a crash).
-- 23 slew and 51 capacitance pins over at slow: diodes of the route stage's antenna rounds on nets near
-  their limits, and SRAM output pins over their 64 fF limit.
+- Setup at sign-off, slow corner (F4): -0.994 ns in func (16 endpoints, TNS -7.51 ns) and -0.080 ns in
+  shift (one endpoint). F4's two func classes were an IFFT register whose long input net carried a
+  2.18 ns slew, and the compounding blend into `u_compound/mixed_tap` (about 45 logic levels). F5 answers
+  both (electrical margins, and the blend's subtraction a stage earlier); its worst paths are the IFFT's
+  twiddle products and `u_weight`'s step products, -0.793 ns on R5's extraction before the ECO, with a
+  clock gate copy that drives its subtree at a 0.64 ns slew on the worst one. Three ways of letting the
+  ECO buffer stopped in the tool (EST-0104, RSZ-0074, a crash).
+- 23 slew and 51 capacitance pins over at slow (F4): diodes of the route stage's antenna rounds on nets
+  near their limits, and SRAM output pins over their 64 fF limit. F5 repairs to 50% of the slew and 80%
+  of the capacitance limits; G5 left 2 slew pins over (3.05 ns at `u_state_port/_646_`).
 - Clock-pin slew 203 ps on one pin; port-register skew 0.974 ns against 0.5 ns on one scan-out register
-  (`u_mem_avg1/rdata[40]`).
-- Two antenna nets left by the ECO's reroute.
-- Stage margins: placement -0.230 ns, clock tree -0.287 ns, global route -0.719 ns.
+  (`u_mem_avg1/rdata[40]`) (F4). F5 moves port registers to leaves near the mean arrival.
+- Two antenna nets left by the ECO's reroute (F4); F5's ECO repeats the route stage's rounds.
+- Stage margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
+  global route -0.583 ns against 0.214 ns (G5).
 - Metal2 wire capacitance +41.9% against extraction (target 5%; own check, G4 against F4).
+- The placement's global route for the records stops in the router (GRT-0229 with an edge usage of
+  65,535, P11 and P12); it checks nothing, and its row's reason starts with `tool:`.
 
-Stage figures of this pass (RTL `2be8789`, flow of `b401e97`, 8 threads):
+Stage figures of the last two passes, 8 threads: F4 (RTL `2be8789`, flow `b401e97`) and F5 (RTL `757d3af`,
+flow `80d546a`; placement and scan stage scripts as in `b7f63e0`). Figures before extraction rest on the
+stage's estimates.
 
-| Stage figure | Limit | Measured | Run |
+| Stage figure | Limit | F4 pass | F5 pass |
 |---|---|---|---|
-| Synthesis setup margin | 20% = 1.428 ns | +1.882 ns | P5 (same netlist) |
-| Placement setup margin (slow) | 10% = 0.714 ns | -0.230 ns (one ifft path; next +0.411 ns), overflow 0 | P10, **open** |
-| Scan stage setup, func / shift | 0.714 ns / 0 | -0.092 ns / +1.712 ns | SC4, **open** |
-| scan_en tree | fanout and capacitance only | 1,460 buffers | SC4 |
-| Clock-tree setup margin (slow) | 6% = 0.428 ns | -0.287 ns, TNS -0.487 ns; shift +0.049 ns | C6, **open** |
-| Hold after the tree, func and shift, three corners | 0 | +0.050 ns | C6 |
-| Clock-pin slew at typical after the tree | 150 ps | 98 ps, 0 pins over | C6 (placement estimates) |
-| Clock insertion at typical, skew | report | 2.01 to 2.77 ns, 0.76 ns | C6 (placement estimates) |
-| SRAM clock advance (slow) | 0.6 to 0.8 ns | 0.639 to 0.729 ns | C6 (placement estimates) |
-| Global-route setup margin (slow) | 3% = 0.214 ns | -0.719 ns, TNS -4.81 ns; shift +0.009 ns | G4, **open** |
-| Hold after the global route | 0 | +0.051 ns | G4 |
-| Slew, capacitance, fanout after the global route | none | 0 / 1 (an SRAM output, 0.07 pF on 0.06 pF) / 0 | G4, **open** |
-| Global-route overflow, first route and after the diodes | none | 0 and 0 (Metal2 55.6%, Metal3 55.9%) | G4 |
-| Route: router markers, antenna nets | none | 0 after five iterations; 0 after three rounds | R4 |
-| ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 | E4 |
+| Synthesis setup margin | 20% = 1.428 ns | +1.882 ns (P5, same netlist) | +1.934 ns (F5 synthesis check) |
+| Placement setup margin (slow) | 10% = 0.714 ns | -0.230 ns, overflow 0 (P10) | +0.407 ns (P12), record route stopped in the router (GRT-0229), **open** |
+| Scan stage setup, func / shift | 0.714 ns / 0 | -0.092 / +1.712 ns (SC4) | +0.356 / +1.821 ns (SC5), **open** |
+| scan_en tree | fanout and capacitance only | 1,460 buffers (SC4) | 1,468 buffers (SC5) |
+| Clock-tree setup margin (slow) | 6% = 0.428 ns | -0.287 ns, TNS -0.487 ns; shift +0.049 ns (C6) | -0.097 ns, TNS -0.889 ns; shift +0.276 ns (C9), **open** |
+| Hold after the tree, func and shift, three corners | 0 | +0.050 ns (C6) | +0.051 ns (C9) |
+| Clock-pin slew at typical after the tree | 150 ps | 98 ps, 0 pins over (C6) | 97 ps, 0 pins over (C9) |
+| Clock insertion at typical, skew | report | 2.01 to 2.77 ns, 0.76 ns (C6) | 1.72 to 2.52 ns, 0.805 ns (C9) |
+| SRAM clock advance (slow) | 0.6 to 0.8 ns | 0.639 to 0.729 ns (C6) | 0.668 to 0.765 ns (C9) |
+| Global-route setup margin (slow) | 3% = 0.214 ns | -0.719 ns, TNS -4.81 ns; shift +0.009 ns (G4) | -0.583 ns, TNS -5.14 ns; shift +0.158 ns (G5), **open** |
+| Hold after the global route | 0 | +0.051 ns (G4) | +0.050 ns (G5) |
+| Slew, capacitance, fanout after the global route | none | 0 / 1 / 0 (G4) | 2 / 0 / 0: 3.05 ns at `u_state_port/_646_` (G5), **open** |
+| Clock insertion at typical, skew, pins over 150 ps, on the global routes | report | 1.89 to 2.78 ns, 0.90 ns, 1 (G4) | 1.58 to 2.59 ns, 1.02 ns, 2 (G5) |
+| Global-route overflow, first route and after the diodes | none | 0 and 0 (Metal2 55.6%, Metal3 55.9%) (G4) | 0 and 0 (Metal2 55.8%, Metal3 55.9% after the diodes) (G5) |
+| Route: router markers, antenna nets | none | 0 after five iterations; 0 after three rounds (R4) | 0 after six iterations; 107, 14, 2, then 0 antenna nets in the rounds, 215 diodes (R5) |
+| ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 (E4) | before the ECO: -0.793 ns, shift -0.173 ns; hold -0.002 ns (R5 extracted); the ECO had not finished at this landing |
 
 The sign-off figures of F4 (flow `b401e97`, RTL `2be8789`; the bench rows from the same run):
 
@@ -127,7 +147,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`, 1,337 s on 15 cores in a clean-clone run of commit `da48ab6` with an empty HOME; the 20-minute aim is not met): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`, 1,606 s in a clean-clone run of commit `cd04782` with an empty HOME beside a running flow pass, placement 1,045 s of it; 1,337 s on an idle machine at `da48ab6`; the 20-minute aim is not met; the steps it runs are unchanged since `cd04782`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
