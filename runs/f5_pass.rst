@@ -141,5 +141,91 @@ Extracted setup before the ECO, shift  -0.538 ns              -0.173 ns
 Extracted hold before the ECO, worst   -0.026 ns              -0.002 ns (func and shift, fast)
 =====================================  =====================  =====================================
 
-The ECO stage of F5 was running when this record was written; its figures and the sign-off of the
-pass are not in it.
+ECO
+===
+
+The ECO stage (E5, 85 minutes) ran three passes and then the route stage's antenna rounds:
+
+=====================================  ==========  ==========  ==========  ==========================
+Figure (slow unless named)             Before      Pass 1      Pass 2      After pass 3 and the rounds
+=====================================  ==========  ==========  ==========  ==========================
+Setup, func                            -0.793 ns   -0.562 ns   -0.543 ns   -0.561 ns (TNS -4.16 ns)
+Setup, shift                           -0.173 ns   -0.012 ns   +0.064 ns   +0.068 ns
+Hold, worst (fast, both modes)         -0.002 ns   +0.035 ns   +0.035 ns   +0.035 ns
+Nets routed again                      -           488         231         196
+=====================================  ==========  ==========  ==========  ==========================
+
+The reroute of pass 3 left 5 antenna nets; the rounds took them to 1 and then 0 (E4 had left two).
+The stage ended with zero router markers, and with 0 slew, 5 capacitance (SRAM output pins, 0.07 pF on
+their 0.06 pF limit) and 15 fanout pins over (9 to 14 loads against 8) on the flow's own check. Whether antenna diodes
+are among those loads, which sign-off leaves aside, was not read. The worst paths after the ECO:
+
+=============================================  =================================================  =========
+Start                                          End                                                Slack
+=============================================  =================================================  =========
+``u_ifft/difference_i[9]``                     ``u_ifft/partial_ic_high[23]``                     -0.561 ns
+``u_compound/g_product[2].prior_operand[7]``   ``u_compound/g_product[2].partial_high_low[13]``   -0.531 ns
+``u_compound/g_product[2].prior_operand[7]``   ``u_compound/g_product[2].partial_high_low[14]``   -0.392 ns
+``u_ifft/difference_q[16]``                    ``u_ifft/partial_qs_high[23]``                     -0.378 ns
+=============================================  =================================================  =========
+
+Sign-off timing group (F5t)
+===========================
+
+``signoff run signoff/pet_trainer.toml --only slack,clocks,electrical,antenna -j 6`` on F5's final
+database (``6_final.odb`` of E5 and the final stage), 6 minutes. The whole sign-off of F5 (DRC, LVS,
+power, IR, the bench on the netlists and the rest) has not run.
+
+::
+
+   SIGNOFF FAIL pet_trainer (not signed off): 0 passed; failed: antenna, slack; open: clocks, electrical
+
+Both failures were pending rows that no longer failed: no antenna net is left, and shift setup is met.
+Those rows are removed from ``signoff/pending``.
+
+=====================================  ======================  ======================
+Figure                                 F4                      F5t
+=====================================  ======================  ======================
+Setup func slow, endpoints, TNS        -0.994 ns, 16, -7.51    -0.561 ns, 21, -4.16
+Setup func typ / fast                  +1.552 / +2.196 ns      +1.667 / +2.270 ns
+Setup shift slow / typ / fast          -0.080 / +2.739 /       +0.068 / +2.811 /
+                                       +4.242 ns               +4.303 ns
+Hold func slow / typ / fast            +0.051 / +0.055 /       +0.118 / +0.084 /
+                                       +0.024 ns               +0.035 ns
+Hold shift slow / typ / fast           +0.122 / +0.084 /       +0.145 / +0.084 /
+                                       +0.051 ns               +0.035 ns
+Recovery func / shift (slow)           +2.998 / +0.034 ns      +3.097 / +0.197 ns
+Slew / capacitance pins over, slow     23 / 51                 0 / 5 (SRAM outputs)
+Capacitance pins over, typ / fast      22 / 6                  1 / 0
+Clock-pin slew at typical              203 ps on 1 pin         250 ps on 1 pin
+Port-register skew slow / typ / fast   0.974 / 0.582 /         0.606 / 0.380 /
+                                       0.372 ns                0.269 ns
+Mean clock arrival, slow (latency)     3.23 ns                 2.99 ns
+Clock skew (the command's)             1.47 ns                 1.61 ns
+Antenna nets                           2                       0
+=====================================  ======================  ======================
+
+What is left at sign-off:
+
+- Setup, func slow: the IFFT's twiddle products and the compounding engine's byte products, 21
+  endpoints. On the worst, the launching clock gate copy (sg13g2_slgcp_1) drives four tree buffers and
+  adds 0.6 ns; the register tree's skew is 1.61 ns at slow by the command's measure.
+- Five SRAM output pins over their 64 fF limit at slow, which no stage after the global route repairs.
+- One register clock pin at 250 ps (``u_mem_state/rdata[41]``), and one port register,
+  ``u_mem_avg1/rdata[60]``, 0.606 ns from the mean at slow: the leaf it was moved to at the global
+  route arrived as late as its old one.
+
+Views and what was not run
+==========================
+
+``make views`` built the LEF, the Liberty models at three corners, the netlists, SPEF and SDC from F5's
+final database, and ``make update-views`` copied the LEF (unchanged) and the three Liberty files into
+``views/``. ``make check-views`` compared 1,743 arcs at slow, typical and fast with flat timing of the
+routed block: all within 2% or 10 ps (LIBERTY PASS). The layout picture ``runs/final_layout.png`` is
+F5's final GDS (``make layout-picture``).
+
+Not run on F5: the whole sign-off (``make signoff``: DRC, LVS, power, IR, gate simulation, equivalence,
+the rebuilt check and the rest), the own checks of ``scripts/signoff.sh`` (scan shift, EM, margin table,
+RC correlation). The global route's WNS (G5, -0.583 ns) and the extracted WNS before the ECO (R5,
+-0.793 ns) lie 0.21 ns apart against the 0.2 ns target, read from the two stages' logs; the own
+correlation script was not run on them.

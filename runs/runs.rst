@@ -513,3 +513,23 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 markers
      - 107, 14, 2, 0 antenna nets in the rounds, 215 diodes
      - `Pass F5 <f5_pass.rst>`_
+   * - E5
+     - R5, flow ``80d546a``: three passes, then antenna rounds 5, 1, 0
+     - ECO
+     - -0.561; shift +0.068
+     - -4.16
+     - +0.035
+     - n/a
+     - 0 markers, 0 antenna nets
+     - 0 / 5 / 15 electrical (the flow's count)
+     - `Pass F5 <f5_pass.rst>`_
+   * - F5t
+     - F5's final database, ``signoff run --only slack,clocks,electrical,antenna``
+     - timing, clocks, electrical and antenna groups of sign-off (FAIL on two stale pending rows, otherwise OPEN)
+     - -0.561; shift +0.068
+     - -4.16
+     - +0.035
+     - n/a
+     - 0 antenna nets
+     - 0 slew / 5 capacitance pins; port skew 0.606 ns; clock slew 250 ps
+     - `Pass F5 <f5_pass.rst>`_

@@ -9,7 +9,7 @@ the production flow on this kit.
 
 ![Final layout of pet_trainer](runs/final_layout.png)
 
-The picture shows the routed layout of run F4 (Metal1 to TopMetal1): the eight SRAMs in four rows of two,
+The picture shows the routed layout of pass F5 after its ECO (Metal1 to TopMetal1): the eight SRAMs in four rows of two,
 the TopMetal1 supply straps and the logic bands between the rows. The placement picture of run P7 is in
 `runs/place_layout.png`.
 
@@ -30,10 +30,13 @@ below are F4's.
 Pass F5 (record `runs/f5_pass.rst`, RTL `757d3af`, flow `80d546a`) answers F4's worst paths at their
 causes: the retimed blend, electrical repair to margins on the Liberty limits, clock gates clustered
 within 100 um with trunk buffers every 300 um, port registers moved to leaves near the mean clock arrival,
-SRAM clock taps held to a pin slew, and antenna rounds after the ECO. At this landing F5 had reached its
-ECO stage: placement, scan and the clock tree gained 0.64, 0.45 and 0.19 ns over F4, the global route
-0.14 ns, and the extracted setup slack before the ECO was -0.793 ns against F4's -1.010 ns. Its ECO,
-views and sign-off had not finished, so F5 has no sign-off figures yet.
+SRAM clock taps held to a pin slew, and antenna rounds after the ECO. Placement, scan and the clock tree
+gained 0.64, 0.45 and 0.19 ns over F4, the global route 0.14 ns, and the ECO ended at -0.561 ns against
+F4's -0.994 ns. The timing, clock, electrical and antenna groups of sign-off ran on F5's final database
+(run F5t, figures below): setup func slow -0.561 ns on 21 endpoints, shift and hold met at every corner,
+no antenna net, 5 SRAM output pins over their capacitance limit, one clock pin at 250 ps and one port
+register 0.606 ns from the mean. F5's whole sign-off (DRC, LVS, power, IR, gate simulation and the rest)
+has not run, and the committed Liberty views are F5's (`make update-views`).
 
 What the reworked flow has closed (records in `runs/`):
 
@@ -52,24 +55,22 @@ What the reworked flow has closed (records in `runs/`):
 
 What is open (every row in `signoff/pending`):
 
-- Setup at sign-off, slow corner (F4): -0.994 ns in func (16 endpoints, TNS -7.51 ns) and -0.080 ns in
-  shift (one endpoint). F4's two func classes were an IFFT register whose long input net carried a
-  2.18 ns slew, and the compounding blend into `u_compound/mixed_tap` (about 45 logic levels). F5 answers
-  both (electrical margins, and the blend's subtraction a stage earlier); its worst paths are the IFFT's
-  twiddle products and `u_weight`'s step products, -0.793 ns on R5's extraction before the ECO, with a
-  clock gate copy that drives its subtree at a 0.64 ns slew on the worst one. Three ways of letting the
-  ECO buffer stopped in the tool (EST-0104, RSZ-0074, a crash).
-- 23 slew and 51 capacitance pins over at slow (F4): diodes of the route stage's antenna rounds on nets
-  near their limits, and SRAM output pins over their 64 fF limit. F5 repairs to 50% of the slew and 80%
-  of the capacitance limits; G5 left 2 slew pins over (3.05 ns at `u_state_port/_646_`).
-- Clock-pin slew 203 ps on one pin; port-register skew 0.974 ns against 0.5 ns on one scan-out register
-  (`u_mem_avg1/rdata[40]`) (F4). F5 moves port registers to leaves near the mean arrival.
-- Two antenna nets left by the ECO's reroute (F4); F5's ECO repeats the route stage's rounds.
+- Setup at sign-off, func slow: -0.561 ns on 21 endpoints, TNS -4.16 ns (F5t; F4 -0.994 ns). The classes are
+  the IFFT's twiddle products and the compounding engine's byte products. On the worst path the launching
+  clock gate copy (sg13g2_slgcp_1, the kit's only gate size) drives four tree buffers, 98 fF, at a 0.62 ns
+  slew and adds 0.58 ns; the register tree's skew is 1.61 ns at slow by the command's measure. Three ways of
+  letting the ECO buffer stopped in the tool (EST-0104, RSZ-0074, a crash), so it sizes only.
+- Five SRAM output pins over their 64 fF limit at slow (73.0 fF at worst) and one at typical (F5t).
+- One register clock pin at 250 ps against 150 ps at typical (`u_mem_state/rdata[41]`), and one port
+  register 0.606 ns from the mean at slow against 0.5 ns (`u_mem_avg1/rdata[60]`; the leaf the global
+  route moved it to arrived as late as its old one) (F5t).
 - Stage margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
-  global route -0.583 ns against 0.214 ns (G5).
-- Metal2 wire capacitance +41.9% against extraction (target 5%; own check, G4 against F4).
+  global route -0.583 ns against 0.214 ns (G5); two slew pins over after the global route (G5) and SRAM
+  output and fanout pins over after the ECO on the flow's own check (E5).
+- Metal2 wire capacitance +41.9% against extraction (target 5%; own check, G4 against F4; not rerun on F5).
 - The placement's global route for the records stops in the router (GRT-0229 with an edge usage of
   65,535, P11 and P12); it checks nothing, and its row's reason starts with `tool:`.
+- F5's whole sign-off has not run; the last whole one is F4's.
 
 Stage figures of the last two passes, 8 threads: F4 (RTL `2be8789`, flow `b401e97`) and F5 (RTL `757d3af`,
 flow `80d546a`; placement and scan stage scripts as in `b7f63e0`). Figures before extraction rest on the
@@ -92,7 +93,23 @@ stage's estimates.
 | Clock insertion at typical, skew, pins over 150 ps, on the global routes | report | 1.89 to 2.78 ns, 0.90 ns, 1 (G4) | 1.58 to 2.59 ns, 1.02 ns, 2 (G5) |
 | Global-route overflow, first route and after the diodes | none | 0 and 0 (Metal2 55.6%, Metal3 55.9%) (G4) | 0 and 0 (Metal2 55.8%, Metal3 55.9% after the diodes) (G5) |
 | Route: router markers, antenna nets | none | 0 after five iterations; 0 after three rounds (R4) | 0 after six iterations; 107, 14, 2, then 0 antenna nets in the rounds, 215 diodes (R5) |
-| ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 (E4) | before the ECO: -0.793 ns, shift -0.173 ns; hold -0.002 ns (R5 extracted); the ECO had not finished at this landing |
+| ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 (E4) | -0.561 ns (from -0.793 ns before it), shift +0.068 ns; +0.035 ns; 0 / 5 / 15 (E5) |
+
+The timing, clock, electrical and antenna groups of sign-off on F5's final database (run F5t, RTL
+`757d3af`, flow `80d546a`):
+
+| Target (specification) | Limit | F4 | F5t |
+|---|---|---|---|
+| Setup, func slow / typ / fast | 0 | -0.994 / +1.552 / +2.196 ns | -0.561 ns (21 of 17,139 endpoints, -4.16 ns in all) / +1.667 / +2.270 ns, **slow open** |
+| Setup, shift slow / typ / fast | 0 | -0.080 / +2.739 / +4.242 ns | +0.068 / +2.811 / +4.303 ns |
+| Hold, func slow / typ / fast | 0 | +0.051 / +0.055 / +0.024 ns | +0.118 / +0.084 / +0.035 ns |
+| Hold, shift slow / typ / fast | 0 | +0.122 / +0.084 / +0.051 ns | +0.145 / +0.084 / +0.035 ns |
+| Recovery, func / shift (slow) | 0 | +2.998 / +0.034 ns | +3.097 / +0.197 ns |
+| Slew, capacitance, fanout pins over (slow) | Liberty and SDC limits | 23 / 51 / 0 | 0 / 5 / 0 (SRAM outputs, up to 73.0 fF on 64 fF), **open** |
+| Clock-pin slew at typical | 150 ps | 203 ps on 1 pin | 250 ps on 1 of 8,154 pins, **open** |
+| Port-register skew, slow / typ / fast | 0.5 ns | 0.974 / 0.582 / 0.372 ns | 0.606 / 0.380 / 0.269 ns, **slow open** |
+| Clock latency, skew (the command's) | report | 3.23, 1.47 ns | 2.99, 1.61 ns |
+| Antenna nets | none | 2 | 0 |
 
 The sign-off figures of F4 (flow `b401e97`, RTL `2be8789`; the bench rows from the same run):
 
@@ -130,9 +147,11 @@ The sign-off figures of F4 (flow `b401e97`, RTL `2be8789`; the bench rows from t
 | Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +41.9%, Metal3 -3.9%, Metal4 +3.4%, Metal5 +4.0% | own check, G4 against F4, **Metal2 open** |
 | Global-route WNS against extracted WNS | within 0.2 ns | 0.019 ns (-0.719 against -0.699 ns) | own check, G4 against F4 |
 
-The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) were built from F4's
-database, and the committed `views/` files are copies of them (sign-off's rebuilt check: 4 of 4).
-Their check against flat timing (`make check-views`) passed in the sign-off script of F4. `doc/flow.rst` describes the flow for the next block, and `flow/lists/` holds the generated
+The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) were built from F5's
+final database, and the committed `views/` files are copies of them (`make update-views`; the LEF did not
+change). Sign-off's rebuilt check has not run on them; on F4's views it passed 4 of 4.
+Their check against flat timing (`make check-views`) on F5: 1,743 arcs at slow, typical and fast within 2% or
+10 ps (LIBERTY PASS). `doc/flow.rst` describes the flow for the next block, and `flow/lists/` holds the generated
 platform lists (`make check-lists`).
 
 What is open is listed in `signoff/pending`: rows whose key starts with `pet_trainer:` are the sign-off
