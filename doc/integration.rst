@@ -11,7 +11,9 @@ south edge.
 The physical and timing figures below come from run F1, the whole sign-off run of the
 first routed layout (run R1, ``build/pet_trainer/6_final.odb`` with MD5 aa7b68243ff1).
 F1 did not sign off (setup, hold, electrical limits and clock slew are open), so the
-figures will move with the next full run, and the delivered views are the reference. In F1 the
+figures will move with the next full run, and the delivered views are the reference. The
+clock table of section Latency and skew comes from pass F5 (run F5t), and the delivered
+Liberty views are F5's; the other figures are still F1's. In F1 the
 die is 2160.48 x 1440.18 um and the core 2140.32 x 1417.50 um, with the die's lower left
 corner at (0, 0).
 
@@ -147,25 +149,26 @@ Latency and skew
 
 The port budgets count from the mean clock arrival at the block's registers, so that
 mean is the latency that the chip's tree must allow for at each clock pin. The table
-gives F1's figures on its extracted parasitics. Port skew is the largest distance of a
-register on a port path from the mean, which sign-off holds to 0.5 ns on ``clk`` and
-0.75 ns on ``apb_pclk`` in ``func``.
+gives sign-off's figures on pass F5's final database and extracted parasitics (run F5t).
+Port skew is the largest distance of a register on a port path from the mean, which
+sign-off holds to 0.5 ns on ``clk`` and 0.75 ns on ``apb_pclk`` in ``func``.
 
-============  ======  =================  ====================  ==============
-Clock         Corner  Mean arrival (ns)  Registers (ns)        Port skew (ns)
-============  ======  =================  ====================  ==============
-``clk``       slow    2.634              2.355 to 3.421        0.470
-``clk``       typ     1.702              1.515 to 2.303        0.375
-``clk``       fast    1.185              1.049 to 1.670        0.315
-``apb_pclk``  slow    0.458              0.446 to 0.466        0.012
-``apb_pclk``  typ     0.291              0.278 to 0.300        0.013
-``apb_pclk``  fast    0.198              0.184 to 0.208        0.014
-============  ======  =================  ====================  ==============
+============  ======  =================  ==============================
+Clock         Corner  Mean arrival (ns)  Port skew (ns)
+============  ======  =================  ==============================
+``clk``       slow    2.988              0.606 (over the 0.5 ns limit)
+``clk``       typ     1.902              0.380
+``clk``       fast    1.299              0.269
+``apb_pclk``  slow    0.671              0.013
+``apb_pclk``  typ     0.419              0.011
+``apb_pclk``  fast    0.274              0.009
+============  ======  =================  ==============================
 
-The ``clk`` registers spread over 1.07 ns at the slow corner (the clock skew that
+The ``clk`` registers spread over 1.61 ns at the slow corner (the clock skew that
 sign-off reports). That spread lies between the block's own registers and is timed inside
-the block. Towards the chip only the port registers count, and they stay within 0.47 ns
-of the mean.
+the block. Towards the chip only the port registers count. At the slow corner one of
+them, ``u_mem_avg1/rdata[60]``, arrives 0.606 ns after the mean, which is open; the
+others stay within 0.5 ns.
 
 SRAM clock advance
 ------------------
@@ -174,7 +177,9 @@ Each SRAM clock pin is taken from the ``clk`` tree ahead of the registers, by 0.
 ns at the slow corner as designed (specification, section Timing plan), for the SRAM
 read path. The chip needs to do nothing about it, since it lies inside the block and is
 in the timing model. Measured with OpenSTA on F1's database and extracted parasitics,
-without derates (the mean arrival then equals sign-off's), the advance was:
+without derates (the mean arrival then equals sign-off's), the advance was as below.
+On pass F5's clock tree, on placement estimates at the slow corner, it was 0.668 to
+0.765 ns for all eight (run C9); F5's extracted advance was not measured.
 
 ======  ================  ===================================================
 Corner  Advance (ns)      Remark
