@@ -24,8 +24,8 @@ cycles), coverage and the same 50 mutants with the same results were rerun on it
 The last whole sign-off run is F4 (record `runs/f4_full_pass.rst`): `make views`, `make update-views` and
 `make signoff` from an empty `build/pet_trainer` with the flow of `b401e97`, every stage published by the
 flow itself. Its verdict was SIGNOFF FAIL only because two pending rows no longer failed (hold and recovery
-are now met); with those rows removed, the timing group alone reads OPEN (run F4s). The sign-off figures
-below are F4's.
+are now met); with those rows removed, the timing group alone reads OPEN (run F4s). The whole-run sign-off
+table below is F4's; the table before it gives the timing, clock, electrical and antenna groups on F5 (F5t).
 
 Pass F5 (record `runs/f5_pass.rst`, RTL `757d3af`, flow `80d546a`) answers F4's worst paths at their
 causes: the retimed blend, electrical repair to margins on the Liberty limits, clock gates clustered
@@ -52,6 +52,8 @@ What the reworked flow has closed (records in `runs/`):
 - The ECO as a stage on the routed database, with the router's minimum-area patches kept through the
   extraction (`runs/e1_eco_stage.rst`); hold met at every corner in both modes at sign-off (F4).
 - Routing: zero router markers and zero antenna nets after the route stage; DRC clean (862 rules); LVS pass (F4).
+- Shift-mode setup at every corner (+0.068 ns at slow) and zero antenna nets at sign-off, the latter with
+  the antenna rounds after the ECO's reroute (F5t, flow `80d546a`).
 
 What is open (every row in `signoff/pending`):
 
@@ -166,7 +168,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`, 1,606 s in a clean-clone run of commit `cd04782` with an empty HOME beside a running flow pass, placement 1,045 s of it; 1,337 s on an idle machine at `da48ab6`; the 20-minute aim is not met; the steps it runs are unchanged since `cd04782`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`, 1,463 s on 15 cores in a clean-clone run of commit `1a0c173` with an empty HOME on an otherwise idle machine, 11 of 11 passed, synthesis and placement 959 s of it; 1,337 s at `da48ab6` before the electrical margins; the 20-minute aim is not met): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
