@@ -252,7 +252,29 @@ stopped with GRT-0116 (run R2); with them it left one Metal2 edge over, which ``
 lets through to the detailed router. Fill is put back, and the design is extracted again for the
 checks. The reroute puts no diodes on the nets that it changes, and two of them broke the antenna
 rules after the ECO of run E4, so the route stage's antenna and marker rounds follow the passes, with
-a new extraction when a round routed. The rules hold one nominal model, so the stage writes it as SPEF and reads one copy for each
+a new extraction when a round routed.
+
+The first pass also mends four things that sizing cannot reach. A port register more than
+``PORT_CLOCK_WINDOW_NS`` after the mean clock arrival gets the wire buffers between its leaf and the
+tree's next level resized to sg13g2_buf_16; in F5 the last register of scan chain 6 hung behind five
+of them and was 0.606 ns late at sign-off. Resizing the shared trunk as well moved every register and
+was left out. A register whose clock-pin slew
+reads over 0.15 ns at the slow corner (about 0.125 ns at typical, against sign-off's 150 ps) gets a
+sg13g2_buf_4 of its own beside it; in F5 one register at the far end of its leaf net had 250 ps. An
+SRAM output over its 64 fF limit gets a sg13g2_buf_4 just outside the SRAM, facing the pin, where the
+pin has 0.3 ns of setup slack for it; repair cannot rebuffer a routed net, and F5 left five such
+outputs at 65 to 73 fF. And in every pass, each register with less than 0.02 ns of setup slack, as
+the timer's path ends give it, gets delay cells in front of its clock pin (useful skew): as much delay
+as its setup lacks plus 0.08 ns, but no more than the setup slack of the paths that it launches in
+either mode, less 0.1 ns, and no more than twice its hold slack above the hold margin, since the
+cells' delay at the fast corner is 40 to 45% of the slow one. A port register's clock moves at most
+to ``PORT_CLOCK_WINDOW_NS`` after the mean arrival; with port registers left out (run E7) the last
+register of a scan chain kept a -0.037 ns miss. F5's failing paths lost most of their slack to clock skew
+(sign-off's worst path was captured 1.0 ns before it was launched) and every failing register had
+0.83 ns or more of slack on the paths that it launched. The cells come from buf_1, dlygate4sd1_1,
+dlygate4sd2_1 and dlygate4sd3_1 (0.10, 0.20, 0.28 and 0.58 ns at the slow corner beside one of
+those registers, each with under 60 ps of clock-pin slew at typical), up to four in a chain. The
+hold repair that follows mends the hold paths that the later clocks shorten. The rules hold one nominal model, so the stage writes it as SPEF and reads one copy for each
 corner with the capacitance unit scaled as sign-off scales its corners (``RCX_CAP_SCALE``). The
 stage fails on any antenna net or router marker that is left, as the route stage does.
 

@@ -112,7 +112,7 @@ $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5 $
 	$(call run_stage,route)
 
 $(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/stamps/eco.md5 $(STAGE_DIR)/stamps/route_checks.md5 \
-		$(STAGE_DIR)/stamps/backend.md5
+		$(STAGE_DIR)/stamps/backend.md5 $(STAGE_DIR)/stamps/clock_taps.md5
 	$(call run_stage,eco)
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_eco.odb $(STAGE_DIR)/stamps/final.md5

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 source_rc
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_taps.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -136,6 +137,269 @@ proc worst_setup {} {
   return $worst
 }
 
+# Clock-side and SRAM-output repairs
+# Each cell that these steps add stands beside the pin that it serves; the pass's legalization moves it
+# to a free site and its nets are routed with the others.
+proc registers {} {
+  set list {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
+      lappend list $inst
+    }
+  }
+  return $list
+}
+
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# Useful skew
+# F5's worst setup paths lost most of their slack to clock skew, not logic: u_ifft/partial_ic_high[23]
+# was captured 1.0 ns before its launch and u_compound/g_product[2].partial_high_low[13] 0.65 ns before,
+# while the paths out of every failing register had 0.83 ns or more to spare (sign-off timing of F5).
+# A register with less than 0.02 ns of setup slack gets delay cells in front of its clock pin, up to the
+# slack that it lacks plus 0.08 ns, and never more than the setup slack of the paths that it launches
+# (in both modes, less 0.1 ns) or twice its hold slack above the hold margin (the cells' delay at the
+# fast corner was 40 to 45% of the slow one on F5). A port register's clock moves only as far as
+# PORT_CLOCK_WINDOW_NS after the mean arrival, since sign-off holds it within 0.5 ns of the mean; in
+# run E7, which left port registers alone, the last register of a scan chain,
+# u_ifft/partial_ic_high[20], kept the worst setup slack (-0.037 ns). The cells' slow-corner delays, measured beside
+# u_ifft/partial_ic_high[23] on F5: buf_1 0.10, dlygate4sd1_1 0.20, dlygate4sd2_1 0.28,
+# dlygate4sd3_1 0.58 ns, each with a clock-pin slew under 60 ps at typical.
+set ::eco_skew_margin 0.08
+set ::eco_skew_engage 0.02
+set ::eco_skew_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_1 0.10}
+set ::eco_skew_count 0
+# Registers whose data pin has less than 0.02 ns of setup slack at the slow corner, from the
+# timer's path ends as repair_timing sees them. (Run E6 read each pin's slack_max property instead, and
+# in its second and third passes found no register below zero while repair_timing reported
+# u_ifft/partial_ic_high[20] at -0.029 ns; the pass ended at -0.038 ns.) The small positive threshold
+# gives registers that sizing left just above zero the same margin, since the reroute after each pass
+# moves slacks by a few tens of picoseconds.
+proc skew_candidates {} {
+  set ports [lmap inst [port_registers] {$inst getName}]
+  set failing {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $::eco_skew_engage -sort_by_slack] {
+    set pin [$end pin]
+    if {[get_name $pin] ne "D"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    lappend failing [list $inst [get_property $end slack] [expr {[$inst getName] in $ports}]]
+  }
+  return $failing
+}
+
+# Worst slack of the paths into a register's data pin (setup at slow, or hold at every corner), or of
+# the paths that it launches (setup at slow); 9.9 where no path is timed.
+proc path_slack {args} {
+  set end [lindex [find_timing_paths {*}$args] 0]
+  if {$end eq ""} {
+    return 9.9
+  }
+  get_property $end slack
+}
+
+proc data_slack {inst} {
+  path_slack -to [get_pins [$inst getName]/D] -path_delay max -corner slow
+}
+
+proc useful_skew {pass} {
+  set failing [skew_candidates]
+  puts "eco: pass $pass, [llength $failing] registers under $::eco_skew_engage ns of setup slack"
+  if {![llength $failing]} {
+    return
+  }
+  read_mode shift
+  set shift_out [dict create]
+  foreach entry $failing {
+    set name [[lindex $entry 0] getName]
+    dict set shift_out $name [path_slack -from [get_pins $name/CLK] -path_delay max -corner slow]
+  }
+  read_mode func
+  set mean [mean_clock_arrival clk slow]
+  foreach entry $failing {
+    lassign $entry inst - port
+    set name [$inst getName]
+    set slack [data_slack $inst]
+    if {$slack >= $::eco_skew_engage} {
+      continue
+    }
+    set out [expr {min([path_slack -from [get_pins $name/CLK] -path_delay max -corner slow],
+      [dict get $shift_out $name])}]
+    set hold [path_slack -to [get_pins $name/D] -path_delay min]
+    set start [clock_arrival $name/CLK slow]
+    set target [expr {min(-$slack + $::eco_skew_margin, $out - 0.1, 2 * ($hold - $::env(HOLD_MARGIN_NS)))}]
+    if {$port} {
+      set target [expr {min($target, $mean + $::env(PORT_CLOCK_WINDOW_NS) - $start * 1e9)}]
+    }
+    if {$target < 0.03} {
+      puts [format "eco: %s setup %.3f ns, no room for skew (launch %.3f, hold %.3f ns, port register %d)" \
+        $name $slack $out $hold $port]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set added {}
+    for {set cells 0} {$cells < 4} {incr cells} {
+      set remaining [expr {$target - ([clock_arrival $name/CLK slow] - $start) * 1e9}]
+      set chosen ""
+      foreach {cell delay} $::eco_skew_cells {
+        if {$delay <= $remaining + 0.03} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq "" && $remaining >= 0.03} {
+        set chosen sg13g2_buf_1
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      incr ::eco_skew_count
+      insert_buffer -buffer_cell $chosen -load_pins [get_pins $name/CLK] \
+        -buffer_name eco_skew_$::eco_skew_count -net_name eco_skew_net_$::eco_skew_count
+      set cell [driver_of [$inst findITerm CLK]]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend added $chosen
+    }
+    set moved [expr {([clock_arrival $name/CLK slow] - $start) * 1e9}]
+    puts [format "eco: %s setup %.3f ns, clock %.3f ns later by %s, setup now %.3f ns" $name $slack \
+      $moved [join $added " + "] [data_slack $inst]]
+  }
+}
+
+# Port registers late on the tree
+# Sign-off holds every register on a port path to within 0.5 ns of the mean clock arrival. In F5 the
+# last register of scan chain 6 (u_mem_avg1/rdata[60], driving scan_out[6]) hung at the end of five
+# wire buffers (buf_2 to buf_16, 1.1 ns) and was 0.606 ns late at sign-off. A port register later
+# than PORT_CLOCK_WINDOW_NS after the mean gets the wire buffers between its leaf and the tree's next
+# level (clkbuf_*) resized to sg13g2_buf_16 where weaker; on F5 that took 0.23 ns off its arrival.
+# The climb stops at the tree's own buffers, because resizing the shared trunk (tried on F5) moved
+# every register and took u_sequencer/drop_count[12] from -0.010 to -0.124 ns.
+proc port_clock_paths {} {
+  set mean [mean_clock_arrival clk slow]
+  set resized 0
+  foreach inst [port_registers] {
+    set name [$inst getName]
+    set arrival [clock_arrival $name/CLK slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    set arrival [expr {$arrival * 1e9}]
+    if {$arrival - $mean <= $::env(PORT_CLOCK_WINDOW_NS)} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set names {}
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set buffer [driver_of $iterm]
+      if {$buffer eq "" || [[$buffer getMaster] getName] ni $::buffers
+          || ($depth > 0 && [string match clkbuf_* [$buffer getName]])} {
+        break
+      }
+      if {[[$buffer getMaster] getName] ne "sg13g2_buf_16"} {
+        replace_cell [get_cells [$buffer getName]] sg13g2_buf_16
+        lappend names [$buffer getName]
+        incr resized
+      }
+      set iterm [$buffer findITerm A]
+    }
+    puts [format "eco: port register %s %.3f ns after the mean (%.3f ns), now %.3f ns; resized %s" $name \
+      [expr {$arrival - $mean}] $mean [expr {[clock_arrival $name/CLK slow] * 1e9 - $mean}] [join $names ", "]]
+  }
+  puts "eco: $resized clock buffers resized on late port registers' paths"
+}
+
+# Clock-pin slew
+# Sign-off holds register clock pins to 150 ps at typical, and F5 had 250 ps on u_mem_state/rdata[41],
+# at the far end of its leaf net (0.304 ns at the slow corner). A register whose clock-pin slew reads
+# over 0.15 ns at the slow corner, about 0.125 ns at typical, gets a buffer of its own beside it.
+set ::eco_clock_slew 0.15
+proc clock_pin_buffers {} {
+  set count 0
+  foreach inst [registers] {
+    set name [$inst getName]
+    set slew [get_property [get_pins $name/CLK] slew_max]
+    if {$slew eq "" || $slew <= $::eco_clock_slew} {
+      continue
+    }
+    incr count
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] \
+      -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+    set cell [driver_of [$inst findITerm CLK]]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts [format "eco: %s clock-pin slew %.3f ns, buffer %s beside it" $name $slew [$cell getName]]
+  }
+  puts "eco: $count clock pins buffered"
+}
+
+# SRAM outputs
+# The SRAMs' outputs have a capacitance limit of 64 fF, and F5's sign-off found five of them driving
+# 65 to 73 fF of wire. Repair on the routed database does not rebuffer (RSZ-0074), so each such net
+# gets one buffer just outside the SRAM, below or above the pin as the pin faces, if the pin has
+# 0.3 ns of setup slack for the buffer's delay.
+proc sram_output_buffers {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [split $log "\n"] {
+    if {![regexp {^(\S+)/(A_DOUT\[\d+\])\s} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slack [get_property [get_pins $inst_name/$pin_name] slack_max]
+    if {$slack < 0.3} {
+      puts [format "eco: %s/%s over its capacitance limit, only %.3f ns of setup slack for a buffer" $inst_name $pin_name $slack]
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set macro [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {([$box yMin] + [$box yMax]) / 2 < ([$macro yMin] + [$macro yMax]) / 2} {
+      set y [expr {[$macro yMin] - 4000}]
+    } else {
+      set y [expr {[$macro yMax] + 1000}]
+    }
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -buffer_name eco_sram_out_$count -net_name eco_sram_out_net_$count
+    set cell ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[string match *eco_sram_out_* [[$other getInst] getName]]} {
+        set cell [$other getInst]
+      }
+    }
+    if {$cell eq ""} {
+      stage_fail "no buffer found on $inst_name/$pin_name after its insertion"
+      continue
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts [format "eco: %s/%s buffered by %s, setup slack %.3f ns before" $inst_name $pin_name [$cell getName] $slack]
+  }
+  puts "eco: $count SRAM outputs buffered"
+}
+
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT_UPPER)
@@ -143,7 +407,8 @@ set passes 3
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set hold [worst_hold]
   set setup [worst_setup]
-  if {$hold >= $::env(HOLD_MARGIN_NS) && $setup >= 0} {
+  # The first pass always runs, for the clock pins and SRAM outputs.
+  if {$pass > 1 && $hold >= $::env(HOLD_MARGIN_NS) && $setup >= 0} {
     break
   }
   if {$pass > 1 && $setup <= $last_setup + 0.001 &&
@@ -164,7 +429,13 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   remove_fillers
   global_route -start_incremental
-  if {$setup < 0} {
+  if {$pass == 1} {
+    port_clock_paths
+    clock_pin_buffers
+    sram_output_buffers
+  }
+  if {$setup < $::eco_skew_engage} {
+    useful_skew $pass
     foreach mode {func shift} {
       read_mode $mode
       repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal
