@@ -12,8 +12,8 @@ The physical and timing figures below come from run F1, the whole sign-off run o
 first routed layout (run R1, ``build/pet_trainer/6_final.odb`` with MD5 aa7b68243ff1).
 F1 did not sign off (setup, hold, electrical limits and clock slew are open), so the
 figures will move with the next full run, and the delivered views are the reference. The
-clock table of section Latency and skew comes from pass F5 (run F5t), and the delivered
-Liberty views are F5's; the other figures are still F1's. In F1 the
+clock table of section Latency and skew comes from ECO run E8 (run E8t) and the IR drop
+from run E7s, the delivered Liberty views are E8's, and the other figures are still F1's. In F1 the
 die is 2160.48 x 1440.18 um and the core 2140.32 x 1417.50 um, with the die's lower left
 corner at (0, 0).
 
@@ -120,8 +120,11 @@ IR drop
 The block holds its static IR drop to 3% of the supply on each rail, measured from its
 TopMetal1 pins. The chip's drop down to those pins adds to it, so the chip's budget for
 the path from its supply to the block's cells is the chip's own drop plus the block's.
-In run F1, with the feed points above, the block's worst static drop was 0.31% of the
-supply (3.7 mV) on VSS and 0.18% (2.1 mV) on VDD, so the block uses 0.31% of its 3%.
+In run E7s (the whole sign-off of ECO run E7), with the feed points above, the block's worst
+static drop was 2.36% of the supply (28.4 mV) on VSS and 0.20% (2.4 mV) on VDD, so the block
+uses 2.36% of its 3%. The VSS figure is one repair buffer, ``u_mem_state/wire31704``, placed at
+(2147.7, 71.5) um, beyond the last TopMetal1 strap at x = 2125.9 um; F1 read 0.31% and F4
+0.20%.
 
 TopMetal2 rules for the chip
 ----------------------------
@@ -149,26 +152,27 @@ Latency and skew
 
 The port budgets count from the mean clock arrival at the block's registers, so that
 mean is the latency that the chip's tree must allow for at each clock pin. The table
-gives sign-off's figures on pass F5's final database and extracted parasitics (run F5t).
-Port skew is the largest distance of a register on a port path from the mean, which
+gives sign-off's figures on the final database of ECO run E8 and its extracted parasitics
+(run E8t). Port skew is the largest distance of a register on a port path from the mean, which
 sign-off holds to 0.5 ns on ``clk`` and 0.75 ns on ``apb_pclk`` in ``func``.
 
 ============  ======  =================  ==============================
 Clock         Corner  Mean arrival (ns)  Port skew (ns)
 ============  ======  =================  ==============================
-``clk``       slow    2.988              0.606 (over the 0.5 ns limit)
-``clk``       typ     1.902              0.380
-``clk``       fast    1.299              0.269
-``apb_pclk``  slow    0.671              0.013
-``apb_pclk``  typ     0.419              0.011
+``clk``       slow    2.990              0.382
+``clk``       typ     1.903              0.262
+``clk``       fast    1.299              0.212
+``apb_pclk``  slow    0.671              0.012
+``apb_pclk``  typ     0.419              0.010
 ``apb_pclk``  fast    0.274              0.009
 ============  ======  =================  ==============================
 
 The ``clk`` registers spread over 1.61 ns at the slow corner (the clock skew that
 sign-off reports). That spread lies between the block's own registers and is timed inside
-the block. Towards the chip only the port registers count. At the slow corner one of
-them, ``u_mem_avg1/rdata[60]``, arrives 0.606 ns after the mean, which is open; the
-others stay within 0.5 ns.
+the block; the ECO delays the clocks of 44 registers on purpose (useful skew, see the flow
+description, section ECO). Towards the chip only the port registers count: at the slow
+corner the furthest from the mean is ``u_coef_writer/last_accepted`` at 2.607 ns, 0.382 ns
+early, and all 145 stay within 0.5 ns.
 
 SRAM clock advance
 ------------------

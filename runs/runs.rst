@@ -533,3 +533,63 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 antenna nets
      - 0 slew / 5 capacitance pins; port skew 0.606 ns; clock slew 250 ps
      - `Pass F5 <f5_pass.rst>`_
+   * - E6
+     - R5, ECO with useful skew (by pin property), clock-pin and SRAM-output buffers
+     - ECO (database kept aside: the stage stopped after publishing, its script edited while it ran)
+     - -0.038; shift +0.061
+     - -0.038
+     - +0.050
+     - n/a
+     - 0 markers, 0 antenna nets
+     - 33 registers given delay cells, 91 hold buffers
+     - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
+   * - E7
+     - R5, ECO with useful skew by path ends, port-register wire buffers resized
+     - ECO, final, GDS, views
+     - -0.037; shift +0.061
+     - -0.037
+     - +0.050
+     - n/a
+     - 0 markers, 0 antenna nets
+     - 44 registers, 60 delay cells, 91 hold buffers; 0 / 0 / 14 electrical (the flow's count)
+     - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
+   * - E7t
+     - E7's final database, ``signoff run --only slack,clocks,electrical,antenna``
+     - timing, clocks, electrical and antenna groups of sign-off (FAIL on three stale pending rows, otherwise OPEN)
+     - -0.037 (1 endpoint); shift +0.062
+     - -0.037
+     - +0.048
+     - n/a
+     - 0 antenna nets
+     - 0 slew / 0 capacitance pins; port skew 0.382 ns; clock slew 92 ps
+     - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
+   * - E7s
+     - E7's final database, ``bash scripts/signoff.sh``
+     - whole sign-off: SIGNOFF OPEN (29 passed, slack open); own checks 10 of 10
+     - -0.037
+     - -0.037
+     - +0.048
+     - n/a
+     - 0 (862 rules), LVS pass
+     - 85,162 placed cells, 48.83 mW, IR 2.36% VSS
+     - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
+   * - E8
+     - R5, E7 and delay cells for port registers within 0.25 ns of the mean (second work tree)
+     - ECO, final, GDS, views
+     - +0.019; shift +0.061
+     - 0
+     - +0.050
+     - n/a
+     - 0 markers, 0 antenna nets
+     - 44 registers, 60 delay cells, 91 hold buffers; 0 / 0 / 14 electrical (the flow's count)
+     - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
+   * - E8t
+     - E8's final database, ``signoff run --only slack,clocks,electrical,antenna``
+     - timing, clocks, electrical and antenna groups of sign-off (FAIL on one stale pending row, otherwise PASS)
+     - +0.019; shift +0.062
+     - 0
+     - +0.048
+     - n/a
+     - 0 antenna nets
+     - 0 / 0 / 0 electrical; port skew 0.382 ns; clock slew 92 ps
+     - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_

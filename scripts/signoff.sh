@@ -54,7 +54,9 @@ step clocks env ODB=build/pet_trainer/6_final.odb SDC=constraints/func.sdc OUT=b
   SPEF_TYP=build/signoff/pet_trainer/parasitics/typ_1p20V_25C.spef \
   SPEF_FAST=build/signoff/pet_trainer/parasitics/fast_1p32V_m40C.spef \
   openroad -exit -no_init -threads 2 scripts/clock_report.tcl
-step rc_correlation python3 scripts/correlate_rc.py --grt build/pet_trainer/5_grt.odb --routed build/pet_trainer/6_final.odb
+# --strict: a missed correlation target fails the step (it passed silently up to run E7s while the
+# script printed MISSED)
+step rc_correlation python3 scripts/correlate_rc.py --strict --grt build/pet_trainer/5_grt.odb --routed build/pet_trainer/6_final.odb
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
