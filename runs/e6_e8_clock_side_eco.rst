@@ -225,8 +225,21 @@ Clock skew (the command's)             1.606 ns                1.606 ns
 Antenna nets                           0                       0
 =====================================  ======================  ======================
 
-E8's whole sign-off was started on its final database after E8t; its result is not part of this
-record. DRC, LVS, power, IR and the rest stand on E7s, which is not E8's layout: both ECOs started
+Whole sign-off of E8 (E8s, in progress)
+---------------------------------------
+
+``signoff run signoff/pet_trainer.toml --record`` in the second work tree on E8's final database, with
+the setup row removed from its pending list. The work tree lacked the synthesized netlist at the start
+(``build/pet_trainer/1_synth.v``), so size, equivalence and the gate simulation of the synthesized
+netlist stopped with an error in that run; ``--only size,equiv,gatesim`` with F5's netlist copied in
+(run E8x) then passed all three (2 of 2, 6 of 6, 24 of 24). Of the whole run, when this was written,
+every other check had passed: lock, design, rebuilt (4 of 4 on E8's views), bench (16 of 16),
+placement, structure, antenna, coverage, grid, crossings, macros, mutants, parasitics, electrical (19 of
+19), slack (39 of 39), corners, exceptions, clocks (16 of 16), constrained, sdc, power, routing, rtl,
+IR (2.36% VSS, 0.20% VDD) and LVS (11 of 11); DRC was still running. Its verdict cannot be PASS because
+of the three errors above, and a whole run with the netlist in place has not been made.
+
+Until then, DRC and the power figures stand on E7s, which is not E8's layout: both ECOs started
 from the same route and made the same kinds of repairs, E8 with one more delay cell in pass 1, a
 different second pass and no third, so their cells and wires differ where the ECO touched them.
 

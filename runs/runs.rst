@@ -593,3 +593,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 antenna nets
      - 0 / 0 / 0 electrical; port skew 0.382 ns; clock slew 92 ps
      - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
+   * - E8s, E8x
+     - E8's final database, ``signoff run --record`` (second work tree), then ``--only size,equiv,gatesim``
+     - whole sign-off: every check passed but DRC (running when recorded) and three that lacked the synthesized netlist, which passed in E8x
+     - +0.019
+     - 0
+     - +0.048
+     - n/a
+     - LVS pass; DRC not finished when recorded
+     - IR 2.36% VSS, 0.20% VDD
+     - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
