@@ -225,21 +225,27 @@ Clock skew (the command's)             1.606 ns                1.606 ns
 Antenna nets                           0                       0
 =====================================  ======================  ======================
 
-Whole sign-off of E8 (E8s, in progress)
----------------------------------------
+Whole sign-off of E8 (E8s) and E8x
+----------------------------------
 
 ``signoff run signoff/pet_trainer.toml --record`` in the second work tree on E8's final database, with
-the setup row removed from its pending list. The work tree lacked the synthesized netlist at the start
-(``build/pet_trainer/1_synth.v``), so size, equivalence and the gate simulation of the synthesized
-netlist stopped with an error in that run; ``--only size,equiv,gatesim`` with F5's netlist copied in
-(run E8x) then passed all three (2 of 2, 6 of 6, 24 of 24). Of the whole run, when this was written,
-every other check had passed: lock, design, rebuilt (4 of 4 on E8's views), bench (16 of 16),
-placement, structure, antenna, coverage, grid, crossings, macros, mutants, parasitics, electrical (19 of
-19), slack (39 of 39), corners, exceptions, clocks (16 of 16), constrained, sdc, power, routing, rtl,
-IR (2.36% VSS, 0.20% VDD) and LVS (11 of 11); DRC was still running. Its verdict cannot be PASS because
-of the three errors above, and a whole run with the netlist in place has not been made.
+the setup row removed from its pending list, 72 minutes:
 
-Until then, DRC and the power figures stand on E7s, which is not E8's layout: both ECOs started
+::
+
+   SIGNOFF FAIL pet_trainer (not signed off): 27 passed; failed: gatesim, size, equiv; not applicable: frozen, levels, faults, record
+
+The work tree lacked the synthesized netlist (``build/pet_trainer/1_synth.v``), so size, equivalence
+and the synthesized netlist's gate simulation stopped with an error. ``--only size,equiv,gatesim``
+with F5's netlist copied in (run E8x) then passed all three (2 of 2, 6 of 6, 24 of 24). Every other
+check of E8s passed: DRC 0 (862 rules, 72 minutes), LVS 11 of 11, rebuilt 4 of 4 on E8's views, slack
+39 of 39, clocks 16 of 16, electrical 19 of 19, antenna, IR drop 2.36% VSS and 0.20% VDD, power 48.82 mW
+(clock network 27.80 mW), 85,163 placed cells, utilization 63.6%, bench 16 of 16, coverage, mutants, rtl,
+structure, crossings and the rest. The rows of ``signoff/pending`` that name the flow's own checks did
+not fail the verdict. No single run has yet passed every check on E8; the own checks of
+``scripts/signoff.sh`` have not run on E8 either. The ``runs/signoff.csv`` of this commit is E7s's.
+
+The remaining figures (EM, RC correlation, scan shift) stand on E7s, which is not E8's layout: both ECOs started
 from the same route and made the same kinds of repairs, E8 with one more delay cell in pass 1, a
 different second pass and no third, so their cells and wires differ where the ECO touched them.
 

@@ -595,11 +595,11 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
    * - E8s, E8x
      - E8's final database, ``signoff run --record`` (second work tree), then ``--only size,equiv,gatesim``
-     - whole sign-off: every check passed but DRC (running when recorded) and three that lacked the synthesized netlist, which passed in E8x
+     - whole sign-off: SIGNOFF FAIL only on size, equiv and gatesim, which lacked the synthesized netlist in the work tree and passed in E8x; 27 passed
      - +0.019
      - 0
      - +0.048
      - n/a
-     - LVS pass; DRC not finished when recorded
-     - IR 2.36% VSS, 0.20% VDD
+     - 0 (862 rules), LVS pass
+     - 85,163 placed cells, 48.82 mW, IR 2.36% VSS
      - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_

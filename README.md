@@ -42,11 +42,10 @@ on F5's routed database; E8's databases were built in a second work tree of this
 
 What is open (every row in `signoff/pending`, and what sign-off has not yet judged):
 
-- No single whole sign-off of E8 with every check passing yet. In E8's whole run (E8s) every check passed but
-  DRC, which was still running when this landed, and size, equivalence and the synthesized netlist's gate
-  simulation, which stopped because the work tree lacked that netlist; run on their own with it (E8x) they
-  passed. The DRC and power rows below are E7s's, on a layout that differs from E8's only where the two
-  ECOs' passes differed.
+- No single whole sign-off of E8 with every check passing yet. E8's whole run (E8s) passed 27 checks,
+  DRC 0 and LVS among them, and failed only size, equivalence and the synthesized netlist's gate simulation,
+  because its work tree lacked that netlist; run on their own with it (E8x) they passed. The own checks of
+  `scripts/signoff.sh` have not run on E8; the EM, RC-correlation and scan-shift rows below are E7s's.
 - Stage margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
   global route -0.583 ns against 0.214 ns (G5), each after three attempts; two slew pins over after the global
   route (G5). The ECO closes the block after them, but the stages do not hold their own margins.
