@@ -8,7 +8,9 @@ in ``doc/flow.rst`` (section ECO). Everything before the ECO is F5's. E7's ECO, 
 views ran as ``make gds views`` in the checkout; E8's ran the same stage scripts in a second work tree
 of the same commit with E8's ``eco.tcl``, at the same thread count, and its databases, reports and
 views were then copied into ``build/pet_trainer`` with the ECO's content stamp set to that script, so
-that ``make gds views`` in the checkout found nothing to do. The committed ``eco.tcl`` is E8's.
+that ``make gds views`` in the checkout found nothing to do. The committed ``eco.tcl`` is E8's
+(commit ``bc858bf``); E6's and E7's versions were not committed, and each section below says how
+they differ.
 
 Causes read from F5's sign-off timing (F5t)
 ===========================================

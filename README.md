@@ -15,12 +15,16 @@ the TopMetal1 supply straps and the logic bands between the rows. The placement 
 
 ## Status
 
-The design is **not signed off**. On the layout of this commit's flow (pass F5 through the route, then ECO
-run E8), the timing, clock, electrical and antenna groups of sign-off pass at every corner in both modes
-(run E8t): setup func slow +0.019 ns, hold +0.048 ns at fast, no slew, capacitance or fanout pin over, 92 ps
-of clock-pin slew, port skew 0.382 ns. The last whole sign-off is E7s, on the ECO run just before E8: SIGNOFF
-OPEN with 29 checks passed and only setup open (-0.037 ns on one endpoint, the one that E8 mends), DRC 0,
-LVS pass, and all ten own checks returning success. What keeps the design from sign-off is listed below.
+The design is **not signed off**. Pass F5 (RTL `757d3af`, flow `80d546a` up to the route) followed by ECO run E8
+(the ECO of flow `bc858bf`, the flow of this README's commit) gives the layout that the figures below describe.
+On it the timing, clock, electrical and antenna groups of sign-off pass at every corner in both modes (run
+E8t): setup func slow +0.019 ns, hold +0.048 ns at fast, no slew, capacitance or fanout pin over, 92 ps of
+clock-pin slew, port skew 0.382 ns. E8's whole sign-off (E8s) passed 27 checks, DRC 0 and LVS among them, and
+failed only size, equivalence and the synthesized netlist's gate simulation, because the work tree it ran in
+lacked that netlist; those three passed when run on their own with it (E8x). The last run of the own checks
+is E7s, the whole sign-off of ECO run E7 (an uncommitted earlier version of the same ECO, without delay cells
+for port registers): SIGNOFF OPEN with only setup open (-0.037 ns on one endpoint, which E8 mends), and ten
+of ten own checks returning success. What keeps the design from sign-off is listed below.
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
 or a failing test. One change has been made since, in `757d3af`: the blend's subtraction moved one stage
@@ -59,7 +63,7 @@ What is open (every row in `signoff/pending`, and what sign-off has not yet judg
   starts with `tool:`.
 - Not yet done: the whole run from a clean checkout that the closure asks for (the stages and records here
   were made step by step on one build), and release 1.0.
-- Seen and left: the VSS drop of 2.36% (E7s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
+- Seen and left: the VSS drop of 2.36% (E8s and E7s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
   placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
 
 Stage figures of the last two passes, 8 threads: F4 (RTL `2be8789`, flow `b401e97`) and F5 (RTL `757d3af`,
@@ -84,28 +88,28 @@ stage's estimates.
 | Global-route overflow, first route and after the diodes | none | 0 and 0 (Metal2 55.6%, Metal3 55.9%) (G4) | 0 and 0 (Metal2 55.8%, Metal3 55.9% after the diodes) (G5) |
 | Route: router markers, antenna nets | none | 0 after five iterations; 0 after three rounds (R4) | 0 after six iterations; 107, 14, 2, then 0 antenna nets in the rounds, 215 diodes (R5) |
 | ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 (E4) | -0.561 ns (from -0.793 ns before it), shift +0.068 ns; +0.035 ns; 0 / 5 / 15 (E5) |
-| ECO with useful skew and clock-side repairs (E8, same route as F5) | report | | +0.019 ns (from -0.793 ns before it), shift +0.061 ns; +0.050 ns; 0 / 0 / 14 on the flow's count (antenna diodes counted as loads); 44 registers given 60 delay cells, 91 hold buffers (E8) |
+| ECO with useful skew and clock-side repairs (E8, flow `bc858bf`, on R5's route) | report | | +0.019 ns (from -0.793 ns before it), shift +0.061 ns; +0.050 ns; 0 / 0 / 14 on the flow's count (antenna diodes counted as loads); 44 registers given 60 delay cells, 91 hold buffers (E8) |
 
-The sign-off figures. Timing, clock, electrical and antenna rows are E8t's (sign-off's groups on E8's final
-database, the layout of this commit's flow); the others are E7s's, the whole sign-off of E7 (`bash
-scripts/signoff.sh`, SIGNOFF OPEN with only setup open), whose bench rows come from the same run. F5t is the
-same groups on F5's layout before the clock-side ECO (`runs/f5_pass.rst`); run records in
+The sign-off figures on E8's layout (RTL `757d3af`, flow `bc858bf`): E8t is sign-off's timing, clock,
+electrical and antenna groups, E8s the whole sign-off and E8x its three reruns with the synthesized netlist.
+Rows marked E7s are the own checks of `bash scripts/signoff.sh` on E7's layout, which have not run on E8's.
+F5t is the same groups on F5's layout before the clock-side ECO (`runs/f5_pass.rst`); run records in
 `runs/e6_e8_clock_side_eco.rst`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Update interval, sustained workload | at most 400 cycles | 400 | E7s (bench) |
-| Update latency, last bin to last tap | at most 720 cycles | 545 | E7s (bench) |
-| Bench runs on the RTL / gate simulation of both netlists | all pass | 16 of 16 / 24 of 24 | E7s |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 21 and 109, each with a proof) | E7s, `doc/mutants.rst` |
-| Coverage, lines and branches | 90% | 99.3% / 98.2% | E7s (coverage) |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | E7s |
+| Update interval, sustained workload | at most 400 cycles | 400 | E8s (bench) |
+| Update latency, last bin to last tap | at most 720 cycles | 545 | E8s (bench) |
+| Bench runs on the RTL / gate simulation of both netlists | all pass | 16 of 16 / 24 of 24 | E8s (bench), E8x (gatesim) |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 21 and 109, each with a proof) | E8s, `doc/mutants.rst` |
+| Coverage, lines and branches | 90% | 99.3% / 98.2% | E8s (coverage) |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | E8x (equiv), E8s (the others) |
 | Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), E7s |
 | Scan shift through all eight chains | every chain returns its pattern | 8 of 8 | own check on E7's database |
 | Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.934 ns | F5 synthesis check |
 | Setup at sign-off, func slow / typ / fast | 0 | +0.019 / +1.667 / +2.269 ns (F5t -0.561 ns on 21 endpoints; E7t -0.037 ns on one) | E8t |
 | Setup at sign-off, shift slow / typ / fast | 0 | +0.062 / +2.786 / +4.302 ns | E8t |
-| Recovery at sign-off, func / shift (slow) | 0 | +3.099 / +0.125 ns | E7s |
+| Recovery at sign-off, func / shift (slow) | 0 | +3.099 / +0.125 ns | E8s |
 | Hold at sign-off, func slow / typ / fast | 0 | +0.117 / +0.083 / +0.048 ns | E8t |
 | Hold at sign-off, shift slow / typ / fast | 0 | +0.145 / +0.083 / +0.048 ns | E8t |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 / 0 / 0 pins over at every corner (F5t: 5 SRAM outputs over) | E8t |
@@ -113,22 +117,22 @@ same groups on F5's layout before the clock-side ECO (`runs/f5_pass.rst`); run r
 | Port-register skew, slow | 0.5 ns | 0.382 ns (F5t 0.606 ns) | E8t |
 | Clock latency and skew (the command's figures) | report | 2.99 ns, skew 1.61 ns | E8t |
 | Antenna nets | none | 0 | E8t |
-| Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,252 | E7s (size) |
+| Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,252 | E8x (size) |
 | Starting utilization | 56% | 55.9% | P8 (floorplan) |
-| Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | E7s |
-| Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,162 placed cells | E7s |
-| Power on the bench workload, typical corner | report | 48.8 mW (clock network 27.8 mW) | E7s |
+| Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | E8s |
+| Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,163 placed cells | E8s |
+| Power on the bench workload, typical corner | report | 48.8 mW (clock network 27.8 mW) | E8s |
 | Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | held, 0 findings | own check on E7's GDS and database |
-| DRC / LVS | clean | 0 (862 rules; density not checked by the command) / pass (11 of 11) | E7s |
-| Router markers | none | 0 | E7s |
-| Static IR drop per rail | 3% | 2.36% VSS (at one buffer beyond the last strap), 0.20% VDD | E7s (ir) |
+| DRC / LVS | clean | 0 (862 rules; density not checked by the command) / pass (11 of 11) | E8s |
+| Router markers | none | 0 (sign-off's routing check: 0 violations, opens, shorts) | E8s |
+| Static IR drop per rail | 3% | 2.36% VSS (at one buffer beyond the last strap), 0.20% VDD | E8s (ir) |
 | DC electromigration | technology LEF | 0 over, worst 0.551 of the limit | own check on E7s's currents |
 | Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +42.0%, Metal3 -4.5%, Metal4 +2.3%, Metal5 +3.3% | own check, G5 against E7, **Metal2 open** |
 | Global-route WNS against extracted WNS | within 0.2 ns | -0.583 against +0.132 ns (the script's extraction; sign-off -0.037 ns) | own check, G5 against E7, **open** |
 
 The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) are built from the final
 database; the committed `views/` files are copies of E8's (`make update-views`; the LEF did not change from
-F5's). Sign-off's rebuilt check passed 4 of 4 on E7's views in E7s; on E8's it has not yet run. The views'
+F5's). Sign-off's rebuilt check passed 4 of 4 on E8's views (E8s). The views'
 check against flat timing (`make check-views`) passed on E7's views (own check in E7s) and on E8's (1,743
 arcs at slow, typical and fast within 2% or 10 ps, LIBERTY PASS). `doc/flow.rst`
 describes the flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
