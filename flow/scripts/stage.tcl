@@ -176,6 +176,57 @@ proc with_scan_ports_free {args} {
   set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] $ports
 }
 
+# Fanout pins over their limit, antenna diodes aside
+# The timer counts each diode as a load (the kit's Liberty gives it the default fanout load), while
+# sign-off sets antenna diodes aside. The diodes' capacitance still counts in the capacitance and
+# slew checks. The pins come from the report's max fanout section, which must parse line by line.
+proc fanout_violations {report} {
+  set timer_count [sta::max_fanout_violation_count]
+  set lines [split [read [set stream [open $report]]] "\n"]
+  close $stream
+  set start [lsearch -exact $lines "max fanout"]
+  if {$start < 0} {
+    if {$timer_count > 0} {
+      error "$report has no max fanout section, but the timer counts $timer_count fanout violations"
+    }
+    return 0
+  }
+  set pins 0
+  set count 0
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {[string trim $line] eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+      if {$pins > 0 && [string trim $line] eq ""} {
+        break
+      }
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-?\d+)?\s*\(VIOLATED\)$} $line -> name limit loads]} {
+      error "$report: unparsed max fanout line: $line"
+    }
+    incr pins
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+      error "$report: no connected pin $name"
+    }
+    set diodes 0
+    foreach load [get_pins -of_objects [$pin net]] {
+      if {[get_property [$load instance] ref_name] eq $::env(ANTENNA_CELL)} {
+        incr diodes
+      }
+    }
+    if {$loads - $diodes > $limit} {
+      incr count
+    }
+  }
+  if {$pins != $timer_count} {
+    error "$report lists $pins fanout violations, the timer counts $timer_count"
+  }
+  if {$count < $pins} {
+    puts "fanout: [expr {$pins - $count}] of $pins pins over the limit only through antenna diodes"
+  }
+  return $count
+}
+
 # Slew, capacitance and fanout left at every corner
 # A caller that has just estimated the parasitics and changed nothing since passes estimated 1, which
 # saves a second estimate and the full timing update after it.
@@ -189,7 +240,7 @@ proc check_electrical {stage key source {estimated 0}} {
     > $::report_dir/${stage}_electrical_$::mode.rpt
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
+  set fanout [fanout_violations $::report_dir/${stage}_electrical_$::mode.rpt]
   puts "$stage: $slew slew, $capacitance capacitance and $fanout fanout violations ($::mode)"
   if {$slew + $capacitance + $fanout == 0} {
     return
