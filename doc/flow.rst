@@ -205,10 +205,13 @@ adjustments. Clock nets are routed on the default rule like every other net, bec
 tree's double-spacing rule on its upper levels the route of run C4's tree did not converge even at a
 Metal2 adjustment of 0.65 (run G2). Any overflow fails the stage.
 
-At a Metal2 adjustment of 0.65 the global route puts more wire on Metal2 than the detailed route does
-(1.45 times as much in run RC1), so runs P6 to C4 used 0.75. With the clock tree in place the route
-then overflowed above row 4 (308 edges at 0.75 and 38 at 0.70, run G2), so the adjustment is back
-at 0.65 and the Metal2 estimate stays high until the placement leaves more room there.
+The global route's estimate holds 1.45 times the router's length on Metal2 (run RC1). Runs P6 to C4
+used a Metal2 adjustment of 0.75 against it, and with the clock tree in place the route then
+overflowed above row 4 (308 edges at 0.75 and 38 at 0.70, run G2), so the adjustment is back at
+0.65. Run RC2 found that the excess is not wire at all: the global router's own Metal2 wire is
+slightly short of the router's, and the estimator adds a Manhattan wire on Metal2 from each pin to
+the centre of its 7.2 um gcell, about 3.6 um a pin. No setting of the installed router changes that,
+so the Metal2 estimate stays high.
 
 On the global route's parasitics the stage repairs slew and capacitance first. Setup repair to its
 margin follows, with electrical repair and a setup pass by sizing alone after it, and then hold
@@ -567,7 +570,9 @@ The table holds the figures of the last fit. A new fit replaces a row together w
 Run RC1 fitted the first routed database (after run G1, 9,124 nets over 100 um). Metal2 matches the
 extraction per routed micron, but the global route put 1.45 times as much wire on Metal2 as the
 router did, which is what the Metal2 miss measures. A Metal2 adjustment of 0.75 was meant to correct
-it, but the global route no longer converged with it after the clock tree (run G2), so the miss
-stands. The fit is to the rules' nominal model, while sign-off times the slow corner with 12% more
+it, but the global route no longer converged with it after the clock tree (run G2). Run RC2 then
+split the estimate's length into gcell-to-gcell wire and the estimator's pin connections, which it
+draws on Metal2 to each gcell's centre: the wire is within 8% of the router's on every layer, and
+the pin connections make the whole miss, so the miss stands. The fit is to the rules' nominal model, while sign-off times the slow corner with 12% more
 capacitance, so the stages before the ECO read somewhat less wire delay there than sign-off. The
 record of run RC1 gives the method and what it left unchecked.

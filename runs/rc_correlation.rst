@@ -219,3 +219,50 @@ layout F4, same fitted file) gave:
 
 Metal2 stays open for the same cause as in RC1 and F2 (the global route's length on Metal2). The
 RC was not refitted on F4.
+
+Where the Metal2 excess lies (RC2, G5 against E8)
+-------------------------------------------------
+
+We split the global route's length on each layer into wire from gcell to gcell, read from the
+guides, and the rest, which is the estimator's wire from each pin to the centre of its gcell.
+``scripts/correlate_rc.py`` prints the split under the layer table, and ``--before-eco`` adds the
+extracted worst slack of the route stage's database, the same netlist as the global route with the
+route's antenna diodes. The run below is pass F5's global route (G5) against ECO run E8's final
+database and F5's routed database (R5), at one thread per session, 5 minutes::
+
+   layer          global  gcell wire   pin conn     routed  wire/routed median
+   Metal2         405628      242878     162751     279531        -7.7% (4029)
+   Metal3         720461      719580        880     770954        -1.5% (6277)
+   Metal4         761422      761422          0     747138        +0.2% (4212)
+   Metal5        1209787     1209793         -6    1160749        +0.4% (3674)
+   pin connections: 163625 um over 9056 nets
+
+   worst setup slack, slow corner (target 0.2 ns)
+     global route  -0.583 ns at u_ifft/partial_ic_high[23]$_DFF_P_/D
+     extracted     +0.196 ns at u_ifft/partial_qs_high[21]$_DFF_P_/D
+     difference    -0.779 ns  FAIL
+     before the ECO, on the route stage's database (build/pet_trainer/5_route.odb), not judged:
+     extracted     -0.337 ns at u_compound/g_product[2].partial_high_low[13]$_DFF_P_/D
+     difference    -0.246 ns
+
+The global router's own Metal2 wire is 13% short of the router's in total (243 against 280 mm) and
+7.7% short on the median net, and Metal3 to Metal5 agree within 2%. The whole excess on Metal2 is
+the pin connections: 163 mm over the 9,056 nets, about 3.6 um for each pin, where the router's
+Metal2 beyond the gcell wire comes to about 0.8 um a pin. The estimator draws each pin's connection
+as a Manhattan wire to the gcell centre on the layer above the pin, so with Metal1 pins it is all
+Metal2. With 7.2 um gcells (15 Metal2 pitches, fixed in this OpenROAD) the mean distance to the
+centre is about 3.6 um. Two-pin nets within one gcell row show it best: the 627 that the global
+route keeps in the row have a median of 7.3 um on Metal2 and Metal4 against 2.9 um routed.
+
+The layer adjustments and the layer assignment therefore cannot reach this miss. A higher Metal2
+adjustment (0.75, run G2) overflowed, and it would have moved gcell wire, which is already short on
+Metal2, not the pin connections. No setting of the installed global router changes the gcell size or
+the pin model, and scaling Metal2's RC to absorb it is ruled out, so the miss stays listed with
+this cause. The same pin connections add about 8% to the median net's estimated capacitance, which
+is why the global route reads 0.246 ns worse than the extraction of the same netlist. Against the
+final layout the difference grows to 0.779 ns, because the ECO moves 44 registers' clocks (useful
+skew) after the global route. Up to F4, whose ECO moved no clocks, the two agreed within 0.019 ns.
+
+The extracted slack here is the script's plain extraction with the nominal rules, +0.196 ns on E8,
+where sign-off reads +0.019 ns with the slow corner's capacitance scaled above nominal (E8t). Both
+apply the SDC's 5% derates.

@@ -17,15 +17,15 @@ SRAM_LIBS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/
 
 def run_sessions(sessions, work, threads, timeout):
     running = []
-    for side, environment in sessions:
-        log = work / f"{side}.log"
+    for label, side, environment in sessions:
+        log = work / f"{label}.log"
         command = ["openroad", "-exit", "-no_init", "-threads", str(threads),
                    str(ROOT / "scripts" / "correlate_rc.tcl")]
         print("running:", " ".join(command), f"RC_SIDE={side} (log {log})")
         stream = open(log, "w")
         process = subprocess.Popen(command, env=dict(os.environ, RC_SIDE=side, **environment),
                                    stdout=stream, stderr=subprocess.STDOUT)
-        running.append((side, process, stream, log, time.time()))
+        running.append((label, process, stream, log, time.time()))
     failures = []
     for side, process, stream, log, start in running:
         try:
@@ -65,6 +65,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--grt", required=True, type=Path, help="database after global route, guides present")
     parser.add_argument("--routed", required=True, type=Path, help="detailed-routed database")
+    parser.add_argument("--before-eco", type=Path,
+                        help="routed database of the same netlist as --grt, before the ECO (WNS only, not judged)")
     parser.add_argument("--rc", default=ROOT / "flow/rc/layer_rc.tcl", type=Path, help="layer RC for the estimates")
     parser.add_argument("--sdc", default=ROOT / "constraints/func.sdc", type=Path)
     parser.add_argument("--platform", default=ROOT / "build/platform/ihp-sg13g2", type=Path)
@@ -87,7 +89,7 @@ def main():
     rules = args.rules or args.platform / "IHP_rcx_patterns.rules"
     libs = args.libs or ([args.platform / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
                          + sorted(SRAM_LIBS.glob("*_slow_1p08V_125C.lib")))
-    for path in [args.grt, args.routed, args.rc, args.sdc, rules, *libs]:
+    for path in [args.grt, args.routed, args.rc, args.sdc, rules, *libs] + ([args.before_eco] if args.before_eco else []):
         if not Path(path).is_file():
             raise RcError(f"no file {path}")
     if len(libs) < 2 and args.libs is None:
@@ -97,14 +99,20 @@ def main():
 
     # Sessions
     common = {"RC_LIBS": " ".join(str(Path(lib).resolve()) for lib in libs), "RC_SDC": str(args.sdc.resolve())}
-    files = {side: (args.work / f"{side}.tsv", args.work / f"{side}.summary") for side in ("estimate", "extract")}
+    labels = ("estimate", "extract") + (("before_eco",) if args.before_eco else ())
+    files = {label: (args.work / f"{label}.tsv", args.work / f"{label}.summary") for label in labels}
     sessions = [
-        ("estimate", dict(common, RC_DATABASE=str(args.grt.resolve()), RC_LAYER_RC=str(args.rc.resolve()),
+        ("estimate", "estimate", dict(common, RC_DATABASE=str(args.grt.resolve()), RC_LAYER_RC=str(args.rc.resolve()),
                           RC_TABLE=str(files["estimate"][0]), RC_SUMMARY=str(files["estimate"][1]))),
-        ("extract", dict(common, RC_DATABASE=str(args.routed.resolve()), RC_RULES=str(Path(rules).resolve()),
-                         RC_SPEF=str(args.work / "extracted.spef"),
-                         RC_TABLE=str(files["extract"][0]), RC_SUMMARY=str(files["extract"][1]))),
+        ("extract", "extract", dict(common, RC_DATABASE=str(args.routed.resolve()), RC_RULES=str(Path(rules).resolve()),
+                                    RC_SPEF=str(args.work / "extracted.spef"),
+                                    RC_TABLE=str(files["extract"][0]), RC_SUMMARY=str(files["extract"][1]))),
     ]
+    if args.before_eco:
+        sessions.append(("before_eco", "extract", dict(
+            common, RC_DATABASE=str(args.before_eco.resolve()), RC_RULES=str(Path(rules).resolve()),
+            RC_SPEF=str(args.work / "before_eco.spef"),
+            RC_TABLE=str(files["before_eco"][0]), RC_SUMMARY=str(files["before_eco"][1]))))
     if not args.reuse:
         for table, summary in files.values():
             table.unlink(missing_ok=True)
@@ -118,6 +126,8 @@ def main():
     cuts = column_names(estimated_columns, "vias")
     if column_names(estimated_columns, "glength") != layers:
         raise RcError("the two databases have different routing layers")
+    if column_names(estimated_columns, "gwire") != layers:
+        raise RcError(f"{files['estimate'][0]} has no gcell-to-gcell length for every routing layer")
 
     # The timer's extracted capacitance must be the database's, which the layer split comes from
     mismatched = [row["net"] for row in extracted
@@ -207,6 +217,31 @@ def main():
     if judged == 0:
         raise RcError("no layer has enough nets to be judged\n" + "\n".join(lines))
 
+    # Where the estimate's length lies: gcell-to-gcell wire, read from the guides, and the estimator's
+    # wire from each pin to its gcell's centre (the rest of the global route's length), against the
+    # routed length. Not judged; it tells a layer assignment that differs from the router's apart
+    # from the estimator's pin model.
+    lines += [
+        "",
+        "length by layer, nets above, um: global route = gcell-to-gcell wire + pin connections; routed",
+        f"{'layer':<10} {'global':>10} {'gcell wire':>11} {'pin conn':>10} {'routed':>10} "
+        f"{'wire/routed median':>19}",
+    ]
+    for layer in layers:
+        total = sum(grt["glength:" + layer] for _, grt in pairs)
+        wire = sum(grt["gwire:" + layer] for _, grt in pairs)
+        routed = sum(ext["length:" + layer] for ext, _ in pairs)
+        if total == 0 and routed == 0:
+            continue
+        if wire > total + 1e-3 * len(pairs):
+            raise RcError(f"{layer}: gcell-to-gcell wire {wire:.0f} um exceeds the global route's {total:.0f} um")
+        ratios = [grt["gwire:" + layer] / ext["length:" + layer] - 1 for ext, grt in pairs
+                  if ext["length:" + layer] >= args.min_share * ext["length"] and ext["length:" + layer] > 0]
+        middle = f"{median(ratios) * 100:+.1f}% ({len(ratios)})" if ratios else "-"
+        lines.append(f"{layer:<10} {total:10.0f} {wire:11.0f} {total - wire:10.0f} {routed:10.0f} {middle:>19}")
+    pins = sum(grt["glength:" + layer] - grt["gwire:" + layer] for _, grt in pairs for layer in layers)
+    lines.append(f"pin connections: {pins:.0f} um over {len(pairs)} nets")
+
     difference = estimated_wns - extracted_wns
     result = "PASS" if abs(difference) <= args.wns_target else "FAIL"
     if result == "FAIL":
@@ -217,6 +252,15 @@ def main():
         f"  global route  {estimated_wns:+.3f} ns at {estimated_end}",
         f"  extracted     {extracted_wns:+.3f} ns at {extracted_end}",
         f"  difference    {difference:+.3f} ns  {result}",
+    ]
+    if args.before_eco:
+        before_wns, before_end = read_summary(files["before_eco"][1])
+        lines += [
+            f"  before the ECO, on the route stage's database ({args.before_eco}), not judged:",
+            f"  extracted     {before_wns:+.3f} ns at {before_end}",
+            f"  difference    {estimated_wns - before_wns:+.3f} ns",
+        ]
+    lines += [
         "",
         "MISSED: " + "; ".join(misses) if misses else "all targets met",
     ]

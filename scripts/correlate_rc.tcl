@@ -69,15 +69,35 @@ if {$side eq "estimate"} {
   }
   estimate_parasitics -global_routing
 
-  # Estimated capacitance in fF, with the global route's length by layer in um and its vias
+  # Estimated capacitance in fF, with the global route's length by layer in um and its vias, and the
+  # part of that length that runs from gcell to gcell (gwire), read from the guides. The rest of
+  # glength is the estimator's wire from each pin to the centre of its gcell, which it puts on the
+  # layer above the pin's.
   set routing [rc_layers ROUTING]
   set cuts [rc_layers CUT]
   set columns {net type cap}
   foreach {number name} $routing {
     lappend columns glength:$name
   }
+  foreach {number name} $routing {
+    lappend columns gwire:$name
+  }
   foreach {number name} $cuts {
     lappend columns vias:$name
+  }
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "$::env(RC_DATABASE) has no gcell grid"
+  }
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  if {[llength $grid_x] < 2 || [llength $grid_y] < 2} {
+    error "$::env(RC_DATABASE): gcell grid of [llength $grid_x] by [llength $grid_y]"
+  }
+  set gcell(HORIZONTAL) [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set gcell(VERTICAL) [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  foreach {number name} $routing {
+    set direction($name) [[[ord::get_db_tech] findLayer $name] getDirection]
   }
   set out [open $::env(RC_TABLE) w]
   puts $out [join $columns "\t"]
@@ -92,6 +112,29 @@ if {$side eq "estimate"} {
     set row [list [$db_net getName] [string tolower $type] [format %.5g [wire_cap_ff $net]]]
     foreach {number name} $routing {
       lappend row [format %.4f [ord::dbu_to_microns [lindex $lengths $number]]]
+    }
+    # A guide covers the gcells of one straight run; its wire goes from the first gcell's centre to
+    # the last one's.
+    foreach {number name} $routing {
+      set wire($name) 0
+    }
+    foreach guide [$db_net getGuides] {
+      set name [[$guide getLayer] getName]
+      if {![info exists wire($name)]} {
+        continue
+      }
+      set box [$guide getBox]
+      switch $direction($name) {
+        HORIZONTAL { set extent [expr {[$box dx] - $gcell(HORIZONTAL)}] }
+        VERTICAL { set extent [expr {[$box dy] - $gcell(VERTICAL)}] }
+        default { error "layer $name has direction $direction($name)" }
+      }
+      if {$extent > 0} {
+        set wire($name) [expr {$wire($name) + $extent}]
+      }
+    }
+    foreach {number name} $routing {
+      lappend row [format %.4f [ord::dbu_to_microns $wire($name)]]
     }
     foreach {number name} $cuts {
       lappend row [lindex $lengths $number]
