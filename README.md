@@ -53,16 +53,19 @@ What is open (every row in `signoff/pending`, and what sign-off has not yet judg
 - Stage margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
   global route -0.583 ns against 0.214 ns (G5), each after three attempts; two slew pins over after the global
   route (G5). The ECO closes the block after them, but the stages do not hold their own margins.
-- The flow's own electrical check after the ECO counts 14 fanout pins over (antenna diodes counted as loads);
-  sign-off, which does not count them, finds none (E8t).
 - Metal2 wire capacitance +42.0% against extraction (target 5%), and the global-route WNS against the
-  extracted one (own check in E7s; the ECO's useful skew moves clocks after the global route, and the
-  script's extracted WNS differs from sign-off's on the same layout, not looked into).
+  extracted one (-0.779 ns on the final layout, -0.246 ns before the ECO on the same netlist), run RC2
+  (G5 against E8). The excess is the global-route estimator's wire from each pin to its gcell's centre,
+  which it draws on Metal2; the router's own Metal2 wire is 7.7% short of the routed Metal2 on the median
+  net (`runs/rc_correlation.rst`, section on RC2). No setting of the installed router reaches it.
 - The placement's global route for the records stops in the router (GRT-0229 with an edge usage of 65,535,
   P11 and P12, and again when tried on P12's database this session); it checks nothing, and its row's reason
   starts with `tool:`.
 - Not yet done: the whole run from a clean checkout that the closure asks for (the stages and records here
   were made step by step on one build), and release 1.0.
+- The flow's electrical check now counts fanout with antenna diodes aside, as sign-off does (commit
+  `bdf90fd`). Its old count listed 14 pins after the ECO; on E8's final database all 14 are over only
+  through diodes. The ECO stage itself has not yet run with the new count.
 - Seen and left: the VSS drop of 2.36% (E8s and E7s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
   placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
 
