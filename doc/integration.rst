@@ -8,14 +8,16 @@ fixed at RTL freeze. Bins come in on the west edge from the receive FFT, taps le
 the east edge towards the pre-equalizer, and APB, clocks, resets and scan are on the
 south edge.
 
-The physical and timing figures below come from run F1, the whole sign-off run of the
-first routed layout (run R1, ``build/pet_trainer/6_final.odb`` with MD5 aa7b68243ff1).
-F1 did not sign off (setup, hold, electrical limits and clock slew are open), so the
-figures will move with the next full run, and the delivered views are the reference. The
-clock table of section Latency and skew comes from ECO run E8 (run E8t) and the IR drop
-from run E7s, the delivered Liberty views are E8's, and the other figures are still F1's. In F1 the
+The physical and timing figures below come from the final layout of ECO run E8
+(``build/pet_trainer/6_final.odb`` with MD5 6dd7a0d3dc24) and the parasitics extracted
+from it in E8's whole sign-off run (E8s). E8 is not signed off as a whole, since E8s
+failed the three checks that lacked the synthesized netlist, which passed when run again
+on their own (run E8x). The figures will move with any later layout, and the delivered
+views are the reference. The clock table of section Latency and skew is sign-off's (run
+E8t), the IR drop comes from run E7s, and the delivered Liberty views are E8's. In E8 the
 die is 2160.48 x 1440.18 um and the core 2140.32 x 1417.50 um, with the die's lower left
-corner at (0, 0).
+corner at (0, 0). The die, pin, supply strap, SRAM clock advance and scan chain figures
+are printed by ``scripts/integration_figures.tcl``.
 
 
 Views
@@ -60,12 +62,13 @@ check-views``: input setup and hold and clock to output, every arc within 2% or 
 points matter when it is read elsewhere:
 
 - The output load is left out when the model is written. Its clock-to-output tables start from
-  the net's own load, and OpenSTA adds the output pin's capacitance (up to 6 fF) to the parent's
-  load. A timer that leaves that capacitance out reads those arcs up to 76 ps early at slow.
+  the net's own load, and OpenSTA adds the output pin's capacitance (up to 18.4 fF in E8's slow
+  view, on ``m_axis_coef_tdata[19]``) to the parent's load. A timer that leaves that capacitance
+  out reads those arcs early at slow, by an amount not measured on E8's views.
 - Clock to output is the latest arrival only. Hold checks at the parent through these outputs are
   therefore optimistic by the spread between the earliest and latest path, which was not measured.
 - The arcs hold with propagated clocks at the parent. With ideal clocks the model's clock-tree arc
-  (about 3.3 ns at slow) is subtracted and clock to output turns negative.
+  (up to 3.82 ns on ``clk`` in E8's slow view) is subtracted and clock to output turns negative.
 
 
 Pins
@@ -74,7 +77,7 @@ Pins
 Every signal pin sits on the die edge, on Metal3 on the west and east edges and on
 Metal2 on the south edge. The north edge has none. A Metal3 pin is 0.72 um deep and
 0.20 um wide, and a Metal2 pin 0.20 um wide and 0.72 um deep. The positions are pin
-centres in F1's database. Pins are placed again in every floorplan, so the LEF of the
+centres in E8's database. Pins are placed again in every floorplan, so the LEF of the
 delivered views gives the final ones.
 
 =====  =======  =====================================================  ====  =========================
@@ -101,9 +104,11 @@ Supplies
 ========
 
 The block has one supply, VDD and VSS. Its pins are vertical TopMetal1 straps across the
-core. The block uses nothing above TopMetal1. In F1 there are 29 straps of each net, 2.2
-um wide, VSS and VDD in turn 36.48 um apart from x = 45.46 um (VSS) to x = 2127.02 um
-(VDD), each from y = 10.71 um (VSS) or 11.12 um (VDD) to y = 1429.06 um.
+core. The block uses nothing above TopMetal1. In E8 there are 29 straps of each net, 2.2
+um wide, VSS and VDD in turn 36.48 um apart. The first strap (VSS) is centred at x = 46.56 um
+and the last (VDD) at x = 2125.92 um, so together they cover x = 45.46 um to 2127.02 um.
+Each runs from y = 10.71 um (VSS) or 11.12 um (VDD) to y = 1429.06 um, and seven of the
+VDD straps reach y = 1429.47 um.
 
 TopMetal2 belongs to the chip, which feeds the block by dropping vias onto the TopMetal1
 straps from its TopMetal2 straps, and may route TopMetal2 anywhere over the block. The
@@ -180,18 +185,22 @@ SRAM clock advance
 Each SRAM clock pin is taken from the ``clk`` tree ahead of the registers, by 0.6 to 0.8
 ns at the slow corner as designed (specification, section Timing plan), for the SRAM
 read path. The chip needs to do nothing about it, since it lies inside the block and is
-in the timing model. Measured with OpenSTA on F1's database and extracted parasitics,
-without derates (the mean arrival then equals sign-off's), the advance was as below.
+in the timing model. Measured with OpenSTA on E8's database and the parasitics of E8s,
+without derates (the mean arrival then equals sign-off's), the advance is as below.
 On pass F5's clock tree, on placement estimates at the slow corner, it was 0.668 to
 0.765 ns for all eight (run C9); F5's extracted advance was not measured.
 
 ======  ================  ===================================================
 Corner  Advance (ns)      Remark
 ======  ================  ===================================================
-slow    0.563 to 0.789    IFFT_X (0.563) and PRIOR (0.597) below 0.6 ns
-typ     0.373 to 0.529
-fast    0.263 to 0.376
+slow    0.714 to 1.060    STATE (0.714) to IFFT_Y (1.060), seven above 0.8 ns
+typ     0.432 to 0.651    STATE (0.432) to IFFT_X (0.651)
+fast    0.274 to 0.441    STATE (0.274) to AVG3 (0.441)
 ======  ================  ===================================================
+
+In E8 only STATE stays inside the designed 0.6 to 0.8 ns at the slow corner, and the other
+seven SRAMs are clocked 0.804 to 1.060 ns ahead. Sign-off's timing of E8 (run E8t) includes
+that advance and meets setup and hold on every path.
 
 
 Port budgets
@@ -261,17 +270,25 @@ section Ports).
 Scan chains
 -----------
 
-======  ============  ===============  ================  =================
-Chain   Clock         Flops            In                Out
-======  ============  ===============  ================  =================
-0 to 6  ``clk``       1,152 each       ``scan_in[6:0]``  ``scan_out[6:0]``
-7       ``apb_pclk``  88               ``scan_in[7]``    ``scan_out[7]``
-======  ============  ===============  ================  =================
+======  ============  =====  ===============  ================
+Chain   Clock         Flops  In               Out
+======  ============  =====  ===============  ================
+0       ``clk``       1,152  ``scan_in[0]``   ``scan_out[0]``
+1       ``clk``       1,152  ``scan_in[1]``   ``scan_out[1]``
+2       ``clk``       1,152  ``scan_in[2]``   ``scan_out[2]``
+3       ``clk``       1,153  ``scan_in[3]``   ``scan_out[3]``
+4       ``clk``       1,152  ``scan_in[4]``   ``scan_out[4]``
+5       ``clk``       1,152  ``scan_in[5]``   ``scan_out[5]``
+6       ``clk``       1,153  ``scan_in[6]``   ``scan_out[6]``
+7       ``apb_pclk``  88     ``scan_in[7]``   ``scan_out[7]``
+======  ============  =====  ===============  ================
 
 The chains are stitched by location after placement, so their order changes with every
 placement. The scan stage writes it to ``build/pet_trainer/scan_chains.txt``, one line a
 chain from ``scan_in`` to ``scan_out``, and the counts above are those of the chains in
-F1's layout (stitched in run SC1). Each chain has a buffer at each end.
+E8's layout (stitched in run SC5 on pass F5's placement). Each chain has a buffer at each
+end. In E8 the scan input of chains 0 to 6 also passes a delay cell before that buffer,
+and the last flop of a chain reaches ``scan_out`` through one to three buffers.
 
 The SRAMs have no BIST. They are tested through APB in ``func``, as the interface
 specification, section Memory access, describes.
