@@ -315,7 +315,10 @@ onto a clock-gate enable with a 5.0 ns slew, and that was the worst setup path. 
 global route stages also repair electrical limits before their first timing repair and end setup
 repair with a pass of sizing alone, since the sg13g2_buf_1 fanout trees of electrical repair left
 1 ns slews on a clock gate's enable in run C2. From placement on, each stage counts what is left and
-fails on any violation, and the stages with a shift pass and the ECO do so in both modes.
+fails on any violation, and the stages with a shift pass and the ECO do so in both modes. Fanout is
+counted with antenna diodes aside, as sign-off counts it, because the timer takes each diode as a
+load. The diodes' capacitance still counts in the slew and capacitance checks. With diodes counted,
+the ECO stage of E8 listed 14 pins at 9 to 14 loads, and none of them had more than 8 others.
 
 Before extraction the stages estimate parasitics with the per-layer RC of ``flow/rc/layer_rc.tcl``
 (``LAYER_RC_FILE``), fitted to OpenRCX on this block (section RC correlation). Placement, scan
