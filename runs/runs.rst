@@ -603,3 +603,23 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (862 rules), LVS pass
      - 85,163 placed cells, 48.82 mW, IR 2.36% VSS
      - `ECO runs E6 to E8 <e6_e8_clock_side_eco.rst>`_
+   * - RC2
+     - G5 against E8's final database and R5's routed one, ``scripts/correlate_rc.py --before-eco``
+     - correlation
+     - -0.583 global route; +0.196 extracted (E8), -0.337 (R5)
+     - n/a
+     - n/r
+     - n/a
+     - n/a
+     - Metal2 +42.0%: 163 mm of the estimate's pin connections, gcell wire -7.7% on the median net
+     - `Per-layer RC fitted to OpenRCX <rc_correlation.rst>`_
+   * - G6a, G6b
+     - G5's diode database, ``grt_repair.tcl`` with more repair rounds (G6a) or a buffer at each detour's driver (G6b), 6 threads, second work tree
+     - global route (G6a stopped in its checks)
+     - -0.583; shift +0.158 (G6b)
+     - -5.14
+     - +0.050
+     - 0
+     - n/r
+     - G6a 2 slew pins left; G6b 0 slew, capacitance and fanout pins, 1 buffer
+     - `Trials G6a and G6b <g6_detour_trials.rst>`_
