@@ -51,8 +51,12 @@ What is open (every row in `signoff/pending`, and what sign-off has not yet judg
   because its work tree lacked that netlist; run on their own with it (E8x) they passed. The own checks of
   `scripts/signoff.sh` have not run on E8; the EM, RC-correlation and scan-shift rows below are E7s's.
 - Stage margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
-  global route -0.583 ns against 0.214 ns (G5), each after three attempts; two slew pins over after the global
-  route (G5). The ECO closes the block after them, but the stages do not hold their own margins.
+  global route -0.583 ns against 0.214 ns (G5), each after three attempts. The ECO closes the block after them,
+  but the stages do not hold their own margins.
+- Two slew pins over after the global route (G5): a nor2_1 under the east SRAM of row 1 reaches its load above
+  it round the SRAM's west end (1.4 mm). A buffer at the driver cleared them in trial G6b with setup and hold
+  unchanged (`runs/g6_detour_trials.rst`), but it is not in the flow, since it would change the global route of
+  the layout that sign-off passed.
 - Metal2 wire capacitance +42.0% against extraction (target 5%), and the global-route WNS against the
   extracted one (-0.779 ns on the final layout, -0.246 ns before the ECO on the same netlist), run RC2
   (G5 against E8). The excess is the global-route estimator's wire from each pin to its gcell's centre,
