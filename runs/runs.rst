@@ -623,3 +623,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - G6a 2 slew pins left; G6b 0 slew, capacitance and fanout pins, 1 buffer
      - `Trials G6a and G6b <g6_detour_trials.rst>`_
+   * - E8o
+     - E8's final database, E8s's currents and SPEF; the own checks of ``scripts/signoff.sh`` one by one (scan shift, four-state, targets, layers, EM, margins, clocks)
+     - own checks: 7 of 7 passed (the views' check had passed on E8's views; RC correlation in RC2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 of 8 chains shift; EM worst 0.551 of the limit; register clock-pin slew 92 ps at typ
+     - `Whole run W1 <w1_whole_run.rst>`_

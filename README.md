@@ -15,16 +15,19 @@ the TopMetal1 supply straps and the logic bands between the rows. The placement 
 
 ## Status
 
-The design is **not signed off**. Pass F5 (RTL `757d3af`, flow `80d546a` up to the route) followed by ECO run E8
-(the ECO of flow `bc858bf`, the flow of this README's commit) gives the layout that the figures below describe.
-On it the timing, clock, electrical and antenna groups of sign-off pass at every corner in both modes (run
-E8t): setup func slow +0.019 ns, hold +0.048 ns at fast, no slew, capacitance or fanout pin over, 92 ps of
-clock-pin slew, port skew 0.382 ns. E8's whole sign-off (E8s) passed 27 checks, DRC 0 and LVS among them, and
-failed only size, equivalence and the synthesized netlist's gate simulation, because the work tree it ran in
-lacked that netlist; those three passed when run on their own with it (E8x). The last run of the own checks
-is E7s, the whole sign-off of ECO run E7 (an uncommitted earlier version of the same ECO, without delay cells
-for port registers): SIGNOFF OPEN with only setup open (-0.037 ns on one endpoint, which E8 mends), and ten
-of ten own checks returning success. What keeps the design from sign-off is listed below.
+The design is **not signed off**. The layout that the figures below describe is pass F5 (RTL `757d3af`, flow
+`80d546a` up to the route) followed by ECO run E8 (flow `bc858bf`). Sign-off's checks all pass on it, across two
+runs: E8's whole sign-off (E8s) passed 27 checks, DRC 0 and LVS among them, and failed only size, equivalence and
+the synthesized netlist's gate simulation, because the work tree it ran in lacked that netlist; those three
+passed when run on their own with it (E8x). Of the nine own checks of `scripts/signoff.sh`, seven ran one by one on
+E8's databases (E8o) and passed, the views' check had passed on E8's views, and the RC correlation (RC2)
+missed. What keeps the design from sign-off is the
+flow's own targets in the list below.
+
+Run W1 is `make signoff` from a clean checkout of commit `01096e8` with an empty `build/`, at 8 threads. It
+rebuilt F5's databases through the route with the same content (`runs/w1_whole_run.rst`); its ECO, sign-off
+and own checks had not finished at this commit. This commit's flow differs from `01096e8` only in documents and
+records.
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
 or a failing test. One change has been made since, in `757d3af`: the blend's subtraction moved one stage
@@ -46,10 +49,6 @@ on F5's routed database; E8's databases were built in a second work tree of this
 
 What is open (every row in `signoff/pending`, and what sign-off has not yet judged):
 
-- No single whole sign-off of E8 with every check passing yet. E8's whole run (E8s) passed 27 checks,
-  DRC 0 and LVS among them, and failed only size, equivalence and the synthesized netlist's gate simulation,
-  because its work tree lacked that netlist; run on their own with it (E8x) they passed. The own checks of
-  `scripts/signoff.sh` have not run on E8; the EM, RC-correlation and scan-shift rows below are E7s's.
 - Stage margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
   global route -0.583 ns against 0.214 ns (G5), each after three attempts. The ECO closes the block after them,
   but the stages do not hold their own margins.
@@ -70,8 +69,12 @@ What is open (every row in `signoff/pending`, and what sign-off has not yet judg
 - The flow's electrical check now counts fanout with antenna diodes aside, as sign-off does (commit
   `bdf90fd`). Its old count listed 14 pins after the ECO; on E8's final database all 14 are over only
   through diodes. The ECO stage itself has not yet run with the new count.
-- Seen and left: the VSS drop of 2.36% (E8s and E7s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
+- Seen and left: the VSS drop of 2.36% (E8s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
   placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
+- Seen and left: the SRAM clock advance at the slow corner is 0.714 to 1.060 ns on E8's extraction, where the
+  timing plan gives about 0.6 to 0.8 ns (integration notes, section SRAM clock advance); sign-off's timing
+  includes it and meets setup and hold. The slowest SRAM clock pin, `u_mem_state`'s, has a 0.536 ns slew at slow
+  against its Liberty limit of 0.595 ns (own clock report, E8o).
 
 Stage figures of the last two passes, 8 threads: F4 (RTL `2be8789`, flow `b401e97`) and F5 (RTL `757d3af`,
 flow `80d546a`; placement and scan stage scripts as in `b7f63e0`). Figures before extraction rest on the
@@ -99,7 +102,8 @@ stage's estimates.
 
 The sign-off figures on E8's layout (RTL `757d3af`, flow `bc858bf`): E8t is sign-off's timing, clock,
 electrical and antenna groups, E8s the whole sign-off and E8x its three reruns with the synthesized netlist.
-Rows marked E7s are the own checks of `bash scripts/signoff.sh` on E7's layout, which have not run on E8's.
+Rows marked E8o are the own checks of `scripts/signoff.sh` run one by one on E8's databases and E8s's
+currents and parasitics, RC2 the RC correlation on them.
 F5t is the same groups on F5's layout before the clock-side ECO (`runs/f5_pass.rst`); run records in
 `runs/e6_e8_clock_side_eco.rst`.
 
@@ -111,8 +115,8 @@ F5t is the same groups on F5's layout before the clock-side ECO (`runs/f5_pass.r
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 21 and 109, each with a proof) | E8s, `doc/mutants.rst` |
 | Coverage, lines and branches | 90% | 99.3% / 98.2% | E8s (coverage) |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | E8x (equiv), E8s (the others) |
-| Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), E7s |
-| Scan shift through all eight chains | every chain returns its pattern | 8 of 8 | own check on E7's database |
+| Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), E8o |
+| Scan shift through all eight chains | every chain returns its pattern | 8 of 8 | own check, E8o |
 | Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.934 ns | F5 synthesis check |
 | Setup at sign-off, func slow / typ / fast | 0 | +0.019 / +1.667 / +2.269 ns (F5t -0.561 ns on 21 endpoints; E7t -0.037 ns on one) | E8t |
 | Setup at sign-off, shift slow / typ / fast | 0 | +0.062 / +2.786 / +4.302 ns | E8t |
@@ -129,18 +133,33 @@ F5t is the same groups on F5's layout before the clock-side ECO (`runs/f5_pass.r
 | Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | E8s |
 | Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,163 placed cells | E8s |
 | Power on the bench workload, typical corner | report | 48.8 mW (clock network 27.8 mW) | E8s |
-| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | held, 0 findings | own check on E7's GDS and database |
+| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | held, 0 findings | own check, E8o |
 | DRC / LVS | clean | 0 (862 rules; density not checked by the command) / pass (11 of 11) | E8s |
 | Router markers | none | 0 (sign-off's routing check: 0 violations, opens, shorts) | E8s |
 | Static IR drop per rail | 3% | 2.36% VSS (at one buffer beyond the last strap), 0.20% VDD | E8s (ir) |
-| DC electromigration | technology LEF | 0 over, worst 0.551 of the limit | own check on E7s's currents |
-| Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +42.0%, Metal3 -4.5%, Metal4 +2.3%, Metal5 +3.3% | own check, G5 against E7, **Metal2 open** |
-| Global-route WNS against extracted WNS | within 0.2 ns | -0.583 against +0.132 ns (the script's extraction; sign-off -0.037 ns) | own check, G5 against E7, **open** |
+| DC electromigration | technology LEF | 0 over, worst 0.551 of the limit | own check on E8s's currents, E8o |
+| Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +42.0%, Metal3 -4.5%, Metal4 +2.3%, Metal5 +3.3% | own check, G5 against E8 (RC2), **Metal2 open** |
+| Global-route WNS against extracted WNS | within 0.2 ns | -0.583 against +0.196 ns (the script's extraction of E8; -0.337 ns on R5 before the ECO) | own check, G5 against E8 (RC2), **open** |
+
+Where the cells went (`scripts/cell_budget.py`, E8's final database against the synthesized netlist): of
+66,613 synthesized instances, the floorplan removed 4,353 (ABC's buffers) and 62,252 cells and the 8 SRAMs
+stay, 8,896 of the cells resized. The flow added 22,911 cells, for 85,163 placed cells:
+
+| Added by | Cells | Area (um2) |
+|---|---|---|
+| Tie cells, one for each tied pin but four (7,417 flip-flop resets, since the kit has no flip-flop without one, 1,642 SRAM pins and 343 other inputs) | 9,398 | 68,207 |
+| Electrical and setup repair | 7,158 | 71,088 |
+| Clock tree: buffers and clock gate copies | 2,598 | 115,029 |
+| Hold repair | 1,569 | 25,547 |
+| scan_en tree | 1,515 | 11,206 |
+| Antenna diodes | 414 | 2,253 |
+| Port buffers (scan ends included) | 194 | 1,524 |
+| ECO: useful skew delay cells, SRAM output buffers | 60, 5 | 586, 73 |
 
 The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) are built from the final
 database; the committed `views/` files are copies of E8's (`make update-views`; the LEF did not change from
 F5's). Sign-off's rebuilt check passed 4 of 4 on E8's views (E8s). The views'
-check against flat timing (`make check-views`) passed on E7's views (own check in E7s) and on E8's (1,743
+check against flat timing (`make check-views`) passed on E8's views (1,743
 arcs at slow, typical and fast within 2% or 10 ps, LIBERTY PASS). `doc/flow.rst`
 describes the flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
 
