@@ -64,8 +64,8 @@ What is open (every row in `signoff/pending`, and what sign-off has not yet judg
 - The placement's global route for the records stops in the router (GRT-0229 with an edge usage of 65,535,
   P11 and P12, and again when tried on P12's database this session); it checks nothing, and its row's reason
   starts with `tool:`.
-- Not yet done: the whole run from a clean checkout that the closure asks for (the stages and records here
-  were made step by step on one build), and release 1.0.
+- Not yet done: the whole run from a clean checkout that the closure asks for has not reached its sign-off
+  step (run W1, above), and release 1.0 has not been made, since `signoff/pending` is not empty.
 - The flow's electrical check now counts fanout with antenna diodes aside, as sign-off does (commit
   `bdf90fd`). Its old count listed 14 pins after the ECO; on E8's final database all 14 are over only
   through diodes. The ECO stage itself has not yet run with the new count.
@@ -98,7 +98,7 @@ stage's estimates.
 | Global-route overflow, first route and after the diodes | none | 0 and 0 (Metal2 55.6%, Metal3 55.9%) (G4) | 0 and 0 (Metal2 55.8%, Metal3 55.9% after the diodes) (G5) |
 | Route: router markers, antenna nets | none | 0 after five iterations; 0 after three rounds (R4) | 0 after six iterations; 107, 14, 2, then 0 antenna nets in the rounds, 215 diodes (R5) |
 | ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 (E4) | -0.561 ns (from -0.793 ns before it), shift +0.068 ns; +0.035 ns; 0 / 5 / 15 (E5) |
-| ECO with useful skew and clock-side repairs (E8, flow `bc858bf`, on R5's route) | report | | +0.019 ns (from -0.793 ns before it), shift +0.061 ns; +0.050 ns; 0 / 0 / 14 on the flow's count (antenna diodes counted as loads); 44 registers given 60 delay cells, 91 hold buffers (E8) |
+| ECO with useful skew and clock-side repairs (E8, flow `bc858bf`, on R5's route) | report | | +0.019 ns (from -0.793 ns before it), shift +0.061 ns; +0.050 ns; 0 / 0 / 14 on the flow's count of then, with antenna diodes as loads (0 with them aside, as the check now counts); 44 registers given 60 delay cells, 91 hold buffers (E8) |
 
 The sign-off figures on E8's layout (RTL `757d3af`, flow `bc858bf`): E8t is sign-off's timing, clock,
 electrical and antenna groups, E8s the whole sign-off and E8x its three reruns with the synthesized netlist.
