@@ -16,7 +16,8 @@ Stages
 W1 rebuilt F5's and E8's databases. The synthesized netlist differs from F5's only in the source
 paths of its attributes (``/work/clean/rtl`` for ``/work/main/rtl``). The databases of the global
 route stage differ from G5's as files, but write the same DEF and the same 649,101 route guides, and
-the route stage's database is again byte for byte R5's.
+the route stage's database is again byte for byte R5's. The ECO's database writes the same DEF as E8's,
+and its log gives the same figures line for line.
 
 ===========  =============  ==============================  ===============================
 Stage        Time (min)     Database against F5 and E8      Stage result
@@ -31,6 +32,10 @@ grt          34 + 24        same DEF and guides             -0.583 ns, pending (
                                                             slew pins, pending (electrical_grt)
 route        92             same MD5                        0 markers, 0 antenna nets after
                                                             three rounds
+eco          90             same DEF as E8's                setup +0.019 ns, shift +0.061 ns,
+                                                            hold +0.050 ns; 0 slew, capacitance
+                                                            and fanout pins (14 over only
+                                                            through antenna diodes); 0 markers
 ===========  =============  ==============================  ===============================
 
 Trials G6a and G6b ran beside the global route and route stages at 6 threads for 85 minutes, with
