@@ -17,7 +17,9 @@ W1 rebuilt F5's and E8's databases. The synthesized netlist differs from F5's on
 paths of its attributes (``/work/clean/rtl`` for ``/work/main/rtl``). The databases of the global
 route stage differ from G5's as files, but write the same DEF and the same 649,101 route guides, and
 the route stage's database is again byte for byte R5's. The ECO's database writes the same DEF as E8's,
-and its log gives the same figures line for line.
+and its log gives the same figures line for line. The GDS holds E8's records in the same order, with
+other creation dates in its library and structure headers (compared record by record, 9,037,698
+records), and the LEF and the three Liberty views built from it are equal to the committed ones.
 
 ===========  =============  ==============================  ===============================
 Stage        Time (min)     Database against F5 and E8      Stage result
@@ -36,6 +38,8 @@ eco          90             same DEF as E8's                setup +0.019 ns, shi
                                                             hold +0.050 ns; 0 slew, capacitance
                                                             and fanout pins (14 over only
                                                             through antenna diodes); 0 markers
+final, GDS,  6              same DEF; GDS the same records  LEF and Liberty views equal to the
+views                       but the time stamps             committed ones
 ===========  =============  ==============================  ===============================
 
 Trials G6a and G6b ran beside the global route and route stages at 6 threads for 85 minutes, with
