@@ -633,3 +633,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/a
      - 8 of 8 chains shift; EM worst 0.551 of the limit; register clock-pin slew 92 ps at typ
      - `Whole run W1 <w1_whole_run.rst>`_
+   * - W1s
+     - W1's final database, ``make signoff`` (``scripts/signoff.sh``: ``signoff run --record``) from the clean checkout of ``01096e8``
+     - whole sign-off: SIGNOFF PASS (30 passed, 4 n/a)
+     - +0.019; shift +0.062
+     - 0
+     - +0.048
+     - n/a
+     - 0 (862 rules), LVS pass
+     - 85,163 placed cells, 48.82 mW, IR 2.36%
+     - `Whole run W1 <w1_whole_run.rst>`_

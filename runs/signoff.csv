@@ -7,11 +7,11 @@ pet_trainer,core_area_um2,3.0339e+06
 pet_trainer,die_area_um2,3.11148e+06
 pet_trainer,excepted_endpoints,2544
 pet_trainer,exceptions,16
-pet_trainer,hold_slack_ns,0.048261
+pet_trainer,hold_slack_ns,0.04826
 pet_trainer,max_delays_ns,7.14
 pet_trainer,period_ns,7.14
-pet_trainer,power_mw,48.8259
-pet_trainer,setup_slack_ns,-0.036733
+pet_trainer,power_mw,48.8242
+pet_trainer,setup_slack_ns,0.019482
 pet_trainer,synth_cells,66605
 pet_trainer,timed_endpoints,35326
-pet_trainer,wire_length_um,4.65916e+06
+pet_trainer,wire_length_um,4.65918e+06

@@ -73,3 +73,15 @@ clocks          181 s   register clock pins 0 over 150 ps; worst 92 ps at typica
 
 The clock report also gives the SRAM clock pins, which sign-off's clock-pin slew figure (92 ps, E8t) leaves out: the
 slowest, ``u_mem_state/u_macro/A_CLK``, has a 0.536 ns slew at slow against the SRAM Liberty's 0.595 ns.
+
+Sign-off (W1s)
+==============
+
+``scripts/signoff.sh`` ran the sign-off command on W1's final database (``signoff run --record``, 82
+minutes, DRC the longest at 70)::
+
+   SIGNOFF PASS pet_trainer: 30 passed; not applicable: frozen, levels, faults, record
+
+Every figure of its report equals E8s's, apart from the RTL simulation's run time and the figures that
+E8s could not read without the synthesized netlist (62,252 logic cells, 8,154 registers, 66,605
+synthesized cells). ``runs/signoff.csv`` is W1s's record.

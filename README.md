@@ -26,8 +26,10 @@ flow's own targets in the list below.
 
 Run W1 is `make signoff` from a clean checkout of commit `01096e8` with an empty `build/`, at 8 threads. It
 rebuilt F5's databases through the route and E8's ECO with the same content (`runs/w1_whole_run.rst`); its
-ECO stage passed with the new fanout count (0 pins over; 14 over only through antenna diodes). Its final
-stage, views, sign-off and own checks had not finished at this commit. This commit's flow differs from `01096e8` only in documents and
+ECO stage passed with the new fanout count (0 pins over; 14 over only through antenna diodes). Its sign-off step
+(W1s) gave **SIGNOFF PASS** (30 checks passed, 4 with nothing to judge) in one run with every check of the
+command, and its figures equal E8s's, apart from the RTL simulation's run time and the netlist figures that
+E8s could not read (62,252 cells, 8,154 registers). W1's own checks had not finished at this commit. This commit's flow differs from `01096e8` only in documents and
 records.
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
