@@ -85,3 +85,7 @@ minutes, DRC the longest at 70)::
 Every figure of its report equals E8s's, apart from the RTL simulation's run time and the figures that
 E8s could not read without the synthesized netlist (62,252 logic cells, 8,154 registers, 66,605
 synthesized cells). ``runs/signoff.csv`` is W1s's record.
+
+The own checks of the script followed: scan shift (149 s), four-state (1 s), targets (22 s), layers
+(60 s), EM (119 s), margins (0 s), views (110 s) and clocks (194 s) passed. The RC correlation was still
+running when this record was written.
