@@ -87,5 +87,6 @@ E8s could not read without the synthesized netlist (62,252 logic cells, 8,154 re
 synthesized cells). ``runs/signoff.csv`` is W1s's record.
 
 The own checks of the script followed: scan shift (149 s), four-state (1 s), targets (22 s), layers
-(60 s), EM (119 s), margins (0 s), views (110 s) and clocks (194 s) passed. The RC correlation was still
-running when this record was written.
+(60 s), EM (119 s), margins (0 s), views (110 s) and clocks (194 s) passed. The RC correlation (337 s)
+missed with RC2's figures (Metal2 +42.0%, global-route WNS -0.583 ns against +0.196 ns extracted,
+-0.337 ns before the ECO), so the script ended with 9 of 10 steps passed.

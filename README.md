@@ -29,7 +29,7 @@ rebuilt F5's databases through the route and E8's ECO with the same content (`ru
 ECO stage passed with the new fanout count (0 pins over; 14 over only through antenna diodes). Its sign-off step
 (W1s) gave **SIGNOFF PASS** (30 checks passed, 4 with nothing to judge) in one run with every check of the
 command, and its figures equal E8s's, apart from the RTL simulation's run time and the netlist figures that
-E8s could not read (62,252 cells, 8,154 registers). W1's own checks: scan shift, four-state, targets, layers, EM, margins, views and clocks passed; the RC correlation had not finished at this commit (RC2 missed on the same databases). This commit's flow differs from `01096e8` only in documents and
+E8s could not read (62,252 cells, 8,154 registers). W1's own checks: scan shift, four-state, targets, layers, EM, margins, views and clocks passed; the RC correlation missed as in RC2 (Metal2 +42.0%, WNS -0.779 ns, -0.246 ns before the ECO), 9 of 10 steps of `scripts/signoff.sh` passed. This commit's flow differs from `01096e8` only in documents and
 records.
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
