@@ -643,3 +643,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (862 rules), LVS pass
      - 85,163 placed cells, 48.82 mW, IR 2.36%
      - `Whole run W1 <w1_whole_run.rst>`_
+   * - W1
+     - ``make signoff`` from a clean checkout of ``01096e8``, empty build, 8 threads (7 h 20 min)
+     - whole run: stages as F5 and E8 (same MD5 or DEF), SIGNOFF PASS (W1s), own steps 9 of 10 (RC correlation missed)
+     - +0.019; shift +0.062
+     - 0
+     - +0.048
+     - 0
+     - 0 (862 rules), LVS pass
+     - 85,163 placed cells, 48.82 mW, IR 2.36%
+     - `Whole run W1 <w1_whole_run.rst>`_
