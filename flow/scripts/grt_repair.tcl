@@ -37,6 +37,51 @@ shift_pass grt global_routing 1 0
 with_scan_ports_free repair_design {*}[design_margins]
 detailed_placement
 routed electrical -end_incremental
+
+# Drivers of long detours
+# The incremental route can send a changed net round an SRAM: in G5 a nor2_1 under u_mem_state's SRAM
+# reached its load above it over 1.4 mm at a 3.05 ns slew. repair_design buffers along the Steiner
+# tree (150 um there), not the route, and two more rounds of it left the slew as it was. A buf_8 next
+# to each driver still over its slew limit on the new routes drives the detour instead.
+proc detour_buffers {} {
+  estimate_parasitics -global_routing
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::teeStringEnd]
+  set count 0
+  foreach line [split $log "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$driver getBBox]
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -buffer_name grt_detour_$count \
+      -net_name grt_detour_net_$count \
+      -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+    set found 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[string match *grt_detour_$count* [get_full_name $load]]} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      stage_fail "no buffer found on $name after its insertion"
+      continue
+    }
+    puts "grt: $name drives a detour, buffered next to its driver"
+  }
+  return $count
+}
+global_route -start_incremental
+set buffered [detour_buffers]
+detailed_placement
+routed detours -end_incremental
+puts "grt: $buffered detour buffers"
 global_connect
 if {[catch {check_placement -verbose -report_file_name $::report_dir/grt_check.rpt} message]} {
   stage_fail "check_placement: $message"
