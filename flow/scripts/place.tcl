@@ -83,8 +83,12 @@ if {![info exists ::env(PLACE_RECORD_ROUTE)] || $::env(PLACE_RECORD_ROUTE)} {
   set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
   set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
   set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT_UPPER)
+  # With the timer loaded, the router's critical-net mode stopped this route in its extra iterations
+  # with GRT-0229 (an edge usage of 65,535). The record needs only the overflow, so no net is routed
+  # as critical here.
   utl::teeStringBegin
-  set code [catch {global_route -allow_congestion -congestion_report_file $::report_dir/place_congestion.rpt -verbose} message]
+  set code [catch {global_route -critical_nets_percentage 0 -allow_congestion \
+    -congestion_report_file $::report_dir/place_congestion.rpt -verbose} message]
   set log [utl::teeStringEnd]
   set out [open $::report_dir/place_global_route.rpt w]
   puts $out $log
