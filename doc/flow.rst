@@ -105,8 +105,10 @@ electrical repair, legalization and pin mirroring follow. Setup repair then work
 margin. Repair can string dozens of rebuffer cells in series on a side path, so every rebuffer cell
 that another one drives is removed again and the path is repaired by sizing alone. Electrical repair
 and legalization close the stage, and a global route records the overflow. That route checks
-nothing, and when the router stops in it (GRT-0229 with an edge usage of 65,535 in run P11, the first
-placement of pass F5) the stage goes on only under the pending row ``place_record_route``.
+nothing and routes no net as critical. With the timer loaded, the router's critical-net mode stopped
+it with GRT-0229 (an edge usage of 65,535) from run P11 on, and without that mode it routes the same
+placement to overflow 0 (run PX, ``runs/place_record_route.rst``). A stop in it still fails the stage
+unless a pending row ``place_record_route`` lists it.
 
 Electrical repair in every stage works to margins on the Liberty limits (``REPAIR_SLEW_MARGIN_PCT``
 50, ``REPAIR_CAP_MARGIN_PCT`` 20). The kit's limits let a slew reach 2.5 ns, and run F4 signed off

@@ -653,3 +653,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (862 rules), LVS pass
      - 85,163 placed cells, 48.82 mW, IR 2.36%
      - `Whole run W1 <w1_whole_run.rst>`_
+   * - PR1 to PR3, PX
+     - W1's placed database routed for the records in sessions of their own (PR1 to PR3); ``make place`` of ``7c318e2`` at 6 threads, second work tree (PX)
+     - placement's record route
+     - +0.407 (PX)
+     - 0
+     - n/r
+     - 0 (PR1, PR3, PX); GRT-0229 (PR2)
+     - n/r
+     - ``4_place.odb`` the same MD5 as W1's at 6 threads
+     - `Placement's record route <place_record_route.rst>`_

@@ -64,9 +64,10 @@ What is open (every row in `signoff/pending`, and what sign-off has not yet judg
   (G5 against E8). The excess is the global-route estimator's wire from each pin to its gcell's centre,
   which it draws on Metal2; the router's own Metal2 wire is 7.7% short of the routed Metal2 on the median
   net (`runs/rc_correlation.rst`, section on RC2). No setting of the installed router reaches it.
-- The placement's global route for the records stops in the router (GRT-0229 with an edge usage of 65,535,
-  P11 and P12, and again when tried on P12's database this session); it checks nothing, and its row's reason
-  starts with `tool:`.
+- The placement's global route for the records stopped in the router from P11 on (GRT-0229 with an edge
+  usage of 65,535). The router's critical-net mode, active once the timer is loaded, causes it: with
+  `-critical_nets_percentage 0` (commit `7c318e2`) run PX routed W1's placement to overflow 0, and its placed
+  database has the same MD5 as W1's (`runs/place_record_route.rst`). The row `place_record_route` is removed.
 - Not yet done: the whole run from a clean checkout that the closure asks for has not reached its sign-off
   step (run W1, above), and release 1.0 has not been made, since `signoff/pending` is not empty.
 - The flow's electrical check now counts fanout with antenna diodes aside, as sign-off does (commit
@@ -86,7 +87,7 @@ stage's estimates.
 | Stage figure | Limit | F4 pass | F5 pass |
 |---|---|---|---|
 | Synthesis setup margin | 20% = 1.428 ns | +1.882 ns (P5, same netlist) | +1.934 ns (F5 synthesis check) |
-| Placement setup margin (slow) | 10% = 0.714 ns | -0.230 ns, overflow 0 (P10) | +0.407 ns (P12), record route stopped in the router (GRT-0229), **open** |
+| Placement setup margin (slow) | 10% = 0.714 ns | -0.230 ns, overflow 0 (P10) | +0.407 ns (P12), **open**; record route overflow 0 (PX, Metal2 48.0%, Metal3 49.6%) |
 | Scan stage setup, func / shift | 0.714 ns / 0 | -0.092 / +1.712 ns (SC4) | +0.356 / +1.821 ns (SC5), **open** |
 | scan_en tree | fanout and capacitance only | 1,460 buffers (SC4) | 1,468 buffers (SC5) |
 | Clock-tree setup margin (slow) | 6% = 0.428 ns | -0.287 ns, TNS -0.487 ns; shift +0.049 ns (C6) | -0.097 ns, TNS -0.889 ns; shift +0.276 ns (C9), **open** |
