@@ -234,6 +234,13 @@ antenna pass's own session every repair after it stopped with EST-0104 (inconsis
 state), with jumpers and without, so the stage saves ``5_grt_diodes.odb`` and ``grt_repair.tcl``
 runs the repair and the stage's checks in a new session on a fresh global route of that database.
 
+The incremental route after that repair can send a changed net round an SRAM. In run G5 a nor2_1
+under ``u_mem_state``'s SRAM reached its load above it over 1.4 mm for 150 um, at a 3.05 ns slew.
+repair_design buffers along the net's Steiner tree, not its route, and two more rounds of it left the
+slew as it was (trial G6a). The stage therefore puts a sg13g2_buf_8 next to each driver that is still
+over its slew limit on the new routes, legalizes it and routes the change (trial G6b,
+``runs/g6_detour_trials.rst``).
+
 Detailed route
 --------------
 
