@@ -56,9 +56,10 @@ What is open (every row in `signoff/pending`, and what sign-off has not yet judg
   global route -0.583 ns against 0.214 ns (G5), each after three attempts. The ECO closes the block after them,
   but the stages do not hold their own margins.
 - Two slew pins over after the global route (G5): a nor2_1 under the east SRAM of row 1 reaches its load above
-  it round the SRAM's west end (1.4 mm). A buffer at the driver cleared them in trial G6b with setup and hold
-  unchanged (`runs/g6_detour_trials.rst`), but it is not in the flow, since it would change the global route of
-  the layout that sign-off passed.
+  it round the SRAM's west end (1.4 mm). The global route stage now puts a buffer at such a driver (commit
+  `1fe6824`, trial G6b, `runs/g6_detour_trials.rst`). Run W2 (below) ran the stage with it on W1's databases:
+  one buffer, 0 slew, capacitance and fanout pins in both modes, setup and hold as in G5. The row
+  `electrical_grt` is removed.
 - Metal2 wire capacitance +42.0% against extraction (target 5%), and the global-route WNS against the
   extracted one (-0.779 ns on the final layout, -0.246 ns before the ECO on the same netlist), run RC2
   (G5 against E8). The excess is the global-route estimator's wire from each pin to its gcell's centre,
