@@ -32,6 +32,11 @@ command, and its figures equal E8s's, apart from the RTL simulation's run time a
 E8s could not read (62,252 cells, 8,154 registers). W1's own checks: scan shift, four-state, targets, layers, EM, margins, views and clocks passed; the RC correlation missed as in RC2 (Metal2 +42.0%, WNS -0.779 ns, -0.246 ns before the ECO), 9 of 10 steps of `scripts/signoff.sh` passed. This commit's flow differs from `01096e8` only in documents and
 records.
 
+Run W2 is `make signoff` at commit `1fe6824` in W1's work tree and build, at 8 threads: the content stamps
+start it at the global route repair, whose script gained the detour buffers, and it goes on through the
+route, ECO, final stage, GDS, views and sign-off. Its global route stage passed its electrical check (one
+buffer) with the figures of G5 otherwise. The rest of W2 had not finished when this was written.
+
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
 or a failing test. One change has been made since, in `757d3af`: the blend's subtraction moved one stage
 earlier in `pet_compound` (no added cycle), because the blend made the worst path of F4's sign-off timing
