@@ -663,3 +663,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - ``4_place.odb`` the same MD5 as W1's at 6 threads
      - `Placement's record route <place_record_route.rst>`_
+   * - RL0
+     - ``signoff run --release -j 3`` on E8's layout (W1's databases, the same DEF), checkout of ``7b107d8``
+     - release bars: SIGNOFF PASS (31 passed, 3 n/a: frozen, levels, faults), 60 min
+     - +0.019
+     - 0
+     - +0.048
+     - n/a
+     - 0 (main rules; the release leaves out the extra ones), LVS pass
+     - 48.82 mW; the project's own pending rows do not bar the release
+     - this table
