@@ -9,7 +9,7 @@ the production flow on this kit.
 
 ![Final layout of pet_trainer](runs/final_layout.png)
 
-The picture shows the routed layout of pass F5 after ECO run E8, which run W1 rebuilt with the same DEF (Metal1 to TopMetal1): the eight SRAMs in four rows of two,
+The picture shows the routed layout of run W2 (Metal1 to TopMetal1): the eight SRAMs in four rows of two,
 the TopMetal1 supply straps and the logic bands between the rows. The placement picture of run P7 is in
 `runs/place_layout.png`.
 
