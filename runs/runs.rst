@@ -673,3 +673,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (main rules; the release leaves out the extra ones), LVS pass
      - 48.82 mW; the project's own pending rows do not bar the release
      - this table
+   * - SK1, SK2
+     - W1's stitched database; tree, global route and its repair with useful skew against each stage's margin (branch ``useful-skew``), 3 or 4 threads, second work trees
+     - global route (SK2's failed its electrical check on two SRAM clock pins)
+     - tree -0.004 / +0.288; global route -0.035 / +0.141
+     - tree -0.004 / 0; global route -0.035 / 0
+     - +0.050 / +0.049
+     - 0
+     - n/r
+     - 20 and 107 registers moved at the tree, 33 at the global route
+     - `Trials SK1 to SK3 <useful_skew_trials.rst>`_

@@ -1,0 +1,77 @@
+=========================================================
+Trials SK1 to SK3: useful skew at the tree and global route
+=========================================================
+
+The clock tree and global route stages miss their setup margins (C9 -0.097 ns against 0.428 ns, G5
+-0.583 ns against 0.214 ns), while the ECO closes the block after them by moving the clocks of the
+registers that still fail (useful skew, ``doc/flow.rst`` section ECO). The trials apply the ECO's rule
+in the two stages themselves, against each stage's margin. They ran on W1's stitched database
+(``4_scan.odb``, the same MD5 as SC5), with the tree, global route and global route repair scripts of
+branch ``useful-skew``, in work trees of their own at 3 or 4 threads beside run W2. None was routed in
+detail, and the flow on ``main`` does not contain the step.
+
+Probe
+=====
+
+A probe read W1's tree database with the stage's estimates and listed every register under the tree's
+margin. There were 123, the worst ``u_ifft/partial_qs_high[22]`` (-0.097 ns). The 20 worst launched
+paths with 3.88 ns or more to spare, and the least that any of the 123 had was 0.65 ns. Under the ECO's rule (a move bounded by the launched paths'
+slack and by twice the hold slack above the hold margin), 113 could be moved far enough and 10 only in
+part, all ten held back by hold slacks of 0.07 to 0.23 ns (``u_averager/burst_noise_init`` and
+``u_sequencer/drop_count``).
+
+Steps
+=====
+
+The rule lives in ``flow/scripts/useful_skew.tcl`` on the branch. A register below the stage's margin
+gets up to four delay cells (dlygate4sd3_1, sd2_1, sd1_1, buf_1) in front of its clock pin, aiming at the
+margin plus 0.08 ns, never taking the launched paths below the margin plus 0.1 ns.
+
+- SK1 ran it once in each stage, after setup repair and before hold repair.
+- SK2 ran it again after hold repair in each stage, since hold repair may take setup slack down to zero.
+- SK3 is SK2 with the first pass of each stage left unbound by hold slack, because hold repair follows
+  it and mends the paths that the moves shorten. Its tree stage moved the same 20 and then 87 registers
+  with the same 25 and 149 cells as SK2's, since no register of the first pass was bound by hold, and
+  it was stopped before the stage's checks. The registers that hold slack bounds fall below the margin
+  only in hold repair, after the first pass.
+
+Results
+=======
+
+=====================================  ===================  ===================  ===================
+Figure (slow corner)                   W1 (C9, G5)          SK1                  SK2
+=====================================  ===================  ===================  ===================
+Tree stage setup, TNS                  -0.097 ns, -0.889    -0.004 ns, -0.004    +0.288 ns, 0
+Tree stage registers moved, cells      none                 20, 25               107, 149
+Tree stage shift setup                 +0.276 ns            +0.276 ns            +0.272 ns
+Tree stage hold, fast                  +0.051 ns            +0.051 ns            +0.050 ns
+Register skew at typical (tree)        0.805 ns             0.805 ns             0.805 ns
+Global route setup, TNS                -0.583 ns, -5.14     -0.035 ns, -0.035    +0.141 ns, 0
+Global route registers moved, cells    none                 33, 50               33, 48
+Global route shift setup               +0.158 ns            +0.184 ns            +0.165 ns
+Global route hold, fast                +0.050 ns            +0.050 ns            +0.049 ns
+Global route slew pins                 2 (G5), 0 (W2)       0                    2, SRAM clock pins
+Design area after the global route     1,926,278 um2 (W2)   1,928,965 um2        1,928,337 um2
+=====================================  ===================  ===================  ===================
+
+In SK1 the tree stage's misses after the step were the averager's fill pointer into
+``u_sequencer/drop_count``. Those paths stood above the margin when the step ran, and hold repair took
+them to zero. The second pass of SK2 moved 87 registers, and the tree stage's worst path became the
+fill pointer into ``u_averager/burst_noise_init`` (+0.288 ns), whose hold slack bounds the move. At the
+global route SK2's worst paths are ``u_weight/step_product11`` into ``weight_low12_i`` (+0.141 ns) and the
+compounding engine's accumulator (+0.156 ns).
+
+SK2's global route stage failed its electrical check on two SRAM clock pins, ``u_mem_avg3`` (0.43 ns
+against 0.38 ns) and ``u_mem_state`` (0.39 ns), on the global routes at the fast corner's limit. The
+tree's SRAM taps are the same as in W1, so the SRAM leaf nets' global routes moved; this was not looked
+into further. The register skew figure at typical does not change, because the moved registers are
+few and lie inside the tree's spread.
+
+What was not done
+=================
+
+Neither stage reached its margin: the tree stage misses by 0.141 ns and the global route by 0.073 ns
+in SK2. What bounds the tree stage is hold slack at ``u_averager/burst_noise_init``; a pass unbound by
+hold after hold repair, with hold repair again after it, was not tried. The trials were not routed or extracted, so their effect on the ECO and sign-off is not known,
+and the SRAM clock-pin slew of SK2 is not mended. The step is not in the flow of ``main``. It waits for
+the SRAM clock-pin slew to be answered and for a whole run.
