@@ -351,10 +351,17 @@ proc clock_pin_buffers {} {
 # 65 to 73 fF of wire. Repair on the routed database does not rebuffer (RSZ-0074), so each such net
 # gets one buffer just outside the SRAM, below or above the pin as the pin faces, if the pin has
 # 0.3 ns of setup slack for the buffer's delay.
+# Sign-off's extraction can read a little more than the ECO's: after W2's ECO, which found no pin
+# over, sign-off read 64.71 fF at u_mem_avg3's A_DOUT[25]. The pins are therefore taken from 95% of
+# the limit, by a design limit that is lifted again after the report, so that the Liberty limits alone
+# stand in the checks.
+set ::eco_sram_cap_limit_pf 0.0608
 proc sram_output_buffers {} {
+  set_max_capacitance $::eco_sram_cap_limit_pf [current_design]
   utl::teeStringBegin
   report_check_types -max_capacitance -violators
   set log [utl::teeStringEnd]
+  set_max_capacitance 1000 [current_design]
   set block [ord::get_db_block]
   set count 0
   foreach line [split $log "\n"] {
