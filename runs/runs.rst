@@ -683,3 +683,23 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - 20 and 107 registers moved at the tree, 33 at the global route
      - `Trials SK1 to SK3 <useful_skew_trials.rst>`_
+   * - W2
+     - ``make signoff`` at ``1fe6824`` in W1's work tree and build (stamps start it at the global route repair), 8 threads
+     - whole run from the global route repair: 0 electrical pins after it, ECO +0.024 ns; sign-off failed on one SRAM output (W2s); own steps 8 of 10
+     - +0.024; shift +0.156
+     - 0
+     - +0.050
+     - 0
+     - 0 (862 rules), LVS pass
+     - 85,159 placed cells, 48.78 mW, IR 2.35%
+     - `Run W2 and release run RL1 <w2_release_run.rst>`_
+   * - W2s, RL1
+     - W2's final database: ``scripts/signoff.sh`` (``signoff run --record``); ``signoff run --release -j 3`` in a checkout of ``cba804f`` with W2's views
+     - W2s: SIGNOFF FAIL, 29 passed, electrical failed (``u_mem_avg3/u_macro/A_DOUT[25]`` 64.71 fF against 64 fF); RL1 the same, 30 passed
+     - +0.024
+     - 0
+     - +0.050
+     - n/a
+     - 0, LVS pass
+     - capacitance 1 pin over
+     - `Run W2 and release run RL1 <w2_release_run.rst>`_
