@@ -703,3 +703,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0, LVS pass
      - capacitance 1 pin over
      - `Run W2 and release run RL1 <w2_release_run.rst>`_
+   * - RL2
+     - ``signoff run --release -j 8`` on W1's layout, checkout of ``8767b2e``: the release run of 1.0 (tag ``v1.0``, commit ``2f25653`` on branch ``release-1.0``)
+     - release bars: SIGNOFF PASS (31 passed, 3 n/a: frozen, levels, faults), 19 min
+     - +0.019; shift +0.062
+     - 0
+     - +0.048
+     - n/a
+     - 0 (590 main rules), LVS pass
+     - 85,163 placed cells, 48.82 mW, IR 2.36%
+     - ``runs/release_1.0.txt``

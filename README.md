@@ -7,41 +7,139 @@ terminal's current taps and streams 16 new taps out on AXI4-Stream. It runs at 1
 single-port SRAMs, configured over APB at 40 MHz, and is hardened flat as one level. It is the lead vehicle of
 the production flow on this kit.
 
-![Final layout of pet_trainer](runs/final_layout.png)
+<img src="runs/final_layout.png" alt="Final layout of pet_trainer, release 1.0" width="640">
 
-The picture shows the routed layout of run W2 (Metal1 to TopMetal1): the eight SRAMs in four rows of two,
-the TopMetal1 supply straps and the logic bands between the rows. The placement picture of run P7 is in
-`runs/place_layout.png`.
+The picture shows the routed layout of release 1.0 (run W1, the layout of pass F5 after ECO run E8, Metal1 to
+TopMetal1): the eight SRAMs in four rows of two, the TopMetal1 supply straps and the logic bands between the rows.
+The placement picture of run P7 is in `runs/place_layout.png`.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The layout that the figures below describe is pass F5 (RTL `757d3af`, flow
-`80d546a` up to the route) followed by ECO run E8 (flow `bc858bf`). Sign-off's checks all pass on it, across two
-runs: E8's whole sign-off (E8s) passed 27 checks, DRC 0 and LVS among them, and failed only size, equivalence and
-the synthesized netlist's gate simulation, because the work tree it ran in lacked that netlist; those three
-passed when run on their own with it (E8x). Of the nine own checks of `scripts/signoff.sh`, seven ran one by one on
-E8's databases (E8o) and passed, the views' check had passed on E8's views, and the RC correlation (RC2)
-missed. What keeps the design from sign-off is the
-flow's own targets in the list below.
+Release 1.0 is tag `v1.0` on branch `release-1.0`, commit `2f25653`, whose flow is that of commit `01096e8`
+(RTL `757d3af`); the commits between them change only documents and records. Its layout comes from run W1, `make signoff` from a clean checkout of `01096e8` with an empty
+`build/` at 8 threads (`runs/w1_whole_run.rst`). W1's sign-off step (W1s) gave SIGNOFF PASS, and the release run
+RL2 (`signoff run --release` on W1's layout, checkout of `8767b2e`, the last commit before the release records)
+gave **SIGNOFF PASS** under the release bars (31 passed; frozen, levels and faults with nothing to judge;
+summary in `runs/release_1.0.txt`). The committed LEF and Liberty of that commit are the views of W1's final database.
 
-Run W1 is `make signoff` from a clean checkout of commit `01096e8` with an empty `build/`, at 8 threads. It
-rebuilt F5's databases through the route and E8's ECO with the same content (`runs/w1_whole_run.rst`); its
-ECO stage passed with the new fanout count (0 pins over; 14 over only through antenna diodes). Its sign-off step
-(W1s) gave **SIGNOFF PASS** (30 checks passed, 4 with nothing to judge) in one run with every check of the
-command, and its figures equal E8s's, apart from the RTL simulation's run time and the netlist figures that
-E8s could not read (62,252 cells, 8,154 registers). W1's own checks: scan shift, four-state, targets, layers, EM, margins, views and clocks passed; the RC correlation missed as in RC2 (Metal2 +42.0%, WNS -0.779 ns, -0.246 ns before the ECO), 9 of 10 steps of `scripts/signoff.sh` passed. This commit's flow differs from `01096e8` only in documents and
-records.
+What is signed off is every check of the sign-off command: function, timing at the three corners in both modes,
+electrical limits, clocks, DRC, LVS, antennas, IR drop, power and the rest (table below). **The design is not
+signed off as a whole**, because the project's own scripts and stage targets do not all pass. W1's own checks
+passed 9 of 10; the RC correlation missed. These stay open, each in `signoff/pending` with its best figure and
+cause:
 
-Run W2 is `make signoff` at commit `1fe6824` in W1's work tree and build, at 8 threads: the content stamps
-start it at the global route repair, whose script gained the detour buffers, and it goes on through the
-route, ECO, final stage, GDS, views and sign-off. Its global route stage passed its electrical check (one
-buffer) with the figures of G5 otherwise. The rest of W2 had not finished when this was written.
+- Stage setup margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
+  global route -0.583 ns against 0.214 ns (G5), each after three attempts. The ECO closes the block after them.
+- Wire capacitance estimated against extracted: Metal2 +42.0% against the 5% target, and the global-route WNS
+  0.779 ns from the extracted one (0.246 ns on the same netlist before the ECO), run RC2. The excess is the
+  global-route estimator's wire from each pin to its gcell's centre, drawn on Metal2, which no setting of the
+  installed router changes (`runs/rc_correlation.rst`).
+- In the release's flow, two slew pins after the global route (`electrical_grt`) and the placement's record
+  route stopping in the router (`place_record_route`). Both are mended on `main` since (below).
+
+## Targets of release 1.0
+
+Sign-off figures are the release run's (RL2, the same figures as W1s). Own checks ran in W1 on its databases,
+and the RC correlation is run RC2 on the same layout.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Update interval, sustained workload | at most 400 cycles | 400 | RL2 (bench) |
+| Update latency, last bin to last tap | at most 720 cycles | 545 | RL2 (bench) |
+| Bench runs on the RTL / gate simulation of both netlists | all pass | 16 of 16 / 24 of 24 | RL2 (bench, gatesim) |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 21 and 109, each with a proof) | RL2, `doc/mutants.rst` |
+| Coverage, lines and branches | 90% | 99.3% / 98.2% | RL2 (coverage) |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | RL2 |
+| Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), W1 |
+| Scan shift through all eight chains | every chain returns its pattern | 8 of 8 | own check, W1 |
+| Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.934 ns | W1 synthesis check |
+| Setup at sign-off, func slow / typ / fast | 0 | +0.019 / +1.667 / +2.269 ns (F5t -0.561 ns on 21 endpoints; E7t -0.037 ns on one) | RL2 |
+| Setup at sign-off, shift slow / typ / fast | 0 | +0.062 / +2.786 / +4.302 ns | RL2 |
+| Recovery at sign-off, func / shift (slow) | 0 | +3.099 / +0.125 ns | RL2 |
+| Hold at sign-off, func slow / typ / fast | 0 | +0.117 / +0.083 / +0.048 ns | RL2 |
+| Hold at sign-off, shift slow / typ / fast | 0 | +0.145 / +0.083 / +0.048 ns | RL2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 / 0 / 0 pins over at every corner (F5t: 5 SRAM outputs over) | RL2 |
+| Clock-pin slew at typical | 150 ps | 92 ps worst (F5t 250 ps) | RL2 |
+| Port-register skew, slow | 0.5 ns | 0.382 ns (F5t 0.606 ns) | RL2 |
+| Clock latency and skew (the command's figures) | report | 2.99 ns, skew 1.61 ns | RL2 |
+| Antenna nets | none | 0 | RL2 |
+| Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,252 | RL2 (size) |
+| Starting utilization | 56% | 55.9% | P8 (floorplan) |
+| Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | RL2 |
+| Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,163 placed cells | RL2 |
+| Power on the bench workload, typical corner | report | 48.8 mW (clock network 27.8 mW) | RL2 |
+| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | held, 0 findings | own check, W1 |
+| DRC / LVS | clean | 0 (862 rules in W1s; the release run leaves the kit's extra rules out and ran 590; density not checked by the command) / pass (11 of 11) | RL2, W1s |
+| Router markers | none | 0 (sign-off's routing check: 0 violations, opens, shorts) | RL2 |
+| Static IR drop per rail | 3% | 2.36% VSS (at one buffer beyond the last strap), 0.20% VDD | RL2 (ir) |
+| DC electromigration | technology LEF | 0 over, worst 0.551 of the limit | own check on W1s's currents, W1 |
+| Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +42.0%, Metal3 -4.5%, Metal4 +2.3%, Metal5 +3.3% | own check, G5 against E8 (RC2; W1 the same), **Metal2 open** |
+| Global-route WNS against extracted WNS | within 0.2 ns | -0.583 against +0.196 ns (the script's extraction of E8; -0.337 ns on R5 before the ECO) | own check, G5 against E8 (RC2; W1 the same), **open** |
+
+Where the cells went (`scripts/cell_budget.py`, E8's final database against the synthesized netlist): of
+66,613 synthesized instances, the floorplan removed 4,353 (ABC's buffers) and 62,252 cells and the 8 SRAMs
+stay, 8,896 of the cells resized. The flow added 22,911 cells, for 85,163 placed cells:
+
+| Added by | Cells | Area (um2) |
+|---|---|---|
+| Tie cells, one for each tied pin but four (7,417 flip-flop resets, since the kit has no flip-flop without one, 1,642 SRAM pins and 343 other inputs) | 9,398 | 68,207 |
+| Electrical and setup repair | 7,158 | 71,088 |
+| Clock tree: buffers and clock gate copies | 2,598 | 115,029 |
+| Hold repair | 1,569 | 25,547 |
+| scan_en tree | 1,515 | 11,206 |
+| Antenna diodes | 414 | 2,253 |
+| Port buffers (scan ends included) | 194 | 1,524 |
+| ECO: useful skew delay cells, SRAM output buffers | 60, 5 | 586, 73 |
+
+The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) are built from the final
+database. In release 1.0 the committed `views/` files are W1's (the same as E8's), and sign-off's rebuilt check
+passed 4 of 4 on them (RL2); the views' check against flat timing (`make check-views`) passed in W1 (1,743 arcs at
+slow, typical and fast within 2% or 10 ps). On `main` they are W2's since `b17f556`. `doc/flow.rst` describes the
+flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
+
+## Status of main after release 1.0
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
 or a failing test. One change has been made since, in `757d3af`: the blend's subtraction moved one stage
 earlier in `pet_compound` (no added cycle), because the blend made the worst path of F4's sign-off timing
 report (-0.993 ns, about 45 cell levels). The bench (latency 545, interval 400 cycles), coverage and the same
 50 mutants with the same results were rerun on it (`doc/mutants.rst`).
+
+Since the release, `main` has changed the flow in three places, none of them yet in a whole run:
+
+- The global route repair puts a buffer next to each driver still over its slew limit on the incremental route's
+  detours (`1fe6824`, trial G6b). Run W2 is `make signoff` at that commit in W1's work tree and build, so the
+  content stamps started it at the global route repair (`runs/w2_release_run.rst`). Its global route stage left
+  0 slew, capacitance and fanout pins (one buffer), and the row `electrical_grt` is removed. Its route and ECO
+  differ from W1's; the ECO ended at +0.024 ns, shift +0.153 ns, hold +0.050 ns. W2's sign-off (W2s) and the
+  release bars on its layout (RL1) failed one check, electrical: `u_mem_avg3/u_macro/A_DOUT[25]` drives
+  64.71 fF against the SRAM's 64 fF at slow, a pin that the ECO's own extraction had under the limit.
+  W2s passed the other 29 checks (DRC 0 on 862 rules, LVS 11 of 11, setup +0.024 ns, hold +0.050 ns) and RL1
+  the other 30; the miss stands in `signoff/pending`.
+- The ECO now buffers SRAM outputs from 95% of their capacitance limit (`c32fd0a`), for W2's miss. Trial E9 runs
+  this ECO on W2's routed database; it had not finished when this was written.
+- The placement's record route runs without the router's critical-net mode, which stopped it with GRT-0229
+  (`7c318e2`, run PX, `runs/place_record_route.rst`); the row `place_record_route` is removed. PX's placed
+  database has the same MD5 as W1's.
+
+Trials SK1 to SK3 (`runs/useful_skew_trials.rst`, branch `useful-skew`, not in the flow of `main`) moved the
+clocks of registers under the tree's and the global route's margins in those stages, by the ECO's rule. On W1's
+stitched database SK2 took the tree stage from -0.097 to +0.288 ns and the global route from -0.583 to
++0.141 ns, against margins of 0.428 and 0.214 ns, and its global route stage failed on two SRAM clock-pin slews.
+
+What is open on `main` (every row in `signoff/pending`): the three stage margins and the RC correlation, as in
+the release, and W2's SRAM output capacitance (row `pet_trainer:electrical:capacitance/*/slow_1p08V_125C`) until
+a run with the new ECO passes sign-off. The landing test's
+20-minute aim is not met (CI passed in 2,058 s on the last landing, and about 1,400 s here): synthesis,
+placement and scan stitching take about 21 minutes on the critical path, and the flow's settings stay as they are.
+
+- Seen and left: the VSS drop of 2.36% (E8s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
+  placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
+- Seen and left: the SRAM clock advance at the slow corner is 0.714 to 1.060 ns on E8's extraction, where the
+  timing plan gives about 0.6 to 0.8 ns (integration notes, section SRAM clock advance); sign-off's timing
+  includes it and meets setup and hold. The slowest SRAM clock pin, `u_mem_state`'s, has a 0.536 ns slew at slow
+  against its Liberty limit of 0.595 ns (own clock report, E8o).
+
 
 Pass F5 (record `runs/f5_pass.rst`, RTL `757d3af`) answered F4's worst paths at their causes: the retimed
 blend, electrical repair to margins on the Liberty limits, clock gates clustered within 100 um with trunk
@@ -54,37 +152,6 @@ late port register, buffers clock pins with a high slew and SRAM outputs over th
 (record `runs/e6_e8_clock_side_eco.rst`, `doc/flow.rst` section ECO). Runs E6, E7 and E8 are that ECO
 on F5's routed database; E8's databases were built in a second work tree of this commit with this
 `eco.tcl` and copied into `build/pet_trainer` (the record says how).
-
-What is open (every row in `signoff/pending`, and what sign-off has not yet judged):
-
-- Stage margins: placement +0.407 ns against 0.714 ns (P12), clock tree -0.097 ns against 0.428 ns (C9),
-  global route -0.583 ns against 0.214 ns (G5), each after three attempts. The ECO closes the block after them,
-  but the stages do not hold their own margins.
-- Two slew pins over after the global route (G5): a nor2_1 under the east SRAM of row 1 reaches its load above
-  it round the SRAM's west end (1.4 mm). The global route stage now puts a buffer at such a driver (commit
-  `1fe6824`, trial G6b, `runs/g6_detour_trials.rst`). Run W2 (below) ran the stage with it on W1's databases:
-  one buffer, 0 slew, capacitance and fanout pins in both modes, setup and hold as in G5. The row
-  `electrical_grt` is removed.
-- Metal2 wire capacitance +42.0% against extraction (target 5%), and the global-route WNS against the
-  extracted one (-0.779 ns on the final layout, -0.246 ns before the ECO on the same netlist), run RC2
-  (G5 against E8). The excess is the global-route estimator's wire from each pin to its gcell's centre,
-  which it draws on Metal2; the router's own Metal2 wire is 7.7% short of the routed Metal2 on the median
-  net (`runs/rc_correlation.rst`, section on RC2). No setting of the installed router reaches it.
-- The placement's global route for the records stopped in the router from P11 on (GRT-0229 with an edge
-  usage of 65,535). The router's critical-net mode, active once the timer is loaded, causes it: with
-  `-critical_nets_percentage 0` (commit `7c318e2`) run PX routed W1's placement to overflow 0, and its placed
-  database has the same MD5 as W1's (`runs/place_record_route.rst`). The row `place_record_route` is removed.
-- Not yet done: the whole run from a clean checkout that the closure asks for has not reached its sign-off
-  step (run W1, above), and release 1.0 has not been made, since `signoff/pending` is not empty.
-- The flow's electrical check now counts fanout with antenna diodes aside, as sign-off does (commit
-  `bdf90fd`). Its old count listed 14 pins after the ECO; on E8's final database all 14 are over only
-  through diodes. The ECO stage itself has not yet run with the new count.
-- Seen and left: the VSS drop of 2.36% (E8s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
-  placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
-- Seen and left: the SRAM clock advance at the slow corner is 0.714 to 1.060 ns on E8's extraction, where the
-  timing plan gives about 0.6 to 0.8 ns (integration notes, section SRAM clock advance); sign-off's timing
-  includes it and meets setup and hold. The slowest SRAM clock pin, `u_mem_state`'s, has a 0.536 ns slew at slow
-  against its Liberty limit of 0.595 ns (own clock report, E8o).
 
 Stage figures of the last two passes, 8 threads: F4 (RTL `2be8789`, flow `b401e97`) and F5 (RTL `757d3af`,
 flow `80d546a`; placement and scan stage scripts as in `b7f63e0`). Figures before extraction rest on the
@@ -110,71 +177,12 @@ stage's estimates.
 | ECO: setup, hold, electrical (extracted, slow) | report | -0.994 ns; +0.024 ns; 23 / 51 / 11 (E4) | -0.561 ns (from -0.793 ns before it), shift +0.068 ns; +0.035 ns; 0 / 5 / 15 (E5) |
 | ECO with useful skew and clock-side repairs (E8, flow `bc858bf`, on R5's route) | report | | +0.019 ns (from -0.793 ns before it), shift +0.061 ns; +0.050 ns; 0 / 0 / 14 on the flow's count of then, with antenna diodes as loads (0 with them aside, as the check now counts); 44 registers given 60 delay cells, 91 hold buffers (E8) |
 
-The sign-off figures on E8's layout (RTL `757d3af`, flow `bc858bf`): E8t is sign-off's timing, clock,
-electrical and antenna groups, E8s the whole sign-off and E8x its three reruns with the synthesized netlist.
-Rows marked E8o are the own checks of `scripts/signoff.sh` run one by one on E8's databases and E8s's
-currents and parasitics, RC2 the RC correlation on them.
-F5t is the same groups on F5's layout before the clock-side ECO (`runs/f5_pass.rst`); run records in
-`runs/e6_e8_clock_side_eco.rst`.
-
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Update interval, sustained workload | at most 400 cycles | 400 | E8s (bench) |
-| Update latency, last bin to last tap | at most 720 cycles | 545 | E8s (bench) |
-| Bench runs on the RTL / gate simulation of both netlists | all pass | 16 of 16 / 24 of 24 | E8s (bench), E8x (gatesim) |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 (survivors 21 and 109, each with a proof) | E8s, `doc/mutants.rst` |
-| Coverage, lines and branches | 90% | 99.3% / 98.2% | E8s (coverage) |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | E8x (equiv), E8s (the others) |
-| Four-state check after reset (Icarus, RTL) | no unknown control output | pass | own check (tests/xcheck), E8o |
-| Scan shift through all eight chains | every chain returns its pattern | 8 of 8 | own check, E8o |
-| Synthesis setup margin | 20% of 7.14 ns = 1.428 ns | +1.934 ns | F5 synthesis check |
-| Setup at sign-off, func slow / typ / fast | 0 | +0.019 / +1.667 / +2.269 ns (F5t -0.561 ns on 21 endpoints; E7t -0.037 ns on one) | E8t |
-| Setup at sign-off, shift slow / typ / fast | 0 | +0.062 / +2.786 / +4.302 ns | E8t |
-| Recovery at sign-off, func / shift (slow) | 0 | +3.099 / +0.125 ns | E8s |
-| Hold at sign-off, func slow / typ / fast | 0 | +0.117 / +0.083 / +0.048 ns | E8t |
-| Hold at sign-off, shift slow / typ / fast | 0 | +0.145 / +0.083 / +0.048 ns | E8t |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 / 0 / 0 pins over at every corner (F5t: 5 SRAM outputs over) | E8t |
-| Clock-pin slew at typical | 150 ps | 92 ps worst (F5t 250 ps) | E8t |
-| Port-register skew, slow | 0.5 ns | 0.382 ns (F5t 0.606 ns) | E8t |
-| Clock latency and skew (the command's figures) | report | 2.99 ns, skew 1.61 ns | E8t |
-| Antenna nets | none | 0 | E8t |
-| Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,252 | E8x (size) |
-| Starting utilization | 56% | 55.9% | P8 (floorplan) |
-| Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | E8s |
-| Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,163 placed cells | E8s |
-| Power on the bench workload, typical corner | report | 48.8 mW (clock network 27.8 mW) | E8s |
-| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | held, 0 findings | own check, E8o |
-| DRC / LVS | clean | 0 (862 rules; density not checked by the command) / pass (11 of 11) | E8s |
-| Router markers | none | 0 (sign-off's routing check: 0 violations, opens, shorts) | E8s |
-| Static IR drop per rail | 3% | 2.36% VSS (at one buffer beyond the last strap), 0.20% VDD | E8s (ir) |
-| DC electromigration | technology LEF | 0 over, worst 0.551 of the limit | own check on E8s's currents, E8o |
-| Wire capacitance, estimated against extracted | median within 5% per layer | Metal2 +42.0%, Metal3 -4.5%, Metal4 +2.3%, Metal5 +3.3% | own check, G5 against E8 (RC2), **Metal2 open** |
-| Global-route WNS against extracted WNS | within 0.2 ns | -0.583 against +0.196 ns (the script's extraction of E8; -0.337 ns on R5 before the ECO) | own check, G5 against E8 (RC2), **open** |
-
-Where the cells went (`scripts/cell_budget.py`, E8's final database against the synthesized netlist): of
-66,613 synthesized instances, the floorplan removed 4,353 (ABC's buffers) and 62,252 cells and the 8 SRAMs
-stay, 8,896 of the cells resized. The flow added 22,911 cells, for 85,163 placed cells:
-
-| Added by | Cells | Area (um2) |
-|---|---|---|
-| Tie cells, one for each tied pin but four (7,417 flip-flop resets, since the kit has no flip-flop without one, 1,642 SRAM pins and 343 other inputs) | 9,398 | 68,207 |
-| Electrical and setup repair | 7,158 | 71,088 |
-| Clock tree: buffers and clock gate copies | 2,598 | 115,029 |
-| Hold repair | 1,569 | 25,547 |
-| scan_en tree | 1,515 | 11,206 |
-| Antenna diodes | 414 | 2,253 |
-| Port buffers (scan ends included) | 194 | 1,524 |
-| ECO: useful skew delay cells, SRAM output buffers | 60, 5 | 586, 73 |
-
-The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) are built from the final
-database; the committed `views/` files are copies of E8's (`make update-views`; the LEF did not change from
-F5's). Sign-off's rebuilt check passed 4 of 4 on E8's views (E8s). The views'
-check against flat timing (`make check-views`) passed on E8's views (1,743
-arcs at slow, typical and fast within 2% or 10 ps, LIBERTY PASS). `doc/flow.rst`
-describes the flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
-
-What is open is listed in `signoff/pending`: rows whose key starts with `pet_trainer:` are the sign-off
-command's, the others are the flow's stage checks.
+The sign-off figures in the tables above name their run: RL2 is the release run, W1s W1's sign-off step,
+E8t, E8s and E8x the sign-off groups, whole sign-off and reruns on E8's layout (the same DEF as W1's), E8o the
+own checks on E8's databases, RC2 the RC correlation. F5t is sign-off's timing on F5's layout before the
+clock-side ECO (`runs/f5_pass.rst`); run records in `runs/e6_e8_clock_side_eco.rst`. What is open is listed in
+`signoff/pending`; rows whose key starts with `pet_trainer:` would be the sign-off command's, the others are the
+flow's stage checks.
 
 ## Building and testing
 
@@ -185,7 +193,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`; CI passed it in 1,254 s on the landing of `4ede3c1`; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim is not met): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`; CI passed it in 2,058 s on the landing of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim is not met): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
