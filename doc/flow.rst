@@ -273,9 +273,10 @@ of them and was 0.606 ns late at sign-off. Resizing the shared trunk as well mov
 was left out. A register whose clock-pin slew
 reads over 0.15 ns at the slow corner (about 0.125 ns at typical, against sign-off's 150 ps) gets a
 sg13g2_buf_4 of its own beside it; in F5 one register at the far end of its leaf net had 250 ps. An
-SRAM output over its 64 fF limit gets a sg13g2_buf_4 just outside the SRAM, facing the pin, where the
-pin has 0.3 ns of setup slack for it; repair cannot rebuffer a routed net, and F5 left five such
-outputs at 65 to 73 fF. And in every pass, each register with less than 0.02 ns of setup slack, as
+SRAM output over 95% of its 64 fF limit gets a sg13g2_buf_4 just outside the SRAM, facing the pin, where
+the pin has 0.3 ns of setup slack for it; repair cannot rebuffer a routed net, and F5 left five such
+outputs at 65 to 73 fF. The 5% covers the difference between the ECO's extraction and sign-off's: run W2
+left one output that the ECO read under 64 fF, and sign-off read 64.71 fF. And in every pass, each register with less than 0.02 ns of setup slack, as
 the timer's path ends give it, gets delay cells in front of its clock pin (useful skew): as much delay
 as its setup lacks plus 0.08 ns, but no more than the setup slack of the paths that it launches in
 either mode, less 0.1 ns, and no more than twice its hold slack above the hold margin, since the
