@@ -16,8 +16,8 @@ The placement picture of run P7 is in `runs/place_layout.png`.
 ## Release 1.0
 
 Release 1.0 is tag `v1.0` on branch `release-1.0`, commit `2f25653`, whose flow is that of commit `01096e8`
-(RTL `757d3af`); the commits between them change only documents and records. Its layout comes from run W1, `make signoff` from a clean checkout of `01096e8` with an empty
-`build/` at 8 threads (`runs/w1_whole_run.rst`). W1's sign-off step (W1s) gave SIGNOFF PASS, and the release run
+(RTL `757d3af`); the commits between them change only documents and records. Its layout comes from run W1,
+`make signoff` from a clean checkout of `01096e8` with an empty `build/` at 8 threads (`runs/w1_whole_run.rst`). W1's sign-off step (W1s) gave SIGNOFF PASS, and the release run
 RL2 (`signoff run --release` on W1's layout, checkout of `8767b2e`, the last commit before the release records)
 gave **SIGNOFF PASS** under the release bars (31 passed; frozen, levels and faults with nothing to judge;
 summary in `runs/release_1.0.txt`). The committed LEF and Liberty of that commit are the views of W1's final database.
