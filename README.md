@@ -130,7 +130,7 @@ stitched database SK2 took the tree stage from -0.097 to +0.288 ns and the globa
 What is open on `main` (every row in `signoff/pending`): the three stage margins and the RC correlation, as in
 the release, and W2's SRAM output capacitance (row `pet_trainer:electrical:capacitance/*/slow_1p08V_125C`) until
 a run with the new ECO passes sign-off. The landing test's
-20-minute aim is not met (CI passed in 2,058 s on the last landing, and about 1,400 s here): synthesis,
+20-minute aim is not met (CI passed in 2,058 s on the last landing; 1,252 s in a clean clone of `1c6874e` here): synthesis,
 placement and scan stitching take about 21 minutes on the critical path, and the flow's settings stay as they are.
 
 - Seen and left: the VSS drop of 2.36% (E8s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
@@ -193,7 +193,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`; CI passed it in 2,058 s on the landing of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim is not met): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`; CI passed it in 2,058 s on the landing of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim is not met): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
