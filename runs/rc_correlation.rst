@@ -266,3 +266,42 @@ skew) after the global route. Up to F4, whose ECO moved no clocks, the two agree
 The extracted slack here is the script's plain extraction with the nominal rules, +0.196 ns on E8,
 where sign-off reads +0.019 ns with the slow corner's capacitance scaled above nominal (E8t). Both
 apply the SDC's 5% derates.
+
+Attempts at the router (RC3, RC4)
+---------------------------------
+
+Two more attempts went at the router itself, on the netlist of W2's global route stage
+(``5_grt.odb``, flow ``1fe6824``). Each trial (``flow/trials/router_trial.tcl``) read that database, set the flow's layer adjustments,
+routing layers and pin access, and routed every net again from the start with one other router
+setting, in a work tree and build of its own at one thread (``global_route`` of OpenROAD 26Q2). The
+correlation script then held each trial's estimate against W2's route stage database
+(``5_route.odb``, the same netlist with the route's antenna diodes), and W2's own global route against
+the same database as the baseline, at one thread per session, 4 to 5 minutes each:
+
+==========  =========================  ========  ========  ========  =========  ===============
+Run         Global route               Overflow  Metal2    Metal3    Pin conn.  WNS est. / ext.
+==========  =========================  ========  ========  ========  =========  ===============
+W2          the flow's (FastRoute)     0         +41.7%    -3.9%     163.7 mm   -0.583 / -0.251
+RC3         CUGR (``-use_cugr``)       2,000     none      none      none       -3.409 / none
+RC4         FastRoute,                 0         +36.7%    -5.8%     163.7 mm   -0.447 / -0.251
+            ``-resistance_aware``
+==========  =========================  ========  ========  ========  =========  ===============
+
+Metal4 and Metal5 passed in W2 (+2.1%, +3.3%) and RC4 (+1.6%, +2.0%). W2's WNS difference on the same
+netlist is -0.332 ns, RC4's -0.197 ns.
+
+- RC3: the second global router of this OpenROAD, with its own layer assignment and pin handling, left
+  a wire overflow of 2,000 at the flow's adjustments (9,451 nets with overflow after its maze stage), so
+  it cannot serve the flow, and its estimate on the overflowed routes read -3.409 ns. The correlation
+  script stopped on its routes with an error (the guides' Metal5 wire exceeds the route's by 31 um), so
+  it has no capacitance figure. It ran in 10 s.
+- RC4: layer assignment by resistance moved 19 mm of gcell-to-gcell wire off Metal2 and 24 mm off
+  Metal3, onto Metal4 and Metal5, in 363 s with no overflow. The pin connections stayed at 163.7 mm, all
+  on Metal2, so the Metal2 error fell by 5 points only, to +36.7%. Its layers are held against a route
+  of the flow's own guides, not its own, so the Metal3 figure and the WNS difference are not those of a
+  route that follows RC4; the Metal2 excess does not depend on that, since it is the pin connections.
+  Its estimated WNS is 0.136 ns better than W2's on the same netlist.
+
+With G2 (a Metal2 adjustment of 0.75, which overflowed), these are three attempts at the global
+router's layer assignment and adjustments, where the Metal2 excess was first placed, and none reached
+the target: the pin connections that the estimator draws are the same under every layer assignment.

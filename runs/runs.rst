@@ -713,3 +713,33 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (590 main rules), LVS pass
      - 85,163 placed cells, 48.82 mW, IR 2.36%
      - ``runs/release_1.0.txt``
+   * - RC3, RC4
+     - W2's global route stage netlist (flow ``1fe6824``) routed again from the start by ``flow/trials/router_trial.tcl``: CUGR (RC3), FastRoute with resistance-aware layers (RC4); 1 thread, own builds
+     - global route (trials for the RC correlation)
+     - RC3 -3.409; RC4 -0.447 (W2 -0.583)
+     - n/r
+     - n/r
+     - RC3 2,000; RC4 0
+     - n/r
+     - Metal2 estimated against W2's route: RC4 +36.7% (W2 +41.7%); RC3 no figure
+     - ``runs/rc_correlation.rst``, section Attempts at the router
+   * - E9
+     - ECO of ``c32fd0a`` (flow of ``main`` at ``5b764af``) on W2's routed database, 8 threads, own work tree and build; final, GDS and views after it
+     - ECO: +0.021 ns, shift +0.153 ns, 0 electrical pins, 0 antenna nets, 0 markers
+     - +0.021; shift +0.153
+     - 0
+     - +0.050
+     - 0
+     - n/r
+     - 9 SRAM outputs buffered, 32 registers and 50 delay cells, 100 hold buffers
+     - `Run E9 <e9_sram_output_margin.rst>`_
+   * - E9s
+     - E9's final database: ``signoff run -j 6`` (no ``--record``) with E9's views
+     - SIGNOFF PASS, 31 passed (3 n/a: frozen, levels, faults), 60 min; views check passed
+     - +0.021; shift +0.155
+     - 0
+     - +0.050
+     - n/a
+     - 0 (862 rules), LVS pass
+     - 85,162 placed cells, 48.78 mW, IR 2.35%
+     - `Run E9 <e9_sram_output_margin.rst>`_

@@ -94,7 +94,7 @@ stay, 8,896 of the cells resized. The flow added 22,911 cells, for 85,163 placed
 The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) are built from the final
 database. In release 1.0 the committed `views/` files are W1's (the same as E8's), and sign-off's rebuilt check
 passed 4 of 4 on them (RL2); the views' check against flat timing (`make check-views`) passed in W1 (1,743 arcs at
-slow, typical and fast within 2% or 10 ps). On `main` they are W2's since `b17f556`. `doc/flow.rst` describes the
+slow, typical and fast within 2% or 10 ps). On `main` they are E9's (run E9, the ECO of `main` on W2's route) since the commit that records run E9. `doc/flow.rst` describes the
 flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
 
 ## Status of main after release 1.0
@@ -105,7 +105,8 @@ earlier in `pet_compound` (no added cycle), because the blend made the worst pat
 report (-0.993 ns, about 45 cell levels). The bench (latency 545, interval 400 cycles), coverage and the same
 50 mutants with the same results were rerun on it (`doc/mutants.rst`).
 
-Since the release, `main` has changed the flow in three places, none of them yet in a whole run:
+Since the release, `main` has changed the flow in three places. No whole run of them has ended yet; run E9
+and its sign-off E9s cover them from W2's route on:
 
 - The global route repair puts a buffer next to each driver still over its slew limit on the incremental route's
   detours (`1fe6824`, trial G6b). Run W2 is `make signoff` at that commit in W1's work tree and build, so the
@@ -115,23 +116,35 @@ Since the release, `main` has changed the flow in three places, none of them yet
   release bars on its layout (RL1) failed one check, electrical: `u_mem_avg3/u_macro/A_DOUT[25]` drives
   64.71 fF against the SRAM's 64 fF at slow, a pin that the ECO's own extraction had under the limit.
   W2s passed the other 29 checks (DRC 0 on 862 rules, LVS 11 of 11, setup +0.024 ns, hold +0.050 ns) and RL1
-  the other 30; the miss stands in `signoff/pending`.
-- The ECO now buffers SRAM outputs from 95% of their capacitance limit (`c32fd0a`), for W2's miss. Trial E9 runs
-  this ECO on W2's routed database; it had not finished when this was written.
+  the other 30.
+- The ECO now buffers SRAM outputs from 95% of their capacitance limit (`c32fd0a`), for W2's miss. Run E9 is
+  this ECO on W2's routed database, at 8 threads in a work tree of its own (`runs/e9_sram_output_margin.rst`): it
+  buffered 9 SRAM outputs, W2's pin among them, and ended at +0.021 ns, shift +0.153 ns, hold +0.050 ns, with
+  0 electrical pins, antenna nets and markers. Its sign-off E9s gave **SIGNOFF PASS** (31 passed; worst
+  capacitance 59.27 fF against 64 fF), and the views check passed on its views, which are the committed ones
+  since the commit that records E9. The capacitance row is removed from `signoff/pending`.
 - The placement's record route runs without the router's critical-net mode, which stopped it with GRT-0229
   (`7c318e2`, run PX, `runs/place_record_route.rst`); the row `place_record_route` is removed. PX's placed
   database has the same MD5 as W1's.
+
+Run W3, `make signoff` from a clean checkout of `5b764af` with an empty build at 8 threads, was started for the
+whole run of this flow; it had reached the route when this was written, with the placed, stitched, tree and
+diode databases of W1 and W2 by MD5. Its figures will replace W1's in the tables when it ends.
 
 Trials SK1 to SK3 (`runs/useful_skew_trials.rst`, branch `useful-skew`, not in the flow of `main`) moved the
 clocks of registers under the tree's and the global route's margins in those stages, by the ECO's rule. On W1's
 stitched database SK2 took the tree stage from -0.097 to +0.288 ns and the global route from -0.583 to
 +0.141 ns, against margins of 0.428 and 0.214 ns, and its global route stage failed on two SRAM clock-pin slews.
 
+Two more attempts at the RC correlation's Metal2 target went at the global router (RC3: the CUGR router, which
+overflowed; RC4: resistance-aware layer assignment, Metal2 +36.7% on W2's netlist). With the Metal2 adjustment
+of G2 these are three attempts, and the pin connections that the estimator draws on Metal2 stay the cause
+(`runs/rc_correlation.rst`, section Attempts at the router).
+
 What is open on `main` (every row in `signoff/pending`): the three stage margins and the RC correlation, as in
-the release, and W2's SRAM output capacitance (row `pet_trainer:electrical:capacitance/*/slow_1p08V_125C`) until
-a run with the new ECO passes sign-off. The landing test's
-20-minute aim is not met (CI passed in 2,058 s on the last landing; 1,252 s in a clean clone of `1c6874e` here): synthesis,
-placement and scan stitching take about 21 minutes on the critical path, and the flow's settings stay as they are.
+the release. CI passed the landing test in 1,181 s on the landing of `5b764af`, within its 20-minute aim; the
+landings before it took up to 2,058 s, so the margin is small. Synthesis, placement and scan stitching take
+about 21 minutes of a clean clone's critical path.
 
 - Seen and left: the VSS drop of 2.36% (E8s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
   placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
@@ -193,7 +206,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`; CI passed it in 2,058 s on the landing of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim is not met): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`; CI passed it in 1,181 s on the landing of `5b764af`, in 2,058 s on that of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim was met only on the landing of `5b764af`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
