@@ -743,3 +743,43 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (862 rules), LVS pass
      - 85,162 placed cells, 48.78 mW, IR 2.35%
      - `Run E9 <e9_sram_output_margin.rst>`_
+   * - SK4, SK5
+     - branch ``useful-skew``: a buf_8 at each SRAM clock pin over 0.30 ns on the global routes, in the global route repair; SK4 on SK2's diode database, SK5 with resistance-aware global routes from SK2's tree database; 4 threads, own work trees
+     - global route repair, stopped: the pin buffers took the SRAM clock advance below 0.6 ns (SK4 three of four SRAMs, SK5 two of two)
+     - n/r
+     - n/r
+     - n/r
+     - SK5's global route stage 0
+     - n/r
+     - pin slews 0.052 to 0.064 ns after the buffers
+     - `Trials SK4 to SK6 <useful_skew_trials.rst>`_
+   * - SK6
+     - branch ``useful-skew`` at ``29e657d``: useful skew and resistance-aware global routes, no pin buffers, on SK5's diode database; 4 threads
+     - global route stage passed but its margin; route stage started
+     - +0.136 (margin 0.214); shift +0.245
+     - 0
+     - +0.050
+     - 0
+     - n/r
+     - 0 electrical pins; 24 registers, 30 delay cells; 1,924,222 um2
+     - `Trials SK4 to SK6 <useful_skew_trials.rst>`_
+   * - W3
+     - ``make signoff`` from a clean checkout of ``5b764af`` (fast-forwarded to ``160d784`` during its ECO, views and records only), empty build, 8 threads, 283 min
+     - whole run: every stage as W1 and W2 up to the route (route MD5 as W2's), ECO as E9 (same DEF); own steps 9 of 10 (RC correlation missed)
+     - +0.021; shift +0.153
+     - 0
+     - +0.050
+     - 0
+     - 0 (862 rules), LVS pass
+     - 85,162 placed cells, 63.6%
+     - `Run W3 <w3_whole_run.rst>`_
+   * - W3s
+     - W3's final database: ``scripts/signoff.sh`` (``signoff run --record``), 51 min
+     - SIGNOFF PASS, 30 passed (n/a: frozen, levels, faults, record); ``runs/signoff.csv`` from it
+     - +0.021; shift +0.155
+     - 0
+     - +0.050
+     - n/a
+     - 0 (862 rules), LVS pass
+     - 48.78 mW, IR 2.35%, EM worst 0.550
+     - `Run W3 <w3_whole_run.rst>`_

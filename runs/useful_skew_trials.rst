@@ -1,6 +1,6 @@
-=========================================================
-Trials SK1 to SK3: useful skew at the tree and global route
-=========================================================
+==========================================================
+Trials SK1 to SK6: useful skew at the tree and global route
+==========================================================
 
 The clock tree and global route stages miss their setup margins (C9 -0.097 ns against 0.428 ns, G5
 -0.583 ns against 0.214 ns), while the ECO closes the block after them by moving the clocks of the
@@ -75,3 +75,46 @@ in SK2. What bounds the tree stage is hold slack at ``u_averager/burst_noise_ini
 hold after hold repair, with hold repair again after it, was not tried. The trials were not routed or extracted, so their effect on the ECO and sign-off is not known,
 and the SRAM clock-pin slew of SK2 is not mended. The step is not in the flow of ``main``. It waits for
 the SRAM clock-pin slew to be answered and for a whole run.
+
+SRAM clock pins and resistance-aware routes (SK4 to SK6)
+========================================================
+
+SK2's global route stage failed on two SRAM clock-pin slews. A probe of W2's global route database (the
+stage's estimates, slow corner) shows why: ``u_mem_avg0``'s own clock buffer, a buf_8 at (490, 645) um,
+drives 0.289 pF of wire to the SRAM's clock pin at (397, 1310) um, with a slew of 0.232 ns at the buffer,
+0.450 ns at the pin and 0.133 ns of wire delay; ``u_mem_state``'s drives 0.255 pF. The tree stage places
+that buffer an eighth of the way from its tap and holds the pin's slew to ``SRAM_CLOCK_SLEW_NS``
+(0.30 ns) on the placement estimate, which read 0.21 ns for ``u_mem_avg0``. The slowest pin on E9's final
+layout is the same one, 0.508 ns at slow against 0.595 ns (``runs/e9_sram_output_margin.rst``).
+
+The three trials ran on the branch in work trees of their own, at 4 threads beside runs E9 and W3:
+
+- SK4 put a second buf_8 just outside the SRAM's edge, at each clock pin over 0.30 ns on the global routes,
+  in the global route repair, starting from SK2's diode database. Placed after hold repair it left hold
+  misses at the SRAMs' data inputs (-0.033 ns at fast, ``A_DIN``), so it moved ahead of the repairs.
+  There, ``insert_buffer`` before any ``detailed_placement`` in the session stopped OpenROAD (SIGFPE in
+  the legalizer), and a buffer built in odb made the next estimate stop with EST-0104. With a
+  ``detailed_placement`` first, the four pins over 0.30 ns (0.419 to 0.560 ns at slow) fell to 0.052 to
+  0.062 ns, but the SRAM clock advance fell to 0.484, 0.549, 0.655 and 0.426 ns (``u_mem_avg0``,
+  ``avg1``, ``avg3``, ``state``), three of them below the 0.6 ns of the timing plan. The long wire now
+  drives the new buffer's input, so the SRAM clock comes later by that buffer's delay at a slow input.
+  The trial was stopped.
+- SK5 is SK4 on resistance-aware global routes in every stage (``GRT_RESISTANCE_AWARE = 1``), from
+  SK2's tree database. Its global route stage routed with no overflow and 194 antenna diodes (SK2 202).
+  Only two SRAM clock pins stood over 0.30 ns at slow (``u_mem_avg0`` 0.327 ns, ``u_mem_state``
+  0.386 ns), and their buffers took the advance to 0.379 and 0.473 ns. It was stopped too.
+- SK6 is SK5 without the pin buffers: useful skew and resistance-aware routes alone, on SK5's diode
+  database. Its global route stage passed every check but the margin: setup +0.136 ns, TNS 0, shift
+  +0.245 ns, hold +0.105 / +0.081 / +0.050 ns (func) and +0.191 / +0.103 / +0.051 ns (shift), and 0 slew,
+  capacitance and fanout pins in both modes, the SRAM clock pins included, with no detour buffer. It
+  moved 24 registers with 30 delay cells and added 39 hold buffers; design area 1,924,222 um2 (W2
+  1,926,278 um2). Register clock skew at typical on its global routes is 0.983 ns (W2 1.02 ns, SK2
+  1.046 ns), with one register clock pin at 0.152 ns against 150 ps, which the ECO's clock-pin buffers
+  serve. The worst paths are the IFFT's ``difference_i[3]`` into ``partial_ic_low[8]`` (+0.136 ns) and
+  the blend into ``mixed_tap`` (+0.191 ns). It misses the stage's margin by 0.078 ns, as SK2 did by
+  0.073 ns.
+
+SK6's route stage was started at 4 threads; see the run table for how far it came.
+
+The pin buffers are taken out again on the branch (commit ``29e657d``); the resistance-aware routes
+stay there (``ad6c1db``).

@@ -105,8 +105,8 @@ earlier in `pet_compound` (no added cycle), because the blend made the worst pat
 report (-0.993 ns, about 45 cell levels). The bench (latency 545, interval 400 cycles), coverage and the same
 50 mutants with the same results were rerun on it (`doc/mutants.rst`).
 
-Since the release, `main` has changed the flow in three places. No whole run of them has ended yet; run E9
-and its sign-off E9s cover them from W2's route on:
+Since the release, `main` has changed the flow in three places. Run W3 is the whole run of that flow (below);
+run E9 and its sign-off E9s came first, from W2's route on:
 
 - The global route repair puts a buffer next to each driver still over its slew limit on the incremental route's
   detours (`1fe6824`, trial G6b). Run W2 is `make signoff` at that commit in W1's work tree and build, so the
@@ -127,14 +127,41 @@ and its sign-off E9s cover them from W2's route on:
   (`7c318e2`, run PX, `runs/place_record_route.rst`); the row `place_record_route` is removed. PX's placed
   database has the same MD5 as W1's.
 
-Run W3, `make signoff` from a clean checkout of `5b764af` with an empty build at 8 threads, was started for the
-whole run of this flow; it had reached the route when this was written, with the placed, stitched, tree and
-diode databases of W1 and W2 by MD5. Its figures will replace W1's in the tables when it ends.
+**Run W3** is `make signoff` from a clean checkout of `5b764af` with an empty build at 8 threads, 283 minutes
+(`runs/w3_whole_run.rst`). During its ECO its checkout was fast-forwarded to `160d784`, which changes no stage
+input, so that the rebuilt check compares E9's views. Up to the route its databases have W1's and W2's MD5s,
+and its final DEF is E9's. Its sign-off W3s gave **SIGNOFF PASS** (30 passed), `runs/signoff.csv` is W3s's
+record, and the own checks passed 9 of 10 (the RC correlation missed, as in W1). The layout picture is
+`runs/w3_layout.png`. Figures of `main`'s flow (W3s for sign-off, W3 for the own checks), where they differ from
+release 1.0's:
 
-Trials SK1 to SK3 (`runs/useful_skew_trials.rst`, branch `useful-skew`, not in the flow of `main`) moved the
+| Figure | Limit | W3 / W3s | Release 1.0 (RL2, W1) |
+|---|---|---|---|
+| Setup, func slow / typ / fast | 0 | +0.021 / +1.676 / +2.275 ns | +0.019 / +1.667 / +2.269 ns |
+| Setup, shift slow / typ / fast | 0 | +0.155 / +2.827 / +4.318 ns | +0.062 / +2.786 / +4.302 ns |
+| Recovery, func / shift (slow) | 0 | +3.092 / +0.210 ns | +3.099 / +0.125 ns |
+| Hold, func slow / typ / fast | 0 | +0.112 / +0.083 / +0.050 ns | +0.117 / +0.083 / +0.048 ns |
+| Hold, shift slow / typ / fast | 0 | +0.146 / +0.084 / +0.050 ns | +0.145 / +0.083 / +0.048 ns |
+| Worst capacitance (SRAM output) | 64 fF | 59.27 fF | under the limit |
+| Port-register skew, slow / typ / fast | 0.5 ns | 0.374 / 0.253 / 0.195 ns | 0.382 / 0.262 / 0.212 ns |
+| Clock latency, skew, clock-pin slew at typical | report, 150 ps | 2.98 ns, 1.60 ns, 92 ps | 2.99 ns, 1.61 ns, 92 ps |
+| DRC / LVS / antennas / router markers | clean | 0 on 862 rules / 11 of 11 / 0 / 0 | the same (590 rules in RL2) |
+| IR drop VSS / VDD; EM | 3%; limit | 2.35% / 0.20%; worst 0.550 | 2.36% / 0.20%; 0.551 |
+| Power, typical, bench workload | report | 48.78 mW (clock 27.75 mW) | 48.82 mW (27.80 mW) |
+| Placed cells, utilization | report | 85,162, 63.6% | 85,163, 63.6% |
+| Stage margins: synthesis, place, scan, tree, global route | 1.428 / 0.714 / 0.714 / 0.428 / 0.214 ns | +1.934 / +0.407 / +0.356 / -0.097 / -0.583 ns | the same |
+| RC correlation: Metal2; global-route WNS against extracted | 5%; 0.2 ns | +41.6%; -0.583 against +0.195 ns | +42.0%; -0.583 against +0.196 ns |
+
+Trials SK1 to SK6 (`runs/useful_skew_trials.rst`, branch `useful-skew`, not in the flow of `main`) move the
 clocks of registers under the tree's and the global route's margins in those stages, by the ECO's rule. On W1's
 stitched database SK2 took the tree stage from -0.097 to +0.288 ns and the global route from -0.583 to
 +0.141 ns, against margins of 0.428 and 0.214 ns, and its global route stage failed on two SRAM clock-pin slews.
+A buffer at each SRAM clock pin (SK4, SK5) cured the slew but took the SRAM clock advance below 0.6 ns, and
+was taken out again. SK6, useful skew with resistance-aware global routes in every stage, passed every check of
+the global route stage but its margin: +0.136 ns, 0 electrical pins in both modes, hold +0.050 ns. Its route
+stage had started when this was written. That branch, with a whole run, is the next step for the tree and
+global route margins and for the global-route WNS correlation, which the ECO's clock moves after the global
+route now decide.
 
 Two more attempts at the RC correlation's Metal2 target went at the global router (RC3: the CUGR router, which
 overflowed; RC4: resistance-aware layer assignment, Metal2 +36.7% on W2's netlist). With the Metal2 adjustment
@@ -142,16 +169,17 @@ of G2 these are three attempts, and the pin connections that the estimator draws
 (`runs/rc_correlation.rst`, section Attempts at the router).
 
 What is open on `main` (every row in `signoff/pending`): the three stage margins and the RC correlation, as in
-the release. CI passed the landing test in 1,181 s on the landing of `5b764af`, within its 20-minute aim; the
+the release and in W3. CI passed the landing test in 1,181 s on the landing of `5b764af`, within its 20-minute aim; the
 landings before it took up to 2,058 s, so the margin is small. Synthesis, placement and scan stitching take
 about 21 minutes of a clean clone's critical path.
 
-- Seen and left: the VSS drop of 2.36% (E8s; F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
+- Seen and left: the VSS drop of 2.35% (W3s; E8s 2.36%, F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
   placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
 - Seen and left: the SRAM clock advance at the slow corner is 0.714 to 1.060 ns on E8's extraction, where the
   timing plan gives about 0.6 to 0.8 ns (integration notes, section SRAM clock advance); sign-off's timing
   includes it and meets setup and hold. The slowest SRAM clock pin, `u_mem_state`'s, has a 0.536 ns slew at slow
-  against its Liberty limit of 0.595 ns (own clock report, E8o).
+  against its Liberty limit of 0.595 ns (own clock report, E8o); on W3's layout it is `u_mem_avg0`'s,
+  0.508 ns (W3s), the worst slew pin of the block.
 
 
 Pass F5 (record `runs/f5_pass.rst`, RTL `757d3af`) answered F4's worst paths at their causes: the retimed
