@@ -755,13 +755,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - `Trials SK4 to SK6 <useful_skew_trials.rst>`_
    * - SK6
      - branch ``useful-skew`` at ``29e657d``: useful skew and resistance-aware global routes, no pin buffers, on SK5's diode database; 4 threads
-     - global route stage passed but its margin; route stage started
-     - +0.136 (margin 0.214); shift +0.245
+     - route (0 antenna nets, 0 markers after three rounds); not taken through the ECO
+     - +0.136 at the global route (margin 0.214), +0.160 extracted after the route; shift +0.245
      - 0
      - +0.050
      - 0
      - n/r
-     - 0 electrical pins; 24 registers, 30 delay cells; 1,924,222 um2
+     - 0 electrical pins; 24 registers, 30 delay cells; 1,924,222 um2; global-route WNS within 0.023 ns of the route's extraction
      - `Trials SK4 to SK6 <useful_skew_trials.rst>`_
    * - W3
      - ``make signoff`` from a clean checkout of ``5b764af`` (fast-forwarded to ``160d784`` during its ECO, views and records only), empty build, 8 threads, 283 min

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Trials SK1 to SK6: useful skew at the tree and global route
-==========================================================
+===========================================================
 
 The clock tree and global route stages miss their setup margins (C9 -0.097 ns against 0.428 ns, G5
 -0.583 ns against 0.214 ns), while the ECO closes the block after them by moving the clocks of the
@@ -114,7 +114,28 @@ The three trials ran on the branch in work trees of their own, at 4 threads besi
   the blend into ``mixed_tap`` (+0.191 ns). It misses the stage's margin by 0.078 ns, as SK2 did by
   0.073 ns.
 
-SK6's route stage was started at 4 threads; see the run table for how far it came.
+SK6's route stage (4 threads, 101 minutes) converged like W3's: 148, 19 and 4 antenna nets at the three
+rounds' starts, then 0, and 0 router markers. The RC correlation script on SK6's global route against its
+route stage's database, the same netlist (one thread a session, 4 threads for the extraction, about
+4 minutes), gave::
+
+   layer        nets   median  abs med  10 %ile  90 %ile  result
+   Metal2       3877   +41.6%    43.4%    +6.8%   +96.8%  FAIL
+   Metal3       6191    -4.2%    13.1%   -27.1%   +23.0%  PASS
+   Metal4       4270    +4.5%    18.2%   -23.0%   +52.1%  PASS
+   Metal5       3654    +4.3%    15.5%   -18.6%   +66.2%  PASS
+   pin connections: 162601 um over 8965 nets
+
+   worst setup slack, slow corner (target 0.2 ns)
+     global route  +0.136 ns at u_ifft/partial_ic_low[8]$_DFF_P_/D
+     extracted     +0.160 ns at u_compound/g_product[2].partial_high_low[14]$_DFF_P_/D
+     difference    -0.023 ns  PASS
+
+Before any ECO, SK6's routed layout reads +0.160 ns at slow on the script's extraction (nominal rules with
+the SDC's derates), where W3's route stage read -0.251 ns, and the global route's estimate is within
+0.023 ns of it (W3 -0.332 ns on the same comparison). Metal2 stays at +41.6%, from the same pin
+connections. SK6 was not taken through the ECO or sign-off, and the stop ended the work here; its tree
+stage is SK2's, whose margin it misses (+0.288 ns against 0.428 ns).
 
 The pin buffers are taken out again on the branch (commit ``29e657d``); the resistance-aware routes
 stay there (``ad6c1db``).

@@ -158,10 +158,11 @@ stitched database SK2 took the tree stage from -0.097 to +0.288 ns and the globa
 +0.141 ns, against margins of 0.428 and 0.214 ns, and its global route stage failed on two SRAM clock-pin slews.
 A buffer at each SRAM clock pin (SK4, SK5) cured the slew but took the SRAM clock advance below 0.6 ns, and
 was taken out again. SK6, useful skew with resistance-aware global routes in every stage, passed every check of
-the global route stage but its margin: +0.136 ns, 0 electrical pins in both modes, hold +0.050 ns. Its route
-stage had started when this was written. That branch, with a whole run, is the next step for the tree and
-global route margins and for the global-route WNS correlation, which the ECO's clock moves after the global
-route now decide.
+the global route stage but its margin: +0.136 ns, 0 electrical pins in both modes, hold +0.050 ns. After its
+route stage the layout read +0.160 ns before any ECO (W3 -0.251 ns), within 0.023 ns of its global route's
+estimate on the same netlist. SK6 was not taken through the ECO or sign-off. That branch, with a whole run, is
+the next step for the tree and global route margins and for the global-route WNS correlation, which the ECO's
+clock moves after the global route now decide.
 
 Two more attempts at the RC correlation's Metal2 target went at the global router (RC3: the CUGR router, which
 overflowed; RC4: resistance-aware layer assignment, Metal2 +36.7% on W2's netlist). With the Metal2 adjustment
