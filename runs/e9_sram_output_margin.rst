@@ -79,8 +79,8 @@ What E9 shows and what it does not
 E9 is the layout that the flow of ``main`` makes from W2's route, and sign-off passes it with every
 check, so the row ``pet_trainer:electrical:capacitance/*/slow_1p08V_125C`` is removed from
 ``signoff/pending`` and the committed Liberty views are E9's. It is not a whole run: run W3,
-``make signoff`` from a clean checkout of ``5b764af`` with an empty build, was started beside it and
-had not ended when this was written; up to the tree its databases have the MD5s of W1's and W2's.
+``make signoff`` from a clean checkout of ``5b764af`` with an empty build, ran beside it and made the
+same final DEF, with SIGNOFF PASS in its sign-off W3s (``runs/w3_whole_run.rst``).
 
 The worst slew pins of the whole layout are SRAM clock pins (``u_mem_avg0`` at 85% of its limit at
 slow). The tree stage holds their slew to 0.30 ns on the placement estimate only, and each SRAM's clock
