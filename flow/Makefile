@@ -52,7 +52,7 @@ $(eval $(call content_stamp,rc,$(FLOW_DIR)/rc/layer_rc.tcl))
 $(eval $(call content_stamp,clock_report,$(PROJECT_DIR)/scripts/clock_report.tcl))
 $(foreach stage,synth_check floorplan pdn place scan cts grt route eco final,\
   $(eval $(call content_stamp,$(stage),$(FLOW_DIR)/scripts/$(stage).tcl)))
-$(foreach script,clock_taps grt_routed grt_repair route_checks,\
+$(foreach script,clock_taps useful_skew grt_routed grt_repair route_checks,\
   $(eval $(call content_stamp,$(script),$(FLOW_DIR)/scripts/$(script).tcl)))
 
 .PHONY: FORCE
@@ -96,7 +96,7 @@ check-place check-scan:
 	  CHECK_STAGE=$(@:check-%=%)
 
 $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_scan.odb $(STAGE_DIR)/stamps/cts.md5 $(STAGE_DIR)/stamps/backend.md5 $(STAGE_DIR)/stamps/clock_report.md5 \
-		$(STAGE_DIR)/stamps/clock_taps.md5
+		$(STAGE_DIR)/stamps/clock_taps.md5 $(STAGE_DIR)/stamps/useful_skew.md5
 	$(call run_stage,cts)
 
 $(STAGE_DIR)/5_grt_diodes.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md5 $(STAGE_DIR)/stamps/grt_routed.md5 \
@@ -104,7 +104,8 @@ $(STAGE_DIR)/5_grt_diodes.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md
 	$(call run_stage,grt)
 
 $(STAGE_DIR)/5_grt.odb: $(STAGE_DIR)/5_grt_diodes.odb $(STAGE_DIR)/stamps/grt_repair.md5 \
-		$(STAGE_DIR)/stamps/grt_routed.md5 $(STAGE_DIR)/stamps/clock_report.md5
+		$(STAGE_DIR)/stamps/grt_routed.md5 $(STAGE_DIR)/stamps/clock_report.md5 $(STAGE_DIR)/stamps/clock_taps.md5 \
+		$(STAGE_DIR)/stamps/useful_skew.md5
 	$(call run_stage,grt_repair)
 
 $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5 $(STAGE_DIR)/stamps/route_checks.md5 \
