@@ -352,6 +352,13 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
 repair_electrical placement
 detailed_placement
+
+# Useful skew after hold repair
+# Hold repair may take setup slack down to zero: in trial SK1 it left the averager's fill pointer into
+# u_sequencer/drop_count at -0.004 ns, while those registers still had room on both sides.
+estimate_parasitics -placement
+useful_skew cts $margin [expr {$margin + 0.08}] [expr {$margin + 0.1}]
+detailed_placement
 shift_pass cts placement
 detailed_placement
 global_connect
