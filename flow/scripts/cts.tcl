@@ -342,11 +342,11 @@ detailed_placement
 # Useful skew
 # After sizing, the tree stage's misses are registers captured early by the tree, whose launched paths
 # have several nanoseconds to spare (W1's tree database: 123 registers under the margin, the worst
-# launching with 3.9 ns or more of slack). Their clocks move later before hold repair, which then sees
-# the new arrivals.
+# launching with 3.9 ns or more of slack). Their clocks move later before hold repair, which then mends
+# the hold paths that the moves shorten, so this first pass is not bound by hold slack.
 source [file join [file dirname [info script]] useful_skew.tcl]
 estimate_parasitics -placement
-useful_skew cts $margin [expr {$margin + 0.08}] [expr {$margin + 0.1}]
+useful_skew cts $margin [expr {$margin + 0.08}] [expr {$margin + 0.1}] 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0

@@ -34,7 +34,7 @@ with_scan_ports_free repair_design {*}[design_margins]
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 source [file join [file dirname [info script]] clock_taps.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
-useful_skew grt $margin [expr {$margin + 0.08}] [expr {$margin + 0.1}]
+useful_skew grt $margin [expr {$margin + 0.08}] [expr {$margin + 0.1}] 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
 useful_skew grt $margin [expr {$margin + 0.08}] [expr {$margin + 0.1}]
 shift_pass grt global_routing 1 0

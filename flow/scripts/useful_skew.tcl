@@ -2,8 +2,9 @@
 # A register that misses the stage's margin while the paths that it launches have slack to spare gets
 # delay cells in front of its clock pin, by the rule that the ECO applies on the routed database. The
 # clock moves by the slack that the register lacks below the goal, never by more than the launched
-# paths' slack above their reserve (in both modes) or twice its hold slack above the hold margin. A port
-# register's clock stays within PORT_CLOCK_WINDOW_NS after the mean arrival.
+# paths' slack above their reserve (in both modes) or, unless hold repair follows, twice its hold slack
+# above the hold margin. A port register's clock stays within PORT_CLOCK_WINDOW_NS after the mean
+# arrival.
 set ::skew_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_1 0.10}
 set ::skew_count 0
 
@@ -47,7 +48,7 @@ proc skew_candidates {engage} {
   return $candidates
 }
 
-proc useful_skew {stage engage goal reserve} {
+proc useful_skew {stage engage goal reserve {hold_bound 1}} {
   set candidates [skew_candidates $engage]
   puts "$stage: [llength $candidates] registers under $engage ns of setup slack"
   if {![llength $candidates]} {
@@ -73,7 +74,10 @@ proc useful_skew {stage engage goal reserve} {
       [dict get $shift_out $name])}]
     set hold [skew_path_slack -to [get_pins $name/D] -path_delay min]
     set start [clock_arrival $name/CLK slow]
-    set target [expr {min($goal - $slack, $out - $reserve, 2 * ($hold - $::env(HOLD_MARGIN_NS)))}]
+    set target [expr {min($goal - $slack, $out - $reserve)}]
+    if {$hold_bound} {
+      set target [expr {min($target, 2 * ($hold - $::env(HOLD_MARGIN_NS)))}]
+    }
     if {$port} {
       set target [expr {min($target, $mean + $::env(PORT_CLOCK_WINDOW_NS) - $start * 1e9)}]
     }
