@@ -6,6 +6,18 @@ set ::report_dir $::env(STAGE_DIR)/reports
 file mkdir $::report_dir
 set ::stage_failures {}
 
+# Resistance-aware global routes
+# Where GRT_RESISTANCE_AWARE is 1, every global route of the flow, full or incremental, assigns layers
+# by resistance, so that long nets go up to the thicker metals. The flag must come with every call,
+# since global_route sets the router's mode from it each time.
+if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE) == 1
+    && [info commands global_route_plain] eq ""} {
+  rename global_route global_route_plain
+  proc global_route {args} {
+    global_route_plain -resistance_aware {*}$args
+  }
+}
+
 proc stage_fail {message} {
   puts "FAIL: $message"
   lappend ::stage_failures $message
