@@ -21,60 +21,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 pin_access
 routed diodes -verbose
 
-# SRAM clock pins
-# Each SRAM's own clock buffer stands near its tap, and the wire from it to the SRAM's clock pin runs up
-# to 0.74 mm (u_mem_state). The tree stage holds that pin's slew to SRAM_CLOCK_SLEW_NS on the placement
-# estimate (0.25 ns at u_mem_avg3), but on the global routes of trial SK2 it read 0.43 ns against the
-# SRAM's 0.38 ns limit, and 0.39 ns at u_mem_state. A buffer of the same kind just outside the SRAM's
-# edge, next to each clock pin whose slew on the global routes is over SRAM_CLOCK_SLEW_NS, drives the
-# last micrometres instead; it takes its own delay from the SRAM's advance, which must stay inside
-# SRAM_CLOCK_ADVANCE_WINDOW_NS. It comes before the repairs, since the later SRAM clock takes hold
-# slack from the SRAM's inputs (trial SK4: -0.033 ns at A_DIN with the buffers after hold repair).
-proc sram_clock_buffers {} {
-  estimate_parasitics -global_routing
-  set count 0
-  lassign $::env(SRAM_CLOCK_ADVANCE_WINDOW_NS) least most
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set name [$inst getName]
-    set slew [get_property [get_pins $name/A_CLK] slew_max]
-    if {$slew <= $::env(SRAM_CLOCK_SLEW_NS)} {
-      continue
-    }
-    set pin_box [[$inst findITerm A_CLK] getBBox]
-    set box [$inst getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set edge [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 6000 : [$box yMax] + 1000}]
-    set leaf [string map {/ _} $name]_clock_pin
-    # insert_buffer keeps the estimator's state; a buffer built in odb made the next estimate stop
-    # with EST-0104 (trial SK4). Its legalizer needs a detailed_placement earlier in the session:
-    # without one, insert_buffer stopped OpenROAD with SIGFPE (trial SK4).
-    if {!$count} {
-      detailed_placement
-    }
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUF) -load_pins [get_pins $name/A_CLK] \
-      -buffer_name ${leaf}_buffer -net_name $leaf \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $edge]]
-    set net [[$inst findITerm A_CLK] getNet]
-    if {$net eq "NULL" || ![string match *${leaf}* [$net getName]]} {
-      stage_fail "no buffer found at $name/A_CLK after its insertion"
-      continue
-    }
-    $net setSigType CLOCK
-    incr count
-    estimate_parasitics -global_routing
-    set early [expr {[mean_clock_arrival clk slow] - [clock_arrival $name/A_CLK slow] * 1e9}]
-    puts [format "grt: %s clock pin slew %.3f ns, buffered at its pin; advance now %.3f ns, pin slew %.3f ns" \
-      $name $slew $early [get_property [get_pins $name/A_CLK] slew_max]]
-    if {$early < $least || $early > $most} {
-      stage_fail [format "%s's clock advance %.3f ns lies outside %s to %s ns after its pin buffer" $name $early $least $most]
-    }
-  }
-  return $count
-}
 # Repair after the diodes
 # A diode loads a net that may already stand near its slew or fanout limit, and the antenna pass routes
 # the nets it changes again: in run G3 the diodes left a 4.38 ns slew and fanouts of 9 to 11, and took
@@ -83,9 +29,7 @@ proc sram_clock_buffers {} {
 # of what they changed.
 estimate_parasitics -global_routing
 set margin [expr {$::env(MARGIN_GRT_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
-source [file join [file dirname [info script]] clock_taps.tcl]
 global_route -start_incremental
-set sram_buffered [sram_clock_buffers]
 with_scan_ports_free repair_design {*}[design_margins]
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 source [file join [file dirname [info script]] clock_taps.tcl]
@@ -141,7 +85,7 @@ global_route -start_incremental
 set buffered [detour_buffers]
 detailed_placement
 routed detours -end_incremental
-puts "grt: $buffered detour buffers, $sram_buffered SRAM clock pin buffers"
+puts "grt: $buffered detour buffers"
 global_connect
 if {[catch {check_placement -verbose -report_file_name $::report_dir/grt_check.rpt} message]} {
   stage_fail "check_placement: $message"
