@@ -192,9 +192,23 @@ estimates, and the global-route stage again on the global routes, where the deto
 rows show: F4's late register arrived at 3.09 ns against a mean of 3.33 ns on the tree's estimates.
 
 Timing repair starts with electrical repair. Setup repair to the stage's margin, rebuffer removal,
-electrical repair and a setup pass by sizing alone follow, then hold repair at every corner,
-electrical repair and the shift pass. Hold repair keeps a margin of 0.05 ns and may spend setup
-slack down to zero. The stage checks the SRAM advance again after repair against the full window,
+electrical repair and a setup pass by sizing alone follow, then useful skew, hold repair at every
+corner, useful skew again, electrical repair and the shift pass. Hold repair keeps a margin of
+0.05 ns and may spend setup slack down to zero.
+
+Useful skew (``flow/scripts/useful_skew.tcl``) applies the ECO's rule (section ECO) against the
+stage's margin: a register whose data pin is under the margin gets up to four delay cells in front
+of its clock pin, aiming at the margin plus 0.08 ns, and never taking the paths that it launches, in
+either mode, below the margin plus 0.1 ns. A port register's clock stays within
+``PORT_CLOCK_WINDOW_NS`` after the mean arrival. The tree stage's misses are registers that the tree
+clocks early: on W1's tree database 123 registers stood under the margin, and the worst of them
+launched paths with 3.88 ns or more to spare. The first pass is not bound by hold slack, because hold
+repair follows and mends the paths that the moves shorten. Hold repair can then take other paths
+down to zero setup slack (trial SK1: the averager's fill pointer into ``u_sequencer/drop_count``), so
+a second pass follows it, bound by twice each register's hold slack above the hold margin, since the
+cells' delay at the fast corner is 40 to 45% of the slow one. In trial SK2 the two passes took the
+tree stage from -0.097 to +0.288 ns, with 107 registers and 149 cells, and what bounds it is hold
+slack at ``u_averager/burst_noise_init`` (``runs/useful_skew_trials.rst``). The stage checks the SRAM advance again after repair against the full window,
 writes a clock report (insertion delay, skew and clock-pin slew at the typical corner), and fails on
 a clock pin over sign-off's 150 ps.
 
@@ -215,6 +229,12 @@ slightly short of the router's, and the estimator adds a Manhattan wire on Metal
 the centre of its 7.2 um gcell, about 3.6 um a pin. No setting of the installed router changes that,
 so the Metal2 estimate stays high.
 
+Every global route of the flow, full or incremental, assigns layers by resistance
+(``GRT_RESISTANCE_AWARE``; ``flow/scripts/stage.tcl`` adds ``-resistance_aware`` to each call, since
+the router takes its mode from each call). Long nets then go up to the thicker metals. Without it,
+the SRAM clock nets' global routes left two SRAM clock pins over their slew limit once the global
+route stage moved clocks (trial SK2); with it, none (trial SK6).
+
 On the global route's parasitics the stage repairs slew and capacitance first. Setup repair to its
 margin follows, with electrical repair and a setup pass by sizing alone after it, and then hold
 repair and the shift pass with electrical repair after them. Each of these steps runs inside an
@@ -225,7 +245,8 @@ after detailed routing (run R1), and each round of repair there costs another de
 diode loads a net that may already stand near its slew or fanout limit, and the antenna pass routes
 the nets it changes again. In run G3 the diodes left a 4.38 ns slew and fanouts of 9 to 11, and setup
 fell from +0.07 to -1.6 ns and hold from +0.05 to -0.20 ns. The repair is therefore repeated after
-the diodes: electrical, setup to the margin, hold, the shift pass and electrical again. The port
+the diodes: electrical, setup to the margin, useful skew as in the tree stage, hold, useful skew
+again, the shift pass and electrical again. The port
 registers' leaves (section Clock tree) are moved just before the antenna pass, since in trials on
 F4's database every repair after those moves in the same session stopped with EST-0104 as well, in
 the moves' own incremental route and in the next; the repair session after the diodes then repairs
@@ -423,6 +444,7 @@ clock tree    ``CTS_CLUSTER_SIZE``               8                              
               ``HOLD_MARGIN_NS``                 0.05
               ``CLOCK_SLEW_LIMIT_NS``            0.150                                       sign-off's limit at typical
 global route  ``GRT_ADJUSTMENT_METAL2``          0.65                                        0.70 and 0.75 overflow (run G2)
+              ``GRT_RESISTANCE_AWARE``           1                                           SRAM clock-pin slews (trials SK2, SK6)
               ``GRT_ADJUSTMENT_METAL3``          0.5
               ``GRT_ADJUSTMENT_UPPER``           0.15
               ``ANTENNA_CELL``                   sg13g2_antennanp
