@@ -172,6 +172,13 @@ proc driver_of {iterm} {
 # u_ifft/partial_ic_high[20], kept the worst setup slack (-0.037 ns). The cells' slow-corner delays, measured beside
 # u_ifft/partial_ic_high[23] on F5: buf_1 0.10, dlygate4sd1_1 0.20, dlygate4sd2_1 0.28,
 # dlygate4sd3_1 0.58 ns, each with a clock-pin slew under 60 ps at typical.
+# The cell that drives the clock pin is a sg13g2_buf_4, and the delay cells go in front of it. The
+# legalizer cannot always put the cells beside their register: on trial SK6's route, the skew cells of
+# eight registers in the compounding engine's full rows above an SRAM's halo landed 20 to 54 um away,
+# and a dlygate4sd1_1 driving 51 um to u_compound/g_product[2].partial_high_low[11] gave 491 ps at its
+# clock pin at typical in sign-off, against 150 ps. A buf_4 carries such a wire; its own delay counts
+# into the move like the other cells'.
+set ::eco_skew_driver sg13g2_buf_4
 set ::eco_skew_margin 0.08
 set ::eco_skew_engage 0.02
 set ::eco_skew_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_1 0.10}
@@ -249,7 +256,14 @@ proc useful_skew {pass} {
       continue
     }
     lassign [$inst getLocation] x y
-    set added {}
+    incr ::eco_skew_count
+    insert_buffer -buffer_cell $::eco_skew_driver -load_pins [get_pins $name/CLK] \
+      -buffer_name eco_skew_$::eco_skew_count -net_name eco_skew_net_$::eco_skew_count
+    set driver [driver_of [$inst findITerm CLK]]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set driver_input [get_pins [$driver getName]/A]
+    set added [list $::eco_skew_driver]
     for {set cells 0} {$cells < 4} {incr cells} {
       set remaining [expr {$target - ([clock_arrival $name/CLK slow] - $start) * 1e9}]
       set chosen ""
@@ -266,9 +280,9 @@ proc useful_skew {pass} {
         break
       }
       incr ::eco_skew_count
-      insert_buffer -buffer_cell $chosen -load_pins [get_pins $name/CLK] \
+      insert_buffer -buffer_cell $chosen -load_pins $driver_input \
         -buffer_name eco_skew_$::eco_skew_count -net_name eco_skew_net_$::eco_skew_count
-      set cell [driver_of [$inst findITerm CLK]]
+      set cell [driver_of [$driver findITerm A]]
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
       lappend added $chosen
@@ -325,19 +339,32 @@ proc port_clock_paths {} {
 # Sign-off holds register clock pins to 150 ps at typical, and F5 had 250 ps on u_mem_state/rdata[41],
 # at the far end of its leaf net (0.304 ns at the slow corner). A register whose clock-pin slew reads
 # over 0.15 ns at the slow corner, about 0.125 ns at typical, gets a buffer of its own beside it.
+# The buffers go in on the first pass, and on each later pass for the pins that the previous pass's
+# extraction shows over, and the stage fails on a pin that is over after the last one.
 set ::eco_clock_slew 0.15
-proc clock_pin_buffers {} {
-  set count 0
+set ::eco_clock_count 0
+proc clock_pins_over {} {
+  set over {}
   foreach inst [registers] {
     set name [$inst getName]
     set slew [get_property [get_pins $name/CLK] slew_max]
-    if {$slew eq "" || $slew <= $::eco_clock_slew} {
-      continue
+    if {$slew ne "" && $slew > $::eco_clock_slew} {
+      lappend over [list $name $slew]
     }
+  }
+  return $over
+}
+
+proc clock_pin_buffers {} {
+  set count 0
+  foreach entry [clock_pins_over] {
+    lassign $entry name slew
+    set inst [[ord::get_db_block] findInst $name]
     incr count
+    incr ::eco_clock_count
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] \
-      -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+      -buffer_name eco_clock_$::eco_clock_count -net_name eco_clock_net_$::eco_clock_count
     set cell [driver_of [$inst findITerm CLK]]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -414,11 +441,12 @@ set passes 3
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set hold [worst_hold]
   set setup [worst_setup]
+  set slews [llength [clock_pins_over]]
   # The first pass always runs, for the clock pins and SRAM outputs.
-  if {$pass > 1 && $hold >= $::env(HOLD_MARGIN_NS) && $setup >= 0} {
+  if {$pass > 1 && $hold >= $::env(HOLD_MARGIN_NS) && $setup >= 0 && !$slews} {
     break
   }
-  if {$pass > 1 && $setup <= $last_setup + 0.001 &&
+  if {$pass > 1 && !$slews && $setup <= $last_setup + 0.001 &&
       ($hold >= $::env(HOLD_MARGIN_NS) || $hold <= $last_hold + 0.001)} {
     puts "eco: pass [expr {$pass - 1}] gained nothing that is left to repair, no further pass"
     break
@@ -440,6 +468,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     port_clock_paths
     clock_pin_buffers
     sram_output_buffers
+  } elseif {$slews} {
+    clock_pin_buffers
   }
   if {$setup < $::eco_skew_engage} {
     useful_skew $pass
@@ -514,6 +544,22 @@ check_hold eco hold_eco extracted
 check_shift eco extracted 1
 check_electrical eco electrical_eco extracted
 check_margin eco margin_eco ""
+
+# Register clock pins over the slew that stands for sign-off's 150 ps at typical
+read_mode func
+set over [clock_pins_over]
+puts "eco: [llength $over] register clock pins over $::eco_clock_slew ns at the slow corner"
+foreach entry [lrange $over 0 9] {
+  puts [format "eco:   %s %.3f ns" {*}$entry]
+}
+if {[llength $over]} {
+  set reason [pending_reason eco_clock_slew]
+  if {$reason ne ""} {
+    puts "eco: clock pins over, pending (eco_clock_slew): $reason"
+  } else {
+    stage_fail "[llength $over] register clock pins over $::eco_clock_slew ns at the slow corner"
+  }
+}
 
 set nets [antenna_nets eco final]
 puts "eco: $nets nets break the antenna rules"
