@@ -55,8 +55,12 @@ def category(name, master, kind, scan_tree):
         return "clock tree (buffers, gate copies)"
     if leaf.startswith("hold"):
         return "hold repair"
+    if leaf.startswith(("cts_skew", "grt_skew")):
+        return "useful skew, tree and global route"
     if leaf.startswith("eco_skew"):
         return "useful skew delay cells (ECO)"
+    if leaf.startswith("eco_clock"):
+        return "clock-pin buffers (ECO)"
     if leaf.startswith(("input", "output", "scan_in_buf", "scan_out_buf")):
         return "port buffers"
     if leaf.startswith("eco_sram_out"):
