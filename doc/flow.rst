@@ -310,9 +310,10 @@ dlygate4sd2_1 and dlygate4sd3_1 (0.10, 0.20, 0.28 and 0.58 ns at the slow corner
 those registers, each with under 60 ps of clock-pin slew at typical), up to four in a chain, in
 front of a sg13g2_buf_4 that drives the clock pin and whose delay counts into the move. The legalizer
 cannot always put the cells beside their register: on trial SK6's route, the skew cells of eight
-registers in the compounding engine's full rows above an SRAM's halo landed 20 to 54 um away, and a
-dlygate4sd1_1 driving 51 um gave 491 ps at its register's clock pin at typical in sign-off (trial
-SK6's sign-off, check clocks). A register whose clock-pin slew the pass's extraction shows over
+registers of the compounding engine landed 20 to 54 um away. Around the worst of them the rows are
+full, and the legalizer does not fill the channel below it between PRIOR and STATE (a 50% placement
+blockage); a dlygate4sd1_1 driving 51 um gave 491 ps at that register's clock pin at typical in
+sign-off (trial SK6's sign-off, check clocks). A register whose clock-pin slew the pass's extraction shows over
 0.15 ns at slow gets a clock-pin buffer in the next pass, a pass runs for that alone, and the stage
 fails on such a pin after the last pass. ``flow/trials/eco_clock_check.tcl`` runs that check alone on
 a database and the ECO's slow-corner SPEF: on SK6's ECO database it found three pins over (0.841,

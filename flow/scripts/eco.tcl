@@ -174,9 +174,11 @@ proc driver_of {iterm} {
 # dlygate4sd3_1 0.58 ns, each with a clock-pin slew under 60 ps at typical.
 # The cell that drives the clock pin is a sg13g2_buf_4, and the delay cells go in front of it. The
 # legalizer cannot always put the cells beside their register: on trial SK6's route, the skew cells of
-# eight registers in the compounding engine's full rows above an SRAM's halo landed 20 to 54 um away,
-# and a dlygate4sd1_1 driving 51 um to u_compound/g_product[2].partial_high_low[11] gave 491 ps at its
-# clock pin at typical in sign-off, against 150 ps. A buf_4 carries such a wire; its own delay counts
+# eight registers of the compounding engine landed 20 to 54 um away. Around
+# u_compound/g_product[2].partial_high_low[11] the rows are full, and the channel below it, between the
+# PRIOR and STATE SRAMs, has a placement blockage (at most 50%) that the legalizer does not fill; the
+# dlygate4sd1_1 driving 51 um to that register gave 491 ps at its clock pin at typical in sign-off,
+# against 150 ps. A buf_4 carries such a wire; its own delay counts
 # into the move like the other cells'.
 set ::eco_skew_driver sg13g2_buf_4
 set ::eco_skew_margin 0.08
