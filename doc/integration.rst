@@ -19,6 +19,15 @@ die is 2160.48 x 1440.18 um and the core 2140.32 x 1417.50 um, with the die's lo
 corner at (0, 0). The die, pin, supply strap, SRAM clock advance and scan chain figures
 are printed by ``scripts/integration_figures.tcl``.
 
+Since the commit that records run W4, the delivered views are W4's layout, a later flow with
+useful skew in the tree and global route stages. The figures below were not measured again on
+it, except these from W4's sign-off (W4s, ``runs/w4_whole_run.rst``): mean ``clk`` arrival
+2.951, 1.866 and 1.265 ns and port skew 0.388, 0.274 and 0.221 ns at slow, typical and fast
+(the latest port register ``u_mem_avg1/rdata[60]``, 0.388 ns after the mean at slow); mean
+``apb_pclk`` arrival 0.599, 0.375 and 0.246 ns with port skew 0.015, 0.011 and 0.008 ns; the
+register clock spread that sign-off reports, 1.98 ns at slow; IR drop 2.24% on VSS. The die,
+core, pins and supply straps do not change with the flow's later stages.
+
 
 Views
 =====

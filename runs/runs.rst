@@ -783,3 +783,63 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (862 rules), LVS pass
      - 48.78 mW, IR 2.35%, EM worst 0.550
      - `Run W3 <w3_whole_run.rst>`_
+   * - SK6e
+     - SK6's route, ECO of ``c1ccbda`` (branch merged with ``main``), final stage, GDS and views; 6 threads, ECO 58 min
+     - ECO (before -0.212, hold -0.123); 10 registers given 12 skew cells, 2 clock pins and 12 SRAM outputs buffered
+     - +0.051; shift +0.021
+     - 0
+     - +0.050
+     - 0
+     - n/r
+     - 0 electrical pins, antenna nets and markers
+     - `Trials SK4 to SK7 <useful_skew_trials.rst>`_
+   * - SK6s
+     - SK6e's layout: ``signoff run -j 6``, no ``--record``
+     - SIGNOFF FAIL, 29 passed; clocks (490.82 ps at a register clock pin behind a displaced skew cell) and record (excepted endpoints 2,568 against 2,544)
+     - +0.051; shift +0.018
+     - 0
+     - +0.050
+     - 0
+     - 0 (862 rules), LVS pass
+     - 48.83 mW, IR 2.24%; the command's clock skew 1.99 ns
+     - `Trials SK4 to SK7 <useful_skew_trials.rst>`_
+   * - SK7
+     - SK6's route, ECO of ``10d1dee`` (buf_4 at the end of each skew chain, clock-pin passes and check), final stage, GDS and views; 6 threads, ECO 70 min
+     - ECO: 10 registers given 17 skew cells, 5 clock pins and 12 SRAM outputs buffered; 0 register clock pins over 0.15 ns at slow
+     - +0.041; shift +0.017
+     - 0
+     - +0.050
+     - 0
+     - n/r
+     - final DEF the same as W4's
+     - `Trials SK4 to SK7 <useful_skew_trials.rst>`_
+   * - SK7s
+     - SK7's layout: ``signoff run -j 6``, no ``--record``
+     - SIGNOFF FAIL, 30 passed; failed only record (excepted endpoints 2,568 against W3s's 2,544); clock-pin slew 87 ps at typical
+     - +0.041; shift +0.018
+     - 0
+     - +0.050
+     - 0
+     - 0 (862 rules), LVS pass
+     - 48.83 mW, IR 2.24%
+     - `Trials SK4 to SK7 <useful_skew_trials.rst>`_
+   * - W4
+     - ``make signoff`` from a clean clone of ``c1ccbda``, fast-forwarded to ``10d1dee`` before the ECO's stamp; empty build, 8 threads, 307 min
+     - whole run: tree stage +0.288 (SK2's database), global route +0.136, route as SK6's, final DEF as SK7's; own steps 9 of 10 (RC correlation: Metal2 missed, global-route WNS met)
+     - +0.041; shift +0.017
+     - 0
+     - +0.050
+     - 0
+     - 0 (862 rules), LVS pass
+     - 85,109 placed cells, 63.5%
+     - `Run W4 <w4_whole_run.rst>`_
+   * - W4s
+     - W4's final database: ``scripts/signoff.sh`` (``signoff run --record``), 58 min
+     - SIGNOFF PASS, 30 passed (n/a: frozen, levels, faults, record); ``runs/signoff.csv`` from it
+     - +0.041; shift +0.018
+     - 0
+     - +0.050
+     - n/a
+     - 0 (862 rules), LVS pass
+     - 48.83 mW, IR 2.24%, EM worst 0.517; clock-pin slew 87 ps
+     - `Run W4 <w4_whole_run.rst>`_

@@ -1,5 +1,5 @@
 ===========================================================
-Trials SK1 to SK6: useful skew at the tree and global route
+Trials SK1 to SK7: useful skew at the tree and global route
 ===========================================================
 
 The clock tree and global route stages miss their setup margins (C9 -0.097 ns against 0.428 ns, G5
@@ -139,3 +139,69 @@ stage is SK2's, whose margin it misses (+0.288 ns against 0.428 ns).
 
 The pin buffers are taken out again on the branch (commit ``29e657d``); the resistance-aware routes
 stay there (``ad6c1db``).
+
+SK6's ECO and sign-off, and SK7
+===============================
+
+The branch was merged with ``main`` (commit ``c1ccbda``, which brings the ECO's SRAM output margin of
+``c32fd0a``), and SK6's routed database was taken through that ECO, the final stage, GDS, views and
+the sign-off command (``signoff run -j 6``, no ``--record``) in SK6's work tree, at 6 threads beside
+run W4.
+
+SK6's ECO (58 minutes) read -0.212 ns of setup and -0.123 ns of hold before it, on its own extraction
+(W3's ECO: -0.599 ns). It resized 4 wire buffers in front of a late port register, buffered 2 register
+clock pins and 12 SRAM outputs, and moved 10 registers of the compounding engine by 0.09 to 0.30 ns
+with 12 cells. After the first pass hold read -0.802 ns at slow, the second pass mended it, and the
+stage ended at +0.051 ns (func), +0.021 ns (shift), hold +0.050 ns at fast, with 0 electrical pins,
+0 antenna nets and 0 markers.
+
+Its sign-off (SK6s) failed two checks of 31::
+
+   SIGNOFF FAIL pet_trainer (not signed off): 29 passed; failed: clocks, record
+
+- clocks: two register clock pins over 150 ps at typical, the worst
+  ``u_compound/g_product[2].partial_high_low[11]$_DFF_P_/CLK`` at 490.82 ps. A probe of the final
+  database shows why: the ECO puts each skew cell on its register's site, and the pass's legalization
+  moved eight of them 20 to 54 um away: the rows around ``partial_high_low[11]``, at the top of the
+  channel between the PRIOR and STATE SRAMs, hold no free site within 15 um of it (fillers aside), the
+  channel's rows below it stand empty under its placement blockage (at most 50%), which the legalizer
+  does not fill, and the dlygate4sd1_1 in front of the register drives 51 um. The ECO's own checks did not see it: it buffered clock pins only in its first pass,
+  before the skew cells existed, and it had no clock-pin check at its end.
+- record: 2,568 excepted endpoints against the 2,544 of ``runs/signoff.csv`` (W3s); a sign-off with
+  ``--record`` writes the figures anew.
+
+Every other figure passed: setup +0.051 / +1.690 / +2.288 ns (func, slow / typ / fast) and +0.018 /
++2.796 / +4.305 ns (shift); hold +0.101 / +0.080 / +0.050 ns (func) and +0.157 / +0.097 / +0.051 ns
+(shift); port skew 0.388 ns; DRC 0 on 862 rules, LVS 11 of 11, antennas 0; IR drop 2.24% (VSS);
+power 48.83 mW (clock network 27.82 mW); the command's clock skew 1.99 ns (W3s 1.60 ns), the
+registers that useful skew moves widening the spread that it reports.
+
+The ECO was changed for it (commit ``10d1dee``): a sg13g2_buf_4 now drives each skew chain's clock pin,
+with the delay cells in front of it and its delay counted into the move; a pass runs for clock pins
+that the previous pass's extraction shows over 0.15 ns at slow, and buffers them; and the stage fails
+on such a pin after its last pass. ``flow/trials/eco_clock_check.tcl`` runs that check alone with the
+stage's own procedures: on SK6's ECO database and its last slow-corner extraction it found three pins
+over (0.841, 0.615 and 0.152 ns) and exited 1; on W3's ECO database it found none and exited 0.
+
+SK7 is that ECO on SK6's routed database, in a work tree and build of its own at 6 threads.
+Its ECO (70 minutes) moved the same 10 registers in its first pass, with a buf_4 at the end of each chain
+(0.12 to 0.31 ns, 17 cells). After the first pass three clock pins read 0.185 to 0.227 ns at
+slow, ``partial_high_low[11]``, ``[13]`` and ``[14]``, whose buf_4 drivers had landed in the same far
+gaps; the second pass ran for them and for hold (-0.470 ns at slow after the first pass) and buffered
+the three pins, whose new buffers were legalized 59 to 78 um from their registers. The stage ended at
++0.041 ns (func), +0.017 ns (shift), hold +0.050 ns at fast, 0 register clock pins over 0.15 ns at
+slow, 0 electrical pins, one antenna net mended in the first round, 0 markers. The cause, full rows
+around those registers, stays: the skew cells are as far from their registers as before, and only the
+stronger drivers keep the slew down.
+
+Its sign-off (SK7s, ``signoff run -j 6``, no ``--record``) passed every check but the record::
+
+   SIGNOFF FAIL pet_trainer (not signed off): 30 passed; failed: record
+
+The record check compares the figures with ``runs/signoff.csv``, W3s's, and found 2,568 excepted
+endpoints against 2,544 recorded (the other 17 figures within their tolerances); a sign-off with
+``--record`` writes the figures anew. The clocks check passed: the worst register clock pin is 87 ps at
+typical (``u_mem_prior/rdata[53]``), and the skew cells' registers are under it. Setup +0.041 / +1.690
+/ +2.288 ns (func) and +0.018 / +2.796 / +4.304 ns (shift), hold +0.101 / +0.080 / +0.050 ns (func) and
++0.157 / +0.097 / +0.051 ns (shift), port skew 0.388 ns, DRC 0 on 862 rules, LVS 11 of 11, IR drop
+2.24%, power 48.83 mW. SK7's final DEF is the one that run W4 made (``runs/w4_whole_run.rst``).

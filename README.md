@@ -94,7 +94,7 @@ stay, 8,896 of the cells resized. The flow added 22,911 cells, for 85,163 placed
 The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) are built from the final
 database. In release 1.0 the committed `views/` files are W1's (the same as E8's), and sign-off's rebuilt check
 passed 4 of 4 on them (RL2); the views' check against flat timing (`make check-views`) passed in W1 (1,743 arcs at
-slow, typical and fast within 2% or 10 ps). On `main` they are E9's (run E9, the ECO of `main` on W2's route) since the commit that records run E9. `doc/flow.rst` describes the
+slow, typical and fast within 2% or 10 ps). On `main` they are W4's (the whole run of the flow with useful skew) since the commit that records run W4. `doc/flow.rst` describes the
 flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
 
 ## Status of main after release 1.0
@@ -105,82 +105,80 @@ earlier in `pet_compound` (no added cycle), because the blend made the worst pat
 report (-0.993 ns, about 45 cell levels). The bench (latency 545, interval 400 cycles), coverage and the same
 50 mutants with the same results were rerun on it (`doc/mutants.rst`).
 
-Since the release, `main` has changed the flow in three places. Run W3 is the whole run of that flow (below);
-run E9 and its sign-off E9s came first, from W2's route on:
+Since the release, `main` has changed the flow in five places. Run W4 is the whole run of the flow as it stands:
 
-- The global route repair puts a buffer next to each driver still over its slew limit on the incremental route's
-  detours (`1fe6824`, trial G6b). Run W2 is `make signoff` at that commit in W1's work tree and build, so the
-  content stamps started it at the global route repair (`runs/w2_release_run.rst`). Its global route stage left
-  0 slew, capacitance and fanout pins (one buffer), and the row `electrical_grt` is removed. Its route and ECO
-  differ from W1's; the ECO ended at +0.024 ns, shift +0.153 ns, hold +0.050 ns. W2's sign-off (W2s) and the
-  release bars on its layout (RL1) failed one check, electrical: `u_mem_avg3/u_macro/A_DOUT[25]` drives
-  64.71 fF against the SRAM's 64 fF at slow, a pin that the ECO's own extraction had under the limit.
-  W2s passed the other 29 checks (DRC 0 on 862 rules, LVS 11 of 11, setup +0.024 ns, hold +0.050 ns) and RL1
-  the other 30.
-- The ECO now buffers SRAM outputs from 95% of their capacitance limit (`c32fd0a`), for W2's miss. Run E9 is
-  this ECO on W2's routed database, at 8 threads in a work tree of its own (`runs/e9_sram_output_margin.rst`): it
-  buffered 9 SRAM outputs, W2's pin among them, and ended at +0.021 ns, shift +0.153 ns, hold +0.050 ns, with
-  0 electrical pins, antenna nets and markers. Its sign-off E9s gave **SIGNOFF PASS** (31 passed; worst
-  capacitance 59.27 fF against 64 fF), and the views check passed on its views, which are the committed ones
-  since the commit that records E9. The capacitance row is removed from `signoff/pending`.
+- The global route repair puts a buffer next to each driver still over its slew limit on the incremental
+  route's detours (`1fe6824`, trial G6b; run W2, `runs/w2_release_run.rst`). The row `electrical_grt` is removed.
 - The placement's record route runs without the router's critical-net mode, which stopped it with GRT-0229
-  (`7c318e2`, run PX, `runs/place_record_route.rst`); the row `place_record_route` is removed. PX's placed
-  database has the same MD5 as W1's.
+  (`7c318e2`, run PX, `runs/place_record_route.rst`). The row `place_record_route` is removed.
+- The ECO buffers SRAM outputs from 95% of their capacitance limit (`c32fd0a`): W2's sign-off had failed on
+  `u_mem_avg3/u_macro/A_DOUT[25]` at 64.71 fF against 64 fF, a pin that the ECO's extraction had under the
+  limit. Run E9 (`runs/e9_sram_output_margin.rst`) and W3, the whole run of the flow with these three
+  changes (`runs/w3_whole_run.rst`, 283 minutes), gave SIGNOFF PASS.
+- The tree and global route stages move the clocks of registers under their margins by the ECO's rule
+  (useful skew), before and after hold repair, and every global route assigns layers by resistance (merge
+  `c1ccbda` of branch `useful-skew`; trials SK1 to SK6, `runs/useful_skew_trials.rst`).
+- In the ECO a sg13g2_buf_4 drives each useful-skew chain's clock pin, a pass runs for register clock pins
+  that the previous pass leaves over 0.15 ns at slow, and the stage fails on such a pin after its last pass
+  (`10d1dee`). Trial SK6's ECO and sign-off (SK6e, SK6s), on the flow before this change, failed the clocks
+  check: a dlygate4sd1_1 that the legalizer had put 51 um from its register, in full rows at the top of
+  the channel between PRIOR and STATE, gave 490.82 ps at the register's clock pin at typical. Trial SK7, the changed ECO on the same route,
+  made the layout that W4 made.
 
-**Run W3** is `make signoff` from a clean checkout of `5b764af` with an empty build at 8 threads, 283 minutes
-(`runs/w3_whole_run.rst`). During its ECO its checkout was fast-forwarded to `160d784`, which changes no stage
-input, so that the rebuilt check compares E9's views. Up to the route its databases have W1's and W2's MD5s,
-and its final DEF is E9's. Its sign-off W3s gave **SIGNOFF PASS** (30 passed), `runs/signoff.csv` is W3s's
-record, and the own checks passed 9 of 10 (the RC correlation missed, as in W1). The layout picture is
-`runs/w3_layout.png`. Figures of `main`'s flow (W3s for sign-off, W3 for the own checks), where they differ from
-release 1.0's:
+**Run W4** is `make signoff` from a clean clone of `c1ccbda` with an empty build at 8 threads,
+307 minutes (`runs/w4_whole_run.rst`). During its route stage, before the ECO's content stamp was
+taken, its checkout was fast-forwarded to `10d1dee`, which changes only the ECO script and the flow notes:
+every stage ran the scripts of `10d1dee`, and the stages before the ECO have the same inputs at both
+commits. Its placed and stitched databases have W3's MD5s, its tree database trial SK2's, its route
+database trial SK6's, and its final DEF is trial SK7's. Its sign-off W4s gave **SIGNOFF PASS** (30 passed), and the own checks passed 9 of 10 (the RC correlation's Metal2 target missed, as in W1 and W3). `runs/signoff.csv` is W4s's record, the
+committed views are W4's, and the layout picture is `runs/w4_layout.png`. Figures of `main`'s flow (W4s for
+sign-off, W4 for the own checks) beside W3's and release 1.0's:
 
-| Figure | Limit | W3 / W3s | Release 1.0 (RL2, W1) |
-|---|---|---|---|
-| Setup, func slow / typ / fast | 0 | +0.021 / +1.676 / +2.275 ns | +0.019 / +1.667 / +2.269 ns |
-| Setup, shift slow / typ / fast | 0 | +0.155 / +2.827 / +4.318 ns | +0.062 / +2.786 / +4.302 ns |
-| Recovery, func / shift (slow) | 0 | +3.092 / +0.210 ns | +3.099 / +0.125 ns |
-| Hold, func slow / typ / fast | 0 | +0.112 / +0.083 / +0.050 ns | +0.117 / +0.083 / +0.048 ns |
-| Hold, shift slow / typ / fast | 0 | +0.146 / +0.084 / +0.050 ns | +0.145 / +0.083 / +0.048 ns |
-| Worst capacitance (SRAM output) | 64 fF | 59.27 fF | under the limit |
-| Port-register skew, slow / typ / fast | 0.5 ns | 0.374 / 0.253 / 0.195 ns | 0.382 / 0.262 / 0.212 ns |
-| Clock latency, skew, clock-pin slew at typical | report, 150 ps | 2.98 ns, 1.60 ns, 92 ps | 2.99 ns, 1.61 ns, 92 ps |
-| DRC / LVS / antennas / router markers | clean | 0 on 862 rules / 11 of 11 / 0 / 0 | the same (590 rules in RL2) |
-| IR drop VSS / VDD; EM | 3%; limit | 2.35% / 0.20%; worst 0.550 | 2.36% / 0.20%; 0.551 |
-| Power, typical, bench workload | report | 48.78 mW (clock 27.75 mW) | 48.82 mW (27.80 mW) |
-| Placed cells, utilization | report | 85,162, 63.6% | 85,163, 63.6% |
-| Stage margins: synthesis, place, scan, tree, global route | 1.428 / 0.714 / 0.714 / 0.428 / 0.214 ns | +1.934 / +0.407 / +0.356 / -0.097 / -0.583 ns | the same |
-| RC correlation: Metal2; global-route WNS against extracted | 5%; 0.2 ns | +41.6%; -0.583 against +0.195 ns | +42.0%; -0.583 against +0.196 ns |
+| Figure | Limit | W4 / W4s | W3 / W3s | Release 1.0 (RL2, W1) |
+|---|---|---|---|---|
+| Setup, func slow / typ / fast | 0 | +0.041 / +1.690 / +2.288 ns | +0.021 / +1.676 / +2.275 ns | +0.019 / +1.667 / +2.269 ns |
+| Setup, shift slow / typ / fast | 0 | +0.018 / +2.796 / +4.304 ns | +0.155 / +2.827 / +4.318 ns | +0.062 / +2.786 / +4.302 ns |
+| Recovery, func / shift (slow) | 0 | +3.022 / +0.135 ns | +3.092 / +0.210 ns | +3.099 / +0.125 ns |
+| Hold, func slow / typ / fast | 0 | +0.101 / +0.080 / +0.050 ns | +0.112 / +0.083 / +0.050 ns | +0.117 / +0.083 / +0.048 ns |
+| Hold, shift slow / typ / fast | 0 | +0.157 / +0.097 / +0.051 ns | +0.146 / +0.084 / +0.050 ns | +0.145 / +0.083 / +0.048 ns |
+| Worst capacitance (SRAM output) | 64 fF | 59.56 fF | 59.27 fF | under the limit |
+| Port-register skew, slow / typ / fast | 0.5 ns | 0.388 / 0.274 / 0.221 ns | 0.374 / 0.253 / 0.195 ns | 0.382 / 0.262 / 0.212 ns |
+| Clock latency, skew, clock-pin slew at typical | report, 150 ps | 2.95 ns, 1.98 ns, 87 ps | 2.98 ns, 1.60 ns, 92 ps | 2.99 ns, 1.61 ns, 92 ps |
+| DRC / LVS / antennas / router markers | clean | 0 on 862 rules / 11 of 11 / 0 / 0 | 0 on 862 rules / 11 of 11 / 0 / 0 | the same (590 rules in RL2) |
+| IR drop VSS / VDD; EM | 3%; limit | 2.24% / 0.19%; worst 0.517 | 2.35% / 0.20%; worst 0.550 | 2.36% / 0.20%; 0.551 |
+| Power, typical, bench workload | report | 48.83 mW (clock 27.83 mW) | 48.78 mW (clock 27.75 mW) | 48.82 mW (27.80 mW) |
+| Placed cells, utilization | report | 85,109, 63.5% | 85,162, 63.6% | 85,163, 63.6% |
+| Stage margins: synthesis, place, scan, tree, global route | 1.428 / 0.714 / 0.714 / 0.428 / 0.214 ns | +1.934 / +0.407 / +0.356 / +0.288 / +0.136 ns | +1.934 / +0.407 / +0.356 / -0.097 / -0.583 ns | the same as W3 |
+| RC correlation: Metal2; global-route WNS against extracted | 5%; 0.2 ns | +41.4%; +0.136 against +0.293 ns | +41.6%; -0.583 against +0.195 ns | +42.0%; -0.583 against +0.196 ns |
 
-Trials SK1 to SK6 (`runs/useful_skew_trials.rst`, branch `useful-skew`, not in the flow of `main`) move the
-clocks of registers under the tree's and the global route's margins in those stages, by the ECO's rule. On W1's
-stitched database SK2 took the tree stage from -0.097 to +0.288 ns and the global route from -0.583 to
-+0.141 ns, against margins of 0.428 and 0.214 ns, and its global route stage failed on two SRAM clock-pin slews.
-A buffer at each SRAM clock pin (SK4, SK5) cured the slew but took the SRAM clock advance below 0.6 ns, and
-was taken out again. SK6, useful skew with resistance-aware global routes in every stage, passed every check of
-the global route stage but its margin: +0.136 ns, 0 electrical pins in both modes, hold +0.050 ns. After its
-route stage the layout read +0.160 ns before any ECO (W3 -0.251 ns), within 0.023 ns of its global route's
-estimate on the same netlist. SK6 was not taken through the ECO or sign-off. That branch, with a whole run, is
-the next step for the tree and global route margins and for the global-route WNS correlation, which the ECO's
-clock moves after the global route now decide.
+The tree and global route stages now miss their margins by 0.140 and 0.078 ns, where W3 missed them by
+0.525 and 0.797 ns: the tree stage is bound by hold slack at `u_averager/burst_noise_init`, whose clock the
+pass after hold repair may move only by twice its hold slack above the hold margin, and the global route by
+the IFFT's twiddle products (`u_ifft/difference_i[3]` into `partial_ic_low[8]`). The global route's estimate
+now reads 0.156 ns below the extracted final layout, which meets the 0.2 ns target (W3: 0.778 ns); its Metal2
+wire capacitance stays 41.4% over the extraction, from the estimator's pin connections (three attempts at the
+router: G2, RC3, RC4, `runs/rc_correlation.rst`). Useful skew widens the register clock spread that sign-off
+reports as the command's skew (1.98 ns; W3s 1.60 ns), which is a reported figure with no limit, while port
+skew and clock-pin slew stay within theirs.
 
-Two more attempts at the RC correlation's Metal2 target went at the global router (RC3: the CUGR router, which
-overflowed; RC4: resistance-aware layer assignment, Metal2 +36.7% on W2's netlist). With the Metal2 adjustment
-of G2 these are three attempts, and the pin connections that the estimator draws on Metal2 stay the cause
-(`runs/rc_correlation.rst`, section Attempts at the router).
+What is open on `main` (every row in `signoff/pending`): the placement, tree and global route margins, and the
+RC correlation's Metal2 target, each with at least three attempts and its best figure. The design is not
+signed off as a whole while they stand. W4 is not one `make signoff` of one commit: a whole run of `main`'s
+head from a clean checkout, whose stage inputs differ from W4's only by comments in the ECO script
+(`dd482c1`), has not been made yet.
 
-What is open on `main` (every row in `signoff/pending`): the three stage margins and the RC correlation, as in
-the release and in W3. CI passed the landing test in 1,181 s on the landing of `5b764af`, within its 20-minute aim; the
-landings before it took up to 2,058 s, so the margin is small. Synthesis, placement and scan stitching take
-about 21 minutes of a clean clone's critical path.
-
-- Seen and left: the VSS drop of 2.35% (W3s; E8s 2.36%, F4 0.20%) sits at one repair buffer, `u_mem_state/wire31704`,
-  placed beyond the last TopMetal1 strap at the core's east edge; it passes the 3% limit.
+- Seen and left: the skew cells and clock-pin buffers of the ECO stand 20 to 78 um from their registers in the
+  compounding engine, whose rows at the top of the channel between PRIOR and STATE have no free site near
+  them, while the channel's own rows stand empty under its 50% placement blockage, which the legalizer does
+  not fill (W4, as SK6 and SK7). The buf_4 drivers keep those clock pins under 0.15 ns at slow; a placement with room there was not tried.
+- Seen and left: excepted endpoints rose from 2,544 (W3s) to 2,568 (W4s) with the same constraints, and timed
+  endpoints from 35,326 to 35,338; the exceptions check passed, and the cause was not looked into.
+- Seen and left: the VSS drop of 2.24% (W4s; W3s 2.35%) sits at one repair buffer placed beyond the last
+  TopMetal1 strap at the core's east edge; it passes the 3% limit.
 - Seen and left: the SRAM clock advance at the slow corner is 0.714 to 1.060 ns on E8's extraction, where the
   timing plan gives about 0.6 to 0.8 ns (integration notes, section SRAM clock advance); sign-off's timing
-  includes it and meets setup and hold. The slowest SRAM clock pin, `u_mem_state`'s, has a 0.536 ns slew at slow
-  against its Liberty limit of 0.595 ns (own clock report, E8o); on W3's layout it is `u_mem_avg0`'s,
-  0.508 ns (W3s), the worst slew pin of the block.
+  includes it and meets setup and hold. The worst slew pin of the block is an SRAM clock pin,
+  `u_mem_avg0`'s, 0.505 ns at slow against its Liberty limit of 0.595 ns (W4s).
 
 
 Pass F5 (record `runs/f5_pass.rst`, RTL `757d3af`) answered F4's worst paths at their causes: the retimed
@@ -235,7 +233,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`; 1,128 s in a clean clone of `10a7f43` with an empty HOME, 11 of 11 passed, placement 739 s and scan 360 s; CI passed it in 1,181 s on the landing of `5b764af`, in 2,058 s on that of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim was met only on the landing of `5b764af`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`; 1,564 s in a clean clone of `0884726` with an empty HOME, beside runs W4 and SK7, 11 of 11 passed, placement 1,018 s and scan 516 s; 1,128 s in a clean clone of `10a7f43` with an empty HOME, 11 of 11 passed, placement 739 s and scan 360 s; CI passed it in 1,051 s on the landing of `ccc61b9`; CI passed it in 1,181 s on the landing of `5b764af`, in 2,058 s on that of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim was met only on the landing of `5b764af`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
