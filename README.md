@@ -233,7 +233,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`; 1,564 s in a clean clone of `0884726` with an empty HOME, beside runs W4 and SK7, 11 of 11 passed, placement 1,018 s and scan 516 s; 1,128 s in a clean clone of `10a7f43` with an empty HOME, 11 of 11 passed, placement 739 s and scan 360 s; CI passed it in 1,051 s on the landing of `ccc61b9`; CI passed it in 1,181 s on the landing of `5b764af`, in 2,058 s on that of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim was met only on the landing of `5b764af`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`; 1,054 s in a clean clone of `25cc530` with an empty HOME and nothing else running, 11 of 11 passed, placement 685 s and scan 345 s; 1,564 s in a clean clone of `0884726` with an empty HOME, beside runs W4 and SK7, 11 of 11 passed, placement 1,018 s and scan 516 s; 1,128 s in a clean clone of `10a7f43` with an empty HOME, 11 of 11 passed, placement 739 s and scan 360 s; CI passed it in 1,051 s on the landing of `ccc61b9`; CI passed it in 1,181 s on the landing of `5b764af`, in 2,058 s on that of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim was met only on the landing of `5b764af`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
