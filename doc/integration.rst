@@ -26,7 +26,10 @@ it, except these from W4's sign-off (W4s, ``runs/w4_whole_run.rst``): mean ``clk
 (the latest port register ``u_mem_avg1/rdata[60]``, 0.388 ns after the mean at slow); mean
 ``apb_pclk`` arrival 0.599, 0.375 and 0.246 ns with port skew 0.015, 0.011 and 0.008 ns; the
 register clock spread that sign-off reports, 1.98 ns at slow; IR drop 2.24% on VSS. The die,
-core, pins and supply straps do not change with the flow's later stages.
+core, pins and supply straps do not change with the flow's later stages. Run W5, the whole run
+of a later commit whose flow differs from W4's by comments, made the same final DEF and netlist,
+built views equal to the delivered ones and gave the same sign-off figures
+(``runs/w5_whole_run.rst``).
 
 
 Views

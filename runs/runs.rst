@@ -843,3 +843,23 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (862 rules), LVS pass
      - 48.83 mW, IR 2.24%, EM worst 0.517; clock-pin slew 87 ps
      - `Run W4 <w4_whole_run.rst>`_
+   * - W5
+     - ``make signoff`` from a clean clone of ``3ba04dd`` (``main``'s head), empty build, 8 threads, 269 min, checkout untouched
+     - whole run: every stage as W4 (place, scan, tree and route databases with W4's MD5s; global route DEF and guides equal), final DEF and netlist W4's; own steps 9 of 10 (RC correlation: Metal2 missed)
+     - +0.041; shift +0.017
+     - 0
+     - +0.050
+     - 0
+     - 0 (862 rules), LVS pass
+     - 85,109 placed cells, 63.5%
+     - `Run W5 <w5_whole_run.rst>`_
+   * - W5s
+     - W5's final database: ``scripts/signoff.sh`` (``signoff run --record``), 57 min
+     - SIGNOFF PASS, 30 passed (n/a: frozen, levels, faults, record); its record equals ``runs/signoff.csv``
+     - +0.041; shift +0.018
+     - 0
+     - +0.050
+     - n/a
+     - 0 (862 rules), LVS pass
+     - 48.83 mW, IR 2.24%, EM worst 0.517; clock-pin slew 87 ps
+     - `Run W5 <w5_whole_run.rst>`_

@@ -94,7 +94,7 @@ stay, 8,896 of the cells resized. The flow added 22,911 cells, for 85,163 placed
 The hand-off views (`make views`: LEF, Liberty at three corners, netlists, SPEF, SDC) are built from the final
 database. In release 1.0 the committed `views/` files are W1's (the same as E8's), and sign-off's rebuilt check
 passed 4 of 4 on them (RL2); the views' check against flat timing (`make check-views`) passed in W1 (1,743 arcs at
-slow, typical and fast within 2% or 10 ps). On `main` they are W4's (the whole run of the flow with useful skew) since the commit that records run W4. `doc/flow.rst` describes the
+slow, typical and fast within 2% or 10 ps). On `main` they are W4's (the whole run of the flow with useful skew) since the commit that records run W4, and W5, the whole run of `main`'s head, built the same files. `doc/flow.rst` describes the
 flow for the next block, and `flow/lists/` holds the generated platform lists (`make check-lists`).
 
 ## Status of main after release 1.0
@@ -105,7 +105,7 @@ earlier in `pet_compound` (no added cycle), because the blend made the worst pat
 report (-0.993 ns, about 45 cell levels). The bench (latency 545, interval 400 cycles), coverage and the same
 50 mutants with the same results were rerun on it (`doc/mutants.rst`).
 
-Since the release, `main` has changed the flow in five places. Run W4 is the whole run of the flow as it stands:
+Since the release, `main` has changed the flow in five places. Runs W4 and W5 are whole runs of the flow as it stands, W5 of `main`'s head:
 
 - The global route repair puts a buffer next to each driver still over its slew limit on the incremental
   route's detours (`1fe6824`, trial G6b; run W2, `runs/w2_release_run.rst`). The row `electrical_grt` is removed.
@@ -125,16 +125,21 @@ Since the release, `main` has changed the flow in five places. Run W4 is the who
   the channel between PRIOR and STATE, gave 490.82 ps at the register's clock pin at typical. Trial SK7, the changed ECO on the same route,
   made the layout that W4 made.
 
-**Run W4** is `make signoff` from a clean clone of `c1ccbda` with an empty build at 8 threads,
-307 minutes (`runs/w4_whole_run.rst`). During its route stage, before the ECO's content stamp was
-taken, its checkout was fast-forwarded to `10d1dee`, which changes only the ECO script and the flow notes:
-every stage ran the scripts of `10d1dee`, and the stages before the ECO have the same inputs at both
-commits. Its placed and stitched databases have W3's MD5s, its tree database trial SK2's, its route
-database trial SK6's, and its final DEF is trial SK7's. Its sign-off W4s gave **SIGNOFF PASS** (30 passed), and the own checks passed 9 of 10 (the RC correlation's Metal2 target missed, as in W1 and W3). `runs/signoff.csv` is W4s's record, the
-committed views are W4's, and the layout picture is `runs/w4_layout.png`. Figures of `main`'s flow (W4s for
-sign-off, W4 for the own checks) beside W3's and release 1.0's:
+**Run W5** is `make signoff` of `main`'s head, from a clean clone of `3ba04dd` with an empty build at 8
+threads and the checkout untouched, 269 minutes (`runs/w5_whole_run.rst`). It reproduced run W4 stage by
+stage: its placed, stitched, tree and routed databases have W4's MD5s, the DEF and route guides of its global
+route equal W4's, and its final DEF and netlist are W4's. Its sign-off W5s gave **SIGNOFF PASS** (30 passed)
+with every figure equal to W4s's, and its own checks passed 9 of 10 (the RC correlation's Metal2 target missed,
+as in W1, W3 and W4). The views that it built equal the committed ones, its record equals `runs/signoff.csv`,
+and its layout picture is byte for byte `runs/w4_layout.png`. The commits after `3ba04dd` change documents and
+records only.
 
-| Figure | Limit | W4 / W4s | W3 / W3s | Release 1.0 (RL2, W1) |
+Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
+`c1ccbda` whose checkout was fast-forwarded to `10d1dee` during its route stage, before the ECO's content
+stamp was taken. Figures of `main`'s flow (W5s and W4s for
+sign-off, W5 and W4 for the own checks, the same figures) beside W3's and release 1.0's:
+
+| Figure | Limit | W5 / W5s (= W4 / W4s) | W3 / W3s | Release 1.0 (RL2, W1) |
 |---|---|---|---|---|
 | Setup, func slow / typ / fast | 0 | +0.041 / +1.690 / +2.288 ns | +0.021 / +1.676 / +2.275 ns | +0.019 / +1.667 / +2.269 ns |
 | Setup, shift slow / typ / fast | 0 | +0.018 / +2.796 / +4.304 ns | +0.155 / +2.827 / +4.318 ns | +0.062 / +2.786 / +4.302 ns |
@@ -163,17 +168,17 @@ skew and clock-pin slew stay within theirs.
 
 What is open on `main` (every row in `signoff/pending`): the placement, tree and global route margins, and the
 RC correlation's Metal2 target, each with at least three attempts and its best figure. The design is not
-signed off as a whole while they stand. W4 is not one `make signoff` of one commit: a whole run of `main`'s
-head from a clean checkout, whose stage inputs differ from W4's only by comments in the ECO script
-(`dd482c1`), has not been made yet.
+signed off as a whole while they stand; the sign-off command gives SIGNOFF PASS on `main`'s layout (W5s).
 
 - Seen and left: the skew cells and clock-pin buffers of the ECO stand 20 to 78 um from their registers in the
   compounding engine, whose rows at the top of the channel between PRIOR and STATE have no free site near
   them, while the channel's own rows stand empty under its 50% placement blockage, which the legalizer does
   not fill (W4, as SK6 and SK7). The buf_4 drivers keep those clock pins under 0.15 ns at slow; a placement with room there was not tried.
-- Seen and left: excepted endpoints rose from 2,544 (W3s) to 2,568 (W4s) with the same constraints, and timed
-  endpoints from 35,326 to 35,338; the exceptions check passed, and the cause was not looked into.
-- Seen and left: the VSS drop of 2.24% (W4s; W3s 2.35%) sits at one repair buffer placed beyond the last
+- Seen and left: excepted endpoints rose from 2,544 (W3s) to 2,568 (W4s, W5s), and timed endpoints from
+  35,326 to 35,338, with the same constraints. W3's and W4's final layouts have the same sequential cells in
+  number and kind (8,154 scan flip-flops, counted in their DEFs); the exceptions check passed, and the cause
+  was not looked into further.
+- Seen and left: the VSS drop of 2.24% (W5s and W4s; W3s 2.35%) sits at one repair buffer placed beyond the last
   TopMetal1 strap at the core's east edge; it passes the 3% limit.
 - Seen and left: the SRAM clock advance at the slow corner is 0.714 to 1.060 ns on E8's extraction, where the
   timing plan gives about 0.6 to 0.8 ns (integration notes, section SRAM clock advance); sign-off's timing
@@ -233,7 +238,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`; 1,054 s in a clean clone of `25cc530` with an empty HOME and nothing else running, 11 of 11 passed, placement 685 s and scan 345 s; 1,564 s in a clean clone of `0884726` with an empty HOME, beside runs W4 and SK7, 11 of 11 passed, placement 1,018 s and scan 516 s; 1,128 s in a clean clone of `10a7f43` with an empty HOME, 11 of 11 passed, placement 739 s and scan 360 s; CI passed it in 1,051 s on the landing of `ccc61b9`; CI passed it in 1,181 s on the landing of `5b764af`, in 2,058 s on that of `8767b2e`, and in 1,254 s on that of `4ede3c1`; 1,252 s in a clean clone of `1c6874e` with an empty HOME, beside a 6-thread ECO run, 11 of 11 passed, placement 833 s and scan 382 s; 1,412 s on 15 cores in a clean-clone run of commit `ea7d6c2` with an empty HOME and nothing else running, 11 of 11 passed, placement 918 s and scan 462 s of it; the 20-minute aim was met only on the landing of `5b764af`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check |
+| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. CI passed it in 1,050 s on the landing of `3ba04dd`; a clean clone of `25cc530` with an empty HOME and nothing else running took 1,054 s (11 of 11 passed, placement 685 s, scan 345 s), and one of `0884726` beside two flow runs 1,564 s. The aim is 20 minutes: CI met it on the landings of `5b764af` (1,181 s), `ccc61b9` (1,051 s) and `3ba04dd`, and missed it on those of `4ede3c1` (1,254 s) and `8767b2e` (2,058 s) |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
