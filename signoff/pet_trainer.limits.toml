@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size: the requirements estimate about 32,000 instances, and the setting is twice that
-cells = 64000
+# Planned size: the requirements give about 32,000 standard-cell instances
+cells = 32000
 
 [limits]
 ir_drop_pct = 3.0
