@@ -362,7 +362,10 @@ load. The diodes' capacitance still counts in the slew and capacitance checks. W
 the ECO stage of E8 listed 14 pins at 9 to 14 loads, and none of them had more than 8 others.
 
 Before extraction the stages estimate parasitics with the per-layer RC of ``flow/rc/layer_rc.tcl``
-(``LAYER_RC_FILE``), fitted to OpenRCX on this block (section RC correlation). Placement, scan
+(``LAYER_RC_FILE``), fitted to OpenRCX on this block (section RC correlation). Each corner takes
+the fitted capacitance times its factor in ``RCX_CAP_SCALE`` (1.12 at slow, 0.88 at fast) and the
+fitted resistance, because sign-off scales its extraction so, and the stage margins are judged on
+the slow corner's values (``flow/scripts/corner_rc.tcl``). Placement, scan
 stitching and the clock tree use Steiner trees with the signal and clock wire RC, and the global
 route uses each layer's RC on its routed length.
 
@@ -537,10 +540,14 @@ RC correlation
 
 Before extraction the stages estimate wire RC per layer. The platform's values were fitted on other
 designs, so we fitted them to OpenRCX on this block's routed database and hold the global-route
-estimate against the extraction. The targets are a median capacitance error within 5% on every layer
+estimate against the extraction. The reference is the slow corner as sign-off extracts it: the rules'
+nominal model with the technology LEF's via resistance and every capacitance times 1.12, on the
+routed database before the ECO, which has the global route's netlist. The estimate uses the slow
+corner's RC as the stages do. The targets are a median capacitance error within 5% on every layer
 that carries wire (nets over 100 um, a layer counted for a net that has 10% of its length there), and
-a worst setup slack within 0.2 ns of the extracted one. ``scripts/fit_rc.py`` writes the file and
-``scripts/correlate_rc.py`` checks it, and the file's header names the database it was fitted on.
+a worst setup slack within 0.2 ns of the extracted one. ``scripts/fit_rc.py`` writes the file at the
+rules' nominal model and ``scripts/correlate_rc.py`` checks it, and the file's header names the
+database it was fitted on. The script stops when the two databases do not hold the same signal nets.
 
 The table holds the figures of the last fit. A new fit replaces a row together with its run.
 
@@ -618,6 +625,6 @@ router did, which is what the Metal2 miss measures. A Metal2 adjustment of 0.75 
 it, but the global route no longer converged with it after the clock tree (run G2). Run RC2 then
 split the estimate's length into gcell-to-gcell wire and the estimator's pin connections, which it
 draws on Metal2 to each gcell's centre: the wire is within 8% of the router's on every layer, and
-the pin connections make the whole miss, so the miss stands. The fit is to the rules' nominal model, while sign-off times the slow corner with 12% more
-capacitance, so the stages before the ECO read somewhat less wire delay there than sign-off. The
-record of run RC1 gives the method and what it left unchecked.
+the pin connections make the whole miss, so the miss stands. The figures in the two tables are
+RC1's, with the fit and the extraction both at the nominal model. Scaling both by one corner's
+factor leaves the capacitance errors as they are, but not the slacks. The record of run RC1 gives the method and what it left unchecked.

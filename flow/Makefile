@@ -48,7 +48,7 @@ $(eval $(call content_stamp,rtl,$(sort $(wildcard $(RTL_DIR)/*.sv))))
 $(eval $(call content_stamp,synth_settings,$(FLOW_DIR)/config.mk $(PROJECT_DIR)/constraints/func.sdc))
 $(eval $(call content_stamp,stage,$(FLOW_DIR)/scripts/stage.tcl $(FLOW_DIR)/scripts/grid_check.tcl))
 $(eval $(call content_stamp,backend,$(FLOW_DIR)/backend.mk))
-$(eval $(call content_stamp,rc,$(FLOW_DIR)/rc/layer_rc.tcl))
+$(eval $(call content_stamp,rc,$(FLOW_DIR)/rc/layer_rc.tcl $(FLOW_DIR)/scripts/corner_rc.tcl))
 $(eval $(call content_stamp,clock_report,$(PROJECT_DIR)/scripts/clock_report.tcl))
 $(foreach stage,synth_check floorplan pdn place scan cts grt route eco final,\
   $(eval $(call content_stamp,$(stage),$(FLOW_DIR)/scripts/$(stage).tcl)))

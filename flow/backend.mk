@@ -51,8 +51,6 @@ export ANTENNA_RATIO_MARGIN = 30
 # Hold ECO on the routed database
 # Via resistance as the technology LEF gives it, for the extraction
 export RCX_VIA_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-# Capacitance of each corner against the rules' nominal extraction, as sign-off scales it
-export RCX_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
 export ECO_ROUTE_ITERATIONS = 20
 
 # Detailed route and finishing

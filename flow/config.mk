@@ -47,8 +47,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Estimates before extraction
-# Layer and wire RC fitted to OpenRCX on this block (scripts/fit_rc.py)
+# Layer and wire RC fitted to OpenRCX's nominal rules on this block (scripts/fit_rc.py). Each corner
+# takes the fitted capacitance times its factor, as sign-off scales the extraction, and the fitted
+# resistance.
 export LAYER_RC_FILE = $(PROJECT_DIR)/flow/rc/layer_rc.tcl
+export RCX_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
 
 # Placement
 # Cells fill about half the free core, so a target density of 0.60 leaves room near every cell for

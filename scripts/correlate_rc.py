@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Global-route parasitics and slack against OpenRCX at the slow corner"""
+"""Global-route parasitics and slack against the slow corner's extraction, on the routed database of the same netlist"""
 
 import argparse
 import os
@@ -8,11 +8,35 @@ import sys
 import time
 from pathlib import Path
 
+import re
+
 import numpy as np
 
 from fit_rc import ROOT, RcError, column_names, read_rc_file, read_table
 
 SRAM_LIBS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+FLOW_SETTINGS = [ROOT / "flow/config.mk", ROOT / "flow/backend.mk"]
+
+
+def flow_setting(name):
+    """Value of an exported make variable of the flow's settings"""
+    found = []
+    for path in FLOW_SETTINGS:
+        if not path.is_file():
+            raise RcError(f"no file {path}")
+        found += re.findall(rf"^export {name} = (.+)$", path.read_text(), re.M)
+    if len(found) != 1:
+        raise RcError(f"{name} is set {len(found)} times in the flow's settings, not once")
+    return found[0].split()
+
+
+def slow_scale():
+    words = flow_setting("RCX_CAP_SCALE")
+    scales = dict(zip(words[::2], words[1::2]))
+    try:
+        return float(scales["slow"])
+    except (KeyError, ValueError):
+        raise RcError(f"RCX_CAP_SCALE gives no slow factor: {' '.join(words)}") from None
 
 
 def run_sessions(sessions, work, threads, timeout):
@@ -64,9 +88,8 @@ def median(values):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--grt", required=True, type=Path, help="database after global route, guides present")
-    parser.add_argument("--routed", required=True, type=Path, help="detailed-routed database")
-    parser.add_argument("--before-eco", type=Path,
-                        help="routed database of the same netlist as --grt, before the ECO (WNS only, not judged)")
+    parser.add_argument("--routed", required=True, type=Path,
+                        help="detailed-routed database of the same netlist as --grt, before the ECO")
     parser.add_argument("--rc", default=ROOT / "flow/rc/layer_rc.tcl", type=Path, help="layer RC for the estimates")
     parser.add_argument("--sdc", default=ROOT / "constraints/func.sdc", type=Path)
     parser.add_argument("--platform", default=ROOT / "build/platform/ihp-sg13g2", type=Path)
@@ -89,30 +112,31 @@ def main():
     rules = args.rules or args.platform / "IHP_rcx_patterns.rules"
     libs = args.libs or ([args.platform / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
                          + sorted(SRAM_LIBS.glob("*_slow_1p08V_125C.lib")))
-    for path in [args.grt, args.routed, args.rc, args.sdc, rules, *libs] + ([args.before_eco] if args.before_eco else []):
+    for path in [args.grt, args.routed, args.rc, args.sdc, rules, *libs]:
         if not Path(path).is_file():
             raise RcError(f"no file {path}")
     if len(libs) < 2 and args.libs is None:
         raise RcError(f"no SRAM Liberty in {SRAM_LIBS}")
     layer_rc, via_rc, _ = read_rc_file(args.rc)
+    scale = slow_scale()
+    via_resistance = " ".join(flow_setting("RCX_VIA_RESISTANCE"))
+    # The estimate's capacitance per um is the fitted one times the slow corner's factor
+    layer_rc = {layer: dict(values, capacitance=values["capacitance"] * scale) if "capacitance" in values else values
+                for layer, values in layer_rc.items()}
     args.work.mkdir(parents=True, exist_ok=True)
 
     # Sessions
-    common = {"RC_LIBS": " ".join(str(Path(lib).resolve()) for lib in libs), "RC_SDC": str(args.sdc.resolve())}
-    labels = ("estimate", "extract") + (("before_eco",) if args.before_eco else ())
+    common = {"RC_LIBS": " ".join(str(Path(lib).resolve()) for lib in libs), "RC_SDC": str(args.sdc.resolve()),
+              "RC_CAP_SCALE": f"{scale:g}"}
+    labels = ("estimate", "extract")
     files = {label: (args.work / f"{label}.tsv", args.work / f"{label}.summary") for label in labels}
     sessions = [
         ("estimate", "estimate", dict(common, RC_DATABASE=str(args.grt.resolve()), RC_LAYER_RC=str(args.rc.resolve()),
                           RC_TABLE=str(files["estimate"][0]), RC_SUMMARY=str(files["estimate"][1]))),
         ("extract", "extract", dict(common, RC_DATABASE=str(args.routed.resolve()), RC_RULES=str(Path(rules).resolve()),
-                                    RC_SPEF=str(args.work / "extracted.spef"),
+                                    RC_SPEF=str(args.work / "extracted.spef"), RC_VIA_RESISTANCE=via_resistance,
                                     RC_TABLE=str(files["extract"][0]), RC_SUMMARY=str(files["extract"][1]))),
     ]
-    if args.before_eco:
-        sessions.append(("before_eco", "extract", dict(
-            common, RC_DATABASE=str(args.before_eco.resolve()), RC_RULES=str(Path(rules).resolve()),
-            RC_SPEF=str(args.work / "before_eco.spef"),
-            RC_TABLE=str(files["before_eco"][0]), RC_SUMMARY=str(files["before_eco"][1]))))
     if not args.reuse:
         for table, summary in files.values():
             table.unlink(missing_ok=True)
@@ -120,6 +144,11 @@ def main():
         run_sessions(sessions, args.work, args.threads, args.timeout)
     estimated, estimated_columns = read_table(files["estimate"][0])
     extracted, extracted_columns = read_table(files["extract"][0])
+    # The layer table is the rules' nominal extraction, scaled here as the timer's SPEF is
+    for row in extracted:
+        for column in extracted_columns:
+            if column == "cap" or column.startswith("cap:"):
+                row[column] *= scale
     estimated_wns, estimated_end = read_summary(files["estimate"][1])
     extracted_wns, extracted_end = read_summary(files["extract"][1])
     layers = column_names(extracted_columns, "length")
@@ -135,6 +164,14 @@ def main():
     if mismatched:
         raise RcError(f"{len(mismatched)} nets hold other capacitance in the timer than in the extraction, "
                       f"for example {mismatched[0]}")
+
+    # Both databases must hold the same nets, so that the two slacks are of one netlist
+    estimated_nets = {row["net"] for row in estimated if row["type"] == "signal"}
+    extracted_nets = {row["net"] for row in extracted if row["type"] == "signal"}
+    only = sorted(extracted_nets - estimated_nets)
+    if only:
+        raise RcError(f"{len(only)} routed signal nets are not in the global-route database, for example {only[0]}: "
+                      "not the same netlist")
 
     # Nets
     by_name = {row["net"]: row for row in estimated}
@@ -180,8 +217,9 @@ def main():
 
     # Report
     lines = [
-        f"global route {args.grt} with {args.rc}",
-        f"extracted    {args.routed} with {Path(rules).name}",
+        f"global route {args.grt} with {args.rc}, capacitance times {scale:g}",
+        f"extracted    {args.routed} with {Path(rules).name}, capacitance times {scale:g} (the slow corner as "
+        "sign-off extracts it)",
         f"signal nets over {args.min_length:g} um: {len(long_nets)}, of which {len(pairs)} in both databases "
         f"({missing} not in the global-route database, {len(unrouted)} with no global route)",
         "",
@@ -248,18 +286,11 @@ def main():
         misses.append(f"WNS differs by {difference:+.3f} ns")
     lines += [
         "",
-        f"worst setup slack, slow corner (target {args.wns_target:g} ns)",
+        f"worst setup slack, slow corner, one netlist (target {args.wns_target:g} ns)",
         f"  global route  {estimated_wns:+.3f} ns at {estimated_end}",
         f"  extracted     {extracted_wns:+.3f} ns at {extracted_end}",
         f"  difference    {difference:+.3f} ns  {result}",
     ]
-    if args.before_eco:
-        before_wns, before_end = read_summary(files["before_eco"][1])
-        lines += [
-            f"  before the ECO, on the route stage's database ({args.before_eco}), not judged:",
-            f"  extracted     {before_wns:+.3f} ns at {before_end}",
-            f"  difference    {estimated_wns - before_wns:+.3f} ns",
-        ]
     lines += [
         "",
         "MISSED: " + "; ".join(misses) if misses else "all targets met",

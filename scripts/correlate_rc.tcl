@@ -1,13 +1,15 @@
 # Net capacitance and worst setup slack at the slow corner, estimated from the global route or extracted
 #
 # openroad -exit -no_init scripts/correlate_rc.tcl, run by scripts/correlate_rc.py with RC_SIDE
-# (estimate or extract), RC_DATABASE, RC_LIBS, RC_SDC, RC_TABLE and RC_SUMMARY set, and RC_LAYER_RC
-# (estimate) or RC_RULES and RC_SPEF (extract).
+# (estimate or extract), RC_DATABASE, RC_LIBS, RC_SDC, RC_TABLE, RC_SUMMARY and RC_CAP_SCALE set, and
+# RC_LAYER_RC (estimate) or RC_RULES and RC_SPEF (extract). RC_CAP_SCALE is the slow corner's
+# capacitance factor against the rules' nominal model, as sign-off scales its extraction.
 
 set ::rc_procs_only 1
 source [file join [file dirname [info script]] fit_rc.tcl]
+source [file join [file dirname [info script]] .. flow scripts corner_rc.tcl]
 
-foreach name {RC_SIDE RC_DATABASE RC_LIBS RC_SDC RC_TABLE RC_SUMMARY} {
+foreach name {RC_SIDE RC_DATABASE RC_LIBS RC_SDC RC_TABLE RC_SUMMARY RC_CAP_SCALE} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -63,7 +65,7 @@ proc write_summary {} {
 }
 
 if {$side eq "estimate"} {
-  source $::env(RC_LAYER_RC)
+  source_corner_rc $::env(RC_LAYER_RC) [list {} $::env(RC_CAP_SCALE)]
   if {![grt::have_routes]} {
     error "$::env(RC_DATABASE) holds no global route"
   }
@@ -147,16 +149,37 @@ if {$side eq "estimate"} {
   puts "rc table: $count estimated nets in $::env(RC_TABLE)"
   write_summary
 } elseif {$side eq "extract"} {
-  foreach name {RC_RULES RC_SPEF} {
+  foreach name {RC_RULES RC_SPEF RC_VIA_RESISTANCE} {
     if {![info exists ::env($name)]} {
       error "$name is not set"
     }
   }
 
-  # The timer gets the SPEF of a plain extraction. Segments taken one by one, as the layer split
-  # needs, break some nets' networks for the timer (7 of 501 nets of gcd lost wire capacitance).
+  # The timer gets the SPEF of a plain extraction, its capacitance scaled through C_UNIT as sign-off
+  # scales the slow corner's. Segments taken one by one, as the layer split needs, break some nets'
+  # networks for the timer (7 of 501 nets of gcd lost wire capacitance). The layer table stays
+  # nominal, and correlate_rc.py scales it.
+  foreach {layer ohms} $::env(RC_VIA_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef $::env(RC_SPEF)
+  write_spef $::env(RC_SPEF).nominal
+  set in [open $::env(RC_SPEF).nominal]
+  set out [open $::env(RC_SPEF) w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+      set line "*C_UNIT $::env(RC_CAP_SCALE) PF"
+      incr scaled
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$scaled != 1} {
+    error "$::env(RC_SPEF).nominal: $scaled lines '*C_UNIT 1 PF', not one"
+  }
   read_spef $::env(RC_SPEF)
   set caps [sta_wire_caps]
   write_summary

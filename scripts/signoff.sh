@@ -56,8 +56,8 @@ step clocks env ODB=build/pet_trainer/6_final.odb SDC=constraints/func.sdc OUT=b
   openroad -exit -no_init -threads 2 scripts/clock_report.tcl
 # --strict: a missed correlation target fails the step (it passed silently up to run E7s while the
 # script printed MISSED)
-step rc_correlation python3 scripts/correlate_rc.py --strict --grt build/pet_trainer/5_grt.odb --routed build/pet_trainer/6_final.odb \
-  --before-eco build/pet_trainer/5_route.odb
+step rc_correlation python3 scripts/correlate_rc.py --strict --grt build/pet_trainer/5_grt.odb \
+  --routed build/pet_trainer/5_route.odb
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -110,9 +110,11 @@ proc check_constrained {stage} {
   close $out
 }
 
-# Per-layer RC for estimates before extraction
+# Per-layer RC for estimates before extraction, each corner's as sign-off extracts it
+source [file join $::script_dir corner_rc.tcl]
+
 proc source_rc {} {
-  source $::env(LAYER_RC_FILE)
+  source_corner_rc $::env(LAYER_RC_FILE) $::env(RCX_CAP_SCALE)
 }
 
 # Rebuffer chains

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Each own layout and margin check, run on a bad input that it must reject
 #
-# tests/checks/selftest.sh [SCRATCH], from the project's root. ROUTED_ODB (a routed database),
-# IR_DIR (a sign-off ir folder) and EM_ODB (the database of that IR run) name other inputs than
-# those of build/.
+# tests/checks/selftest.sh [SCRATCH], from the project's root. ROUTED_ODB (a routed database after
+# the ECO), GRT_ODB (a global-route database), IR_DIR (a sign-off ir folder) and EM_ODB (the database
+# of that IR run) name other inputs than those of build/.
 set -u
 cd "$(dirname "$0")/../.."
 scratch=${1:-build/checks}
@@ -66,6 +66,11 @@ python3 tests/checks/scale_currents.py "$ir_dir" "$scratch/em_garbled" --garble 
 expect em_garbled 1 "not read" python3 scripts/check_em.py "$scratch/em_garbled" --odb "$em_odb"
 mkdir -p "$scratch/em_half" && cp "$ir_dir/VDD.current.csv" "$scratch/em_half/"
 expect em_missing_vss 1 "VSS.current.csv is missing" python3 scripts/check_em.py "$scratch/em_half" --odb "$em_odb"
+
+# RC correlation: the global route against the final layout, whose ECO cells the global route never saw
+grt_odb=${GRT_ODB:-build/pet_trainer/5_grt.odb}
+expect rc_other_netlist 2 "not the same netlist" python3 scripts/correlate_rc.py --grt "$grt_odb" \
+  --routed "$routed_odb" --work "$scratch/rc_other_netlist" --threads 2
 
 # Platform lists, clock report and Liberty model, each with its own set of bad inputs
 for script in lists_bad clock_slew_bad liberty_bad; do
