@@ -63,7 +63,7 @@ and the RC correlation is run RC2 on the same layout.
 | Port-register skew, slow | 0.5 ns | 0.382 ns (F5t 0.606 ns) | RL2 |
 | Clock latency and skew (the command's figures) | report | 2.99 ns, skew 1.61 ns | RL2 |
 | Antenna nets | none | 0 | RL2 |
-| Cells at synthesis, buffers aside | at most 96,000 (locked bar) | 62,252 | RL2 (size) |
+| Cells at synthesis, buffers and ties aside | about 32,000 (requirements), bar 48,000 | 62,252, **miss** (`signoff/pending`) | SZ1 (size) |
 | Starting utilization | 56% | 55.9% | P8 (floorplan) |
 | Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | RL2 |
 | Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,163 placed cells | RL2 |
