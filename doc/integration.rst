@@ -158,7 +158,8 @@ Clocks
 
 The clocks and their periods are given in the specification, section Clocks. ``clk``
 and ``apb_pclk`` are asynchronous, so the chip needs no phase relation between them. In
-``shift`` both ports carry the shift clock.
+``shift`` both ports carry the shift clock. ``apb_pclk`` may stop while no APB access is
+in progress and neither reset is asserted.
 
 The block's timing assumes 0.2 ns of setup uncertainty and 50 ps of hold uncertainty at
 each clock pin, driven through an sg13g2_buf_8. The chip's jitter and its skew to the

@@ -78,7 +78,8 @@ discarded, and broken bursts are counted in ERR_COUNT.
 
 Bins sampled while the core is in reset are ignored. After ``rst_n`` rises, the bins
 sampled at the first two rising edges of ``clk`` are ignored, the one at the third edge
-may be ignored when ``rst_n`` rose close to the first edge, and bins from the fourth edge
+is ignored only when ``rst_n`` rose within the setup and hold window of the reset
+synchronizer's first flip-flop at the first edge, and bins from the fourth edge
 on are taken.
 
 
@@ -227,8 +228,9 @@ Counters
 Counter       Goes up by one when                                           At the top
 ============  ============================================================  ==========
 ERR_COUNT     a bin breaks an open burst                                    stays
-DROP_COUNT    an update is pushed onto a full queue, or a queued update is  stays
-              removed because its terminal opened a new burst
+DROP_COUNT    an update is pushed onto a full queue, or a queued or not     stays
+              yet pushed update is removed because its terminal opened a
+              new burst
 UPDATE_COUNT  an update's tap 15 is accepted                                wraps to 0
 ============  ============================================================  ==========
 
@@ -361,7 +363,8 @@ pipeline, is idle.
        the averages as that terminal's previous burst left them.
    * - A STATE word (averager, compounding engine, APB)
      - Fixed priority, averager first and APB last. The averager uses word {t, 0} (noise
-       read at bin 0, written at the end of the burst) and the compounding engine word
+       read once the burst's last bin has been folded, written a few cycles later) and
+       the compounding engine word
        {t, 1} (count read at the start, written at the write-back), so the two units
        never share a word. An APB write that lands between a unit's read and write of
        the same word is lost. An APB read returns the word as it is at its grant. APB
@@ -379,7 +382,8 @@ pipeline, is idle.
        last update left there.
    * - A burst start and a queued update of the same terminal
      - When bin 0 of terminal t opens a burst, a queued update of t whose weights have
-       not started is removed and counted in DROP_COUNT. An update whose weights start
+       not started is removed and counted in DROP_COUNT, and so is an update of t that
+       the averager has not yet pushed. An update whose weights start
        in the same cycle counts as started. It is kept, and it reads the averages as
        they were before the new burst.
    * - A configuration write and a burst's bin 0

@@ -26,12 +26,12 @@ words 26 and 27.
 
 The receive FFT sends terminal 13's preamble as bins 0 to 63, one every two cycles,
 say from cycle 0 to cycle 126. When bin 0 arrives, the averager captures the
-configuration registers, and if the terminal's averages flag is set it reads the old
-noise estimate from STATE word 26. For each bin it strips the known preamble symbol.
+configuration registers. For each bin it strips the known preamble symbol.
 For each bin pair it reads one word of AVG1, folds both bins into the running average
 and writes the word back. Along the way it sums the power of the difference between
-each new bin and the old average. When bin 63 has been folded, the averager writes the
-new noise estimate to STATE word 26, sets the averages flag and pushes an update for
+each new bin and the old average. When bin 63 has been folded, the averager reads the
+old noise estimate from STATE word 26 if the terminal's averages flag is set, writes the
+new noise estimate there, sets the averages flag and pushes an update for
 terminal 13 into the update queue, 23 cycles after the last bin at the pins (15 on the
 terminal's first burst, which has no noise estimate to update).
 
@@ -231,7 +231,8 @@ new noise, flag set at bin 0        sat32u(noise + ((N_burst - noise) >>> S)), t
                                     difference 36-bit signed
 ==================================  ========================================================
 
-Here noise is the terminal's previous value, STATE word {t, 0} bits [31:0]. At the end
+Here noise is STATE word {t, 0} bits [31:0], read once the burst's last bin has been
+folded. At the end
 of a complete burst the averager writes {32'b0, noise'} to STATE word {t, 0}, sets the
 averages flag, and pushes the update {terminal, noise', gain, blend} into the queue, with
 gain and blend as captured at bin 0.
@@ -362,9 +363,10 @@ open at a time.
 * Any other bin breaks the burst. ERR_COUNT goes up by one and the burst ends with no
   update. Bins already folded stay folded, and the averages flag and STATE are left as
   they were.
-* If the bin that breaks a burst has index 0, it opens a new burst for its own terminal
-  and is folded as that burst's bin 0. Any other breaking bin is discarded, and so are
-  later bins, without further errors, until the next bin with index 0.
+* If the bin that breaks a burst has index 0 and CTRL.enable is 1, it opens a new burst
+  for its own terminal and is folded as that burst's bin 0. Any other breaking bin is
+  discarded, and so are later bins, without further errors, until the next bin with
+  index 0.
 * Configuration (CTRL and NOISE_INIT) is captured when a burst's bin 0 is taken, and
   applies to that burst and its update.
 
@@ -405,7 +407,8 @@ The update queue holds two entries, served in order.
 
 * A push onto a full queue drops the new update.
 * When bin 0 opens a burst of terminal t, a queued update of t whose weights have not
-  started is removed, because the averages it would read are about to change.
+  started is removed, because the averages it would read are about to change. The same
+  holds for an update of t that the averager has not yet pushed.
 * A dropped update never reaches the weight pipeline or the compounding engine, and the
   flags are not affected by drops. DROP_COUNT counts both kinds of drop.
 
@@ -433,9 +436,9 @@ workload and random runs report.
 Step after bin 63                 Derivation                                              Cycles
 ================================  ======================================================  ======
 input register and skid buffer    pin register, FIFO, output register                     3
-last fold, noise, queue push      fold and write of word 31, residual power, noise        20
-                                  update, STATE write, push (12 on a terminal's first
-                                  burst, whose noise is NOISE_INIT)
+last fold, noise, queue push      fold and write of word 31, residual power, STATE read   20
+                                  of the noise, noise update, STATE write, push (12 on a
+                                  terminal's first burst, whose noise is NOISE_INIT)
 wait for IFFT_X                   none under the contract (below)                         0
 weight start                      sequencer hand-off                                      2
 weights                           32 reads at one every two cycles, read latency 3,       82
