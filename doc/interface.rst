@@ -295,12 +295,19 @@ APB inputs                                       accesses served by the APB side
 ``apb_pready``, ``apb_pslverr``, ``apb_prdata``  0, except to complete an access  0
 ===============================================  ===============================  ============================
 
-While the core is in reset, as the APB side sees it, an access completes in its first
-access-phase cycle with PSLVERR = 1, PRDATA = 0 and no effect. The APB side sees the core
-in reset from the fall of ``rst_n`` until the second ``apb_pclk`` edge after ``rst_n``
-rises, or the third when ``rst_n`` rises close to an edge. After ``apb_presetn`` rises,
-the APB side serves the first access normally, holding PREADY low until it has left
-reset and performed the access. The minimum length of each reset is given in the
+The APB side samples ``rst_n`` through a two-flop synchronizer of its own, so it sees the
+core in reset from the third ``apb_pclk`` edge after ``rst_n`` falls to the second edge
+after ``rst_n`` rises. Either end can be one edge later when ``rst_n`` changes close to an
+edge. An access whose setup edge comes while the core is in reset, as the APB side sees
+it, completes in its first access-phase cycle with PSLVERR = 1, PRDATA = 0 and no effect.
+An access whose setup edge came earlier has the outcome given in the next section.
+
+After ``apb_presetn`` rises, the APB side serves the first access normally, holding
+PREADY low until it has left reset and performed the access. If ``rst_n`` is low at that
+time, an access whose setup edge is the first or second ``apb_pclk`` edge after
+``apb_presetn`` rises is not refused but waits with PREADY low until the core has left
+reset, and then completes normally. While ``rst_n`` is low, software therefore starts no
+access before the third edge. The minimum length of each reset is given in the
 specification, section Resets.
 
 Accesses caught by a reset
@@ -309,7 +316,8 @@ Accesses caught by a reset
 Each APB access crosses into the core by a four-phase request and acknowledge, and a
 reset never tears it (the specification, section Resets). A register write can land
 twice, though, and a memory command can run twice. The outcome depends on how far the
-access has got.
+access has got. For ``rst_n`` the table covers an access whose setup edge came before
+the APB side saw the core in reset.
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +331,13 @@ access has got.
        MEM_ADDR and MEM_WDATA as reset, that is on word 0 of AVG0 with write data 0.
    * - ``rst_n`` after the core has acknowledged, before the APB side has seen the
        acknowledge
-     - The APB side takes the acknowledge only while the core is out of reset, so it keeps
-       waiting, and the core performs the access again after the reset. A register write
-       lands twice, with the reset value in between, and a MEM_CMD runs twice, the second
-       time on the reset values as above.
+     - The acknowledge and the reset reach the APB side through synchronizers of equal
+       length, and it takes the acknowledge only while it sees the core out of reset. If
+       the acknowledge arrives first, the access completes with the response from before
+       the reset, and the reset then clears what a register write set. Otherwise the APB
+       side keeps waiting, and the core performs the access again after the reset. A
+       register write then lands twice, with the reset value in between, and a MEM_CMD
+       runs twice, the second time on the reset values as above.
    * - ``apb_presetn`` before the core has seen the request
      - The APB side drops its request and PREADY, and the access does not happen.
    * - ``apb_presetn`` while the core performs the access

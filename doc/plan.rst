@@ -608,10 +608,11 @@ Resets
 
 There are two resets, ``rst_n`` for the core and ``apb_presetn`` for the APB side, both
 active low. Each is asserted asynchronously and released through a two-flop reset
-synchronizer (``pet_reset_sync``) in its domain. The APB side also has a synchronizer
-of ``rst_n`` clocked by ``apb_pclk``, cleared at once by ``rst_n`` and released two
-``apb_pclk`` edges after ``rst_n`` rises. That is how the APB side knows that the core
-is in reset.
+synchronizer (``pet_reset_sync``) in its domain. The APB side also samples ``rst_n`` as
+data through a two-flop synchronizer (``pet_sync``) clocked by ``apb_pclk``, and every
+decision that it takes about the core's reset uses that synchronizer's output. It sees
+the core in reset from the third ``apb_pclk`` edge after ``rst_n`` falls to the second
+edge after ``rst_n`` rises.
 
 The holding registers of the crossing have no reset in either direction. Only the
 request, acknowledge and response control is reset. A reset of one domain can therefore
@@ -652,10 +653,11 @@ The length comes from the crossing.
      - What must see it
      - Minimum
    * - ``rst_n``
-     - The APB side's acknowledge synchronizer must see the acknowledge low, so that an
-       access pending at the assertion completes only on an acknowledge given after the
-       reset. That takes three ``apb_pclk`` edges, two for the synchronizer and one lost
-       to metastability, 75 ns.
+     - The APB side's synchronizer of ``rst_n`` must see it low, and its acknowledge
+       synchronizer the acknowledge low, so that an access that has not completed when
+       the reset is seen completes only on an acknowledge given after the reset. Each
+       takes three ``apb_pclk`` edges, two for the synchronizer and one lost to
+       metastability, 75 ns.
      - 100 ns (4 ``apb_pclk`` or 14 ``clk`` periods)
    * - ``apb_presetn``
      - The core's request synchronizer must see the request low, so that a dropped

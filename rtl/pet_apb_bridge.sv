@@ -1,7 +1,8 @@
 // APB4 slave and its crossing into the core clock. Each access is handed over by a four-phase request and
 // acknowledge with two-flop synchronizers both ways, and the holding registers in both directions carry no reset,
 // so a reset of one side can stop or finish an access but never change what the other side samples. Accesses
-// that begin while the core is in reset, as seen on the APB side, complete at once with an error.
+// that begin while the core is in reset, as seen on the APB side, complete at once with an error. rst_n reaches
+// the APB side as data through one synchronizer, so every decision at an edge sees the same value of it.
 module pet_apb_bridge (
   input  logic        apb_pclk,
   input  logic        apb_presetn,
@@ -40,11 +41,12 @@ module pet_apb_bridge (
     .rst_out_n (apb_rst_n)
   );
 
-  pet_reset_sync u_core_ready_sync (
-    .clk       (apb_pclk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ready)
+  // No reset, so that the core's state is already known at the first edge after an APB reset
+  pet_sync u_core_state_sync (
+    .clk   (apb_pclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_ready)
   );
 
   // Handshake
@@ -73,8 +75,8 @@ module pet_apb_bridge (
     .q     (request_seen)
   );
 
-  // APB side. An acknowledge is taken only while the core is out of reset, so an access caught by a core reset
-  // is done again once the core is back, and completes after it.
+  // APB side. An acknowledge is taken only while the core is out of reset as seen here, so an access whose
+  // acknowledge has not been taken when the core reset is seen is done again once the core is back.
   logic setup_phase;
   logic refuse;
   logic launch;

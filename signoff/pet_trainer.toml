@@ -67,8 +67,16 @@ reason = "written in clk before the acknowledge rises and taken in apb_pclk only
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
+to = ["u_core_reset_sync.*", "u_apb_bridge.u_apb_reset_sync.*"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain that uses the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_bridge.u_core_state_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset as data into apb_pclk, through a two-flop synchronizer whose output alone the APB side's refusal, launch and completion use"
 
 [[crossing]]
 scheme = "other"

@@ -1957,6 +1957,9 @@ module pet_trainer_tb;
     join
     apb_release();
     sink_mode = SINK_READY;
+
+    // The APB side sees the core in reset until the second apb_pclk edge after rst_n rises
+    repeat (3) @(negedge apb_pclk);
     if (result.aborted || result.slverr)
       fail("write pending across the core reset did not complete cleanly");
     if (result.done_time > release_time)
@@ -2022,6 +2025,28 @@ module pet_trainer_tb;
     if (result.aborted || result.slverr || result.rdata !== NOISE_INIT_RESET)
       fail($sformatf("access just after the refused one: PSLVERR %0d, NOISE_INIT %08h", result.slverr, result.rdata));
     apb_release();
+
+    // With rst_n low, an access set up at the first or second apb_pclk edge after apb_presetn rises waits for the
+    // core, and one set up at the third is refused
+    for (int setup_edge = 1; setup_edge <= 3; setup_edge++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      apb_acquire();
+      @(negedge apb_pclk);
+      apb_presetn = 1'b0;
+      repeat (4) @(negedge apb_pclk);
+      apb_presetn = 1'b1;
+      repeat (setup_edge - 1) @(negedge apb_pclk);
+      fork
+        apb_transfer(1'b0, REG_ID, '0, 4'h0, 400, result, 1'b1);
+        #2000.0 rst_n = 1'b1;
+      join
+      apb_release();
+      if (setup_edge < 3 ? result.aborted || result.slverr || result.rdata !== ID_VALUE || result.waits < 40
+                         : result.aborted || !result.slverr || result.rdata !== '0 || result.waits != 0)
+        fail($sformatf("read of ID set up at edge %0d after apb_presetn with rst_n low: PSLVERR %0d, PRDATA %08h after %0d waits",
+                       setup_edge, result.slverr, result.rdata, result.waits));
+    end
 
     // Stale words in memory must not leak into the first updates after reset
     for (int word = 0; word < 8; word++) begin
@@ -2300,12 +2325,12 @@ module pet_trainer_tb;
     reg_check(REG_MEM_RDATA_HI, 32'h0000_0000, when);
   endtask
 
-  // Trial outcomes, four for rst_n (before the setup edge, after completion, completion inside the reset,
+  // Trial outcomes, four for rst_n (refused, after completion, completion inside the reset,
   // completion after it) and four for apb_presetn (after completion, aborted writes that landed or did not,
   // aborted reads)
   int trial_outcomes [8] = '{default: 0};
 
-  // One access with a reset of one domain at a given offset from its setup phase
+  // One access with a reset of one domain at a given offset from its setup phase, which may be negative for rst_n
   task automatic transfer_trial(input bit core_reset, input bit write, input real offset_ns);
     apb_result_t trial;
     apb_result_t follow;
@@ -2323,24 +2348,27 @@ module pet_trainer_tb;
     preset_ctrl = 32'h0025_0560;
     preset_wdata = 32'h2468_ACE0;
     new_noise = ~NOISE_INIT_RESET;
-    label = $sformatf("apb_presetn at %.2f ns into a %s", offset_ns, direction(write));
+    label = $sformatf("apb_presetn at %.2f ns from the setup phase of a %s", offset_ns, direction(write));
     if (core_reset)
-      label = $sformatf("rst_n at %.2f ns into a %s", offset_ns, direction(write));
+      label = $sformatf("rst_n at %.2f ns from the setup phase of a %s", offset_ns, direction(write));
 
     reg_write(REG_NOISE_INIT, preset_noise);
     reg_write(REG_CTRL, preset_ctrl);
     reg_write(REG_MEM_WDATA_LO, preset_wdata);
 
-    // Trial access and the reset
+    // Trial access three cycles on, and the reset
     apb_acquire();
     @(negedge apb_pclk);
-    setup_time = $realtime;
+    setup_time = $realtime + 3 * APB_PERIOD_NS;
     setup_edge = setup_time + 12.5;
     follow.aborted = 1'b1;
     fork
-      apb_transfer(write, write ? REG_NOISE_INIT : REG_CTRL, new_noise, 4'hF, 400, trial, 1'b1);
       begin
-        #(offset_ns);
+        repeat (3) @(negedge apb_pclk);
+        apb_transfer(write, write ? REG_NOISE_INIT : REG_CTRL, new_noise, 4'hF, 400, trial, 1'b1);
+      end
+      begin
+        #(offset_ns + 3 * APB_PERIOD_NS);
         assert_time = $realtime;
         if (core_reset) begin
           rst_n = 1'b0;
@@ -2363,9 +2391,10 @@ module pet_trainer_tb;
       repeat (4) @(negedge apb_pclk);
     apb_release();
 
-    // Outcome
+    // Outcome. The APB side sees rst_n through a two-flop synchronizer, so the access is refused when rst_n fell
+    // before the edge two cycles ahead of its setup edge.
     if (core_reset) begin
-      if (assert_time < setup_edge) begin
+      if (assert_time < setup_edge - 2 * APB_PERIOD_NS) begin
         trial_outcomes[0]++;
         if (trial.aborted || !trial.slverr || trial.rdata !== '0 || trial.waits != 0)
           fail($sformatf("%s: PSLVERR %0d, PRDATA %08h after %0d waits, expected a refusal at once", label, trial.slverr,
@@ -2419,6 +2448,161 @@ module pet_trainer_tb;
     end
   endtask
 
+  // Phase of rst_n's fall against apb_pclk. Every trial starts at the same phase of clk against apb_pclk, so
+  // until rst_n falls it repeats the reference trial edge for edge. The APB side takes rst_n through a two-flop
+  // synchronizer, so its outputs at the first two edges after the fall must be those of the reference whether
+  // rst_n fell just before or just after an edge. On silicon a fall near an edge reaches some flip-flops in time
+  // for it and others not, so an output that changed there would mean a torn decision.
+  localparam int PHASE_EDGES = 14;
+  localparam logic [31:0] PHASE_OLD = 32'h1111_1111;
+  localparam logic [31:0] PHASE_NEW = 32'h2222_2222;
+
+  logic [33:0] phase_reference [PHASE_EDGES];
+  logic [33:0] phase_trace [PHASE_EDGES];
+  longint phase_start_ps = -1;
+  int phase_done_edge = 0;
+  int phase_outcomes [4] = '{default: 0};
+
+  // Next negedge of apb_pclk at the phase of the first trial
+  task automatic wait_phase_start();
+    longint clk_ps;
+    longint joint_ps;
+    longint now_ps;
+    longint start_ps;
+    longint a;
+    longint b;
+    longint remainder;
+    clk_ps = 2 * longint'(clk_period_ns * 500.0);
+    a = clk_ps;
+    b = longint'(APB_PERIOD_NS * 1000.0);
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    joint_ps = clk_ps / a * longint'(APB_PERIOD_NS * 1000.0);
+    @(negedge apb_pclk);
+    now_ps = longint'($realtime * 1000.0 + 0.5);
+    if (phase_start_ps < 0) begin
+      phase_start_ps = now_ps;
+      return;
+    end
+    start_ps = phase_start_ps + ((now_ps - phase_start_ps) / joint_ps + 1) * joint_ps;
+    #((start_ps - 1000) / 1000.0 - $realtime);
+    @(negedge apb_pclk);
+  endtask
+
+  // Write of PHASE_NEW over PHASE_OLD with a read of ID right behind it, and rst_n low for 100 ns from a given
+  // edge and offset, counted from the setup edge of the write
+  task automatic phase_trial(input bit with_reset, input int fall_edge, input real offset_ns);
+    apb_result_t trial;
+    apb_result_t follow;
+    realtime setup_edge;
+    realtime fall_time;
+    realtime release_time;
+    int seen_edge;
+    string label;
+    logic [31:0] expected;
+    label = $sformatf("rst_n %.2f ns from edge %0d of a write", offset_ns, fall_edge);
+    reg_write(REG_NOISE_INIT, PHASE_OLD);
+    apb_acquire();
+    wait_phase_start();
+    setup_edge = $realtime + 3 * APB_PERIOD_NS + 12.5;
+    fall_time = setup_edge + fall_edge * APB_PERIOD_NS + offset_ns;
+    release_time = 0.0;
+    fork
+      begin
+        repeat (3) @(negedge apb_pclk);
+        apb_transfer(1'b1, REG_NOISE_INIT, PHASE_NEW, 4'hF, 400, trial, 1'b1);
+        apb_transfer(1'b0, REG_ID, '0, 4'h0, 400, follow, 1'b1);
+      end
+      begin
+        repeat (3) @(negedge apb_pclk);
+        for (int index = 0; index < PHASE_EDGES; index++) begin
+          @(negedge apb_pclk);
+          phase_trace[index] = {apb_pready, apb_pslverr, apb_prdata};
+        end
+      end
+      if (with_reset) begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #100.0;
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    repeat (4) @(negedge apb_pclk);
+    apb_release();
+
+    // Reference
+    if (!with_reset) begin
+      phase_reference = phase_trace;
+      for (int index = PHASE_EDGES - 1; index >= 0; index--)
+        if (phase_trace[index][33] && phase_trace[index][31:0] == '0)
+          phase_done_edge = index;
+      if (trial.aborted || trial.slverr || follow.aborted || follow.slverr || follow.rdata !== ID_VALUE)
+        fail("phase reference: write or read of ID did not complete cleanly");
+      reg_check(REG_NOISE_INIT, PHASE_NEW, "phase reference");
+      return;
+    end
+
+    // Edges up to the second after the fall are those of the reference
+    seen_edge = int'($floor((fall_time - setup_edge) / APB_PERIOD_NS)) + 1;
+    for (int index = 0; index <= seen_edge + 1 && index < PHASE_EDGES; index++)
+      if (phase_trace[index] !== phase_reference[index]) begin
+        fail($sformatf("%s: at edge %0d PREADY %0d PSLVERR %0d PRDATA %08h, without the reset %0d %0d %08h", label,
+                       index, phase_trace[index][33], phase_trace[index][32], phase_trace[index][31:0],
+                       phase_reference[index][33], phase_reference[index][32], phase_reference[index][31:0]));
+        break;
+      end
+
+    // Outcome of the write. Refused, it has no effect. Completed while the core was still in reset, it was
+    // performed before the reset, which clears it. Completed later, it was performed after the reset.
+    expected = NOISE_INIT_RESET;
+    if (trial.aborted) begin
+      fail($sformatf("%s: write did not complete", label));
+    end else if (trial.slverr) begin
+      phase_outcomes[0]++;
+      if (trial.waits != 0 || trial.rdata !== '0)
+        fail($sformatf("%s: write refused after %0d waits with PRDATA %08h", label, trial.waits, trial.rdata));
+    end else begin
+      if (trial.rdata !== '0)
+        fail($sformatf("%s: write completed with PRDATA %08h", label, trial.rdata));
+      if (trial.done_time < fall_time)
+        phase_outcomes[1]++;
+      else if (trial.done_time < release_time)
+        phase_outcomes[2]++;
+      else begin
+        phase_outcomes[3]++;
+        expected = PHASE_NEW;
+      end
+    end
+
+    // The read behind it is refused or returns its own data
+    if (follow.aborted)
+      fail($sformatf("%s: read of ID did not complete", label));
+    else if (follow.slverr ? (follow.waits != 0 || follow.rdata !== '0) : follow.rdata !== ID_VALUE)
+      fail($sformatf("%s: read of ID gave PSLVERR %0d and PRDATA %08h after %0d waits", label, follow.slverr,
+                     follow.rdata, follow.waits));
+    reg_check(REG_NOISE_INIT, expected, label);
+  endtask
+
+  task automatic sweep_reset_phase();
+    int trials;
+    phase_trial(1'b0, 0, 0.0);
+    trials = 0;
+    for (int fall_edge = -2; fall_edge <= phase_done_edge + 2; fall_edge++)
+      for (int offset = 0; offset < 3; offset++) begin
+        phase_trial(1'b1, fall_edge, offset == 0 ? -0.05 : offset == 1 ? 0.05 : -12.5);
+        trials++;
+      end
+    $display("Reset-phase trials: %0d, reference write done at edge %0d", trials, phase_done_edge);
+    $display("rst_n: %0d refused, %0d completed before it, %0d completed inside it, %0d completed after it",
+             phase_outcomes[0], phase_outcomes[1], phase_outcomes[2], phase_outcomes[3]);
+    if (phase_outcomes[0] == 0 || phase_outcomes[2] == 0 || phase_outcomes[3] == 0)
+      fail("the phases did not reach a refusal, a completion inside the reset and one after it");
+  endtask
+
   task automatic test_reset_transfer();
     apb_result_t result;
     real duration [2];
@@ -2437,13 +2621,15 @@ module pet_trainer_tb;
       end
     end
 
-    // Every offset in apb_pclk steps and in clk steps, up to past the completion
+    // Every offset in apb_pclk steps and in clk steps, up to past the completion, and for rst_n from three
+    // apb_pclk cycles ahead
     trials = 0;
     for (int core_reset = 1; core_reset >= 0; core_reset--)
       for (int write = 0; write < 2; write++)
         for (int clock = 0; clock < 2; clock++) begin
           step = clock == 0 ? 25.0 : clk_period_ns;
-          for (int index = 0; index * step <= duration[write] + 50.0; index++) begin
+          for (int index = core_reset ? -int'($floor(3 * APB_PERIOD_NS / step)) : 0; index * step <= duration[write] + 50.0;
+               index++) begin
             offset = index * step;
             transfer_trial(core_reset[0], write[0], offset);
             trials++;
@@ -2457,6 +2643,9 @@ module pet_trainer_tb;
     if (trial_outcomes[0] == 0 || trial_outcomes[1] == 0 || trial_outcomes[3] == 0 || trial_outcomes[4] == 0 ||
         trial_outcomes[5] == 0 || trial_outcomes[6] == 0 || trial_outcomes[7] == 0)
       fail("the offsets did not reach every outcome of a reset during a transfer");
+
+    // rst_n's fall at and around each edge of a write, against the same write without it
+    sweep_reset_phase();
   endtask
 
   // Main
@@ -2477,7 +2666,7 @@ module pet_trainer_tb;
     case (test_name)
       "workload", "apb":                          watchdog_cycles = 150000;
       "random", "close_bursts", "arbitration":    watchdog_cycles = 100000;
-      "reset_transfer":                           watchdog_cycles = 70000;
+      "reset_transfer":                           watchdog_cycles = 180000;
       "backpressure", "malformed":                watchdog_cycles = 50000;
       default:                                    watchdog_cycles = 40000;
     endcase
