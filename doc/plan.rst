@@ -387,7 +387,9 @@ that rule, the block promises its latency and rate for bins that keep this contr
 Under the contract, with the coefficient sink always ready, every update completes
 within 720 cycles of its last bin and none is dropped. Outside it, bursts are still
 folded and their updates are served in order, but they may wait longer or be dropped
-and counted. Nothing else ever stalls the input.
+and counted. The one exception is bursts that keep breaking at the peak rate into a
+bank that the weight pipeline is reading, which can overflow the skid buffer (section
+Worst backlog). Nothing else ever stalls the input.
 
 The 400 cycles are the sustained rate of the requirement. The 136 cycles are the 126
 that 64 bins take at the peak rate plus 10 cycles for gaps. Without a bound on the
@@ -526,9 +528,9 @@ could win twice in a row ahead of a waiting averager.
 Worst backlog
 -------------
 
-The skid buffer holds the bins that the averager has not yet taken. The averager needs
-one bank access per bin and keeps up to four bank words in flight, so when it falls
-behind on its bank, bins pile up in the skid buffer.
+The skid buffer holds the bins that the averager has not yet taken. A record of two bins
+costs the averager a read and a write, one bank access per bin, and it keeps up to four
+records in flight, so when it falls behind on its bank, bins pile up in the skid buffer.
 
 All three requesters meet on one bank only outside the contract, when a sink stall has
 delayed a weight start, or when bursts come closer than 400 cycles and one update's
@@ -552,23 +554,59 @@ drains. Without the throttle the weight pipeline alone would take half the bank,
 same count leaves the averager one access short every 8 to 14 cycles for as long as the
 weight pipeline reads, 64 cycles or more.
 
-A cycle model of the skid buffer, the averager's requests and the bank port counts the
-fill cycle by cycle. It was run over all phase offsets of the bins, a weight start
-offset of 0 to 11 cycles and an APB access every 10 to 30 cycles.
+A burst broken after an even bin leaves a record of one bin, which still costs a read
+and a write. When bursts keep breaking at the peak rate, the averager needs an access in
+every cycle, so its reads and writes must alternate. A record's word comes back from the
+difference stage five cycles after its read, and if no read is due in that cycle the
+record is written from there at once, a cycle before it would be writable. Its record is
+then free eight cycles after its bin was taken, and four records carry one bin every two
+cycles.
 
-======================  =========  =======================
-Worst fill (bins)       One burst  Two bursts back to back
-======================  =========  =======================
-with the throttle       2          2
-without the throttle    4          11
-======================  =========  =======================
+Bursts of one terminal that keep breaking in their first word fold the same bank word
+every two to four cycles, sooner than a write-back can reach the bank ahead of the next
+read. A record whose word an earlier record has not yet written back therefore takes
+the earlier record's folded word in place of the bank's, from the difference stage or
+from the earlier record, so the folds stay in the order of the bins. The forwarded word
+is loaded a cycle before the capture, because the earlier record may be written back
+one cycle after the later read and refilled in the next.
 
-The FIFO is 8 deep, four times the worst fill with the throttle, and the output register
-holds one more bin, so the buffer holds up to DEPTH + 1 = 9 bins. Without the throttle
-two bursts would overflow it. SKID_MAX counts the output register as well and reports a
-fill from 0 to 9. The testbench's arbitration run puts all three requesters on one bank,
-prints ``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth. It
-reads 1.
+The breaking bin is taken in the cycle in which it breaks the burst. It closes the broken
+burst's record and, as a bin 0, opens the next burst in a free record in that same cycle.
+
+A cycle model of the skid buffer, the averager's burst rules, records, issue and
+forwarding, and the four bank ports counts the fill cycle by cycle, as SKID_MAX does,
+with the output register. It was run with the averager alone on its banks, and with the
+weight pipeline reading bank 1 throughout and APB on bank 1, over all phase offsets of
+the bins, a weight start offset of 0 to 11 cycles and an APB access every 10 to 30
+cycles. Terminal 5 folds into bank 1, and every broken pattern ends with a good burst.
+
+===============================================  =====  ============  ============
+Worst fill (bins)                                Alone  Throttle on   Throttle off
+===============================================  =====  ============  ============
+one burst                                        1      1             5
+two bursts back to back                          1      1             overflow
+six bin 0s of terminal 5, two cycles apart       2      7             6
+eight bin 0s of terminal 5, four cycles apart    1      2             7
+sixteen bursts of terminal 5 cut after bin 1     1      1             8
+64 one-bin bursts through all terminals          2      5             5
+64 one-bin bursts, terminal 5 every other one    2      overflow      overflow
+twelve bin 0s of terminal 5, three cycles apart  1      9             overflow
+===============================================  =====  ============  ============
+
+The FIFO is 8 deep and the output register holds one more bin, so the buffer holds up
+to DEPTH + 1 = 9 bins, and SKID_MAX reports a fill from 0 to 9. Whole bursts fill at
+most one of them with the throttle, and broken bursts at most two when the averager has
+its banks to itself. Without the throttle two bursts would overflow the buffer. Bursts
+that keep breaking at the peak rate into a bank that the weight pipeline is reading can
+overflow it even with the throttle, because every access granted to another requester
+leaves the averager a bin behind until the bursts stop. The bins lost break further
+bursts, which are counted in ERR_COUNT.
+
+The testbench's arbitration run puts all three requesters on one bank, prints
+``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth. It reads 1.
+Its malformed run ends with the broken patterns of the table, each with a good burst
+whose taps and averages are compared with the reference model. SKID_MAX reads 1 or 2
+after each of them.
 
 
 Clocks

@@ -12,7 +12,8 @@ averages.hex holds the four banks after the case, bank 0 first, with x in
 every half word that was never written.
 Cases: workload (48 bursts at 400), random, backpressure (sink stalled),
 queue_removal (sink stalled, a queued update removed), close_bursts (128
-apart), arbitration (pairs on bank 0), malformed, config and reset_repeat.
+apart), arbitration (pairs on bank 0), malformed, broken_bursts (bursts
+broken at up to the peak bin rate), config and reset_repeat.
 """
 
 import argparse
@@ -393,6 +394,56 @@ def case_malformed():
     return case
 
 
+def case_broken_bursts():
+    """Bursts broken at up to the peak bin rate, each pattern followed by a good burst.
+    Terminals 5 and 6 have their averages flags set first, so the folds of the
+    broken bursts chain into the averages that the good bursts read."""
+    rng = random.Random(6106)
+    case = Case("broken_bursts", contract=False, averages=True)
+    case.ctrl(0, model.make_ctrl(gain=26))
+    channels = {t: multipath_channel(rng, channel_level(rng)) for t in range(model.TERMINALS)}
+
+    def samples(terminal):
+        return received(rng, channels[terminal], 20)
+
+    case.burst(300, 5, samples(5))
+    case.burst(700, 6, samples(6))
+
+    # Six bin 0s of terminal 5, then terminal 6's burst at once
+    for n in range(6):
+        case.bin(1200 + 2 * n, 5, 0, samples(5)[0])
+    case.burst(1212, 6, samples(6))
+
+    # Eight bin 0s of terminal 5 at half the peak rate
+    for n in range(8):
+        case.bin(1800 + 4 * n, 5, 0, samples(5)[0])
+    case.burst(1832, 5, samples(5))
+
+    # Sixteen bursts of terminal 5 cut after bins 0 and 1
+    for n in range(16):
+        case.burst(2400 + 4 * n, 5, samples(5), indices=[0, 1])
+    case.burst(2464, 5, samples(5))
+
+    # One-bin bursts through all 32 terminals, twice
+    for n in range(64):
+        terminal = n % model.TERMINALS
+        case.bin(3000 + 2 * n, terminal, 0, samples(terminal)[0])
+    case.burst(3128, 6, samples(6))
+
+    # One-bin bursts with terminal 5 every other one. Each bin 0 of terminal 5 takes its word from a record that
+    # is written back too late for its bank read and refilled before its capture.
+    for n in range(64):
+        terminal = 5 if n % 2 == 0 else 8 + n // 2 % 8
+        case.bin(3600 + 2 * n, terminal, 0, samples(terminal)[0])
+    case.burst(3728, 5, samples(5))
+
+    # Bin 0s of terminal 5 three cycles apart, each taking the word of the one before from the difference stage
+    for n in range(12):
+        case.bin(4300 + 3 * n, 5, 0, samples(5)[0])
+    case.burst(4336, 5, samples(5))
+    return case
+
+
 def case_config():
     rng = random.Random(7007)
     case = Case("config")
@@ -472,7 +523,7 @@ def case_reset_repeat():
 
 
 CASES = [case_workload, case_random, case_backpressure, case_queue_removal, case_close_bursts,
-         case_arbitration, case_malformed, case_config, case_reset_repeat]
+         case_arbitration, case_malformed, case_broken_bursts, case_config, case_reset_repeat]
 
 
 def generate(root, window_taps=WINDOW_TAPS, quiet=False):

@@ -1,7 +1,8 @@
 // Channel averager. Bins are checked against the open burst, stripped of the preamble and paired into records of
 // one bank word. Each record is read from its bank, folded into the running average and written back, in order,
-// with at most four records in flight. The residual power of every bin is summed, and at the end of a complete
-// burst a short job reads the terminal's noise from STATE, updates it, writes it back and pushes the update.
+// with at most four records in flight. A record whose word an earlier record has not yet written back takes that
+// record's folded word in place of the bank's. The residual power of every bin is summed, and at the end of a
+// complete burst a short job reads the terminal's noise from STATE, updates it, writes it back and pushes the update.
 module pet_averager (
   input  logic             clk,
   input  logic             rst_n,
@@ -129,6 +130,10 @@ module pet_averager (
   logic [4:0]  bin_terminal;
   logic [5:0]  bin_index;
   logic        bin_matches;
+  logic        continuing;
+  logic        closing;
+  logic [1:0]  fill_index;
+  logic        fill_free;
   logic        opening;
   logic        folding;
   logic        aborting;
@@ -142,19 +147,27 @@ module pet_averager (
   assign bin_index = bin_user[5:0];
   assign even_bin = ~bin_index[0];
   assign bin_matches = (bin_terminal == terminal) & (bin_index == expected);
+  assign continuing = open & bin_matches;
+
+  // A breaking bin is taken in the cycle it breaks the burst. If the broken burst ends after an even bin, its
+  // record is closed in that cycle, and a bin 0 that opens the next burst fills the record after it.
+  assign closing = aborting & expected[0];
+  assign fill_index = fill_pointer + 2'(closing);
+  assign fill_free = closing ? (record_state[fill_pointer + 2'd1] == RECORD_FREE)
+                             : (record_state[fill_pointer] == RECORD_FREE);
 
   // An even bin needs a free record, and a burst only completes when the previous noise job is finished
-  assign fold_allowed = (~even_bin | (record_state[fill_pointer] == RECORD_FREE))
-                      & ((bin_index != 6'd63) | (job_state == JOB_IDLE));
+  assign fold_allowed = (~even_bin | fill_free) & ((bin_index != 6'd63) | (job_state == JOB_IDLE));
 
-  assign opening = bin_valid & ~open & (bin_index == 6'd0) & cfg_enable & fold_allowed;
-  assign folding = opening | (bin_valid & open & bin_matches & fold_allowed);
+  assign opening = bin_valid & ~continuing & (bin_index == 6'd0) & cfg_enable & fold_allowed;
+  assign folding = opening | (bin_valid & continuing & fold_allowed);
   assign aborting = bin_valid & open & ~bin_matches;
-  assign discarding = bin_valid & ~open & ((bin_index != 6'd0) | ~cfg_enable);
+  assign discarding = bin_valid & ~continuing & ((bin_index != 6'd0) | ~cfg_enable);
   assign bin_pop = folding | discarding;
 
-  assign fold_average = open ? burst_average : avg_flags[bin_terminal];
-  assign fold_shift = open ? burst_shift : cfg_avg_shift;
+  // Only an opening bin has index 0
+  assign fold_average = (bin_index == 6'd0) ? avg_flags[bin_terminal] : burst_average;
+  assign fold_shift = (bin_index == 6'd0) ? cfg_avg_shift : burst_shift;
 
   assign burst_open = open;
   assign burst_opened = opening;
@@ -185,45 +198,6 @@ module pet_averager (
   assign sum_i = term_ii + term_qq;
   assign sum_q = term_iq + term_qi;
   assign stripped = {saturate16(sum_i >>> 1), saturate16(sum_q >>> 1)};
-
-  // Record issue: writes go first, and a held request keeps its choice until granted
-  logic       write_ready;
-  logic       read_ready;
-  logic       read_alias;
-  logic       read_granted_last;
-  logic       locked;
-  logic       locked_write;
-  logic       issue_write;
-  logic       issue_read;
-  logic       issue_gnt;
-  logic [1:0] issue_pointer;
-
-  always_comb begin
-    read_alias = 1'b0;
-    for (int i = 0; i < RECORDS; i++) begin
-      if ((record_state[i] == RECORD_READING || record_state[i] == RECORD_WRITABLE)
-          && record[i].bank == record[read_pointer].bank && record[i].word == record[read_pointer].word) begin
-        read_alias = 1'b1;
-      end
-    end
-  end
-
-  // Reads are at least two cycles apart, so the squarers see the even bins and then the odd bins of a record
-  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE);
-  assign read_ready = (record_state[read_pointer] == RECORD_READY) & ~read_alias & ~read_granted_last;
-  assign issue_write = locked ? locked_write : write_ready;
-  assign issue_read = locked ? ~locked_write : (~write_ready & read_ready);
-  assign issue_pointer = issue_write ? write_pointer : read_pointer;
-  assign issue_gnt = |(bank_gnt & bank_req);
-
-  always_comb begin
-    bank_req = 4'b0000;
-    bank_req[record[issue_pointer].bank] = issue_write | issue_read;
-  end
-
-  assign bank_we = issue_write;
-  assign bank_addr = record[issue_pointer].word;
-  assign bank_wdata = record[write_pointer].data;
 
   // Fold pipeline: capture, difference, new word and squares, energy
   logic        capture_valid;
@@ -296,6 +270,64 @@ module pet_averager (
 
   assign energy_sum = ((energy_even && energy_first) ? 40'd0 : energy) + 40'(energy_term);
 
+  // Record issue: writes of writable records go first, and a held request keeps its choice until granted
+  logic       write_ready;
+  logic       write_through;
+  logic       read_ready;
+  logic       read_granted_last;
+  logic       locked;
+  logic       locked_write;
+  logic       issue_write;
+  logic       issue_read;
+  logic       issue_gnt;
+  logic [1:0] issue_pointer;
+
+  // Forwarding
+  logic            forward_hit;
+  logic [1:0]      forward_pick;
+  logic [1:0]      forward_valid;
+  logic [1:0][1:0] forward_source;
+  logic            forward_in_capture;
+  logic            forward_in_difference;
+  logic            capture_folded;
+  logic            capture_forwarded;
+
+  // The latest earlier record of the same word that is not yet written back, found at the read
+  always_comb begin
+    logic [1:0] index;
+    forward_hit = 1'b0;
+    forward_pick = 2'd0;
+    for (int distance = 3; distance >= 1; distance--) begin
+      index = read_pointer - 2'(distance);
+      if ((record_state[index] == RECORD_READING || record_state[index] == RECORD_WRITABLE)
+          && record[index].bank == record[read_pointer].bank && record[index].word == record[read_pointer].word) begin
+        forward_hit = 1'b1;
+        forward_pick = index;
+      end
+    end
+  end
+
+  // A record next in line is written straight from the difference stage, a cycle before it would be writable, in
+  // a cycle with no read to issue. Reads are at least two cycles apart, so the squarers see the even bins and then
+  // the odd bins of a record, and at the peak rate the writes fill the cycles between them.
+  assign write_through = difference_valid & (difference_pointer == write_pointer)
+                       & (record_state[write_pointer] == RECORD_READING);
+  assign read_ready = (record_state[read_pointer] == RECORD_READY) & ~read_granted_last;
+  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE) | (write_through & ~read_ready);
+  assign issue_write = locked ? locked_write : write_ready;
+  assign issue_read = locked ? ~locked_write : (~write_ready & read_ready);
+  assign issue_pointer = issue_write ? write_pointer : read_pointer;
+  assign issue_gnt = |(bank_gnt & bank_req);
+
+  always_comb begin
+    bank_req = 4'b0000;
+    bank_req[record[issue_pointer].bank] = issue_write | issue_read;
+  end
+
+  assign bank_we = issue_write;
+  assign bank_addr = record[issue_pointer].word;
+  assign bank_wdata = write_through ? folded_word : record[write_pointer].data;
+
   // Noise job
   logic [4:0]         job_terminal;
   logic               job_average;
@@ -345,6 +377,12 @@ module pet_averager (
       data_pointer <= 2'd0;
       write_pointer <= 2'd0;
       read_granted_last <= 1'b0;
+      forward_valid <= 2'b00;
+      forward_source <= '0;
+      forward_in_capture <= 1'b0;
+      forward_in_difference <= 1'b0;
+      capture_folded <= 1'b0;
+      capture_forwarded <= 1'b0;
       locked <= 1'b0;
       locked_write <= 1'b0;
       capture_valid <= 1'b0;
@@ -375,26 +413,12 @@ module pet_averager (
       end
 
       // A burst that ends after an even bin still writes that bin back
-      if (folding && even_bin) begin
-        record_state[fill_pointer] <= RECORD_FILLING;
-      end else if ((folding && !even_bin) || (aborting && expected[0])) begin
+      if (closing || (folding && !even_bin)) begin
         record_state[fill_pointer] <= RECORD_READY;
         fill_pointer <= fill_pointer + 2'd1;
       end
-
-      // Issue
-      read_granted_last <= issue_gnt & issue_read;
-      locked <= (issue_write | issue_read) & ~issue_gnt;
-      if (!locked) begin
-        locked_write <= issue_write;
-      end
-      if (issue_gnt && issue_write) begin
-        record_state[write_pointer] <= RECORD_FREE;
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (issue_gnt && issue_read) begin
-        record_state[read_pointer] <= RECORD_READING;
-        read_pointer <= read_pointer + 2'd1;
+      if (folding && even_bin) begin
+        record_state[fill_index] <= RECORD_FILLING;
       end
 
       // Pipeline valids
@@ -412,6 +436,29 @@ module pet_averager (
       product_odd <= operand_odd;
       energy_even <= product_even;
       energy_odd <= product_odd;
+
+      // Issue, after the pipeline so that a record written from the difference stage is freed
+      read_granted_last <= issue_gnt & issue_read;
+      locked <= (issue_write | issue_read) & ~issue_gnt;
+      if (!locked) begin
+        locked_write <= issue_write;
+      end
+      if (issue_gnt && issue_write) begin
+        record_state[write_pointer] <= RECORD_FREE;
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (issue_gnt && issue_read) begin
+        record_state[read_pointer] <= RECORD_READING;
+        read_pointer <= read_pointer + 2'd1;
+      end
+
+      // Forwards, a stage for each cycle of the read latency, with where the source stands in the fold pipeline
+      forward_valid <= {forward_valid[0], issue_gnt & issue_read & forward_hit};
+      forward_source <= {forward_source[0], forward_pick};
+      forward_in_capture <= (|bank_rvalid) & (data_pointer == forward_source[0]);
+      forward_in_difference <= capture_valid & (capture_pointer == forward_source[0]);
+      capture_folded <= forward_valid[1] & forward_in_capture;
+      capture_forwarded <= forward_valid[1] & ~forward_in_capture;
 
       // Noise job
       if (job_state != JOB_IDLE && burst_opened && burst_terminal == job_terminal) begin
@@ -484,7 +531,7 @@ module pet_averager (
   // record selected by a variable index.
   for (genvar index = 0; index < RECORDS; index++) begin : g_record
     always_ff @(posedge datapath_clk) begin
-      if (folding && even_bin && fill_pointer == index) begin
+      if (folding && even_bin && fill_index == index) begin
         record[index].data[31:0] <= stripped;
         record[index].bank <= bin_terminal[1:0];
         record[index].word <= {bin_terminal[4:2], bin_index[5:1]};
@@ -515,10 +562,19 @@ module pet_averager (
       burst_noise_init <= cfg_noise_init;
     end
 
-    // Capture of the read word
+    // Capture of the read word. A forwarded word is loaded a cycle early, when the capture stage is free, from the
+    // difference stage or from its record. A source that is only one read ahead reaches the difference stage in
+    // the capture cycle itself.
+    if (forward_valid[1] && !forward_in_capture) begin
+      capture_average <= forward_in_difference ? folded_word : record[forward_source[1]].data;
+    end
     if (|bank_rvalid) begin
       capture_pointer <= data_pointer;
-      capture_average <= read_word;
+      if (capture_folded) begin
+        capture_average <= folded_word;
+      end else if (!capture_forwarded) begin
+        capture_average <= read_word;
+      end
       capture_h <= record[data_pointer].data;
       capture_tag <= record[data_pointer].tag;
     end

@@ -1450,6 +1450,51 @@ module pet_trainer_tb;
     check_case(2);
   endtask
 
+  task automatic test_malformed();
+    run_plain_case("malformed", 1'b0, 1'b0);
+    test_broken_bursts();
+  endtask
+
+  // Case broken_bursts: two good bursts, then patterns of bursts broken at up to the peak bin rate, each followed
+  // by a good burst. SKID_MAX is read and restarted after each good burst's bin 63, so that each pattern shows its
+  // own fill.
+  // Bursts broken by each pattern of model/gen_vectors.py's case, its good burst's bin 0 included
+  localparam int BROKEN_BURSTS [6] = '{6, 8, 16, 64, 64, 12};
+
+  task automatic test_broken_bursts();
+    logic [31:0] value;
+    int errors;
+    int last_bins [$];
+    power_on_reset();
+    open_case("broken_bursts");
+    for (int index = 0; index < stim_count; index++)
+      if (stim_mem[index][63:60] == 4'd0 && stim_mem[index][37:32] == 6'd63)
+        last_bins.push_back(index);
+    sink_mode = SINK_READY;
+    if (last_bins.size() != 8)
+      fail($sformatf("case broken_bursts: %0d good bursts, 8 expected", last_bins.size()));
+    begin_case(100);
+    errors = 0;
+    for (int pattern = 2; pattern < last_bins.size(); pattern++) begin
+      wait (stim_played > last_bins[pattern]);
+      repeat (20) @(negedge clk);
+      reg_read(REG_SKID_MAX, value);
+      $display("Case broken_bursts: pattern %0d, SKID_MAX %0d", pattern - 1, value);
+      if (value > BACKLOG_LIMIT)
+        fail($sformatf("case broken_bursts: SKID_MAX %0d after pattern %0d, over the worst backlog %0d", value,
+                       pattern - 1, BACKLOG_LIMIT));
+      reg_read(REG_ERR_COUNT, value);
+      $display("Case broken_bursts: pattern %0d, ERR_COUNT %0d", pattern - 1, value);
+      errors += BROKEN_BURSTS[pattern - 2];
+      if (value != errors)
+        fail($sformatf("case broken_bursts: ERR_COUNT %0d after pattern %0d, %0d expected", value, pattern - 1,
+                       errors));
+      reg_write(REG_SKID_MAX, 32'd0);
+    end
+    wait_case_end();
+    check_case(2);
+  endtask
+
   task automatic test_arbitration();
     logic [31:0] value;
     int bank;
@@ -2476,9 +2521,10 @@ module pet_trainer_tb;
     // Watchdogs at about three times each run's length
     case (test_name)
       "workload", "apb":                          watchdog_cycles = 150000;
-      "random", "close_bursts", "arbitration":    watchdog_cycles = 100000;
+      "random", "close_bursts", "arbitration",
+      "malformed":                                watchdog_cycles = 100000;
       "reset_transfer":                           watchdog_cycles = 70000;
-      "backpressure", "malformed":                watchdog_cycles = 50000;
+      "backpressure":                             watchdog_cycles = 50000;
       default:                                    watchdog_cycles = 40000;
     endcase
 
@@ -2527,7 +2573,7 @@ module pet_trainer_tb;
 
   initial begin
     wait (selected == 5);
-    run_plain_case("malformed", 1'b0, 1'b0);
+    test_malformed();
     test_done = 1'b1;
   end
 
