@@ -150,16 +150,19 @@ module pet_averager (
   assign continuing = open & bin_matches;
 
   // A breaking bin is taken in the cycle it breaks the burst. If the broken burst ends after an even bin, its
-  // record is closed in that cycle, and a bin 0 that opens the next burst fills the record after it.
+  // record is closed in that cycle, and a bin 0 that opens the next burst fills the record after it. An open
+  // burst expects bins 1 to 63, so a bin 0 never continues one, and whether it opens a burst is decided without
+  // the terminal compare, which keeps that compare off the path into the sequencer's queue.
   assign closing = aborting & expected[0];
-  assign fill_index = fill_pointer + 2'(closing);
-  assign fill_free = closing ? (record_state[fill_pointer + 2'd1] == RECORD_FREE)
-                             : (record_state[fill_pointer] == RECORD_FREE);
+  assign fill_index = fill_pointer + 2'(open & expected[0]);
+  assign fill_free = (open & expected[0]) ? (record_state[fill_pointer + 2'd1] == RECORD_FREE)
+                                          : (record_state[fill_pointer] == RECORD_FREE);
 
-  // An even bin needs a free record, and a burst only completes when the previous noise job is finished
-  assign fold_allowed = (~even_bin | fill_free) & ((bin_index != 6'd63) | (job_state == JOB_IDLE));
+  // A continuing even bin needs a free record, and a burst only completes when the previous noise job is finished
+  assign fold_allowed = (~even_bin | (record_state[fill_pointer] == RECORD_FREE))
+                      & ((bin_index != 6'd63) | (job_state == JOB_IDLE));
 
-  assign opening = bin_valid & ~continuing & (bin_index == 6'd0) & cfg_enable & fold_allowed;
+  assign opening = bin_valid & (bin_index == 6'd0) & cfg_enable & fill_free;
   assign folding = opening | (bin_valid & continuing & fold_allowed);
   assign aborting = bin_valid & open & ~bin_matches;
   assign discarding = bin_valid & ~continuing & ((bin_index != 6'd0) | ~cfg_enable);
@@ -683,5 +686,8 @@ module pet_averager (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !((|bank_req) && !issue_gnt) || (wait_cycles < 2'd2));
+
+  // An open burst expects bins 1 to 63, which the opening and record selection above rely on
+  assert property (@(posedge clk) disable iff (!rst_n) !open || (expected != 6'd0));
 
 endmodule

@@ -232,11 +232,17 @@ module pet_sequencer (
 
   // A clearing write keeps the counter events of its own cycle
   logic [1:0] drop_events;
+  logic [3:0][16:0] drop_sums;
   logic [16:0] drop_sum;
   logic [16:0] err_sum;
 
+  // A burst's bin 0 decides the removals late in the cycle, so the four possible sums are formed ahead of the
+  // drop events, which only select one
   assign drop_events = 2'(removed[0]) + 2'(removed[1]) + 2'(push_dropped) + 2'(update_valid & update_superseded);
-  assign drop_sum = (drop_clear ? 17'd0 : {1'b0, drop_count}) + 17'(drop_events);
+  for (genvar step = 0; step < 4; step++) begin : g_drop_sum
+    assign drop_sums[step] = (drop_clear ? 17'd0 : {1'b0, drop_count}) + 17'(step);
+  end
+  assign drop_sum = drop_sums[drop_events];
   assign err_sum = (err_clear ? 17'd0 : {1'b0, err_count}) + 17'(burst_error);
 
   always_ff @(posedge clk or negedge rst_n) begin
