@@ -863,3 +863,43 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 (862 rules), LVS pass
      - 48.83 mW, IR 2.24%, EM worst 0.517; clock-pin slew 87 ps
      - `Run W5 <w5_whole_run.rst>`_
+   * - SZ1
+     - release RTL, flow of ``e977582``: ``signoff run --only size`` on its synthesized netlist, with the locked planned size of 32,000 cells
+     - size check: 62,252 cells, buffers and ties aside, against the bar of 48,000 (FAIL; pending)
+     - +1.934 (synthesis)
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 66,605 cells
+     - this table
+   * - RCP1
+     - release RTL, flow of ``0dbea2c`` (each corner's layer RC times sign-off's factor), placement at 4 threads
+     - placement: +0.542 with the scaled RC, +0.748 with the nominal RC on the same database; typical +1.887 both, fast +2.427 against +2.399; overflow 0
+     - +0.542
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - this table
+   * - FN1
+     - ``74536d7`` (averager and APB bridge repairs): ``signoff run --only lock,design,bench,coverage,mutants -j 6``
+     - bench 16 of 16 (latency 545, interval 400, skid 1), lines 99.3%, branches 98.2%, mutants 28 of 30 and 19 of 20 (survivors 22, 24, 110)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Surviving mutants <../doc/mutants.rst>`_
+   * - SZ2
+     - ``74536d7``: synthesis and ``signoff run --only size``
+     - synthesis +1.717 (margin 1.428); size check: 63,128 cells, buffers and ties aside, against 48,000 (open, pending)
+     - +1.717
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 67,657 cells
+     - this table

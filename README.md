@@ -63,7 +63,7 @@ and the RC correlation is run RC2 on the same layout.
 | Port-register skew, slow | 0.5 ns | 0.382 ns (F5t 0.606 ns) | RL2 |
 | Clock latency and skew (the command's figures) | report | 2.99 ns, skew 1.61 ns | RL2 |
 | Antenna nets | none | 0 | RL2 |
-| Cells at synthesis, buffers and ties aside | about 32,000 (requirements), bar 48,000 | 62,252, **miss** (`signoff/pending`) | SZ1 (size) |
+| Cells at synthesis, buffers and ties aside | about 32,000 (requirements), bar 48,000 | 62,252, **miss** (`signoff/pending`; 63,128 on `main`, SZ2) | SZ1 (size) |
 | Starting utilization | 56% | 55.9% | P8 (floorplan) |
 | Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | RL2 |
 | Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,163 placed cells | RL2 |
@@ -100,12 +100,33 @@ flow for the next block, and `flow/lists/` holds the generated platform lists (`
 ## Status of main after release 1.0
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
-or a failing test. One change has been made since, in `757d3af`: the blend's subtraction moved one stage
-earlier in `pet_compound` (no added cycle), because the blend made the worst path of F4's sign-off timing
-report (-0.993 ns, about 45 cell levels). The bench (latency 545, interval 400 cycles), coverage and the same
-50 mutants with the same results were rerun on it (`doc/mutants.rst`).
+or a failing test. In `757d3af` the blend's subtraction moved one stage earlier in `pet_compound` (no added
+cycle), because the blend made the worst path of F4's sign-off timing report (-0.993 ns, about 45 cell
+levels); release 1.0 has that RTL. Since the release, two repairs have been made, each for a failing case:
 
-Since the release, `main` has changed the flow in five places. Runs W4 and W5 are whole runs of the flow as it stands, W5 of `main`'s head:
+- The averager lost bins when a terminal's bursts broke early: a read waited while an earlier record of its
+  bank word was in flight, a breaking bin held the skid buffer's head a second cycle, and one-bin records
+  turned over too slowly, so six bin 0s of one terminal two cycles apart filled the skid buffer to 10. A
+  record now takes the folded word of an earlier record of its word still in flight, a breaking bin is
+  taken in the cycle it breaks the burst, and the record next in line is written from the difference stage
+  when no read is due (merge `6e5911a`). The malformed run ends with the model-generated case
+  `broken_bursts`, which tripped the skid buffer's assertion before the repair and reads SKID_MAX 1 or 2
+  after each pattern now, with every update's taps and the averages equal to the model's.
+- The APB bridge took the fall of `rst_n` as data in many `apb_pclk` flip-flops in one cycle, so a fall just
+  before an edge could complete a write on APB that the core performed again after the reset. `rst_n` now
+  reaches `apb_pclk` through one two-flop synchronizer whose output alone the bridge's decisions use, and
+  the reset waiver for `rst_n` covers only the reset synchronizers (merge `a703456`). The crossing check
+  with the narrowed waiver and a phase sweep of `rst_n`'s fall in the reset_transfer run failed before it.
+
+The averager's repair put the terminal compare in front of `burst_opened`, and synthesis then missed its
+margin (1.264 ns against 1.428 ns, into `u_sequencer/drop_count`). In `74536d7` a bin 0 opens a burst
+without that compare, since an open burst expects bins 1 to 63, and DROP_COUNT's four possible sums are
+formed ahead of its events: synthesis reads +1.717 ns. On `74536d7` the bench passed 16 of 16 (latency
+545, interval 400 cycles), coverage read 99.3% of lines and 98.2% of branches, and the mutant check caught
+28 of 30 and 19 of 20 (run FN1, `doc/mutants.rst`).
+
+Since the release, `main` has changed the flow in six places. Runs W4 and W5 are whole runs of the flow with
+the first five, on the release RTL:
 
 - The global route repair puts a buffer next to each driver still over its slew limit on the incremental
   route's detours (`1fe6824`, trial G6b; run W2, `runs/w2_release_run.rst`). The row `electrical_grt` is removed.
@@ -124,15 +145,24 @@ Since the release, `main` has changed the flow in five places. Runs W4 and W5 ar
   check: a dlygate4sd1_1 that the legalizer had put 51 um from its register, in full rows at the top of
   the channel between PRIOR and STATE, gave 490.82 ps at the register's clock pin at typical. Trial SK7, the changed ECO on the same route,
   made the layout that W4 made.
+- Each corner's layer RC is the fitted capacitance times sign-off's factor for that corner (1.12 at slow,
+  0.88 at fast) with the fitted resistance, so the stage margins are judged on the slow corner's RC as
+  sign-off extracts it, and the RC correlation judges both of its targets against that extraction of the
+  route stage's database, whose netlist is the global route's (`0dbea2c`). Before, the stages and the
+  correlation used the nominal extraction, and the correlation's WNS target was judged on the final
+  database after the ECO. On a placement of the release netlist (trial RCP1, 4 threads) the slow corner
+  read +0.542 ns with the scaled RC and +0.748 ns with the nominal one.
 
-**Run W5** is `make signoff` of `main`'s head, from a clean clone of `3ba04dd` with an empty build at 8
+**Run W5** is `make signoff` of `3ba04dd`, then `main`'s head, from a clean clone with an empty build at 8
 threads and the checkout untouched, 269 minutes (`runs/w5_whole_run.rst`). It reproduced run W4 stage by
 stage: its placed, stitched, tree and routed databases have W4's MD5s, the DEF and route guides of its global
 route equal W4's, and its final DEF and netlist are W4's. Its sign-off W5s gave **SIGNOFF PASS** (30 passed)
 with every figure equal to W4s's, and its own checks passed 9 of 10 (the RC correlation's Metal2 target missed,
 as in W1, W3 and W4). The views that it built equal the committed ones, its record equals `runs/signoff.csv`,
-and its layout picture is byte for byte `runs/w4_layout.png`. The commits after `3ba04dd` change documents and
-records only.
+and its layout picture is byte for byte `runs/w4_layout.png`. W5's layout is of the release RTL and the flow
+before the RC change, so its figures below are not those of `main`'s head. Run W6, `make signoff` of
+`74536d7` from a clean clone with an empty build at 8 threads, lays out the repaired RTL with the RC change;
+until it is recorded, `main`'s head has no layout of its own.
 
 Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
 `c1ccbda` whose checkout was fast-forwarded to `10d1dee` during its route stage, before the ECO's content
@@ -154,21 +184,27 @@ sign-off, W5 and W4 for the own checks, the same figures) beside W3's and releas
 | Power, typical, bench workload | report | 48.83 mW (clock 27.83 mW) | 48.78 mW (clock 27.75 mW) | 48.82 mW (27.80 mW) |
 | Placed cells, utilization | report | 85,109, 63.5% | 85,162, 63.6% | 85,163, 63.6% |
 | Stage margins: synthesis, place, scan, tree, global route | 1.428 / 0.714 / 0.714 / 0.428 / 0.214 ns | +1.934 / +0.407 / +0.356 / +0.288 / +0.136 ns | +1.934 / +0.407 / +0.356 / -0.097 / -0.583 ns | the same as W3 |
-| RC correlation: Metal2; global-route WNS against extracted | 5%; 0.2 ns | +41.4%; +0.136 against +0.293 ns | +41.6%; -0.583 against +0.195 ns | +42.0%; -0.583 against +0.196 ns |
+| RC correlation against the nominal extraction of the final layout: Metal2; global-route WNS against extracted | 5%; 0.2 ns | +41.4%; +0.136 against +0.293 ns | +41.6%; -0.583 against +0.195 ns | +42.0%; -0.583 against +0.196 ns |
 
 The tree and global route stages now miss their margins by 0.140 and 0.078 ns, where W3 missed them by
 0.525 and 0.797 ns: the tree stage is bound by hold slack at `u_averager/burst_noise_init`, whose clock the
 pass after hold repair may move only by twice its hold slack above the hold margin, and the global route by
-the IFFT's twiddle products (`u_ifft/difference_i[3]` into `partial_ic_low[8]`). The global route's estimate
-now reads 0.156 ns below the extracted final layout, which meets the 0.2 ns target (W3: 0.778 ns); its Metal2
-wire capacitance stays 41.4% over the extraction, from the estimator's pin connections (three attempts at the
-router: G2, RC3, RC4, `runs/rc_correlation.rst`). Useful skew widens the register clock spread that sign-off
+the IFFT's twiddle products (`u_ifft/difference_i[3]` into `partial_ic_low[8]`). These stage figures rest on
+the nominal fit, which reads about 0.2 ns more slack at slow than sign-off's extraction. The correlation
+figures of W3 to W5 are against the nominal extraction of the final layout, after the ECO, and there the
+global route's estimate read 0.156 ns below the extraction (W3: 0.778 ns). Against the slow corner as sign-off
+extracts it, on W4's routed database before the ECO (the global route's netlist), the ECO's own extraction
+read -0.212 ns against the global route's +0.136 ns, 0.348 ns apart, which misses the 0.2 ns target. The
+Metal2 wire capacitance stays 41.4% over the extraction, from the estimator's pin connections (three attempts
+at the router: G2, RC3, RC4, `runs/rc_correlation.rst`). Useful skew widens the register clock spread that sign-off
 reports as the command's skew (1.98 ns; W3s 1.60 ns), which is a reported figure with no limit, while port
 skew and clock-pin slew stay within theirs.
 
 What is open on `main` (every row in `signoff/pending`): the placement, tree and global route margins, and the
-RC correlation's Metal2 target, each with at least three attempts and its best figure. The design is not
-signed off as a whole while they stand; the sign-off command gives SIGNOFF PASS on `main`'s layout (W5s).
+RC correlation's Metal2 target, each with at least three attempts and its best figure from W5, whose stages
+used the nominal fit; the planned size, 63,128 cells at synthesis against the bar of 48,000 that the
+requirements' 32,000 give (run SZ2); and a layout of `main`'s head (run W6). The design is not signed off as
+a whole while they stand; the sign-off command gave SIGNOFF PASS on W5's layout of the release RTL (W5s).
 
 - Seen and left: the skew cells and clock-pin buffers of the ECO stand 20 to 78 um from their registers in the
   compounding engine, whose rows at the top of the channel between PRIOR and STATE have no free site near
