@@ -97,12 +97,9 @@ module pet_averager (
     return value[15:0];
   endfunction
 
-  function automatic logic [15:0] fold(input logic [15:0] average, input logic [16:0] difference,
-                                       input logic [2:0] shift);
-    logic signed [16:0] step;
+  function automatic logic [15:0] fold(input logic [15:0] average, input logic [16:0] step);
     logic signed [16:0] sum;
-    step = $signed(difference) >>> shift;
-    sum = $signed({average[15], average}) + step;
+    sum = $signed({average[15], average}) + $signed(step);
     return sum[15:0];
   endfunction
 
@@ -217,6 +214,8 @@ module pet_averager (
   tag_t        difference_tag;
   logic [3:0][16:0] difference;
   logic [3:0][16:0] difference_next;
+  logic [3:0][16:0] step;
+  logic [3:0][16:0] step_next;
 
   logic        operand_even;
   logic        operand_odd;
@@ -252,6 +251,14 @@ module pet_averager (
     end
   end
 
+  // The fold's shift is taken in the capture stage, so that a record written from the difference stage has only
+  // the add between its registers and the bank
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      step_next[index] = 17'($signed(difference_next[index]) >>> capture_tag.shift);
+    end
+  end
+
   // Difference index: 0 even I, 1 even Q, 2 odd I, 3 odd Q
   always_comb begin
     logic [1:0] folded;
@@ -265,7 +272,7 @@ module pet_averager (
           folded_word[32 * half + 16 * (1 - part) +: 16] = difference_h[32 * half + 16 * (1 - part) +: 16];
         end else begin
           folded_word[32 * half + 16 * (1 - part) +: 16] = fold(difference_average[32 * half + 16 * (1 - part) +: 16],
-                                                                difference[2 * half + part], difference_tag.shift);
+                                                                step[2 * half + part]);
         end
       end
     end
@@ -589,6 +596,7 @@ module pet_averager (
       difference_h <= capture_h;
       difference_tag <= capture_tag;
       difference <= difference_next;
+      step <= step_next;
     end
 
     // Squares, the even bin first and the odd bin a cycle later
