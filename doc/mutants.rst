@@ -7,33 +7,28 @@ control logic, and runs the bench on each. A mutant is caught when a bench run f
 hangs. The bars are 26 of 30 and 14 of 20. Every mutant that the bench lets through is
 answered here, either by a test that catches it or by a proof that it changes no output.
 Mutants are named by their number in ``mutants/mutants.csv`` of the sign-off run, and
-the draw depends only on the text of each expression, so the numbers hold while the
+the draw depends on the text of each expression, so the numbers seldom move while the
 expressions that they mutate are unchanged.
 
 Results
 =======
 
-The figures of this bench come from ``signoff run signoff/pet_trainer.toml --only
-lock,design,bench,coverage,mutants -j 4`` on commit ``cea3205`` with the bench of this
-record (RTL unchanged since ``2be8789``). The previous bench's column is carried over
-from the last version of this record, made with the same command on the RTL of
-``2be8789``. Coverage is unchanged by the new check.
+The figures come from ``signoff run signoff/pet_trainer.toml --only
+lock,design,bench,coverage,mutants -j 6`` on the RTL of commit ``74536d7``, main's head,
+which holds the averager's repair, the APB bridge's synchronizer and the sequencer's
+DROP_COUNT sums. The first column is the bench of that commit, and the second the bench
+of this record, which adds the counter-clear sweeps to the backpressure run. Both draw
+the same mutants.
 
-Commit ``757d3af`` moved the blend's subtraction one stage earlier in ``pet_compound``
-(the blend made the worst path of run F4). The same command without ``-j 4`` on that
-commit drew the same mutants and gave the same figures: 29 of 30 and 19 of 20 caught,
-survivors 21 and 109 as below, lines 99.3% and branches 98.2%, latency 545 and interval
-400 cycles. The proofs below concern ``pet_weight`` and ``pet_averager``, which that
-change left alone.
-
-=========================  ===================  ==================
-Figure                     Previous bench       This bench
-=========================  ===================  ==================
-Mutants, all modules       28 of 30             29 of 30
-Mutants, control logic     19 of 20             19 of 20
-Lines / branches covered   99.3% / 98.2%        99.3% / 98.2%
-Bench runs                 12 of 12 pass        12 of 12 pass
-=========================  ===================  ==================
+=========================  =========================  ==================
+Figure                     Without the clear sweeps   This bench
+=========================  =========================  ==================
+Mutants, all modules       28 of 30                   29 of 30
+Mutants, control logic     19 of 20                   19 of 20
+Survivors                  22, 24 and 110             22 and 110
+Lines / branches covered   99.3% / 98.2%              99.5% / 98.4%
+Bench runs                 12 of 12 pass              12 of 12 pass
+=========================  =========================  ==================
 
 Answers
 =======
@@ -46,28 +41,31 @@ Answers
      - Change
      - Answer
      - Status
-   * - 18
+   * - 19
      - ``u_averager.last_written`` sees the inverted ``tag.last``, so the noise job
        counts any record write as the last one
      - The random run ends with a burst whose bin 63 comes 10 cycles late, the input
        contract's whole gap allowance, after the same burst on time for another
        terminal. The last record is then the only write in flight, and the mutant's
-       noise job waits for ever. The two updates must carry the same taps.
-     - caught by ``+test=random``
+       noise job waits for ever. The two updates must carry the same taps. In the
+       backpressure run the mutant's superseded push comes early and misses the bin 0
+       of the two-event clear sweep.
+     - caught by ``+test=random`` and ``+test=backpressure``
    * - 105
      - ``job_summed`` is not cleared when a noise job starts, so a later job leaves
        its wait state 2 cycles early
      - The values stay right, but every update after the first completes 2 cycles
        sooner. The step table of the specification (section Latency and throughput) is
        exact, so the runs that report the latency now fail unless the worst latency is
-       545 cycles.
-     - caught by ``+test=workload``, ``+test=random`` and ``+test=config``
-   * - 109
+       545 cycles. The backpressure run fails as for 19.
+     - caught by ``+test=workload``, ``+test=random``, ``+test=config`` and
+       ``+test=backpressure``
+   * - 110
      - ``u_weight.write_word`` is not cleared at a weight start
      - Proof that the clear never changes the counter: at every start the counter is
        already where its own step would leave it (below).
      - equivalent, ``weight_start`` proof passes
-   * - 21
+   * - 22
      - ``u_averager.product_odd`` loses its reset
      - Proof that the lost reset shows only while the core reset is asserted, and that
        what it can change there is reloaded before use (below).
@@ -82,8 +80,15 @@ Answers
        interface specification, section Read wait at an averaging bank). With the
        mutant, 5 of its 139 reads take six and the run fails.
      - caught by ``+test=arbitration``
+   * - 24
+     - In the DROP_COUNT sum for one drop event, a clearing write leaves 4 in place of
+       0, so a clear that meets one drop event in its own cycle leaves 5
+     - The backpressure run moves a bin 0 that removes a queued update across a
+       clearing write of DROP_COUNT, one ``clk`` cycle per trial, and every trial must
+       read 0 or 1 (below). The trial that meets the clear reads 5 with the mutant.
+     - caught by ``+test=backpressure``
 
-Mutants 21 and 109 remain survivors in the command's count, since it counts only what a
+Mutants 22 and 110 remain survivors in the command's count, since it counts only what a
 bench run catches.
 
 Read wait at the bank
@@ -116,6 +121,42 @@ completed before its bin 63 finds IFFT_X free, and must complete within 545 + 32
 cycles. It takes 568. A bank port whose pointer moves to the averager while the weight
 pipeline is throttled, as in review finding C4, makes it 594 and the run fails. That
 pointer change is not one of the drawn mutants.
+
+Counter clears
+--------------
+
+The interface specification (section Requests that meet) clears a counter in the
+``clk`` cycle in which the core performs the write and counts the events of that cycle
+after the clear. The bench cannot choose that cycle, so the backpressure run ends with
+three sweeps of seven trials each. A trial starts a clearing write, puts the events at
+the pins at an offset of -3 to +3 cycles from the first ``clk`` edge that samples the
+write's request, and reads the counter back. Because the bench knows both clock phases,
+each offset moves the events by exactly one cycle against the clear. Trials whose events
+come before the clear must read 0 and the others the events, so the first trial that
+reads the events is the one that met the clear.
+
+=========  ================================================================  ========
+Counter    Events in one cycle                                               Met at
+=========  ================================================================  ========
+DROP       a bin 0 removes its terminal's queued update                      0
+DROP       the same, with another terminal's superseded update pushed        0
+ERR        a bin 0 breaks an open burst                                      0
+=========  ================================================================  ========
+
+The sink is stalled throughout, so two updates sit in the pipeline and the queue keeps
+one. The three sweeps must meet at the same offset, since their bins and writes take the
+same paths, and a counter that lost the events of its clear's cycle would meet one trial
+later. With mutant 24 the run reports::
+
+    ERROR at 169726.00 ns: clear of DROP_COUNT with 1 event: 5 at offset 0, expected 0 or 1
+
+One cycle holds at most two drop events. Each bin 0 removes or supersedes every
+earlier update of its terminal that is still waiting, so it can meet only one queued
+update of its terminal, and the only other event that can join it is the superseded
+push of another terminal. The DROP_COUNT sum for three events is therefore never
+selected. In copies of the RTL, the sum for two events mutated like 24 read 6 at offset
+0 in the second sweep, and an ERR_COUNT that dropped the event of its clear's cycle met
+at offset 1 against 0 for the others. Both runs failed.
 
 Proofs
 ======
@@ -153,10 +194,10 @@ both clocks modelled (``multiclock on``). Each proof starts from a reset.
        ``energy_even`` or ``energy_odd`` reads them. The cover reaches a reset with
        ``product_odd`` high followed by a completed energy sum.
 
-Two steps of the argument are read from the RTL rather than proved. The mutation of 109
+Two steps of the argument are read from the RTL rather than proved. The mutation of 110
 changes only the next value of ``write_word`` in a start cycle, and the square and energy
 stages are the only registers of the averager's datapath assigned without a condition.
 The averager's ``busy`` reaches only the sequencer's STATUS bit, which nothing samples
 while the core is in reset. Both mutants were read from the mutated netlist of the
-sign-off run: 21 holds the flip-flop's reset pin inactive, and 109 removes the start
+sign-off run: 22 holds the flip-flop's reset pin inactive, and 110 removes the start
 term from the select of the counter's clear.

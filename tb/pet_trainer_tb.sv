@@ -1411,6 +1411,7 @@ module pet_trainer_tb;
       fail("case backpressure: no update completed after a dropped one");
 
     test_queue_removal();
+    test_counter_clears();
   endtask
 
   // Case queue_removal with the sink stalled until the stimulus is over. The last bin 0 meets its
@@ -1439,6 +1440,124 @@ module pet_trainer_tb;
     sink_mode = SINK_READY;
     wait_case_end();
     check_case(1);
+  endtask
+
+  // Clearing writes against the counters' own events. The core performs a write in a clk cycle that the bench
+  // cannot choose, so each sweep moves the events one cycle per trial across the cycle of the clear. Trials whose
+  // events come before the clear must read 0 and the rest the events, so the first trial that reads them met the
+  // clear in its own cycle. The sink stays stalled, with two updates in the pipeline and, for the DROP_COUNT
+  // sweeps, one update of QUEUED_TERMINAL in the queue. One cycle holds at most two drop events, a removal and the
+  // superseded push of another terminal, because each bin 0 removes or supersedes every earlier update of its
+  // terminal that is still waiting.
+  // The write starts CLEAR_LEAD apb_pclk cycles on, which leaves room for bins ahead of its request and lets the
+  // acknowledge of the access before it fall.
+  localparam int CLEAR_LEAD      = 12;
+  localparam int CLEAR_OFFSET    = 3;
+  localparam int QUEUED_TERMINAL = 3;
+  localparam int JOB_TERMINAL    = 2;
+  localparam int BROKEN_TERMINAL = 9;
+  // Cycles from bin 63 at the pins to the noise job's push, for a terminal whose averages flag is set while
+  // nothing else uses STATE
+  localparam int JOB_PUSH_CYCLES = 20;
+
+  // A clearing write of addr, and bin 0 of terminal at the pins offset cycles after the clk edge that first samples
+  // the write's request. With superseded set, JOB_TERMINAL's open burst ends JOB_PUSH_CYCLES ahead of that bin 0
+  // and a new burst of it opens right after, so that its noise job pushes a superseded update in the cycle of bin 0.
+  task automatic clear_trial(input logic [11:0] addr, input int terminal, input int offset, input bit superseded,
+                             output logic [31:0] value);
+    realtime request_edge;
+    int cycles;
+    apb_acquire();
+    @(negedge apb_pclk);
+    request_edge = $realtime + (CLEAR_LEAD + 0.5) * APB_PERIOD_NS;
+    fork
+      begin
+        repeat (CLEAR_LEAD) @(negedge apb_pclk);
+        apb_post(KIND_TRANSFER, 1'b1, addr, '0, 4'hF, CHECK_OK, '0, "clearing write: ", APB_WAIT_LIMIT, 1'b1);
+      end
+      begin
+        // No edge of clk meets one of apb_pclk, so the request is first sampled at the next clk edge after its own
+        @(negedge clk);
+        cycles = int'($floor((request_edge - $realtime) / clk_period_ns + 0.5)) + offset;
+        if (superseded) begin
+          repeat (cycles - JOB_PUSH_CYCLES) @(negedge clk);
+          drive_bin(JOB_TERMINAL, 63, burst_sample(63));
+          @(negedge clk);
+          drive_idle_bin();
+          repeat (3) @(negedge clk);
+          drive_bin(JOB_TERMINAL, 0, burst_sample(0));
+          @(negedge clk);
+          drive_idle_bin();
+          repeat (JOB_PUSH_CYCLES - 5) @(negedge clk);
+        end else begin
+          repeat (cycles) @(negedge clk);
+        end
+        drive_bin(terminal, 0, burst_sample(0));
+        @(negedge clk);
+        drive_idle_bin();
+      end
+    join
+    apb_release();
+    reg_read(addr, value);
+  endtask
+
+  task automatic sweep_clear(input logic [11:0] addr, input int terminal, input int events, input bit superseded,
+                             output int met);
+    logic [31:0] value;
+    string label;
+    label = $sformatf("clear of %s with %0d events", reg_name(addr), events);
+    if (events == 1)
+      label = $sformatf("clear of %s with 1 event", reg_name(addr));
+    met = CLEAR_OFFSET + 1;
+    for (int offset = -CLEAR_OFFSET; offset <= CLEAR_OFFSET; offset++) begin
+      if (addr == REG_DROP_COUNT) begin
+        repeat (JOB_PUSH_CYCLES) @(negedge clk);
+        reg_check(REG_STATUS, 32'h0000_0007, $sformatf("%s, offset %0d", label, offset));
+        if (superseded)
+          send_bins(JOB_TERMINAL, 0, 62);
+      end
+      clear_trial(addr, terminal, offset, superseded, value);
+      if (value != 0 && value != events)
+        fail($sformatf("%s: %0d at offset %0d, expected 0 or %0d", label, value, offset, events));
+      else if (value == 0 && offset > met)
+        fail($sformatf("%s: 0 at offset %0d, after %0d at offset %0d", label, offset, events, met));
+      else if (value == events && offset < met)
+        met = offset;
+      if (addr == REG_DROP_COUNT)
+        send_bins(QUEUED_TERMINAL, 1, 63);
+    end
+    if (met <= -CLEAR_OFFSET || met > CLEAR_OFFSET)
+      fail($sformatf("%s: no trial met the clear in its own cycle", label));
+    else
+      $display("Counter clears: %s, the trial at offset %0d met the clear in its own cycle", label, met);
+  endtask
+
+  task automatic test_counter_clears();
+    logic [31:0] status;
+    int met [3];
+    power_on_reset();
+    sink_mode = SINK_STALLED;
+
+    // First update into the compounding engine, second holding the IFFT buffers, one queued
+    send_bins(1, 0, 63);
+    repeat (100) @(negedge clk);
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (status[1]);
+    send_bins(JOB_TERMINAL, 0, 63);
+    send_bins(QUEUED_TERMINAL, 0, 63);
+
+    // A removal, then a removal with a superseded push, then a breaking bin
+    sweep_clear(REG_DROP_COUNT, QUEUED_TERMINAL, 1, 1'b0, met[0]);
+    sweep_clear(REG_DROP_COUNT, QUEUED_TERMINAL, 2, 1'b1, met[1]);
+    send_bins(BROKEN_TERMINAL, 0, 0);
+    sweep_clear(REG_ERR_COUNT, BROKEN_TERMINAL, 1, 1'b0, met[2]);
+
+    // Bins and clearing writes take the same paths in every sweep, so a counter that lost the events of its
+    // clear's own cycle would read them one trial later than the others
+    if (met[1] != met[0] || met[2] != met[0])
+      fail($sformatf("counter clears met their events at offsets %0d, %0d and %0d, not at one offset", met[0], met[1],
+                     met[2]));
   endtask
 
   task automatic test_close_bursts();
