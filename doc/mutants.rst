@@ -14,11 +14,11 @@ Results
 =======
 
 The figures come from ``signoff run signoff/pet_trainer.toml --only
-lock,design,bench,coverage,mutants -j 6`` on the RTL of commit ``74536d7``, main's head,
-which holds the averager's repair, the APB bridge's synchronizer and the sequencer's
-DROP_COUNT sums. The first column is the bench of that commit, and the second the bench
-of this record, which adds the counter-clear sweeps to the backpressure run. Both draw
-the same mutants.
+lock,design,bench,coverage,mutants -j 6``. The first column is the bench of commit
+``74536d7``, which holds the averager's repair, the APB bridge's synchronizer and the
+sequencer's DROP_COUNT sums (run FN1). The second is the bench of this record, which adds
+the counter-clear sweeps to the backpressure run, on commit ``f6e1791``, whose averager
+also takes the fold's shift in the capture stage (run FN2). Both draw the same mutants.
 
 =========================  =========================  ==================
 Figure                     Without the clear sweeps   This bench

@@ -903,3 +903,33 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - 67,657 cells
      - this table
+   * - W6a
+     - ``make signoff`` from a clean clone of ``74536d7``, empty build, 8 threads; stopped after the scan stage
+     - placement +0.130 at slow on ``u_averager/difference_tag[2]`` through the fold's shift and add and the bank port into ``u_mem_avg0/wdata_q[47]``; next the IFFT's products at +0.35; margin pending
+     - +0.130
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - this table
+   * - SZ3
+     - ``184dfc9`` (the fold's shift in the capture stage): synthesis and ``signoff run --only size``
+     - synthesis +1.667 (``u_averager/write_pointer[0]`` into ``u_apb_regs/access_rdata``); size check: 63,462 cells, buffers and ties aside, against 48,000 (open, pending)
+     - +1.667
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 68,032 cells
+     - this table
+   * - FN2
+     - ``f6e1791`` (with the counter-clear sweeps): ``signoff run --only lock,design,bench,coverage,mutants -j 6``
+     - bench 16 of 16 (latency 545, interval 400, skid 1), lines 99.5%, branches 98.4%, mutants 29 of 30 and 19 of 20 (survivors 22 and 110, answered by proofs)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Surviving mutants <../doc/mutants.rst>`_

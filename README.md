@@ -63,7 +63,7 @@ and the RC correlation is run RC2 on the same layout.
 | Port-register skew, slow | 0.5 ns | 0.382 ns (F5t 0.606 ns) | RL2 |
 | Clock latency and skew (the command's figures) | report | 2.99 ns, skew 1.61 ns | RL2 |
 | Antenna nets | none | 0 | RL2 |
-| Cells at synthesis, buffers and ties aside | about 32,000 (requirements), bar 48,000 | 62,252, **miss** (`signoff/pending`; 63,128 on `main`, SZ2) | SZ1 (size) |
+| Cells at synthesis, buffers and ties aside | about 32,000 (requirements), bar 48,000 | 62,252, **miss** (`signoff/pending`; 63,462 on `main`, SZ3) | SZ1 (size) |
 | Starting utilization | 56% | 55.9% | P8 (floorplan) |
 | Outline, die area | 1.5:1, at most 3,111,500 um2 | die 2160.48 x 1440.18 um (3,111,480 um2), core 2140.32 x 1417.50 um | RL2 |
 | Utilization at sign-off (cells, taps and SRAMs over the core) | report | 63.6%, 85,163 placed cells | RL2 |
@@ -121,9 +121,14 @@ levels); release 1.0 has that RTL. Since the release, two repairs have been made
 The averager's repair put the terminal compare in front of `burst_opened`, and synthesis then missed its
 margin (1.264 ns against 1.428 ns, into `u_sequencer/drop_count`). In `74536d7` a bin 0 opens a burst
 without that compare, since an open burst expects bins 1 to 63, and DROP_COUNT's four possible sums are
-formed ahead of its events: synthesis reads +1.717 ns. On `74536d7` the bench passed 16 of 16 (latency
-545, interval 400 cycles), coverage read 99.3% of lines and 98.2% of branches, and the mutant check caught
-28 of 30 and 19 of 20 (run FN1, `doc/mutants.rst`).
+formed ahead of its events: synthesis reads +1.717 ns. Placement of that commit (run W6a, stopped after
+the scan stage) then read +0.130 ns at slow on the record written from the difference stage, through the
+fold's shift and add and the bank port into `u_mem_avg0/wdata_q[47]`, so in `184dfc9` the fold's shift is
+taken a stage earlier, in the capture stage. A bench sweep of counter clears in the cycle of a counter event
+answers mutant 24, which the DROP_COUNT change had let through (`49dd8ea`). On `f6e1791` the bench passed
+16 of 16 (latency 545, interval 400 cycles), coverage read 99.5% of lines and 98.4% of branches, and the
+mutant check caught 29 of 30 and 19 of 20, the two survivors answered by proofs (run FN2,
+`doc/mutants.rst`).
 
 Since the release, `main` has changed the flow in six places. Runs W4 and W5 are whole runs of the flow with
 the first five, on the release RTL:
@@ -161,7 +166,7 @@ with every figure equal to W4s's, and its own checks passed 9 of 10 (the RC corr
 as in W1, W3 and W4). The views that it built equal the committed ones, its record equals `runs/signoff.csv`,
 and its layout picture is byte for byte `runs/w4_layout.png`. W5's layout is of the release RTL and the flow
 before the RC change, so its figures below are not those of `main`'s head. Run W6, `make signoff` of
-`74536d7` from a clean clone with an empty build at 8 threads, lays out the repaired RTL with the RC change;
+`f6e1791` from a clean clone with an empty build at 8 threads, lays out the repaired RTL with the RC change;
 until it is recorded, `main`'s head has no layout of its own.
 
 Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
@@ -202,8 +207,8 @@ skew and clock-pin slew stay within theirs.
 
 What is open on `main` (every row in `signoff/pending`): the placement, tree and global route margins, and the
 RC correlation's Metal2 target, each with at least three attempts and its best figure from W5, whose stages
-used the nominal fit; the planned size, 63,128 cells at synthesis against the bar of 48,000 that the
-requirements' 32,000 give (run SZ2); and a layout of `main`'s head (run W6). The design is not signed off as
+used the nominal fit; the planned size, 63,462 cells at synthesis against the bar of 48,000 that the
+requirements' 32,000 give (run SZ3); and a layout of `main`'s head (run W6). The design is not signed off as
 a whole while they stand; the sign-off command gave SIGNOFF PASS on W5's layout of the release RTL (W5s).
 
 - Seen and left: the skew cells and clock-pin buffers of the ECO stand 20 to 78 um from their registers in the
