@@ -166,8 +166,12 @@ with every figure equal to W4s's, and its own checks passed 9 of 10 (the RC corr
 as in W1, W3 and W4). The views that it built equal the committed ones, its record equals `runs/signoff.csv`,
 and its layout picture is byte for byte `runs/w4_layout.png`. W5's layout is of the release RTL and the flow
 before the RC change, so its figures below are not those of `main`'s head. Run W6, `make signoff` of
-`f6e1791` from a clean clone with an empty build at 8 threads, lays out the repaired RTL with the RC change;
-until it is recorded, `main`'s head has no layout of its own.
+`f6e1791` from a clean clone with an empty build at 8 threads, lays out the repaired RTL with the RC change.
+Its stages so far, on the slow corner's RC: placement +0.248 ns (11 minutes), scan +0.212 ns and shift
++2.046 ns (14 minutes), clock tree +0.093 ns, TNS 0, shift +0.131 ns and hold +0.050 ns (71 minutes,
+against W5's 37, since more registers fall under the tree's margin on the scaled RC and get useful skew).
+Each misses its margin as W5's did, and the rows of `signoff/pending` still give W5's figures on the nominal
+fit. Until W6 is signed off and recorded (`runs/runs.rst`), `main`'s head has no signed-off layout.
 
 Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
 `c1ccbda` whose checkout was fast-forwarded to `10d1dee` during its route stage, before the ECO's content
@@ -279,7 +283,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `851c330` with an empty HOME and nothing else running took 1,171 s (11 of 11 passed, placement 755 s, scan 388 s); CI passed it in 1,050 s on the landing of `3ba04dd`; a clean clone of `25cc530` with an empty HOME and nothing else running took 1,054 s (11 of 11 passed, placement 685 s, scan 345 s), and one of `0884726` beside two flow runs 1,564 s. The aim is 20 minutes: CI met it on the landings of `5b764af` (1,181 s), `ccc61b9` (1,051 s) and `3ba04dd`, and missed it on those of `4ede3c1` (1,254 s) and `8767b2e` (2,058 s) |
+| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `175d0f3` with an empty HOME, beside the whole run W6 at 8 threads, took 1,915 s (11 of 11 passed, placement 1,260 s, scan 622 s); one of `851c330` with nothing else running took 1,171 s (placement 755 s, scan 388 s); CI passed it in 1,050 s on the landing of `3ba04dd`; a clean clone of `25cc530` with an empty HOME and nothing else running took 1,054 s (11 of 11 passed, placement 685 s, scan 345 s), and one of `0884726` beside two flow runs 1,564 s. The aim is 20 minutes: CI met it on the landings of `5b764af` (1,181 s), `ccc61b9` (1,051 s) and `3ba04dd`, and missed it on those of `4ede3c1` (1,254 s) and `8767b2e` (2,058 s) |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
