@@ -935,7 +935,7 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - `Surviving mutants <../doc/mutants.rst>`_
    * - W6
      - ``make signoff`` from a clean clone of ``f6e1791`` (repaired RTL, each corner's layer RC), empty build, 8 threads; started 21:55
-     - placement +0.248 (``u_ifft/difference_q[15]`` into ``partial_qs_high[20]``; the averager's write into ``u_mem_avg*/wdata_q`` at +0.63); scan +0.212, shift +2.046; clock tree +0.093, TNS 0, shift +0.131, 161 or more skew cells; margins pending; the run goes on past this record
+     - placement +0.248 (``u_ifft/difference_q[15]`` into ``partial_qs_high[20]``; the averager's write into ``u_mem_avg*/wdata_q`` at +0.63); scan +0.212, shift +2.046; clock tree +0.093, TNS 0, shift +0.131, 73 registers given 161 skew cells; margins pending; the run goes on past this record
      - +0.093 (tree)
      - 0
      - +0.050
