@@ -935,11 +935,21 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - `Surviving mutants <../doc/mutants.rst>`_
    * - W6
      - ``make signoff`` from a clean clone of ``f6e1791`` (repaired RTL, each corner's layer RC), empty build, 8 threads; started 21:55
-     - placement +0.248 (``u_ifft/difference_q[15]`` into ``partial_qs_high[20]``; the averager's write into ``u_mem_avg*/wdata_q`` at +0.63); scan +0.212, shift +2.046; clock tree +0.093, TNS 0, shift +0.131, 73 registers given 161 skew cells; margins pending; the run goes on past this record
+     - placement +0.248 (``u_ifft/difference_q[15]`` into ``partial_qs_high[20]``; the averager's write into ``u_mem_avg*/wdata_q`` at +0.63); scan +0.212, shift +2.046; clock tree +0.093, TNS 0, shift +0.131, 73 registers given 161 skew cells (71 min); margins pending; global route: incremental routes and 211 antenna diodes with no overflow, then the repair stage's fresh route of that database overflowed by 6 on Metal5 in one gcell (GRT-0116), and the run stopped 160 minutes in
      - +0.093 (tree)
      - 0
      - +0.050
      - 0
+     - n/r
+     - n/r
+     - this table
+   * - GD1
+     - W6's ``5_grt_diodes.odb``: the repair stage's fresh global route with ``-allow_congestion`` and a congestion report, 8 threads, 13 min
+     - the same overflow of 6 on Metal5: six gcells in the column x 1353.6 to 1360.8 um, y 0 to 72 um, at the VSS TopMetal1 strap at x 1358.7 um (Metal5 via pads at each rail), one track over in each, with the APB side's nets and the ``apb_pclk`` tree crossing it
+     - n/r
+     - n/r
+     - n/r
+     - 6
      - n/r
      - n/r
      - this table

@@ -171,7 +171,14 @@ Its stages so far, on the slow corner's RC: placement +0.248 ns (11 minutes), sc
 +2.046 ns (14 minutes), clock tree +0.093 ns, TNS 0, shift +0.131 ns and hold +0.050 ns (71 minutes,
 against W5's 37, since more registers fall under the tree's margin on the scaled RC and get useful skew).
 Each misses its margin as W5's did, and the rows of `signoff/pending` still give W5's figures on the nominal
-fit. Until W6 is signed off and recorded (`runs/runs.rst`), `main`'s head has no signed-off layout.
+fit. W6 then stopped in the global route's repair stage, 160 minutes in: the stage routes the database with
+the antenna diodes afresh, and that route ended with an overflow of 6 on Metal5 in one gcell (GRT-0116),
+where the incremental routes of the diode stage before it had none. A route of the same database with the
+congestion report (run GD1) put all six in one column of gcells, x 1353.6 to 1360.8 um and y 0 to 72 um,
+on the VSS TopMetal1 strap at x 1358.7 um, whose via stacks land on Metal5 pads at every rail, where
+the APB side's nets (`access_*`, `u_apb_regs`, `u_apb_bridge`, the `apb_pclk` tree) cross it near the
+south edge by one track too many in each gcell. `main`'s head therefore has no layout that reached
+sign-off; the next whole run needs that route to close first.
 
 Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
 `c1ccbda` whose checkout was fast-forwarded to `10d1dee` during its route stage, before the ECO's content
@@ -212,7 +219,7 @@ skew and clock-pin slew stay within theirs.
 What is open on `main` (every row in `signoff/pending`): the placement, tree and global route margins, and the
 RC correlation's Metal2 target, each with at least three attempts and its best figure from W5, whose stages
 used the nominal fit; the planned size, 63,462 cells at synthesis against the bar of 48,000 that the
-requirements' 32,000 give (run SZ3); and a layout of `main`'s head (run W6). The design is not signed off as
+requirements' 32,000 give (run SZ3); and a layout of `main`'s head (run W6 stopped at the global route). The design is not signed off as
 a whole while they stand; the sign-off command gave SIGNOFF PASS on W5's layout of the release RTL (W5s).
 
 - Seen and left: the skew cells and clock-pin buffers of the ECO stand 20 to 78 um from their registers in the
