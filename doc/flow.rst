@@ -459,7 +459,7 @@ clock tree    ``CTS_CLUSTER_SIZE``               8                              
 global route  ``GRT_ADJUSTMENT_METAL2``          0.65                                        0.70 and 0.75 overflow (run G2)
               ``GRT_RESISTANCE_AWARE``           1                                           SRAM clock-pin slews (trials SK2, SK6)
               ``GRT_ADJUSTMENT_METAL3``          0.5
-              ``GRT_ADJUSTMENT_UPPER``           0.15
+              ``GRT_ADJUSTMENT_UPPER``           0.10                                        0.15 overflowed at a strap (GD1)
               ``ANTENNA_CELL``                   sg13g2_antennanp
               ``ANTENNA_ITERATIONS``             5
               ``ANTENNA_RATIO_MARGIN``           30                                          20 antenna nets after routing at 10 (R1)

@@ -41,7 +41,10 @@ export MARGIN_GRT_PCT = 3
 # Metal2 stays at 0.65 until the placement leaves more room there (run G2).
 export GRT_ADJUSTMENT_METAL2 = 0.65
 export GRT_ADJUSTMENT_METAL3 = 0.5
-export GRT_ADJUSTMENT_UPPER = 0.15
+# Metal4 and Metal5 keep 10%. At 15%, the fresh route of W6's diode database overflowed by one track in
+# six gcells of Metal5 where the APB side's nets cross a TopMetal1 strap's via pads near the south edge
+# (run GD1); at 10% the same route had none (GD3).
+export GRT_ADJUSTMENT_UPPER = 0.10
 # Diodes at the global route go in with a margin of 30% on the ratios: with 10%, 20 nets still broke
 # the rules after detailed routing (run R1), and each round of repair there reruns the router.
 export ANTENNA_CELL = sg13g2_antennanp

@@ -953,3 +953,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - this table
+   * - GD3
+     - as GD1, with the Metal4 and Metal5 adjustment at 0.10 in place of 0.15, 4 threads
+     - overflow 0 (Metal5 28.3% used); in the flow since the commit that records it (``GRT_ADJUSTMENT_UPPER``), not yet through a whole run
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - this table

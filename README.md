@@ -130,7 +130,7 @@ answers mutant 24, which the DROP_COUNT change had let through (`49dd8ea`). On `
 mutant check caught 29 of 30 and 19 of 20, the two survivors answered by proofs (run FN2,
 `doc/mutants.rst`).
 
-Since the release, `main` has changed the flow in six places. Runs W4 and W5 are whole runs of the flow with
+Since the release, `main` has changed the flow in seven places. Runs W4 and W5 are whole runs of the flow with
 the first five, on the release RTL:
 
 - The global route repair puts a buffer next to each driver still over its slew limit on the incremental
@@ -157,6 +157,8 @@ the first five, on the release RTL:
   correlation used the nominal extraction, and the correlation's WNS target was judged on the final
   database after the ECO. On a placement of the release netlist (trial RCP1, 4 threads) the slow corner
   read +0.542 ns with the scaled RC and +0.748 ns with the nominal one.
+- The global routes adjust Metal4 and Metal5 by 10% in place of 15%, after W6's route overflowed at a strap
+  (runs GD1 and GD3, below).
 
 **Run W5** is `make signoff` of `3ba04dd`, then `main`'s head, from a clean clone with an empty build at 8
 threads and the checkout untouched, 269 minutes (`runs/w5_whole_run.rst`). It reproduced run W4 stage by
@@ -177,8 +179,9 @@ where the incremental routes of the diode stage before it had none. A route of t
 congestion report (run GD1) put all six in one column of gcells, x 1353.6 to 1360.8 um and y 0 to 72 um,
 on the VSS TopMetal1 strap at x 1358.7 um, whose via stacks land on Metal5 pads at every rail, where
 the APB side's nets (`access_*`, `u_apb_regs`, `u_apb_bridge`, the `apb_pclk` tree) cross it near the
-south edge by one track too many in each gcell. `main`'s head therefore has no layout that reached
-sign-off; the next whole run needs that route to close first.
+south edge by one track too many in each gcell. With Metal4 and Metal5 adjusted by 10% in place of 15%,
+the same route closed with no overflow (run GD3), and the flow now uses 10%. `main`'s head therefore has
+no layout that reached sign-off, and the next whole run is the first with that setting.
 
 Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
 `c1ccbda` whose checkout was fast-forwarded to `10d1dee` during its route stage, before the ECO's content
