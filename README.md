@@ -169,12 +169,12 @@ as in W1, W3 and W4). The views that it built equal the committed ones, its reco
 and its layout picture is byte for byte `runs/w4_layout.png`. W5's layout is of the release RTL and the flow
 before the RC change, so its figures below are not those of `main`'s head. Run W6, `make signoff` of
 `f6e1791` from a clean clone with an empty build at 8 threads, lays out the repaired RTL with the RC change.
-Its stages so far, on the slow corner's RC: placement +0.248 ns (11 minutes), scan +0.212 ns and shift
+Its stages, on the slow corner's RC: placement +0.248 ns (11 minutes), scan +0.212 ns and shift
 +2.046 ns (14 minutes), clock tree +0.093 ns, TNS 0, shift +0.131 ns and hold +0.050 ns (71 minutes,
 against W5's 37, since more registers fall under the tree's margin on the scaled RC and get useful skew).
 Each misses its margin as W5's did, and the rows of `signoff/pending` still give W5's figures on the nominal
 fit. W6 then stopped in the global route's repair stage, 160 minutes in: the stage routes the database with
-the antenna diodes afresh, and that route ended with an overflow of 6 on Metal5 in one gcell (GRT-0116),
+the antenna diodes afresh, and that route ended with an overflow of 6 on Metal5 (GRT-0116),
 where the incremental routes of the diode stage before it had none. A route of the same database with the
 congestion report (run GD1) put all six in one column of gcells, x 1353.6 to 1360.8 um and y 0 to 72 um,
 on the VSS TopMetal1 strap at x 1358.7 um, whose via stacks land on Metal5 pads at every rail, where
