@@ -912,7 +912,7 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0
      - n/r
      - n/r
-     - this table
+     - `Run W6 <w6_whole_run.rst>`_
    * - SZ3
      - ``184dfc9`` (the fold's shift in the capture stage): synthesis and ``signoff run --only size``
      - synthesis +1.667 (``u_averager/write_pointer[0]`` into ``u_apb_regs/access_rdata``); size check: 63,462 cells, buffers and ties aside, against 48,000 (open, pending)
@@ -942,7 +942,7 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0
      - n/r
      - n/r
-     - this table
+     - `Run W6 <w6_whole_run.rst>`_
    * - GD1
      - W6's ``5_grt_diodes.odb``: the repair stage's fresh global route with ``-allow_congestion`` and a congestion report, 8 threads, 13 min
      - the same overflow of 6 on Metal5: six gcells in the column x 1353.6 to 1360.8 um, y 0 to 72 um, at the VSS TopMetal1 strap at x 1358.7 um (Metal5 via pads at each rail), one track over in each, with the APB side's nets and the ``apb_pclk`` tree crossing it
@@ -952,7 +952,7 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 6
      - n/r
      - n/r
-     - this table
+     - `Run W6 <w6_whole_run.rst>`_
    * - GD3
      - as GD1, with the Metal4 and Metal5 adjustment at 0.10 in place of 0.15, 4 threads
      - overflow 0 (Metal5 28.3% used); in the flow since the commit that records it (``GRT_ADJUSTMENT_UPPER``), not yet through a whole run
@@ -962,4 +962,4 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0
      - n/r
      - n/r
-     - this table
+     - `Run W6 <w6_whole_run.rst>`_

@@ -181,7 +181,8 @@ on the VSS TopMetal1 strap at x 1358.7 um, whose via stacks land on Metal5 pads 
 the APB side's nets (`access_*`, `u_apb_regs`, `u_apb_bridge`, the `apb_pclk` tree) cross it near the
 south edge by one track too many in each gcell. With Metal4 and Metal5 adjusted by 10% in place of 15%,
 the same route closed with no overflow (run GD3), and the flow now uses 10%. `main`'s head therefore has
-no layout that reached sign-off, and the next whole run is the first with that setting.
+no layout that reached sign-off, and the next whole run is the first with that setting (record
+`runs/w6_whole_run.rst`; W6's placement after the antenna diodes is pictured in `runs/w6_place_layout.png`).
 
 Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
 `c1ccbda` whose checkout was fast-forwarded to `10d1dee` during its route stage, before the ECO's content
