@@ -294,7 +294,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `175d0f3` with an empty HOME, beside the whole run W6 at 8 threads, took 1,915 s (11 of 11 passed, placement 1,260 s, scan 622 s); one of `851c330` with nothing else running took 1,171 s (placement 755 s, scan 388 s); CI passed it in 1,050 s on the landing of `3ba04dd`; a clean clone of `25cc530` with an empty HOME and nothing else running took 1,054 s (11 of 11 passed, placement 685 s, scan 345 s), and one of `0884726` beside two flow runs 1,564 s. The aim is 20 minutes: CI met it on the landings of `5b764af` (1,181 s), `ccc61b9` (1,051 s) and `3ba04dd`, and missed it on those of `4ede3c1` (1,254 s) and `8767b2e` (2,058 s) |
+| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `fb819ab` with an empty HOME and nothing else running took 1,581 s (11 of 11 passed, placement 1,025 s, scan 518 s), which misses the aim: the placement and scan steps take longer with the repaired RTL and the scaled RC than the 755 s and 388 s of `851c330` (1,171 s), and the two causes were not measured apart. One of `175d0f3` beside the whole run W6 took 1,915 s; CI passed it in 1,050 s on the landing of `3ba04dd`; a clean clone of `25cc530` with an empty HOME and nothing else running took 1,054 s (11 of 11 passed, placement 685 s, scan 345 s), and one of `0884726` beside two flow runs 1,564 s. The aim is 20 minutes: CI met it on the landings of `5b764af` (1,181 s), `ccc61b9` (1,051 s) and `3ba04dd`, and missed it on those of `4ede3c1` (1,254 s) and `8767b2e` (2,058 s) |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
