@@ -271,8 +271,12 @@ def main():
         routed = sum(ext["length:" + layer] for ext, _ in pairs)
         if total == 0 and routed == 0:
             continue
-        if wire > total + 1e-3 * len(pairs):
-            raise RcError(f"{layer}: gcell-to-gcell wire {wire:.0f} um exceeds the global route's {total:.0f} um")
+        # A guide may reach a gcell or more past the route's last gcell, so a layer's gcell wire can
+        # exceed its global length a little (run W7: 92 um over 12 nets of Metal5, 1,244 mm in all).
+        # Beyond 1% the guides were misread.
+        if wire > total * 1.01 + 1e-3 * len(pairs):
+            raise RcError(f"{layer}: gcell-to-gcell wire {wire:.0f} um exceeds the global route's {total:.0f} um "
+                          "by more than 1%")
         ratios = [grt["gwire:" + layer] / ext["length:" + layer] - 1 for ext, grt in pairs
                   if ext["length:" + layer] >= args.min_share * ext["length"] and ext["length:" + layer] > 0]
         middle = f"{median(ratios) * 100:+.1f}% ({len(ratios)})" if ratios else "-"
