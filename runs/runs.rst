@@ -963,3 +963,33 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - `Run W6 <w6_whole_run.rst>`_
+   * - W7
+     - ``make signoff`` of ``a507d17`` (repaired RTL, each corner's layer RC, Metal4 and Metal5 adjusted by 10%), 8 threads, in W6's clone with a copy of W6's build, so that ``make`` began at the clock tree; started 02:32
+     - clock tree +0.093, TNS 0 (65 min); global route -0.084, TNS -1.045, no overflow (67 min); route 0 markers, 0 antenna nets (104 min); ECO from -0.033 to +0.021, TNS 0, shift +0.507, hold +0.051 (67 min); margins of placement, scan, tree and global route pending
+     - +0.021 (ECO)
+     - 0
+     - +0.051
+     - 0
+     - 0 markers
+     - n/r
+     - `Run W7 <w7_whole_run.rst>`_
+   * - RP7
+     - ``make scan`` in a fresh clone of ``a507d17`` with an empty build, 8 threads, beside W7's tree stage (29 min)
+     - databases of the floorplan, grid, placement and scan stages and the scan chain list with W6's MD5s, which W7 uses; netlist equal but for the clone's path
+     - +0.212 (scan)
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Run W7 <w7_whole_run.rst>`_
+   * - RC7
+     - ``scripts/correlate_rc.py`` on W7's ``5_grt.odb`` and ``5_route.odb``, slow corner with the capacitance times 1.12 on both sides, 2 threads a session; the script's guide bound widened in ``e789157``
+     - Metal2 +41.8%, Metal3 -3.7%, Metal4 +5.9%, Metal5 +2.5% (target 5%); WNS -0.084 at the global route against -0.033 extracted, 0.051 apart (target 0.2)
+     - -0.033 (extracted)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Run W7 <w7_whole_run.rst>`_

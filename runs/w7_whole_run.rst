@@ -1,0 +1,131 @@
+===========================================================================
+Whole run W7: ``make signoff`` of the repaired RTL with each corner's RC
+===========================================================================
+
+Run W7 is ``make signoff`` of ``a507d17`` at the flow's 8 threads, started at 02:32. It is the first
+layout of the averager's and the APB bridge's repairs with each corner's layer RC (the fitted
+capacitance times 1.12 at slow and 0.88 at fast) and the global routes' 10% adjustment on Metal4
+and Metal5, so its stage figures are judged on the slow corner's RC as sign-off extracts it, and
+its RC correlation against the slow corner's extraction of the route stage's database.
+
+How it was started
+==================
+
+W7 ran in the clone of run W6 (``runs/w6_whole_run.rst``), checked out at ``a507d17`` with an
+untouched working tree, and with ``build/`` linked to a copy of W6's build folder, made with
+``cp -a`` so that file times stayed as they were. From ``f6e1791`` to ``a507d17`` only
+``flow/backend.mk`` changed among the flow's inputs (``GRT_ADJUSTMENT_UPPER`` 0.15 to 0.10), besides
+documents and records. The flow's content stamps therefore held synthesis to scan stitching as they
+were, and ``make`` began again at the clock tree, whose rule reads ``backend.mk``.
+
+Run RP7 checked that those reused databases are what a clean checkout gives: ``make scan`` in a
+fresh clone of ``a507d17`` with an empty build at 8 threads (02:34 to 03:03, beside W7's tree
+stage). Its ``2_floorplan.odb``, ``3_pdn.odb``, ``4_place.odb``, ``4_scan.odb`` and
+``scan_chains.txt`` have the MD5s of W6's, and its synthesized netlist equals W6's once the clone's
+path is taken out of the source attributes. W7's layout is therefore the one that ``make signoff``
+makes from a clean checkout of ``a507d17``; its stages from the clock tree on ran once, in W7.
+
+Stages
+======
+
+Times are from the databases' write times and the log. Slack is at the slow corner on the flow's
+layer RC, which is the fitted capacitance times 1.12.
+
+===========  ====  ==========================================================================
+Stage        Min   Result (slow corner)
+===========  ====  ==========================================================================
+synthesis    5     W6's (RP7: 4.4): +1.667 ns, margin held; 63,491 cells besides 4,541 buffers
+floorplan,   1     W6's (RP7: 0.7)
+pdn
+place        11    W6's (RP7: 11.9): +0.248 ns, TNS 0 (``u_ifft/difference_q[15]`` into
+                   ``partial_qs_high[20]``), pending (margin_place, 0.714 ns)
+scan         14    W6's (RP7: 11.9): +0.212 ns, shift +2.046 ns, pending (margin_place)
+cts          65    +0.093 ns, TNS 0; 210 clock gate copies, 77 fanout buffers, SRAM clocks
+                   0.667 to 0.765 ns ahead of the registers; 71 registers given 159 skew cells
+                   in two passes; pending (margin_cts, 0.428 ns). The database differs from
+                   W6's, since the stage's estimates route with the new adjustment
+grt          67    diode stage 36 minutes: no overflow, 306 hold buffers, 195 antenna diodes;
+                   repair stage 31 minutes: the fresh route of the diode database with no
+                   overflow (Metal2 57.4%, Metal3 56.2%, Metal4 20.8%, Metal5 28.5%), 52
+                   registers under the margin moved by delay cells; -0.084 ns, TNS -1.045 ns,
+                   pending (margin_grt, 0.214 ns)
+route        104   first detailed route 43 minutes (18,675 violations after the first iteration,
+                   0 after the seventh); three antenna rounds, 148, 11 and 4 nets, with 262, 30
+                   and 7 diodes, each followed by a detailed route to 0 violations; 0 antenna
+                   nets and 0 router markers at the end. W5's route stage took 55 minutes
+eco          67    before: setup -0.033 ns at slow (``u_apb_regs/mem_rdata[8]``), hold -0.096 ns
+                   at fast; pass 1: three registers of ``u_apb_regs/mem_rdata`` clocked 0.12 ns
+                   later by a sg13g2_buf_4 each, four SRAM outputs buffered, 108 hold buffers;
+                   pass 2: 4 hold buffers; after: setup +0.021 ns, TNS 0, shift +0.507 ns, hold
+                   +0.051 ns at typical and fast; 0 slew, capacitance and fanout pins, 0
+                   register clock pins over 0.15 ns at slow, 0 antenna nets, 0 markers.
+                   ``u_mem_avg3/u_macro/A_DOUT[63]`` stood over 95% of its capacitance limit with
+                   0.225 ns of setup slack, under the 0.3 ns that a buffer needs, and was left
+final, GDS,  5     ``6_final.odb`` and GDS at 07:36, then the hand-off views
+views
+===========  ====  ==========================================================================
+
+The global route's worst paths are new: ``u_averager/difference_pointer[0]`` through the
+averager's forwarding compare and the bank port's grant for the register window into
+``u_apb_regs/access_rdata[*]``, launched from a clock gate copy of the averager's datapath 1.25 ns
+after the capturing register's clock.
+
+The route stage took twice W5's time, most of it in the three antenna rounds' detailed routes;
+the first detailed route alone took 43 minutes. Whether the global routes' 10% on Metal4 and Metal5,
+which lets them carry more wire there, is the cause was not measured.
+
+Stage margins
+=============
+
+``scripts/margin_table.py`` on W7's stage reports (slow corner, on the flow's layer RC; the
+floorplan and power grid stages time the unplaced netlist and only report):
+
+=========  ======  ===========  ========  =========  ======================
+Stage      Margin  Margin (ns)  WNS (ns)  TNS (ns)   Status
+=========  ======  ===========  ========  =========  ======================
+synth      20%     1.428        +1.667    +0.000     held
+floorplan  -       -            -13.939   -5118.833  report-only
+pdn        -       -            -13.939   -5118.833  report-only
+place      10%     0.714        +0.248    +0.000     pending (margin_place)
+scan       10%     0.714        +0.212    +0.000     pending (margin_place)
+cts        6%      0.428        +0.093    +0.000     pending (margin_cts)
+grt        3%      0.214        -0.084    -1.045     pending (margin_grt)
+=========  ======  ===========  ========  =========  ======================
+
+Placement, scan and the tree stage give W6's figures, since W7's placement and scan databases are
+W6's and its tree stage read the same slack. Each miss is a row of ``signoff/pending``.
+
+RC correlation (RC7)
+====================
+
+The sign-off script's correlation step runs ``scripts/correlate_rc.py`` on ``5_grt.odb`` and
+``5_route.odb``. Run beforehand on W7's two databases at 2 threads a session (run RC7, 3 minutes),
+that script of ``a507d17`` stopped before its figures on a consistency bound of its own: the guides'
+gcell-to-gcell wire on Metal5 came to 1,243,979 um against the global route's 1,243,886 um, where it
+allowed 9 um. The guides of 12 Metal5 nets (126 on Metal3) reach 5.76 to 23 um past their route, so
+``e789157`` allows 1% before it calls the guides misread. The same tables then gave (``--reuse``)::
+
+   layer        nets   median  abs med  10 %ile  90 %ile  result
+   Metal2       4142   +41.8%    43.3%    +6.3%   +97.2%  FAIL
+   Metal3       6455    -3.7%    13.4%   -27.5%   +24.0%  PASS
+   Metal4       4548    +5.9%    19.1%   -23.6%   +53.8%  FAIL
+   Metal5       3848    +2.5%    15.3%   -19.0%   +67.5%  PASS
+
+   layer          global  gcell wire   pin conn     routed  wire/routed median
+   Metal2         402832      234475     168357     278833        -8.6% (4142)
+   Metal3         692468      692412         56     743589        -1.4% (6455)
+   Metal4         781286      781286          0     763490        +0.5% (4548)
+   Metal5        1243886     1243979        -92    1196527        +0.4% (3848)
+   pin connections: 168200 um over 9369 nets
+
+   worst setup slack, slow corner, one netlist (target 0.2 ns)
+     global route  -0.084 ns at u_apb_regs/access_rdata[19]$_DFFE_PN0P_/D
+     extracted     -0.033 ns at u_apb_regs/mem_rdata[8]$_DFFE_PN0P_/D
+     difference    -0.051 ns  PASS
+
+Both sides are at the slow corner with the capacitance times 1.12, the global route on the flow's
+layer RC and the extraction with the kit's rules as sign-off makes it, on one netlist (9,369 signal
+nets over 100 um, all in both databases). The WNS target is met. Metal2 misses as before, from the
+estimator's pin connections (168 mm). Metal4 misses by 0.9 points: its global length is within 0.5%
+of the routed length on the median net, so the difference lies in the capacitance per length that
+the fit gives Metal4 against this layout's extraction; the fit was not made again.

@@ -180,9 +180,19 @@ congestion report (run GD1) put all six in one column of gcells, x 1353.6 to 136
 on the VSS TopMetal1 strap at x 1358.7 um, whose via stacks land on Metal5 pads at every rail, where
 the APB side's nets (`access_*`, `u_apb_regs`, `u_apb_bridge`, the `apb_pclk` tree) cross it near the
 south edge by one track too many in each gcell. With Metal4 and Metal5 adjusted by 10% in place of 15%,
-the same route closed with no overflow (run GD3), and the flow now uses 10%. `main`'s head therefore has
-no layout that reached sign-off, and the next whole run is the first with that setting (record
-`runs/w6_whole_run.rst`; W6's placement after the antenna diodes is pictured in `runs/w6_place_layout.png`).
+the same route closed with no overflow (run GD3), and the flow now uses 10% (record `runs/w6_whole_run.rst`;
+W6's placement after the antenna diodes is pictured in `runs/w6_place_layout.png`).
+
+**Run W7** is `make signoff` of `a507d17` at 8 threads, the first whole run with that setting
+(`runs/w7_whole_run.rst`). It ran in W6's clone on a copy of W6's build, so `make` began at the clock tree;
+run RP7, `make scan` of `a507d17` from an empty build, gave the same placed and stitched databases. Its
+stages at slow, on the slow corner's RC: clock tree +0.093 ns, global route -0.084 ns (TNS -1.045 ns, no
+overflow; the worst paths run from the averager's forwarding compare through the bank port's grant for the
+register window into `u_apb_regs/access_rdata`), route with 0 markers and 0 antenna nets, ECO from -0.033 to
++0.021 ns with hold +0.051 ns. Its RC correlation (run RC7, slow extraction of the route stage's database,
+the global route's netlist): Metal2 +41.8% and Metal4 +5.9% against 5%, missed; WNS -0.084 ns against
+-0.033 ns extracted, 0.051 ns apart, met. W7's sign-off and own checks were still running at the commit
+that records these figures; until they are recorded, `main`'s head has no signed-off layout.
 
 Run W4 (`runs/w4_whole_run.rst`, 307 minutes) was the first whole run of this flow, in a clean clone of
 `c1ccbda` whose checkout was fast-forwarded to `10d1dee` during its route stage, before the ECO's content
@@ -221,9 +231,9 @@ reports as the command's skew (1.98 ns; W3s 1.60 ns), which is a reported figure
 skew and clock-pin slew stay within theirs.
 
 What is open on `main` (every row in `signoff/pending`): the placement, tree and global route margins, and the
-RC correlation's Metal2 target, each with at least three attempts and its best figure from W5, whose stages
-used the nominal fit; the planned size, 63,462 cells at synthesis against the bar of 48,000 that the
-requirements' 32,000 give (run SZ3); and a layout of `main`'s head (run W6 stopped at the global route). The design is not signed off as
+RC correlation's Metal2 target, each with at least three attempts, now with W7's figures on the slow
+corner's RC; the RC correlation's Metal4 target, missed for the first time in W7 (+5.9%, no attempt yet); the planned size, 63,462 cells at synthesis against the bar of 48,000 that the
+requirements' 32,000 give (run SZ3); and the sign-off of `main`'s head (run W7's sign-off not yet recorded). The design is not signed off as
 a whole while they stand; the sign-off command gave SIGNOFF PASS on W5's layout of the release RTL (W5s).
 
 - Seen and left: the skew cells and clock-pin buffers of the ECO stand 20 to 78 um from their registers in the
