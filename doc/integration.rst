@@ -19,17 +19,15 @@ die is 2160.48 x 1440.18 um and the core 2140.32 x 1417.50 um, with the die's lo
 corner at (0, 0). The die, pin, supply strap, SRAM clock advance and scan chain figures
 are printed by ``scripts/integration_figures.tcl``.
 
-Since the commit that records run W4, the delivered views are W4's layout, a later flow with
-useful skew in the tree and global route stages. The figures below were not measured again on
-it, except these from W4's sign-off (W4s, ``runs/w4_whole_run.rst``): mean ``clk`` arrival
-2.951, 1.866 and 1.265 ns and port skew 0.388, 0.274 and 0.221 ns at slow, typical and fast
-(the latest port register ``u_mem_avg1/rdata[60]``, 0.388 ns after the mean at slow); mean
-``apb_pclk`` arrival 0.599, 0.375 and 0.246 ns with port skew 0.015, 0.011 and 0.008 ns; the
-register clock spread that sign-off reports, 1.98 ns at slow; IR drop 2.24% on VSS. The die,
-core, pins and supply straps do not change with the flow's later stages. Run W5, the whole run
-of a later commit whose flow differs from W4's by comments, made the same final DEF and netlist,
-built views equal to the delivered ones and gave the same sign-off figures
-(``runs/w5_whole_run.rst``).
+The delivered views are now those of run W7, the layout of the repaired RTL, which sign-off
+does not pass (``runs/w7_whole_run.rst``). The figures below were not measured again on it,
+except these from W7's sign-off (W7s): mean ``clk`` arrival 3.039, 1.922 and 1.304 ns and port
+skew 0.863, 0.539 and 0.352 ns at slow, typical and fast, where 0.5 ns is allowed (the earliest
+port register ``u_bin_skid/pin_data[14]``, 0.863 ns before the mean at slow); mean ``apb_pclk``
+arrival 0.552, 0.349 and 0.238 ns with port skew 0.013, 0.008 and 0.004 ns; the register clock
+spread that sign-off reports, 2.29 ns at slow; IR drop 0.20% on VDD and 0.16% on VSS. W7's die is
+2165.76 x 1443.96 um and its core 2145.60 x 1421.28 um, larger than the limit allows, since its
+floorplan sized the outline from the repaired netlist; the pins and straps were not measured on it.
 
 
 Views

@@ -993,3 +993,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - `Run W7 <w7_whole_run.rst>`_
+   * - W7s
+     - ``make signoff`` again in W7's checkout at ``39020f1`` (W7's views committed), every stage up to date; 07:52 to 09:16
+     - SIGNOFF FAIL, 26 passed: die area 3,127,271 um2 (at most 3,111,500), port skew 0.863 ns at slow on ``u_bin_skid/pin_data[14]``, ``u_mem_avg3/u_macro/A_DOUT[63]`` 64.92 fF (64); setup +0.021, hold +0.051, DRC 0 on 862 rules, LVS 11 of 11; own checks 6 of 10 (views and clocks could not time the layout, RC correlation missed)
+     - +0.021
+     - 0
+     - +0.051
+     - n/r
+     - 0
+     - 63,462; 87,343 placed
+     - `Run W7 <w7_whole_run.rst>`_

@@ -129,3 +129,93 @@ nets over 100 um, all in both databases). The WNS target is met. Metal2 misses a
 estimator's pin connections (168 mm). Metal4 misses by 0.9 points: its global length is within 0.5%
 of the routed length on the median net, so the difference lies in the capacitance per length that
 the fit gives Metal4 against this layout's extraction; the fit was not made again.
+
+Sign-off (W7s)
+==============
+
+W7's first ``make signoff`` was stopped 10 minutes into its sign-off step at 07:50: the committed views
+were still W4's, so sign-off's rebuilt check would have failed on them. ``39020f1`` commits the views
+that W7 built, and ``make signoff`` ran again in the same checkout fast-forwarded to it (07:52 to
+09:16). No stage input changed, so ``make`` ran only ``scripts/signoff.sh``; the sign-off step took
+76 minutes, nearly all of it in DRC::
+
+   SIGNOFF FAIL pet_trainer (not signed off): 26 passed; failed: clocks, electrical, goals;
+   open: size; not applicable: frozen, levels, faults, record
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_mem_avg3/u_macro/A_DOUT[63] 64.92 fF (at most 64)
+   fail port_skew/func/slow_1p08V_125C/clk: 0.86256 ns (at most 0.5), u_bin_skid/pin_data[14]$_DFF_P_/CLK
+        at 2.177, mean 3.039; 3 of 145 port registers over
+   fail port_skew/func/typ_1p20V_25C/clk: 0.53903 ns (at most 0.5), ... 1 of 145 port registers over
+   fail die_area_um2: 3.1273e+06 (at most 3.1115e+06)
+
+==========================================  ================================================
+Figure (sign-off, W7s)                      Value
+==========================================  ================================================
+Setup, func slow / typ / fast               +0.021 / +1.606 / +2.234 ns
+Setup, shift slow / typ / fast              +1.106 / +3.631 / +4.963 ns
+Recovery, func / shift at slow              +3.216 / +0.513 ns
+Hold, func slow / typ / fast                +0.077 / +0.051 / +0.051 ns
+Hold, shift slow / typ / fast               +0.077 / +0.051 / +0.051 ns
+Clock latency, skew, clock-pin slew         3.04 ns at slow, 2.29 ns, 77 ps at typical
+Port skew, clk, slow / typ / fast           0.863 / 0.539 / 0.352 ns (at most 0.5), failed
+Port skew, apb_pclk, slow                   0.013 ns (at most 0.75)
+Worst slew, capacitance                     ``u_mem_avg3/u_macro/A_CLK`` 0.492 ns (0.595 ns);
+                                            ``u_mem_avg3/u_macro/A_DOUT[63]`` 64.92 fF (64 fF),
+                                            failed
+DRC, LVS, antennas, router markers          0 on 862 rules; 11 of 11; 0 nets; 0
+IR drop                                     VDD 0.20%, VSS 0.16%
+Power (typical, bench workload)             49.17 mW, clock network 28.09 mW
+Die, core                                   2165.76 x 1443.96 um (3,127,271 um2, at most
+                                            3,111,500), failed; core 2145.60 x 1421.28 um
+Cells                                       63,462 at synthesis besides buffers and ties
+                                            (bar 48,000, open), 87,343 placed (64.1%)
+Bench, coverage, mutants                    latency 545, interval 400 cycles, skid 1; 99.5% /
+                                            98.4%; 29 of 30 and 19 of 20
+==========================================  ================================================
+
+``runs/signoff.csv`` is W7s's record (``--record``).
+
+Causes, read from the stage logs: the floorplan sizes the outline from the synthesized area at 56%
+utilization (``floorplan: die 2165.76 x 1443.96 um``), where the release's netlist gave 2160.48 x
+1440.18 um; the global route stage's clock-tap step printed ``no leaf for port register
+u_bin_skid/pin_data[14] (2.307 ns)`` against a mean of 3.070 ns, as for five more port registers of
+the west edge; and the ECO printed ``u_mem_avg3/u_macro/A_DOUT[63] over its capacitance limit, only
+0.225 ns of setup slack for a buffer``.
+
+Own checks
+==========
+
+==============  ======  ===============================================================
+Check           Time    Result
+==============  ======  ===============================================================
+scan shift      83 s    PASS, 8 of 8 chains return the pattern
+four-state      0 s     pass
+targets         15 s    all held
+layers          35 s    LAYERS PASS, 0 findings
+EM              81 s    EM PASS, 0 segments over, worst 0.402 of the limit
+margins         0 s     table written (section Stage margins)
+views           27 s    LIBERTY FAIL: no flat timing at any corner, 0 arcs compared
+                        (``driver clkbuf_1_0__f_u_coef_writer\/data_clk_clone_4/X has no
+                        parasitics``)
+clocks          87 s    failed: 8 clock nets carry no parasitics at the fast corner, among
+                        them ``clknet_1_0__leaf_u_coef_writer/data_clk_clone_7``
+RC correlation  153 s   MISSED: Metal2 +41.8%, Metal4 +5.9%; WNS 0.051 ns apart, met (the
+                        figures of RC7)
+==============  ======  ===============================================================
+
+The views and clocks checks read the netlist written from the final database with sign-off's or the
+views' SPEF in OpenSTA. The nets they miss are the tree's nets below copies of ``u_coef_writer``'s
+clock gate, whose names hold a slash (written ``\/`` in the SPEF). Why these nets lose their
+parasitics where others of the same kind (``u_averager``'s) do not was not found. Sign-off's timing,
+clock and rebuilt checks passed on the same layout.
+
+Layout picture
+==============
+
+``runs/w7_layout.png`` is ``flow/scripts/layout_picture.py`` on W7's GDS.
+
+What was not run
+================
+
+The integration notes' figures (``scripts/integration_figures.tcl``) were not measured on W7. The
+own checks' bad-input selftest ran on W7's databases afterwards (below, if recorded).
