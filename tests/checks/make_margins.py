@@ -42,5 +42,7 @@ write(out / "low_margin_cts", GOOD, lambda stage, text: line("cts", "margin_cts"
 write(out / "relaxed_period", GOOD, lambda stage, text: line("synth", "margin_synth", 20, 1.882, 0.0, 8.0) if stage == "synth" else text)
 write(out / "no_margin_place", GOOD, lambda stage, text: line("place", "margin_place", None, 0.321, 0.0) if stage == "place" else text)
 write(out / "fast_corner", GOOD, lambda stage, text: text.replace("corner=slow", "corner=fast") if stage == "final" else text)
+write(out / "missed_grt", GOOD, lambda stage, text: text.replace("wns_ns=0.301", "wns_ns=0.150") if stage == "grt" else text)
+write(out / "fast_corner_grt", GOOD, lambda stage, text: text.replace("corner=slow", "corner=fast") if stage == "grt" else text)
 for folder in sorted(out.iterdir()):
     print(folder)

@@ -52,7 +52,8 @@ expect margins_good 0 "MARGINS PASS" python3 scripts/margin_table.py "$scratch/m
 declare -A reason=([missing_cts]="margin_cts.txt is missing" [unparsable_grt]="is not a number"
                    [extra_field]="are expected" [missed_route]="margin_route is not in the pending list"
                    [low_margin_cts]="where 6% is required" [relaxed_period]="where clk is 7.14 ns"
-                   [no_margin_place]="no margin given" [fast_corner]="corner=fast")
+                   [no_margin_place]="no margin given" [fast_corner]="corner=fast"
+                   [missed_grt]="margin_grt is not in the pending list" [fast_corner_grt]="corner=fast")
 for case in "${!reason[@]}"; do
   expect "margins_$case" 1 "${reason[$case]}" python3 scripts/margin_table.py "$scratch/margins/$case" \
     --pending "$scratch/margins/$case/pending"
