@@ -217,5 +217,21 @@ Layout picture
 What was not run
 ================
 
-The integration notes' figures (``scripts/integration_figures.tcl``) were not measured on W7. The
-own checks' bad-input selftest ran on W7's databases afterwards (below, if recorded).
+The integration notes' figures (``scripts/integration_figures.tcl``) were not measured on W7.
+
+Selftest of the own checks
+==========================
+
+``tests/checks/selftest.sh`` ran on W7's final and global route databases and W7s's IR folder
+(``ROUTED_ODB``, ``GRT_ODB``, ``IR_DIR``, ``EM_ODB``), from the checkout of ``205a379``, 10 minutes.
+Every GDS, database, EM and RC case rejected its bad input, the RC correlation's included: fed W7's
+global route against its final database, ``correlate_rc.py`` stopped with ``not the same netlist``
+(exit 2). Four cases failed:
+
+- ``margins_missed_route`` and ``margins_fast_corner`` put their bad values in the route and final
+  stages' reports, which ``scripts/margin_table.py`` has never read (it judges the stages through the
+  global route), so it passed them. They stay in, as misses, and ``4166e07`` adds the same two cases
+  on the global route stage, which the table rejects (run by hand on the fixtures: exit 1 with
+  ``margin_grt is not in the pending list`` and ``corner=fast``).
+- ``clock_slew_bad`` and ``liberty_bad`` read ``build/`` directly and found no sign-off SPEF or views
+  there, so they ran on nothing and failed.

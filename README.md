@@ -228,6 +228,9 @@ Every row of `signoff/pending`, each with its figure and cause:
   with no attempt yet.
 - Two own checks that could not time W7's layout: the views' check against flat timing and the clock report
   (above). Until they run, the Liberty models are checked only by sign-off's rebuilt check.
+- The own checks' selftest on W7's databases failed 4 cases: two margin-table cases whose bad values sit in
+  stages that the table does not read (kept, with two cases on the global route stage added beside them), and
+  the clock-report and Liberty cases, which found no inputs in `build/` (`runs/w7_whole_run.rst`).
 
 The design is not signed off as a whole while these stand. The next layout needs the outline fixed in the
 floorplan, so it starts again from the floorplan.
