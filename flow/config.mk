@@ -33,6 +33,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+# The outline is fixed. CORE_UTILIZATION is the starting utilization that sized it, which the
+# floorplan check holds the placed design to.
+export OUTLINE_WIDTH = 2160.48
+export OUTLINE_HEIGHT = 1440.18
 export CORE_UTILIZATION = 56
 export OUTLINE_ASPECT_RATIO = 1.5
 export MACRO_PLACE_HALO = 20 20

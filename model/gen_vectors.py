@@ -13,7 +13,8 @@ every half word that was never written.
 Cases: workload (48 bursts at 400), random, backpressure (sink stalled),
 queue_removal (sink stalled, a queued update removed), close_bursts (128
 apart), arbitration (pairs on bank 0), malformed, broken_bursts (bursts
-broken at up to the peak bin rate), config and reset_repeat.
+broken at up to the peak bin rate), bank_storms (broken bursts at the peak
+rate while other requesters use the bank), config and reset_repeat.
 """
 
 import argparse
@@ -444,6 +445,42 @@ def case_broken_bursts():
     return case
 
 
+def case_bank_storms():
+    """Bursts that keep breaking at the peak rate while the weight pipeline or APB uses their bank, each pattern
+    followed by a good burst. The testbench reads bank 1 over APB, back to back, during the first and the third
+    pattern. CTRL and NOISE_INIT keep their reset values."""
+    rng = random.Random(7117)
+    case = Case("bank_storms", contract=False, averages=True)
+    channels = {t: multipath_channel(rng, channel_level(rng)) for t in range(model.TERMINALS)}
+
+    def samples(terminal):
+        return received(rng, channels[terminal], 20)
+
+    # 400 bin 0s of terminal 5, two cycles apart, then terminal 22's burst
+    for n in range(400):
+        case.bin(300 + 2 * n, 5, 0, samples(5)[0])
+    case.burst(1100, 22, samples(22))
+
+    # Terminal 9's burst, whose weights read bank 1 while one-bin bursts follow at once: terminal 5 every other
+    # bin and the other terminals in turn between them from terminal 1. Terminal 9 is left out, since whether its
+    # bin 0 removes its own update depends on the cycle in which the weights start.
+    case.burst(2500, 9, samples(9))
+    others = [t for t in list(range(1, model.TERMINALS)) + [0] if t not in (5, 9)]
+    for n in range(64):
+        terminal = 5 if n % 2 == 0 else others[n // 2 % len(others)]
+        case.bin(2628 + 2 * n, terminal, 0, samples(terminal)[0])
+    case.burst(2756, 22, samples(22))
+
+    # Terminals 5 and 13 get their averages flags, then bin 0s of terminals 5, 9 and 13 (all on bank 1) in turn
+    case.burst(4000, 5, samples(5))
+    case.burst(4400, 13, samples(13))
+    for n in range(300):
+        terminal = (5, 9, 13)[n % 3]
+        case.bin(5000 + 2 * n, terminal, 0, samples(terminal)[0])
+    case.burst(5600, 22, samples(22))
+    return case
+
+
 def case_config():
     rng = random.Random(7007)
     case = Case("config")
@@ -523,7 +560,7 @@ def case_reset_repeat():
 
 
 CASES = [case_workload, case_random, case_backpressure, case_queue_removal, case_close_bursts,
-         case_arbitration, case_malformed, case_broken_bursts, case_config, case_reset_repeat]
+         case_arbitration, case_malformed, case_broken_bursts, case_bank_storms, case_config, case_reset_repeat]
 
 
 def generate(root, window_taps=WINDOW_TAPS, quiet=False):

@@ -1,8 +1,9 @@
 // Channel averager. Bins are checked against the open burst, stripped of the preamble and paired into records of
 // one bank word. Each record is read from its bank, folded into the running average and written back, in order,
-// with at most four records in flight. A record whose word an earlier record has not yet written back takes that
-// record's folded word in place of the bank's. The residual power of every bin is summed, and at the end of a
-// complete burst a short job reads the terminal's noise from STATE, updates it, writes it back and pushes the update.
+// with at most four records in flight. A record whose word an earlier record still holds, folded or written back
+// and not yet refilled, takes that record's word and skips its bank read. The residual power of every bin is summed,
+// and at the end of a complete burst a short job reads the terminal's noise from STATE, updates it, writes it back
+// and pushes the update.
 module pet_averager (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,7 +24,6 @@ module pet_averager (
   output logic             burst_opened,
   output logic [4:0]       burst_terminal,
   output logic             burst_error,
-  output logic [3:0]       fold_active,
   output logic             busy,
   output logic [3:0]       bank_req,
   output logic             bank_we,
@@ -32,6 +32,8 @@ module pet_averager (
   input  logic [3:0]       bank_gnt,
   input  logic [3:0]       bank_rvalid,
   input  logic [3:0][63:0] bank_rdata,
+  input  logic [3:0]       apb_write,
+  input  logic [7:0]       apb_write_addr,
   output logic             state_req,
   output logic             state_we,
   output logic [5:0]       state_addr,
@@ -174,10 +176,6 @@ module pet_averager (
   assign burst_terminal = bin_terminal;
   assign burst_error = aborting;
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_fold_active
-    assign fold_active[bank] = open & (terminal[1:0] == bank);
-  end
-
   // Preamble strip: H = Y * conj(P) / 2
   logic signed [15:0] bin_i;
   logic signed [15:0] bin_q;
@@ -291,10 +289,21 @@ module pet_averager (
   logic       issue_read;
   logic       issue_gnt;
   logic [1:0] issue_pointer;
+  logic       skip_read;
+  logic [2:0] skipped_read;
+  logic       read_landed;
 
   // Forwarding
+  logic [RECORDS-1:0] same_word [RECORDS];
+  logic [RECORDS-1:0] fill_matches;
+  logic [RECORDS-1:0] read_matches;
+  logic [RECORDS-1:0] clean;
+  logic [RECORDS-1:0] holds_word;
   logic            forward_hit;
   logic [1:0]      forward_pick;
+  logic            forward_final;
+  logic [1:0]      forward_latched;
+  logic [63:0]     forward_word;
   logic [1:0]      forward_valid;
   logic [1:0][1:0] forward_source;
   logic            forward_in_capture;
@@ -302,20 +311,56 @@ module pet_averager (
   logic            capture_folded;
   logic            capture_forwarded;
 
-  // The latest earlier record of the same word that is not yet written back, found at the read
+  // Words held by earlier records
+  // The word compare is made when a record is filled: same_word[i][j] says that record j held the word of record i
+  // then, and it is cleared when j is refilled, so it only ever marks records older than i. A written-back record
+  // stays clean, a copy of its bank word, until it is refilled or APB writes that word.
+  always_comb begin
+    for (int index = 0; index < RECORDS; index++) begin
+      holds_word[index] = (record_state[index] == RECORD_READING) | (record_state[index] == RECORD_WRITABLE)
+                        | ((record_state[index] == RECORD_FREE) & clean[index]);
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < RECORDS; index++) begin
+      fill_matches[index] = (index != 32'(fill_index)) && record[index].bank == bin_terminal[1:0]
+                          && record[index].word == {bin_terminal[4:2], bin_index[5:1]};
+    end
+  end
+
+  for (genvar row = 0; row < RECORDS; row++) begin : g_same_word
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        same_word[row] <= '0;
+      end else if (folding && even_bin) begin
+        if (fill_index == row) begin
+          same_word[row] <= fill_matches;
+        end else begin
+          same_word[row][fill_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign read_matches = same_word[read_pointer];
+
+  // The latest earlier record that holds the word of the record to be read
   always_comb begin
     logic [1:0] index;
     forward_hit = 1'b0;
     forward_pick = 2'd0;
     for (int distance = 3; distance >= 1; distance--) begin
       index = read_pointer - 2'(distance);
-      if ((record_state[index] == RECORD_READING || record_state[index] == RECORD_WRITABLE)
-          && record[index].bank == record[read_pointer].bank && record[index].word == record[read_pointer].word) begin
+      if (read_matches[index] && holds_word[index]) begin
         forward_hit = 1'b1;
         forward_pick = index;
       end
     end
   end
+
+  // A folded or written-back source may be refilled before the capture, so its word is kept at the read
+  assign forward_final = (record_state[forward_pick] == RECORD_WRITABLE) | (record_state[forward_pick] == RECORD_FREE);
 
   // A record next in line is written straight from the difference stage, a cycle before it would be writable, in
   // a cycle with no read to issue. Reads are at least two cycles apart, so the squarers see the even bins and then
@@ -327,11 +372,16 @@ module pet_averager (
   assign issue_write = locked ? locked_write : write_ready;
   assign issue_read = locked ? ~locked_write : (~write_ready & read_ready);
   assign issue_pointer = issue_write ? write_pointer : read_pointer;
-  assign issue_gnt = |(bank_gnt & bank_req);
+
+  // A read whose word an earlier record holds needs no bank access. It is never a held request, because a record
+  // that has a source when it is first issued keeps one until its read, and one that has none never gains one.
+  assign skip_read = issue_read & ~locked & forward_hit;
+  assign issue_gnt = (|(bank_gnt & bank_req)) | skip_read;
+  assign read_landed = (|bank_rvalid) | skipped_read[2];
 
   always_comb begin
     bank_req = 4'b0000;
-    bank_req[record[issue_pointer].bank] = issue_write | issue_read;
+    bank_req[record[issue_pointer].bank] = issue_write | (issue_read & ~skip_read);
   end
 
   assign bank_we = issue_write;
@@ -388,7 +438,10 @@ module pet_averager (
       write_pointer <= 2'd0;
       read_granted_last <= 1'b0;
       forward_valid <= 2'b00;
+      forward_latched <= 2'b00;
       forward_source <= '0;
+      clean <= '0;
+      skipped_read <= 3'b000;
       forward_in_capture <= 1'b0;
       forward_in_difference <= 1'b0;
       capture_folded <= 1'b0;
@@ -432,8 +485,9 @@ module pet_averager (
       end
 
       // Pipeline valids
-      capture_valid <= |bank_rvalid;
-      if (|bank_rvalid) begin
+      skipped_read <= {skipped_read[1:0], skip_read};
+      capture_valid <= read_landed;
+      if (read_landed) begin
         data_pointer <= data_pointer + 2'd1;
       end
       difference_valid <= capture_valid;
@@ -457,6 +511,19 @@ module pet_averager (
         record_state[write_pointer] <= RECORD_FREE;
         write_pointer <= write_pointer + 2'd1;
       end
+
+      // Clean copies and word matches
+      for (int index = 0; index < RECORDS; index++) begin
+        if (apb_write[record[index].bank] && record[index].word == apb_write_addr) begin
+          clean[index] <= 1'b0;
+        end
+      end
+      if (issue_gnt && issue_write) begin
+        clean[write_pointer] <= 1'b1;
+      end
+      if (folding && even_bin) begin
+        clean[fill_index] <= 1'b0;
+      end
       if (issue_gnt && issue_read) begin
         record_state[read_pointer] <= RECORD_READING;
         read_pointer <= read_pointer + 2'd1;
@@ -464,8 +531,9 @@ module pet_averager (
 
       // Forwards, a stage for each cycle of the read latency, with where the source stands in the fold pipeline
       forward_valid <= {forward_valid[0], issue_gnt & issue_read & forward_hit};
+      forward_latched <= {forward_latched[0], issue_gnt & issue_read & forward_hit & forward_final};
       forward_source <= {forward_source[0], forward_pick};
-      forward_in_capture <= (|bank_rvalid) & (data_pointer == forward_source[0]);
+      forward_in_capture <= read_landed & (data_pointer == forward_source[0]);
       forward_in_difference <= capture_valid & (capture_pointer == forward_source[0]);
       capture_folded <= forward_valid[1] & forward_in_capture;
       capture_forwarded <= forward_valid[1] & ~forward_in_capture;
@@ -575,10 +643,19 @@ module pet_averager (
     // Capture of the read word. A forwarded word is loaded a cycle early, when the capture stage is free, from the
     // difference stage or from its record. A source that is only one read ahead reaches the difference stage in
     // the capture cycle itself.
-    if (forward_valid[1] && !forward_in_capture) begin
-      capture_average <= forward_in_difference ? folded_word : record[forward_source[1]].data;
+    if (issue_gnt && issue_read && forward_hit && forward_final) begin
+      forward_word <= record[forward_pick].data;
     end
-    if (|bank_rvalid) begin
+    if (forward_valid[1] && !forward_in_capture) begin
+      if (forward_in_difference) begin
+        capture_average <= folded_word;
+      end else if (forward_latched[1]) begin
+        capture_average <= forward_word;
+      end else begin
+        capture_average <= record[forward_source[1]].data;
+      end
+    end
+    if (read_landed) begin
       capture_pointer <= data_pointer;
       if (capture_folded) begin
         capture_average <= folded_word;

@@ -1,11 +1,11 @@
 // Averaging bank port. Round-robin between the averager (0), the weight pipeline (1) and APB (2), starting at the
-// pointer. While the averager folds a burst into this bank the weight pipeline sits out the two cycles after each
-// of its grants, and while it waits out that throttle the pointer stays on it so that it keeps its place. Read
-// data comes from the wrapper, and each requester gets its own valid three cycles after the grant.
+// pointer. The weight pipeline gives way to an averager that has fallen behind: its request joins the arbitration
+// only in a cycle in which no more than one bin waits in the skid buffer, and from then on it is arbitrated like
+// the others. Read data comes from the wrapper, and each requester gets its own valid three cycles after the grant.
 module pet_bank_port (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            fold_active,
+  input  logic            averager_behind,
   input  logic [2:0]      req,
   input  logic [2:0]      we,
   input  logic [2:0][7:0] addr,
@@ -23,13 +23,13 @@ module pet_bank_port (
   localparam int APB = 2;
 
   logic [1:0] next;
-  logic [1:0] weight_recent;
-  logic       throttled;
+  logic       weight_joined;
+  logic       held_off;
   logic [2:0] eligible;
 
-  // Weight pipeline throttle
-  assign throttled = fold_active & (|weight_recent);
-  assign eligible = req & {1'b1, ~throttled, 1'b1};
+  // Weight pipeline yield
+  assign held_off = averager_behind & ~weight_joined;
+  assign eligible = req & {1'b1, ~held_off, 1'b1};
 
   // Search from the pointer
   always_comb begin
@@ -68,12 +68,10 @@ module pet_bank_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next <= 2'd0;
-      weight_recent <= 2'b00;
+      weight_joined <= 1'b0;
     end else begin
-      weight_recent <= {weight_recent[0], gnt[WEIGHT]};
-      if (req[WEIGHT] && throttled) begin
-        next <= 2'd1;
-      end else if (gnt[AVERAGER]) begin
+      weight_joined <= eligible[WEIGHT] & ~gnt[WEIGHT];
+      if (gnt[AVERAGER]) begin
         next <= 2'd1;
       end else if (gnt[WEIGHT]) begin
         next <= 2'd2;
@@ -105,7 +103,7 @@ module pet_bank_port (
     end
   end
 
-  // Fairness at the bank: a requester sees at most two grants to others before its own
+  // Fairness at the bank: a requester in the arbitration sees at most two grants to others before its own
   logic [2:0][1:0] others_granted;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,7 +111,7 @@ module pet_bank_port (
       others_granted <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        if (!req[i] || gnt[i]) begin
+        if (!eligible[i] || gnt[i]) begin
           others_granted[i] <= 2'd0;
         end else if (|gnt && others_granted[i] != 2'd3) begin
           others_granted[i] <= others_granted[i] + 2'd1;
@@ -123,7 +121,7 @@ module pet_bank_port (
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_fairness
-    assert property (@(posedge clk) disable iff (!rst_n) !(req[i] && !gnt[i] && (|gnt)) || (others_granted[i] < 2'd2));
+    assert property (@(posedge clk) disable iff (!rst_n) !(eligible[i] && !gnt[i] && (|gnt)) || (others_granted[i] < 2'd2));
   end
 
 endmodule

@@ -53,6 +53,7 @@ module pet_trainer #(
   logic        bin_pop;
   logic [3:0]  skid_high_water;
   logic        skid_max_clear;
+  logic        skid_backlog;
 
   pet_bin_skid #(
     .DEPTH (8)
@@ -68,7 +69,8 @@ module pet_trainer #(
     .head_user         (bin_user),
     .pop               (bin_pop),
     .high_water        (skid_high_water),
-    .high_water_clear  (skid_max_clear)
+    .high_water_clear  (skid_max_clear),
+    .backlog           (skid_backlog)
   );
 
   // Configuration and status between the register file and the units
@@ -95,7 +97,6 @@ module pet_trainer #(
   logic        burst_error;
   logic        avg_flag_set;
   logic [4:0]  avg_flag_terminal;
-  logic [3:0]  fold_active;
   logic        averager_busy;
   logic        update_valid;
   logic        update_superseded;
@@ -111,6 +112,8 @@ module pet_trainer #(
   logic [3:0]       averager_bank_gnt;
   logic [3:0]       averager_bank_rvalid;
   logic [3:0][63:0] bank_rdata;
+  logic [3:0]       apb_bank_write;
+  logic [7:0]       apb_write_addr;
 
   logic        averager_state_req;
   logic        averager_state_we;
@@ -140,7 +143,6 @@ module pet_trainer #(
     .burst_opened      (burst_opened),
     .burst_terminal    (burst_terminal),
     .burst_error       (burst_error),
-    .fold_active       (fold_active),
     .busy              (averager_busy),
     .bank_req          (averager_bank_req),
     .bank_we           (averager_bank_we),
@@ -149,6 +151,8 @@ module pet_trainer #(
     .bank_gnt          (averager_bank_gnt),
     .bank_rvalid       (averager_bank_rvalid),
     .bank_rdata        (bank_rdata),
+    .apb_write         (apb_bank_write),
+    .apb_write_addr    (apb_write_addr),
     .state_req         (averager_state_req),
     .state_we          (averager_state_we),
     .state_addr        (averager_state_addr),
@@ -218,6 +222,9 @@ module pet_trainer #(
   logic [3:0]  apb_bank_gnt;
   logic [3:0]  apb_bank_rvalid;
 
+  assign apb_bank_write = apb_bank_gnt & {4{apb_bank_we}};
+  assign apb_write_addr = apb_bank_addr;
+
   // Averaging banks
   logic [3:0]       bank_mem_req;
   logic [3:0]       bank_mem_we;
@@ -231,7 +238,7 @@ module pet_trainer #(
     pet_bank_port u_port (
       .clk         (clk),
       .rst_n       (core_rst_n),
-      .fold_active (fold_active[bank]),
+      .averager_behind (skid_backlog),
       .req         ({apb_bank_req[bank], weight_bank_req & (weight_bank_sel == 2'(bank)), averager_bank_req[bank]}),
       .we          ({apb_bank_we, 1'b0, averager_bank_we}),
       .addr        ({apb_bank_addr, weight_bank_addr, averager_bank_addr}),

@@ -1572,6 +1572,7 @@ module pet_trainer_tb;
   task automatic test_malformed();
     run_plain_case("malformed", 1'b0, 1'b0);
     test_broken_bursts();
+    test_bank_storms();
   endtask
 
   // Case broken_bursts: two good bursts, then patterns of bursts broken at up to the peak bin rate, each followed
@@ -1611,6 +1612,80 @@ module pet_trainer_tb;
       reg_write(REG_SKID_MAX, 32'd0);
     end
     wait_case_end();
+    check_case(2);
+  endtask
+
+  // Case bank_storms: bursts that keep breaking at the peak rate while the weight pipeline or APB uses their bank,
+  // each pattern followed by a good burst. During the first and the third pattern MEM_CMD reads AVG1 word 40 back
+  // to back, up to the good burst's bin 0. SKID_MAX and ERR_COUNT are read after each good burst's bin 63.
+  // Bursts broken by each pattern, its good burst's bin 0 included
+  localparam int STORM_BURSTS [3] = '{400, 64, 300};
+
+  task automatic mem_cmd_storm(input int first, input int last);
+    apb_result_t result;
+    int commands;
+    poll_running++;
+    commands = 0;
+    wait (stim_played >= first);
+    apb_access(1'b1, REG_MEM_ADDR, mem_address(1, 40), 4'hF, result, 1'b1);
+    while (stim_played < last) begin
+      apb_access(1'b1, REG_MEM_CMD, 32'd1, 4'hF, result, 1'b1);
+      if (result.slverr)
+        fail("case bank_storms: unexpected PSLVERR on a MEM_CMD read");
+      commands++;
+    end
+    $display("Case bank_storms: %0d MEM_CMD reads of AVG1 word 40 during records %0d to %0d", commands, first, last);
+    if (commands < 10)
+      fail($sformatf("case bank_storms: only %0d MEM_CMD reads during records %0d to %0d", commands, first, last));
+    poll_running--;
+  endtask
+
+  task automatic test_bank_storms();
+    logic [31:0] value;
+    int errors;
+    int last_bins [$];
+    int storm_first [2];
+    int storm_last [2];
+    power_on_reset();
+    open_case("bank_storms");
+    for (int index = 0; index < stim_count; index++)
+      if (stim_mem[index][63:60] == 4'd0 && stim_mem[index][37:32] == 6'd63)
+        last_bins.push_back(index);
+    if (last_bins.size() != 6) begin
+      fail($sformatf("case bank_storms: %0d good bursts, 6 expected", last_bins.size()));
+      return;
+    end
+
+    // The APB storms run from a pattern's first bin to its good burst's bin 0
+    storm_first[0] = 0;
+    storm_last[0] = last_bins[0] - 63;
+    storm_first[1] = last_bins[4] + 1;
+    storm_last[1] = last_bins[5] - 63;
+    sink_mode = SINK_READY;
+    begin_case(100);
+    fork
+      mem_cmd_storm(storm_first[0], storm_last[0]);
+      mem_cmd_storm(storm_first[1], storm_last[1]);
+    join_none
+    errors = 0;
+    foreach (STORM_BURSTS[pattern]) begin
+      wait (stim_played > last_bins[pattern == 0 ? 0 : (pattern == 1 ? 2 : 5)]);
+      repeat (20) @(negedge clk);
+      reg_read(REG_SKID_MAX, value);
+      $display("Case bank_storms: pattern %0d, SKID_MAX %0d", pattern + 1, value);
+      if (value > BACKLOG_LIMIT)
+        fail($sformatf("case bank_storms: SKID_MAX %0d after pattern %0d, over the worst backlog %0d", value,
+                       pattern + 1, BACKLOG_LIMIT));
+      reg_read(REG_ERR_COUNT, value);
+      $display("Case bank_storms: pattern %0d, ERR_COUNT %0d", pattern + 1, value);
+      errors += STORM_BURSTS[pattern];
+      if (value != errors)
+        fail($sformatf("case bank_storms: ERR_COUNT %0d after pattern %0d, %0d expected", value, pattern + 1,
+                       errors));
+      reg_write(REG_SKID_MAX, 32'd0);
+    end
+    wait_case_end();
+    stop_pollers();
     check_case(2);
   endtask
 

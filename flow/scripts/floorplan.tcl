@@ -45,23 +45,22 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is a 1.5:1 rectangle whose core holds cells and macros at the target utilization. The
-# margins are about 10 um, in whole sites across and whole rows upward, so that rows, sites and
-# tracks line up with the die.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(OUTLINE_ASPECT_RATIO)
+# The outline was fixed at RTL freeze (OUTLINE_WIDTH and OUTLINE_HEIGHT, a 1.5:1 rectangle sized for the
+# release netlist at the starting utilization), so the floorplan takes it as given and reports the
+# utilization that results. The margins are about 10 um, in whole sites across and whole rows upward, so
+# that rows, sites and tracks line up with the die.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set margin_x [expr {ceil(10.0 / $site_width) * $site_width}]
 set margin_y [expr {ceil(10.0 / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set sum [expr {$aspect * $margin_y + $margin_x}]
-set die_height [expr {($sum + sqrt($sum ** 2 - $aspect * (4 * $margin_x * $margin_y - $core_target))) / $aspect}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set die_width $::env(OUTLINE_WIDTH)
+set die_height $::env(OUTLINE_HEIGHT)
+set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+if {abs($die_width / $die_height - $::env(OUTLINE_ASPECT_RATIO)) > 0.001} {
+  error [format "outline %.2f x %.2f um is not %s:1" $die_width $die_height $::env(OUTLINE_ASPECT_RATIO)]
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
