@@ -52,7 +52,7 @@ $(eval $(call content_stamp,rc,$(FLOW_DIR)/rc/layer_rc.tcl $(FLOW_DIR)/scripts/c
 $(eval $(call content_stamp,clock_report,$(PROJECT_DIR)/scripts/clock_report.tcl))
 $(foreach stage,synth_check floorplan pdn place scan cts grt route eco final,\
   $(eval $(call content_stamp,$(stage),$(FLOW_DIR)/scripts/$(stage).tcl)))
-$(foreach script,clock_taps useful_skew grt_routed grt_repair route_checks,\
+$(foreach script,clock_taps useful_skew grt_routed grt_repair route_checks sram_outputs,\
   $(eval $(call content_stamp,$(script),$(FLOW_DIR)/scripts/$(script).tcl)))
 
 .PHONY: FORCE
@@ -105,7 +105,7 @@ $(STAGE_DIR)/5_grt_diodes.odb: $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/stamps/grt.md
 
 $(STAGE_DIR)/5_grt.odb: $(STAGE_DIR)/5_grt_diodes.odb $(STAGE_DIR)/stamps/grt_repair.md5 \
 		$(STAGE_DIR)/stamps/grt_routed.md5 $(STAGE_DIR)/stamps/clock_report.md5 $(STAGE_DIR)/stamps/clock_taps.md5 \
-		$(STAGE_DIR)/stamps/useful_skew.md5
+		$(STAGE_DIR)/stamps/useful_skew.md5 $(STAGE_DIR)/stamps/sram_outputs.md5
 	$(call run_stage,grt_repair)
 
 $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5 $(STAGE_DIR)/stamps/route_checks.md5 \
@@ -113,7 +113,7 @@ $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/5_grt.odb $(STAGE_DIR)/stamps/route.md5 $
 	$(call run_stage,route)
 
 $(STAGE_DIR)/5_eco.odb: $(STAGE_DIR)/5_route.odb $(STAGE_DIR)/stamps/eco.md5 $(STAGE_DIR)/stamps/route_checks.md5 \
-		$(STAGE_DIR)/stamps/backend.md5 $(STAGE_DIR)/stamps/clock_taps.md5
+		$(STAGE_DIR)/stamps/backend.md5 $(STAGE_DIR)/stamps/clock_taps.md5 $(STAGE_DIR)/stamps/sram_outputs.md5
 	$(call run_stage,eco)
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_eco.odb $(STAGE_DIR)/stamps/final.md5

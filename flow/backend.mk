@@ -29,6 +29,8 @@ export SRAM_CLOCK_SLEW_NS = 0.30
 # Port registers further than this from the mean clock arrival (slow) are moved to a closer leaf;
 # sign-off allows 0.5 ns.
 export PORT_CLOCK_WINDOW_NS = 0.25
+# The global-route stage fails beyond this, which leaves 0.1 ns of sign-off's 0.5 ns for extraction
+export PORT_CLOCK_LIMIT_NS = 0.4
 export MARGIN_CTS_PCT = 6
 export HOLD_MARGIN_NS = 0.05
 # Sign-off's clock-pin slew limit, read at the typical corner

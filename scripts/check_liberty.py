@@ -263,6 +263,7 @@ def compare(corner, model, capacitance, flat, loads, clock_tree):
     compared = 0
     outside = 0
     unmatched = 0
+    largest = None
     for key in sorted(set(model) | set(flat)):
         kind, port, clock, edge, rf = key
         label = f"{corner:<5} {kind:<15} {port:<22} {clock:<9} {edge:<4} {rf:<4}"
@@ -288,10 +289,15 @@ def compare(corner, model, capacitance, flat, loads, clock_tree):
         compared += 1
         if verdict != "ok":
             outside += 1
+        if largest is None or abs(difference) > abs(largest[1]):
+            largest = (key, difference, limit)
         print(f"{label} model {modelled:9.4f} flat {measured:9.4f} diff {difference:+8.4f} "
               f"limit {limit:6.4f}  {verdict}")
     print(f"{corner}: {compared} arcs compared, {outside} outside, {unmatched} unmatched; "
           f"{clock_tree} clock-tree arcs of the model not compared")
+    if largest:
+        key, difference, limit = largest
+        print(f"{corner}: largest difference {difference:+.4f} ns (limit {limit:.4f}) at {' '.join(key)}")
     return compared, outside, unmatched
 
 

@@ -60,8 +60,10 @@ if {![llength [all_clocks]]} {
 }
 
 # Parasitics
-# They are read after the SDC, since OpenSTA times a load set later without them. Only an input
-# port that drives nothing may go without parasitics.
+# They are read after the SDC, since OpenSTA times a load set later without them. Only a driver
+# whose net reaches no load may go without parasitics: an unused input port, or a cell output left
+# on a net of its own (the clock-tap step can empty a leaf buffer of a gated tree), which has no
+# wire to extract.
 if {[catch {read_spef $::env(SPEF)} message]} {
   fail $message
 }
@@ -75,6 +77,8 @@ if {$partial != 0} {
 }
 set section ""
 set listed 0
+set unloaded_ports 0
+set unloaded_outputs {}
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
     continue
@@ -82,13 +86,18 @@ foreach line [split $annotation "\n"] {
   if {$section eq "unannotated" && [regexp {^\s+(\S+)$} $line -> name]} {
     incr listed
     set port [get_ports -quiet $name]
-    if {$port eq "" || [get_property $port direction] ne "input"} {
+    if {$port ne "" && [get_property $port direction] eq "input"} {
+      set pin [sta::get_port_pin $port]
+      incr unloaded_ports
+    } elseif {$port eq "" && [llength [set pin [get_pins -quiet $name]]] == 1} {
+      lappend unloaded_outputs $name
+    } else {
       fail "driver $name has no parasitics"
     }
-    set loads [[sta::get_port_pin $port] connected_pin_iterator]
+    set loads [$pin connected_pin_iterator]
     while {[$loads has_next]} {
       if {[[$loads next] is_load]} {
-        fail "input port $name drives cells but has no parasitics"
+        fail "driver $name has loads but no parasitics"
       }
     }
     $loads finish
@@ -97,7 +106,11 @@ foreach line [split $annotation "\n"] {
 if {$listed != $unannotated} {
   fail "$unannotated unannotated drivers reported, $listed listed"
 }
-puts "parasitics: every driver annotated but $unannotated unloaded input ports"
+puts "parasitics: every driver annotated but $unloaded_ports unloaded input ports and\
+  [llength $unloaded_outputs] cell outputs without loads"
+foreach name $unloaded_outputs {
+  puts "  no load: $name"
+}
 
 set out [open $::env(OUT).partial w]
 proc emit {args} {

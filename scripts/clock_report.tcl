@@ -299,7 +299,27 @@ if {[ord::get_db_block] eq "NULL"} {
     }
     $pins finish
   }
-  puts "clock_report: [dict size $nets] clock nets to check for parasitics"
+
+  # A net with its driver alone has no wire, and the extraction writes nothing for it. The clock-tap
+  # step leaves such nets where it moves every register off a leaf buffer (W7: the tree leaves of
+  # four of u_coef_writer's gate copies). They are listed and kept out of the parasitics check, but a
+  # net with a load or a wire must still carry parasitics.
+  set unloaded {}
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[llength [$db_net getBTerms]] || [$db_net getWire] ne "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {![llength $loads]} {
+      lappend unloaded $name
+    }
+  }
+  foreach name $unloaded {
+    dict unset nets $name
+    puts "clock_report: $name drives no pin and has no wire, no parasitics expected"
+  }
+  puts "clock_report: [dict size $nets] clock nets to check for parasitics, [llength $unloaded] without loads left out"
   foreach corner $corners {
     set bare [lmap name [dict keys $nets] {
       if {[[dict get $nets $name] wire_capacitance [sta::find_scene $corner] max] > 0} continue

@@ -46,6 +46,22 @@ proc band_of {y} {
   return $nearest
 }
 
+# Sinks {iterm x y} in groups of at most size, halved along the longer side of their box
+proc sink_groups {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set parts [expr {int(ceil([llength $sinks] / double($size)))}]
+  set half [expr {int(round([llength $sinks] * ($parts / 2) / double($parts)))}]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [sink_groups [lrange $sorted $half end] $size]
+}
+
 # Clock buffers that the tree may use, from the platform's clock cell list
 set buffers [lmap line [split [string trim [exec grep -v {^#} $::env(PLATFORM_DIR)/clock_cells.txt]] "\n"] {
   if {[lindex $line 1] ne "buffer"} continue
@@ -72,15 +88,20 @@ proc clock_arrival {name corner {clock_name clk}} {
 }
 
 # Port registers
-# Sign-off holds every register on a port path to within 0.5 ns of the mean clock arrival. The tree
+# Sign-off holds every register on a port path to within 0.5 ns of the mean clock arrival over the
+# port registers of its clock, each arrival taken midway between the early and late paths. The tree
 # builder's tail can miss that: in F4 the last register of a scan chain beside AVG1 hung on a leaf
 # whose branch point had been moved into the band below, 1 mm away, and arrived 0.97 ns late at the
-# slow corner. A port register whose arrival lies more than PORT_CLOCK_WINDOW_NS from the mean is moved
-# to the leaf of a nearby tree buffer in the same band and the same gating domain (the same clock gate
-# or a clone of it, or none) whose arrival is closest to the mean, among buffers with a free load.
-# The clock-tree stage does this on placement estimates and the global-route stage again on the
-# global routes, where the detours round the macro rows show: F4's late register arrived at 3.09 ns
-# against a mean of 3.33 ns on the tree's estimates.
+# slow corner. A port register whose arrival lies more than PORT_CLOCK_WINDOW_NS from that mean is
+# moved to a nearby leaf in the same band and the same gating domain (the same clock gate or a clone
+# of it, or none) whose registers arrive within half the window of the mean. Where no such leaf has a
+# free load, the register gets a leaf of its own: a buffer at the centre of its group, fed from a tree
+# net of its domain whose arrival plus one leaf stage lands at the mean.
+# The ungated tree arrives about 0.4 ns before the gated subtrees, which hold most port registers, so
+# the ungated leaves near the west edge's bin registers all lie far from the mean.
+# The clock-tree stage does this on placement estimates, where each new leaf is timed before it is
+# kept, and the global-route stage again on the global routes, where the detours round the macro
+# rows show.
 proc clock_domain {iterm} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set net [$iterm getNet]
@@ -132,104 +153,410 @@ proc port_registers {} {
   return [lsort -unique $registers]
 }
 
-proc retap_port_registers {source window limit} {
-  set block [ord::get_db_block]
-  # On the global routes the caller has just estimated, before its incremental session.
-  if {$source eq "placement"} {
-    estimate_parasitics -placement
+# Clock arrival at a pin midway between its early and late paths, in ns, as the mean is taken
+proc midway_clock_arrival {name corner {clock_name clk}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock] && $path_corner eq $corner && $clock eq $clock_name} {
+        dict lappend times $side [$path arrival]
+      }
+    }
+    $paths finish
   }
-  set mean [mean_clock_arrival clk slow]
-  set registers [port_registers]
-  set late {}
+  if {[dict size $times] < 2} {
+    return ""
+  }
+  expr {([tcl::mathfunc::min {*}[dict get $times min]] + [tcl::mathfunc::max {*}[dict get $times max]]) / 2 * 1e9}
+}
+
+proc clock_pin_slew {name corner} {
+  set scene [sta::find_scene $corner]
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set slews {}
+  foreach transition {rise fall} {
+    lappend slews [sta::time_ui_sta [$vertex slew_scenes_string $transition [list $scene] max false 6]]
+  }
+  expr {[tcl::mathfunc::max {*}$slews] * 1e9}
+}
+
+proc average {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc port_arrivals {registers corner} {
+  set arrivals [dict create]
   foreach inst $registers {
-    set arrival [clock_arrival "[$inst getName]/CLK" slow]
-    if {$arrival eq ""} {
+    set arrival [midway_clock_arrival "[$inst getName]/CLK" $corner]
+    if {$arrival ne ""} {
+      dict set arrivals $inst $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Tree nets within reach of a point of the list, with room for one more load
+# Each is {net driver_x driver_y band domain free output_arrival register_arrival stage}; the
+# register arrival is the mean over the net's registers, and the stage is that less the arrival
+# at the output above the net's driver, both empty where the net has no registers.
+proc tree_nets {points reach limit} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::buffers} {
+      set output [$inst findITerm X]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set output [$inst findITerm GCLK]
+    } else {
       continue
     }
-    set arrival [expr {$arrival * 1e9}]
-    if {abs($arrival - $mean) > $window} {
-      lappend late [list $inst $arrival]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach point $points {
+      if {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / 1000.0 <= $reach} {
+        set near 1
+        break
+      }
+    }
+    set loads [input_loads $net]
+    if {!$near || ![llength $loads] || [llength $loads] >= $limit} {
+      continue
+    }
+    set output_arrival [midway_clock_arrival "[$inst getName]/[[$output getMTerm] getName]" slow]
+    if {$output_arrival eq ""} {
+      continue
+    }
+    set times {}
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$load getMaster] getName] ne "sg13g2_slgcp_1"} {
+        set time [midway_clock_arrival "[$load getName]/CLK" slow]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+    set register_arrival ""
+    set stage ""
+    if {[llength $times]} {
+      set register_arrival [average $times]
+      set input [$inst findITerm [expr {$master in $::buffers ? "A" : "CLK"}]]
+      set above [expr {[$input getNet] eq "NULL" ? "" : [net_driver [$input getNet]]}]
+      if {$above ne ""} {
+        set above_arrival [midway_clock_arrival "[[$above getInst] getName]/[[$above getMTerm] getName]" slow]
+        if {$above_arrival ne ""} {
+          set stage [expr {$register_arrival - $above_arrival}]
+        }
+      }
+    }
+    lappend found [list $net $x $y [band_of $y] [clock_domain [lindex $loads 0]] \
+      [expr {$limit - [llength $loads]}] $output_arrival $register_arrival $stage]
+  }
+  return $found
+}
+
+# Taps {name output_arrival distance}, the one predicted closest to the target first
+proc tap_order {taps stage bias target} {
+  lsort -real -index 3 [lmap tap $taps {
+    lassign $tap name arrival distance
+    list $name $arrival $distance [expr {abs($arrival + $stage + $bias - $target) + $distance * 0.0005}]
+  }]
+}
+
+proc new_leaf_name {block} {
+  set index 0
+  while {[$block findInst port_clock_leaf_$index] ne "NULL" || [$block findNet port_clock_leaf_net_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+# One pass over the port registers of clk at the slow corner; returns how many lay outside the window
+# Moves to existing leaves come first, then new leaves for the rest, grouped by band and domain. On
+# placement estimates each new leaf tries its candidate taps until every register lands within half
+# the window and no clock pin on the leaf or the tap is over the slew limit at typical. On the global
+# routes the caller's incremental session allows no estimate after a change of pins, so the best
+# predicted tap is taken, and the caller routes the leaves and calls again to check.
+proc retap_pass {source window limit registers} {
+  set block [ord::get_db_block]
+  set arrivals [port_arrivals $registers slow]
+  set mean [average [dict values $arrivals]]
+  set inside [lmap arrival [dict values $arrivals] {expr {abs($arrival - $mean) <= $window ? $arrival : [continue]}}]
+  set target [expr {[llength $inside] ? [average $inside] : $mean}]
+  set outliers {}
+  dict for {inst arrival} $arrivals {
+    if {abs($arrival - $target) > $window} {
+      lappend outliers [list $inst $arrival]
     }
   }
-  puts [format "clock taps: %d port registers, %d more than %.2f ns from the mean arrival %.3f ns" \
-    [llength $registers] [llength $late] $window $mean]
-  if {![llength $late]} {
-    return
+  puts [format "clock taps: %d port registers of clk, mean arrival %.3f ns, target %.3f ns, %d more than %.2f ns away" \
+    [dict size $arrivals] $mean $target [llength $outliers] $window]
+  if {![llength $outliers]} {
+    return 0
   }
-  set candidates {}
+
+  # Tree nets near the outliers
+  set leaf_reach 200
+  set tap_reach $::env(CTS_MAX_WIRE_LENGTH)
+  set points [lmap entry $outliers {[lindex $entry 0] getLocation}]
+  set nets [dict create]
+  foreach entry [tree_nets $points $tap_reach $limit] {
+    dict set nets [[lindex $entry 0] getName] $entry
+  }
+  # The stage of a new leaf is timed on the leaves built here before, where there are any.
+  set stages [lmap {name entry} $nets {expr {[string match port_clock_leaf_net_* $name] && [lindex $entry 8] ne "" ? [lindex $entry 8] : [continue]}}]
+  if {![llength $stages]} {
+    set stages [lmap entry [dict values $nets] {expr {[lindex $entry 8] ne "" ? [lindex $entry 8] : [continue]}}]
+  }
+  if {![llength $stages]} {
+    stage_fail "clock taps: no leaf near the port registers to time a leaf stage on"
+    return [llength $outliers]
+  }
+  set stage [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
+  set bias 0
+
+  # Existing leaves
   set moved {}
-  set free [dict create]
-  foreach buffer [$block getInsts] {
-    if {[[$buffer getMaster] getName] ni $::buffers} {
-      continue
-    }
-    set output [[$buffer findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-    if {$loads >= $limit} {
-      continue
-    }
-    set arrival [clock_arrival "[$buffer getName]/X" slow]
-    if {$arrival eq ""} {
-      continue
-    }
-    lassign [$buffer getLocation] x y
-    lappend candidates [list $buffer [expr {$arrival * 1e9}] $x $y $output]
-    dict set free [$buffer getName] [expr {$limit - $loads}]
-  }
-  foreach entry $late {
-    lassign $entry inst arrival
+  set pending {}
+  foreach entry [lsort -real -decreasing -index 1 [lmap entry $outliers {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $target)}] [lindex $entry 1]}]] {
+    lassign $entry inst - arrival
     set clock_pin [$inst findITerm CLK]
     set domain [clock_domain $clock_pin]
     lassign [$inst getLocation] rx ry
     set band [band_of $ry]
     set best ""
-    foreach candidate $candidates {
-      lassign $candidate buffer buffer_arrival x y output
+    dict for {name candidate} $nets {
+      lassign $candidate net x y net_band net_domain free - register_arrival
       set distance [expr {(abs($x - $rx) + abs($y - $ry)) / 1000.0}]
-      if {$distance > 200 || [band_of $y] != $band || $output eq [$clock_pin getNet]
-          || [dict get $free [$buffer getName]] <= 0} {
+      if {$register_arrival eq "" || $free <= 0 || $distance > $leaf_reach || $net_band != $band
+          || $net_domain ne $domain || $net eq [$clock_pin getNet]
+          || abs($register_arrival - $target) > $window / 2} {
         continue
       }
-      # About 0.1 ns of leaf buffer and wire after the buffer's output, and a small cost for distance
-      set cost [expr {abs($buffer_arrival + 0.1 - $mean) + $distance * 0.0005}]
-      if {$best ne "" && $cost >= $best_cost} {
-        continue
+      set cost [expr {abs($register_arrival - $target) + $distance * 0.0005}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $name
+        set best_cost $cost
       }
-      if {[clock_domain [$buffer findITerm A]] ne $domain} {
-        continue
-      }
-      set best $candidate
-      set best_cost $cost
     }
     if {$best eq ""} {
-      puts [format "clock taps: no leaf for port register %s (%.3f ns)" [$inst getName] $arrival]
+      lappend pending [list [$clock_pin getNet] $clock_pin $rx $ry $band $domain $inst $arrival]
       continue
     }
-    lassign $best buffer buffer_arrival x y output
+    set old [[$clock_pin getNet] getName]
     $clock_pin disconnect
-    $clock_pin connect $output
-    lappend moved [list $inst $buffer $arrival]
-    dict incr free [$buffer getName] -1
-  }
-  # One estimate for all the moves. Inside the global route's incremental session an estimate after
-  # a change of pins stops with EST-0104, so there the moves are only listed and the stage's clock
-  # report shows the result.
-  if {$source ne "placement"} {
-    foreach entry $moved {
-      lassign $entry inst buffer arrival
-      puts [format "clock taps: port register %s moved to %s, clock arrival %.3f ns (mean %.3f)" \
-        [$inst getName] [$buffer getName] $arrival $mean]
+    $clock_pin connect [lindex [dict get $nets $best] 0]
+    dict set nets $best [lreplace [dict get $nets $best] 5 5 [expr {[lindex [dict get $nets $best] 5] - 1}]]
+    if {[dict exists $nets $old]} {
+      dict set nets $old [lreplace [dict get $nets $old] 5 5 [expr {[lindex [dict get $nets $old] 5] + 1}]]
     }
-    return
+    lappend moved [list $inst $best $arrival]
   }
-  estimate_parasitics -$source
+
+  # New leaves
+  set shares [dict create]
+  foreach entry $pending {
+    lassign $entry - clock_pin rx ry band domain
+    dict lappend shares [list $band $domain] [list $clock_pin $rx $ry]
+  }
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+  dict for {key share} $shares {
+    lassign $key band domain
+    foreach group [sink_groups $share $limit] {
+      set cx [expr {int([average [lmap sink $group {lindex $sink 1}]])}]
+      set cy [expr {int([average [lmap sink $group {lindex $sink 2}]])}]
+      set ranked {}
+      dict for {name candidate} $nets {
+        lassign $candidate net x y net_band net_domain free output_arrival
+        set distance [expr {(abs($x - $cx) + abs($y - $cy)) / 1000.0}]
+        if {$free <= 0 || $distance > $tap_reach || $net_band != $band || $net_domain ne $domain} {
+          continue
+        }
+        if {abs($output_arrival + $stage + $bias - $target) <= $window} {
+          lappend ranked [list $name $output_arrival $distance]
+        }
+      }
+      set names [lmap sink $group {[[lindex $sink 0] getInst] getName}]
+      if {![llength $ranked]} {
+        puts "clock taps: no tap within $tap_reach um and $window ns of the target for [join $names {, }]"
+        continue
+      }
+      set index [new_leaf_name $block]
+      set leaf_net [odb::dbNet_create $block port_clock_leaf_net_$index]
+      $leaf_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $leaf_master port_clock_leaf_$index]
+      [$buffer findITerm X] connect $leaf_net
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      set old_nets [lmap sink $group {[lindex $sink 0] getNet}]
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $leaf_net
+      }
+      if {$source ne "placement"} {
+        set kept [lindex [tap_order $ranked $stage $bias $target] 0 0]
+        [$buffer findITerm A] connect [lindex [dict get $nets $kept] 0]
+        puts [format "clock taps: %s fed from %s for %s, predicted %.3f ns" port_clock_leaf_$index $kept \
+          [join $names {, }] [expr {[lindex [dict get $nets $kept] 6] + $stage}]]
+      } else {
+        # Each try times the whole design again, so at most four are made, and each one's error
+        # corrects the predicted stage for the next.
+        set kept ""
+        set fallback ""
+        for {set try 0} {$try < 4 && [llength $ranked]} {incr try} {
+          set candidate [lindex [tap_order $ranked $stage $bias $target] 0]
+          set ranked [lsearch -all -inline -not -index 0 $ranked [lindex $candidate 0]]
+          set tap [lindex [dict get $nets [lindex $candidate 0]] 0]
+          [$buffer findITerm A] connect $tap
+          estimate_parasitics -placement
+          set times [lmap name $names {midway_clock_arrival $name/CLK slow}]
+          set bias [expr {[average $times] - [lindex $candidate 1] - $stage}]
+          set offsets [lmap time $times {expr {abs($time - $target)}}]
+          set pins [concat [lmap iterm [input_loads $leaf_net] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+            [lmap iterm [input_loads $tap] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+          set slew [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_slew $pin typ}]]
+          set worst [tcl::mathfunc::max {*}$offsets]
+          if {$slew <= $::env(CLOCK_SLEW_LIMIT_NS) && $worst <= $window / 2} {
+            set kept [list [lindex $candidate 0] $worst $slew]
+            break
+          }
+          if {$slew <= $::env(CLOCK_SLEW_LIMIT_NS) && $worst <= $window && ($fallback eq "" || $worst < [lindex $fallback 1])} {
+            set fallback [list [lindex $candidate 0] $worst $slew]
+          }
+          [$buffer findITerm A] disconnect
+        }
+        if {$kept eq ""} {
+          set kept $fallback
+          if {$kept ne ""} {
+            [$buffer findITerm A] connect [lindex [dict get $nets [lindex $kept 0]] 0]
+          }
+        }
+        if {$kept eq ""} {
+          foreach sink $group old_net $old_nets {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $old_net
+          }
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $leaf_net
+          puts "clock taps: no tap tried lands [join $names {, }] within $window ns of the target"
+          continue
+        }
+        puts [format "clock taps: %s fed from %s for %s, worst %.3f ns from the target, clock-pin slew %.3f ns at typical" \
+          port_clock_leaf_$index [lindex $kept 0] [join $names {, }] [lindex $kept 1] [lindex $kept 2]]
+        set kept [lindex $kept 0]
+      }
+      dict set nets $kept [lreplace [dict get $nets $kept] 5 5 [expr {[lindex [dict get $nets $kept] 5] - 1}]]
+      foreach sink $group old_net $old_nets {
+        set inst [[lindex $sink 0] getInst]
+        lappend moved [list $inst port_clock_leaf_$index [dict get $arrivals $inst]]
+      }
+    }
+  }
+
+  if {$source eq "placement"} {
+    estimate_parasitics -placement
+  }
   foreach entry $moved {
-    lassign $entry inst buffer arrival
-    set now [expr {[clock_arrival "[$inst getName]/CLK" slow] * 1e9}]
-    puts [format "clock taps: port register %s moved to %s, clock arrival %.3f -> %.3f ns (mean %.3f)" \
-      [$inst getName] [$buffer getName] $arrival $now $mean]
+    lassign $entry inst leaf arrival
+    if {$source eq "placement"} {
+      puts [format "clock taps: port register %s moved to %s, clock arrival %.3f -> %.3f ns (target %.3f)" \
+        [$inst getName] $leaf $arrival [midway_clock_arrival "[$inst getName]/CLK" slow] $target]
+    } else {
+      puts [format "clock taps: port register %s moved to %s, clock arrival %.3f ns (target %.3f)" \
+        [$inst getName] $leaf $arrival $target]
+    }
   }
+  return [llength $outliers]
+}
+
+# On placement estimates the passes repeat until every port register lies inside the window, since each
+# pass moves the mean a little. On the global routes the caller routes the leaves between passes.
+proc retap_port_registers {source window limit} {
+  if {$source eq "placement"} {
+    estimate_parasitics -placement
+  }
+  set registers [port_registers]
+  if {$source ne "placement"} {
+    return [retap_pass $source $window $limit $registers]
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set outside [retap_pass $source $window $limit $registers]
+    if {!$outside} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $outside
+}
+
+# Clock cells without loads
+# A tap can empty a leaf, and with it a gate copy and the buffers above it. Cells whose output reaches
+# no load and no port are removed, from the leaves up.
+proc remove_idle_clock_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master ni $::buffers && $master ne "sg13g2_slgcp_1"} {
+        continue
+      }
+      set driver [net_driver_of $inst]
+      if {$driver eq ""} {
+        continue
+      }
+      set net [$driver getNet]
+      if {$net eq "NULL" || (![llength [input_loads $net]] && ![llength [$net getBTerms]])} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} {
+      break
+    }
+    foreach inst $idle {
+      set nets [lsort -unique [lmap iterm [$inst getITerms] {expr {[$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]]
+      puts "clock taps: [[$inst getMaster] getName] [$inst getName] drives no load, removed"
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    incr removed [llength $idle]
+  }
+  puts "clock taps: $removed clock cells without loads removed"
+}
+
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }

@@ -32,21 +32,6 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 # CTS_GATE_CLONES. The sinks are first split by band and each band's share is then halved along the
 # longer side of its box until the groups are small enough. A gate that reaches k bands thus gets at
 # most CTS_GATE_CLONES + k - 1 copies.
-proc sink_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set parts [expr {int(ceil([llength $sinks] / double($size)))}]
-  set half [expr {int(round([llength $sinks] * ($parts / 2) / double($parts)))}]
-  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [sink_groups [lrange $sorted $half end] $size]
-}
-
 proc band_groups {sinks size} {
   set shares {}
   foreach sink $sinks {
@@ -322,6 +307,7 @@ split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 detailed_placement
 
 retap_port_registers placement $::env(PORT_CLOCK_WINDOW_NS) $::env(CTS_CLUSTER_SIZE)
+remove_idle_clock_cells
 
 # Timing repair
 # Setup keeps the stage's margin. Hold is repaired at every corner with a small margin of its own,

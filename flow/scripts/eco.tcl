@@ -376,65 +376,12 @@ proc clock_pin_buffers {} {
 }
 
 # SRAM outputs
-# The SRAMs' outputs have a capacitance limit of 64 fF, and F5's sign-off found five of them driving
-# 65 to 73 fF of wire. Repair on the routed database does not rebuffer (RSZ-0074), so each such net
-# gets one buffer just outside the SRAM, below or above the pin as the pin faces, if the pin has
-# 0.3 ns of setup slack for the buffer's delay.
-# Sign-off's extraction can read a little more than the ECO's: after W2's ECO, which found no pin
-# over, sign-off read 64.71 fF at u_mem_avg3's A_DOUT[25]. The pins are therefore taken from 95% of
-# the limit, by a design limit that is lifted again after the report, so that the Liberty limits alone
-# stand in the checks.
-set ::eco_sram_cap_limit_pf 0.0608
-proc sram_output_buffers {} {
-  set_max_capacitance $::eco_sram_cap_limit_pf [current_design]
-  utl::teeStringBegin
-  report_check_types -max_capacitance -violators
-  set log [utl::teeStringEnd]
-  set_max_capacitance 1000 [current_design]
-  set block [ord::get_db_block]
-  set count 0
-  foreach line [split $log "\n"] {
-    if {![regexp {^(\S+)/(A_DOUT\[\d+\])\s} $line -> inst_name pin_name]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells $inst_name]]
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set slack [get_property [get_pins $inst_name/$pin_name] slack_max]
-    if {$slack < 0.3} {
-      puts [format "eco: %s/%s over its capacitance limit, only %.3f ns of setup slack for a buffer" $inst_name $pin_name $slack]
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set macro [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {([$box yMin] + [$box yMax]) / 2 < ([$macro yMin] + [$macro yMax]) / 2} {
-      set y [expr {[$macro yMin] - 4000}]
-    } else {
-      set y [expr {[$macro yMax] + 1000}]
-    }
-    incr count
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-      -buffer_name eco_sram_out_$count -net_name eco_sram_out_net_$count
-    set cell ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[string match *eco_sram_out_* [[$other getInst] getName]]} {
-        set cell [$other getInst]
-      }
-    }
-    if {$cell eq ""} {
-      stage_fail "no buffer found on $inst_name/$pin_name after its insertion"
-      continue
-    }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    puts [format "eco: %s/%s buffered by %s, setup slack %.3f ns before" $inst_name $pin_name [$cell getName] $slack]
-  }
-  puts "eco: $count SRAM outputs buffered"
-}
+# F5's sign-off found five SRAM outputs driving 65 to 73 fF of wire against their 64 fF. Repair on the
+# routed database does not rebuffer (RSZ-0074), so sram_output_repair puts one buffer beside each
+# SRAM output over 95% of the limit, or moves the output's sinks there where the path has no slack
+# for a buffer. The 5% leaves room for the pass's reroute beside the outputs. Each pass repairs the
+# outputs of the previous extraction, and a pass runs again while an output is over the limit itself.
+source [file join [file dirname [info script]] sram_outputs.tcl]
 
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
@@ -444,11 +391,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set hold [worst_hold]
   set setup [worst_setup]
   set slews [llength [clock_pins_over]]
+  set srams [llength [sram_outputs_over $::sram_cap_limit]]
   # The first pass always runs, for the clock pins and SRAM outputs.
-  if {$pass > 1 && $hold >= $::env(HOLD_MARGIN_NS) && $setup >= 0 && !$slews} {
+  if {$pass > 1 && $hold >= $::env(HOLD_MARGIN_NS) && $setup >= 0 && !$slews && !$srams} {
     break
   }
-  if {$pass > 1 && !$slews && $setup <= $last_setup + 0.001 &&
+  if {$pass > 1 && !$slews && !$srams && $setup <= $last_setup + 0.001 &&
       ($hold >= $::env(HOLD_MARGIN_NS) || $hold <= $last_hold + 0.001)} {
     puts "eco: pass [expr {$pass - 1}] gained nothing that is left to repair, no further pass"
     break
@@ -469,10 +417,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$pass == 1} {
     port_clock_paths
     clock_pin_buffers
-    sram_output_buffers
   } elseif {$slews} {
     clock_pin_buffers
   }
+  sram_output_repair eco 0.95
   if {$setup < $::eco_skew_engage} {
     useful_skew $pass
     foreach mode {func shift} {
@@ -545,6 +493,7 @@ if {[repair_rounds eco $::env(ROUTE_ROUNDS) $::report_dir/eco_drc.rpt $eco_route
 check_hold eco hold_eco extracted
 check_shift eco extracted 1
 check_electrical eco electrical_eco extracted
+check_sram_outputs eco eco_sram_capacitance
 check_margin eco margin_eco ""
 
 # Register clock pins over the slew that stands for sign-off's 150 ps at typical

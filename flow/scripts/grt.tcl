@@ -59,16 +59,40 @@ detailed_placement
 routed hold -end_incremental
 
 # Port registers' leaves
-# Port registers whose clock arrives far from the mean on the global routes move to a closer leaf
-# (clock_taps.tcl), and their clock nets are routed again. In trials on F4's database every repair
-# after these moves in the same session stopped with EST-0104, in the moves' own incremental route
-# and in the next, so they are made here, where only the antenna pass follows, and the repair stage
-# (grt_repair.tcl, a new session) repairs setup and hold round them.
+# Port registers whose clock arrives far from the mean on the global routes move to a closer leaf or
+# a new one (clock_taps.tcl), and their clock nets are routed again. In trials on F4's database every
+# repair after these moves in the same session stopped with EST-0104, in the moves' own incremental
+# route and in the next, so they are made here, where only the antenna pass follows, and the repair
+# stage (grt_repair.tcl, a new session) repairs setup and hold round them. The moves are timed only
+# once their nets are routed, so each round is checked by the next. The stage fails on a port register
+# further than PORT_CLOCK_LIMIT_NS from the mean after the last round, and lists those outside the
+# window.
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] clock_taps.tcl]
-global_route -start_incremental
-retap_port_registers global_routing $::env(PORT_CLOCK_WINDOW_NS) $::env(CTS_CLUSTER_SIZE)
-routed leaves -end_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set outside [retap_port_registers global_routing $::env(PORT_CLOCK_WINDOW_NS) $::env(CTS_CLUSTER_SIZE)]
+  detailed_placement
+  routed leaves_$round -end_incremental
+  estimate_parasitics -global_routing
+  if {!$outside} {
+    break
+  }
+}
+set arrivals [port_arrivals [port_registers] slow]
+set mean [average [dict values $arrivals]]
+set spread 0.0
+dict for {inst arrival} $arrivals {
+  set offset [expr {$arrival - $mean}]
+  if {abs($offset) > $::env(PORT_CLOCK_WINDOW_NS)} {
+    puts [format "clock taps: port register %s %+.3f ns from the mean %.3f ns" [$inst getName] $offset $mean]
+  }
+  set spread [expr {max($spread, abs($offset))}]
+}
+puts [format "clock taps: port registers of clk within %.3f ns of the mean %.3f ns after %d rounds" $spread $mean [expr {min($round, 3)}]]
+if {$spread > $::env(PORT_CLOCK_LIMIT_NS)} {
+  stage_fail [format "a port register of clk %.3f ns from the mean, over %s ns" $spread $::env(PORT_CLOCK_LIMIT_NS)]
+}
 
 # Antennas
 # Diodes go in where the technology LEF's ratios are broken on the global route; each round routes

@@ -31,6 +31,19 @@ estimate_parasitics -global_routing
 set margin [expr {$::env(MARGIN_GRT_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
 global_route -start_incremental
 with_scan_ports_free repair_design {*}[design_margins]
+
+# SRAM outputs
+# repair_design does not see the SRAMs' limit (sram_outputs.tcl), so their outputs are held to 65% of
+# it here, ahead of the setup repair that absorbs a new buffer. The global routes read these loads up
+# to 1.42 times low, since the wires run beside each other and beside clock leaves, and the 80% that
+# repair_design holds other nets to is not enough.
+# insert_buffer stops with a floating point exception in the legalizer (pointOffMacro) when no
+# legalization has run in the session, so one runs first.
+source [file join [file dirname [info script]] sram_outputs.tcl]
+detailed_placement
+estimate_parasitics -global_routing
+sram_output_repair grt 0.65
+
 repair_timing -setup -setup_margin $margin -skip_buffer_removal
 source [file join [file dirname [info script]] clock_taps.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]

@@ -12,6 +12,13 @@ rm -rf "$scratch"
 mkdir -p "$scratch"
 failed=0
 
+for path in "$routed_odb" "$spef_dir/typ_1p20V_25C.spef"; do
+  if [ ! -f "$path" ]; then
+    echo "FAIL inputs: $path is missing; set ROUTED_ODB and SPEF_DIR"
+    exit 1
+  fi
+done
+
 expect() {
   local name=$1 code=$2 pattern=$3
   shift 3
@@ -52,7 +59,19 @@ expect wrong_divider 1 "clock nets carry no parasitics at the typ corner" \
   report wrong_divider SPEF_TYP="$scratch/divider.spef"
 rm -f "$scratch/divider.spef"
 
-# A limit that every clock pin exceeds, so each one must be counted
+# One leaf net of the register tree left out of the SPEF must be named, although nets that drive no
+# pin are passed over
+awk -v name=clknet_leaf_0_clk '
+  $1 ~ /^\*[0-9]+$/ && $2 == name && !id { id = $1 }
+  $1 == "*D_NET" && $2 == id { skip = 1 }
+  !skip { print }
+  skip && $1 == "*END" { skip = 0 }' "$spef_dir/typ_1p20V_25C.spef" > "$scratch/dropped.spef"
+expect dropped_net 1 "1 clock nets carry no parasitics at the typ corner, among them clknet_leaf_0_clk$" \
+  report dropped_net SPEF_TYP="$scratch/dropped.spef"
+rm -f "$scratch/dropped.spef"
+
+# A limit that every clock pin exceeds, so each one must be counted. The verdict counts register
+# pins alone, and the SRAM pins must show as over in the report.
 expect all_over 1 "CLOCK SLEW FAIL: [0-9]+ clock pins over 0.001 ns" report all_over SLEW_LIMIT_NS=0.001
 counted=$(sed -n 's/^CLOCK SLEW FAIL: \([0-9]*\) clock pins.*/\1/p' "$scratch/all_over.log")
 if ! awk -v counted="${counted:-0}" '
@@ -60,7 +79,7 @@ if ! awk -v counted="${counted:-0}" '
     for (i = 1; i <= NF; i++) { split($i, pair, "="); field[pair[1]] = pair[2] }
     lines++
     if (field["over"] != field["pins"] || field["sram_over"] != field["sram_pins"] || field["pins"] < 1) bad++
-    total += field["pins"] + field["sram_pins"]
+    total += field["pins"]
   }
   END { exit !(lines > 0 && !bad && total == counted) }' "$scratch/all_over.txt" 2> /dev/null; then
   echo "FAIL all_over: the report does not count every clock pin over 0.001 ns; see $scratch/all_over.txt"

@@ -11,6 +11,13 @@ rm -rf "$scratch"
 mkdir -p "$scratch"
 failed=0
 
+for name in pet_trainer.v pet_trainer_slow.lib pet_trainer_slow.spef pet_trainer_typ.lib; do
+  if [ ! -f "$views/$name" ]; then
+    echo "FAIL inputs: $views/$name is missing; set VIEWS_DIR"
+    exit 1
+  fi
+done
+
 expect() {
   local name=$1 code=$2 pattern=$3
   shift 3
@@ -56,6 +63,9 @@ print(pin.group(1))
 PYTHON
 }
 
+# The built model
+expect built 0 "LIBERTY PASS: [1-9][0-9]* arcs at slow" check
+
 # One setup arc 0.5 ns off: exactly that arc is outside
 pin=$(edit shifted "$scratch/shifted.lib") || { echo "FAIL shifted: the model could not be edited"; exit 1; }
 pattern=$(printf '%s' "$pin" | sed 's/[][]/\\&/g')
@@ -72,6 +82,19 @@ pattern=$(printf '%s' "$pin" | sed 's/[][]/\\&/g')
 expect dropped 1 "LIBERTY FAIL: .*unmatched" check --model "slow=$scratch/dropped.lib"
 grep -qE "^slow +hold +$pattern .*UNMATCHED$" "$scratch/dropped.log" \
   || { echo "FAIL dropped: the hold arcs of $pin are not reported unmatched"; failed=$((failed + 1)); }
+
+# A loaded net left out of the SPEF stops the flat timing, although drivers without loads are passed
+# over
+mkdir -p "$scratch/views"
+ln -s "$(realpath "$views/pet_trainer.v")" "$(realpath "$views/pet_trainer_slow.lib")" "$scratch/views/"
+awk -v name=clknet_leaf_0_clk '
+  $1 ~ /^\*[0-9]+$/ && $2 == name && !id { id = $1 }
+  $1 == "*D_NET" && $2 == id { skip = 1 }
+  !skip { print }
+  skip && $1 == "*END" { skip = 0 }' "$views/pet_trainer_slow.spef" > "$scratch/views/pet_trainer_slow.spef"
+expect dropped_net 1 "Error: driver clkbuf_leaf_0_clk/X has loads but no parasitics" \
+  python3 scripts/check_liberty.py --views "$scratch/views" --corners slow --scratch "$scratch/flat"
+rm -rf "$scratch/views"
 
 # Inputs that stop the check before any timing
 expect missing 1 "LIBERTY FAIL: missing .*none.lib" check --model "slow=$scratch/none.lib"

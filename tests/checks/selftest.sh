@@ -2,14 +2,17 @@
 # Each own layout and margin check, run on a bad input that it must reject
 #
 # tests/checks/selftest.sh [SCRATCH], from the project's root. ROUTED_ODB (a routed database after
-# the ECO), GRT_ODB (a global-route database), IR_DIR (a sign-off ir folder) and EM_ODB (the database
-# of that IR run) name other inputs than those of build/.
+# the ECO), GRT_ODB (a global-route database), IR_DIR (a sign-off ir folder), EM_ODB (the database
+# of that IR run), SPEF_DIR (a sign-off parasitics folder of ROUTED_ODB) and VIEWS_DIR (the views
+# built from it) name other inputs than those of build/.
 set -u
 cd "$(dirname "$0")/../.."
 scratch=${1:-build/checks}
 routed_odb=${ROUTED_ODB:-build/pet_trainer/6_final.odb}
 ir_dir=${IR_DIR:-build/signoff/pet_trainer/ir}
 em_odb=${EM_ODB:-build/pet_trainer/6_final.odb}
+spef_dir=${SPEF_DIR:-build/signoff/pet_trainer/parasitics}
+views_dir=${VIEWS_DIR:-build/pet_trainer/views}
 mkdir -p "$scratch"
 failed=0
 
@@ -74,14 +77,19 @@ expect rc_other_netlist 2 "not the same netlist" python3 scripts/correlate_rc.py
   --routed "$routed_odb" --work "$scratch/rc_other_netlist" --threads 2
 
 # Platform lists, clock report and Liberty model, each with its own set of bad inputs
-for script in lists_bad clock_slew_bad liberty_bad; do
-  if bash tests/checks/$script.sh > "$scratch/$script.log" 2>&1; then
+run_cases() {
+  local script=$1
+  shift
+  if env "$@" bash tests/checks/$script.sh "$scratch/$script" > "$scratch/$script.log" 2>&1; then
     echo "ok $script"
   else
     echo "MISS $script: see $scratch/$script.log"
     failed=$((failed + 1))
   fi
-done
+}
+run_cases lists_bad
+run_cases clock_slew_bad ROUTED_ODB="$routed_odb" SPEF_DIR="$spef_dir"
+run_cases liberty_bad VIEWS_DIR="$views_dir"
 
 echo "$failed failed"
 [ "$failed" -eq 0 ]
