@@ -1003,3 +1003,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0
      - 63,462; 87,343 placed
      - `Run W7 <w7_whole_run.rst>`_
+   * - E10
+     - ``sram_output_repair`` (first form, with the ECO's old selection) on a copy of W7's ``6_final.odb`` with sign-off's SPEF, one ECO pass's legalization, incremental route and extraction, 4 threads (20 min)
+     - ``u_mem_avg3/u_macro/A_DOUT[63]`` 64.92 to 6.43 fF by moving its wire buffer 229 um to the pin, its path +0.230 to +0.304; 0 SRAM outputs over 64 fF; 0 markers, 0 antenna nets
+     - +0.021 (extracted)
+     - 0
+     - +0.051
+     - n/r
+     - 0 markers
+     - n/r
+     - `Trial E10 <e10_sram_output_loads.rst>`_

@@ -205,9 +205,56 @@ RC correlation  153 s   MISSED: Metal2 +41.8%, Metal4 +5.9%; WNS 0.051 ns apart,
 
 The views and clocks checks read the netlist written from the final database with sign-off's or the
 views' SPEF in OpenSTA. The nets they miss are the tree's nets below copies of ``u_coef_writer``'s
-clock gate, whose names hold a slash (written ``\/`` in the SPEF). Why these nets lose their
-parasitics where others of the same kind (``u_averager``'s) do not was not found. Sign-off's timing,
-clock and rebuilt checks passed on the same layout.
+clock gate. Sign-off's timing, clock and rebuilt checks passed on the same layout.
+
+Views and clock checks on W7's data
+-----------------------------------
+
+The slash in the names was not the cause. The eight nets are the leaf nets of four gate copies
+(``u_coef_writer/u_data_gate/u_cell_clone_4`` to ``_7``), and each has its leaf buffer's output as
+its only pin. The tree stage gave those copies 10 or 11 registers each (``Clock net
+"u_coef_writer/data_clk_clone_4" has 11 sinks``). They are port registers (``m_axis_coef_tdata``,
+``m_axis_coef_tuser``, ``spare_beat``), and the stage's clock-tap step then moved all 42 of them to
+the leaves of other copies of the same gate::
+
+   clock taps: port register u_coef_writer/m_axis_coef_tdata\[25\]$_DFFE_PN0P_ moved to
+   clkbuf_0_u_coef_writer\/data_clk_clone_3, clock arrival 3.473 -> 3.163 ns (mean 3.169)
+
+A net with one pin is never routed, so neither sign-off's extraction nor the views' writes a
+``*D_NET`` for it (87,457 of them in both, against 87,470 extracted: these 8 and 5 unused APB
+inputs). ``4_cts.odb`` already holds the eight empty leaves, and every later stage keeps them. The
+four gate copies, their four root buffers and eight leaf buffers (``sg13g2_buf_16``) therefore
+drive no register in W7's layout.
+The clock-tap step is unchanged, so the next layout will leave such copies where a tap empties
+them. Removing them in the tree stage changes the layout and was not tried here.
+
+``scripts/check_liberty.tcl`` allowed only an unused input port to go without parasitics, and
+``scripts/clock_report.tcl`` demanded wire capacitance on every clock net. Both now pass over a
+net whose driver reaches no load, and list it. The clock report also requires that such a net has
+no wire in the database. A net with a load and no parasitics still stops either check, which the
+new ``dropped_net`` selftest cases show (the D_NET of ``clknet_leaf_0_clk`` taken out of the SPEF).
+The Liberty check now prints its largest difference at each corner. The SPEF and the models needed
+no change.
+
+Both checks ran again on copies of W7's final database, views and W7s's parasitics, with the
+commands of ``scripts/signoff.sh`` (the views check as ``make check-views`` runs it, without its
+rebuild of the views):
+
+==============  ===================================  ================================================
+Check           W7s                                  Rerun on W7's data
+==============  ===================================  ================================================
+views           LIBERTY FAIL, 0 arcs compared        LIBERTY PASS, 1,746 arcs (582 at each corner),
+                                                     0 outside, 0 unmatched, 53 s
+clocks          stopped: 8 clock nets carry no       CLOCK SLEW PASS, 0 of 8,103 ``clk`` and 0 of
+                parasitics at the fast corner        88 ``apb_pclk`` register pins over 0.150 ns,
+                                                     3,024 nets checked and 8 without loads, 167 s
+==============  ===================================  ================================================
+
+The models follow flat timing closely. The largest difference is on clock-to-output at
+``m_axis_coef_tdata[17]`` (rise to rise): -0.9 ps at slow and typical and -0.8 ps at fast, against
+limits of 70.7, 44.5 and 30.1 ps. Every setup and hold arc agrees to within 0.05 ps. The clock
+report gives a worst clock-pin slew of 107 ps at slow, 77 ps at typical and 65 ps at fast, and an
+insertion delay of ``clk`` from 2.286 to 4.691 ns at slow (1.452 to 2.963 ns at typical).
 
 Layout picture
 ==============
@@ -235,3 +282,13 @@ global route against its final database, ``correlate_rc.py`` stopped with ``not 
   ``margin_grt is not in the pending list`` and ``corner=fast``).
 - ``clock_slew_bad`` and ``liberty_bad`` read ``build/`` directly and found no sign-off SPEF or views
   there, so they ran on nothing and failed.
+
+``tests/checks/selftest.sh`` now takes ``SPEF_DIR`` and ``VIEWS_DIR`` and hands them to those two
+scripts with the routed database. Each script stops at once when an input is missing. Run again
+on W7's databases, W7s's IR and parasitics folders and W7's views, each case of both scripts
+rejected its bad input, and the good inputs passed (``generous_limit`` and the built slow model,
+``LIBERTY PASS: 582 arcs``). ``all_over`` had counted the SRAM pins into the verdict's figure,
+which counts register pins alone (8,191 here), so it now counts the register pins. The two margin
+cases above failed as before. ``lists_bad`` and ``rc_other_netlist`` need a platform copy in
+``build/`` and failed without one. Given W7's copy, they passed when run alone (``0 failed``, and
+exit 2 with ``not the same netlist``).

@@ -127,11 +127,13 @@ gate simulation, the bench, coverage, mutants and the rebuilt views. The own che
 passed 6 of 10: scan shift (8 of 8 chains), the four-state check, the floorplan and chain targets, layer use,
 DC electromigration and the margin table passed; the sign-off step failed as above, the RC correlation missed
 (below), and two checks could not time the layout. The views' check against flat timing and the clock report
-both stopped on clock nets that the tree builder named after a clock gate copy of `u_coef_writer`
-(`clknet_1_0__leaf_u_coef_writer/data_clk_clone_7` and seven more), which carry no parasitics when OpenSTA
-reads the written netlist with the SPEF, so no arc and no clock figure was compared (LIBERTY FAIL, 0 arcs).
-Sign-off's own timing and its rebuilt check of the views passed; the cause in the names was not followed
-further. Each missed target is a row of `signoff/pending`.
+both stopped on eight leaf nets of `u_coef_writer`'s clock gate copies (`clknet_1_0__leaf_u_coef_writer/data_clk_clone_7`
+and seven more), which carry no parasitics (LIBERTY FAIL, 0 arcs). The tree stage's clock-tap step had moved every
+register off those leaves, so each net holds its buffer's output alone and has no wire to extract. Both checks now
+pass over a net without loads and still stop on a loaded net without parasitics. On copies of W7's data the views'
+check gave LIBERTY PASS (1,746 arcs, the largest difference 0.9 ps) and the clock report CLOCK SLEW PASS (worst
+clock-pin slew 107 ps at slow), as recorded in `runs/w7_whole_run.rst`. Each missed target is a row of
+`signoff/pending`.
 
 ### Targets on main
 
@@ -226,11 +228,12 @@ Every row of `signoff/pending`, each with its figure and cause:
 - `pet_trainer:goals`, `pet_trainer:clocks`, `pet_trainer:electrical`: the die area, the port skew of
   `u_bin_skid/pin_data[14]` and the capacitance of `u_mem_avg3/u_macro/A_DOUT[63]` (above), each new in W7
   with no attempt yet.
-- Two own checks that could not time W7's layout: the views' check against flat timing and the clock report
-  (above). Until they run, the Liberty models are checked only by sign-off's rebuilt check.
-- The own checks' selftest on W7's databases failed 4 cases: two margin-table cases whose bad values sit in
-  stages that the table does not read (kept, with two cases on the global route stage added beside them), and
-  the clock-report and Liberty cases, which found no inputs in `build/` (`runs/w7_whole_run.rst`).
+- Four gate copies of `u_coef_writer` with their twelve tree buffers drive no register in W7's layout, left by
+  the tree stage's clock-tap step (above). The step is unchanged, and the next layout may leave such copies too.
+- The own checks' selftest on W7's databases failed two margin-table cases whose bad values sit in stages that
+  the table does not read (kept, with two cases on the global route stage added beside them). The clock-report
+  and Liberty cases now take their inputs from `SPEF_DIR` and `VIEWS_DIR`, and on W7's data every one of them
+  rejects its bad input (`runs/w7_whole_run.rst`).
 
 The design is not signed off as a whole while these stand. The next layout needs the outline fixed in the
 floorplan, so it starts again from the floorplan.
