@@ -373,8 +373,8 @@ module pet_averager (
   assign issue_read = locked ? ~locked_write : (~write_ready & read_ready);
   assign issue_pointer = issue_write ? write_pointer : read_pointer;
 
-  // A read whose word an earlier record holds needs no bank access. It is never a held request, because a record
-  // that has a source when it is first issued keeps one until its read, and one that has none never gains one.
+  // A read whose word an earlier record holds needs no bank access. Such a read is never a held request, because
+  // older records only move on, so a record that has no source when it is first issued never gains one.
   assign skip_read = issue_read & ~locked & forward_hit;
   assign issue_gnt = (|(bank_gnt & bank_req)) | skip_read;
   assign read_landed = (|bank_rvalid) | skipped_read[2];

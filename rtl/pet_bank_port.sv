@@ -124,4 +124,25 @@ module pet_bank_port (
     assert property (@(posedge clk) disable iff (!rst_n) !(eligible[i] && !gnt[i] && (|gnt)) || (others_granted[i] < 2'd2));
   end
 
+  // A requester holds its request until it is granted, and its write data with a write
+  logic [2:0]       waiting;
+  logic [2:0][72:0] held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 3'b000;
+      held <= '0;
+    end else begin
+      waiting <= req & ~gnt;
+      for (int i = 0; i < 3; i++) begin
+        held[i] <= {we[i], addr[i], wdata[i]};
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_hold
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !waiting[i] || (req[i] && {we[i], addr[i]} == held[i][72:64] && (!we[i] || wdata[i] == held[i][63:0])));
+  end
+
 endmodule
