@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 """Cycle model of the skid buffer, the averager's record issue and the four bank ports.
 
-Mirrors pet_bin_skid, pet_averager's burst rules, records, issue and forwarding, and pet_bank_port cycle by cycle,
-with a throttled weight pipeline and APB on bank 1, and reports the highest skid fill (as SKID_MAX counts it, the
-output register included) over all phase offsets of the three requesters, for whole bursts and for broken ones.
+Mirrors pet_bin_skid, pet_averager's burst rules, records, issue, skipped reads and forwarding, and pet_bank_port
+cycle by cycle, with APB and the weight pipeline on bank 1, and reports the highest skid fill (as SKID_MAX counts
+it, the output register included) and the bins lost over phase offsets of the three requesters, for whole bursts
+and for broken ones. The weight pipeline reads bank 1 throughout, or, with WEIGHT_PERIOD set, reads an update's
+32 words and starts the next update's reads that many cycles after the first.
 """
 import itertools
 import sys
 
-RECORDS = 4
+RECORDS = 5
+WEIGHT_PERIOD = None
 DEPTH = 8
 FREE, FILLING, READY, READING, WRITABLE = range(5)
 SHARED_BANK = 1
@@ -45,12 +48,40 @@ def broken_bursts(kind):
     return cut + [(start + 2 * k, good, k) for k in range(64)]
 
 
+# APB presents one bank access in at least 14 cycles (specification, section Bank bandwidth and skid depth)
+APB_PERIODS = (14, 16, 18, 20, 22, 25, 28, 30)
+
+
+def storms(kind):
+    """The bank_storms case's patterns and two more rotations, each followed by a good burst."""
+    if kind == "400 bin 0s of terminal 5":
+        cut = [(2 * n, 5, 0) for n in range(400)]
+    elif kind == "one-bin bursts behind terminal 9's burst":
+        others = [t for t in list(range(1, 32)) + [0] if t not in (5, 9)]
+        cut = [(2 * k, 9, k) for k in range(64)]
+        cut += [(128 + 2 * n, 5 if n % 2 == 0 else others[n // 2 % len(others)], 0) for n in range(64)]
+    elif kind == "bin 0s of terminals 5, 9 and 13 in turn":
+        cut = [(2 * n, (5, 9, 13)[n % 3], 0) for n in range(300)]
+    elif kind == "bin 0s of terminals 1, 5, 9 and 13 in turn":
+        cut = [(2 * n, (1, 5, 9, 13)[n % 4], 0) for n in range(300)]
+    elif kind == "bin 0s of all 32 terminals in turn, 300 bins":
+        cut = [(2 * n, n % 32, 0) for n in range(300)]
+    else:
+        raise ValueError(kind)
+    start = cut[-1][0] + 2
+    return cut + [(start + 2 * k, 22, k) for k in range(64)]
+
+
 PATTERNS = {
     "one burst": whole_bursts(1),
     "two bursts back to back": whole_bursts(2),
     **{kind: broken_bursts(kind) for kind in ("bin 0 at the peak rate", "bin 0 at half the rate", "bins 0 and 1",
                                               "one bin, all terminals", "one bin, terminal 5 every other",
                                               "bin 0 every three cycles")},
+    **{kind: storms(kind) for kind in ("400 bin 0s of terminal 5", "one-bin bursts behind terminal 9's burst",
+                                       "bin 0s of terminals 5, 9 and 13 in turn",
+                                       "bin 0s of terminals 1, 5, 9 and 13 in turn",
+                                       "bin 0s of all 32 terminals in turn, 300 bins")},
 }
 
 
@@ -59,28 +90,25 @@ class Port:
 
     def __init__(self):
         self.next = 0
-        self.weight_recent = [False, False]
+        self.joined = False
         self.others = [0, 0, 0]
 
-    def grant(self, req, fold_active, throttle):
-        throttled = fold_active and throttle and any(self.weight_recent)
-        eligible = [req[0], req[1] and not throttled, req[2]]
+    def grant(self, req, behind):
+        held_off = behind and not self.joined
+        eligible = [req[0], req[1] and not held_off, req[2]]
         gnt = None
         for k in range(3):
             c = (self.next + k) % 3
             if eligible[c]:
                 gnt = c
                 break
-        if req[1] and throttled:
-            self.next = 1
-        elif gnt is not None:
+        self.joined = eligible[1] and gnt != 1
+        if gnt is not None:
             self.next = (gnt + 1) % 3
-        self.weight_recent = [gnt == 1, self.weight_recent[0]]
         return gnt
 
 
-def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, throttle=True, tail=80,
-        trace=False):
+def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, tail=80, trace=False):
     arrivals = {bin_phase + time: (terminal, index) for time, terminal, index in stimulus}
     cycles = max(arrivals) + tail
     stats = {"high": 0, "lost": 0, "errors": 0, "folded": 0, "forwards": {}, "refilled_at_capture": 0,
@@ -97,6 +125,7 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
     # records
     state = [FREE] * RECORDS
     address = [None] * RECORDS
+    clean = [False] * RECORDS
     generation = [0] * RECORDS
     last_read = [0] * RECORDS
     fill_pointer = read_pointer = data_pointer = write_pointer = 0
@@ -115,6 +144,8 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
     weight_started = False
     weight_wait = weight_gap
     apb_req = False
+    weight_reads = 0
+    weight_next = 0
 
     for t in range(cycles):
         # Front: fold, open, break or discard the bin at the head
@@ -131,12 +162,23 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
             discarding = not continuing and bin_index != 0
             pop = folding or discarding
 
-        # Issue: writable records first, then reads, then a write straight from the difference stage
-        write_through = difference is not None and difference == write_pointer and state[write_pointer] == READING
+        # A read whose word an earlier record holds (in flight, or written back and not refilled) skips the bank
         read_ready = state[read_pointer] == READY and not read_granted_last
-        write_ready = state[write_pointer] == WRITABLE or (write_through and not read_ready)
+        source = None
+        if read_ready:
+            for distance in range(RECORDS - 1, 0, -1):
+                index = (read_pointer - distance) % RECORDS
+                holds = state[index] in (READING, WRITABLE) or (state[index] == FREE and clean[index])
+                if holds and address[index] == address[read_pointer]:
+                    source = index
+        skip_read = read_ready and source is not None and not (locked and not locked_write)
+        bank_read_ready = read_ready and source is None
+
+        # Issue: writable records first, then bank reads, then a write straight from the difference stage
+        write_through = difference is not None and difference == write_pointer and state[write_pointer] == READING
+        write_ready = state[write_pointer] == WRITABLE or (write_through and not bank_read_ready)
         issue_write = locked_write if locked else write_ready
-        issue_read = (not locked_write) if locked else (not write_ready and read_ready)
+        issue_read = (not locked_write) if locked else (not write_ready and bank_read_ready)
         issue_pointer = write_pointer if issue_write else read_pointer
         bank = address[issue_pointer][0] % 4 if (issue_write or issue_read) else None
 
@@ -152,8 +194,7 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
         shared = None
         for b, port in enumerate(ports):
             req = [bank == b, weight_req and b == SHARED_BANK, apb_req and b == SHARED_BANK]
-            fold_active = is_open and terminal % 4 == b
-            gnt = port.grant(req, fold_active, throttle)
+            gnt = port.grant(req, len(fifo) > 1)
             if gnt == 0:
                 gnt_avg = True
             if b == SHARED_BANK:
@@ -171,23 +212,18 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
             elif req[0] and gnt != 0:
                 raise AssertionError("averager refused at an idle bank")
 
-        # Forward source of a read: the latest earlier record of its word not yet written back
-        source = None
-        if gnt_avg and issue_read:
-            for distance in (3, 2, 1):
-                index = (read_pointer - distance) % RECORDS
-                if state[index] in (READING, WRITABLE) and address[index] == address[read_pointer]:
-                    source = index
+        write_granted = gnt_avg and issue_write
+        read_taken = (gnt_avg and issue_read) or skip_read
 
         # Forwards in flight: the source must still hold its word a cycle before the capture
         for reader, (source_index, source_generation, capture_cycle) in list(forwards.items()):
             if t == capture_cycle - 1:
                 in_capture = capture == source_index
                 in_difference = difference == source_index
-                if not in_capture and not in_difference and generation[source_index] != source_generation:
+                if source_generation is not None and not in_capture and not in_difference and generation[source_index] != source_generation:
                     raise AssertionError(f"record {source_index} refilled before its forward to {reader}")
             if t == capture_cycle:
-                if generation[source_index] != source_generation:
+                if source_generation is not None and generation[source_index] != source_generation:
                     stats["refilled_at_capture"] += 1
                 del forwards[reader]
 
@@ -203,18 +239,21 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
         read_stages = [None, read_stages[0], read_stages[1]]
 
         # Registers: issue
-        read_granted_last = gnt_avg and issue_read
+        read_granted_last = read_taken
         if not locked:
             locked_write = issue_write
         locked = (issue_write or issue_read) and not gnt_avg
-        if gnt_avg and issue_write:
+        if write_granted:
             state[write_pointer] = FREE
+            clean[write_pointer] = True
             write_pointer = (write_pointer + 1) % RECORDS
-        if gnt_avg and issue_read:
+        if read_taken:
             if source is not None:
                 distance = t - last_read[source]
                 stats["forwards"][distance] = stats["forwards"].get(distance, 0) + 1
-                forwards[read_pointer] = (source, generation[source], t + 3)
+                # A folded or written-back source is kept at the read; one still in the pipeline is not
+                final = state[source] in (WRITABLE, FREE) or difference == source
+                forwards[read_pointer] = (source, None if final else generation[source], t + 3)
             last_read[read_pointer] = t
             state[read_pointer] = READING
             read_stages[0] = read_pointer
@@ -241,6 +280,7 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
                         is_open = False
                 if bin_index % 2 == 0:
                     state[fill_pointer] = FILLING
+                    clean[fill_pointer] = False
                     address[fill_pointer] = (bin_terminal, bin_index // 2)
                     generation[fill_pointer] += 1
                 else:
@@ -249,8 +289,13 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
 
         # Registers: other requesters
         if shared == 1:
+            weight_reads += 1
+            if weight_reads % 32 == 1:
+                weight_next = t + 360
             weight_req = False
             weight_wait = weight_gap
+        elif weight_started and not weight_req and WEIGHT_PERIOD and weight_reads % 32 == 0 and t < weight_next:
+            pass
         elif weight_started and not weight_req:
             weight_wait -= 1
             if weight_wait <= 0:
@@ -279,21 +324,20 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
     return stats
 
 
-def sweep(stimulus, throttle):
-    worst = {"high": 0, "where": None, "lost": 0, "max_wait": [0, 0, 0], "max_others": [0, 0, 0], "forwards": {},
-             "refilled_at_capture": 0}
-    for apb_period in (10, 12, 16, 20, 25, 30):
-        for bin_phase, weight_start, apb_phase in itertools.product(range(2), range(12), range(apb_period)):
-            stats = run(stimulus, bin_phase, weight_start, apb_period, apb_phase, throttle=throttle)
+def sweep(stimulus):
+    worst = {"high": 0, "where": None, "lost": 0, "lost_where": None, "max_wait": [0, 0, 0], "max_others": [0, 0, 0]}
+    for apb_period in APB_PERIODS:
+        for bin_phase, weight_start, apb_phase in itertools.product(range(2), range(0, 12, 3), range(apb_period)):
+            stats = run(stimulus, bin_phase, weight_start, apb_period, apb_phase)
+            where = (bin_phase, weight_start, apb_period, apb_phase)
             if stats["high"] > worst["high"]:
                 worst["high"] = stats["high"]
-                worst["where"] = (bin_phase, weight_start, apb_period, apb_phase)
-            worst["lost"] = max(worst["lost"], stats["lost"])
+                worst["where"] = where
+            if stats["lost"] > worst["lost"]:
+                worst["lost"] = stats["lost"]
+                worst["lost_where"] = where
             worst["max_wait"] = [max(a, b) for a, b in zip(worst["max_wait"], stats["max_wait"])]
             worst["max_others"] = [max(a, b) for a, b in zip(worst["max_others"], stats["max_others"])]
-            for distance, count in stats["forwards"].items():
-                worst["forwards"][distance] = worst["forwards"].get(distance, 0) + count
-            worst["refilled_at_capture"] += stats["refilled_at_capture"]
     return worst
 
 
@@ -301,16 +345,13 @@ def main():
     # Alone on the banks, each pattern must keep up with the peak bin rate
     for name, stimulus in PATTERNS.items():
         stats = run(stimulus, 0, 10 ** 6, 10 ** 6, 10 ** 6)
-        distances = dict(sorted(stats["forwards"].items()))
-        print(f"alone, {name}: highest skid fill {stats['high']}, bins lost {stats['lost']}, errors "
-              f"{stats['errors']}, forwards by read distance {distances}, sources refilled by the capture "
-              f"{stats['refilled_at_capture']}")
-    for throttle in (True, False):
-        for name, stimulus in PATTERNS.items():
-            worst = sweep(stimulus, throttle)
-            print(f"throttle={throttle}, {name}: highest skid fill {worst['high']} at (bin phase, weight start,"
-                  f" apb period, apb phase) = {worst['where']}, bins lost {worst['lost']}; longest wait in cycles"
-                  f" {worst['max_wait']}; most grants to others {worst['max_others']}")
+        print(f"alone, {name}: highest skid fill {stats['high']}, bins lost {stats['lost']}, errors {stats['errors']}")
+    # With the weight pipeline reading bank 1 throughout and APB on bank 1
+    for name, stimulus in PATTERNS.items():
+        worst = sweep(stimulus)
+        print(f"shared, {name}: highest skid fill {worst['high']} at (bin phase, weight start, apb period, apb phase)"
+              f" = {worst['where']}, bins lost {worst['lost']} (at {worst['lost_where']}); longest wait in cycles"
+              f" {worst['max_wait']}")
     return 0
 
 

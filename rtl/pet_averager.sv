@@ -1,7 +1,7 @@
 // Channel averager. Bins are checked against the open burst, stripped of the preamble and paired into records of
 // one bank word. Each record is read from its bank, folded into the running average and written back, in order,
-// with at most four records in flight. A record whose word an earlier record still holds, folded or written back
-// and not yet refilled, takes that record's word and skips its bank read. The residual power of every bin is summed,
+// with at most five records in flight. A record whose word an earlier record still holds, folded or written back
+// and not yet refilled, takes that record's word and skips its bank read, in a cycle that can also write. The residual power of every bin is summed,
 // and at the end of a complete burst a short job reads the terminal's noise from STATE, updates it, writes it back
 // and pushes the update.
 module pet_averager (
@@ -51,7 +51,7 @@ module pet_averager (
 
   localparam logic [63:0] PRE_I = 64'hB3A5_1C6E_F024_9D87;
   localparam logic [63:0] PRE_Q = 64'h5E19_C2A7_3B60_D4F8;
-  localparam int RECORDS = 4;
+  localparam int RECORDS = 5;
 
   typedef enum logic [2:0] {
     RECORD_FREE,
@@ -107,12 +107,22 @@ module pet_averager (
 
   logic datapath_clk;
 
+  typedef logic [2:0] record_index_t;
+
+  function automatic record_index_t next_record(input record_index_t index);
+    return (index == record_index_t'(RECORDS - 1)) ? '0 : index + 3'd1;
+  endfunction
+
+  function automatic record_index_t record_before(input record_index_t index, input int distance);
+    return record_index_t'((int'(index) + RECORDS - distance) % RECORDS);
+  endfunction
+
   record_state_t [RECORDS-1:0] record_state;
   record_t [RECORDS-1:0]       record;
-  logic [1:0]                  fill_pointer;
-  logic [1:0]                  read_pointer;
-  logic [1:0]                  data_pointer;
-  logic [1:0]                  write_pointer;
+  record_index_t               fill_pointer;
+  record_index_t               read_pointer;
+  record_index_t               data_pointer;
+  record_index_t               write_pointer;
 
   job_state_t job_state;
 
@@ -131,7 +141,7 @@ module pet_averager (
   logic        bin_matches;
   logic        continuing;
   logic        closing;
-  logic [1:0]  fill_index;
+  record_index_t fill_index;
   logic        fill_free;
   logic        opening;
   logic        folding;
@@ -153,9 +163,8 @@ module pet_averager (
   // burst expects bins 1 to 63, so a bin 0 never continues one, and whether it opens a burst is decided without
   // the terminal compare, which keeps that compare off the path into the sequencer's queue.
   assign closing = aborting & expected[0];
-  assign fill_index = fill_pointer + 2'(open & expected[0]);
-  assign fill_free = (open & expected[0]) ? (record_state[fill_pointer + 2'd1] == RECORD_FREE)
-                                          : (record_state[fill_pointer] == RECORD_FREE);
+  assign fill_index = (open & expected[0]) ? next_record(fill_pointer) : fill_pointer;
+  assign fill_free = record_state[fill_index] == RECORD_FREE;
 
   // A continuing even bin needs a free record, and a burst only completes when the previous noise job is finished
   assign fold_allowed = (~even_bin | (record_state[fill_pointer] == RECORD_FREE))
@@ -199,14 +208,14 @@ module pet_averager (
 
   // Fold pipeline: capture, difference, new word and squares, energy
   logic        capture_valid;
-  logic [1:0]  capture_pointer;
+  record_index_t capture_pointer;
   logic [63:0] capture_average;
   logic [63:0] capture_h;
   tag_t        capture_tag;
   logic [63:0] read_word;
 
   logic        difference_valid;
-  logic [1:0]  difference_pointer;
+  record_index_t difference_pointer;
   logic [63:0] difference_average;
   logic [63:0] difference_h;
   tag_t        difference_tag;
@@ -288,7 +297,10 @@ module pet_averager (
   logic       issue_write;
   logic       issue_read;
   logic       issue_gnt;
-  logic [1:0] issue_pointer;
+  logic       write_granted;
+  logic       read_taken;
+  logic       bank_read_ready;
+  record_index_t issue_pointer;
   logic       skip_read;
   logic [2:0] skipped_read;
   logic       read_landed;
@@ -300,12 +312,13 @@ module pet_averager (
   logic [RECORDS-1:0] clean;
   logic [RECORDS-1:0] holds_word;
   logic            forward_hit;
-  logic [1:0]      forward_pick;
+  record_index_t   forward_pick;
   logic            forward_final;
+  logic            forward_in_pipeline;
   logic [1:0]      forward_latched;
   logic [63:0]     forward_word;
   logic [1:0]      forward_valid;
-  logic [1:0][1:0] forward_source;
+  record_index_t [1:0] forward_source;
   logic            forward_in_capture;
   logic            forward_in_difference;
   logic            capture_folded;
@@ -347,11 +360,11 @@ module pet_averager (
 
   // The latest earlier record that holds the word of the record to be read
   always_comb begin
-    logic [1:0] index;
+    record_index_t index;
     forward_hit = 1'b0;
-    forward_pick = 2'd0;
-    for (int distance = 3; distance >= 1; distance--) begin
-      index = read_pointer - 2'(distance);
+    forward_pick = '0;
+    for (int distance = RECORDS - 1; distance >= 1; distance--) begin
+      index = record_before(read_pointer, distance);
       if (read_matches[index] && holds_word[index]) begin
         forward_hit = 1'b1;
         forward_pick = index;
@@ -359,29 +372,36 @@ module pet_averager (
     end
   end
 
-  // A folded or written-back source may be refilled before the capture, so its word is kept at the read
-  assign forward_final = (record_state[forward_pick] == RECORD_WRITABLE) | (record_state[forward_pick] == RECORD_FREE);
+  // A source that is folded, written back or in the difference stage may be refilled before the capture, so its
+  // word is kept at the read
+  assign forward_in_pipeline = difference_valid & (difference_pointer == forward_pick);
+  assign forward_final = (record_state[forward_pick] == RECORD_WRITABLE) | (record_state[forward_pick] == RECORD_FREE)
+                       | forward_in_pipeline;
+
+  // A read whose word an earlier record holds needs no bank access and goes alongside any write. Such a read is
+  // never a held bank read, because older records only move on, so a record that has no source when it is first
+  // ready never gains one.
+  assign read_ready = (record_state[read_pointer] == RECORD_READY) & ~read_granted_last;
+  assign skip_read = read_ready & forward_hit & ~(locked & ~locked_write);
+  assign bank_read_ready = read_ready & ~forward_hit;
 
   // A record next in line is written straight from the difference stage, a cycle before it would be writable, in
-  // a cycle with no read to issue. Reads are at least two cycles apart, so the squarers see the even bins and then
-  // the odd bins of a record, and at the peak rate the writes fill the cycles between them.
+  // a cycle with no bank read to issue. Reads are at least two cycles apart, so the squarers see the even bins and
+  // then the odd bins of a record, and at the peak rate the writes fill the cycles between them.
   assign write_through = difference_valid & (difference_pointer == write_pointer)
                        & (record_state[write_pointer] == RECORD_READING);
-  assign read_ready = (record_state[read_pointer] == RECORD_READY) & ~read_granted_last;
-  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE) | (write_through & ~read_ready);
+  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE) | (write_through & ~bank_read_ready);
   assign issue_write = locked ? locked_write : write_ready;
-  assign issue_read = locked ? ~locked_write : (~write_ready & read_ready);
+  assign issue_read = locked ? ~locked_write : (~write_ready & bank_read_ready);
   assign issue_pointer = issue_write ? write_pointer : read_pointer;
-
-  // A read whose word an earlier record holds needs no bank access. Such a read is never a held request, because
-  // older records only move on, so a record that has no source when it is first issued never gains one.
-  assign skip_read = issue_read & ~locked & forward_hit;
-  assign issue_gnt = (|(bank_gnt & bank_req)) | skip_read;
+  assign issue_gnt = |(bank_gnt & bank_req);
+  assign write_granted = issue_gnt & issue_write;
+  assign read_taken = (issue_gnt & issue_read) | skip_read;
   assign read_landed = (|bank_rvalid) | skipped_read[2];
 
   always_comb begin
     bank_req = 4'b0000;
-    bank_req[record[issue_pointer].bank] = issue_write | (issue_read & ~skip_read);
+    bank_req[record[issue_pointer].bank] = issue_write | issue_read;
   end
 
   assign bank_we = issue_write;
@@ -406,7 +426,7 @@ module pet_averager (
   logic               last_written;
 
   assign completing = folding & (bin_index == 6'd63);
-  assign last_written = issue_gnt & issue_write & record[write_pointer].tag.last;
+  assign last_written = write_granted & record[write_pointer].tag.last;
 
   assign state_req = (job_state == JOB_READ) | (job_state == JOB_WRITE);
   assign state_we = (job_state == JOB_WRITE);
@@ -432,10 +452,10 @@ module pet_averager (
       for (int i = 0; i < RECORDS; i++) begin
         record_state[i] <= RECORD_FREE;
       end
-      fill_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      data_pointer <= 2'd0;
-      write_pointer <= 2'd0;
+      fill_pointer <= '0;
+      read_pointer <= '0;
+      data_pointer <= '0;
+      write_pointer <= '0;
       read_granted_last <= 1'b0;
       forward_valid <= 2'b00;
       forward_latched <= 2'b00;
@@ -478,7 +498,7 @@ module pet_averager (
       // A burst that ends after an even bin still writes that bin back
       if (closing || (folding && !even_bin)) begin
         record_state[fill_pointer] <= RECORD_READY;
-        fill_pointer <= fill_pointer + 2'd1;
+        fill_pointer <= next_record(fill_pointer);
       end
       if (folding && even_bin) begin
         record_state[fill_index] <= RECORD_FILLING;
@@ -488,7 +508,7 @@ module pet_averager (
       skipped_read <= {skipped_read[1:0], skip_read};
       capture_valid <= read_landed;
       if (read_landed) begin
-        data_pointer <= data_pointer + 2'd1;
+        data_pointer <= next_record(data_pointer);
       end
       difference_valid <= capture_valid;
       if (difference_valid) begin
@@ -502,14 +522,14 @@ module pet_averager (
       energy_odd <= product_odd;
 
       // Issue, after the pipeline so that a record written from the difference stage is freed
-      read_granted_last <= issue_gnt & issue_read;
+      read_granted_last <= read_taken;
       locked <= (issue_write | issue_read) & ~issue_gnt;
       if (!locked) begin
         locked_write <= issue_write;
       end
-      if (issue_gnt && issue_write) begin
+      if (write_granted) begin
         record_state[write_pointer] <= RECORD_FREE;
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= next_record(write_pointer);
       end
 
       // Clean copies and word matches
@@ -518,20 +538,20 @@ module pet_averager (
           clean[index] <= 1'b0;
         end
       end
-      if (issue_gnt && issue_write) begin
+      if (write_granted) begin
         clean[write_pointer] <= 1'b1;
       end
       if (folding && even_bin) begin
         clean[fill_index] <= 1'b0;
       end
-      if (issue_gnt && issue_read) begin
+      if (read_taken) begin
         record_state[read_pointer] <= RECORD_READING;
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= next_record(read_pointer);
       end
 
       // Forwards, a stage for each cycle of the read latency, with where the source stands in the fold pipeline
-      forward_valid <= {forward_valid[0], issue_gnt & issue_read & forward_hit};
-      forward_latched <= {forward_latched[0], issue_gnt & issue_read & forward_hit & forward_final};
+      forward_valid <= {forward_valid[0], skip_read};
+      forward_latched <= {forward_latched[0], skip_read & forward_final};
       forward_source <= {forward_source[0], forward_pick};
       forward_in_capture <= read_landed & (data_pointer == forward_source[0]);
       forward_in_difference <= capture_valid & (capture_pointer == forward_source[0]);
@@ -643,8 +663,8 @@ module pet_averager (
     // Capture of the read word. A forwarded word is loaded a cycle early, when the capture stage is free, from the
     // difference stage or from its record. A source that is only one read ahead reaches the difference stage in
     // the capture cycle itself.
-    if (issue_gnt && issue_read && forward_hit && forward_final) begin
-      forward_word <= record[forward_pick].data;
+    if (skip_read && forward_final) begin
+      forward_word <= forward_in_pipeline ? folded_word : record[forward_pick].data;
     end
     if (forward_valid[1] && !forward_in_capture) begin
       if (forward_in_difference) begin
