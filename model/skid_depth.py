@@ -176,7 +176,7 @@ def run(stimulus, bin_phase, weight_start, apb_period, apb_phase, weight_gap=1, 
 
         # Issue: writable records first, then bank reads, then a write straight from the difference stage
         write_through = difference is not None and difference == write_pointer and state[write_pointer] == READING
-        write_ready = state[write_pointer] == WRITABLE or (write_through and not bank_read_ready)
+        write_ready = state[write_pointer] == WRITABLE or (write_through and not read_ready)
         issue_write = locked_write if locked else write_ready
         issue_read = (not locked_write) if locked else (not write_ready and bank_read_ready)
         issue_pointer = write_pointer if issue_write else read_pointer
@@ -342,16 +342,20 @@ def sweep(stimulus):
 
 
 def main():
+    global WEIGHT_PERIOD
     # Alone on the banks, each pattern must keep up with the peak bin rate
     for name, stimulus in PATTERNS.items():
         stats = run(stimulus, 0, 10 ** 6, 10 ** 6, 10 ** 6)
         print(f"alone, {name}: highest skid fill {stats['high']}, bins lost {stats['lost']}, errors {stats['errors']}")
-    # With the weight pipeline reading bank 1 throughout and APB on bank 1
-    for name, stimulus in PATTERNS.items():
-        worst = sweep(stimulus)
-        print(f"shared, {name}: highest skid fill {worst['high']} at (bin phase, weight start, apb period, apb phase)"
-              f" = {worst['where']}, bins lost {worst['lost']} (at {worst['lost_where']}); longest wait in cycles"
-              f" {worst['max_wait']}")
+    # With APB on bank 1 and the weight pipeline reading it throughout, or one update's words every 360 cycles
+    for period in (None, 360):
+        WEIGHT_PERIOD = period
+        mode = "weight throughout" if period is None else f"weight every {period}"
+        for name, stimulus in PATTERNS.items():
+            worst = sweep(stimulus)
+            print(f"{mode}, {name}: highest skid fill {worst['high']} at (bin phase, weight start, apb period, apb"
+                  f" phase) = {worst['where']}, bins lost {worst['lost']} (at {worst['lost_where']}); longest wait in"
+                  f" cycles {worst['max_wait']}")
     return 0
 
 

@@ -309,6 +309,10 @@ module pet_averager (
   logic [RECORDS-1:0] same_word [RECORDS];
   logic [RECORDS-1:0] fill_matches;
   logic [RECORDS-1:0] read_matches;
+  record_index_t      read_candidate;
+  logic               source_found;
+  record_index_t      source_next;
+  logic               source_held;
   logic [RECORDS-1:0] clean;
   logic [RECORDS-1:0] holds_word;
   logic            forward_hit;
@@ -356,21 +360,37 @@ module pet_averager (
     end
   end
 
-  assign read_matches = same_word[read_pointer];
+  // The latest earlier record that holds the word of the next record to be read
+  // The search is made a cycle ahead, so that it stays off the path into the bank ports. It is still exact at
+  // the read: reads are at least two cycles apart, so every earlier record is read by then, and a record that
+  // held the word can only lose it, so the source found is checked again in the cycle of the read.
+  assign read_candidate = read_taken ? next_record(read_pointer) : read_pointer;
+  assign read_matches = same_word[read_candidate];
 
-  // The latest earlier record that holds the word of the record to be read
   always_comb begin
     record_index_t index;
-    forward_hit = 1'b0;
-    forward_pick = '0;
+    source_found = 1'b0;
+    source_next = '0;
     for (int distance = RECORDS - 1; distance >= 1; distance--) begin
-      index = record_before(read_pointer, distance);
+      index = record_before(read_candidate, distance);
       if (read_matches[index] && holds_word[index]) begin
-        forward_hit = 1'b1;
-        forward_pick = index;
+        source_found = 1'b1;
+        source_next = index;
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_held <= 1'b0;
+      forward_pick <= '0;
+    end else begin
+      source_held <= source_found;
+      forward_pick <= source_next;
+    end
+  end
+
+  assign forward_hit = source_held & holds_word[forward_pick];
 
   // A source that is folded, written back or in the difference stage may be refilled before the capture, so its
   // word is kept at the read
@@ -386,11 +406,11 @@ module pet_averager (
   assign bank_read_ready = read_ready & ~forward_hit;
 
   // A record next in line is written straight from the difference stage, a cycle before it would be writable, in
-  // a cycle with no bank read to issue. Reads are at least two cycles apart, so the squarers see the even bins and
-  // then the odd bins of a record, and at the peak rate the writes fill the cycles between them.
+  // a cycle with no read to take. Reads are at least two cycles apart, so the squarers see the even bins and then
+  // the odd bins of a record, and at the peak rate the writes fill the cycles between them.
   assign write_through = difference_valid & (difference_pointer == write_pointer)
                        & (record_state[write_pointer] == RECORD_READING);
-  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE) | (write_through & ~bank_read_ready);
+  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE) | (write_through & ~read_ready);
   assign issue_write = locked ? locked_write : write_ready;
   assign issue_read = locked ? ~locked_write : (~write_ready & bank_read_ready);
   assign issue_pointer = issue_write ? write_pointer : read_pointer;
