@@ -309,7 +309,6 @@ module pet_averager (
   logic [RECORDS-1:0] same_word [RECORDS];
   logic [RECORDS-1:0] fill_matches;
   logic [RECORDS-1:0] read_matches;
-  record_index_t      read_candidate;
   logic               source_found;
   record_index_t      source_next;
   logic               source_held;
@@ -363,16 +362,16 @@ module pet_averager (
   // The latest earlier record that holds the word of the next record to be read
   // The search is made a cycle ahead, so that it stays off the path into the bank ports. It is still exact at
   // the read: reads are at least two cycles apart, so every earlier record is read by then, and a record that
-  // held the word can only lose it, so the source found is checked again in the cycle of the read.
-  assign read_candidate = read_taken ? next_record(read_pointer) : read_pointer;
-  assign read_matches = same_word[read_candidate];
+  // held the word can only lose it, so the source found is checked again in the cycle of the read. In the cycle
+  // after a read no read can be taken, so the search is dropped when the pointer moves.
+  assign read_matches = same_word[read_pointer];
 
   always_comb begin
     record_index_t index;
     source_found = 1'b0;
     source_next = '0;
     for (int distance = RECORDS - 1; distance >= 1; distance--) begin
-      index = record_before(read_candidate, distance);
+      index = record_before(read_pointer, distance);
       if (read_matches[index] && holds_word[index]) begin
         source_found = 1'b1;
         source_next = index;
@@ -385,7 +384,7 @@ module pet_averager (
       source_held <= 1'b0;
       forward_pick <= '0;
     end else begin
-      source_held <= source_found;
+      source_held <= source_found & ~read_taken;
       forward_pick <= source_next;
     end
   end
