@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work began. Each finding
 below is a concrete case worked through the plan until it failed. Findings R1 to R11
 come from the architecture review, and C1 to C4 from a second review of the plan after
-the first fixes. Severity is serious (S) or minor (M). Each fix is now part of the
+the first fixes. D1 and D2 come from the averaging banks' scheme after the release, where
+bursts that kept breaking at the peak rate lost bins, and the D rows after them from the
+review of its repair. Severity is serious (S) or minor (M). Each fix is now part of the
 specification or the interface specification. Bench runs are named by their plusargs,
 and flow runs by their stage or their name in the run records.
 
@@ -48,7 +50,7 @@ and flow runs by their stage or their name in the run records.
        up, more than a skid buffer sized for one wait holds.
      - While the averager folds a burst into a bank, that bank grants the weight
        pipeline at most once in three cycles. The skid depth (8) covers the worst fill
-       under that throttle.
+       under that throttle. The throttle was later replaced by the rule of D1.
      - ``+test=arbitration`` (skid high-water figure against the depth)
    * - R4
      - S
@@ -160,6 +162,72 @@ and flow runs by their stage or their name in the run records.
        became eligible the pointer could point at the averager, so it waited behind
        more than two accesses of others.
      - While the weight pipeline requests and is throttled, the pointer stays on it,
-       so it wins in the first cycle it is eligible again.
+       so it wins in the first cycle it is eligible again. The throttle and this rule
+       were later replaced by the rule of D1.
      - The assertion in ``pet_bank_port`` and the requesters' own wait assertions,
        exercised by ``+test=arbitration``
+   * - D1
+     - S
+     - Bursts that keep breaking at bin 0 at the peak rate make a record of one bin
+       every two cycles, each with a read and a write, so the averager needs its bank
+       in every cycle. Terminal 5's bin 0 every two cycles while MEM_CMD reads its
+       bank back to back, or one-bin bursts alternating terminal 5 with other
+       terminals while the weight pipeline reads terminal 9's averages from bank 1,
+       overflowed the skid buffer (SKID_MAX 15 and 12 with assertions off).
+     - A read whose word an earlier record still holds, folded or written back and
+       not refilled, skips the bank and goes alongside a write. Five records in place
+       of four. The weight pipeline joins the arbitration only while the skid buffer
+       holds at most one waiting bin.
+     - ``+test=malformed`` (case ``bank_storms``: both cases and a three-word
+       rotation, each with a good burst), the cycle model of the specification,
+       section Worst backlog
+   * - D2
+     - S
+     - One-bin bursts at the peak rate on four or more words of a bank in turn cost a
+       read and a write per bin, so each access that APB wins on that bank leaves the
+       averager an access behind. Over 300 such bins the cycle model loses up to 14.
+     - None built. Covering the eight bin 0 words of a bank needs ten records, about
+       400 more flip-flops, or a second bank port. The specification states it as the
+       one exception of the input contract.
+     - The cycle model of the specification, section Worst backlog (the rows with a
+       loss)
+   * - D3
+     - S
+     - The weight pipeline that gives way to an averager that has fallen behind can wait
+       behind hundreds of averager accesses outside the input contract (300 bin 0s of
+       terminals 1, 5, 9 and 13 in turn: 590 cycles), against the requirement that no
+       requester waits behind more than two accesses of others. Plain round-robin keeps
+       that bound but loses up to 18 bins with terminals 5, 9 and 13 in turn.
+     - Kept, as a departure from the requirement outside the input contract: a late
+       update may wait, a lost bin cannot be recovered. Under the contract the rule
+       never acts, and every requester waits behind at most two accesses.
+     - The cycle model (both arbitration rules), ``+test=arbitration`` under the
+       assertions of ``pet_bank_port``
+   * - D4
+     - S
+     - The stated exception was narrower than the loss. Reads are two cycles apart, so
+       one-bin records at the peak rate use every read slot. With terminal 5 every
+       other bin and terminals 8 to 15 between them, 300 bins, and APB on AVG1 once
+       in 14 to 30 cycles, the model loses up to 3 bins.
+     - The exception now covers every sustained pattern of one-bin bursts whose
+       records need bank reads while APB uses that bank, and the model's table has the
+       300-bin row.
+     - The cycle model, row "300 one-bin bursts, terminal 5 every other one"
+   * - D5
+     - M
+     - The interface's two statements about a started update that meets a new burst of
+       its terminal disagreed: outside the contract, a weight pipeline held back by the
+       averager can read words that the new burst has already folded.
+     - Both rows say that the update reads the previous averages under the contract,
+       and the first row describes the mix outside it.
+     - Not tested: no bench run builds that backlog while an update of the same
+       terminal is read.
+   * - D6
+     - M
+     - "A held copy made stale by an APB write" could be read to cover a record whose
+       word is still being folded, which would lose a bin of the averager instead of
+       the APB write.
+     - The interface says that only a written-back copy ends at an APB write, and that
+       a word still being folded is passed on.
+     - Not tested: the model has no APB writes, and the bench's storms use MEM_CMD
+       reads only.

@@ -367,11 +367,19 @@ pipeline, is idle.
      - Outcome
    * - A word of an averaging bank (averager, weight pipeline, APB)
      - Accesses take effect in the order of their grants, each word whole. An APB read
-       returns the word as it is at the APB grant. An APB write that lands between the
-       averager's read and write of the same word is lost, because the averager writes
-       back the folded old value. The weight pipeline reads only words of the terminal
-       it is updating, and it stays ahead of a new burst of that terminal, so it reads
-       the averages as that terminal's previous burst left them.
+       returns the word as it is at the APB grant. The averager reads a word from the
+       bank, or from an earlier record that still holds it, in the cycle its read is
+       taken. A record that has written its word back keeps a copy of it, which an APB
+       write to that word ends from the next cycle. A record whose word is still being
+       folded or waits for its write passes it on whatever APB writes meanwhile, so an
+       APB write that lands between the averager's read and write of the same word is
+       lost, because the averager writes back the folded old value. The weight
+       pipeline reads only words of the terminal it is updating, and under the input
+       contract it stays ahead of a new burst of that terminal, so it reads the averages
+       as that terminal's previous burst left them. Outside the contract, while it gives
+       way to an averager that has fallen behind, a new burst of that terminal can fold
+       a word before the weight pipeline reads it, and the update then mixes the two
+       bursts' averages.
    * - A STATE word (averager, compounding engine, APB)
      - Fixed priority, averager first and APB last. The averager uses word {t, 0} (noise
        read once the burst's last bin has been folded, written a few cycles later) and
@@ -395,8 +403,9 @@ pipeline, is idle.
      - When bin 0 of terminal t opens a burst, a queued update of t whose weights have
        not started is removed and counted in DROP_COUNT, and so is an update of t that
        the averager has not yet pushed. An update whose weights start
-       in the same cycle counts as started. It is kept, and it reads the averages as
-       they were before the new burst.
+       in the same cycle counts as started. It is kept, and under the input contract it
+       reads the averages as they were before the new burst (outside it, see the first
+       row).
    * - A configuration write and a burst's bin 0
      - A write to CTRL or NOISE_INIT that has completed on APB before a burst's bin 0
        is sampled applies to that burst. For a write still in progress when bin 0 is

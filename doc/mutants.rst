@@ -14,24 +14,29 @@ Results
 =======
 
 The figures come from ``signoff run signoff/pet_trainer.toml --only
-lock,design,bench,coverage,mutants -j 6``. The first column is the bench of commit
-``74536d7``, which holds the averager's repair, the APB bridge's synchronizer and the
-sequencer's DROP_COUNT sums (run FN1). The second is the bench of this record, which adds
-the counter-clear sweeps to the backpressure run, on commit ``f6e1791``, whose averager
-also takes the fold's shift in the capture stage (run FN2). Both draw the same mutants.
+lock,design,bench,coverage,mutants``. Run FN1 is the bench of commit ``74536d7``, which
+holds the averager's repair, the APB bridge's synchronizer and the sequencer's
+DROP_COUNT sums. Run FN2 adds the counter-clear sweeps to the backpressure run, on commit
+``f6e1791``. Both draw the same mutants. Run MU15 is commit ``55c89a0`` at 4 jobs, whose
+averager has five records and skipped reads, whose bank ports let the weight pipeline
+give way, and whose malformed run adds case ``bank_storms``. Its changed RTL text moved
+the draw, so its numbers name other mutants than FN1's and FN2's.
 
-=========================  =========================  ==================
-Figure                     Without the clear sweeps   This bench
-=========================  =========================  ==================
-Mutants, all modules       28 of 30                   29 of 30
-Mutants, control logic     19 of 20                   19 of 20
-Survivors                  22, 24 and 110             22 and 110
-Lines / branches covered   99.3% / 98.2%              99.5% / 98.4%
-Bench runs                 12 of 12 pass              12 of 12 pass
-=========================  =========================  ==================
+=========================  ==============  ==============  ====================
+Figure                     FN1             FN2             MU15
+=========================  ==============  ==============  ====================
+Mutants, all modules       28 of 30        29 of 30        29 of 30
+Mutants, control logic     19 of 20        19 of 20        18 of 20, 1 equivalent
+Survivors                  22, 24 and 110  22 and 110      20, 109 and 110
+Lines / branches covered   99.3% / 98.2%   99.5% / 98.4%   99.5% / 98.3%
+Bench runs                 12 of 12 pass   12 of 12 pass   12 of 12 pass
+=========================  ==============  ==============  ====================
 
 Answers
 =======
+
+The numbers below are FN2's draw. MU15's survivors 20 and 109 are FN2's 22 and 110 (the
+same mutations, answered by the same proofs), and its 110 is new to the draw.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +96,22 @@ Answers
 Mutants 22 and 110 remain survivors in the command's count, since it counts only what a
 bench run catches.
 
+MU15's mutant 110 takes the reset off ``u_ifft.result_high``. That register is loaded in
+every cycle from ``butterfly_high[4]``, which is reset, and every use of it is gated by
+``result_valid``, which is reset too (``write_enable``, ``write_second`` and the word
+assembly). A lost reset can therefore change its value only while the core reset holds
+``result_valid`` low, where nothing reads it. This is argued from the RTL, with no proof
+or test run yet, and the mutant stands as a survivor.
+
+In the draw of commit ``592a01d`` (four records, skipped reads), mutant 109 held
+``locked`` at 0 in the averager's choice of a bank read, so that a refused bank read was
+dropped for a cycle when an earlier record became writable, and issued again later. The
+outputs stay right, but the request is not held as the bank port's rules ask. The bank
+port now asserts that every waiting request is held. No bench run reached a refused read
+in the cycle in which an earlier record became writable, so the mutant survived all
+twelve runs with that assertion as well. It is not in MU15's draw, and the case has no
+test yet.
+
 Read wait at the bank
 ---------------------
 
@@ -110,17 +131,14 @@ cycles. With the mutation written into a copy of the RTL and assertions off, the
 arbitration run failed for each of the seeds 1 to 40 with a longest wait of six, and the
 correct RTL passed for all of them with five. The previous bench passes with the mutant.
 
-Throttled weight reads
-----------------------
+Weight reads at a shared bank
+-----------------------------
 
-The arbitration run also checks the pointer rule for the throttle at the ports. A
-throttled weight pipeline wins the bank in the first cycle it is eligible again, so its
-32 reads take at most 32 cycles more than at the peak rate (the specification, section
-Why nothing waits under the contract). Each update of that run whose predecessor has
-completed before its bin 63 finds IFFT_X free, and must complete within 545 + 32 = 577
-cycles. It takes 568. A bank port whose pointer moves to the averager while the weight
-pipeline is throttled, as in review finding C4, makes it 594 and the run fails. That
-pointer change is not one of the drawn mutants.
+The arbitration run folds whole bursts into the bank that the weight pipeline reads,
+where the weight pipeline stays in the arbitration and each of its reads waits behind at
+most two accesses of others. Each update of that run whose predecessor has completed
+before its bin 63 finds IFFT_X free, and must complete within 545 + 32 = 577 cycles
+(the specification, section Arbitration). With commit ``55c89a0`` the longest takes 540.
 
 Counter clears
 --------------

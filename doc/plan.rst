@@ -389,9 +389,10 @@ that rule, the block promises its latency and rate for bins that keep this contr
 Under the contract, with the coefficient sink always ready, every update completes
 within 720 cycles of its last bin and none is dropped. Outside it, bursts are still
 folded and their updates are served in order, but they may wait longer or be dropped
-and counted. The one exception is bursts that keep breaking at the peak rate into a
-bank that the weight pipeline is reading, which can overflow the skid buffer (section
-Worst backlog). Nothing else ever stalls the input.
+and counted. Nothing stalls the input, and the averager takes every bin except in one
+kind of input, which the banks' bandwidth and the averager's read rate set (section
+Worst backlog): one-bin bursts at the peak rate, kept up for hundreds of cycles, whose
+records need bank reads, while APB accesses the bank that those reads need.
 
 The 400 cycles are the sustained rate of the requirement. The 136 cycles are the 126
 that 64 bins take at the peak rate plus 10 cycles for gaps. Without a bound on the
@@ -475,9 +476,8 @@ queued.
 
 Under the contract the weight pipeline also finishes its bank reads within about 230
 cycles of its burst's bin 0, long before the next burst starts, so it does not meet the
-averager on a bank and is not throttled. Outside the contract a throttled weight
-pipeline reads one word every three cycles, which takes 32 cycles more and holds IFFT_X
-for 392 cycles, still under 400.
+averager on a bank. Outside the contract it gives way to an averager that has fallen
+behind (section Arbitration), and its reads may then take longer.
 
 The sustained rate is one update per 400 cycles, and the workload run of the testbench
 measures it as ``FIGURE update_interval_cycles`` (400), with a burst every 400 cycles and
@@ -489,127 +489,146 @@ Bank bandwidth and skid depth
 =============================
 
 Each averaging bank is a single-port macro shared by three requesters. The averager
-makes one access every two cycles while it folds a burst into the bank (a read and a
-write per bin pair), and the weight pipeline one read every two cycles while it reads an
-update's averages. An APB access makes a four-phase round trip through two synchronizers
-in each direction, which takes more than 100 ns, so APB presents at most one access in
-14 cycles. We count below with one in 8, to leave margin.
+makes one access every two cycles while it folds a whole burst into the bank (a read and
+a write per bin pair). The weight pipeline makes one read every two cycles while it
+reads an update's 32 words, and since an update holds IFFT_X for 360 cycles from its
+weight start, it reads at most 32 words of a bank in any 360 cycles. An APB access makes
+a four-phase round trip through two synchronizers in each direction, which takes more
+than 100 ns, so APB presents at most one access in 14 cycles. MEM_CMD commands written
+back to back reached the bank once in 16 to 19 cycles in the testbench's storms.
 
 Arbitration
 -----------
 
 Each bank port (``pet_bank_port``) arbitrates round-robin between requester 0 (the
 averager), 1 (the weight pipeline) and 2 (APB), in the usual rotate-after-grant form of
-*Arbiters — fixed priority & round-robin*, with one rule added for the throttle.
+*Arbiters — fixed priority & round-robin*, with one rule added for an averager that has
+fallen behind.
 
 * In each cycle the search starts at the pointer ``next`` and goes ``next``, ``next+1``,
   ``next+2`` (mod 3). The first requester that is requesting and eligible is granted,
   in the same cycle.
-* All requesters are eligible, except the weight pipeline while it is throttled. While
-  the averager has a burst open on this bank, the weight pipeline is not eligible in the
-  two cycles after each of its grants, so it gets at most one grant in any three cycles.
-* If the weight pipeline requests and is throttled in a cycle, ``next`` becomes 1, so it
-  keeps its place and wins in the first cycle it is eligible again. Otherwise, if
-  someone is granted, ``next`` becomes the granted requester plus one (mod 3), and if no
-  one is, ``next`` is kept. ``next`` resets to 0.
-* A requester holds ``req``, ``we``, ``addr`` and ``wdata`` stable from the cycle it
-  raises ``req`` to the cycle it sees ``gnt``, and raises no new request in the cycle
-  right after its own grant.
+* If someone is granted, ``next`` becomes the granted requester plus one (mod 3), and if
+  no one is, ``next`` is kept. ``next`` resets to 0.
+* The averager and APB are always eligible. The weight pipeline's request joins the
+  arbitration only in a cycle in which the skid buffer's FIFO holds at most one bin
+  (``backlog`` of ``pet_bin_skid`` low), and once joined it stays eligible until it is
+  granted.
+* A requester holds ``req``, ``we`` and ``addr``, and with a write ``wdata``, stable from
+  the cycle it raises ``req`` to the cycle it sees ``gnt``.
 
-The promise is that no requester waits behind more than two accesses of others. It is
-counted in accesses, not cycles, and checked at both ends, as *Fairness and Starvation*
-recommends. The averager and the register file each assert that they wait at most two
-cycles for a grant, and an assertion in the bank port counts the grants to others while
-each requester waits. The pointer rule for the throttle is what keeps the promise. If the
-pointer simply moved past a throttled weight pipeline, the averager and APB could take
-turns ahead of it for as long as the throttle lasts, and its wait would exceed two
-accesses. Since the pointer stays on a throttled weight pipeline, the search effectively
-starts at APB in each throttled cycle, and the bound holds only because no requester
-raises a new request in the cycle right after its own grant. Without that rule, APB
-could win twice in a row ahead of a waiting averager.
+The promise is that no requester in the arbitration waits behind more than two accesses
+of others, which the rotating pointer gives. It is counted in accesses, not cycles, and
+checked at both ends, as *Fairness and Starvation* recommends. The averager and the
+register file each assert that they wait at most two cycles for a grant, and assertions
+in the bank port count the grants to others while each eligible requester waits and
+check that a waiting request is held. A weight pipeline that has not joined is not yet
+waiting at the bank. Its reads serve an update, which may wait while the averager
+catches up, whereas a bin that the skid buffer cannot hold is lost. This departs from
+the requirement that no requester waits behind more than two accesses of others, for the
+weight pipeline outside the input contract, where it can wait for hundreds of cycles
+(design review D3). Under the contract the rule never acts, because the weight pipeline
+finishes its reads about 230 cycles after its burst's bin 0 and the next burst starts
+400 cycles after it, and every requester then waits behind at most two. The testbench's
+arbitration run allows an update that found IFFT_X free 32 cycles more than the as-built
+latency for the weight pipeline's waits at a shared bank.
 
 Worst backlog
 -------------
 
 The skid buffer holds the bins that the averager has not yet taken. A record of two bins
-costs the averager a read and a write, one bank access per bin, and it keeps up to four
+costs the averager a read and a write, one bank access per bin, and it keeps up to five
 records in flight, so when it falls behind on its bank, bins pile up in the skid buffer.
 
-All three requesters meet on one bank only outside the contract, when a sink stall has
-delayed a weight start, or when bursts come closer than 400 cycles and one update's
-weights are read from the bank that the next burst folds into. The throttle is then in
-force. Take any T consecutive cycles in which the averager keeps a request pending. The
-bank grants someone in each of them. The weight pipeline gets at most ceil(T/3) of the
-grants and APB at most ceil(T/8), so the averager gets at least
-T - ceil(T/3) - ceil(T/8), while at most ceil(T/2) new bins arrive.
+A burst broken after an even bin leaves a record of one bin, which still needs a read
+and a write. When bursts keep breaking at the peak rate, every bin is such a record, and
+three rules keep them within the bank and within the records' turnover.
 
-=======================================  =====  =====  =====  =====  =====  =====
-Window T (cycles)                        1      3      7      14     48     96
-=======================================  =====  =====  =====  =====  =====  =====
-bins arriving, at most                   1      2      4      7      24     48
-grants to the averager, at least         0      1      3      7      26     52
-shortfall, at most                       1      1      1      0      -2     -4
-=======================================  =====  =====  =====  =====  =====  =====
+* A record whose word an earlier record still holds takes that record's word and does
+  not read the bank. The earlier record holds the word while it is folded and waits for
+  its write, and after its write as long as it is not refilled and APB does not write
+  that word, because it is then a copy of the bank word.
+* A read that skips the bank goes in the same cycle as a write, so such a record costs
+  one bank access.
+* The weight pipeline gives way to an averager that has fallen behind (section
+  Arbitration).
 
-The shortfall is at most one access over any window, and none over any window longer
-than 25 cycles. Demand is 1/2 + 1/3 + 1/8, below one access a cycle, so the backlog
-drains. Without the throttle the weight pipeline alone would take half the bank, and the
-same count leaves the averager one access short every 8 to 14 cycles for as long as the
-weight pipeline reads, 64 cycles or more.
+A one-bin record is closed by the bin that breaks its burst, and in that same cycle that
+bin fills the next record, so the three records before it can still hold its word.
+Bursts of one terminal that keep breaking in their first word, or bursts that turn
+among up to three words, then cost one access per bin, and the averager needs the bank
+in every other cycle. A record's word comes back from the difference stage five cycles
+after its read, and if no bank read is due in that cycle the record is written from
+there at once, a cycle before it would be writable. A one-bin record is therefore free
+eight cycles after its bin was taken. Four records would carry exactly one bin every two
+cycles, and the fifth takes up the accesses that APB and the weight pipeline win.
 
-A burst broken after an even bin leaves a record of one bin, which still costs a read
-and a write. When bursts keep breaking at the peak rate, the averager needs an access in
-every cycle, so its reads and writes must alternate. A record's word comes back from the
-difference stage five cycles after its read, and if no read is due in that cycle the
-record is written from there at once, a cycle before it would be writable. Its record is
-then free eight cycles after its bin was taken, and four records carry one bin every two
-cycles.
+Reads, skipped or not, are at least two cycles apart, so one-bin records at the peak rate
+use every read slot, and a bank read that APB delays by a cycle is never made up while
+the pattern lasts. Where these records need bank reads, every bin a word that none of
+the three records before it holds, or every other bin as when terminal 5 alternates with
+other terminals, each access that APB wins on that bank leaves the averager behind. This
+is the one kind of input that can still lose bins: one-bin bursts at the peak rate, kept
+up for hundreds of cycles, whose records need bank reads, while APB accesses the bank
+that those reads need. Where every bin needs a read, the averager also needs the bank in
+every cycle. More records, reads closer than two cycles after a one-bin record, or a
+second access port would narrow it, and none is built.
 
 Bursts of one terminal that keep breaking in their first word fold the same bank word
 every two to four cycles, sooner than a write-back can reach the bank ahead of the next
 read. A record whose word an earlier record has not yet written back therefore takes
 the earlier record's folded word in place of the bank's, from the difference stage or
-from the earlier record, so the folds stay in the order of the bins. The forwarded word
-is loaded a cycle before the capture, because the earlier record may be written back
-one cycle after the later read and refilled in the next.
+from the earlier record, so the folds stay in the order of the bins. A source that is
+folded, written back or in the difference stage when the read is taken may be refilled
+before the capture, so its word is kept at the read. A source still in the read pipeline
+is taken from the difference stage or from its record a cycle before the capture.
 
 The breaking bin is taken in the cycle in which it breaks the burst. It closes the broken
 burst's record and, as a bin 0, opens the next burst in a free record in that same cycle.
 
-A cycle model of the skid buffer, the averager's burst rules, records, issue and
-forwarding, and the four bank ports counts the fill cycle by cycle, as SKID_MAX does,
-with the output register. It was run with the averager alone on its banks, and with the
-weight pipeline reading bank 1 throughout and APB on bank 1, over all phase offsets of
-the bins, a weight start offset of 0 to 11 cycles and an APB access every 10 to 30
-cycles. Terminal 5 folds into bank 1, and every broken pattern ends with a good burst.
+A cycle model of the skid buffer, the averager's burst rules, records, issue, skipped
+reads and forwarding, and the four bank ports (``model/skid_depth.py``) counts the fill
+cycle by cycle, as SKID_MAX does, with the output register. It was run with the averager
+alone on its banks, and with APB on bank 1 at every phase of one access in 14 to 30
+cycles and the weight pipeline reading bank 1, either throughout or 32 words in every
+360 cycles, from a start 0 to 9 cycles into the pattern. Terminal 5 folds into bank 1,
+and every broken pattern ends with a good burst. A figure with "lost" gives the most
+bins lost over all offsets.
 
-===============================================  =====  ============  ============
-Worst fill (bins)                                Alone  Throttle on   Throttle off
-===============================================  =====  ============  ============
-one burst                                        1      1             5
-two bursts back to back                          1      1             overflow
-six bin 0s of terminal 5, two cycles apart       2      7             6
-eight bin 0s of terminal 5, four cycles apart    1      2             7
-sixteen bursts of terminal 5 cut after bin 1     1      1             8
-64 one-bin bursts through all terminals          2      5             5
-64 one-bin bursts, terminal 5 every other one    2      overflow      overflow
-twelve bin 0s of terminal 5, three cycles apart  1      9             overflow
-===============================================  =====  ============  ============
+===============================================  =======  =================  ================
+Worst fill (bins)                                Alone    Weight throughout  Weight 32 in 360
+===============================================  =======  =================  ================
+one burst                                        1        1                  1
+two bursts back to back                          1        3                  1
+six bin 0s of terminal 5, two cycles apart       1        1                  1
+eight bin 0s of terminal 5, four cycles apart    1        1                  1
+sixteen bursts of terminal 5 cut after bin 1     1        1                  1
+64 one-bin bursts through all terminals          1        4                  4
+64 one-bin bursts, terminal 5 every other one    1        5                  5
+twelve bin 0s of terminal 5, three cycles apart  1        1                  1
+400 bin 0s of terminal 5, two cycles apart       1        3                  3
+64 one-bin bursts behind terminal 9's burst      1        7                  4
+300 bin 0s of terminals 5, 9 and 13 in turn      1        5                  5
+300 bin 0s of terminals 1, 5, 9 and 13 in turn   1        lost 14            lost 14
+300 one-bin bursts, terminal 5 every other one   1        lost 3             lost 3
+300 bin 0s of all 32 terminals in turn           1        lost 5             lost 5
+===============================================  =======  =================  ================
 
 The FIFO is 8 deep and the output register holds one more bin, so the buffer holds up
-to DEPTH + 1 = 9 bins, and SKID_MAX reports a fill from 0 to 9. Whole bursts fill at
-most one of them with the throttle, and broken bursts at most two when the averager has
-its banks to itself. Without the throttle two bursts would overflow the buffer. Bursts
-that keep breaking at the peak rate into a bank that the weight pipeline is reading can
-overflow it even with the throttle, because every access granted to another requester
-leaves the averager a bin behind until the bursts stop. The bins lost break further
-bursts, which are counted in ERR_COUNT.
+to DEPTH + 1 = 9 bins, and SKID_MAX reports a fill from 0 to 9. The depth was set by
+these model runs of broken patterns, not derived from the two-access bound alone. Every
+pattern without a loss keeps at least two bins of the buffer free.
 
 The testbench's arbitration run puts all three requesters on one bank, prints
 ``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth. It reads 1.
 Its malformed run ends with the broken patterns of the table, each with a good burst
-whose taps and averages are compared with the reference model. SKID_MAX reads 1 or 2
-after each of them.
+whose taps and averages are compared with the reference model, and then the three
+patterns of case ``bank_storms``: 400 bin 0s of terminal 5, 64 one-bin bursts behind
+terminal 9's burst, and 300 bin 0s of terminals 5, 9 and 13 in turn. MEM_CMD reads AVG1
+word 40 back to back during the first and the third, and the weight pipeline reads bank
+1 during the second. SKID_MAX reads 1 after each broken pattern and 1, 2 and 1 after the
+storms. Those runs meet APB in one phase each, so the model's sweep over all phases is
+the check of the worst fill.
 
 
 Clocks

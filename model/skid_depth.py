@@ -64,6 +64,8 @@ def storms(kind):
         cut = [(2 * n, (5, 9, 13)[n % 3], 0) for n in range(300)]
     elif kind == "bin 0s of terminals 1, 5, 9 and 13 in turn":
         cut = [(2 * n, (1, 5, 9, 13)[n % 4], 0) for n in range(300)]
+    elif kind == "300 one-bin bursts, terminal 5 every other one":
+        cut = [(2 * n, 5 if n % 2 == 0 else 8 + n // 2 % 8, 0) for n in range(300)]
     elif kind == "bin 0s of all 32 terminals in turn, 300 bins":
         cut = [(2 * n, n % 32, 0) for n in range(300)]
     else:
@@ -81,6 +83,7 @@ PATTERNS = {
     **{kind: storms(kind) for kind in ("400 bin 0s of terminal 5", "one-bin bursts behind terminal 9's burst",
                                        "bin 0s of terminals 5, 9 and 13 in turn",
                                        "bin 0s of terminals 1, 5, 9 and 13 in turn",
+                                       "300 one-bin bursts, terminal 5 every other one",
                                        "bin 0s of all 32 terminals in turn, 300 bins")},
 }
 

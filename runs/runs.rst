@@ -1013,3 +1013,43 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - 0 markers
      - n/r
      - `Trial E10 <e10_sram_output_loads.rst>`_
+   * - PT1
+     - clock-tap step of ``2289d0b`` on a copy of W7's ``4_cts.odb``, then a global route with three tap rounds, 4 threads
+     - port registers of ``clk`` within +0.242 ns of the mean on placement estimates (W7: -0.672), +0.304 ns after the routed rounds (3 over 0.25 ns); not extracted
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Trial PT1 <pt1_port_leaves.rst>`_
+   * - SY15a
+     - averager with five records and skipped reads alongside writes, ``0e0d9af``, ``make gds`` stopped at synthesis
+     - synthesis, missed margin: +1.056 ns against 1.428 ns, ``u_averager/read_pointer`` through the bank grant
+     - +1.056
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Bank storms <a2_bank_storms.rst>`_
+   * - SY15b
+     - source search a cycle ahead through the next read pointer, ``70ab311``
+     - synthesis, missed margin: +0.811 ns into ``u_averager/forward_pick``
+     - +0.811
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Bank storms <a2_bank_storms.rst>`_
+   * - MU15
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on ``55c89a0``
+     - bench 16 of 16, coverage 99.5% / 98.3%, mutants 29 of 30 and 18 of 20 (1 equivalent); survivors 20, 109, 110
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Bank storms <a2_bank_storms.rst>`_

@@ -40,10 +40,10 @@ module pet_trainer_tb;
   localparam int BACKLOG_LIMIT  = 4;
   localparam int LATENCY_LIMIT  = 720;
   localparam int INTERVAL_LIMIT = 400;
-  // As-built latency steps and the throttled weight read, from the specification, sections Latency and
-  // throughput and Why nothing waits under the contract
-  localparam int LATENCY_AS_BUILT = 545;
-  localparam int THROTTLE_EXTRA   = 32;
+  // As-built latency and the allowance for weight reads at a shared bank, from the specification, sections
+  // Latency and throughput and Arbitration
+  localparam int LATENCY_AS_BUILT  = 545;
+  localparam int WEIGHT_WAIT_EXTRA = 32;
   // Gap allowance of a burst from the input contract
   localparam int CONTRACT_GAP     = 10;
   // PREADY bound from the interface specification, section APB interface
@@ -1715,10 +1715,10 @@ module pet_trainer_tb;
     stop_pollers();
     check_case(2);
 
-    // Throttled weight reads
-    // While its bank is throttled the weight pipeline keeps its place and wins the first cycle it is eligible
-    // again, so its 32 reads take at most THROTTLE_EXTRA cycles more. We hold every update whose predecessor had
-    // completed before its last bin, and so found IFFT_X free, to the as-built latency plus that.
+    // Weight reads at a shared bank
+    // Whole bursts leave the weight pipeline in the arbitration, where each read waits behind at most two accesses
+    // of others. We hold every update whose predecessor had completed before its last bin, and so found IFFT_X
+    // free, to the as-built latency plus WEIGHT_WAIT_EXTRA.
     alone = 0;
     longest = 0;
     if (rx_updates != burst_count) begin
@@ -1731,9 +1731,9 @@ module pet_trainer_tb;
           latency = rx_update_cycle[update] - last_bin;
           if (latency > longest)
             longest = latency;
-          if (latency > LATENCY_AS_BUILT + THROTTLE_EXTRA)
+          if (latency > LATENCY_AS_BUILT + WEIGHT_WAIT_EXTRA)
             fail($sformatf("case arbitration: update %0d took %0d cycles with IFFT_X free, over %0d", update, latency,
-                           LATENCY_AS_BUILT + THROTTLE_EXTRA));
+                           LATENCY_AS_BUILT + WEIGHT_WAIT_EXTRA));
         end
       end
     end

@@ -99,43 +99,50 @@ flow for the next block, and `flow/lists/` holds the generated platform lists (`
 
 ## Status of main
 
-`main`'s layout is run W7 (`runs/w7_whole_run.rst`): `make signoff` of `a507d17` at 8 threads, with its
-sign-off and own checks (W7s) from `make signoff` of `39020f1`, which adds the views of W7's final database
-and changes no stage input, so that every stage was up to date. Synthesis to scan stitching came from run W6
-of `f6e1791`, whose inputs to those stages have the same content; a fresh `make scan` of `a507d17` from an
-empty build (run RP7) gave the same databases. From the clock tree on, the stages ran once, in W7.
+`main` is ahead of its last routed layout. Its RTL (commit `55c89a0`) carries the averager's second repair for
+bursts that keep breaking at the peak rate while other requesters use its bank (below), and its flow takes the
+fixed outline, builds port registers their own clock leaves, removes clock cells left without loads and holds
+SRAM outputs under their capacitance limit. None of these is signed off yet.
 
-**Sign-off W7s gave SIGNOFF FAIL** (26 passed; failed: clocks, electrical, goals; open: size). Three targets of the
-locked limits are missed on this layout, so it is not signed off:
+@W8@
 
-- **Die area**: 3,127,271 um2 (2165.76 x 1443.96 um) against at most 3,111,500 um2. The floorplan stage sizes the
-  1.5:1 outline from the synthesized cell area at 56% utilization, so the repaired RTL's larger netlist
-  (63,462 cells against the release's 62,252) grew the die by 5.28 x 3.78 um past the release's 2160.48 x
-  1440.18 um. The requirements fix the outline at RTL freeze; the floorplan must take it as given, which
-  needs a new layout from the floorplan on.
-- **Port skew, `clk`, func**: 0.863 ns at slow and 0.539 ns at typical against 0.5 ns, at
-  `u_bin_skid/pin_data[14]`, clocked 0.86 ns before the mean arrival (3.039 ns at slow); 3 of 145 port
-  registers over at slow. The global route stage's clock-tap step found no leaf near the mean for it and five
-  more of the west edge's port registers (`clock taps: no leaf for port register`, 2.307 ns there).
-- **Capacitance**: `u_mem_avg3/u_macro/A_DOUT[63]` drives 64.92 fF at slow against its 64 fF limit. The ECO
-  saw it over 95% of the limit but with 0.225 ns of setup slack, under the 0.3 ns that its buffer needs, and
-  left it.
+The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
+(`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
+each mended in the flow since and each still a row of `signoff/pending` until a new layout signs off:
 
-Everything else passed: setup, hold and recovery at the three corners in both modes, slew and fanout, the
-clock tree and clock-pin slew, DRC (862 rules), LVS, antennas, routing, IR drop, power, equivalence, crossings,
-gate simulation, the bench, coverage, mutants and the rebuilt views. The own checks of `make signoff`
-passed 6 of 10: scan shift (8 of 8 chains), the four-state check, the floorplan and chain targets, layer use,
-DC electromigration and the margin table passed; the sign-off step failed as above, the RC correlation missed
-(below), and two checks could not time the layout. The views' check against flat timing and the clock report
-both stopped on eight leaf nets of `u_coef_writer`'s clock gate copies (`clknet_1_0__leaf_u_coef_writer/data_clk_clone_7`
-and seven more), which carry no parasitics (LIBERTY FAIL, 0 arcs). The tree stage's clock-tap step had moved every
-register off those leaves, so each net holds its buffer's output alone and has no wire to extract. Both checks now
-pass over a net without loads and still stop on a loaded net without parasitics. On copies of W7's data the views'
-check gave LIBERTY PASS (1,746 arcs, the largest difference 0.9 ps) and the clock report CLOCK SLEW PASS (worst
-clock-pin slew 107 ps at slow), as recorded in `runs/w7_whole_run.rst`. Each missed target is a row of
-`signoff/pending`.
+- **Die area** 3,127,271 um2 against at most 3,111,500 um2: the floorplan then sized the outline from the
+  synthesized area. It now takes the fixed outline, 2160.48 x 1440.18 um.
+- **Port skew, `clk`**: 0.863 ns at slow and 0.539 ns at typical against 0.5 ns, at `u_bin_skid/pin_data[14]`,
+  because every ungated leaf near the west edge arrives about 0.4 ns before the gated subtrees. The clock-tap
+  step now builds a leaf of its own for such registers; on W7's tree database it took the worst offset from
+  -0.672 to +0.242 ns on placement estimates (trial PT1, not extracted).
+- **Capacitance** of `u_mem_avg3/u_macro/A_DOUT[63]`, 64.92 fF against 64 fF: the SRAM Liberty gives the limit
+  on the bus, which the flow's repair does not see. The global-route stage now holds SRAM outputs to 65% of the
+  limit and the ECO mends or fails on any left over (trial E10 took this pin to 6.43 fF).
 
-### Targets on main
+The own checks of W7s passed 6 of 10. The views' check and the clock report stopped on eight leaf nets of
+`u_coef_writer`'s clock gate copies, which the tap step had emptied, so they hold only a buffer output and have
+no parasitics. Both checks now pass over unloaded nets and still stop on a loaded net without parasitics; on
+W7's data they gave LIBERTY PASS (1,746 arcs, the largest difference 0.9 ps) and CLOCK SLEW PASS (worst
+clock-pin slew 107 ps at slow). The tree stage now removes clock cells left without loads (20 on W7's tree
+database).
+
+### RTL of main
+
+| Target (specification) | Limit | Measured | Reference | Run |
+|---|---|---|---|---|
+| Update interval, sustained workload | at most 400 cycles | 400 | sign-off's bench on the RTL | MU15 |
+| Update latency, last bin to last tap | at most 720 cycles | 545 | sign-off's bench on the RTL | MU15 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off's bench | MU15 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 and 1 equivalent (survivors in `doc/mutants.rst`, one without a proof) | sign-off | MU15 |
+| Coverage, lines and branches | 90% | 99.5% / 98.3% | sign-off | MU15 |
+| Synthesis setup margin | 1.428 ns | +1.576 ns | synthesized netlist, slow | W8 |
+| Cells at synthesis, buffers and ties aside | bar 48,000 | **65,440** | synthesis | W8 |
+
+MU15 is `signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants` on `55c89a0`.
+Gate simulation, equivalence, crossings and everything after synthesis wait for the new layout.
+
+### Targets of the last routed layout, W7
 
 Each figure names its reference. "Sign-off" is the sign-off command on W7's final database with its own
 extraction (the slow corner's capacitance 1.12 times the kit's nominal rules, the fast corner's 0.88).
@@ -217,31 +224,42 @@ resized). The flow added 23,881 cells, for 87,351 placed instances:
 
 Every row of `signoff/pending`, each with its figure and cause:
 
-- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (table above),
+- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above),
   each after at least three attempts.
 - `rc_correlation`: the global route's wire capacitance against the slow corner's extraction of the route
   stage's database, the same netlist (run RC7): Metal2 +41.8%, from the global-route estimator's wire from
   each pin to its gcell's centre, which no setting of the installed router changes (three attempts); and
   Metal4 +5.9%, missed for the first time in W7 with no attempt yet. The WNS target is met.
-- `pet_trainer:size`: 63,462 cells at synthesis, buffers and ties aside, against the bar of 48,000 that the
-  requirements' 32,000 give (run SZ3); no logic is added or removed to reach a size.
-- `pet_trainer:goals`, `pet_trainer:clocks`, `pet_trainer:electrical`: the die area, the port skew of
-  `u_bin_skid/pin_data[14]` and the capacitance of `u_mem_avg3/u_macro/A_DOUT[63]` (above), each new in W7
-  with no attempt yet.
-- Four gate copies of `u_coef_writer` with their twelve tree buffers drive no register in W7's layout, left by
-  the tree stage's clock-tap step (above). The step is unchanged, and the next layout may leave such copies too.
-- The own checks' selftest on W7's databases failed two margin-table cases whose bad values sit in stages that
-  the table does not read (kept, with two cases on the global route stage added beside them). The clock-report
-  and Liberty cases now take their inputs from `SPEF_DIR` and `VIEWS_DIR`, and on W7's data every one of them
-  rejects its bad input (`runs/w7_whole_run.rst`).
+- `pet_trainer:size`: 65,440 cells at synthesis (W8), buffers and ties aside, against the bar of 48,000 that
+  the requirements' 32,000 give; no logic is added or removed to reach a size.
+- `pet_trainer:goals`, `pet_trainer:clocks`, `pet_trainer:electrical`: W7s's die area, port skew and SRAM
+  output capacitance (above). The flow mends each, and the rows stand until a layout with the mends signs off.
 
-The design is not signed off as a whole while these stand. The next layout needs the outline fixed in the
-floorplan, so it starts again from the floorplan.
+Open outside `signoff/pending`:
+
+- A new layout of `main` to sign-off (run W8, above).
+- The averager still loses bins on one kind of input, which the specification states as the one exception of
+  its input contract (section Worst backlog): one-bin bursts at the peak rate, kept up for hundreds of cycles,
+  whose records need bank reads, while APB accesses the bank that those reads need. The cycle model loses up to
+  14 bins of 300 with terminals 1, 5, 9 and 13 in turn (design review D2, D4). More records, reads closer than
+  two cycles after a one-bin record, or a second bank port would narrow it; none is built.
+- Outside the input contract the weight pipeline gives way to an averager that has fallen behind and can then
+  wait behind hundreds of accesses, a departure from the requirements' two-access bound (design review D3).
+- No run tests an APB write that meets a written-back copy in the averager's records, or an update of a terminal
+  read while a new burst of it folds behind a backlog (design review D5, D6).
+- Mutant 110 of MU15 (`u_ifft.result_high` without its reset) is answered by an argument from the RTL only, and
+  a held averager read dropped for a cycle (mutant 109 of the draw of `592a01d`) has no test that reaches it
+  (`doc/mutants.rst`).
+- The own checks' selftest keeps two margin-table cases whose bad values sit in stages that the table does not
+  read (with two cases on the global route stage beside them that reject). The clock-report and Liberty cases
+  take their inputs from `SPEF_DIR` and `VIEWS_DIR`, and on W7's data each rejects its bad input.
+
+The design is not signed off as a whole while these stand.
 
 ### RTL since release 1.0
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
-or a failing test. Since release 1.0 the RTL has two repairs, each for a failing case, and the changes that
+or a failing test. Since release 1.0 the RTL has three repairs, each for a failing case, and the changes that
 kept synthesis at its margin after them:
 
 - The averager takes one bin every two cycles whatever the pattern of bursts: a record takes the folded word
@@ -256,6 +274,12 @@ kept synthesis at its margin after them:
   output alone its decisions use, and the reset waiver for `rst_n` covers only the reset synchronizers
   (merge `a703456`). The crossing check with the narrowed waiver and a phase sweep of `rst_n`'s fall in the
   reset_transfer run failed before the repair.
+- The averager keeps up with bursts that keep breaking at the peak rate while APB or the weight pipeline uses
+  its bank: a read whose word an earlier record still holds skips the bank and goes alongside a write, five
+  records in place of four, and the weight pipeline joins a bank's arbitration only while the skid buffer
+  holds at most one waiting bin (`592a01d` to `55c89a0`, `runs/a2_bank_storms.rst`). The bank port asserts
+  that a waiting request is held. The malformed run ends with case `bank_storms`, which tripped the skid
+  buffer's assertion before the repair.
 
 ### Flow since release 1.0
 
@@ -273,6 +297,10 @@ kept synthesis at its margin after them:
 - The global routes adjust Metal4 and Metal5 by 10% (`8ebf12e`), after W6's fresh route in the repair stage
   overflowed by one track in six gcells of Metal5 at a TopMetal1 strap (runs GD1 to GD3,
   `runs/w6_whole_run.rst`).
+- The floorplan takes the fixed outline, 2160.48 x 1440.18 um; the clock-tap step builds a port register its
+  own leaf where no leaf lies near the mean and the global-route stage retaps in up to three routed rounds and
+  fails beyond 0.4 ns; the tree stage removes clock cells left without loads; SRAM outputs are held to 65% of
+  their limit at the global route and mended or failed on in the ECO (`2289d0b`, trials PT1 and E10).
 
 `doc/flow.rst` describes the flow. The run records in `runs/` give the runs behind each change; W5
 (`runs/w5_whole_run.rst`) is the last whole run of the release RTL, and gave SIGNOFF PASS on the flow before
