@@ -29,6 +29,11 @@ spread that sign-off reports, 2.29 ns at slow; IR drop 0.20% on VDD and 0.16% on
 2165.76 x 1443.96 um and its core 2145.60 x 1421.28 um, larger than the limit allows, since its
 floorplan sized the outline from the repaired netlist; the pins and straps were not measured on it.
 
+The RTL of ``main`` has since had the averager's second repair, which changes no port. Its
+layout, run W8, is not yet routed. Its floorplan takes the fixed outline, a die of 2160.48 x
+1440.18 um and a core of 2140.32 x 1417.50 um, as in E8, and its views will replace W7's once
+it is signed off.
+
 
 Views
 =====

@@ -100,8 +100,9 @@ MU15's mutant 110 takes the reset off ``u_ifft.result_high``. That register is l
 every cycle from ``butterfly_high[4]``, which is reset, and every use of it is gated by
 ``result_valid``, which is reset too (``write_enable``, ``write_second`` and the word
 assembly). A lost reset can therefore change its value only while the core reset holds
-``result_valid`` low, where nothing reads it. This is argued from the RTL, with no proof
-or test run yet, and the mutant stands as a survivor.
+``result_valid`` low, where nothing reads it. The proof ``ifft_result_reset`` (below)
+shows that the mutant's value equals the RTL's wherever ``result_valid`` is high, so the
+mutant is equivalent, and it stays a survivor in the command's count.
 
 In the draw of commit ``592a01d`` (four records, skipped reads), mutant 109 held
 ``locked`` at 0 in the averager's choice of a bank read, so that a refused bank read was
@@ -201,6 +202,14 @@ both clocks modelled (``multiclock on``). Each proof starts from a reset.
        nothing and the mutant's state follows the RTL's in every cycle. Auxiliary
        invariants count the bins of an update from grant to write. The cover reaches a
        second start after a whole update.
+   * - ``ifft_result_reset``
+     - ``pet_ifft`` with every input free, from a reset. The mutant's register is
+       modelled beside the RTL's: it holds while the core reset is asserted and loads
+       ``butterfly_high[4]`` at every other edge. ``bad`` drops the qualifier and asserts
+       that the two are always equal.
+     - Wherever ``result_valid`` is high, the mutant's ``result_high`` equals the RTL's.
+       The cover reaches a reset in which the two differ, followed by a result with
+       ``result_high`` set.
    * - ``averager_reset``
      - ``pet_averager`` behind ``pet_reset_sync``, with every input free except that
        bins, grants and read valids are low while the core reset is asserted, as the
@@ -212,10 +221,11 @@ both clocks modelled (``multiclock on``). Each proof starts from a reset.
        ``energy_even`` or ``energy_odd`` reads them. The cover reaches a reset with
        ``product_odd`` high followed by a completed energy sum.
 
-Two steps of the argument are read from the RTL rather than proved. The mutation of 110
+Three steps of the argument are read from the RTL rather than proved. Every use of
+``result_high`` in ``pet_ifft`` is qualified by ``result_valid``. FN2's mutation 110
 changes only the next value of ``write_word`` in a start cycle, and the square and energy
 stages are the only registers of the averager's datapath assigned without a condition.
 The averager's ``busy`` reaches only the sequencer's STATUS bit, which nothing samples
-while the core is in reset. Both mutants were read from the mutated netlist of the
+while the core is in reset. FN2's two mutants were read from the mutated netlist of its
 sign-off run: 22 holds the flip-flop's reset pin inactive, and 110 removes the start
 term from the select of the counter's clear.

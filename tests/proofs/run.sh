@@ -24,7 +24,7 @@ run() {
   fi
 }
 
-for proof in weight_start averager_reset; do
+for proof in weight_start averager_reset ifft_result_reset; do
   run "$proof" prove PASS
   run "$proof" cover PASS
   run "$proof" bad FAIL

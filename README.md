@@ -134,7 +134,7 @@ database).
 | Update interval, sustained workload | at most 400 cycles | 400 | sign-off's bench on the RTL | MU15 |
 | Update latency, last bin to last tap | at most 720 cycles | 545 | sign-off's bench on the RTL | MU15 |
 | Bench runs on the RTL | all pass | 16 of 16 | sign-off's bench | MU15 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 and 1 equivalent (survivors in `doc/mutants.rst`, one without a proof) | sign-off | MU15 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 and 1 equivalent (survivors answered by proofs, `doc/mutants.rst`) | sign-off | MU15 |
 | Coverage, lines and branches | 90% | 99.5% / 98.3% | sign-off | MU15 |
 | Synthesis setup margin | 1.428 ns | +1.576 ns | synthesized netlist, slow | W8 |
 | Cells at synthesis, buffers and ties aside | bar 48,000 | **65,440** | synthesis | W8 |
@@ -247,9 +247,8 @@ Open outside `signoff/pending`:
   wait behind hundreds of accesses, a departure from the requirements' two-access bound (design review D3).
 - No run tests an APB write that meets a written-back copy in the averager's records, or an update of a terminal
   read while a new burst of it folds behind a backlog (design review D5, D6).
-- Mutant 110 of MU15 (`u_ifft.result_high` without its reset) is answered by an argument from the RTL only, and
-  a held averager read dropped for a cycle (mutant 109 of the draw of `592a01d`) has no test that reaches it
-  (`doc/mutants.rst`).
+- A held averager read dropped for a cycle (mutant 109 of the draw of `592a01d`, not in MU15's draw) has no test
+  that reaches it (`doc/mutants.rst`). MU15's survivors 20, 109 and 110 are each answered by a proof.
 - The own checks' selftest keeps two margin-table cases whose bad values sit in stages that the table does not
   read (with two cases on the global route stage beside them that reject). The clock-report and Liberty cases
   take their inputs from `SPEF_DIR` and `VIEWS_DIR`, and on W7's data each rejects its bad input.
