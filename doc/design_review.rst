@@ -229,5 +229,7 @@ and flow runs by their stage or their name in the run records.
        the APB write.
      - The interface says that only a written-back copy ends at an APB write, and that
        a word still being folded is passed on.
-     - Not tested: the model has no APB writes, and the bench's storms use MEM_CMD
-       reads only.
+     - ``+test=malformed``: an APB write to AVG1 word 32 between two one-bin bursts of
+       terminal 5 must show in the word's odd half (it fails with the copy's end taken
+       out of a copy of the RTL). A write that meets a word still being folded is not
+       tested.

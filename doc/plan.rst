@@ -628,7 +628,8 @@ terminal 9's burst, and 300 bin 0s of terminals 5, 9 and 13 in turn. MEM_CMD rea
 word 40 back to back during the first and the third, and the weight pipeline reads bank
 1 during the second. SKID_MAX reads 1 after each broken pattern and 1, 2 and 1 after the
 storms. Those runs meet APB in one phase each, so the model's sweep over all phases is
-the check of the worst fill.
+the check of the worst fill. The run then writes AVG1 word 32 over APB between two one-bin
+bursts of terminal 5 and reads it back, so that a copy that outlived the write would show.
 
 
 Clocks

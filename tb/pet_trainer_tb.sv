@@ -1573,6 +1573,7 @@ module pet_trainer_tb;
     run_plain_case("malformed", 1'b0, 1'b0);
     test_broken_bursts();
     test_bank_storms();
+    test_copy_after_apb_write();
   endtask
 
   // Case broken_bursts: two good bursts, then patterns of bursts broken at up to the peak bin rate, each followed
@@ -1687,6 +1688,31 @@ module pet_trainer_tb;
     wait_case_end();
     stop_pollers();
     check_case(2);
+  endtask
+
+  // An APB write to a bank word ends the averager's written-back copy of it (interface specification, section
+  // Requests that meet). Terminal 5 has no averages, so a one-bin burst writes its bin 0 and keeps the odd half
+  // of the word it read: after the APB write that half must be the written one, not the copy's.
+  task automatic test_copy_after_apb_write();
+    logic [63:0] word;
+    power_on_reset();
+    sink_mode = SINK_READY;
+
+    // A written-back record of AVG1 word 32, then the APB write
+    send_bins(5, 0, 0);
+    send_bins(6, 0, 0);
+    repeat (40) @(negedge clk);
+    mem_write(1, 32, 64'hDEAD_BEEF_0000_0000);
+
+    // Terminal 5's next one-bin burst reads the word again
+    send_bins(5, 0, 0);
+    send_bins(6, 0, 0);
+    repeat (40) @(negedge clk);
+    mem_read(1, 32, word);
+    $display("Copy after an APB write: AVG1 word 32 reads %016h", word);
+    if (word[63:32] !== 32'hDEAD_BEEF)
+      fail($sformatf("AVG1 word 32 holds %08h in its odd half after the APB write and a one-bin burst, %08h expected",
+                     word[63:32], 32'hDEAD_BEEF));
   endtask
 
   task automatic test_arbitration();

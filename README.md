@@ -245,8 +245,9 @@ Open outside `signoff/pending`:
   two cycles after a one-bin record, or a second bank port would narrow it; none is built.
 - Outside the input contract the weight pipeline gives way to an averager that has fallen behind and can then
   wait behind hundreds of accesses, a departure from the requirements' two-access bound (design review D3).
-- No run tests an APB write that meets a written-back copy in the averager's records, or an update of a terminal
-  read while a new burst of it folds behind a backlog (design review D5, D6).
+- No run tests an update of a terminal read while a new burst of it folds behind a backlog (design review D5),
+  or an APB write that meets a word still being folded (D6); the malformed run checks that an APB write ends a
+  written-back copy.
 - A held averager read dropped for a cycle (mutant 109 of the draw of `592a01d`, not in MU15's draw) has no test
   that reaches it (`doc/mutants.rst`). MU15's survivors 20, 109 and 110 are each answered by a proof.
 - The own checks' selftest keeps two margin-table cases whose bad values sit in stages that the table does not
