@@ -104,7 +104,15 @@ bursts that keep breaking at the peak rate while other requesters use its bank (
 fixed outline, builds port registers their own clock leaves, removes clock cells left without loads and holds
 SRAM outputs under their capacitance limit. None of these is signed off yet.
 
-@W8@
+Run W8 is `make gds` of `55c89a0` at 8 threads, the first layout of this RTL and flow (`runs/w8_whole_run.rst`).
+At the end of the session it had reached the global route. Synthesis gave +1.576 ns against its 1.428 ns margin
+with 65,440 cells; the floorplan took the fixed outline, 2160.48 x 1440.18 um (3,111,480 um2), at 57.3%
+utilization; placement +0.158 ns and scan stitching +0.302 ns against 0.714 ns. The clock tree stage missed its
+0.428 ns margin at **-0.395 ns** (TNS -9.124 ns), on the averager's record issue through the bank port's grant
+into `u_apb_regs/access_rdata`, W7's worst tree-stage path made longer by the five-way record select, and the
+global route needed the router's extra iterations to remove overflow, which W7's did not. Its clock-tap step left
+3 of 147 port registers more than 0.25 ns from the mean on the tree's estimates and removed no cells. Route, ECO
+and sign-off have not run, and the tree stage's miss points at the RTL's issue path.
 
 The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
 (`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
@@ -339,7 +347,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `fb819ab` with an empty HOME and nothing else running took 1,581 s (11 of 11 passed, placement 1,025 s, scan 518 s), which misses the aim: the placement and scan steps take longer with the repaired RTL and the scaled RC than the 755 s and 388 s of `851c330` (1,171 s), and the two causes were not measured apart. One of `175d0f3` beside the whole run W6 took 1,915 s; CI passed it in 1,050 s on the landing of `3ba04dd`; a clean clone of `25cc530` with an empty HOME and nothing else running took 1,054 s (11 of 11 passed, placement 685 s, scan 345 s), and one of `0884726` beside two flow runs 1,564 s. The aim is 20 minutes: CI met it on the landings of `5b764af` (1,181 s), `ccc61b9` (1,051 s) and `3ba04dd`, and missed it on those of `4ede3c1` (1,254 s) and `8767b2e` (2,058 s) |
+| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `1b3788e` with an empty HOME and nothing else running took 1,396 s (11 of 11 passed), and CI passed its landing in 1,472 s. Clean clones of `38c6f55` and `85ee22e` with an empty HOME, each beside the layout run W8 at 8 threads, passed 11 of 11 in 1,522 s and 2,110 s (placement 1,016 s and 1,346 s, scan 475 s and 732 s). The aim is 20 minutes, which these miss; placement and scan stitching take most of the time |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
