@@ -1055,11 +1055,11 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - `Bank storms <a2_bank_storms.rst>`_
    * - W8
      - ``make gds`` of ``55c89a0`` (five records, skipped reads, join rule; fixed outline, port leaves, SRAM output limits), 8 threads, persistent clone; synthesis 18:27, clock tree 19:06 to 19:59 UTC
-     - global route under way at the end of the session (router's extra iterations for overflow); synthesis +1.576, placement +0.158, scan +0.302 (shift +2.028), clock tree -0.395 (TNS -9.124), hold +0.050; die 2160.48 x 1440.18 um, 57.3%
+     - global route failed (GRT-0116, 100 overflows, most in the south band under ``u_ifft`` nets); synthesis +1.576, placement +0.158, scan +0.302 (shift +2.028), clock tree -0.395 (TNS -9.124), hold +0.050; die 2160.48 x 1440.18 um, 57.3%
      - -0.395
      - -9.124
      - +0.050
-     - extra iterations
+     - 100
      - n/r
      - 65,440; 1,823,347 at scan
      - `Run W8 <w8_whole_run.rst>`_

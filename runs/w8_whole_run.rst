@@ -53,14 +53,28 @@ later with 279 delay cells. The stage misses its margin by 0.824 ns, against W7'
 
 This is W7's worst path of the tree stage, the averager's record issue through the bank
 port's grant for the register window, now longer by the five-way record select
-(``record[issue_pointer].bank``) in front of the bank request. The global route then ran
-the router's extra iterations to remove overflow (45 of 50 at 20:20 UTC, Metal2 67%
-and Metal3 52% used), which W7's did not need.
+(``record[issue_pointer].bank``) in front of the bank request.
+
+The global route stage's first route then failed with congestion after the router's 50
+extra iterations (20:22 UTC), where W7's routed without overflow::
+
+   Metal2          220704        126884           57.49%             0 /  1 / 24
+   Metal3          386455        231136           59.81%             3 /  1 / 23
+   Metal4          585008        137833           23.56%             0 /  3 / 32
+   Metal5          619651        185794           29.98%             3 /  0 / 21
+   Total          1811818        681647           37.62%             6 /  5 / 100
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+60 of the 78 regions of ``reports/grt_congestion.rpt`` lie in the south band between x =
+1,200 and 1,400 um and y below 100 um, on ``u_ifft`` nets and its datapath clock. The
+south band is 77.2 um high against W7's 80.9 um: the fixed outline is smaller than W7's,
+and band A, with the averager's larger area, takes a larger share of the height. The
+picture and the placement density there were not examined.
 
 Not run yet
 ===========
 
-The global route stage was still in the router's extra iterations when the session ended,
-so its overflow, timing and clock taps are not known, and route, ECO, views and sign-off
-were not run. The tree stage's miss on the averager's issue path points at the RTL, and a
-change there would restart the run from synthesis.
+The global route stage stopped on the congestion, so its timing and clock taps are not
+known, and route, ECO, views and sign-off were not run. The tree stage's miss on the
+averager's issue path points at the RTL, and a change there would restart the run from
+synthesis; the congestion points at the bands' heights under the fixed outline.

@@ -7,10 +7,10 @@ terminal's current taps and streams 16 new taps out on AXI4-Stream. It runs at 1
 single-port SRAMs, configured over APB at 40 MHz, and is hardened flat as one level. It is the lead vehicle of
 the production flow on this kit.
 
-<img src="runs/w7_layout.png" alt="Layout of pet_trainer on main, run W7" width="640">
+<img src="runs/w7_layout.png" alt="Layout of pet_trainer, run W7" width="640">
 
-The picture shows the routed layout of `main` (run W7, `flow/scripts/layout_picture.py` on its GDS, Metal1 to
-TopMetal1): the eight SRAMs in four rows of two, the TopMetal1 supply straps and the logic bands between the
+The picture shows the last routed layout (run W7, of the RTL before the averager's second repair,
+`flow/scripts/layout_picture.py` on its GDS, Metal1 to TopMetal1): the eight SRAMs in four rows of two, the TopMetal1 supply straps and the logic bands between the
 rows. Release 1.0's layout is pictured in `runs/final_layout.png`.
 
 ## Release 1.0
@@ -109,10 +109,11 @@ At the end of the session it had reached the global route. Synthesis gave +1.576
 with 65,440 cells; the floorplan took the fixed outline, 2160.48 x 1440.18 um (3,111,480 um2), at 57.3%
 utilization; placement +0.158 ns and scan stitching +0.302 ns against 0.714 ns. The clock tree stage missed its
 0.428 ns margin at **-0.395 ns** (TNS -9.124 ns), on the averager's record issue through the bank port's grant
-into `u_apb_regs/access_rdata`, W7's worst tree-stage path made longer by the five-way record select, and the
-global route needed the router's extra iterations to remove overflow, which W7's did not. Its clock-tap step left
-3 of 147 port registers more than 0.25 ns from the mean on the tree's estimates and removed no cells. Route, ECO
-and sign-off have not run, and the tree stage's miss points at the RTL's issue path.
+into `u_apb_regs/access_rdata`, W7's worst tree-stage path made longer by the five-way record select. **The global
+route failed** with 100 overflows (GRT-0116), most in the south band under the IFFT's nets, which the fixed outline
+and the averager's larger band A leave 77.2 um high against W7's 80.9 um. Its clock-tap step left 3 of 147 port
+registers more than 0.25 ns from the mean on the tree's estimates and removed no cells. Route, ECO and sign-off
+have not run. The next layout needs the averager's issue path shortened and room in the south band.
 
 The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
 (`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
