@@ -68,8 +68,12 @@ extra iterations (20:22 UTC), where W7's routed without overflow::
 60 of the 78 regions of ``reports/grt_congestion.rpt`` lie in the south band between x =
 1,200 and 1,400 um and y below 100 um, on ``u_ifft`` nets and its datapath clock. The
 south band is 77.2 um high against W7's 80.9 um: the fixed outline is smaller than W7's,
-and band A, with the averager's larger area, takes a larger share of the height. The
-picture and the placement density there were not examined.
+and band A, with the averager's larger area, takes a larger share of the height. W8's
+placement picture (``runs/w8_place_layout.png``, ``make picture`` on its ``4_place.odb``,
+cells coloured by unit) shows the compounding engine's cells (purple) and the IFFT's
+(blue) spilling from band B into the south band under the bottom macro row, where the
+control logic sits, and the overflow lies under the IFFT's part of it. The placement
+density there was not measured.
 
 Not run yet
 ===========
