@@ -113,7 +113,8 @@ into `u_apb_regs/access_rdata`, W7's worst tree-stage path made longer by the fi
 route failed** with 100 overflows (GRT-0116), most in the south band under the IFFT's nets, which the fixed outline
 and the averager's larger band A leave 77.2 um high against W7's 80.9 um. Its clock-tap step left 3 of 147 port
 registers more than 0.25 ns from the mean on the tree's estimates and removed no cells. Route, ECO and sign-off
-have not run. The next layout needs the averager's issue path shortened and room in the south band.
+have not run; W8's placement picture is `runs/w8_place_layout.png`. The next layout needs the averager's issue
+path shortened and room in the south band.
 
 The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
 (`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
