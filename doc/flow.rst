@@ -65,8 +65,21 @@ yet. The netlist is published only when that check passes.
 Floorplan
 ---------
 
-Tie cells get one load each before ABC's buffers are removed. The flops are then replaced by scan
-flops, ahead of the power grid, because ``scan_replace`` crashes on this kit once the grid exists.
+Tie cells get one load each before ABC's buffers are removed, and the loads are then shared out
+again, at most ``TIE_FANOUT`` (8) to a tie and all of one module. Standard cells are taken in name
+order, so that the bits of one register share a tie (``record[133]`` to ``record[140]`` of
+``u_averager``, for example), and a macro's pins in order along its edge, where the BIST inputs of
+neighbouring bits lie side by side. Placement groups them again by position (section Placement).
+The kit's tie cells set no limit of their own, so the library's ``default_max_fanout`` of 8 is
+taken. The timer checks no limit on a constant net, and repair leaves such nets alone, so
+``scripts/check_floorplan.tcl`` holds every tie to the limit and checks that the later database ties
+exactly the floorplan's pins. In run TS1 the 9,579 tied pins needed 1,214 ties instead of 9,579, and
+the utilization at the floorplan fell from 57.3% to 55.3%. Ports keep a tie of their own, which scan
+stitching removes. ``repair_tie_fanout`` accepts ``-max_fanout`` but ignores it in the installed
+OpenROAD, so the floorplan script moves the loads itself.
+
+The flops are then replaced by scan flops, ahead of the power grid, because ``scan_replace`` crashes
+on this kit once the grid exists.
 
 The outline is a 1.5:1 rectangle whose core holds cells and macros at 56% utilization, with margins
 of about 10 um in whole sites and rows. The eight SRAMs stand in four rows of two against the west
@@ -100,8 +113,13 @@ Placement
 ---------
 
 Global placement is timing driven at a target density of 0.60. Cells fill about half of the free
-core, and at 0.70 the worst slack after placement was 0.9 ns lower. The ports get buffers, and
-electrical repair, legalization and pin mirroring follow. Setup repair then works to the stage's
+core, and at 0.70 the worst slack after placement was 0.9 ns lower. The tied pins are taken off
+their ties for global placement, because a shared tie net pulls its loads together like a signal
+net. Afterwards the pins of each kind of tie are grouped by position within each logic band, eight
+to a tie and halved along the longer side as the clock taps are, and each tie is set in the middle
+of its group. Run TS1, with the floorplan's groups kept, routed 6.09 m of wire against W8's 5.23 m.
+With the pins off and grouped again (run TS3) it routed 5.21 m, and the tie nets 0.21 m of it. The
+ports get buffers, and electrical repair, legalization and pin mirroring follow. Setup repair then works to the stage's
 margin. Repair can string dozens of rebuffer cells in series on a side path, so every rebuffer cell
 that another one drives is removed again and the path is repaired by sizing alone. Electrical repair
 and legalization close the stage, and a global route records the overflow. That route checks

@@ -80,7 +80,8 @@ $(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/stamps/floorpl
 $(STAGE_DIR)/3_pdn.odb: $(STAGE_DIR)/2_floorplan.odb $(STAGE_DIR)/stamps/pdn.md5
 	$(call run_stage,pdn)
 
-$(STAGE_DIR)/4_place.odb: $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/stamps/place.md5 $(STAGE_DIR)/stamps/rc.md5
+$(STAGE_DIR)/4_place.odb: $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/stamps/place.md5 $(STAGE_DIR)/stamps/rc.md5 \
+		$(STAGE_DIR)/stamps/clock_taps.md5
 	$(call run_stage,place)
 
 $(STAGE_DIR)/4_scan.odb: $(STAGE_DIR)/4_place.odb $(STAGE_DIR)/stamps/scan.md5

@@ -42,6 +42,12 @@ export OUTLINE_ASPECT_RATIO = 1.5
 export MACRO_PLACE_HALO = 20 20
 export PLACE_SITE = CoreSite
 
+# Tie cells
+# Each tie cell drives at most this many loads. The kit's tie cells set no limit of their own, so the
+# library's default_max_fanout of 8 holds. The timer checks no limit on a constant net, and the
+# floorplan check holds every tie to this one.
+export TIE_FANOUT = 8
+
 # Scan
 # Flops that stay out of the chains, as instance name patterns
 export SCAN_EXEMPT =

@@ -1063,3 +1063,43 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - 65,440; 1,823,347 at scan
      - `Run W8 <w8_whole_run.rst>`_
+   * - TS0
+     - W8's netlist, unchanged scripts at 4 threads, floorplan to placement
+     - placement, the same figures as W8
+     - +0.158
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 65,440; 1,808,682 at placement
+     - `Shared tie cells <ts_shared_ties.rst>`_
+   * - TS1
+     - as TS0, ties shared at the floorplan by module and name (1,222 instead of 9,587), 4 threads
+     - placement; floorplan 55.3% (W8 57.3%), 6.09 m of global route (W8 5.23 m)
+     - +0.326
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 65,440; 1,749,082 at placement
+     - `Shared tie cells <ts_shared_ties.rst>`_
+   * - TS2
+     - as TS1, tied pins grouped again by position after global placement
+     - placement, 5.82 m of global route
+     - +0.330
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 65,440; 1,748,826 at placement
+     - `Shared tie cells <ts_shared_ties.rst>`_
+   * - TS3
+     - as TS2, tied pins off their ties during global placement
+     - scan, 5.21 m of global route at placement (+0.597 ns); scan +0.605 (shift +2.168)
+     - +0.605
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 65,440; 1,743,570 at placement
+     - `Shared tie cells <ts_shared_ties.rst>`_

@@ -28,7 +28,7 @@ foreach line [split [read $in] "\n"] {
   }
 }
 close $in
-foreach name {CORE_UTILIZATION OUTLINE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_EXEMPT} {
+foreach name {CORE_UTILIZATION OUTLINE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_EXEMPT TIE_FANOUT} {
   if {![dict exists $settings $name]} {
     error "flow/config.mk sets no $name"
   }
@@ -49,6 +49,56 @@ proc cell_and_macro_area {block} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return $area
+}
+
+# Tie cells of a database
+# Every tie drives one to TIE_FANOUT loads, antenna diodes aside. The pins that the ties drive are
+# returned, so that a later database can be held to the floorplan's: a pin that only the later one
+# ties belongs to a cell that a repair has put on a tie net.
+proc check_ties {block stage limit} {
+  set ties 0
+  set largest 0
+  set problems {}
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr ties
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      lappend problems "[$inst getName] has an open output"
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$load getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      incr loads
+      dict set pins "[$load getName]/[[$iterm getMTerm] getName]" [$inst getName]
+    }
+    set largest [expr {max($largest, $loads)}]
+    if {$loads == 0} {
+      lappend problems "[$inst getName] drives nothing"
+    } elseif {$loads > $limit} {
+      lappend problems "[$inst getName] drives $loads loads, more than $limit"
+    }
+  }
+  if {!$ties} {
+    fail "$stage: no tie cells found"
+  } elseif {[llength $problems]} {
+    fail "$stage: [llength $problems] tie problems, such as [join [lrange $problems 0 4] {; }]"
+  } else {
+    pass "$stage: $ties tie cells, at most $largest loads each (limit $limit)"
+  }
+  return $pins
 }
 
 foreach path [list $floorplan_db $placed_db $scan_db] {
@@ -72,6 +122,7 @@ if {abs($utilization - $target) > 1.5} {
 } else {
   pass [format "utilization at the floorplan %.1f%% (target %s%%)" $utilization $target]
 }
+set floorplan_tied [check_ties $block floorplan [dict get $settings TIE_FANOUT]]
 odb::dbDatabase_destroy $floorplan
 
 # Outline
@@ -559,6 +610,28 @@ foreach flops $chain_flops {
 }
 if {$chained && $failures == $failures_before} {
   pass "no chain ends on a synchronizer's first stage"
+}
+
+# Ties after repair
+set stage [file rootname [file tail $scan_db]]
+set tied [check_ties $block $stage [dict get $settings TIE_FANOUT]]
+set added {}
+foreach pin [dict keys $tied] {
+  if {![dict exists $floorplan_tied $pin]} {
+    lappend added $pin
+  }
+}
+set lost {}
+foreach pin [dict keys $floorplan_tied] {
+  if {![dict exists $tied $pin]} {
+    lappend lost $pin
+  }
+}
+if {[llength $added] || [llength $lost]} {
+  fail "$stage: [llength $added] pins tied that the floorplan did not tie, such as [join [lrange $added 0 4] {, }];\
+ [llength $lost] pins of the floorplan's ties not tied any more, such as [join [lrange $lost 0 4] {, }]"
+} else {
+  pass "$stage: the [dict size $tied] tied pins are those of the floorplan"
 }
 odb::dbDatabase_destroy $scan_database
 

@@ -1,5 +1,6 @@
 # Clock tree helpers of pet_trainer, for the clock-tree and global-route stages: the logic bands
 # between the macro rows, the tree's buffers, clock arrivals, and the port registers' leaves.
+# Placement takes the bands and the groups for its tie cells.
 # Sourced after the database is read.
 
 set block [ord::get_db_block]

@@ -20,6 +20,61 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
+# Shared ties
+# The loads of one module are shared out again, TIE_FANOUT to a tie, in name order for standard
+# cells, so that the bits of one register come together, and along the edge for a macro's pins.
+# Ports keep their own tie, which scan stitching removes. repair_tie_fanout takes -max_fanout but
+# ignores it in this OpenROAD, so the loads are moved here.
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  set modules {}
+  set load_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {![regexp {^(.*)/([^/]*)$} [$load_inst getName] -> module leaf]} {
+        lassign [list "" [$load_inst getName]] module leaf
+      }
+      set pin [[$load getMTerm] getName]
+      if {[[$load_inst getMaster] isBlock]} {
+        set pin [format %09d [[[$load getMTerm] getBBox] xMin]]
+      }
+      dict lappend modules $module [list $leaf/$pin $load]
+      incr load_count
+    }
+  }
+  set tie_count 0
+  dict for {module loads} $modules {
+    set loads [lsort -dictionary -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $::env(TIE_FANOUT)} {
+      set group [lrange $loads $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+      set shared_net [[lindex $group 0 1] getNet]
+      foreach entry [lrange $group 1 end] {
+        set load [lindex $entry 1]
+        set old_net [$load getNet]
+        $load disconnect
+        $load connect $shared_net
+        if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+          odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+          odb::dbNet_destroy $old_net
+        }
+      }
+      incr tie_count
+    }
+  }
+  puts "floorplan: $load_count loads of $cell shared by $tie_count ties"
+}
+
 # Scan flops
 # They replace the plain flops before the power grid exists, since scan_replace crashes on IHP once
 # the grid is built. The chains are stitched after placement.

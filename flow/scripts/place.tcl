@@ -7,8 +7,88 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_constraints
 source_rc
 
+# Tied pins off during global placement
+# A tie net with several loads would pull them together like a signal net (run TS2: 11% more global
+# route wire than W8), so the tied pins leave their ties for global placement and join them again
+# by position afterwards. Ports keep their own tie.
+set block [ord::get_db_block]
+set tied {}
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  set ties {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    lappend ties $inst
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+  }
+  dict set tied $cell [list $port $ties $loads]
+}
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Tie groups by position
+# The tied pins of each kind of tie are grouped within each logic band, TIE_FANOUT to a tie and
+# halved along the longer side as the clock taps are. Each tie is set in the middle of its group,
+# and ties left without a load are removed.
+source [file join [file dirname [info script]] clock_taps.tcl]
+dict for {cell entry} $tied {
+  lassign $entry port ties loads
+  set band_loads {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    if {!$found} {
+      set box [[$load getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict lappend band_loads [band_of $y] [list $load $x $y]
+  }
+  set groups {}
+  dict for {band band_group} $band_loads {
+    lappend groups {*}[sink_groups $band_group $::env(TIE_FANOUT)]
+  }
+  if {[llength $groups] > [llength $ties]} {
+    stage_fail "$cell: [llength $groups] groups of tied pins, but only [llength $ties] ties"
+    continue
+  }
+  foreach group $groups inst [lrange $ties 0 [llength $groups]-1] {
+    set net [[$inst findITerm $port] getNet]
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry load load_x load_y
+      $load connect $net
+      incr x $load_x
+      incr y $load_y
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$y / [llength $group] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [lrange $ties [llength $groups] end] {
+    set net [[$inst findITerm $port] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "place: [llength $loads] pins of $cell in [llength $groups] groups by position,\
+ [expr {[llength $ties] - [llength $groups]}] ties removed"
+}
 
 # Electrical repair
 estimate_parasitics -placement

@@ -3,8 +3,9 @@
 #
 # tests/checks/selftest.sh [SCRATCH], from the project's root. ROUTED_ODB (a routed database after
 # the ECO), GRT_ODB (a global-route database), IR_DIR (a sign-off ir folder), EM_ODB (the database
-# of that IR run), SPEF_DIR (a sign-off parasitics folder of ROUTED_ODB) and VIEWS_DIR (the views
-# built from it) name other inputs than those of build/.
+# of that IR run), SPEF_DIR (a sign-off parasitics folder of ROUTED_ODB), VIEWS_DIR (the views
+# built from it), and FLOORPLAN_ODB, PLACED_ODB and SCAN_ODB (one run's floorplan, placed and
+# stitched databases) name other inputs than those of build/.
 set -u
 cd "$(dirname "$0")/../.."
 scratch=${1:-build/checks}
@@ -75,6 +76,21 @@ expect em_missing_vss 1 "VSS.current.csv is missing" python3 scripts/check_em.py
 grt_odb=${GRT_ODB:-build/pet_trainer/5_grt.odb}
 expect rc_other_netlist 2 "not the same netlist" python3 scripts/correlate_rc.py --grt "$grt_odb" \
   --routed "$routed_odb" --work "$scratch/rc_other_netlist" --threads 2
+
+# Tie cells: a tie over the limit at the floorplan, and a buffer on a tie net after it
+floorplan_odb=${FLOORPLAN_ODB:-build/pet_trainer/2_floorplan.odb}
+placed_odb=${PLACED_ODB:-build/pet_trainer/4_place.odb}
+scan_odb=${SCAN_ODB:-build/pet_trainer/4_scan.odb}
+BAD_CASE=overloaded GOOD_ODB="$floorplan_odb" BAD_ODB="$scratch/ties_overloaded.odb" \
+  openroad -exit -no_init tests/checks/bad_ties.tcl > "$scratch/make_ties_overloaded.log" 2>&1
+expect ties_overloaded 1 "FAIL: floorplan: [0-9]+ tie problems, such as .* more than 8" \
+  env FLOORPLAN_ODB="$scratch/ties_overloaded.odb" PLACED_ODB="$placed_odb" SCAN_ODB="$scan_odb" \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+BAD_CASE=buffered GOOD_ODB="$scan_odb" BAD_ODB="$scratch/ties_buffered.odb" \
+  openroad -exit -no_init tests/checks/bad_ties.tcl > "$scratch/make_ties_buffered.log" 2>&1
+expect ties_buffered 1 "FAIL: ties_buffered: 1 pins tied that the floorplan did not tie, such as tie_buffer/A" \
+  env FLOORPLAN_ODB="$floorplan_odb" PLACED_ODB="$placed_odb" SCAN_ODB="$scratch/ties_buffered.odb" \
+  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Platform lists, clock report and Liberty model, each with its own set of bad inputs
 run_cases() {

@@ -360,7 +360,7 @@ committed.
 | `make views`, `make check-views`, `make update-views` | the hand-off views from the final database, their check against flat timing, and the copy into `views/` |
 | `make lists`, `make check-lists` | the platform lists in `flow/lists/` and their check against a fresh set-up |
 | `make picture`, `make layout-picture` | the placement picture and the final layout picture in `runs/` |
-| `tests/checks/selftest.sh` | runs the own layout, EM and margin checks on bad inputs that each must reject |
+| `tests/checks/selftest.sh` | runs the own layout, EM, margin and tie checks on bad inputs that each must reject |
 
 The flow runs at 8 threads; the same commit placed twice gave the same DEF. A stage is redone when the content
 of its inputs changes (stamps in `build/pet_trainer/stamps/`).
