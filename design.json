@@ -26,7 +26,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=storms"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,7 +14,11 @@ Cases: workload (48 bursts at 400), random, backpressure (sink stalled),
 queue_removal (sink stalled, a queued update removed), close_bursts (128
 apart), arbitration (pairs on bank 0), malformed, broken_bursts (bursts
 broken at up to the peak bin rate), bank_storms (broken bursts at the peak
-rate while other requesters use the bank), config and reset_repeat.
+rate while other requesters use the bank), config, reset_repeat, and the four
+cases of the storms run: storms_a (weight reads behind one-bin bursts on their
+bank) and storms_b1 to storms_b3 (one pattern of one-bin bursts each, repeated
+once for every phase of the testbench's MEM_CMD reads, in b1 and b2 also
+behind weight reads).
 """
 
 import argparse
@@ -73,6 +77,15 @@ def received(rng, channel, snr_db=20.0):
         y = h * complex(a, b) + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
         samples.append((clip16(y.real), clip16(y.imag)))
     return samples
+
+
+def received_bin(rng, channel, k, snr_db=20.0):
+    """Bin k alone, drawn as received() draws each bin."""
+    rms = math.sqrt(sum(abs(h) ** 2 for h in channel) / model.BINS)
+    sigma = rms * 10 ** (-snr_db / 20) if rms > 0 else 0.0
+    a, b = model.preamble_symbol(k)
+    y = channel[k] * complex(a, b) + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+    return clip16(y.real), clip16(y.imag)
 
 
 def stripped_to(k, h):
@@ -481,6 +494,118 @@ def case_bank_storms():
     return case
 
 
+# Storms: every segment starts STORM_SPACING cycles after the one before. The testbench plays a segment only
+# once the block is idle, so the spacing leaves the model with no update in flight at a segment's start.
+STORM_SPACING = 2500
+STORM_REPEATS = 32
+STORM_BINS = 300
+STORM_GOOD = 22
+STORM_WEIGHT = 17
+PRIME_SPACING = 400
+
+
+def storm_terminal(pattern, n):
+    """Terminal of the nth one-bin burst of a storm pattern (all bin 0s, two cycles apart)."""
+    if pattern == 1:
+        return (1, 5, 9, 13)[n % 4]
+    if pattern == 2:
+        return 5 if n % 2 == 0 else 8 + n // 2 % 8
+    return n % model.TERMINALS
+
+
+def storm_terminals(pattern):
+    return sorted({storm_terminal(pattern, n) for n in range(STORM_BINS)})
+
+
+class StormSource:
+    """Received bins of the 32 terminals, whole bursts or bin 0 alone."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.channels = [multipath_channel(self.rng, channel_level(self.rng)) for _ in range(model.TERMINALS)]
+
+    def samples(self, terminal):
+        return received(self.rng, self.channels[terminal], 20)
+
+    def bin_zero(self, terminal):
+        return received_bin(self.rng, self.channels[terminal], 0, 20)
+
+
+def one_bin_storm(case, source, start, pattern):
+    """STORM_BINS one-bin bursts from start, then terminal STORM_GOOD's burst right behind them."""
+    for n in range(STORM_BINS):
+        terminal = storm_terminal(pattern, n)
+        case.bin(start + 2 * n, terminal, 0, source.bin_zero(terminal))
+    case.burst(start + 2 * STORM_BINS, STORM_GOOD, source.samples(STORM_GOOD))
+
+
+def prime(case, source, start, terminals):
+    """One complete burst of each terminal, PRIME_SPACING apart, and the start of the next segment."""
+    for n, terminal in enumerate(terminals):
+        case.burst(start + PRIME_SPACING * n, terminal, source.samples(terminal))
+    return start + PRIME_SPACING * len(terminals) + STORM_SPACING
+
+
+def case_storms_a():
+    """Weight reads of an update behind one-bin bursts on the same bank. For each of terminals 17, 21, 25 and 29
+    (all on bank 1): two bursts alone, then a third burst followed at once by 300 bin 0s of terminals 1, 5, 9 and
+    13 in turn and terminal 22's burst. Then terminals 1, 5, 9 and 13 get their averages flags and terminal 17's
+    storm segment is played once more. CTRL and NOISE_INIT keep their reset values."""
+    case = Case("storms_a", contract=False, averages=True)
+    source = StormSource(7227)
+    time = 300
+    for terminal in (STORM_WEIGHT, 21, 25, 29):
+        for _ in range(2):
+            case.burst(time, terminal, source.samples(terminal))
+            time += STORM_SPACING
+        last = case.burst(time, terminal, source.samples(terminal))
+        one_bin_storm(case, source, last + 2, 1)
+        time += STORM_SPACING
+    time = prime(case, source, time, storm_terminals(1))
+    last = case.burst(time, STORM_WEIGHT, source.samples(STORM_WEIGHT))
+    one_bin_storm(case, source, last + 2, 1)
+    return case
+
+
+def storm_repeats(name, seed, pattern):
+    """STORM_REPEATS segments of one storm pattern with its terminals' averages flags clear, then one complete
+    burst of each of them and STORM_REPEATS segments more, every one of which folds into their averages. Where
+    terminal STORM_WEIGHT (bank 1) is not in the pattern, two bursts of it alone follow, and STORM_REPEATS
+    segments more in which its burst comes right before the pattern, so that its weight reads meet the pattern."""
+    case = Case(name, contract=False, averages=True)
+    source = StormSource(seed)
+    time = 300
+    for _ in range(STORM_REPEATS):
+        one_bin_storm(case, source, time, pattern)
+        time += STORM_SPACING
+    time = prime(case, source, time, storm_terminals(pattern))
+    for _ in range(STORM_REPEATS):
+        one_bin_storm(case, source, time, pattern)
+        time += STORM_SPACING
+    if STORM_WEIGHT in storm_terminals(pattern):
+        return case
+    for _ in range(2):
+        case.burst(time, STORM_WEIGHT, source.samples(STORM_WEIGHT))
+        time += STORM_SPACING
+    for _ in range(STORM_REPEATS):
+        last = case.burst(time, STORM_WEIGHT, source.samples(STORM_WEIGHT))
+        one_bin_storm(case, source, last + 2, pattern)
+        time += STORM_SPACING
+    return case
+
+
+def case_storms_b1():
+    return storm_repeats("storms_b1", 7331, 1)
+
+
+def case_storms_b2():
+    return storm_repeats("storms_b2", 7332, 2)
+
+
+def case_storms_b3():
+    return storm_repeats("storms_b3", 7333, 3)
+
+
 def case_config():
     rng = random.Random(7007)
     case = Case("config")
@@ -560,7 +685,8 @@ def case_reset_repeat():
 
 
 CASES = [case_workload, case_random, case_backpressure, case_queue_removal, case_close_bursts,
-         case_arbitration, case_malformed, case_broken_bursts, case_bank_storms, case_config, case_reset_repeat]
+         case_arbitration, case_malformed, case_broken_bursts, case_bank_storms, case_config, case_reset_repeat,
+         case_storms_a, case_storms_b1, case_storms_b2, case_storms_b3]
 
 
 def generate(root, window_taps=WINDOW_TAPS, quiet=False):

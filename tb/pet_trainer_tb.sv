@@ -35,8 +35,9 @@ module pet_trainer_tb;
   localparam int MEM_IFFT_Y = 7;
 
   // Limits
-  // Skid depth and worst backlog derived in the specification, section Bank bandwidth and skid depth
-  localparam int SKID_LIMIT     = 8;
+  // Skid capacity (FIFO and output register, the range of SKID_MAX) and worst backlog, from the specification,
+  // section Bank bandwidth and skid depth
+  localparam int SKID_LIMIT     = 9;
   localparam int BACKLOG_LIMIT  = 4;
   localparam int LATENCY_LIMIT  = 720;
   localparam int INTERVAL_LIMIT = 400;
@@ -51,7 +52,7 @@ module pet_trainer_tb;
   // Accesses of others that a bank port lets go ahead of a waiting requester, from the specification, section
   // Arbitration. The interface specification, section Read wait at an averaging bank, turns it into PREADY wait cycles.
   localparam int BANK_OTHERS_LIMIT = 2;
-  localparam int MAX_RECORDS    = 16384;
+  localparam int MAX_RECORDS    = 65536;
   localparam int MAX_BEATS      = 4096;
   localparam int MAX_UPDATES    = MAX_BEATS / 16;
 
@@ -1715,6 +1716,353 @@ module pet_trainer_tb;
                      word[63:32], 32'hDEAD_BEEF));
   endtask
 
+  // Storms: one-bin bursts at the peak rate on bank 1 while an update's weight reads (part A) or back-to-back
+  // MEM_CMD reads of AVG1 word 40 (parts B1 to B3) use the bank. The cases are cut into segments at gaps of
+  // SEGMENT_GAP cycles or more, and each segment starts once the block is idle, so that each is judged alone. A
+  // segment with STORM_BINS bin 0s or more is a storm. In part B the first MEM_CMD read of the nth storm of a
+  // group starts n clk cycles after the pattern's first bin, and the STORM_REPEATS storms of a group cover a
+  // whole MEM_CMD period as long as it is at most STORM_REPEATS cycles.
+  localparam int SEGMENT_GAP   = 1000;
+  localparam int STORM_BINS    = 300;
+  localparam int STORM_GOOD    = 22;
+  localparam int STORM_REPEATS = 32;
+  localparam int STORM_BANK    = 1;
+  localparam int STORM_WORD    = 40;
+  // Each of an update's 32 weight reads may wait behind two accesses of others
+  localparam int WEIGHT_READ_DELAY = 32 * BANK_OTHERS_LIMIT;
+
+  int segment_first [$];
+  int segment_last [$];
+  int storm_record = -1;
+  bit storm_armed = 1'b0;
+  realtime storm_setup_edge = 0.0;
+  int storm_commands = 0;
+  int storm_waits = 0;
+  realtime storm_longest = 0.0;
+
+  function automatic void find_segments();
+    segment_first.delete();
+    segment_last.delete();
+    for (int index = 0; index < stim_count - 1; index++)
+      if (index == 0 || int'(stim_mem[index][59:44]) >= SEGMENT_GAP) begin
+        if (index != 0)
+          segment_last.push_back(index - 1);
+        segment_first.push_back(index);
+      end
+    segment_last.push_back(stim_count - 2);
+  endfunction
+
+  // Bursts broken within records first to last, from no open burst, with CTRL.enable at its reset value
+  function automatic int segment_errors(input int first, input int last);
+    bit open;
+    int terminal;
+    int next_bin;
+    int errors;
+    open = 1'b0;
+    terminal = 0;
+    next_bin = 0;
+    errors = 0;
+    for (int index = first; index <= last; index++) begin
+      if (open && stim_mem[index][42:38] == terminal && stim_mem[index][37:32] == next_bin) begin
+        next_bin++;
+        open = next_bin != 64;
+      end else begin
+        if (open)
+          errors++;
+        open = stim_mem[index][37:32] == 0;
+        terminal = stim_mem[index][42:38];
+        next_bin = 1;
+      end
+    end
+    return errors;
+  endfunction
+
+  function automatic int segment_opens(input int first, input int last);
+    int opens;
+    opens = 0;
+    for (int index = first; index <= last; index++)
+      if (stim_mem[index][37:32] == 0)
+        opens++;
+    return opens;
+  endfunction
+
+  // Bin records first to last, the first at once, from a falling edge of clk
+  task automatic play_records(input int first, input int last);
+    logic [63:0] record;
+    for (int index = first; index <= last; index++) begin
+      record = stim_mem[index];
+      if (index != first)
+        repeat (int'(record[59:44])) begin
+          @(negedge clk);
+          drive_idle_bin();
+        end
+      if (record[63:60] != 4'd0) begin
+        fail($sformatf("case %s: record %0d is not a bin", case_name, index));
+      end else begin
+        drive_bin(record[42:38], record[37:32], record[31:0]);
+        record_cycle[index] = cycle + 1;
+      end
+      storm_record = index;
+    end
+    @(negedge clk);
+    drive_idle_bin();
+  endtask
+
+  // Setup-to-setup time of back-to-back MEM_CMD reads on an idle block, in whole clk cycles
+  task automatic measure_mem_cmd_period(input string part);
+    apb_result_t result;
+    int period;
+    realtime previous;
+    realtime longest;
+    realtime total;
+    longest = 0.0;
+    total = 0.0;
+    previous = 0.0;
+    reg_write(REG_MEM_ADDR, mem_address(STORM_BANK, STORM_WORD));
+    for (int command = 0; command <= 16; command++) begin
+      apb_access(1'b1, REG_MEM_CMD, 32'd1, 4'hF, result, 1'b1);
+      if (result.aborted || result.slverr)
+        fail($sformatf("storms %s: MEM_CMD read of AVG1 word %0d failed on an idle block", part, STORM_WORD));
+      if (command > 0) begin
+        total += result.setup_time - previous;
+        if (result.setup_time - previous > longest)
+          longest = result.setup_time - previous;
+      end
+      previous = result.setup_time;
+    end
+    period = int'($ceil(longest / clk_period_ns));
+    $display("Storms %s: MEM_CMD period %.1f clk cycles on average, %.1f at most, so %0d phases", part,
+             total / 16.0 / clk_period_ns, longest / clk_period_ns, period);
+    if (period > STORM_REPEATS)
+      fail($sformatf("storms %s: MEM_CMD period of %0d clk cycles, more than the %0d offsets of the sweep", part,
+                     period, STORM_REPEATS));
+  endtask
+
+  // MEM_CMD reads of AVG1 word STORM_WORD, back to back, the first with its setup edge offset to offset + 1 clk
+  // cycles after the edge that takes the segment's first bin, until record last is played. The player aligns that
+  // bin on storm_setup_edge.
+  task automatic mem_cmd_phase(input int offset, input int last);
+    apb_result_t result;
+    realtime previous;
+    int lead;
+    poll_running++;
+    storm_commands = 0;
+    storm_waits = 0;
+    storm_longest = 0.0;
+    apb_access(1'b1, REG_MEM_ADDR, mem_address(STORM_BANK, STORM_WORD), 4'hF, result, 1'b1);
+    apb_acquire(1'b1);
+    @(negedge apb_pclk);
+    lead = int'($ceil((offset + 3) * clk_period_ns / APB_PERIOD_NS)) + 1;
+    storm_setup_edge = $realtime + (lead + 0.5) * APB_PERIOD_NS;
+    storm_armed = 1'b1;
+    repeat (lead) @(negedge apb_pclk);
+    apb_post(KIND_TRANSFER, 1'b1, REG_MEM_CMD, 64'd1, 4'hF, CHECK_NONE, '0, "", APB_WAIT_LIMIT, 1'b1);
+    result = response;
+    apb_release();
+    previous = result.setup_time;
+    while (1'b1) begin
+      if (result.aborted || result.slverr)
+        fail($sformatf("case %s: MEM_CMD read of AVG1 word %0d failed", case_name, STORM_WORD));
+      else if (result.waits > bank_read_wait_limit())
+        fail($sformatf("case %s: MEM_CMD read of AVG1 word %0d took %0d wait cycles, over %0d", case_name,
+                       STORM_WORD, result.waits, bank_read_wait_limit()));
+      if (result.waits > storm_waits)
+        storm_waits = result.waits;
+      storm_commands++;
+      if (result.setup_time - previous > storm_longest)
+        storm_longest = result.setup_time - previous;
+      previous = result.setup_time;
+      if (storm_record >= last)
+        break;
+      apb_access(1'b1, REG_MEM_CMD, 32'd1, 4'hF, result, 1'b1);
+    end
+    storm_armed = 1'b0;
+    poll_running--;
+  endtask
+
+  task automatic run_storms(input string part, input string name, input bit with_mem_cmd);
+    logic [31:0] value;
+    logic [31:0] skid;
+    int first;
+    int last;
+    int good_first;
+    int pattern_first;
+    int target;
+    int burst;
+    int bursts;
+    int errors;
+    int storms;
+    int offset;
+    int updates;
+    int mismatches;
+    int terminal;
+    int completed_of [32];
+    int alone_latency [32];
+    longint latency;
+    real aligned;
+    bit primed;
+    bit paired;
+    string label;
+    power_on_reset();
+    open_case(name);
+    sink_mode = SINK_READY;
+    find_segments();
+    if (with_mem_cmd)
+      measure_mem_cmd_period(part);
+    clear_receiver();
+    case_active = 1'b1;
+    foreach (completed_of[t]) begin
+      completed_of[t] = 0;
+      alone_latency[t] = -1;
+    end
+    burst = 0;
+    errors = 0;
+    storms = 0;
+    aligned = 0.0;
+    for (int segment = 0; segment < segment_first.size(); segment++) begin
+      first = segment_first[segment];
+      last = segment_last[segment];
+      bursts = 0;
+      while (burst + bursts < burst_count && burst_last_record[burst + bursts] <= last)
+        bursts++;
+      updates = rx_updates;
+      mismatches = mismatch_count;
+      storm_record = -1;
+
+      // Storm or plain segment
+      if (segment_opens(first, last) < STORM_BINS) begin
+        label = $sformatf("storms %s, segment %0d", part, segment);
+        @(negedge clk);
+        play_records(first, last);
+      end else begin
+        if (bursts == 0 || segment_errors(first, last) != STORM_BINS) begin
+          fail($sformatf("storms %s: segment %0d is no storm of %0d one-bin bursts and a good burst", part,
+                         segment, STORM_BINS));
+          break;
+        end
+
+        // A complete burst may open the segment, and the pattern then follows it
+        pattern_first = first;
+        if (bursts > 1 && burst_last_record[burst] - 63 == first)
+          pattern_first = burst_last_record[burst] + 1;
+        good_first = burst_last_record[burst + bursts - 1] - 63;
+        primed = 1'b1;
+        for (int index = pattern_first; index < good_first; index++)
+          if (completed_of[stim_mem[index][42:38]] == 0)
+            primed = 1'b0;
+        label = $sformatf("storms %s, storm %0d, flags set", part, storms);
+        if (!primed)
+          label = $sformatf("storms %s, storm %0d, flags clear", part, storms);
+        if (pattern_first != first)
+          label = $sformatf("%s, behind terminal %0d", label, burst_terminal[burst]);
+
+        // MEM_CMD reads from offset cycles after the pattern's first bin
+        if (with_mem_cmd) begin
+          offset = storms % STORM_REPEATS;
+          label = $sformatf("%s, MEM_CMD offset %0d", label, offset);
+          target = offset;
+          for (int index = first + 1; index <= pattern_first; index++)
+            target += int'(stim_mem[index][59:44]);
+          storm_armed = 1'b0;
+          fork
+            mem_cmd_phase(target, good_first);
+          join_none
+          wait (storm_armed);
+          @(negedge clk);
+          aligned = (storm_setup_edge - $realtime - clk_period_ns / 2.0) / clk_period_ns;
+          while (aligned >= target + 1) begin
+            @(negedge clk);
+            aligned = (storm_setup_edge - $realtime - clk_period_ns / 2.0) / clk_period_ns;
+          end
+          if (aligned < target)
+            fail($sformatf("%s: first MEM_CMD set up %.2f clk cycles after the first bin, %0d wanted", label, aligned,
+                           target));
+          aligned -= target - offset;
+        end else begin
+          @(negedge clk);
+        end
+        play_records(first, last);
+        storms++;
+      end
+
+      // Fill and errors right after the good burst's bin 63
+      repeat (20) @(negedge clk);
+      while (poll_running != 0)
+        @(negedge clk);
+      reg_read(REG_SKID_MAX, skid);
+      reg_write(REG_SKID_MAX, 32'd0);
+      if (skid > SKID_LIMIT)
+        fail($sformatf("%s: SKID_MAX %0d, over the skid buffer's %0d bins", label, skid, SKID_LIMIT));
+      reg_read(REG_ERR_COUNT, value);
+      if (int'(value) - errors != segment_errors(first, last))
+        fail($sformatf("%s: ERR_COUNT up by %0d, expected %0d", label, int'(value) - errors,
+                       segment_errors(first, last)));
+      if (with_mem_cmd && segment_opens(first, last) >= STORM_BINS)
+        $display("%s (%.2f): %0d MEM_CMD reads, at most %.1f clk cycles apart and %0d waits, SKID_MAX %0d, %s %0d",
+                 label, aligned, storm_commands, storm_longest / clk_period_ns, storm_waits, skid,
+                 "ERR_COUNT up by", int'(value) - errors);
+      else
+        $display("%s: SKID_MAX %0d, ERR_COUNT up by %0d", label, skid, int'(value) - errors);
+      errors = int'(value);
+
+      // Updates of the segment
+      wait_idle(label);
+      // Outcomes are also shown past the bench's limit of 40 error messages
+      if (mismatch_count != mismatches) begin
+        fail($sformatf("%s: an update differs from the model", label));
+        $display("%s: %0d beats differ from the model", label, mismatch_count - mismatches);
+      end
+      paired = rx_updates - updates == bursts;
+      if (!paired) begin
+        fail($sformatf("%s: %0d updates for %0d bursts", label, rx_updates - updates, bursts));
+        $display("%s: %0d updates for %0d bursts", label, rx_updates - updates, bursts);
+      end
+      for (int index = burst; index < burst + bursts && paired; index++) begin
+        terminal = burst_terminal[index];
+        latency = rx_update_cycle[index] - record_cycle[burst_last_record[index]];
+        if (segment_opens(first, last) < STORM_BINS) begin
+          // A burst alone is the reference for a storm once its terminal's averages flag is set, as it is there
+          $display("%s: terminal %0d, burst %0d, update after %0d cycles", label, terminal,
+                   completed_of[terminal] + 1, latency);
+          if (bursts == 1 && completed_of[terminal] != 0)
+            alone_latency[terminal] = int'(latency);
+        end else if (index == burst && terminal != STORM_GOOD) begin
+          $display("%s: terminal %0d update after %0d cycles, alone %0d", label, terminal, latency,
+                   alone_latency[terminal]);
+          if (alone_latency[terminal] < 0)
+            fail($sformatf("%s: no update of terminal %0d alone to compare with", label, terminal));
+          else if (latency > alone_latency[terminal] + WEIGHT_READ_DELAY)
+            fail($sformatf("%s: terminal %0d update after %0d cycles, over %0d alone plus %0d", label, terminal,
+                           latency, alone_latency[terminal], WEIGHT_READ_DELAY));
+        end else begin
+          $display("%s: terminal %0d update after %0d cycles", label, terminal, latency);
+        end
+      end
+      for (int index = burst; index < burst + bursts; index++)
+        completed_of[burst_terminal[index]]++;
+      burst += bursts;
+    end
+    check_case(2);
+  endtask
+
+  task automatic test_storms();
+    string part;
+    if (!$value$plusargs("storms_part=%s", part))
+      part = "all";
+    if (part != "all" && part != "A" && part != "B1" && part != "B2" && part != "B3") begin
+      fail($sformatf("unknown storms part %s, expected A, B1, B2, B3 or all", part));
+      return;
+    end
+    if (part == "all" || part == "A")
+      run_storms("A", "storms_a", 1'b0);
+    if (part == "all" || part == "B1")
+      run_storms("B1", "storms_b1", 1'b1);
+    if (part == "all" || part == "B2")
+      run_storms("B2", "storms_b2", 1'b1);
+    if (part == "all" || part == "B3")
+      run_storms("B3", "storms_b3", 1'b1);
+  endtask
+
   task automatic test_arbitration();
     logic [31:0] value;
     int bank;
@@ -2915,7 +3263,7 @@ module pet_trainer_tb;
 
   // Main
 
-  localparam string TEST_NAMES [12] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer"};
+  localparam string TEST_NAMES [13] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer", "storms"};
 
   int selected = -1;
   bit test_done = 1'b0;
@@ -2933,11 +3281,12 @@ module pet_trainer_tb;
       "random", "close_bursts", "arbitration",
       "malformed":                                watchdog_cycles = 100000;
       "reset_transfer":                           watchdog_cycles = 180000;
+      "storms":                                   watchdog_cycles = 2500000;
       "backpressure":                             watchdog_cycles = 50000;
       default:                                    watchdog_cycles = 40000;
     endcase
 
-    for (int index = 0; index < 12; index++)
+    for (int index = 0; index < 13; index++)
       if (test_name == TEST_NAMES[index])
         selected = index;
     if (selected < 0) begin
@@ -3019,6 +3368,12 @@ module pet_trainer_tb;
   initial begin
     wait (selected == 11);
     test_reset_transfer();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_storms();
     test_done = 1'b1;
   end
 
