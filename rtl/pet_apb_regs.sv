@@ -232,9 +232,11 @@ module pet_apb_regs (
 
       case (engine_state)
         ENGINE_IDLE: begin
+          // A command's response data is cleared as it starts, so that no grant reaches access_rdata
           if (start_command) begin
             engine_state <= ENGINE_ISSUE;
             command_is_write <= command_write;
+            access_rdata <= 32'd0;
           end else if (access_start) begin
             engine_state <= ENGINE_RESPOND;
             access_done <= 1'b1;
@@ -261,13 +263,11 @@ module pet_apb_regs (
           if (issue_refused) begin
             engine_state <= ENGINE_RESPOND;
             access_done <= 1'b1;
-            access_rdata <= 32'd0;
             access_error <= 1'b1;
           end else if (issue_gnt) begin
             if (command_is_write) begin
               engine_state <= ENGINE_RESPOND;
               access_done <= 1'b1;
-              access_rdata <= 32'd0;
               access_error <= 1'b0;
             end else begin
               engine_state <= ENGINE_DATA;
@@ -279,7 +279,6 @@ module pet_apb_regs (
             engine_state <= ENGINE_RESPOND;
             mem_rdata <= read_word;
             access_done <= 1'b1;
-            access_rdata <= 32'd0;
             access_error <= 1'b0;
           end
         end

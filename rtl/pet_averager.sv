@@ -1,9 +1,9 @@
 // Channel averager. Bins are checked against the open burst, stripped of the preamble and paired into records of
 // one bank word. Each record is read from its bank, folded into the running average and written back, in order,
-// with at most five records in flight. A record whose word an earlier record still holds, folded or written back
-// and not yet refilled, takes that record's word and skips its bank read, in a cycle that can also write. The residual power of every bin is summed,
-// and at the end of a complete burst a short job reads the terminal's noise from STATE, updates it, writes it back
-// and pushes the update.
+// with at most five records in flight, and a read and a write of different banks go out together. A record whose
+// word an earlier record in flight holds, or one of the last seven words written, takes that word and skips its
+// bank read. The residual power of every bin is summed, and at the end of a complete burst a short job reads the
+// terminal's noise from STATE, updates it, writes it back and pushes the update.
 module pet_averager (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,9 +26,10 @@ module pet_averager (
   output logic             burst_error,
   output logic             busy,
   output logic [3:0]       bank_req,
-  output logic             bank_we,
-  output logic [7:0]       bank_addr,
+  output logic [3:0]       bank_we,
+  output logic [3:0][7:0]  bank_addr,
   output logic [63:0]      bank_wdata,
+  output logic [1:0]       bank_mask,
   input  logic [3:0]       bank_gnt,
   input  logic [3:0]       bank_rvalid,
   input  logic [3:0][63:0] bank_rdata,
@@ -52,6 +53,7 @@ module pet_averager (
   localparam logic [63:0] PRE_I = 64'hB3A5_1C6E_F024_9D87;
   localparam logic [63:0] PRE_Q = 64'h5E19_C2A7_3B60_D4F8;
   localparam int RECORDS = 5;
+  localparam int COPIES = 16;
 
   typedef enum logic [2:0] {
     RECORD_FREE,
@@ -115,6 +117,12 @@ module pet_averager (
 
   function automatic record_index_t record_before(input record_index_t index, input int distance);
     return record_index_t'((int'(index) + RECORDS - distance) % RECORDS);
+  endfunction
+
+  typedef logic [3:0] copy_index_t;
+
+  function automatic copy_index_t next_copy(input copy_index_t index);
+    return (index == copy_index_t'(COPIES - 1)) ? '0 : index + 4'd1;
   endfunction
 
   record_state_t [RECORDS-1:0] record_state;
@@ -287,60 +295,102 @@ module pet_averager (
 
   assign energy_sum = ((energy_even && energy_first) ? 40'd0 : energy) + 40'(energy_term);
 
-  // Record issue: writes of writable records go first, and a held request keeps its choice until granted
-  logic       write_ready;
-  logic       write_through;
-  logic       read_ready;
-  logic       read_granted_last;
-  logic       locked;
-  logic       locked_write;
-  logic       issue_write;
-  logic       issue_read;
-  logic       issue_gnt;
-  logic       write_granted;
-  logic       read_taken;
-  logic       bank_read_ready;
-  record_index_t issue_pointer;
-  logic       skip_read;
-  logic [2:0] skipped_read;
-  logic       read_landed;
+  // Record issue
+  // A read and a write go out together when they are for different banks. For one bank the write goes first, and
+  // a request that is not granted is held until it is.
+  logic          write_ready;
+  logic          write_through;
+  logic          read_ready;
+  logic          read_granted_last;
+  logic          last_read_single;
+  logic          write_locked;
+  logic          read_locked;
+  logic          issue_write;
+  logic          issue_read;
+  logic [1:0]    write_bank;
+  logic [1:0]    read_bank;
+  logic          same_bank;
+  logic          write_granted;
+  logic          read_granted;
+  logic          read_taken;
+  logic          bank_read_ready;
+  logic          skip_read;
+  logic [2:0]    skipped_read;
+  logic          read_landed;
 
   // Forwarding
-  logic [RECORDS-1:0] same_word [RECORDS];
-  logic [RECORDS-1:0] fill_matches;
-  logic [RECORDS-1:0] read_matches;
-  logic               source_found;
-  record_index_t      source_next;
-  logic               source_held;
-  logic [RECORDS-1:0] clean;
-  logic [RECORDS-1:0] holds_word;
-  logic            forward_hit;
-  record_index_t   forward_pick;
-  logic            forward_final;
-  logic            forward_in_pipeline;
-  logic [1:0]      forward_latched;
-  logic [63:0]     forward_word;
-  logic [1:0]      forward_valid;
+  logic [RECORDS-1:0]  same_word [RECORDS];
+  logic [RECORDS-1:0]  fill_matches;
+  logic [RECORDS-1:0]  holds_word;
+  logic [RECORDS-1:0]  sourceless;
+  logic [1:0]          search_found;
+  record_index_t [1:0] search_source;
+  logic [1:0]          search_lost;
+  logic [1:0]          search_copy_found;
+  copy_index_t [1:0]   search_copy;
+  logic [1:0]          search_copy_lost;
+  logic                search_pick;
+  logic                search_ahead;
+  logic                last_read_forward;
+  logic                source_held;
+  logic                copy_held;
+  copy_index_t         copy_pick;
+  logic                reader_single;
+  logic                source_partial;
+  logic                record_usable;
+  logic                merge_ready;
+  logic                forward_read;
+  logic [1:0]          forward_merge;
+  logic                capture_merged;
+  logic                copy_usable;
+  logic [RECORDS-1:0]  partial;
+  logic                forward_hit;
+  record_index_t       forward_pick;
+  logic                forward_final;
+  logic                forward_in_pipeline;
+  logic [1:0]          forward_latched;
+  logic [63:0]         forward_word;
+  logic [63:0]         forward_capture;
+  logic [1:0]          forward_valid;
   record_index_t [1:0] forward_source;
-  logic            forward_in_capture;
-  logic            forward_in_difference;
-  logic            capture_folded;
-  logic            capture_forwarded;
+  logic                forward_in_capture;
+  logic                forward_in_difference;
+  logic                capture_folded;
+  logic                capture_forwarded;
+
+  // Copies of written even halves
+  copy_index_t             copy_pointer;
+  logic [COPIES-1:0]       copy_valid;
+  logic [COPIES-1:0]       entering;
+  logic [COPIES-1:0][1:0]  copy_bank;
+  logic [COPIES-1:0][7:0]  copy_word;
+  logic [COPIES-1:0][31:0] copy_data;
+  logic [COPIES-1:0]       copy_link [RECORDS];
+  logic [COPIES-1:0]       copy_fill_matches;
+  logic [COPIES-1:0]       copy_write_matches;
+  logic                    write_has_copy;
+  copy_index_t             write_copy;
+  logic                    insert_valid;
+  logic                    insert_new;
+  copy_index_t             insert_target;
+  record_index_t           insert_record;
+  logic [1:0]              insert_bank;
+  logic [7:0]              insert_word;
+  logic [31:0]             insert_data;
 
   // Words held by earlier records
-  // The word compare is made when a record is filled: same_word[i][j] says that record j held the word of record i
-  // then, and it is cleared when j is refilled, so it only ever marks records older than i. A written-back record
-  // stays clean, a copy of its bank word, until it is refilled or APB writes that word.
+  // The word compare is made when a record is filled: same_word[i][j] says that record j, then in flight, held the
+  // word of record i, and it is cleared when j is refilled, so it only ever marks records older than i.
   always_comb begin
     for (int index = 0; index < RECORDS; index++) begin
-      holds_word[index] = (record_state[index] == RECORD_READING) | (record_state[index] == RECORD_WRITABLE)
-                        | ((record_state[index] == RECORD_FREE) & clean[index]);
+      holds_word[index] = (record_state[index] == RECORD_READING) | (record_state[index] == RECORD_WRITABLE);
     end
   end
 
   always_comb begin
     for (int index = 0; index < RECORDS; index++) begin
-      fill_matches[index] = (index != 32'(fill_index)) && record[index].bank == bin_terminal[1:0]
+      fill_matches[index] = (index != 32'(fill_index)) && record_state[index] != RECORD_FREE
+                          && record[index].bank == bin_terminal[1:0]
                           && record[index].word == {bin_terminal[4:2], bin_index[5:1]};
     end
   end
@@ -359,73 +409,227 @@ module pet_averager (
     end
   end
 
-  // The latest earlier record that holds the word of the next record to be read
-  // The search is made a cycle ahead, so that it stays off the path into the bank ports. It is still exact at
-  // the read: reads are at least two cycles apart, so every earlier record is read by then, and a record that
-  // held the word can only lose it, so the source found is checked again in the cycle of the read. In the cycle
-  // after a read no read can be taken, so the search is dropped when the pointer moves.
-  assign read_matches = same_word[read_pointer];
+  // Copies
+  // A record of one bin, which ends a broken burst, folds and writes only the even half of its word. The even half
+  // it writes is kept in a ring of sixteen copies, so that the next one-bin record of that word needs no bank read.
+  // A later write of a word that has a copy, of one bin or two, renews the copy in place, so the ring holds sixteen
+  // different words, and only the one-bin write of a word without a copy takes the next entry of the ring. A copy
+  // ends when APB requests a write of its word or the ring comes round to it. A write is entered a cycle after its grant, from
+  // registers. copy_link[i][k] says that copy k holds the word of record i: it is set when i is filled, or when an
+  // older record that held i's word is entered into k.
+  always_comb begin
+    for (int index = 0; index < COPIES; index++) begin
+      entering[index] = insert_valid && insert_target == copy_index_t'(index);
+      copy_write_matches[index] = entering[index]
+                                ? (insert_bank == write_bank && insert_word == record[write_pointer].word)
+                                : (copy_valid[index] && copy_bank[index] == write_bank
+                                   && copy_word[index] == record[write_pointer].word);
+    end
+  end
 
   always_comb begin
-    record_index_t index;
-    source_found = 1'b0;
-    source_next = '0;
-    for (int distance = RECORDS - 1; distance >= 1; distance--) begin
-      index = record_before(read_pointer, distance);
-      if (read_matches[index] && holds_word[index]) begin
-        source_found = 1'b1;
-        source_next = index;
+    write_has_copy = 1'b0;
+    write_copy = copy_pointer;
+    for (int index = COPIES - 1; index >= 0; index--) begin
+      if (copy_write_matches[index]) begin
+        write_has_copy = 1'b1;
+        write_copy = copy_index_t'(index);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      source_held <= 1'b0;
-      forward_pick <= '0;
+      insert_valid <= 1'b0;
+      insert_new <= 1'b0;
+      insert_target <= '0;
+      insert_record <= '0;
     end else begin
-      source_held <= source_found & ~read_taken;
-      forward_pick <= source_next;
+      insert_valid <= write_granted & (write_has_copy | (bank_mask == 2'b01));
+      insert_new <= ~write_has_copy;
+      insert_target <= write_copy;
+      insert_record <= write_pointer;
     end
   end
 
-  assign forward_hit = source_held & holds_word[forward_pick];
+  always_ff @(posedge datapath_clk) begin
+    insert_bank <= write_bank;
+    insert_word <= record[write_pointer].word;
+    insert_data <= bank_wdata[31:0];
+  end
 
-  // A source that is folded, written back or in the difference stage may be refilled before the capture, so its
-  // word is kept at the read
-  assign forward_in_pipeline = difference_valid & (difference_pointer == forward_pick);
-  assign forward_final = (record_state[forward_pick] == RECORD_WRITABLE) | (record_state[forward_pick] == RECORD_FREE)
-                       | forward_in_pipeline;
+  // A write or a fill in the cycle of an entry sees the entry's new word, never the word it replaces
+  always_comb begin
+    for (int index = 0; index < COPIES; index++) begin
+      copy_fill_matches[index] = entering[index]
+                               ? (insert_bank == bin_terminal[1:0] && insert_word == {bin_terminal[4:2], bin_index[5:1]})
+                               : (copy_valid[index] && copy_bank[index] == bin_terminal[1:0]
+                                  && copy_word[index] == {bin_terminal[4:2], bin_index[5:1]});
+    end
+  end
 
-  // A read whose word an earlier record holds needs no bank access and goes alongside any write. Such a read is
-  // never a held bank read, because older records only move on, so a record that has no source when it is first
-  // ready never gains one.
-  assign read_ready = (record_state[read_pointer] == RECORD_READY) & ~read_granted_last;
-  assign skip_read = read_ready & forward_hit & ~(locked & ~locked_write);
+  for (genvar row = 0; row < RECORDS; row++) begin : g_copy_link
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_link[row] <= '0;
+      end else if (folding && even_bin && fill_index == row) begin
+        copy_link[row] <= copy_fill_matches;
+      end else if (insert_valid) begin
+        copy_link[row][insert_target] <= same_word[row][insert_record] | (copy_link[row][insert_target] & ~insert_new);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_pointer <= '0;
+      copy_valid <= '0;
+    end else begin
+      for (int index = 0; index < COPIES; index++) begin
+        if (apb_write[copy_bank[index]] && copy_word[index] == apb_write_addr) begin
+          copy_valid[index] <= 1'b0;
+        end
+      end
+      if (insert_valid) begin
+        copy_valid[insert_target] <= ~(apb_write[insert_bank] && insert_word == apb_write_addr);
+        if (insert_new) begin
+          copy_pointer <= next_copy(copy_pointer);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (insert_valid) begin
+      copy_bank[insert_target] <= insert_bank;
+      copy_word[insert_target] <= insert_word;
+      copy_data[insert_target] <= insert_data;
+    end
+  end
+
+  // The source of the next record to be read: the latest earlier record that holds its word, else its copy
+  // The search is made a cycle ahead, so that it stays off the path into the bank ports, for the record at the
+  // read pointer and for the one after it, which takes over when the pointer moves. It is still exact at the read,
+  // because every earlier record has been read by then and a source can only be lost. A record source that is
+  // written meanwhile leaves a bank read, which sees its write. The record after the pointer can be read in the
+  // next cycle only if its word is not the current record's.
+  always_comb begin
+    record_index_t index;
+    record_index_t row;
+    for (int lookahead = 0; lookahead < 2; lookahead++) begin
+      row = (lookahead == 0) ? read_pointer : next_record(read_pointer);
+      search_found[lookahead] = 1'b0;
+      search_source[lookahead] = '0;
+      for (int distance = RECORDS - 1; distance >= 1; distance--) begin
+        index = record_before(row, distance);
+        if (same_word[row][index] && holds_word[index]) begin
+          search_found[lookahead] = 1'b1;
+          search_source[lookahead] = index;
+        end
+      end
+      search_copy_found[lookahead] = 1'b0;
+      search_copy[lookahead] = '0;
+      for (int copy = COPIES - 1; copy >= 0; copy--) begin
+        if (copy_link[row][copy] && copy_valid[copy]) begin
+          search_copy_found[lookahead] = 1'b1;
+          search_copy[lookahead] = copy_index_t'(copy);
+        end
+      end
+    end
+  end
+
+  // A source that is lost in the search cycle is dropped with it: a record source when its write is granted, a
+  // copy when APB requests a write of its word or a new word takes its entry
+  always_comb begin
+    for (int lookahead = 0; lookahead < 2; lookahead++) begin
+      search_lost[lookahead] = write_granted & (write_pointer == search_source[lookahead]);
+      search_copy_lost[lookahead] = (apb_write[copy_bank[search_copy[lookahead]]]
+                                     && copy_word[search_copy[lookahead]] == apb_write_addr)
+                                  | (insert_valid && insert_new && insert_target == search_copy[lookahead]);
+    end
+  end
+
+  assign search_pick = read_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_held <= 1'b0;
+      source_partial <= 1'b0;
+      forward_pick <= '0;
+      copy_held <= 1'b0;
+      copy_pick <= '0;
+      search_ahead <= 1'b0;
+    end else begin
+      source_held <= search_found[search_pick] & ~search_lost[search_pick];
+      source_partial <= partial[search_source[search_pick]];
+      forward_pick <= search_source[search_pick];
+      copy_held <= ~search_found[search_pick] & search_copy_found[search_pick] & ~search_copy_lost[search_pick];
+      copy_pick <= search_copy[search_pick];
+      search_ahead <= ~read_taken | ~same_word[next_record(read_pointer)][read_pointer];
+    end
+  end
+
+  // A copy, or a record whose odd half came from one, is partial: it gives only its even half. A record of two bins
+  // whose source is partial reads the bank for the odd half, which no record in flight holds, and merges it with
+  // the source's even half.
+  assign reader_single = ~record[read_pointer].tag.folded[1];
+  assign record_usable = source_held & (reader_single | ~source_partial);
+  assign merge_ready = source_held & ~reader_single & source_partial;
+  assign copy_usable = copy_held & reader_single;
+  assign forward_hit = record_usable | copy_usable;
+
+  // A record source that is folded or in the difference stage may be written and refilled before the capture, so
+  // its word is kept at the read, as is a copy's
+  assign forward_in_pipeline = source_held & difference_valid & (difference_pointer == forward_pick);
+  assign forward_final = copy_usable | (record_state[forward_pick] == RECORD_WRITABLE) | forward_in_pipeline;
+
+  // A read can follow a read of a one-bin record in the next cycle, since the squarers need not see the odd bin of
+  // a record that ends a broken burst. It then needs the search made ahead, and only one of the two reads may
+  // take a forwarded word, unless the second has no source at all. A record's links are only ever cleared after
+  // its fill, so the sourceless flag, a cycle late and cleared at the fill, errs only towards a search.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sourceless <= '0;
+    end else begin
+      for (int index = 0; index < RECORDS; index++) begin
+        sourceless[index] <= ~(folding && even_bin && fill_index == index) & ~|same_word[index] & ~|copy_link[index];
+      end
+    end
+  end
+
+  // A read whose word is held needs no bank access
+  assign read_ready = (record_state[read_pointer] == RECORD_READY)
+                    & (~read_granted_last
+                       | (last_read_single & search_ahead & (~last_read_forward | sourceless[read_pointer])));
+  assign skip_read = read_ready & forward_hit & ~read_locked;
   assign bank_read_ready = read_ready & ~forward_hit;
 
-  // A record next in line is written straight from the difference stage, a cycle before it would be writable, in
-  // a cycle with no read to take. Reads are at least two cycles apart, so the squarers see the even bins and then
-  // the odd bins of a record, and at the peak rate the writes fill the cycles between them.
+  // A record next in line is written straight from the difference stage, a cycle before it would be writable
+  assign write_bank = record[write_pointer].bank;
+  assign read_bank = record[read_pointer].bank;
+  assign same_bank = (write_bank == read_bank);
   assign write_through = difference_valid & (difference_pointer == write_pointer)
                        & (record_state[write_pointer] == RECORD_READING);
-  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE) | (write_through & ~read_ready);
-  assign issue_write = locked ? locked_write : write_ready;
-  assign issue_read = locked ? ~locked_write : (~write_ready & bank_read_ready);
-  assign issue_pointer = issue_write ? write_pointer : read_pointer;
-  assign issue_gnt = |(bank_gnt & bank_req);
-  assign write_granted = issue_gnt & issue_write;
-  assign read_taken = (issue_gnt & issue_read) | skip_read;
+  assign write_ready = (record_state[write_pointer] == RECORD_WRITABLE)
+                     | (write_through & ~(bank_read_ready & same_bank));
+  assign issue_write = write_locked | (write_ready & ~(read_locked & same_bank));
+  assign issue_read = read_locked | (bank_read_ready & ~(issue_write & same_bank));
+  assign write_granted = issue_write & bank_gnt[write_bank];
+  assign read_granted = issue_read & bank_gnt[read_bank];
+  assign read_taken = read_granted | skip_read;
+  assign forward_read = skip_read | (read_granted & merge_ready);
   assign read_landed = (|bank_rvalid) | skipped_read[2];
 
   always_comb begin
-    bank_req = 4'b0000;
-    bank_req[record[issue_pointer].bank] = issue_write | issue_read;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_we[bank] = issue_write & (write_bank == 2'(bank));
+      bank_req[bank] = bank_we[bank] | (issue_read & (read_bank == 2'(bank)));
+      bank_addr[bank] = bank_we[bank] ? record[write_pointer].word : record[read_pointer].word;
+    end
   end
 
-  assign bank_we = issue_write;
-  assign bank_addr = record[issue_pointer].word;
   assign bank_wdata = write_through ? folded_word : record[write_pointer].data;
+  assign bank_mask = record[write_pointer].tag.folded;
 
   // Noise job
   logic [4:0]         job_terminal;
@@ -476,17 +680,21 @@ module pet_averager (
       data_pointer <= '0;
       write_pointer <= '0;
       read_granted_last <= 1'b0;
+      last_read_single <= 1'b0;
+      last_read_forward <= 1'b0;
+      partial <= '0;
       forward_valid <= 2'b00;
       forward_latched <= 2'b00;
+      forward_merge <= 2'b00;
+      capture_merged <= 1'b0;
       forward_source <= '0;
-      clean <= '0;
       skipped_read <= 3'b000;
       forward_in_capture <= 1'b0;
       forward_in_difference <= 1'b0;
       capture_folded <= 1'b0;
       capture_forwarded <= 1'b0;
-      locked <= 1'b0;
-      locked_write <= 1'b0;
+      write_locked <= 1'b0;
+      read_locked <= 1'b0;
       capture_valid <= 1'b0;
       difference_valid <= 1'b0;
       operand_even <= 1'b0;
@@ -542,38 +750,30 @@ module pet_averager (
 
       // Issue, after the pipeline so that a record written from the difference stage is freed
       read_granted_last <= read_taken;
-      locked <= (issue_write | issue_read) & ~issue_gnt;
-      if (!locked) begin
-        locked_write <= issue_write;
-      end
+      last_read_single <= read_taken & (record[read_pointer].tag.folded == 2'b01);
+      last_read_forward <= forward_read;
+      write_locked <= issue_write & ~write_granted;
+      read_locked <= issue_read & ~read_granted;
       if (write_granted) begin
         record_state[write_pointer] <= RECORD_FREE;
         write_pointer <= next_record(write_pointer);
       end
 
-      // Clean copies and word matches
-      for (int index = 0; index < RECORDS; index++) begin
-        if (apb_write[record[index].bank] && record[index].word == apb_write_addr) begin
-          clean[index] <= 1'b0;
-        end
-      end
-      if (write_granted) begin
-        clean[write_pointer] <= 1'b1;
-      end
-      if (folding && even_bin) begin
-        clean[fill_index] <= 1'b0;
-      end
       if (read_taken) begin
+        partial[read_pointer] <= skip_read & (copy_usable | partial[forward_pick]);
         record_state[read_pointer] <= RECORD_READING;
         read_pointer <= next_record(read_pointer);
       end
 
-      // Forwards, a stage for each cycle of the read latency, with where the source stands in the fold pipeline
-      forward_valid <= {forward_valid[0], skip_read};
-      forward_latched <= {forward_latched[0], skip_read & forward_final};
+      // Forwards, a stage for each cycle of the read latency, with where a record source that was not yet folded at
+      // the read stands in the fold pipeline
+      forward_valid <= {forward_valid[0], forward_read};
+      forward_latched <= {forward_latched[0], forward_read & forward_final};
+      forward_merge <= {forward_merge[0], read_granted & merge_ready};
+      capture_merged <= forward_merge[1];
       forward_source <= {forward_source[0], forward_pick};
-      forward_in_capture <= read_landed & (data_pointer == forward_source[0]);
-      forward_in_difference <= capture_valid & (capture_pointer == forward_source[0]);
+      forward_in_capture <= read_landed & ~forward_latched[0] & (data_pointer == forward_source[0]);
+      forward_in_difference <= capture_valid & ~forward_latched[0] & (capture_pointer == forward_source[0]);
       capture_folded <= forward_valid[1] & forward_in_capture;
       capture_forwarded <= forward_valid[1] & ~forward_in_capture;
 
@@ -679,26 +879,34 @@ module pet_averager (
       burst_noise_init <= cfg_noise_init;
     end
 
-    // Capture of the read word. A forwarded word is loaded a cycle early, when the capture stage is free, from the
-    // difference stage or from its record. A source that is only one read ahead reaches the difference stage in
-    // the capture cycle itself.
-    if (skip_read && forward_final) begin
-      forward_word <= forward_in_pipeline ? folded_word : record[forward_pick].data;
+    // Capture of the read word. A forwarded word is taken a cycle early, from the difference stage or from its
+    // record, and held beside the capture stage, which may be taking the record before. A source that is only one
+    // read ahead reaches the difference stage in the capture cycle itself.
+    if (forward_read && forward_final) begin
+      if (copy_usable) begin
+        forward_word <= {32'd0, copy_data[copy_pick]};
+      end else if (forward_in_pipeline) begin
+        forward_word <= folded_word;
+      end else begin
+        forward_word <= record[forward_pick].data;
+      end
     end
     if (forward_valid[1] && !forward_in_capture) begin
       if (forward_in_difference) begin
-        capture_average <= folded_word;
+        forward_capture <= folded_word;
       end else if (forward_latched[1]) begin
-        capture_average <= forward_word;
+        forward_capture <= forward_word;
       end else begin
-        capture_average <= record[forward_source[1]].data;
+        forward_capture <= record[forward_source[1]].data;
       end
     end
     if (read_landed) begin
       capture_pointer <= data_pointer;
       if (capture_folded) begin
-        capture_average <= folded_word;
-      end else if (!capture_forwarded) begin
+        capture_average <= {capture_merged ? read_word[63:32] : folded_word[63:32], folded_word[31:0]};
+      end else if (capture_forwarded) begin
+        capture_average <= {capture_merged ? read_word[63:32] : forward_capture[63:32], forward_capture[31:0]};
+      end else begin
         capture_average <= read_word;
       end
       capture_h <= record[data_pointer].data;
@@ -796,20 +1004,25 @@ module pet_averager (
   assign busy = open | records_busy | capture_valid | difference_valid | operand_even
               | operand_odd | product_even | product_odd | energy_even | energy_odd | (job_state != JOB_IDLE);
 
-  // Own wait at the bank port: at most two cycles
-  logic [1:0] wait_cycles;
+  // Own waits at the bank ports: at most two cycles for the read and for the write
+  logic [1:0] write_wait;
+  logic [1:0] read_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_cycles <= 2'd0;
-    end else if ((|bank_req) && !issue_gnt) begin
-      wait_cycles <= (wait_cycles == 2'd3) ? 2'd3 : wait_cycles + 2'd1;
+      write_wait <= 2'd0;
+      read_wait <= 2'd0;
     end else begin
-      wait_cycles <= 2'd0;
+      write_wait <= (issue_write && !write_granted) ? ((write_wait == 2'd3) ? 2'd3 : write_wait + 2'd1) : 2'd0;
+      read_wait <= (issue_read && !read_granted) ? ((read_wait == 2'd3) ? 2'd3 : read_wait + 2'd1) : 2'd0;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !((|bank_req) && !issue_gnt) || (wait_cycles < 2'd2));
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue_write && !write_granted) || (write_wait < 2'd2));
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue_read && !read_granted) || (read_wait < 2'd2));
+
+  // A read and a write never go to one bank together
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue_read && issue_write) || !same_bank);
 
   // An open burst expects bins 1 to 63, which the opening and record selection above rely on
   assert property (@(posedge clk) disable iff (!rst_n) !open || (expected != 6'd0));

@@ -1,21 +1,20 @@
 // Averaging bank port. Round-robin between the averager (0), the weight pipeline (1) and APB (2), starting at the
-// pointer. The weight pipeline gives way to an averager that has fallen behind: its request joins the arbitration
-// only in a cycle in which no more than one bin waits in the skid buffer, and from then on it is arbitrated like
-// the others. Read data comes from the wrapper, and each requester gets its own valid three cycles after the grant.
+// pointer. Read data comes from the wrapper, and each requester gets its own valid three cycles after the grant.
 module pet_bank_port (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            averager_behind,
   input  logic [2:0]      req,
   input  logic [2:0]      we,
   input  logic [2:0][7:0] addr,
   input  logic [2:0][63:0] wdata,
+  input  logic [2:0][1:0] mask,
   output logic [2:0]      gnt,
   output logic [2:0]      rvalid,
   output logic            mem_req,
   output logic            mem_we,
   output logic [7:0]      mem_addr,
-  output logic [63:0]     mem_wdata
+  output logic [63:0]     mem_wdata,
+  output logic [1:0]      mem_mask
 );
 
   localparam int AVERAGER = 0;
@@ -23,42 +22,35 @@ module pet_bank_port (
   localparam int APB = 2;
 
   logic [1:0] next;
-  logic       weight_joined;
-  logic       held_off;
-  logic [2:0] eligible;
-
-  // Weight pipeline yield
-  assign held_off = averager_behind & ~weight_joined;
-  assign eligible = req & {1'b1, ~held_off, 1'b1};
 
   // Search from the pointer
   always_comb begin
     gnt = 3'b000;
     case (next)
       2'd1: begin
-        if (eligible[1]) begin
+        if (req[1]) begin
           gnt = 3'b010;
-        end else if (eligible[2]) begin
+        end else if (req[2]) begin
           gnt = 3'b100;
-        end else if (eligible[0]) begin
+        end else if (req[0]) begin
           gnt = 3'b001;
         end
       end
       2'd2: begin
-        if (eligible[2]) begin
+        if (req[2]) begin
           gnt = 3'b100;
-        end else if (eligible[0]) begin
+        end else if (req[0]) begin
           gnt = 3'b001;
-        end else if (eligible[1]) begin
+        end else if (req[1]) begin
           gnt = 3'b010;
         end
       end
       default: begin
-        if (eligible[0]) begin
+        if (req[0]) begin
           gnt = 3'b001;
-        end else if (eligible[1]) begin
+        end else if (req[1]) begin
           gnt = 3'b010;
-        end else if (eligible[2]) begin
+        end else if (req[2]) begin
           gnt = 3'b100;
         end
       end
@@ -68,9 +60,7 @@ module pet_bank_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next <= 2'd0;
-      weight_joined <= 1'b0;
     end else begin
-      weight_joined <= eligible[WEIGHT] & ~gnt[WEIGHT];
       if (gnt[AVERAGER]) begin
         next <= 2'd1;
       end else if (gnt[WEIGHT]) begin
@@ -86,6 +76,7 @@ module pet_bank_port (
   assign mem_we = |(gnt & we);
   assign mem_addr = ({8{gnt[0]}} & addr[0]) | ({8{gnt[1]}} & addr[1]) | ({8{gnt[2]}} & addr[2]);
   assign mem_wdata = ({64{gnt[0]}} & wdata[0]) | ({64{gnt[1]}} & wdata[1]) | ({64{gnt[2]}} & wdata[2]);
+  assign mem_mask = ({2{gnt[0]}} & mask[0]) | ({2{gnt[1]}} & mask[1]) | ({2{gnt[2]}} & mask[2]);
 
   // Read valid three cycles after the grant
   logic [2:0] read_stage1;
@@ -103,7 +94,7 @@ module pet_bank_port (
     end
   end
 
-  // Fairness at the bank: a requester in the arbitration sees at most two grants to others before its own
+  // Fairness at the bank: a requester sees at most two grants to others before its own
   logic [2:0][1:0] others_granted;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,7 +102,7 @@ module pet_bank_port (
       others_granted <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        if (!eligible[i] || gnt[i]) begin
+        if (!req[i] || gnt[i]) begin
           others_granted[i] <= 2'd0;
         end else if (|gnt && others_granted[i] != 2'd3) begin
           others_granted[i] <= others_granted[i] + 2'd1;
@@ -121,12 +112,12 @@ module pet_bank_port (
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_fairness
-    assert property (@(posedge clk) disable iff (!rst_n) !(eligible[i] && !gnt[i] && (|gnt)) || (others_granted[i] < 2'd2));
+    assert property (@(posedge clk) disable iff (!rst_n) !(req[i] && !gnt[i] && (|gnt)) || (others_granted[i] < 2'd2));
   end
 
   // A requester holds its request until it is granted, and its write data with a write
   logic [2:0]       waiting;
-  logic [2:0][72:0] held;
+  logic [2:0][74:0] held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,14 +126,15 @@ module pet_bank_port (
     end else begin
       waiting <= req & ~gnt;
       for (int i = 0; i < 3; i++) begin
-        held[i] <= {we[i], addr[i], wdata[i]};
+        held[i] <= {we[i], addr[i], mask[i], wdata[i]};
       end
     end
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_hold
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !waiting[i] || (req[i] && {we[i], addr[i]} == held[i][72:64] && (!we[i] || wdata[i] == held[i][63:0])));
+                     !waiting[i] || (req[i] && {we[i], addr[i]} == held[i][74:66]
+                                     && (!we[i] || {mask[i], wdata[i]} == held[i][65:0])));
   end
 
 endmodule

@@ -15,8 +15,7 @@ module pet_bin_skid #(
   output logic [10:0] head_user,
   input  logic        pop,
   output logic [3:0]  high_water,
-  input  logic        high_water_clear,
-  output logic        backlog
+  input  logic        high_water_clear
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -52,7 +51,6 @@ module pet_bin_skid #(
   assign push = pin_valid;
   assign pop_taken = pop & head_valid;
   assign load = (fill != '0) & (~head_valid | pop_taken);
-  assign backlog = (fill > (POINTER_WIDTH+1)'(1));
   assign fill_next = fill + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(load);
   assign held_next = (POINTER_WIDTH+2)'(fill_next) + (POINTER_WIDTH+2)'(load | (head_valid & ~pop_taken));
 

@@ -7,6 +7,7 @@ module pet_sram_256x64 (
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
+  input  logic [1:0]  mask,
   output logic [63:0] rdata
 );
 
@@ -14,6 +15,7 @@ module pet_sram_256x64 (
   logic        we_q;
   logic [7:0]  addr_q;
   logic [63:0] wdata_q;
+  logic [1:0]  mask_q;
   logic [63:0] macro_dout;
   logic        macro_enable;
   logic        macro_write;
@@ -32,6 +34,7 @@ module pet_sram_256x64 (
     we_q <= we;
     addr_q <= addr;
     wdata_q <= wdata;
+    mask_q <= mask;
   end
 
   // The macro is disabled during scan shift so that shifting never writes it
@@ -48,7 +51,7 @@ module pet_sram_256x64 (
     .A_DIN(wdata_q),
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
-    .A_BM({64{1'b1}}),
+    .A_BM({{32{mask_q[1]}}, {32{mask_q[0]}}}),
     .A_BIST_CLK(1'b0),
     .A_BIST_EN(1'b0),
     .A_BIST_MEN(1'b0),

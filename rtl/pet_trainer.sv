@@ -53,7 +53,6 @@ module pet_trainer #(
   logic        bin_pop;
   logic [3:0]  skid_high_water;
   logic        skid_max_clear;
-  logic        skid_backlog;
 
   pet_bin_skid #(
     .DEPTH (8)
@@ -69,8 +68,7 @@ module pet_trainer #(
     .head_user         (bin_user),
     .pop               (bin_pop),
     .high_water        (skid_high_water),
-    .high_water_clear  (skid_max_clear),
-    .backlog           (skid_backlog)
+    .high_water_clear  (skid_max_clear)
   );
 
   // Configuration and status between the register file and the units
@@ -106,9 +104,10 @@ module pet_trainer #(
   logic [2:0]  update_blend;
 
   logic [3:0]       averager_bank_req;
-  logic             averager_bank_we;
-  logic [7:0]       averager_bank_addr;
+  logic [3:0]       averager_bank_we;
+  logic [3:0][7:0]  averager_bank_addr;
   logic [63:0]      averager_bank_wdata;
+  logic [1:0]       averager_bank_mask;
   logic [3:0]       averager_bank_gnt;
   logic [3:0]       averager_bank_rvalid;
   logic [3:0][63:0] bank_rdata;
@@ -148,6 +147,7 @@ module pet_trainer #(
     .bank_we           (averager_bank_we),
     .bank_addr         (averager_bank_addr),
     .bank_wdata        (averager_bank_wdata),
+    .bank_mask         (averager_bank_mask),
     .bank_gnt          (averager_bank_gnt),
     .bank_rvalid       (averager_bank_rvalid),
     .bank_rdata        (bank_rdata),
@@ -222,7 +222,9 @@ module pet_trainer #(
   logic [3:0]  apb_bank_gnt;
   logic [3:0]  apb_bank_rvalid;
 
-  assign apb_bank_write = apb_bank_gnt & {4{apb_bank_we}};
+  // The averager drops its copies of a word while APB requests to write it, up to the grant, which keeps the
+  // bank grant off the copies' path
+  assign apb_bank_write = apb_bank_req & {4{apb_bank_we}};
   assign apb_write_addr = apb_bank_addr;
 
   // Averaging banks
@@ -230,6 +232,7 @@ module pet_trainer #(
   logic [3:0]       bank_mem_we;
   logic [3:0][7:0]  bank_mem_addr;
   logic [3:0][63:0] bank_mem_wdata;
+  logic [3:0][1:0]  bank_mem_mask;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [2:0]  port_gnt;
@@ -238,17 +241,18 @@ module pet_trainer #(
     pet_bank_port u_port (
       .clk         (clk),
       .rst_n       (core_rst_n),
-      .averager_behind (skid_backlog),
       .req         ({apb_bank_req[bank], weight_bank_req & (weight_bank_sel == 2'(bank)), averager_bank_req[bank]}),
-      .we          ({apb_bank_we, 1'b0, averager_bank_we}),
-      .addr        ({apb_bank_addr, weight_bank_addr, averager_bank_addr}),
+      .we          ({apb_bank_we, 1'b0, averager_bank_we[bank]}),
+      .addr        ({apb_bank_addr, weight_bank_addr, averager_bank_addr[bank]}),
       .wdata       ({apb_bank_wdata, 64'd0, averager_bank_wdata}),
+      .mask        ({2'b11, 2'b11, averager_bank_mask}),
       .gnt         (port_gnt),
       .rvalid      (port_rvalid),
       .mem_req     (bank_mem_req[bank]),
       .mem_we      (bank_mem_we[bank]),
       .mem_addr    (bank_mem_addr[bank]),
-      .mem_wdata   (bank_mem_wdata[bank])
+      .mem_wdata   (bank_mem_wdata[bank]),
+      .mem_mask    (bank_mem_mask[bank])
     );
 
     assign averager_bank_gnt[bank] = port_gnt[0];
@@ -267,6 +271,7 @@ module pet_trainer #(
     .we      (bank_mem_we[0]),
     .addr    (bank_mem_addr[0]),
     .wdata   (bank_mem_wdata[0]),
+    .mask    (bank_mem_mask[0]),
     .rdata   (bank_rdata[0])
   );
 
@@ -278,6 +283,7 @@ module pet_trainer #(
     .we      (bank_mem_we[1]),
     .addr    (bank_mem_addr[1]),
     .wdata   (bank_mem_wdata[1]),
+    .mask    (bank_mem_mask[1]),
     .rdata   (bank_rdata[1])
   );
 
@@ -289,6 +295,7 @@ module pet_trainer #(
     .we      (bank_mem_we[2]),
     .addr    (bank_mem_addr[2]),
     .wdata   (bank_mem_wdata[2]),
+    .mask    (bank_mem_mask[2]),
     .rdata   (bank_rdata[2])
   );
 
@@ -300,6 +307,7 @@ module pet_trainer #(
     .we      (bank_mem_we[3]),
     .addr    (bank_mem_addr[3]),
     .wdata   (bank_mem_wdata[3]),
+    .mask    (bank_mem_mask[3]),
     .rdata   (bank_rdata[3])
   );
 
@@ -534,6 +542,7 @@ module pet_trainer #(
     .we      (prior_mem_we),
     .addr    (prior_mem_addr),
     .wdata   (prior_mem_wdata),
+    .mask    (2'b11),
     .rdata   (prior_rdata)
   );
 
