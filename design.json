@@ -26,8 +26,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=reset_transfer",
-      "+test=storms"
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3263,7 +3263,7 @@ module pet_trainer_tb;
 
   // Main
 
-  localparam string TEST_NAMES [13] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer", "storms"};
+  localparam string TEST_NAMES [12] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer"};
 
   int selected = -1;
   bit test_done = 1'b0;
@@ -3278,15 +3278,14 @@ module pet_trainer_tb;
     // Watchdogs at about three times each run's length
     case (test_name)
       "workload", "apb":                          watchdog_cycles = 150000;
-      "random", "close_bursts", "arbitration",
-      "malformed":                                watchdog_cycles = 100000;
+      "random", "close_bursts", "arbitration":    watchdog_cycles = 100000;
+      "malformed":                                watchdog_cycles = 2600000;
       "reset_transfer":                           watchdog_cycles = 180000;
-      "storms":                                   watchdog_cycles = 2500000;
       "backpressure":                             watchdog_cycles = 50000;
       default:                                    watchdog_cycles = 40000;
     endcase
 
-    for (int index = 0; index < 13; index++)
+    for (int index = 0; index < 12; index++)
       if (test_name == TEST_NAMES[index])
         selected = index;
     if (selected < 0) begin
@@ -3332,6 +3331,7 @@ module pet_trainer_tb;
   initial begin
     wait (selected == 5);
     test_malformed();
+    test_storms();
     test_done = 1'b1;
   end
 
@@ -3368,12 +3368,6 @@ module pet_trainer_tb;
   initial begin
     wait (selected == 11);
     test_reset_transfer();
-    test_done = 1'b1;
-  end
-
-  initial begin
-    wait (selected == 12);
-    test_storms();
     test_done = 1'b1;
   end
 
