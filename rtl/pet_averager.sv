@@ -325,11 +325,18 @@ module pet_averager (
   logic [RECORDS-1:0]  sourceless;
   logic [1:0]          search_found;
   record_index_t [1:0] search_source;
-  logic [1:0]          search_lost;
   logic [1:0]          search_copy_found;
   copy_index_t [1:0]   search_copy;
   logic [1:0]          search_copy_lost;
   logic                search_pick;
+  logic [1:0]          search_partial;
+  logic [1:0]          search_copy_held;
+  logic [1:0]          held_found;
+  logic [1:0]          held_partial;
+  record_index_t [1:0] held_source;
+  logic [1:0]          held_copy_found;
+  copy_index_t [1:0]   held_copy;
+  logic                ahead_apart;
   logic                search_ahead;
   logic                last_read_forward;
   logic                source_held;
@@ -510,9 +517,9 @@ module pet_averager (
   // The source of the next record to be read: the latest earlier record that holds its word, else its copy
   // The search is made a cycle ahead, so that it stays off the path into the bank ports, for the record at the
   // read pointer and for the one after it, which takes over when the pointer moves. It is still exact at the read,
-  // because every earlier record has been read by then and a source can only be lost. A record source that is
-  // written meanwhile leaves a bank read, which sees its write. The record after the pointer can be read in the
-  // next cycle only if its word is not the current record's.
+  // because every earlier record has been read by then and a source can only be lost, and a record source written
+  // in the search cycle is not refilled before the end of the next. The record after the pointer can be read in
+  // the next cycle only if its word is not the current record's.
   always_comb begin
     record_index_t index;
     record_index_t row;
@@ -538,36 +545,51 @@ module pet_averager (
     end
   end
 
-  // A source that is lost in the search cycle is dropped with it: a record source when its write is granted, a
-  // copy when APB requests a write of its word or a new word takes its entry
+  // A copy that is lost in the search cycle is dropped with it, when APB requests a write of its word or a new
+  // word takes its entry. A record source written in the search cycle still holds its folded word in the next.
   always_comb begin
     for (int lookahead = 0; lookahead < 2; lookahead++) begin
-      search_lost[lookahead] = write_granted & (write_pointer == search_source[lookahead]);
       search_copy_lost[lookahead] = (apb_write[copy_bank[search_copy[lookahead]]]
                                      && copy_word[search_copy[lookahead]] == apb_write_addr)
                                   | (insert_valid && insert_new && insert_target == search_copy[lookahead]);
     end
   end
 
-  assign search_pick = read_taken;
+  // Both results are kept, and the one for the record now at the pointer is picked after the registers, so that
+  // no grant reaches the search
+  always_comb begin
+    for (int lookahead = 0; lookahead < 2; lookahead++) begin
+      search_partial[lookahead] = partial[search_source[lookahead]];
+      search_copy_held[lookahead] = ~search_found[lookahead] & search_copy_found[lookahead]
+                                  & ~search_copy_lost[lookahead];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      source_held <= 1'b0;
-      source_partial <= 1'b0;
-      forward_pick <= '0;
-      copy_held <= 1'b0;
-      copy_pick <= '0;
-      search_ahead <= 1'b0;
+      held_found <= '0;
+      held_partial <= '0;
+      held_source <= '0;
+      held_copy_found <= '0;
+      held_copy <= '0;
+      ahead_apart <= 1'b0;
     end else begin
-      source_held <= search_found[search_pick] & ~search_lost[search_pick];
-      source_partial <= partial[search_source[search_pick]];
-      forward_pick <= search_source[search_pick];
-      copy_held <= ~search_found[search_pick] & search_copy_found[search_pick] & ~search_copy_lost[search_pick];
-      copy_pick <= search_copy[search_pick];
-      search_ahead <= ~read_taken | ~same_word[next_record(read_pointer)][read_pointer];
+      held_found <= search_found;
+      held_partial <= search_partial;
+      held_source <= search_source;
+      held_copy_found <= search_copy_held;
+      held_copy <= search_copy;
+      ahead_apart <= ~same_word[next_record(read_pointer)][read_pointer];
     end
   end
+
+  assign search_pick = read_granted_last;
+  assign source_held = held_found[search_pick];
+  assign source_partial = held_partial[search_pick];
+  assign forward_pick = held_source[search_pick];
+  assign copy_held = held_copy_found[search_pick];
+  assign copy_pick = held_copy[search_pick];
+  assign search_ahead = ahead_apart;
 
   // A copy, or a record whose odd half came from one, is partial: it gives only its even half. A record of two bins
   // whose source is partial reads the bank for the odd half, which no record in flight holds, and merges it with
@@ -578,10 +600,10 @@ module pet_averager (
   assign copy_usable = copy_held & reader_single;
   assign forward_hit = record_usable | copy_usable;
 
-  // A record source that is folded or in the difference stage may be written and refilled before the capture, so
-  // its word is kept at the read, as is a copy's
+  // A record source that is folded, just written or in the difference stage may be refilled before the capture,
+  // so its word is kept at the read, as is a copy's
   assign forward_in_pipeline = source_held & difference_valid & (difference_pointer == forward_pick);
-  assign forward_final = copy_usable | (record_state[forward_pick] == RECORD_WRITABLE) | forward_in_pipeline;
+  assign forward_final = copy_usable | (record_state[forward_pick] != RECORD_READING) | forward_in_pipeline;
 
   // A read can follow a read of a one-bin record in the next cycle, since the squarers need not see the odd bin of
   // a record that ends a broken burst. It then needs the search made ahead, and only one of the two reads may

@@ -1691,11 +1691,12 @@ module pet_trainer_tb;
     check_case(2);
   endtask
 
-  // An APB write to a bank word ends the averager's written-back copy of it (interface specification, section
-  // Requests that meet). Terminal 5 has no averages, so a one-bin burst writes its bin 0 and keeps the odd half
-  // of the word it read: after the APB write that half must be the written one, not the copy's.
+  // An APB write to a bank word ends the averager's copy of it (interface specification, section Requests that
+  // meet). Terminal 5 first has no averages, so a one-bin burst writes its bin 0 alone and the odd half must stay
+  // the written one; then it has, and the fold must start from the written even half.
   task automatic test_copy_after_apb_write();
     logic [63:0] word;
+    logic [31:0] status;
     power_on_reset();
     sink_mode = SINK_READY;
 
@@ -1714,6 +1715,38 @@ module pet_trainer_tb;
     if (word[63:32] !== 32'hDEAD_BEEF)
       fail($sformatf("AVG1 word 32 holds %08h in its odd half after the APB write and a one-bin burst, %08h expected",
                      word[63:32], 32'hDEAD_BEEF));
+
+    // With its averages flag set, terminal 5's one-bin bursts fold into the running average and keep a copy of
+    // its even half. A zero bin 0 strips to zero, so after an APB write of a zero even half the fold must leave
+    // the half zero, where a copy that outlived the write would leave the old average's remainder.
+    send_bins(5, 0, 63);
+    repeat (100) @(negedge clk);
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (status[1]);
+    send_zero_bin(5);
+    send_bins(6, 0, 0);
+    repeat (40) @(negedge clk);
+    mem_read(1, 32, word);
+    $display("Copy after an APB write: AVG1 word 32 reads %016h after an averaged one-bin burst", word);
+    if (word[31:0] == 32'd0)
+      fail("AVG1 word 32's even half is zero before the APB write, so the check below proves nothing");
+    mem_write(1, 32, 64'hDEAD_BEEF_0000_0000);
+    send_zero_bin(5);
+    send_bins(6, 0, 0);
+    repeat (40) @(negedge clk);
+    mem_read(1, 32, word);
+    $display("Copy after an APB write: AVG1 word 32 reads %016h after the write and an averaged one-bin burst", word);
+    if (word !== 64'hDEAD_BEEF_0000_0000)
+      fail($sformatf("AVG1 word 32 holds %016h after an APB write and a zero one-bin burst with averaging, %016h expected",
+                     word, 64'hDEAD_BEEF_0000_0000));
+  endtask
+
+  task automatic send_zero_bin(input int terminal);
+    @(negedge clk);
+    drive_bin(terminal, 0, 32'd0);
+    @(negedge clk);
+    drive_idle_bin();
   endtask
 
   // Storms: one-bin bursts at the peak rate on bank 1 while an update's weight reads (part A) or back-to-back
