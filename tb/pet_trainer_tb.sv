@@ -1724,22 +1724,26 @@ module pet_trainer_tb;
     do begin
       reg_read(REG_STATUS, status);
     end while (status[1]);
-    send_zero_bin(5);
-    send_bins(6, 0, 0);
-    repeat (40) @(negedge clk);
-    mem_read(1, 32, word);
-    $display("Copy after an APB write: AVG1 word 32 reads %016h after an averaged one-bin burst", word);
-    if (word[31:0] == 32'd0)
-      fail("AVG1 word 32's even half is zero before the APB write, so the check below proves nothing");
-    mem_write(1, 32, 64'hDEAD_BEEF_0000_0000);
-    send_zero_bin(5);
-    send_bins(6, 0, 0);
-    repeat (40) @(negedge clk);
-    mem_read(1, 32, word);
-    $display("Copy after an APB write: AVG1 word 32 reads %016h after the write and an averaged one-bin burst", word);
-    if (word !== 64'hDEAD_BEEF_0000_0000)
-      fail($sformatf("AVG1 word 32 holds %016h after an APB write and a zero one-bin burst with averaging, %016h expected",
-                     word, 64'hDEAD_BEEF_0000_0000));
+    // Each round's last write enters the word's copy in the next entry of the ring, so 17 rounds meet the APB
+    // write in every entry
+    for (int round = 0; round < 17; round++) begin
+      send_bins(5, 0, 0);
+      send_bins(6, 0, 0);
+      repeat (40) @(negedge clk);
+      mem_read(1, 32, word);
+      if (word[31:0] == 32'd0)
+        fail($sformatf("round %0d: AVG1 word 32's even half is zero before the APB write, so the check proves nothing",
+                       round));
+      mem_write(1, 32, 64'hDEAD_BEEF_0000_0000);
+      send_zero_bin(5);
+      send_bins(6, 0, 0);
+      repeat (40) @(negedge clk);
+      mem_read(1, 32, word);
+      if (word !== 64'hDEAD_BEEF_0000_0000)
+        fail($sformatf("round %0d: AVG1 word 32 holds %016h after an APB write and a zero one-bin burst with averaging, %016h expected",
+                       round, word, 64'hDEAD_BEEF_0000_0000));
+    end
+    $display("Copy after an APB write: 17 rounds with averaging, AVG1 word 32 last reads %016h", word);
   endtask
 
   task automatic send_zero_bin(input int terminal);
