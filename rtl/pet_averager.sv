@@ -1,9 +1,10 @@
 // Channel averager. Bins are checked against the open burst, stripped of the preamble and paired into records of
 // one bank word. Each record is read from its bank, folded into the running average and written back, in order,
 // with at most five records in flight, and a read and a write of different banks go out together. A record whose
-// word an earlier record in flight holds, or one of the last seven words written, takes that word and skips its
-// bank read. The residual power of every bin is summed, and at the end of a complete burst a short job reads the
-// terminal's noise from STATE, updates it, writes it back and pushes the update.
+// word an earlier record in flight holds, or a one-bin record whose word's even half is among the twelve kept
+// copies, takes that word and skips its bank read. The residual power of every bin is summed, and at the end of a
+// complete burst a short job reads the terminal's noise from STATE, updates it, writes it back and pushes the
+// update.
 module pet_averager (
   input  logic             clk,
   input  logic             rst_n,
@@ -53,7 +54,7 @@ module pet_averager (
   localparam logic [63:0] PRE_I = 64'hB3A5_1C6E_F024_9D87;
   localparam logic [63:0] PRE_Q = 64'h5E19_C2A7_3B60_D4F8;
   localparam int RECORDS = 5;
-  localparam int COPIES = 16;
+  localparam int COPIES = 12;
 
   typedef enum logic [2:0] {
     RECORD_FREE,
@@ -108,6 +109,7 @@ module pet_averager (
   endfunction
 
   logic datapath_clk;
+  logic difference_clk;
 
   typedef logic [2:0] record_index_t;
 
@@ -224,8 +226,7 @@ module pet_averager (
 
   logic        difference_valid;
   record_index_t difference_pointer;
-  logic [63:0] difference_average;
-  logic [63:0] difference_h;
+  logic [63:0] difference_base;
   tag_t        difference_tag;
   logic [3:0][16:0] difference;
   logic [3:0][16:0] difference_next;
@@ -257,6 +258,9 @@ module pet_averager (
 
   assign read_word = bank_rdata[record[data_pointer].bank];
 
+  // The record in the capture stage still holds its H, since it is folded only at the end of its difference stage
+  assign capture_h = record[capture_pointer].data;
+
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       for (int part = 0; part < 2; part++) begin
@@ -274,21 +278,14 @@ module pet_averager (
     end
   end
 
-  // Difference index: 0 even I, 1 even Q, 2 odd I, 3 odd Q
+  // Difference index: 0 even I, 1 even Q, 2 odd I, 3 odd Q. The difference stage holds, for each half, the value
+  // that the fold starts from (the old average, or H on a terminal without averages) and a step that is zero
+  // where nothing is folded, so that the new word is always one add.
   always_comb begin
-    logic [1:0] folded;
-
-    folded = difference_tag.folded;
     for (int half = 0; half < 2; half++) begin
       for (int part = 0; part < 2; part++) begin
-        if (!folded[half]) begin
-          folded_word[32 * half + 16 * (1 - part) +: 16] = difference_average[32 * half + 16 * (1 - part) +: 16];
-        end else if (!difference_tag.average) begin
-          folded_word[32 * half + 16 * (1 - part) +: 16] = difference_h[32 * half + 16 * (1 - part) +: 16];
-        end else begin
-          folded_word[32 * half + 16 * (1 - part) +: 16] = fold(difference_average[32 * half + 16 * (1 - part) +: 16],
-                                                                step[2 * half + part]);
-        end
+        folded_word[32 * half + 16 * (1 - part) +: 16] = fold(difference_base[32 * half + 16 * (1 - part) +: 16],
+                                                              step[2 * half + part]);
       end
     end
   end
@@ -418,12 +415,12 @@ module pet_averager (
 
   // Copies
   // A record of one bin, which ends a broken burst, folds and writes only the even half of its word. The even half
-  // it writes is kept in a ring of sixteen copies, so that the next one-bin record of that word needs no bank read.
-  // A later write of a word that has a copy, of one bin or two, renews the copy in place, so the ring holds sixteen
+  // it writes is kept in a ring of twelve copies, so that the next one-bin record of that word needs no bank read.
+  // A later write of a word that has a copy, of one bin or two, renews the copy in place, so the ring holds twelve
   // different words, and only the one-bin write of a word without a copy takes the next entry of the ring. A copy
-  // ends when APB requests a write of its word or the ring comes round to it. A write is entered a cycle after its grant, from
-  // registers. copy_link[i][k] says that copy k holds the word of record i: it is set when i is filled, or when an
-  // older record that held i's word is entered into k.
+  // ends when APB requests a write of its word or the ring comes round to it. A write is entered a cycle after its
+  // grant, from registers. copy_link[i][k] says that copy k holds the word of record i: it is set when i is filled,
+  // or when an older record that held i's word is entered into k.
   always_comb begin
     for (int index = 0; index < COPIES; index++) begin
       entering[index] = insert_valid && insert_target == copy_index_t'(index);
@@ -506,11 +503,21 @@ module pet_averager (
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (insert_valid) begin
-      copy_bank[insert_target] <= insert_bank;
-      copy_word[insert_target] <= insert_word;
-      copy_data[insert_target] <= insert_data;
+  // Each entry has its own clock gate, in place of a load enable on each of its flip-flops
+  for (genvar index = 0; index < COPIES; index++) begin : g_copy
+    logic copy_clk;
+
+    pet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (insert_valid && insert_target == copy_index_t'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy_bank[index] <= insert_bank;
+      copy_word[index] <= insert_word;
+      copy_data[index] <= insert_data;
     end
   end
 
@@ -931,18 +938,7 @@ module pet_averager (
       end else begin
         capture_average <= read_word;
       end
-      capture_h <= record[data_pointer].data;
       capture_tag <= record[data_pointer].tag;
-    end
-
-    // Difference
-    if (capture_valid) begin
-      difference_pointer <= capture_pointer;
-      difference_average <= capture_average;
-      difference_h <= capture_h;
-      difference_tag <= capture_tag;
-      difference <= difference_next;
-      step <= step_next;
     end
 
     // Squares, the even bin first and the odd bin a cycle later
@@ -1010,6 +1006,30 @@ module pet_averager (
       default: begin
       end
     endcase
+  end
+
+  // Difference stage, on its own clock gate
+  pet_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    difference_pointer <= capture_pointer;
+    for (int half = 0; half < 2; half++) begin
+      if (capture_tag.folded[half] && !capture_tag.average) begin
+        difference_base[32 * half +: 32] <= capture_h[32 * half +: 32];
+      end else begin
+        difference_base[32 * half +: 32] <= capture_average[32 * half +: 32];
+      end
+      for (int part = 0; part < 2; part++) begin
+        step[2 * half + part] <= (capture_tag.folded[half] && capture_tag.average) ? step_next[2 * half + part] : '0;
+      end
+    end
+    difference_tag <= capture_tag;
+    difference <= difference_next;
   end
 
   logic records_busy;
