@@ -1016,16 +1016,21 @@ module pet_averager (
     .gated_clk   (difference_clk)
   );
 
+  // A plain vector, since Icarus cannot index a member of a packed structure with a loop variable
+  logic [1:0] capture_bins;
+
+  assign capture_bins = capture_tag.folded;
+
   always_ff @(posedge difference_clk) begin
     difference_pointer <= capture_pointer;
     for (int half = 0; half < 2; half++) begin
-      if (capture_tag.folded[half] && !capture_tag.average) begin
+      if (capture_bins[half] && !capture_tag.average) begin
         difference_base[32 * half +: 32] <= capture_h[32 * half +: 32];
       end else begin
         difference_base[32 * half +: 32] <= capture_average[32 * half +: 32];
       end
       for (int part = 0; part < 2; part++) begin
-        step[2 * half + part] <= (capture_tag.folded[half] && capture_tag.average) ? step_next[2 * half + part] : '0;
+        step[2 * half + part] <= (capture_bins[half] && capture_tag.average) ? step_next[2 * half + part] : '0;
       end
     end
     difference_tag <= capture_tag;
