@@ -7,7 +7,8 @@ below is a concrete case worked through the plan until it failed. Findings R1 to
 come from the architecture review, and C1 to C4 from a second review of the plan after
 the first fixes. D1 and D2 come from the averaging banks' scheme after the release, where
 bursts that kept breaking at the peak rate lost bins, and the D rows after them from the
-review of its repair. Severity is serious (S) or minor (M). Each fix is now part of the
+review of its repairs and from the cycle model of the specification's section Worst
+backlog. Severity is serious (S) or minor (M). Each fix is now part of the
 specification or the interface specification. Bench runs are named by their plusargs,
 and flow runs by their stage or their name in the run records.
 
@@ -174,62 +175,76 @@ and flow runs by their stage or their name in the run records.
        bank back to back, or one-bin bursts alternating terminal 5 with other
        terminals while the weight pipeline reads terminal 9's averages from bank 1,
        overflowed the skid buffer (SKID_MAX 15 and 12 with assertions off).
-     - A read whose word an earlier record still holds, folded or written back and
-       not refilled, skips the bank and goes alongside a write. Five records in place
-       of four. The weight pipeline joins the arbitration only while the skid buffer
-       holds at most one waiting bin.
-     - ``+test=malformed`` (case ``bank_storms``: both cases and a three-word
-       rotation, each with a good burst), the cycle model of the specification,
-       section Worst backlog
+     - A read whose word an earlier record in flight holds skips the bank, and five
+       records in place of four. The rest of the repair is D2 and D3.
+     - ``+test=malformed`` (case ``bank_storms``), the cycle model of the
+       specification, section Worst backlog
    * - D2
      - S
-     - One-bin bursts at the peak rate on four or more words of a bank in turn cost a
-       read and a write per bin, so each access that APB wins on that bank leaves the
-       averager an access behind. Over 300 such bins the cycle model loses up to 14.
-     - None built. Covering the eight bin 0 words of a bank needs ten records, about
-       400 more flip-flops, or a second bank port. The specification states it as the
-       one exception of the input contract.
-     - The cycle model of the specification, section Worst backlog (the rows with a
-       loss)
+     - One-bin bursts at the peak rate on four or more words of a bank in turn (300 bin
+       0s of terminals 1, 5, 9 and 13 with MEM_CMD reads back to back) cost a read and a
+       write per bin, so each access that APB wins on that bank leaves the averager an
+       access behind: bins lost at every phase. The same holds for terminal 5 every
+       other bin, and for all 32 terminals in turn, where the single issue port and
+       reads two cycles apart are the limit.
+     - One-bin records write only their even half, which a ring of twelve copies
+       keeps, so the next one-bin record of the word skips its bank read. A read and a
+       write for different banks go out in the same cycle, and a read can follow a
+       one-bin record's read in the next cycle.
+     - The storms part of ``+test=malformed`` (B1 to B3, every MEM_CMD phase, flags
+       clear and set), the cycle model
    * - D3
      - S
-     - The weight pipeline that gives way to an averager that has fallen behind can wait
-       behind hundreds of averager accesses outside the input contract (300 bin 0s of
-       terminals 1, 5, 9 and 13 in turn: 590 cycles), against the requirement that no
-       requester waits behind more than two accesses of others. Plain round-robin keeps
-       that bound but loses up to 18 bins with terminals 5, 9 and 13 in turn.
-     - Kept, as a departure from the requirement outside the input contract: a late
-       update may wait, a lost bin cannot be recovered. Under the contract the rule
-       never acts, and every requester waits behind at most two accesses.
-     - The cycle model (both arbitration rules), ``+test=arbitration`` under the
-       assertions of ``pet_bank_port``
+     - The rule that let the weight pipeline join the arbitration only while the skid
+       buffer held at most one bin let it wait behind hundreds of averager accesses
+       (terminal 17's update 1120 cycles after its bin 63 against 545 alone), against
+       the requirement that no requester waits behind more than two accesses of others.
+     - Plain round-robin over every requester that requests, with the bank port's
+       fairness assertion counting every one. The averager's share of a bank stays near
+       half with the rules of D2, so it no longer needs the weight pipeline to wait.
+     - The storms part of ``+test=malformed`` (part A: within 64 cycles of the same
+       update alone), the assertions of ``pet_bank_port``
    * - D4
      - S
-     - The stated exception was narrower than the loss. Reads are two cycles apart, so
-       one-bin records at the peak rate use every read slot. With terminal 5 every
-       other bin and terminals 8 to 15 between them, 300 bins, and APB on AVG1 once
-       in 14 to 30 cycles, the model loses up to 3 bins.
-     - The exception now covers every sustained pattern of one-bin bursts whose
-       records need bank reads while APB uses that bank, and the model's table has the
-       300-bin row.
-     - The cycle model, row "300 one-bin bursts, terminal 5 every other one"
+     - With eight copies of whole words, 300 bin 0s through twelve words (seven of bank
+       1) with MEM_CMD reads and the weight pipeline on bank 1 overflowed the skid
+       buffer: the ring missed every word.
+     - Copies hold only even halves, twelve of them, and a write of a word that has a
+       copy renews it in place, so the ring holds twelve different words.
+     - The cycle model's rotation rows
    * - D5
-     - M
-     - The interface's two statements about a started update that meets a new burst of
-       its terminal disagreed: outside the contract, a weight pipeline held back by the
-       averager can read words that the new burst has already folded.
-     - Both rows say that the update reads the previous averages under the contract,
-       and the first row describes the mix outside it.
-     - Not tested: no bench run builds that backlog while an update of the same
-       terminal is read.
+     - S
+     - A two-bin record whose source had only its even half waited for that source's
+       write before reading the bank, so one-bin and three-bin bursts of seven
+       terminals of bank 1 in turn fell behind by three cycles each round and lost
+       bins.
+     - The record reads the bank for the odd half, which no record in flight holds,
+       and merges it with the source's even half at capture.
+     - The cycle model's mixed rows
    * - D6
+     - S
+     - In the cycle model, an APB write to AVG1 word 32 granted with an averager write
+       to another bank left the copy of word 32 valid, and a later one-bin record of
+       terminal 5 folded the stale half.
+     - Copies are dropped while APB requests a write of their word, up to its grant,
+       and an entry's valid bit has one writer per cycle.
+     - The cycle model's word check, ``+test=malformed`` (an APB write to AVG1 word 32
+       between two one-bin bursts of terminal 5)
+   * - D7
+     - S
+     - In the cycle model, a record with a source was never read in the cycle after a
+       read, so a bank read that APB delayed was never made up while one-bin bursts of
+       terminals 1, 5, 9 and 13 went on and APB wrote word 0 of terminal 1 every 17
+       cycles.
+     - The search is also made a cycle ahead for the record after the pointer, and a
+       read may follow a one-bin record's read in the next cycle, unless both would
+       take a forwarded word.
+     - The cycle model
+   * - D8
      - M
-     - "A held copy made stale by an APB write" could be read to cover a record whose
-       word is still being folded, which would lose a bin of the averager instead of
-       the APB write.
-     - The interface says that only a written-back copy ends at an APB write, and that
-       a word still being folded is passed on.
-     - ``+test=malformed``: an APB write to AVG1 word 32 between two one-bin bursts of
-       terminal 5 must show in the word's odd half (it fails with the copy's end taken
-       out of a copy of the RTL). A write that meets a word still being folded is not
-       tested.
+     - A started update of terminal t could read words that a new burst of t had
+       already folded while the weight pipeline waited, mixing two bursts' averages.
+     - With plain round-robin each weight read waits behind at most two accesses, so
+       word k is read well before a new burst can write it (interface specification,
+       section Requests that meet).
+     - Not tested: no bench run opens a burst of a terminal while its update reads.

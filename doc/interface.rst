@@ -366,20 +366,22 @@ pipeline, is idle.
    * - Resource
      - Outcome
    * - A word of an averaging bank (averager, weight pipeline, APB)
-     - Accesses take effect in the order of their grants, each word whole. An APB read
-       returns the word as it is at the APB grant. The averager reads a word from the
-       bank, or from an earlier record that still holds it, in the cycle its read is
-       taken. A record that has written its word back keeps a copy of it, which an APB
-       write to that word ends from the next cycle. A record whose word is still being
-       folded or waits for its write passes it on whatever APB writes meanwhile, so an
-       APB write that lands between the averager's read and write of the same word is
-       lost, because the averager writes back the folded old value. The weight
-       pipeline reads only words of the terminal it is updating, and under the input
-       contract it stays ahead of a new burst of that terminal, so it reads the averages
-       as that terminal's previous burst left them. Outside the contract, while it gives
-       way to an averager that has fallen behind, a new burst of that terminal can fold
-       a word before the weight pipeline reads it, and the update then mixes the two
-       bursts' averages.
+     - Accesses take effect in the order of their grants. An APB read returns the word
+       as it is at the APB grant, and APB and the weight pipeline write or read whole
+       words. The averager reads a word from the bank, from an earlier record that
+       still holds it, or, for a record of one bin, from its copy of the word's even
+       half, in the cycle its read is taken. A record of one bin writes only the even
+       half. The averager drops its copy of a word while APB requests a write to that
+       word, so a one-bin record taken after the APB grant folds the written value. A
+       record whose word is still being folded or waits for its write passes it on
+       whatever APB writes meanwhile, so an APB write that lands between the averager's
+       read and write of the same half word is lost, because the averager writes back
+       the folded old value. The weight pipeline reads only words of the terminal it is
+       updating, and a started update reads the averages as that terminal's previous
+       burst left them: each of its reads waits behind at most two accesses of others,
+       so word k is read by 4k + 3 cycles after the weight start, while a new burst of
+       that terminal, which can only open at or after the start, writes word k no
+       sooner than 4k + 9 cycles after its bin 0.
    * - A STATE word (averager, compounding engine, APB)
      - Fixed priority, averager first and APB last. The averager uses word {t, 0} (noise
        read once the burst's last bin has been folded, written a few cycles later) and

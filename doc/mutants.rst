@@ -22,15 +22,29 @@ averager has five records and skipped reads, whose bank ports let the weight pip
 give way, and whose malformed run adds case ``bank_storms``. Its changed RTL text moved
 the draw, so its numbers name other mutants than FN1's and FN2's.
 
-=========================  ==============  ==============  ====================
-Figure                     FN1             FN2             MU15
-=========================  ==============  ==============  ====================
-Mutants, all modules       28 of 30        29 of 30        29 of 30
-Mutants, control logic     19 of 20        19 of 20        18 of 20, 1 equivalent
-Survivors                  22, 24 and 110  22 and 110      20, 109 and 110
-Lines / branches covered   99.3% / 98.2%   99.5% / 98.4%   99.5% / 98.3%
-Bench runs                 12 of 12 pass   12 of 12 pass   12 of 12 pass
-=========================  ==============  ==============  ====================
+=========================  ==============  ==============  ======================  ======================
+Figure                     FN1             FN2             MU15                    MU16d
+=========================  ==============  ==============  ======================  ======================
+Mutants, all modules       28 of 30        29 of 30        29 of 30                29 of 30
+Mutants, control logic     19 of 20        19 of 20        18 of 20, 1 equivalent  17 of 20, 1 equivalent
+Survivors                  22, 24 and 110  22 and 110      20, 109 and 110         22, 100, 108 and 109
+Lines / branches covered   99.3% / 98.2%   99.5% / 98.4%   99.5% / 98.3%           99.4% / 98.1%
+Bench runs                 12 of 12 pass   12 of 12 pass   12 of 12 pass           12 of 12 pass
+=========================  ==============  ==============  ======================  ======================
+
+Run MU16d is commit ``4f5f310``, whose averager keeps one-bin records' even halves in a
+ring of sixteen copies and whose malformed run ends with the storms parts. The run before
+it, MU16c on ``bae67d2``, left mutants 19 and 24 alive: the APB check of one entry of the
+ring (1 or 11) looked at the wrong bank. The malformed run's APB-write check now folds a
+zero bin 0 of terminal 5 with its averages flag set after an APB write of a zero even
+half, in 17 rounds that enter the word's copy one entry further each time, and must read
+the half back as zero. With either mutation written into a scratch copy of the RTL it
+fails (entry 1 in round 15, entry 11 in round 9). MU16d's survivors 22, 108 and 109 are
+FN2's 22 and 110 and MU15's 110, answered by the same proofs. Its survivor 100 inverts
+bit 3 of the copies' ring pointer. The pointer then visits all entries in another order,
+and which entry holds a word is never seen outside the ring, so the mutant is equivalent
+by this argument, but no proof has been run for it. The RTL has changed since MU16d
+(twelve copies, ``d91ca3a`` and ``b851ad7``), which moves the draw.
 
 Answers
 =======

@@ -389,10 +389,8 @@ that rule, the block promises its latency and rate for bins that keep this contr
 Under the contract, with the coefficient sink always ready, every update completes
 within 720 cycles of its last bin and none is dropped. Outside it, bursts are still
 folded and their updates are served in order, but they may wait longer or be dropped
-and counted. Nothing stalls the input, and the averager takes every bin except in one
-kind of input, which the banks' bandwidth and the averager's read rate set (section
-Worst backlog): one-bin bursts at the peak rate, kept up for hundreds of cycles, whose
-records need bank reads, while APB accesses the bank that those reads need.
+and counted. Nothing stalls the input, and the averager takes every bin in any pattern
+of bins and bursts at up to the peak rate (section Worst backlog).
 
 The 400 cycles are the sustained rate of the requirement. The 136 cycles are the 126
 that 64 bins take at the peak rate plus 10 cycles for gaps. Without a bound on the
@@ -476,8 +474,9 @@ queued.
 
 Under the contract the weight pipeline also finishes its bank reads within about 230
 cycles of its burst's bin 0, long before the next burst starts, so it does not meet the
-averager on a bank. Outside the contract it gives way to an averager that has fallen
-behind (section Arbitration), and its reads may then take longer.
+averager on a bank. In any pattern each of its 32 reads waits behind at most two
+accesses of others (section Arbitration), so its reads end at most 64 cycles later than
+they would alone.
 
 The sustained rate is one update per 400 cycles, and the workload run of the testbench
 measures it as ``FIGURE update_interval_cycles`` (400), with a burst every 400 cycles and
@@ -494,85 +493,91 @@ a write per bin pair). The weight pipeline makes one read every two cycles while
 reads an update's 32 words, and since an update holds IFFT_X for 360 cycles from its
 weight start, it reads at most 32 words of a bank in any 360 cycles. An APB access makes
 a four-phase round trip through two synchronizers in each direction, which takes more
-than 100 ns, so APB presents at most one access in 14 cycles. MEM_CMD commands written
-back to back reached the bank once in 16 to 19 cycles in the testbench's storms.
+than 100 ns, so APB presents at most one access in 14 cycles. MEM_CMD reads written back
+to back reach the bank about once in 28 cycles in the testbench's storms.
 
 Arbitration
 -----------
 
 Each bank port (``pet_bank_port``) arbitrates round-robin between requester 0 (the
 averager), 1 (the weight pipeline) and 2 (APB), in the usual rotate-after-grant form of
-*Arbiters — fixed priority & round-robin*, with one rule added for an averager that has
-fallen behind.
+*Arbiters — fixed priority & round-robin*.
 
 * In each cycle the search starts at the pointer ``next`` and goes ``next``, ``next+1``,
-  ``next+2`` (mod 3). The first requester that is requesting and eligible is granted,
-  in the same cycle.
+  ``next+2`` (mod 3). The first requester that is requesting is granted, in the same
+  cycle.
 * If someone is granted, ``next`` becomes the granted requester plus one (mod 3), and if
   no one is, ``next`` is kept. ``next`` resets to 0.
-* The averager and APB are always eligible. The weight pipeline's request joins the
-  arbitration only in a cycle in which the skid buffer's FIFO holds at most one bin
-  (``backlog`` of ``pet_bin_skid`` low), and once joined it stays eligible until it is
-  granted.
-* A requester holds ``req``, ``we`` and ``addr``, and with a write ``wdata``, stable from
-  the cycle it raises ``req`` to the cycle it sees ``gnt``.
+* A requester holds ``req``, ``we``, ``addr`` and, with a write, ``wdata`` and its half
+  mask stable from the cycle it raises ``req`` to the cycle it sees ``gnt``. The
+  averager can request one bank for a read and another for a write in the same cycle,
+  and each of the two requests is held on its own.
 
-The promise is that no requester in the arbitration waits behind more than two accesses
-of others, which the rotating pointer gives. It is counted in accesses, not cycles, and
-checked at both ends, as *Fairness and Starvation* recommends. The averager and the
+No requester waits behind more than two accesses of others, which the rotating pointer
+gives. The bound is counted in accesses, not cycles, and checked at both ends, as
+*Fairness and Starvation* recommends. The averager (for its read and its write) and the
 register file each assert that they wait at most two cycles for a grant, and assertions
-in the bank port count the grants to others while each eligible requester waits and
-check that a waiting request is held. A weight pipeline that has not joined is not yet
-waiting at the bank. Its reads serve an update, which may wait while the averager
-catches up, whereas a bin that the skid buffer cannot hold is lost. This departs from
-the requirement that no requester waits behind more than two accesses of others, for the
-weight pipeline outside the input contract, where it can wait for hundreds of cycles
-(design review D3). Under the contract the rule never acts, because the weight pipeline
-finishes its reads about 230 cycles after its burst's bin 0 and the next burst starts
-400 cycles after it, and every requester then waits behind at most two. The testbench's
-arbitration run allows an update that found IFFT_X free 32 cycles more than the as-built
-latency for the weight pipeline's waits at a shared bank.
+in the bank port count the grants to others while each requesting requester waits and
+check that a waiting request is held. The bound holds in every pattern of bins, because
+the averager needs no more than about half of its bank's cycles in any pattern (section
+Worst backlog), and it is what limits the weight pipeline's delay to 64 cycles. The
+testbench's arbitration run allows an update that found IFFT_X free 32 cycles more than
+the as-built latency for the weight pipeline's waits at a shared bank, and its storms
+run checks the 64-cycle limit against the same update alone.
 
 Worst backlog
 -------------
 
 The skid buffer holds the bins that the averager has not yet taken. A record of two bins
-costs the averager a read and a write, one bank access per bin, and it keeps up to five
-records in flight, so when it falls behind on its bank, bins pile up in the skid buffer.
+costs the averager a read and a write, one bank access per bin, so a whole burst at the
+peak rate needs its bank in every other cycle. The averager keeps up to five records in
+flight, and when it falls behind on a bank, bins pile up in the skid buffer.
 
-A burst broken after an even bin leaves a record of one bin, which still needs a read
-and a write. When bursts keep breaking at the peak rate, every bin is such a record, and
-three rules keep them within the bank and within the records' turnover.
+A burst broken after an even bin leaves a record of one bin. If such a record cost a read
+and a write, one-bin bursts at the peak rate would need their bank in every cycle, and
+every access that APB or the weight pipeline won there would leave the averager an
+access behind for as long as they lasted. The averager therefore holds every pattern to
+at most one access per bin on the bank of each bin, through five rules.
 
-* A record whose word an earlier record still holds takes that record's word and does
-  not read the bank. The earlier record holds the word while it is folded and waits for
-  its write, and after its write as long as it is not refilled and APB does not write
-  that word, because it is then a copy of the bank word.
-* A read that skips the bank goes in the same cycle as a write, so such a record costs
-  one bank access.
-* The weight pipeline gives way to an averager that has fallen behind (section
-  Arbitration).
+* A one-bin record folds only the even half of its word and writes only that half,
+  through the bank's bit mask, so it needs only that half's running average.
+* The even halves written are kept in a ring of twelve copies. A one-bin record whose
+  word has a copy takes the half from it and skips the bank read. A later write of a
+  word that has a copy, of one bin or two, renews the copy in place, and only a one-bin
+  write of a word without one takes the next entry, so the ring holds twelve different
+  words. A copy ends when APB writes its word or the ring comes round to it.
+* A record whose word an earlier record in flight holds takes that record's word and
+  skips the bank read (below). A record of two bins whose source has only a valid even
+  half reads the bank for the odd half and merges the two. No record in flight can hold
+  a newer odd half, because a source with only an even half was itself read from a copy
+  when no older record held the word.
+* A read and a write for different banks go out in the same cycle.
+* A record with no possible source can be read in the cycle right after a one-bin
+  record. Every other read is at least two cycles after the one before, so that the
+  squarers see a two-bin record's bins in turn and a source found a cycle ahead is
+  still exact.
+
+With these rules a one-bin record costs one access, its write, unless its word has no
+copy, and a word loses its copy only when APB writes it or twelve other words have taken
+entries since. A bank holds eight bin 0 words, one per terminal, so bursts that keep
+breaking in their first word cost one access per bin on their bank in any order of
+terminals, and APB and the weight pipeline take the other half of the bank's cycles
+within the two-access bound. A one-bin record pays a bank read only in a pattern that
+turns through more than twelve words of one-bin records. A bank holds only eight of the
+bin 0 words, so a rotation of one-bin bursts that misses the ring puts at most 8 of
+every 13 records on one bank, about 62% of its cycles. The other tails need bursts of
+three or more bins, whose two-bin records take four cycles each. This is an argument,
+not a proof, and the cycle model below is the check: over the patterns of the table,
+including rotations through more than twelve words and mixes of one-, three- and
+five-bin bursts, at every APB phase and with the weight pipeline, no bin is lost. While
+APB and the weight pipeline both use a bank at their peak, the averager falls behind by
+the APB accesses, about one in 16 cycles, and catches up once the weight pipeline's 32
+reads are done.
 
 A one-bin record is closed by the bin that breaks its burst, and in that same cycle that
-bin fills the next record, so the three records before it can still hold its word.
-Bursts of one terminal that keep breaking in their first word, or bursts that turn
-among up to three words, then cost one access per bin, and the averager needs the bank
-in every other cycle. A record's word comes back from the difference stage five cycles
-after its read, and if no bank read is due in that cycle the record is written from
-there at once, a cycle before it would be writable. A one-bin record is therefore free
-eight cycles after its bin was taken. Four records would carry exactly one bin every two
-cycles, and the fifth takes up the accesses that APB and the weight pipeline win.
-
-Reads, skipped or not, are at least two cycles apart, so one-bin records at the peak rate
-use every read slot, and a bank read that APB delays by a cycle is never made up while
-the pattern lasts. Where these records need bank reads, every bin a word that none of
-the three records before it holds, or every other bin as when terminal 5 alternates with
-other terminals, each access that APB wins on that bank leaves the averager behind. This
-is the one kind of input that can still lose bins: one-bin bursts at the peak rate, kept
-up for hundreds of cycles, whose records need bank reads, while APB accesses the bank
-that those reads need. Where every bin needs a read, the averager also needs the bank in
-every cycle. More records, reads closer than two cycles after a one-bin record, or a
-second access port would narrow it, and none is built.
+bin fills the next record. A record's word comes back from the difference stage five
+cycles after its read, and if no bank read of the same bank is due in that cycle the
+record is written from there at once, a cycle before it would be writable.
 
 Bursts of one terminal that keep breaking in their first word fold the same bank word
 every two to four cycles, sooner than a write-back can reach the bank ahead of the next

@@ -1103,3 +1103,133 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - 65,440; 1,743,570 at placement
      - `Shared tie cells <ts_shared_ties.rst>`_
+   * - SY16a
+     - eight whole-word copies and dual issue, working tree, ``make synth`` at 4 threads
+     - synthesis, missed margin: bank grant into ``copy_valid``
+     - +1.229
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - SY16b
+     - sixteen even-half copies, spare entry loaded at issue, working tree
+     - synthesis, missed margin
+     - +1.184
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - SY16c
+     - search results registered with their losses, working tree
+     - synthesis, missed margin: issue fan-out to the copies' loads
+     - +1.140
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - SY16d
+     - copies renewed in place from registers, merged reads, working tree
+     - synthesis
+     - +1.439
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - SY16e
+     - copies dropped on APB's request, working tree
+     - synthesis
+     - +1.666
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 69,815
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - W9a
+     - ``make gds`` of ``5e4447d`` (look-ahead read), 8 threads
+     - synthesis, missed margin: the bank grant's choice of search result into ``source_held``
+     - +0.586
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 70,347
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - W9b
+     - ``make gds`` of ``bae67d2`` (both search results registered)
+     - floorplan, stopped by hand: 58.6% against the check's 57.5%
+     - +1.756
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 70,917
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - SY16f
+     - copy entries on clock gates, fold from one base, working tree, ``make floorplan`` at 4 threads
+     - floorplan 58.0%
+     - +1.498
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 69,074
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - SY16g
+     - and capture-stage H from its record, difference stage gated
+     - floorplan 57.9%
+     - +1.559
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 69,040
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - SY16h
+     - and twelve copies (commit ``d91ca3a``)
+     - floorplan 57.2%, 1,119,194 um2 of cells
+     - +1.528
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 68,190
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - W9c
+     - ``make gds`` of ``d91ca3a``
+     - synthesis, stopped by hand: the RTL text failed the four-state check's Icarus elaboration
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - MU16c
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on ``bae67d2``
+     - bench 16 of 16; mutants 27 of 30 and 17 of 20 (1 equivalent); survivors 19, 22, 24, 100, 108, 109
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - MU16d
+     - the same on ``4f5f310`` (17-round APB-write check)
+     - bench 16 of 16, coverage 99.4% / 98.1%; mutants 29 of 30 and 17 of 20 (1 equivalent); survivors 22, 100, 108, 109
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
