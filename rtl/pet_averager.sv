@@ -431,9 +431,10 @@ module pet_averager (
     end
   end
 
+  // A new entry is the one after the entry being entered in this cycle, since the pointer moves only then
   always_comb begin
     write_has_copy = 1'b0;
-    write_copy = copy_pointer;
+    write_copy = (insert_valid && insert_new) ? next_copy(copy_pointer) : copy_pointer;
     for (int index = COPIES - 1; index >= 0; index--) begin
       if (copy_write_matches[index]) begin
         write_has_copy = 1'b1;
