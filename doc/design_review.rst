@@ -248,3 +248,13 @@ and flow runs by their stage or their name in the run records.
        word k is read well before a new burst can write it (interface specification,
        section Requests that meet).
      - Not tested: no bench run opens a burst of a terminal while its update reads.
+   * - D9
+     - S
+     - In the cycle model of the final RTL, bin 0s of bank 1's eight terminals and eight
+       others in turn (sixteen words) miss the ring of twelve copies, and with the weight
+       pipeline's 32 words in 360 cycles lose a bin. With APB writes of a rotation's word
+       at their peak rate and the weight pipeline together, bank 1 rotations lose up to
+       11 bins, since each APB write ends the word's copy.
+     - None built. Sixteen copies held the sixteen-word rotation, but the fixed outline's
+       utilization limit took four of them (run SY16h).
+     - The cycle model (specification, section Worst backlog)

@@ -43,8 +43,16 @@ fails (entry 1 in round 15, entry 11 in round 9). MU16d's survivors 22, 108 and 
 FN2's 22 and 110 and MU15's 110, answered by the same proofs. Its survivor 100 inverts
 bit 3 of the copies' ring pointer. The pointer then visits all entries in another order,
 and which entry holds a word is never seen outside the ring, so the mutant is equivalent
-by this argument, but no proof has been run for it. The RTL has changed since MU16d
-(twelve copies, ``d91ca3a`` and ``b851ad7``), which moves the draw.
+by this argument, but no proof has been run for it.
+
+The landing test CI16 (``make test`` in a clean clone of ``08d3976``, twelve copies) ran
+the same check on the final RTL: 29 of 30 and 17 of 20 with 1 equivalent, lines and
+branches 99.4% / 98.1%, survivors 23, 100, 108 and 109. Survivor 23 is the lost reset of
+``product_odd`` (the ``averager_reset`` proof), 108 and 109 the ``weight_start`` and
+``ifft_result_reset`` cases. Survivor 100 again inverts bit 3 of the ring pointer. With
+twelve entries that pointer no longer visits every entry, so the mutant keeps fewer copies
+and costs bank reads, but it folds the same words, and no bench run checks the ring's
+capacity closely enough to see it. It has no test yet.
 
 Answers
 =======

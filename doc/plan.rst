@@ -149,7 +149,8 @@ STATE word {t, 1}      zero                   update count [31:16], zero [15:6],
 Wrappers
 --------
 
-A wrapper registers ``req``, ``we``, ``addr`` and ``wdata`` of cycle t at the end of t.
+A wrapper registers ``req``, ``we``, ``addr``, ``wdata`` and, in the 256x64 wrapper, the
+two-bit half mask ``mask`` of cycle t at the end of t.
 The macro sees them during t+1 and acts at the end of t+1, and the read data is captured
 in a flip-flop at the macro's pins at the end of t+2. Read data requested in cycle t is
 therefore valid during cycle t+3. The read-data flip-flop has no logic in front of it,
@@ -157,8 +158,10 @@ no enable and no reset, because the macro's access time leaves no room for anyth
 else (section Timing plan). Only ``req_q`` is reset.
 
 The wrapper drives A_MEN from ``req_q`` and holds it low while ``scan_en`` is high,
-drives A_WEN and A_REN from ``req_q`` and ``we_q``, and ties A_BM high, A_DLY high and
-all A_BIST inputs low. The macro instance inside each wrapper is ``u_macro``.
+drives A_WEN and A_REN from ``req_q`` and ``we_q``, drives each half of A_BM from its bit
+of the registered mask (in the 64x64 wrapper A_BM is tied high), and ties A_DLY high and
+all A_BIST inputs low. Only the averager writes a half word; the PRIOR wrapper's mask is
+tied to both halves. The macro instance inside each wrapper is ``u_macro``.
 
 Flags instead of clearing
 -------------------------
@@ -389,8 +392,11 @@ that rule, the block promises its latency and rate for bins that keep this contr
 Under the contract, with the coefficient sink always ready, every update completes
 within 720 cycles of its last bin and none is dropped. Outside it, bursts are still
 folded and their updates are served in order, but they may wait longer or be dropped
-and counted. Nothing stalls the input, and the averager takes every bin in any pattern
-of bins and bursts at up to the peak rate (section Worst backlog).
+and counted. Nothing stalls the input. The averager is built to take every bin in any
+pattern of bins and bursts at up to the peak rate. The cycle model of section Worst
+backlog still finds patterns that lose bins when APB writes and the weight pipeline use
+a bank together with one-bin bursts, and one with the weight pipeline alone. These
+losses are open defects of the design, not part of this contract.
 
 The 400 cycles are the sustained rate of the requirement. The 136 cycles are the 126
 that 64 bins take at the peak rate plus 10 cycles for gaps. Without a bound on the
@@ -518,9 +524,10 @@ gives. The bound is counted in accesses, not cycles, and checked at both ends, a
 *Fairness and Starvation* recommends. The averager (for its read and its write) and the
 register file each assert that they wait at most two cycles for a grant, and assertions
 in the bank port count the grants to others while each requesting requester waits and
-check that a waiting request is held. The bound holds in every pattern of bins, because
-the averager needs no more than about half of its bank's cycles in any pattern (section
-Worst backlog), and it is what limits the weight pipeline's delay to 64 cycles. The
+check that a waiting request is held. The bound holds in every pattern of bins, since no
+requester is ever held out of the arbitration, and it is what limits the weight
+pipeline's delay to 64 cycles. The cycle model of section Worst backlog found waits of at
+most two cycles for the averager and the weight pipeline and one for APB. The
 testbench's arbitration run allows an update that found IFFT_X free 32 cycles more than
 the as-built latency for the weight pipeline's waits at a shared bank, and its storms
 run checks the 64-cycle limit against the same update alone.
@@ -529,55 +536,75 @@ Worst backlog
 -------------
 
 The skid buffer holds the bins that the averager has not yet taken. A record of two bins
-costs the averager a read and a write, one bank access per bin, so a whole burst at the
-peak rate needs its bank in every other cycle. The averager keeps up to five records in
-flight, and when it falls behind on a bank, bins pile up in the skid buffer.
+costs the averager a read and a write, one bank access per bin, and it keeps up to five
+records in flight, so when it falls behind on its bank, bins pile up in the skid buffer.
 
-A burst broken after an even bin leaves a record of one bin. If such a record cost a read
-and a write, one-bin bursts at the peak rate would need their bank in every cycle, and
-every access that APB or the weight pipeline won there would leave the averager an
-access behind for as long as they lasted. The averager therefore holds every pattern to
-at most one access per bin on the bank of each bin, through five rules.
+A burst broken after an even bin leaves a record of one bin, which still needs a read
+and a write. When bursts keep breaking at the peak rate, every bin is such a record, and
+these rules keep them within the banks and within the records' turnover.
 
-* A one-bin record folds only the even half of its word and writes only that half,
-  through the bank's bit mask, so it needs only that half's running average.
-* The even halves written are kept in a ring of twelve copies. A one-bin record whose
-  word has a copy takes the half from it and skips the bank read. A later write of a
-  word that has a copy, of one bin or two, renews the copy in place, and only a one-bin
-  write of a word without one takes the next entry, so the ring holds twelve different
-  words. A copy ends when APB writes its word or the ring comes round to it.
-* A record whose word an earlier record in flight holds takes that record's word and
-  skips the bank read (below). A record of two bins whose source has only a valid even
-  half reads the bank for the odd half and merges the two. No record in flight can hold
-  a newer odd half, because a source with only an even half was itself read from a copy
-  when no older record held the word.
-* A read and a write for different banks go out in the same cycle.
-* A record with no possible source can be read in the cycle right after a one-bin
-  record. Every other read is at least two cycles after the one before, so that the
-  squarers see a two-bin record's bins in turn and a source found a cycle ahead is
-  still exact.
+* A record whose word an earlier record in flight holds (folded, or waiting for its
+  write) takes that record's word and skips its bank read.
+* A record of one bin writes only the even half of its word, through the bank's bit mask
+  (``bank_mask``), and that half is kept in a ring of twelve copies. Only a one-bin
+  write of a word without a copy takes the ring's next entry. A later write of a word
+  that has a copy, of one bin or two, renews the copy in place, so the ring holds twelve
+  different words. A copy is entered a cycle after its write is granted, and a fill or a
+  write in that cycle already sees the new entry. A new word granted while another new
+  word is being entered takes the entry after that one, because ``copy_pointer`` moves
+  only at the entry. A copy is dropped while APB requests a write of its word, and when a
+  new word takes its entry.
+* A one-bin record whose word no earlier record in flight holds takes the even half from
+  its copy and skips its bank read. A record that took its word from a copy, or from a
+  record that did, is partial and holds only the even half. A one-bin record may take a
+  partial word. A two-bin record whose source is partial reads the bank and merges the
+  bank's odd half with the source's even half at the capture.
+* A read and a write of different banks go out in the same cycle. When both are for one
+  bank the write goes first, and a request that is not granted is held until it is.
+* Reads, skipped or not, are at least two cycles apart, except after the read of a
+  one-bin record. The next record may then be read in the following cycle if its word is
+  not the word of the record just read and the two reads do not both take a forwarded
+  word. The second condition is waived for a record with no possible source (no
+  ``same_word`` bit and no ``copy_link`` bit).
+* A record's word comes back from the difference stage five cycles after its read, and
+  the record next in line is written from there at once, a cycle before it would be
+  writable, unless a bank read of the same bank goes first.
 
-With these rules a one-bin record costs one access, its write, unless its word has no
-copy, and a word loses its copy only when APB writes it or twelve other words have taken
-entries since. A bank holds eight bin 0 words, one per terminal, so bursts that keep
-breaking in their first word cost one access per bin on their bank in any order of
-terminals, and APB and the weight pipeline take the other half of the bank's cycles
-within the two-access bound. A one-bin record pays a bank read only in a pattern that
-turns through more than twelve words of one-bin records. A bank holds only eight of the
-bin 0 words, so a rotation of one-bin bursts that misses the ring puts at most 8 of
-every 13 records on one bank, about 62% of its cycles. The other tails need bursts of
-three or more bins, whose two-bin records take four cycles each. This is an argument,
-not a proof, and the cycle model below is the check: over the patterns of the table,
-including rotations through more than twelve words and mixes of one-, three- and
-five-bin bursts, at every APB phase and with the weight pipeline, no bin is lost. While
-APB and the weight pipeline both use a bank at their peak, the averager falls behind by
-the APB accesses, about one in 16 cycles, and catches up once the weight pipeline's 32
-reads are done.
+The source is searched a cycle ahead of the read, so that the search stays off the path
+into the bank ports, for the record at the read pointer and for the one after it. Both
+results are registered every cycle, and ``read_granted_last`` picks the one for the record
+now at the pointer, so no grant reaches the search. A record source whose write is
+granted in the search cycle is kept. It cannot be refilled before the end of the read
+cycle, so at the read its word is taken from the record like that of any source that is
+no longer being read.
 
-A one-bin record is closed by the bin that breaks its burst, and in that same cycle that
-bin fills the next record. A record's word comes back from the difference stage five
-cycles after its read, and if no bank read of the same bank is due in that cycle the
-record is written from there at once, a cycle before it would be writable.
+One-bin records at the peak rate use every read slot, so a read that the bank delays by a
+cycle has to be made up by a back-to-back read. In a rotation where every record takes a
+forwarded word or follows a record of its own word, no read qualifies, and each delayed
+read leaves the pattern a cycle further behind for as long as it lasts. Every two such
+cycles leave one more bin in the skid buffer. This is how bins are lost.
+
+* APB alone. No pattern loses a bin, and the fill stays at 2 or below. In a rotation
+  such as bin 0s of 1, 5, 13 and 13, a record whose source is written in the search cycle
+  still takes that source's word, so it makes no bank read for an APB grant to delay.
+* The weight pipeline alone. One-bin records at the peak rate write their bank every
+  other cycle, and a weight update reading the same bank takes the other cycles for 64
+  cycles, so every bank read in that window puts the write-back behind. With its 32
+  words in 360 cycles one row loses a bin: bin 0s of bank 1's eight and eight others in
+  turn. That rotation has sixteen words, more than the twelve copies, so each copy is
+  taken by a new word four records before its own word comes round again. Every record
+  then reads its bank (299 new entries and no renewal in the run that loses the bin), and
+  bank 1 falls behind in the update's window. Reading throughout, the weight pipeline
+  loses bins in this row (21), in the two-bin records of three-bin bursts through bank
+  1's eight (4), and in the rotation of one- and two-bin bursts found by the search below
+  (31).
+* Both. APB writes of one word of a rotation end that word's copy each time, its record
+  then reads bank 1, and APB takes bank 1 slots as well. With the 32 words in 360 cycles
+  the losses fall in an update's window. Bin 0s of bank 1's eight lose 11 bins with APB
+  writes every 16 cycles (76 new entries in place of 8 without APB), and bin 0s of 1, 5,
+  13 and 13 lose 9 with APB writes every 14 cycles. With the weight pipeline reading
+  throughout, rows lose up to 77 bins (the rotation of 1, 5, 9, 13, 17, 17, 21, 25, 29,
+  17 and 5 with APB writes every 22 cycles).
 
 Bursts of one terminal that keep breaking in their first word fold the same bank word
 every two to four cycles, sooner than a write-back can reach the bank ahead of the next
@@ -585,56 +612,109 @@ read. A record whose word an earlier record has not yet written back therefore t
 the earlier record's folded word in place of the bank's, from the difference stage or
 from the earlier record, so the folds stay in the order of the bins. A source that is
 folded, written back or in the difference stage when the read is taken may be refilled
-before the capture, so its word is kept at the read. A source still in the read pipeline
-is taken from the difference stage or from its record a cycle before the capture.
+before the capture, so its word is kept at the read, as is a copy's. A source still in
+the read pipeline is taken from the difference stage or from its record a cycle before
+the capture.
 
 The breaking bin is taken in the cycle in which it breaks the burst. It closes the broken
 burst's record and, as a bin 0, opens the next burst in a free record in that same cycle.
 
-A cycle model of the skid buffer, the averager's burst rules, records, issue, skipped
-reads and forwarding, and the four bank ports (``model/skid_depth.py``) counts the fill
-cycle by cycle, as SKID_MAX does, with the output register. It was run with the averager
-alone on its banks, and with APB on bank 1 at every phase of one access in 14 to 30
-cycles and the weight pipeline reading bank 1, either throughout or 32 words in every
-360 cycles, from a start 0 to 9 cycles into the pattern. Terminal 5 folds into bank 1,
-and every broken pattern ends with a good burst. A figure with "lost" gives the most
-bins lost over all offsets.
+Because a one-bin record writes only its even half, an APB write that lands between such
+a record's read and write keeps its odd half in the bank. A two-bin record of the same
+word that takes the record's word meanwhile writes back the odd half that was passed on,
+and the APB write is then lost whole, as the interface specification (section Requests
+that meet) describes for a record in flight. Bin 0s of terminal 5 followed by its good
+burst show this in every run with APB writes of its word.
 
-===============================================  =======  =================  ================
-Worst fill (bins)                                Alone    Weight throughout  Weight 32 in 360
-===============================================  =======  =================  ================
-one burst                                        1        1                  1
-two bursts back to back                          1        3                  1
-six bin 0s of terminal 5, two cycles apart       1        1                  1
-eight bin 0s of terminal 5, four cycles apart    1        1                  1
-sixteen bursts of terminal 5 cut after bin 1     1        1                  1
-64 one-bin bursts through all terminals          1        4                  4
-64 one-bin bursts, terminal 5 every other one    1        5                  5
-twelve bin 0s of terminal 5, three cycles apart  1        1                  1
-400 bin 0s of terminal 5, two cycles apart       1        3                  3
-64 one-bin bursts behind terminal 9's burst      1        7                  4
-300 bin 0s of terminals 5, 9 and 13 in turn      1        5                  5
-300 bin 0s of terminals 1, 5, 9 and 13 in turn   1        lost 14            lost 14
-300 one-bin bursts, terminal 5 every other one   1        lost 3             lost 3
-300 bin 0s of all 32 terminals in turn           1        lost 5             lost 5
-===============================================  =======  =================  ================
+A cycle model of the skid buffer, the averager's burst rules, records, source search,
+copies, issue, forwarding and noise job, and the four bank ports
+(``model/skid_depth.py``) counts the fill cycle by cycle, as SKID_MAX does, with the
+output register. It also checks the folds, each half of the word apart. A half must be
+the half as the latest earlier record of the word still in flight holds it, or else the
+bank's half at the read. A record written in the cycle before the read still counts as in
+flight, and its halves may then also be the bank's. A record holds the odd half that it
+read or was passed, and none when its even half came from a copy. The model was run with the averager alone on its
+banks, with APB on bank 1 at every phase of one access in 14 to 30 cycles (reads, or
+writes of the word of the pattern's first bank 1 bin), with the weight pipeline reading
+bank 1 either throughout (from cycle 0 or 1) or 32 words in every 360 cycles (from a
+start every 45 cycles), and with both. Terminal 5 folds into bank 1, and every pattern
+ends with a good burst. The last three rows and the row of 1, 5, 9, 13, 17, 17, 21, 25,
+29, 17 and 5 are the worst patterns found by a random search over rotations of bursts of
+one to six bins, most of them on bank 1 (+ marks a burst of bins 0 and 1). A figure with
+"lost" gives the most bins lost over all phases.
+
+============================================================  =====  ===  ==========  =========  ===========  ===========
+Worst fill (bins)                                             Alone  APB  Weight      Weight     APB, weight  APB, weight
+                                                                          throughout  32 in 360  throughout   32 in 360
+============================================================  =====  ===  ==========  =========  ===========  ===========
+one burst                                                     1      1    1           1          1            1
+two bursts back to back                                       1      1    1           1          5            1
+six bin 0s of terminal 5, two cycles apart                    1      1    1           1          1            1
+eight bin 0s of terminal 5, four cycles apart                 1      1    1           1          1            1
+sixteen bursts of terminal 5 cut after bin 1                  1      1    1           1          1            1
+64 one-bin bursts through all terminals                       1      1    1           1          1            2
+64 one-bin bursts, terminal 5 every other one                 1      1    1           1          2            2
+twelve bin 0s of terminal 5, three cycles apart               1      1    1           1          1            1
+400 bin 0s of terminal 5, two cycles apart                    1      1    1           1          lost 21      7
+64 one-bin bursts behind terminal 9's burst                   1      1    2           2          7            4
+300 bin 0s of terminals 5, 9 and 13 in turn                   1      1    1           1          lost 14      6
+300 bin 0s of terminals 1, 5, 9 and 13 in turn                1      2    2           2          lost 41      lost 9
+300 one-bin bursts, terminal 5 every other one                1      1    1           1          2            2
+300 bin 0s of all 32 terminals in turn                        1      1    1           1          1            2
+300 bin 0s of bank 1's eight terminals in turn                1      2    6           6          lost 73      lost 11
+300 bin 0s of bank 1's eight and 1 other in turn              1      2    6           6          lost 55      lost 7
+300 bin 0s of bank 1's eight and 2 others in turn             1      2    6           6          lost 46      lost 2
+300 bin 0s of bank 1's eight and 4 others in turn             1      2    6           6          9            9
+300 bin 0s of bank 1's eight and 8 others in turn             1      2    lost 21     lost 1     lost 36      lost 7
+300 bin 0s of bank 1's eight, others between                  1      1    1           2          3            3
+300 bin 0s of 1, 5, 9, 13, 17, 17, 21, 25, 29, 17, 5 in turn  1      2    8           8          lost 77      lost 10
+300 bin 0s of terminal 5 and four of bank 2 in turn           1      1    1           1          1            2
+100 three-bin bursts through bank 1's eight                   1      1    lost 4      5          lost 22      9
+60 five-bin bursts through bank 1's eight                     1      1    6           3          lost 19      8
+300 bin 0s of 1, 5, 13, 13 in turn                            1      2    1           1          lost 36      lost 9
+300 bin 0s of 1, 1, 9, 5 in turn                              1      2    2           2          lost 17      8
+300 bins of 17, 9, 21+, 29, 9+, 25, 1, 5, 25, 25 in turn      1      2    lost 31     5          lost 59      lost 1
+============================================================  =====  ===  ==========  =========  ===========  ===========
 
 The FIFO is 8 deep and the output register holds one more bin, so the buffer holds up
-to DEPTH + 1 = 9 bins, and SKID_MAX reports a fill from 0 to 9. The depth was set by
-these model runs of broken patterns, not derived from the two-access bound alone. Every
-pattern without a loss keeps at least two bins of the buffer free.
+to DEPTH + 1 = 9 bins, and SKID_MAX reports a fill from 0 to 9. Alone on its banks the
+averager keeps every pattern at a fill of 1. With APB alone the fill reaches 2 and no row
+loses a bin. The weight pipeline's 32 words in 360 cycles raise the fill to 8 in the rows
+that keep their bins, and bin 0s of bank 1's eight and eight others lose 1 bin. Reading
+throughout, it loses bins in three rows, and with APB and the weight pipeline together
+most rows of bank 1 storms lose bins (up to 77). The fold check passed on every run. The
+model's run of 222,453 settings took 400 s on six processes, and it exits with an error
+while any row loses bins or breaks a rule.
+
+The model was checked against the RTL on traces from a copy of the testbench, cycle by
+cycle, in the skid buffer's fill, the averager's issue, grants and skipped reads, its
+copy pointer, valid copies and entries, registered sources, look-ahead flag, forwarded
+and merged reads, partial and sourceless flags and record pointers, and in the weight
+pipeline's and APB's grants, with the bins, the weight starts and APB's requests taken
+from the trace. The malformed run (53,013 cycles in four resets) and 38 runs of the
+patterns above with MEM_CMD reads or writes of a bank 1 word back to back, some with a
+weight update (52,560 cycles), matched in every cycle. None of them overflowed. The
+highest fill was 8 in the RTL and in the model alike (three-bin bursts through bank 1's
+eight). The same traces replayed on the model of the previous RTL, with sixteen copies
+and a dropped source, mismatched in 30,229 cycles of the malformed run.
 
 The testbench's arbitration run puts all three requesters on one bank, prints
 ``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth. It reads 1.
 Its malformed run ends with the broken patterns of the table, each with a good burst
-whose taps and averages are compared with the reference model, and then the three
-patterns of case ``bank_storms``: 400 bin 0s of terminal 5, 64 one-bin bursts behind
-terminal 9's burst, and 300 bin 0s of terminals 5, 9 and 13 in turn. MEM_CMD reads AVG1
-word 40 back to back during the first and the third, and the weight pipeline reads bank
-1 during the second. SKID_MAX reads 1 after each broken pattern and 1, 2 and 1 after the
-storms. Those runs meet APB in one phase each, so the model's sweep over all phases is
-the check of the worst fill. The run then writes AVG1 word 32 over APB between two one-bin
-bursts of terminal 5 and reads it back, so that a copy that outlived the write would show.
+whose taps and averages are compared with the reference model, then the three patterns
+of case ``bank_storms`` (400 bin 0s of terminal 5 and 300 bin 0s of terminals 5, 9 and 13
+in turn with MEM_CMD reads of AVG1 word 40 back to back, and 64 one-bin bursts behind
+terminal 9's burst while the weight pipeline reads bank 1), and an APB write of AVG1 word
+32 between one-bin bursts of terminal 5, first without averages and then in 17 rounds with
+averages, so that the copy meets the write in every entry of the ring. The run ends with
+the storms parts: part A checks that an update of terminal 17, 21, 25 or 29 behind 300
+bin 0s of terminals 1, 5, 9 and 13 comes out within 64 cycles of the same update alone,
+and parts B1 to B3 run 300 bin 0s of terminals 1, 5, 9 and 13, of terminal 5 every other
+with 8 to 15 between, and of all 32 terminals in turn, with MEM_CMD reads back to back
+started at every clk offset from 0 to 31 cycles, with flags clear and set, B1 and B2 also
+behind a weight update on bank 1. SKID_MAX reads at most 2 in every storm. The testbench's
+limit for these runs is 4. Only the model meets APB writes at their peak rate and the
+weight pipeline together, which is where the table's losses are.
 
 
 Clocks
