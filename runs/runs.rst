@@ -1233,3 +1233,43 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - `Copy ring <a3_copy_ring.rst>`_
+   * - W9d
+     - ``make gds`` of ``6d88574`` (RTL and flow of ``b851ad7``)
+     - synthesis, restarted: orphaned synthesis processes of W9b and W9c had run into the same build
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Run W9 <w9_whole_run.rst>`_
+   * - W9e
+     - ``make gds`` of ``6d88574`` (restarted W9d)
+     - synthesis, stopped by hand for the copy ring's pointer fix
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Run W9 <w9_whole_run.rst>`_
+   * - CI16
+     - ``make test`` of a clean clone of ``08d3976``, empty HOME, beside W9 at 8 threads
+     - 11 of 11 in 1,747 s (function 374 s with 29 of 30 and 17 of 20 mutants, placement 1,170 s, scan 532 s)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - W9
+     - ``make gds`` of ``08d3976`` (twelve copies, dual issue, plain round-robin; shared ties), 8 threads, persistent clone; started 02:26 UTC
+     - scan stitching (clock tree running at the session's end); synthesis +1.759, placement +0.267, scan +0.248 (shift +1.726); die 2160.48 x 1440.18 um, 57.1%
+     - +0.248
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 67,740
+     - `Run W9 <w9_whole_run.rst>`_

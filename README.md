@@ -99,22 +99,20 @@ flow for the next block, and `flow/lists/` holds the generated platform lists (`
 
 ## Status of main
 
-`main` is ahead of its last routed layout. Its RTL (commit `55c89a0`) carries the averager's second repair for
-bursts that keep breaking at the peak rate while other requesters use its bank (below), and its flow takes the
-fixed outline, builds port registers their own clock leaves, removes clock cells left without loads and holds
-SRAM outputs under their capacitance limit. None of these is signed off yet.
+`main` is ahead of its last routed layout. Its RTL (commit `08d3976`) carries the averager's third repair for
+bursts that keep breaking at the peak rate while APB or the weight pipeline uses its bank (below), and its flow
+shares tie cells, takes the fixed outline, builds port registers their own clock leaves, removes clock cells
+left without loads and holds SRAM outputs under their capacitance limit. None of these is signed off yet.
 
-Run W8 is `make gds` of `55c89a0` at 8 threads, the first layout of this RTL and flow (`runs/w8_whole_run.rst`).
-At the end of the session it had reached the global route. Synthesis gave +1.576 ns against its 1.428 ns margin
-with 65,440 cells; the floorplan took the fixed outline, 2160.48 x 1440.18 um (3,111,480 um2), at 57.3%
-utilization; placement +0.158 ns and scan stitching +0.302 ns against 0.714 ns. The clock tree stage missed its
-0.428 ns margin at **-0.395 ns** (TNS -9.124 ns), on the averager's record issue through the bank port's grant
-into `u_apb_regs/access_rdata`, W7's worst tree-stage path made longer by the five-way record select. **The global
-route failed** with 100 overflows (GRT-0116), most in the south band under the IFFT's nets, which the fixed outline
-and the averager's larger band A leave 77.2 um high against W7's 80.9 um. Its clock-tap step left 3 of 147 port
-registers more than 0.25 ns from the mean on the tree's estimates and removed no cells. Route, ECO and sign-off
-have not run; W8's placement picture is `runs/w8_place_layout.png`. The next layout needs the averager's issue
-path shortened and room in the south band.
+Run W9 is `make gds` of `08d3976` at 8 threads, the first layout of this RTL (`runs/w9_whole_run.rst`).
+At the end of the session it had reached the clock tree stage. Synthesis gave +1.759 ns against its 1.428 ns margin
+with 67,740 cells; the floorplan took the fixed outline, 2160.48 x 1440.18 um, at 57.1% utilization with shared
+tie cells (1,238 ties for 9,766 tied pins); placement +0.267 ns and scan stitching +0.248 ns (shift +1.726 ns)
+against 0.714 ns, each above W7's +0.248 and +0.212 ns. The clock tree, global route, route, ECO and sign-off
+had not run. The south band is again 77.2 um high, the height at which W8's global route overflowed; W9's
+placement picture is `runs/w9_place_layout.png`. Run W8 (`55c89a0`, `runs/w8_whole_run.rst`) missed the clock
+tree margin at -0.395 ns on the averager's issue through the bank grant into `u_apb_regs/access_rdata`, a path
+that the register file no longer has, and its global route failed with 100 overflows in the south band.
 
 The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
 (`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
@@ -141,15 +139,16 @@ database).
 
 | Target (specification) | Limit | Measured | Reference | Run |
 |---|---|---|---|---|
-| Update interval, sustained workload | at most 400 cycles | 400 | sign-off's bench on the RTL | MU15 |
-| Update latency, last bin to last tap | at most 720 cycles | 545 | sign-off's bench on the RTL | MU15 |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off's bench | MU15 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 and 1 equivalent (survivors answered by proofs, `doc/mutants.rst`) | sign-off | MU15 |
-| Coverage, lines and branches | 90% | 99.5% / 98.3% | sign-off | MU15 |
-| Synthesis setup margin | 1.428 ns | +1.576 ns | synthesized netlist, slow | W8 |
-| Cells at synthesis, buffers and ties aside | bar 48,000 | **65,440** | synthesis | W8 |
+| Update interval, sustained workload | at most 400 cycles | 400 | sign-off's bench on the RTL | CI16 |
+| Update latency, last bin to last tap | at most 720 cycles | 545 | sign-off's bench on the RTL | CI16 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off's bench | CI16 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 and 1 equivalent (survivors 23, 108, 109 answered by proofs, 100 open, `doc/mutants.rst`) | sign-off | CI16 |
+| Coverage, lines and branches | 90% | 99.4% / 98.1% | sign-off | CI16 |
+| Synthesis setup margin | 1.428 ns | +1.759 ns | synthesized netlist, slow | W9 |
+| Cells at synthesis, buffers and ties aside | bar 48,000 | **67,740** | synthesis | W9 |
 
-MU15 is `signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants` on `55c89a0`.
+CI16 is the landing test (`make test`) of a clean clone of `08d3976` with an empty HOME; its function step is
+`signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants`.
 Gate simulation, equivalence, crossings and everything after synthesis wait for the new layout.
 
 ### Targets of the last routed layout, W7
@@ -247,19 +246,22 @@ Every row of `signoff/pending`, each with its figure and cause:
 
 Open outside `signoff/pending`:
 
-- A new layout of `main` to sign-off (run W8, above).
-- The averager still loses bins on one kind of input, which the specification states as the one exception of
-  its input contract (section Worst backlog): one-bin bursts at the peak rate, kept up for hundreds of cycles,
-  whose records need bank reads, while APB accesses the bank that those reads need. The cycle model loses up to
-  14 bins of 300 with terminals 1, 5, 9 and 13 in turn (design review D2, D4). More records, reads closer than
-  two cycles after a one-bin record, or a second bank port would narrow it; none is built.
-- Outside the input contract the weight pipeline gives way to an averager that has fallen behind and can then
-  wait behind hundreds of accesses, a departure from the requirements' two-access bound (design review D3).
-- No run tests an update of a terminal read while a new burst of it folds behind a backlog (design review D5),
-  or an APB write that meets a word still being folded (D6); the malformed run checks that an APB write ends a
-  written-back copy.
-- A held averager read dropped for a cycle (mutant 109 of the draw of `592a01d`, not in MU15's draw) has no test
-  that reaches it (`doc/mutants.rst`). MU15's survivors 20, 109 and 110 are each answered by a proof.
+- A new layout of `main` to sign-off (run W9, above).
+- **The averager still loses bins in some patterns.** The cycle model of the final RTL (specification, section
+  Worst backlog, 222,453 settings) loses none alone or with APB alone (worst fill 2), but with the weight
+  pipeline's 32 words in 360 cycles one row loses a bin (bin 0s of bank 1's eight terminals and eight others in
+  turn: sixteen words against twelve copies), and with APB writes of a rotation's word at their peak rate and
+  the weight pipeline together, bank 1 rotations lose up to 11 bins (up to 77 with the weight pipeline reading
+  throughout, which an update's IFFT_X hold does not allow). Each APB write ends a copy, and the record then
+  needs a bank read in the weight update's window. The bench's storms, with MEM_CMD reads at every phase and
+  weight updates, read SKID_MAX at most 2. More copies would need area that the fixed outline does not have
+  (W9's floorplan is at 57.1% against the 57.5% that the floorplan check allows).
+- No run opens a burst of a terminal while its started update reads its words (design review D8), and no run
+  tests an APB write that meets a word still being folded.
+- Mutant 100 of CI16's draw inverts bit 3 of the copies' ring pointer, so the ring keeps fewer copies; it folds
+  the same words and no bench run checks the ring's capacity closely enough to catch it (`doc/mutants.rst`).
+  The other survivors are answered by proofs. A held averager read dropped for a cycle (mutant 109 of the draw of `592a01d`) still has
+  no test that reaches it.
 - The own checks' selftest keeps two margin-table cases whose bad values sit in stages that the table does not
   read (with two cases on the global route stage beside them that reject). The clock-report and Liberty cases
   take their inputs from `SPEF_DIR` and `VIEWS_DIR`, and on W7's data each rejects its bad input.
@@ -269,7 +271,7 @@ The design is not signed off as a whole while these stand.
 ### RTL since release 1.0
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
-or a failing test. Since release 1.0 the RTL has three repairs, each for a failing case, and the changes that
+or a failing test. Since release 1.0 the RTL has four repairs, each for a failing case, and the changes that
 kept synthesis at its margin after them:
 
 - The averager takes one bin every two cycles whatever the pattern of bursts: a record takes the folded word
@@ -290,6 +292,13 @@ kept synthesis at its margin after them:
   holds at most one waiting bin (`592a01d` to `55c89a0`, `runs/a2_bank_storms.rst`). The bank port asserts
   that a waiting request is held. The malformed run ends with case `bank_storms`, which tripped the skid
   buffer's assertion before the repair.
+- The averager takes every bin while APB and the weight pipeline use its banks within the two-access bound: a
+  one-bin record writes only its even half and takes it from a ring of twelve copies, a read and a write for
+  different banks go out together, a read can follow a one-bin record's read in the next cycle, and the bank
+  ports are plain round-robin again (`5e4447d` to `08d3976`, `runs/a3_copy_ring.rst`). The malformed run ends
+  with the storms parts, which failed before the repair (an update 1120 cycles late, the skid buffer's
+  assertion), and the register file clears a command's response data as it starts, which takes the bank grant
+  off `u_apb_regs/access_rdata`.
 
 ### Flow since release 1.0
 
@@ -349,7 +358,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `1b3788e` with an empty HOME and nothing else running took 1,396 s (11 of 11 passed), and CI passed its landing in 1,472 s. Clean clones of `38c6f55` and `85ee22e` with an empty HOME, each beside the layout run W8 at 8 threads, passed 11 of 11 in 1,522 s and 2,110 s (placement 1,016 s and 1,346 s, scan 475 s and 732 s), and one of `208fa36` with nothing else running in 1,884 s (placement 1,160 s, scan 685 s). The aim is 20 minutes, which these miss; placement and scan stitching take most of the time, longer with the fixed outline's higher utilization and the larger netlist, though the causes were not measured apart |
+| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `1b3788e` with an empty HOME and nothing else running took 1,396 s (11 of 11 passed), and CI passed its landing in 1,472 s. Clean clones of `38c6f55` and `85ee22e` with an empty HOME, each beside the layout run W8 at 8 threads, passed 11 of 11 in 1,522 s and 2,110 s (placement 1,016 s and 1,346 s, scan 475 s and 732 s), one of `208fa36` with nothing else running in 1,884 s (placement 1,160 s, scan 685 s), and one of `08d3976` (CI16) beside the layout run W9 in 1,747 s (placement 1,170 s, scan 532 s). The aim is 20 minutes, which these miss; placement and scan stitching take most of the time, longer with the fixed outline's higher utilization and the larger netlist, though the causes were not measured apart |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
