@@ -233,13 +233,13 @@ resized). The flow added 23,881 cells, for 87,351 placed instances:
 
 Every row of `signoff/pending`, each with its figure and cause:
 
-- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above),
+- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above; W9 holds placement at +0.267 ns and scan at +0.248 ns),
   each after at least three attempts.
 - `rc_correlation`: the global route's wire capacitance against the slow corner's extraction of the route
   stage's database, the same netlist (run RC7): Metal2 +41.8%, from the global-route estimator's wire from
   each pin to its gcell's centre, which no setting of the installed router changes (three attempts); and
   Metal4 +5.9%, missed for the first time in W7 with no attempt yet. The WNS target is met.
-- `pet_trainer:size`: 65,440 cells at synthesis (W8), buffers and ties aside, against the bar of 48,000 that
+- `pet_trainer:size`: 67,740 cells at synthesis (W9), buffers and ties aside, against the bar of 48,000 that
   the requirements' 32,000 give; no logic is added or removed to reach a size.
 - `pet_trainer:goals`, `pet_trainer:clocks`, `pet_trainer:electrical`: W7s's die area, port skew and SRAM
   output capacitance (above). The flow mends each, and the rows stand until a layout with the mends signs off.
