@@ -1265,10 +1265,10 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - `Copy ring <a3_copy_ring.rst>`_
    * - W9
      - ``make gds`` of ``08d3976`` (twelve copies, dual issue, plain round-robin; shared ties), 8 threads, persistent clone; started 02:26 UTC
-     - scan stitching (clock tree running at the session's end); synthesis +1.759, placement +0.267, scan +0.248 (shift +1.726); die 2160.48 x 1440.18 um, 57.1%
-     - +0.248
+     - clock tree (global route running at the session's end); synthesis +1.759, placement +0.267, scan +0.248 (shift +1.726), clock tree +0.098 (hold +0.050); die 2160.48 x 1440.18 um, 57.1%
+     - +0.098
      - 0
-     - n/r
+     - +0.050
      - n/r
      - n/r
      - 67,740

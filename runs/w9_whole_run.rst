@@ -26,6 +26,7 @@ floorplan          die 2160.48 x 1440.18 um, utilization 57.1% (1,116,487     n/
 placement          +0.267 ns, TNS 0 (W7: +0.248, W8: +0.158)                  0.714
 scan stitching     +0.248 ns func (W7: +0.212), +1.726 ns shift; 8,980 scan     0.714
                    flops
+clock tree         +0.098 ns, TNS 0, hold +0.050 ns (W7: +0.093, W8: -0.395)    0.428
 =================  =========================================================  ========
 
 The placement's worst paths are the IFFT's twiddle products again
@@ -36,6 +37,12 @@ and W8, is not among the worst placement paths. Band A holds 558,269 um2 of cell
 532,214), so the south band is again 77.2 um high, W8's height, where W8's global route
 overflowed; placement picture ``runs/w9_place_layout.png``.
 
-Not run in this session: the clock tree stage was running at its end, and the global
-route, route, ECO, final stage and sign-off follow. The stage databases persist in
+The tree stage's worst path is ``u_coef_writer/last_accepted`` into
+``u_sequencer/update_count[31]`` (+0.098 ns), then the IFFT's twiddle products
+(+0.149 ns). The averager's issue through the bank grant into ``u_apb_regs/access_rdata``,
+W7's and W8's worst tree path, is gone, since the register file clears a command's
+response data as it starts. Useful skew clocked 25 registers later with 73 delay cells.
+
+Not run in this session: the global route was running at its end, and route, ECO, final
+stage and sign-off follow. The stage databases persist in
 ``/var/cache/bamako-pet/w9build``.

@@ -105,11 +105,13 @@ shares tie cells, takes the fixed outline, builds port registers their own clock
 left without loads and holds SRAM outputs under their capacitance limit. None of these is signed off yet.
 
 Run W9 is `make gds` of `08d3976` at 8 threads, the first layout of this RTL (`runs/w9_whole_run.rst`).
-At the end of the session it had reached the clock tree stage. Synthesis gave +1.759 ns against its 1.428 ns margin
+At the end of the session it had passed the clock tree stage. Synthesis gave +1.759 ns against its 1.428 ns margin
 with 67,740 cells; the floorplan took the fixed outline, 2160.48 x 1440.18 um, at 57.1% utilization with shared
 tie cells (1,238 ties for 9,766 tied pins); placement +0.267 ns and scan stitching +0.248 ns (shift +1.726 ns)
-against 0.714 ns, each above W7's +0.248 and +0.212 ns. The clock tree, global route, route, ECO and sign-off
-had not run. The south band is again 77.2 um high, the height at which W8's global route overflowed; W9's
+against 0.714 ns, each above W7's +0.248 and +0.212 ns. The clock tree stage gave +0.098 ns (TNS 0, hold
++0.050 ns) against 0.428 ns, above W7's +0.093 ns, with `u_coef_writer/last_accepted` into
+`u_sequencer/update_count[31]` as its worst path; the averager's bank issue is no longer among the worst. The
+global route, route, ECO and sign-off had not run. The south band is again 77.2 um high, the height at which W8's global route overflowed; W9's
 placement picture is `runs/w9_place_layout.png`. Run W8 (`55c89a0`, `runs/w8_whole_run.rst`) missed the clock
 tree margin at -0.395 ns on the averager's issue through the bank grant into `u_apb_regs/access_rdata`, a path
 that the register file no longer has, and its global route failed with 100 overflows in the south band.
@@ -233,7 +235,7 @@ resized). The flow added 23,881 cells, for 87,351 placed instances:
 
 Every row of `signoff/pending`, each with its figure and cause:
 
-- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above; W9 holds placement at +0.267 ns and scan at +0.248 ns),
+- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above; W9 holds placement at +0.267 ns, scan at +0.248 ns and the tree at +0.098 ns),
   each after at least three attempts.
 - `rc_correlation`: the global route's wire capacitance against the slow corner's extraction of the route
   stage's database, the same netlist (run RC7): Metal2 +41.8%, from the global-route estimator's wire from
