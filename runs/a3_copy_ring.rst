@@ -93,6 +93,13 @@ three- and five-bin bursts and mixes of one-, three- and five-bin bursts through
 terminals, gave SKID_MAX 2 to 7 and no lost bin (on ``bae67d2``, sixteen copies). These
 edits are not in the tree.
 
-Not checked here: the cycle model's sweep over every phase for the reworked RTL (section
-Worst backlog of the specification gives its table), and equivalence or gate-level runs,
-which belong to the layout's sign-off.
+The cycle model of ``08d3976`` (run SK16, the table of the specification's section Worst
+backlog) loses no bin alone or with APB alone (worst fill 2). With the weight pipeline's 32
+words in 360 cycles, bin 0s of bank 1's eight terminals and eight others in turn (sixteen
+words against twelve copies) lose 1 bin, and with APB writes of a rotation's word at their
+peak rate and the weight pipeline together, bank 1 rotations lose up to 11 bins. These
+stay open (design review D9): sixteen copies held the sixteen-word rotation but did not fit
+the outline (SY16g).
+
+Not checked here: equivalence and gate-level runs, which belong to the layout's sign-off.
+Mutant 100 of the landing test's draw (the copy ring's pointer) has no test.

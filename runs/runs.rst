@@ -1273,3 +1273,23 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - 67,740
      - `Run W9 <w9_whole_run.rst>`_
+   * - SK16
+     - cycle model ``model/skid_depth.py`` of ``08d3976``'s averager, 222,453 settings in 400 s on 6 processes, traced against the RTL (0 mismatching cycles over 105,573 cycles)
+     - table of the specification's section Worst backlog: alone fill 1, APB alone at most 2, weight 32 in 360 at most 8 and lost 1 in one row, APB writes with the weight pipeline lost up to 11 (77 reading throughout)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
+   * - PR16
+     - ``tests/proofs/run.sh`` and ``tests/xcheck/run.sh`` on ``08d3976``
+     - three proofs pass, each bad task fails; four-state check passes (1,329 clock edges)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_

@@ -293,7 +293,7 @@ kept synthesis at its margin after them:
   records in place of four, and the weight pipeline joins a bank's arbitration only while the skid buffer
   holds at most one waiting bin (`592a01d` to `55c89a0`, `runs/a2_bank_storms.rst`). The bank port asserts
   that a waiting request is held. The malformed run ends with case `bank_storms`, which tripped the skid
-  buffer's assertion before the repair.
+  buffer's assertion before the repair. The third repair below replaced the weight pipeline's join rule.
 - The averager takes every bin while APB and the weight pipeline use its banks within the two-access bound: a
   one-bin record writes only its even half and takes it from a ring of twelve copies, a read and a write for
   different banks go out together, a read can follow a one-bin record's read in the next cycle, and the bank
@@ -304,6 +304,10 @@ kept synthesis at its margin after them:
 
 ### Flow since release 1.0
 
+- Tie cells are shared, at most 8 loads each, grouped by register at the floorplan and again by position after
+  global placement, and the floorplan check holds every tie to that fanout (`e91c454`, trials TS0 to TS3 on
+  W8's netlist: 9,587 ties to 1,222, utilization 57.3% to 55.3%, placement +0.158 to +0.597 ns,
+  `runs/ts_shared_ties.rst`).
 - The global route's repair buffers each driver still over its slew limit on the incremental route's
   detours (`1fe6824`), and the placement's record route runs without the router's critical-net mode
   (`7c318e2`).
