@@ -1293,3 +1293,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - `Copy ring <a3_copy_ring.rst>`_
+   * - CI16b
+     - ``make test`` of a clean clone of ``02ba3fa``, empty HOME, beside W9's global route
+     - 11 of 11 in 1,378 s (function 338 s, placement 922 s, scan 428 s)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Copy ring <a3_copy_ring.rst>`_
