@@ -135,26 +135,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Logic bands
-# Band A holds the averaging traffic between rows 1 and 2, band B the transform and compounding
-# between rows 3 and 4, and the south band the control. Each band's height follows the cell area
-# of the units that belong to it, found by their instance names.
-set band_units {
-  a {u_bin_skid u_averager g_bank* u_weight u_mem_avg*}
-  b {u_ifft u_compound u_state_port u_prior_port u_coef_writer u_mem_ifft_* u_mem_prior u_mem_state}
-}
-set band_area [dict create a 0.0 b 0.0 south 0.0]
+# Band A holds the averaging traffic between rows 1 and 2, and band B the transform, the
+# compounding and the control between rows 3 and 4. Row 4 stands on the core's bottom edge, so that
+# no logic lies below it: cells there reach band B only through the channel between PRIOR and
+# STATE, at the foot of which the south ports enter. Band A's height follows the cell area of the
+# units that belong to it, found by their instance names, and band B takes the rest.
+set band_a_units {u_bin_skid u_averager g_bank* u_weight u_mem_avg*}
+set band_area [dict create a 0.0 b 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
   set unit [lindex [split [$inst getName] /] 0]
-  set band south
-  dict for {name patterns} $band_units {
-    foreach pattern $patterns {
-      if {[string match $pattern $unit]} {
-        set band $name
-      }
+  set band b
+  foreach pattern $band_a_units {
+    if {[string match $pattern $unit]} {
+      set band a
     }
   }
   dict set band_area $band [expr {[dict get $band_area $band] + [master_area $master]}]
@@ -191,24 +188,23 @@ if {[llength $macros] != 8} {
 
 # Band heights
 # The height left beside the macro rows is shared out by cell area, after the halos that each band
-# keeps free along its macro edges. Rows 2 and 3 stand back to back, one halo apart.
+# keeps free along its macro edges. Rows 2 and 3 stand back to back, one halo apart, and row 4's
+# lower halo lies outside the core.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set free_height [expr {$core_height - [tcl::mathop::+ {*}$row_heights] - $halo_y}]
-set usable [expr {$free_height - 5 * $halo_y}]
+set usable [expr {$free_height - 4 * $halo_y}]
 set total_area [tcl::mathop::+ {*}[dict values $band_area]]
 proc on_rows {height} {
   upvar row_height row_height
   expr {round($height / $row_height) * $row_height}
 }
 set band_a [on_rows [expr {$usable * [dict get $band_area a] / $total_area + 2 * $halo_y}]]
-set band_b [on_rows [expr {$usable * [dict get $band_area b] / $total_area + 2 * $halo_y}]]
-set band_south [expr {$free_height - $band_a - $band_b}]
+set band_b [expr {$free_height - $band_a}]
 
 # Macro placement
 # Every macro stands on its row's bottom edge. In row 4 the shorter STATE leaves room above it, in
 # front of its pins and open to band B, where the compounding cells that it serves sit. With the pin
-# edges of row 4 aligned, that room lay below STATE and opened into the south band; compounding cells
-# placed there routed back over the macro, and the global route above row 4 overflowed (run G2).
+# edges of row 4 aligned, that room would lie below STATE, away from band B.
 set top $core_top
 set gaps [list $band_a $halo_y $band_b]
 set band_edges {}
@@ -231,49 +227,21 @@ foreach row $rows height $row_heights gap [concat $gaps 0] {
   set top [expr {$bottom - $gap}]
 }
 lassign $band_edges row1_bottom row2_bottom row3_bottom row4_bottom
+if {abs($row4_bottom - $core_bottom) > 0.001} {
+  error [format "row 4 stands at %.3f um, not on the core's bottom edge at %.3f um" $row4_bottom $core_bottom]
+}
 set band_a_range [list [expr {$row1_bottom - $band_a}] $row1_bottom]
 set band_b_range [list [expr {$row3_bottom - $band_b}] $row3_bottom]
-puts [format "floorplan: band A %.1f um, band B %.1f um, south band %.1f um high" $band_a $band_b $band_south]
-
-# Compounding region
-# A region can keep the compounding engine, the ports of PRIOR and STATE and the coefficient writer
-# to the lower strip of band B, above row 4, sized from their cell area at the placement density.
-# It is off: with it, the transform and the control were pushed over row 4 into the south band, and
-# the global route overflowed on 2,834 edges above the row (run P6).
-set compound_region 0
-if {$compound_region} {
-  set region_units {u_compound u_prior_port u_state_port u_mem_prior u_mem_state u_coef_writer}
-  set region_cells {}
-  set region_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [lsearch -exact $region_units [lindex [split [$inst getName] /] 0]] < 0} {
-      continue
-    }
-    lappend region_cells $inst
-    set region_area [expr {$region_area + [master_area $master]}]
-  }
-  set region_bottom [expr {[lindex $band_b_range 0] + $halo_y}]
-  set region_height [on_rows [expr {$region_area / ($::env(PLACE_DENSITY) * $core_width)}]]
-  set region_top [expr {min($region_bottom + $region_height, [lindex $band_b_range 1] - $halo_y)}]
-  set region [odb::dbRegion_create $block compounding]
-  odb::dbBox_create $region [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $region_bottom] \
-    [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $region_top]
-  set group [odb::dbGroup_create $region compounding]
-  foreach inst $region_cells {
-    $group addInst $inst
-  }
-  puts [format "floorplan: compounding region %.1f to %.1f um, %d cells of %.0f um2" \
-    $region_bottom $region_top [llength $region_cells] $region_area]
-}
+puts [format "floorplan: band A %.1f um, band B %.1f um high, row 4 on the core's bottom edge" $band_a $band_b]
 
 # Rows
 source $::env(PLATFORM_DIR)/tapcell.tcl
 
 # Channel blockages
-# The channel between the west and east macros carries every net that crosses rows 2 to 4. Beside
-# rows 2 and 3, which stand back to back, no logic is placed at all: a cell there lies far from both
-# bands and stretched multipliers across it. Beside row 4 the channel keeps half its capacity.
+# The channel between the west and east macros carries every net that crosses rows 2 and 3. Beside
+# those rows, which stand back to back, no logic is placed at all: a cell there lies far from both
+# bands and stretched multipliers across it. Beside row 4 the channel is open to band B and takes
+# logic like the band, since only the south ports' nets cross that row.
 set west_edge $core_left
 foreach inst $macros {
   set box [$inst getBBox]
@@ -283,23 +251,14 @@ foreach inst $macros {
 }
 set channel_left $west_edge
 set channel_right [expr {$core_right - ($west_edge - $core_left)}]
-set channels [list \
-  [list $row3_bottom [expr {$row2_bottom + [lindex $row_heights 1]}] 0] \
-  [list $row4_bottom [expr {$row4_bottom + [lindex $row_heights 3]}] 50]]
-foreach channel $channels {
-  lassign $channel bottom top density
-  set blockage [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu $bottom] \
-    [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu $top]]
-  if {$density} {
-    $blockage setMaxDensity $density
-  }
-}
+odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu $row3_bottom] \
+  [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu [expr {$row2_bottom + [lindex $row_heights 1]}]]
 
 # Pins
 # Bins enter on the west at band A's height and taps leave on the east at band B's height. APB,
-# clocks, resets and scan are on the south edge, at the foot of the channel, since their nets
-# cannot cross row 4 anywhere else.
+# clocks, resets and scan are on the south edge, at the foot of the channel between PRIOR and STATE,
+# since their nets cannot cross row 4 anywhere else.
 set south_pins {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
