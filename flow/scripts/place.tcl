@@ -43,8 +43,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Tie groups by position
 # The tied pins of each kind of tie are grouped within each logic band, TIE_FANOUT to a tie and
-# halved along the longer side as the clock taps are. Each tie is set in the middle of its group,
-# and ties left without a load are removed.
+# halved along the longer side as the clock taps are. An SRAM's tied pins form groups of their own,
+# along its pin edge: grouped with the band's other pins, a group of eight could join pins of SRAMs
+# in two rows and a tie between them over 1 mm of wire. Each tie is set in the middle of its group,
+# ties left without a load are removed, and where the groups outnumber the ties, new ties are added.
 source [file join [file dirname [info script]] clock_taps.tcl]
 dict for {cell entry} $tied {
   lassign $entry port ties loads
@@ -56,15 +58,24 @@ dict for {cell entry} $tied {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    dict lappend band_loads [band_of $y] [list $load $x $y]
+    set macro ""
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set macro [[$load getInst] getName]
+    }
+    dict lappend band_loads [list [band_of $y] $macro] [list $load $x $y]
   }
   set groups {}
-  dict for {band band_group} $band_loads {
+  dict for {key band_group} $band_loads {
     lappend groups {*}[sink_groups $band_group $::env(TIE_FANOUT)]
   }
-  if {[llength $groups] > [llength $ties]} {
-    stage_fail "$cell: [llength $groups] groups of tied pins, but only [llength $ties] ties"
-    continue
+  set added 0
+  set master [[ord::get_db] findMaster $cell]
+  while {[llength $groups] > [llength $ties]} {
+    set inst [odb::dbInst_create $block $master ${cell}_grouped_$added]
+    set net [odb::dbNet_create $block ${cell}_grouped_net_$added]
+    [$inst findITerm $port] connect $net
+    lappend ties $inst
+    incr added
   }
   foreach group $groups inst [lrange $ties 0 [llength $groups]-1] {
     set net [[$inst findITerm $port] getNet]
@@ -87,7 +98,7 @@ dict for {cell entry} $tied {
     odb::dbNet_destroy $net
   }
   puts "place: [llength $loads] pins of $cell in [llength $groups] groups by position,\
- [expr {[llength $ties] - [llength $groups]}] ties removed"
+ $added ties added, [expr {[llength $ties] - [llength $groups]}] removed"
 }
 
 # Electrical repair
