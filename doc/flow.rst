@@ -84,17 +84,17 @@ on this kit once the grid exists.
 The outline is a 1.5:1 rectangle whose core holds cells and macros at 56% utilization, with margins
 of about 10 um in whole sites and rows. The eight SRAMs stand in four rows of two against the west
 and east core edges, each turned so that its pins face the band it serves, with a 20 um halo. Every SRAM stands on its
-row's bottom edge. The shorter STATE so leaves its spare height above it, in front of its pins and
-open to band B. Aligned to PRIOR's top edge, it left that room below, open to the south band, and
-the compounding cells placed there routed back over the macro (run G2). The
-heights of band A, band B and the south band follow the cell area of their units (specification,
-section Floorplan). The floorplan can put the compounding engine, the PRIOR and STATE ports and the
-coefficient writer in a placement region, the lower strip of band B above row 4, whose height follows
-their cell area at the placement density (``compound_region``). It is off, because with it the
-transform and the control spilled over row 4 and the global route overflowed above the row (run P6).
+row's bottom edge, and row 4 stands on the core's bottom edge, so that no logic lies below it. The
+shorter STATE so leaves its spare height above it, in front of its pins and open to band B. Band A's
+height follows the cell area of its units, and band B takes the rest of the height beside the rows
+(specification, section Floorplan). With a south band of 77.2 um below row 4 (run W10), the
+placement put 51,355 um2 of compounding cells there, whose nets reached band B only through the
+channel's foot, where the south ports enter, and the global route overflowed there; with row 4 on
+the edge (run W11) no cell lies below the row.
 
-No cell is placed in the channel between the macros beside rows 2 and 3, and beside row 4 the
-channel keeps half its capacity, because every net that crosses a row runs there. The bin inputs go
+No cell is placed in the channel between the macros beside rows 2 and 3, because every net that
+crosses those rows runs there. Beside row 4 the channel is open to band B and takes logic like the
+band, since only the south ports' nets cross row 4. The bin inputs go
 on the west edge at band A's height, the taps on the east edge at band B's height, and every other
 port on the south edge at the foot of the channel.
 
@@ -116,8 +116,10 @@ Global placement is timing driven at a target density of 0.60. Cells fill about 
 core, and at 0.70 the worst slack after placement was 0.9 ns lower. The tied pins are taken off
 their ties for global placement, because a shared tie net pulls its loads together like a signal
 net. Afterwards the pins of each kind of tie are grouped by position within each logic band, eight
-to a tie and halved along the longer side as the clock taps are, and each tie is set in the middle
-of its group. Run TS1, with the floorplan's groups kept, routed 6.09 m of wire against W8's 5.23 m.
+to a tie and halved along the longer side as the clock taps are, each SRAM's tied pins apart from
+the rest, and each tie is set in the middle of its group. Without the SRAMs apart, a group of eight
+joined pins of four SRAMs in two rows over 1,135 um (run W11's first placement), and one of them
+broke its slew limit; ties are added where the groups outnumber them. Run TS1, with the floorplan's groups kept, routed 6.09 m of wire against W8's 5.23 m.
 With the pins off and grouped again (run TS3) it routed 5.21 m, and the tie nets 0.21 m of it. The
 ports get buffers, and electrical repair, legalization and pin mirroring follow. Setup repair then works to the stage's
 margin. Repair can string dozens of rebuffer cells in series on a side path, so every rebuffer cell

@@ -110,8 +110,8 @@ south  Metal2   every other APB port, ``apb_pclk``,                    88    x 1
 
 On each edge the pins stand 0.96 um (Metal2) or 0.84 um (Metal3) apart at the least.
 The west pins face band A and the east pins band B, as the specification, section
-Floorplan, describes. The south pins sit at the foot of the channel between the macro
-rows, where every net to the south band crosses. The port list and the behaviour at each
+Floorplan, describes. The south pins sit at the foot of the channel between PRIOR and
+STATE, the only way through row 4, which stands on the core's bottom edge. The port list and the behaviour at each
 port are in the interface specification, section Ports.
 
 

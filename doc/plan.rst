@@ -862,19 +862,20 @@ WINDOW_TAPS  Cells   Standard-cell area (um2)
 12           66,027  932,380
 ===========  ======  =========================
 
-The block was therefore placed on a larger outline (runs P2 and P3):
+The block was therefore placed on a larger outline (runs P2 and P3), which is fixed at
+RTL freeze. Its floorplan in run W11:
 
 =============================================  ==============================
-Item                                           As placed (run P3)
+Item                                           Run W11's floorplan
 =============================================  ==============================
-die                                            2148.96 x 1432.62 um (1.500:1)
-core                                           2128.80 x 1409.94 um
-utilization, cells and macros over the core    56.1%
-band A, band B, south band (height)            438.5, 446.0, 84.7 um
+die                                            2160.48 x 1440.18 um (1.500:1)
+core                                           2140.32 x 1417.50 um
+utilization, cells and macros over the core    57.1%
+band A, band B (height)                        487.6, 489.2 um
 =============================================  ==============================
 
 The utilization counts the cells as the floorplan sees them, after ABC's buffers are
-removed and the flip-flops are replaced by scan flip-flops, about 1.07 mm2.
+removed and the flip-flops are replaced by scan flip-flops, about 1.12 mm2.
 
 The SRAMs' supply pins run upright on Metal4 and are crossed by horizontal Metal5
 stripes, so all macros lie with their long edge horizontal and none is rotated (R0 with
@@ -895,11 +896,13 @@ band A (averaging)                                bin input and skid buffer at t
                                                   pins, weight pipeline
 row 2, pins facing north          AVG2    AVG3
 row 3, pins facing south          IFFT_X  IFFT_Y
-band B (transform, compounding)                   IFFT between its buffers, compounding engine,
-                                                  PRIOR and STATE ports, coefficient writer at
-                                                  the east edge
-row 4, pins facing north          PRIOR   STATE
-south band                                        sequencer, APB bridge and register file, scan
+band B (transform, compounding,                   IFFT between its buffers, compounding engine,
+control)                                          PRIOR and STATE ports, coefficient writer at
+                                                  the east edge, sequencer, APB bridge and
+                                                  register file
+row 4, pins facing north,         PRIOR   STATE   between the two, at the foot of band B: the
+on the core's bottom edge                         sequencer, APB bridge and register file by the
+                                                  south ports, where placement puts them
 ================================  ======  ======  ===============================================
 
 All four banks face band A, so all bank traffic stays inside the band and no averaging
@@ -907,7 +910,11 @@ bus crosses a macro row. Rows 2 and 3 stand back to back with only their halos b
 IFFT_X and IFFT_Y face band B, where the IFFT and the compounding engine use them, and
 PRIOR and STATE face it from below. Bins enter on the west edge at band A's height, taps
 leave on the east edge at band B's height, and APB, clocks, resets and scan sit on the
-south edge, next to the band that uses them.
+south edge, at the foot of the channel between PRIOR and STATE. Row 4 stands on the core's
+bottom edge, so that no logic lies below it. With a south band of 77.2 um below row 4 for
+the control (run W10), the placement filled it with 51,355 um2 of compounding cells beside
+22,000 um2 of the control's own, since the bands stood at the placement density, and their
+nets could reach band B only through the foot of the channel, where the south ports enter.
 
 Nets through the macro rows
 ---------------------------
@@ -915,13 +922,13 @@ Nets through the macro rows
 Over a macro there is no vertical signal layer. Metal2 to Metal4 are blocked, and Metal5
 runs horizontally. A net that crosses a row must pass through the channel between the
 west and east macros. The macros stand against the west and east core edges, so the
-channel is the core width less two macro widths, 2128.80 - 2 x 784.48 = 559.84 um. The
-vertical layers Metal2 and Metal4 have a pitch of 0.48 um, so the channel has 1166
-tracks on each, 2332 in all. The flow's global-route capacity adjustments keep back 65%
-of Metal2 for cell pins and 15% of Metal4, which leaves 408 + 991 = 1399 usable tracks.
+channel is the core width less two macro widths, 2140.32 - 2 x 784.48 = 571.36 um. The
+vertical layers Metal2 and Metal4 have a pitch of 0.48 um, so the channel has 1190
+tracks on each, 2380 in all. The flow's global-route capacity adjustments keep back 65%
+of Metal2 for cell pins and 10% of Metal4, which leaves 416 + 1071 = 1487 usable tracks.
 The channels of all four rows line up, and the crossing nets run straight down the one
-channel. No cells are placed in the channel beside rows 2 and 3, and beside row 4 it
-keeps half its placement capacity (run P1).
+channel. No cells are placed in the channel beside rows 2 and 3. Beside row 4 the channel
+is open to band B and holds logic like the band.
 
 Row 1 has nothing above it. The nets that cross rows 2 and 3, between band A and the
 bands below, counted from the unit ports:
@@ -940,18 +947,22 @@ clocks, resets, scan enable, chain links                                        
 total through rows 2 and 3                                                             about 452
 =====================================================================================  =========
 
-The nets that cross row 4 are the band A buses that go on to the south band (the push,
-the weight start, the configuration, the events and the APB memory bus, 295), the
-sequencer's controls of the IFFT and the compounding engine (about 40) and the clocks,
-about 345 in all. APB's address and write data reach all eight memories as one shared
-bus, and the read data of each band is selected within the band, next to the ports it
-serves, so that one 64-bit read bus crosses each row. Separate read buses from each memory
-to the register file would put more than 700 nets through row 4.
+Row 4 stands on the core's bottom edge, so the only nets that cross it are the south ports'
+(90 APB, the two core clock and reset ports and 18 scan, 110 in all), through the channel
+between PRIOR and STATE. The band A buses to the control, the push, the weight start, the
+configuration, the events and the APB memory bus, are counted in the rows 2 and 3 table
+above. APB's address and write data reach all eight memories as one shared bus, and the
+read data of each band is selected within the band, next to the ports it serves, so that
+one 64-bit read bus crosses rows 2 and 3.
 
-So rows 2 and 3 use about a third of their 1399 usable tracks (452) and row 4 about a
-quarter (345). The wider core leaves the channel far more room than the 577 tracks of
-the planned 1.80 mm. Global routing of the placement had no overflow in runs P2 and P3,
-and in run P3 it used 49% of Metal2, 52% of Metal3, 21% of Metal4 and 29% of Metal5.
+So rows 2 and 3 use about a third of their 1487 usable tracks (452) and row 4 less than
+a tenth (110). The wider core leaves the channel far more room than the 577 tracks of
+the planned 1.80 mm. In run W11 the global route of the placement used 51% of Metal2, 53%
+of Metal3, 17% of Metal4 and 23% of Metal5, and the first global route after the clock
+tree 60%, 59%, 22% and 28%, both without overflow. Run W10, of the same netlist with a
+south band below row 4, overflowed at that first route in four gcells at the channel's
+foot (x 1,245 to 1,368 um, y 28 to 94 um), on the APB bridge's, register file's,
+sequencer's and compounding engine's nets.
 
 
 Power grid
