@@ -1303,3 +1303,43 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - `Copy ring <a3_copy_ring.rst>`_
+   * - W10
+     - ``make grt`` of ``847b1c0`` (W9's RTL and flow), 8 threads, fresh clone and empty build
+     - global route failed (GRT-0116, overflow 4 at the first route after the tree, all at the foot of the channel between PRIOR and STATE in the south band); every earlier stage equal to W9
+     - +0.098 (tree)
+     - 0
+     - +0.050
+     - 4
+     - n/r
+     - 67,740
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - W11a
+     - W10's netlist, floorplan of ``ffea602`` (row 4 on the core's bottom edge, channel beside it open), 8 threads
+     - placement failed its electrical check: one tie shared by BIST pins of four SRAMs over 1,135 um, 0.42 ns of slew on ``u_mem_ifft_x/u_macro/A_BIST_DIN[63]`` against 0.38 ns; placement +0.617
+     - +0.617
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 67,740
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - W11
+     - as W11a with the SRAM tie groups of ``787dfdb``, 8 threads, persistent clone, then ``make signoff``
+     - global route stage passed: placement +0.617, scan +0.703 (shift +2.577), clock tree +0.059 (hold +0.049), global route +0.138 (hold +0.050, shift +0.028), no overflow, 316 diodes; route and later running at the session's end
+     - +0.138
+     - 0
+     - +0.050
+     - 0
+     - n/r
+     - 67,740; 2,006,473 at global route
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - CI17
+     - ``make test`` of a clean clone of ``38272ce``, empty HOME, beside W11's global route
+     - 11 of 11 in 927 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_

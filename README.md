@@ -104,17 +104,19 @@ bursts that keep breaking at the peak rate while APB or the weight pipeline uses
 shares tie cells, takes the fixed outline, builds port registers their own clock leaves, removes clock cells
 left without loads and holds SRAM outputs under their capacitance limit. None of these is signed off yet.
 
-Run W9 is `make gds` of `08d3976` at 8 threads, the first layout of this RTL (`runs/w9_whole_run.rst`).
-At the end of the session it had passed the clock tree stage. Synthesis gave +1.759 ns against its 1.428 ns margin
-with 67,740 cells; the floorplan took the fixed outline, 2160.48 x 1440.18 um, at 57.1% utilization with shared
-tie cells (1,238 ties for 9,766 tied pins); placement +0.267 ns and scan stitching +0.248 ns (shift +1.726 ns)
-against 0.714 ns, each above W7's +0.248 and +0.212 ns. The clock tree stage gave +0.098 ns (TNS 0, hold
-+0.050 ns) against 0.428 ns, above W7's +0.093 ns, with `u_coef_writer/last_accepted` into
-`u_sequencer/update_count[31]` as its worst path; the averager's bank issue is no longer among the worst. The
-global route, route, ECO and sign-off had not run. The south band is again 77.2 um high, the height at which W8's global route overflowed; W9's
-placement picture is `runs/w9_place_layout.png`. Run W8 (`55c89a0`, `runs/w8_whole_run.rst`) missed the clock
-tree margin at -0.395 ns on the averager's issue through the bank grant into `u_apb_regs/access_rdata`, a path
-that the register file no longer has, and its global route failed with 100 overflows in the south band.
+Run W10 (`make grt` of `847b1c0` in a fresh clone, `runs/w10_w11_row4_edge.rst`) repeated W9 to the last digit
+and its global route failed as a clean checkout's `make signoff` does: GRT-0116, overflow 4 at the first route
+after the clock tree, all at the foot of the channel between PRIOR and STATE in the 77.2 um south band under row 4,
+where the placement had put 51,355 um2 of compounding cells beside the control's 22,000 um2. The floorplan now
+stands row 4 on the core's bottom edge, with no logic below it (`ffea602`), and the placement gives each SRAM's
+tied pins ties of their own (`787dfdb`, after W11's first placement broke a slew limit on a tie shared by four
+SRAMs). Run W11, the same netlist on this flow at 8 threads, passed the global route stage: placement +0.617 ns
+and scan stitching +0.703 ns (shift +2.577 ns) against 0.714 ns, clock tree +0.059 ns (TNS 0, hold +0.049 ns)
+against 0.428 ns, global route +0.138 ns (TNS 0, hold +0.050 ns) against 0.214 ns with no overflow at any of its
+routes. Placement, scan and global route are above W7's figures (+0.248, +0.212, -0.084 ns); the tree stage is
+below W7's +0.093 ns on one path, `u_averager/job_state[1]` into `u_apb_regs/access_rdata[0]` (next +0.407 ns).
+W11's route, ECO, views and sign-off were running at the end of the session and have no figures here, so nothing
+of this flow is signed off yet. W11's placement picture is `runs/w11_place_layout.png`.
 
 The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
 (`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
@@ -235,7 +237,7 @@ resized). The flow added 23,881 cells, for 87,351 placed instances:
 
 Every row of `signoff/pending`, each with its figure and cause:
 
-- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above; W9 holds placement at +0.267 ns, scan at +0.248 ns and the tree at +0.098 ns),
+- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above; W11 holds placement at +0.617 ns, scan at +0.703 ns, the tree at +0.059 ns and the global route at +0.138 ns),
   each after at least three attempts.
 - `rc_correlation`: the global route's wire capacitance against the slow corner's extraction of the route
   stage's database, the same netlist (run RC7): Metal2 +41.8%, from the global-route estimator's wire from
@@ -248,7 +250,8 @@ Every row of `signoff/pending`, each with its figure and cause:
 
 Open outside `signoff/pending`:
 
-- A new layout of `main` to sign-off (run W9, above).
+- A new layout of `main` to sign-off: W11 (above) passed the global route stage; its route, ECO, views and
+  `make signoff` have not given figures.
 - **The averager still loses bins in some patterns.** The cycle model of the final RTL (specification, section
   Worst backlog, 222,453 settings) loses none alone or with APB alone (worst fill 2), but with the weight
   pipeline's 32 words in 360 cycles one row loses a bin (bin 0s of bank 1's eight terminals and eight others in
@@ -257,7 +260,7 @@ Open outside `signoff/pending`:
   throughout, which an update's IFFT_X hold does not allow). Each APB write ends a copy, and the record then
   needs a bank read in the weight update's window. The bench's storms, with MEM_CMD reads at every phase and
   weight updates, read SKID_MAX at most 2. More copies would need area that the fixed outline does not have
-  (W9's floorplan is at 57.1% against the 57.5% that the floorplan check allows).
+  (W11's floorplan is at 57.1% against the 57.5% that the floorplan check allows).
 - No run opens a burst of a terminal while its started update reads its words (design review D8), and no run
   tests an APB write that meets a word still being folded.
 - Mutant 100 of CI16's draw inverts bit 3 of the copies' ring pointer, so the ring keeps fewer copies; it folds
