@@ -44,7 +44,7 @@ reason = "the registers are word-aligned, so the byte address bits are ignored, 
 # constant, so what they feed is compared over the random runs.
 [[retimed]]
 registers = ["u_averager.record[6]", "u_averager.record[88]", "u_averager.record[170]", "u_averager.record[252]",
-  "u_averager.capture_tag[6]", "u_averager.difference_tag[6]", "access_done",
+  "u_averager.capture_tag[6]", "access_done",
   "u_weight.seed6[15]", "u_weight.seed7[15]", "u_weight.seed8[15]", "u_weight.seed9[15]"]
 reason = "removed or merged by synthesis, so the netlist has no register of these names"
 
