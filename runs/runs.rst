@@ -1325,17 +1325,47 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
    * - W11
      - as W11a with the SRAM tie groups of ``787dfdb``, 8 threads, persistent clone, then ``make signoff``
-     - global route stage passed: placement +0.617, scan +0.703 (shift +2.577), clock tree +0.059 (hold +0.049), global route +0.138 (hold +0.050, shift +0.028), no overflow, 316 diodes; route and later running at the session's end
-     - +0.138
+     - GDS and views: placement +0.617, scan +0.703 (shift +2.577), clock tree +0.059 (hold +0.049), global route +0.138 (hold +0.050, shift +0.028), no overflow, 316 diodes; route 0 markers, 0 antenna nets; ECO +0.127 (shift +0.501), hold +0.050
+     - +0.127 (ECO)
      - 0
      - +0.050
      - 0
-     - n/r
+     - 0 markers
      - 67,740; 2,006,473 at global route
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - W11s
+     - ``scripts/signoff.sh`` (sign-off step) of W11's layout in W11's checkout (``787dfdb``'s flow)
+     - SIGNOFF FAIL, 23 passed: drc, lvs, ir, gatesim, equiv, timing passed (setup +0.127, hold +0.044); failed rtl (stale ``[[retimed]]`` entry), rebuilt (W7's views), and clocks, electrical, goals (pending rows with nothing failing: remove)
+     - +0.127
+     - 0
+     - +0.044
+     - 0
+     - 0 (drc pass)
+     - 73,187 at sign-off
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - W11r
+     - ``signoff run --only rtl`` on W11's layout with the stale entry off the ``[[retimed]]`` list, own output folder
+     - rtl failed: 1,710 of 9,005 registers' next states differ; 62 RTL and 5 netlist registers without partner
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
      - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
    * - CI17
      - ``make test`` of a clean clone of ``38272ce``, empty HOME, beside W11's global route
      - 11 of 11 in 927 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - CI17b
+     - ``make test`` of a clean clone of ``72bf1db``, empty HOME, beside W11's second sign-off
+     - 11 of 11 in 876 s
      - n/r
      - n/r
      - n/r

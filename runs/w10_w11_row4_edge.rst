@@ -122,8 +122,42 @@ The placement picture (``runs/w11_place_layout.png``, ``flow/scripts/picture.py`
 of W11's ``4_place.odb``) shows row 4 on the bottom edge and the APB side (brown) with the
 sequencer between PRIOR and STATE.
 
+Route, ECO and sign-off
+=======================
+
+W11's ``make signoff`` went on from the global route at 16:02 UTC. The route stage ended with
+0 router markers and 0 nets over the antenna rules after three rounds (118, then 7 antenna
+nets). The ECO, on the slow, typical and fast extraction, buffered 8 register clock pins
+(clock-pin slew up to 0.219 ns), resized the clock buffers of port registers far from the mean and repaired hold from
++0.011 ns at fast to +0.050 ns in two passes; it ended at +0.127 ns setup (TNS 0), +0.501 ns
+in shift, no slew, capacitance or fanout violation, no SRAM output over 64 fF, no clock pin
+over 0.15 ns, 0 antenna nets and 0 router markers. Final stage, GDS and views followed.
+
+Sign-off of that layout (W11s, ``scripts/signoff.sh`` in W11's checkout, ``runs/signoff.csv``)
+gave::
+
+   SIGNOFF FAIL pet_trainer (not signed off): 23 passed; failed: rtl, clocks, electrical, rebuilt, goals; open: size
+
+drc (2,193 s), lvs, ir, routing, antenna, gatesim (24 of 24), equiv, power (52.3 mW), corners
+(12 of 12), slack (39 of 39, setup +0.127 ns, hold +0.044 ns), crossings, sdc and constrained
+passed. What failed was the project's set-up, not the layout:
+
+- clocks, electrical and goals: ``nothing fails under the pending row ...: remove the row``
+  for the port skew of ``clk`` at slow and typical, the SRAM output capacitance and the die
+  area (3,111,480 um2 against at most 3,111,500 um2), the three targets that W7s missed;
+- rebuilt: the committed views were W7's;
+- rtl: ``[[retimed]] registers: 'u_averager.difference_tag[6]' matches no register of the
+  RTL`` (a tag bit that this RTL no longer uses).
+
+``72bf1db`` removes the four rows, commits W11's views and takes the stale entry off the
+list. The RTL comparison alone on W11's layout with that change (run W11r, ``signoff run
+--only rtl``, own output folder) then failed with 1,710 of 9,005 registers whose next states
+differ, since the list was written for an earlier RTL: 62 registers of the RTL and 5 of the
+netlist have no partner. That miss is a row of ``signoff/pending`` until the list is rebuilt
+for this RTL.
+
 Not run yet
 ===========
 
-W11's ``make signoff`` went on from the global route (route from 16:02 UTC); its route, ECO,
-views and sign-off figures are not in this record.
+W11's synthesis is W10's, copied with its content stamps into W11's clone; every later stage ran
+in W11. No ``make signoff`` of a clean checkout with an empty build has run on this flow.

@@ -7,9 +7,9 @@ terminal's current taps and streams 16 new taps out on AXI4-Stream. It runs at 1
 single-port SRAMs, configured over APB at 40 MHz, and is hardened flat as one level. It is the lead vehicle of
 the production flow on this kit.
 
-<img src="runs/w7_layout.png" alt="Layout of pet_trainer, run W7" width="640">
+<img src="runs/w11_layout.png" alt="Layout of pet_trainer, run W11" width="640">
 
-The picture shows the last routed layout (run W7, of the RTL before the averager's second repair,
+The picture shows the last routed layout (run W11, of the current RTL with row 4 on the core's bottom edge,
 `flow/scripts/layout_picture.py` on its GDS, Metal1 to TopMetal1): the eight SRAMs in four rows of two, the TopMetal1 supply straps and the logic bands between the
 rows. Release 1.0's layout is pictured in `runs/final_layout.png`.
 
@@ -115,12 +115,18 @@ and scan stitching +0.703 ns (shift +2.577 ns) against 0.714 ns, clock tree +0.0
 against 0.428 ns, global route +0.138 ns (TNS 0, hold +0.050 ns) against 0.214 ns with no overflow at any of its
 routes. Placement, scan and global route are above W7's figures (+0.248, +0.212, -0.084 ns); the tree stage is
 below W7's +0.093 ns on one path, `u_averager/job_state[1]` into `u_apb_regs/access_rdata[0]` (next +0.407 ns).
-W11's route, ECO, views and sign-off were running at the end of the session and have no figures here, so nothing
-of this flow is signed off yet. W11's placement picture is `runs/w11_place_layout.png`.
+W11 then routed with 0 router markers and 0 antenna nets, and its ECO ended at +0.127 ns (TNS 0, shift +0.501 ns,
+hold +0.050 ns). Its sign-off W11s gave **SIGNOFF FAIL** with 23 passed (drc, lvs, ir, gatesim, equiv and timing
+at every corner among them: setup +0.127 ns, hold +0.044 ns, 52.3 mW): the failures were the set-up's, W7's
+committed views, a `[[retimed]]` register that this RTL no longer has, and the pending rows for die area, port
+skew and SRAM output capacitance, under which nothing fails any more. `72bf1db` commits W11's views, takes the
+stale entry off the list and removes the three rows. The RTL comparison then fails on its own (run W11r, below), so that is now a pending row.
+A second sign-off of W11 with these changes (W11s2) is named below if it finished in the session.
+W11's placement picture is `runs/w11_place_layout.png`.
 
 The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
 (`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
-each mended in the flow since and each still a row of `signoff/pending` until a new layout signs off:
+each mended in the flow since; W11's sign-off (W11s) finds none of the three failing, and their rows are gone:
 
 - **Die area** 3,127,271 um2 against at most 3,111,500 um2: the floorplan then sized the outline from the
   synthesized area. It now takes the fixed outline, 2160.48 x 1440.18 um.
@@ -245,13 +251,14 @@ Every row of `signoff/pending`, each with its figure and cause:
   Metal4 +5.9%, missed for the first time in W7 with no attempt yet. The WNS target is met.
 - `pet_trainer:size`: 67,740 cells at synthesis (W9), buffers and ties aside, against the bar of 48,000 that
   the requirements' 32,000 give; no logic is added or removed to reach a size.
-- `pet_trainer:goals`, `pet_trainer:clocks`, `pet_trainer:electrical`: W7s's die area, port skew and SRAM
-  output capacitance (above). The flow mends each, and the rows stand until a layout with the mends signs off.
+- `pet_trainer:rtl`: the RTL comparison of W11's layout (run W11r) finds 1,710 of 9,005 registers whose next
+  states differ, because the `[[retimed]]` list of `signoff/pet_trainer.toml` was written for an earlier RTL (62
+  registers of the RTL and 5 of the netlist have no partner). Equivalence and gate simulation pass (W11s).
 
 Open outside `signoff/pending`:
 
-- A new layout of `main` to sign-off: W11 (above) passed the global route stage; its route, ECO, views and
-  `make signoff` have not given figures.
+- A layout of `main` signed off: W11 (above) reached sign-off with only set-up failures; no `make signoff` of a
+  clean checkout with an empty build has run on this flow (W11 took W10's synthesis).
 - **The averager still loses bins in some patterns.** The cycle model of the final RTL (specification, section
   Worst backlog, 222,453 settings) loses none alone or with APB alone (worst fill 2), but with the weight
   pipeline's 32 words in 360 cycles one row loses a bin (bin 0s of bank 1's eight terminals and eight others in
