@@ -1363,6 +1363,16 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - W11s2
+     - ``scripts/signoff.sh`` of W11's layout in W11's checkout at ``72bf1db`` (W11's views, rows removed, stale entry off)
+     - SIGNOFF OPEN, 27 passed, open size and rtl; own checks 9 of 10, RC correlation missed (Metal2 +44.6%, Metal3 -5.6%, Metal4 +6.3%); 2,519 s
+     - +0.127
+     - 0
+     - +0.044
+     - 0
+     - 0 (drc pass)
+     - 73,187 at sign-off
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
    * - CI17b
      - ``make test`` of a clean clone of ``72bf1db``, empty HOME, beside W11's second sign-off
      - 11 of 11 in 876 s

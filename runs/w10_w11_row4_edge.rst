@@ -156,6 +156,24 @@ differ, since the list was written for an earlier RTL: 62 registers of the RTL a
 netlist have no partner. That miss is a row of ``signoff/pending`` until the list is rebuilt
 for this RTL.
 
+The second sign-off of W11 with ``72bf1db``'s set-up (W11s2, ``scripts/signoff.sh`` in
+W11's checkout, 2,519 s) gave::
+
+   SIGNOFF OPEN pet_trainer (not signed off): 27 passed; open: size, rtl; not applicable: lock, frozen, levels, faults, record
+
+and the own checks passed 9 of 10 (scan shift, four-state check, floorplan targets, layers,
+EM, margins, views against flat timing, clock slew); the RC correlation missed::
+
+   Metal2       4787   +44.6%    45.4%   +11.0%  +103.8%  FAIL
+   Metal3       7436    -5.6%    12.9%   -27.2%   +20.6%  FAIL
+   Metal4       5164    +6.3%    18.2%   -23.2%   +53.6%  FAIL
+   Metal5       4432    +2.5%    15.0%   -19.0%   +63.1%  PASS
+   difference    +0.011 ns  PASS
+
+so ``make signoff`` would exit 1 on this layout (row ``rc_correlation``). The lock check
+read N/A there, since the clone has no lock folder beside it; ``signoff lock`` in the
+project's checkout passes.
+
 Not run yet
 ===========
 

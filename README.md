@@ -121,7 +121,10 @@ at every corner among them: setup +0.127 ns, hold +0.044 ns, 52.3 mW): the failu
 committed views, a `[[retimed]]` register that this RTL no longer has, and the pending rows for die area, port
 skew and SRAM output capacitance, under which nothing fails any more. `72bf1db` commits W11's views, takes the
 stale entry off the list and removes the three rows. The RTL comparison then fails on its own (run W11r, below), so that is now a pending row.
-A second sign-off of W11 with these changes (W11s2) is named below if it finished in the session.
+The second sign-off of W11 with these changes (W11s2, `scripts/signoff.sh` in W11's checkout at `72bf1db`) gave
+**SIGNOFF OPEN** with 27 passed, open `size` and `rtl` (`runs/signoff.csv`), and the own checks passed 9 of 10:
+the RC correlation missed (Metal2 +44.6%, Metal3 -5.6%, Metal4 +6.3% against 5%; WNS difference +0.011 ns, met),
+so `make signoff` exits 1 there. The design is not signed off.
 W11's placement picture is `runs/w11_place_layout.png`.
 
 The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
@@ -257,8 +260,8 @@ Every row of `signoff/pending`, each with its figure and cause:
 
 Open outside `signoff/pending`:
 
-- A layout of `main` signed off: W11 (above) reached sign-off with only set-up failures; no `make signoff` of a
-  clean checkout with an empty build has run on this flow (W11 took W10's synthesis).
+- A layout of `main` signed off: W11's sign-off W11s2 is OPEN (size, rtl) and its RC correlation misses; no
+  `make signoff` of a clean checkout with an empty build has run on this flow (W11 took W10's synthesis).
 - **The averager still loses bins in some patterns.** The cycle model of the final RTL (specification, section
   Worst backlog, 222,453 settings) loses none alone or with APB alone (worst fill 2), but with the weight
   pipeline's 32 words in 360 cycles one row loses a bin (bin 0s of bank 1's eight terminals and eight others in
