@@ -99,10 +99,14 @@ flow for the next block, and `flow/lists/` holds the generated platform lists (`
 
 ## Status of main
 
-`main` is ahead of its last routed layout. Its RTL (commit `08d3976`) carries the averager's third repair for
-bursts that keep breaking at the peak rate while APB or the weight pipeline uses its bank (below), and its flow
-shares tie cells, takes the fixed outline, builds port registers their own clock leaves, removes clock cells
-left without loads and holds SRAM outputs under their capacitance limit. None of these is signed off yet.
+Closed on `main`: the global route of a clean checkout no longer overflows (run W11, flow of `787dfdb`), and
+W11's layout of the RTL `08d3976` reaches **SIGNOFF OPEN** (run W11s2, checkout `72bf1db`) with die area, port
+skew and SRAM output capacitance met. Open: the RTL comparison's register list, the size bar, the RC correlation
+and the stage margins (What is open, below); the design is not signed off. The RTL carries the averager's third
+repair for bursts that keep breaking at the peak rate while APB or the weight pipeline uses its bank (below), and
+the flow shares tie cells, takes the fixed outline with row 4 on the core's bottom edge, builds port registers
+their own clock leaves, removes clock cells left without loads and holds SRAM outputs under their capacitance
+limit.
 
 Run W10 (`make grt` of `847b1c0` in a fresh clone, `runs/w10_w11_row4_edge.rst`) repeated W9 to the last digit
 and its global route failed as a clean checkout's `make signoff` does: GRT-0116, overflow 4 at the first route
@@ -127,7 +131,7 @@ the RC correlation missed (Metal2 +44.6%, Metal3 -5.6%, Metal4 +6.3% against 5%;
 so `make signoff` exits 1 there. The design is not signed off.
 W11's placement picture is `runs/w11_place_layout.png`.
 
-The last routed layout is run W7 of the previous RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
+The previous routed layout is run W7 of the earlier RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
 (`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
 each mended in the flow since; W11's sign-off (W11s) finds none of the three failing, and their rows are gone:
 
@@ -164,7 +168,7 @@ CI16 is the landing test (`make test`) of a clean clone of `08d3976` with an emp
 `signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants`.
 Gate simulation, equivalence, crossings and everything after synthesis wait for the new layout.
 
-### Targets of the last routed layout, W7
+### Targets of the previous routed layout, W7
 
 Each figure names its reference. "Sign-off" is the sign-off command on W7's final database with its own
 extraction (the slow corner's capacitance 1.12 times the kit's nominal rules, the fast corner's 0.88).
