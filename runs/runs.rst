@@ -1383,3 +1383,13 @@ stage's design area (cells and SRAMs) and hold is the stage's worst over its cor
      - n/r
      - n/r
      - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
+   * - CI17c
+     - ``make test`` of a clean clone of ``fdb2c84``, empty HOME
+     - 11 of 11 in 999 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `Row 4 on the edge <w10_w11_row4_edge.rst>`_
