@@ -133,6 +133,7 @@ def simulate(arrivals, cycles, weight=None, apb=(), trace=None):
     weight_active = False
     weight_bank = SHARED_BANK
     weight_count = 0
+    weight_passed = 0
     weight_endless = False
     starts = {}
     if weight is not None:
@@ -255,12 +256,22 @@ def simulate(arrivals, cycles, weight=None, apb=(), trace=None):
             requested.add(weight_bank)
         if apb_req:
             requested.add(apb_bank)
+        weight_others = False
         for bank in requested:
             request = (bank == write_bank and issue_write) or (bank == read_bank and issue_read), \
                 weight_req and weight_bank == bank, apb_req and apb_bank == bank
+            # The weight pipeline yields to the averager until two accesses of others have gone before it, and then
+            # goes first
+            weight_first = request[1] and weight_passed >= 2
+            if request[1] and request[0] and not weight_first:
+                request = (request[0], False, request[2])
             requester = port_next[bank]
+            if weight_first:
+                requester = 1
             while not request[requester]:
                 requester = (requester + 1) % 3
+            if bank == weight_bank and requester != 1:
+                weight_others = True
             port_next[bank] = (requester + 1) % 3
             if requester == 0:
                 averager_gnt[bank] = True
@@ -588,6 +599,10 @@ def simulate(arrivals, cycles, weight=None, apb=(), trace=None):
             avg_flags.add(terminal)
 
         # Registers: weight pipeline and APB
+        if not weight_req or weight_gnt:
+            weight_passed = 0
+        elif weight_others:
+            weight_passed = min(weight_passed + 1, 3)
         if cycle in starts:
             weight_req = True
             weight_active = True
@@ -728,7 +743,13 @@ def patterns():
     table["300 bin 0s of 1, 1, 9, 5 in turn"] = followed(bin_zeros([1, 1, 9, 5], 300))
     table["300 bins of 17, 9, 21+, 29, 9+, 25, 1, 5, 25, 25 in turn"] = followed(short_bursts(
         [(17, 1), (9, 1), (21, 2), (29, 1), (9, 2), (25, 1), (1, 1), (5, 1), (25, 1), (25, 1)]))
+    table["300 bin 0s of bank 1's seven behind terminal 29's burst"] = followed(
+        burst(0, 29) + [(128 + 2 * n, [1, 5, 9, 13, 17, 21, 25][n % 7], 0) for n in range(300)])
     return table
+
+
+# The word that APB writes where it is not the pattern's first bank 1 word: AVG1 word 0, terminal 1's bins 0 and 1
+HOT_WORDS = {"300 bin 0s of bank 1's seven behind terminal 29's burst": key_of(1, 0)}
 
 
 # Sweeps over the phases of the other requesters on bank 1
@@ -784,7 +805,7 @@ def load_stimuli(table):
         arrivals = {cycle: (terminal, index) for cycle, terminal, index in stimulus}
         if len(arrivals) != len(stimulus):
             raise ValueError(f"{name}: two bins in one cycle")
-        _stimuli[name] = (arrivals, max(arrivals) + TAIL, hot_word(stimulus))
+        _stimuli[name] = (arrivals, max(arrivals) + TAIL, HOT_WORDS.get(name, hot_word(stimulus)))
 
 
 def describe(apb, weight):

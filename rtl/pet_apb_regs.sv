@@ -107,6 +107,7 @@ module pet_apb_regs (
   logic [31:0] written_value;
   logic        mapped;
   logic [31:0] read_value;
+  logic [4:0]  status_q;
   logic        command_read;
   logic        command_write;
   logic [2:0]  target;
@@ -124,7 +125,7 @@ module pet_apb_regs (
       ID: read_value = ID_VALUE;
       CTRL: read_value = ctrl;
       NOISE_INIT: read_value = noise_init;
-      STATUS: read_value = 32'(status);
+      STATUS: read_value = 32'(status_q);
       ERR_COUNT: read_value = 32'(err_count);
       DROP_COUNT: read_value = 32'(drop_count);
       UPDATE_COUNT: read_value = update_count;
@@ -138,6 +139,16 @@ module pet_apb_regs (
       MEM_RDATA_HI: read_value = mem_rdata[63:32];
       default: read_value = 32'd0;
     endcase
+  end
+
+  // STATUS is taken from the units a cycle before it is read, so that no unit's state logic reaches access_rdata in
+  // the cycle of the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_q <= 5'd0;
+    end else begin
+      status_q <= status;
+    end
   end
 
   // Memory command checks, on PWDATA whole whatever PSTRB

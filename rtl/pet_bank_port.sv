@@ -1,5 +1,7 @@
 // Averaging bank port. Round-robin between the averager (0), the weight pipeline (1) and APB (2), starting at the
-// pointer. Read data comes from the wrapper, and each requester gets its own valid three cycles after the grant.
+// pointer, with the weight pipeline yielding to the averager: while the averager requests, the weight pipeline's
+// request waits until two accesses of others have gone before it, and then it goes first. Read data comes from the
+// wrapper, and each requester gets its own valid three cycles after the grant.
 module pet_bank_port (
   input  logic            clk,
   input  logic            rst_n,
@@ -23,38 +25,54 @@ module pet_bank_port (
 
   logic [1:0] next;
 
+  // Grants to others while each requester waits, from the cycle it raises its request
+  logic [2:0][1:0] others_granted;
+
+  // The averager folds bins that cannot be stalled, so the weight pipeline, which asks once every two cycles, takes
+  // at most one access in four while the averager requests. It waits behind two accesses of others at most, the
+  // bound of every requester, and then goes first whatever the pointer.
+  logic weight_first;
+  logic weight_eligible;
+
+  assign weight_first = req[WEIGHT] & (others_granted[WEIGHT] == 2'd2);
+  assign weight_eligible = req[WEIGHT] & (~req[AVERAGER] | weight_first);
+
   // Search from the pointer
   always_comb begin
     gnt = 3'b000;
-    case (next)
-      2'd1: begin
-        if (req[1]) begin
-          gnt = 3'b010;
-        end else if (req[2]) begin
-          gnt = 3'b100;
-        end else if (req[0]) begin
-          gnt = 3'b001;
+    if (weight_first) begin
+      gnt = 3'b010;
+    end else begin
+      case (next)
+        2'd1: begin
+          if (weight_eligible) begin
+            gnt = 3'b010;
+          end else if (req[2]) begin
+            gnt = 3'b100;
+          end else if (req[0]) begin
+            gnt = 3'b001;
+          end
         end
-      end
-      2'd2: begin
-        if (req[2]) begin
-          gnt = 3'b100;
-        end else if (req[0]) begin
-          gnt = 3'b001;
-        end else if (req[1]) begin
-          gnt = 3'b010;
+        2'd2: begin
+          if (req[2]) begin
+            gnt = 3'b100;
+          end else if (req[0]) begin
+            gnt = 3'b001;
+          end else if (weight_eligible) begin
+            gnt = 3'b010;
+          end
         end
-      end
-      default: begin
-        if (req[0]) begin
-          gnt = 3'b001;
-        end else if (req[1]) begin
-          gnt = 3'b010;
-        end else if (req[2]) begin
-          gnt = 3'b100;
+        default: begin
+          if (req[0]) begin
+            gnt = 3'b001;
+          end else if (weight_eligible) begin
+            gnt = 3'b010;
+          end else if (req[2]) begin
+            gnt = 3'b100;
+          end
         end
-      end
-    endcase
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,8 +113,6 @@ module pet_bank_port (
   end
 
   // Fairness at the bank: a requester sees at most two grants to others before its own
-  logic [2:0][1:0] others_granted;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       others_granted <= '0;

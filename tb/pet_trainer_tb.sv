@@ -44,7 +44,7 @@ module pet_trainer_tb;
   // As-built latency and the allowance for weight reads at a shared bank, from the specification, sections
   // Latency and throughput and Arbitration
   localparam int LATENCY_AS_BUILT  = 545;
-  localparam int WEIGHT_WAIT_EXTRA = 32;
+  localparam int WEIGHT_WAIT_EXTRA = 64;
   // Gap allowance of a burst from the input contract
   localparam int CONTRACT_GAP     = 10;
   // PREADY bound from the interface specification, section APB interface
