@@ -199,9 +199,9 @@ and flow runs by their stage or their name in the run records.
        buffer held at most one bin let it wait behind hundreds of averager accesses
        (terminal 17's update 1120 cycles after its bin 63 against 545 alone), against
        the requirement that no requester waits behind more than two accesses of others.
-     - Plain round-robin over every requester that requests, with the bank port's
-       fairness assertion counting every one. The averager's share of a bank stays near
-       half with the rules of D2, so it no longer needs the weight pipeline to wait.
+     - Round-robin over every requester that requests, with the bank port's fairness
+       assertion counting every one. The weight pipeline's yield of D9 ends after two
+       accesses of others.
      - The storms part of ``+test=malformed`` (part A: within 64 cycles of the same
        update alone), the assertions of ``pet_bank_port``
    * - D4
@@ -244,8 +244,8 @@ and flow runs by their stage or their name in the run records.
      - M
      - A started update of terminal t could read words that a new burst of t had
        already folded while the weight pipeline waited, mixing two bursts' averages.
-     - With plain round-robin each weight read waits behind at most two accesses, so
-       word k is read well before a new burst can write it (interface specification,
+     - Each weight read waits behind at most two accesses of others, so word k is read
+       well before a new burst can write it (interface specification,
        section Requests that meet).
      - Not tested: no bench run opens a burst of a terminal while its update reads.
    * - D9
@@ -255,6 +255,11 @@ and flow runs by their stage or their name in the run records.
        pipeline's 32 words in 360 cycles lose a bin. With APB writes of a rotation's word
        at their peak rate and the weight pipeline together, bank 1 rotations lose up to
        11 bins, since each APB write ends the word's copy.
-     - None built. Sixteen copies held the sixteen-word rotation, but the fixed outline's
-       utilization limit took four of them (run SY16h).
-     - The cycle model (specification, section Worst backlog)
+     - While the averager requests a bank, the weight pipeline yields to it until two
+       accesses of others have gone before it, and then goes first, so it takes at most
+       one slot in four and the averager keeps about 68% of the bank (specification,
+       section Arbitration). The cycle model loses no bin with the weight pipeline's 32
+       words in 360 cycles, with or without APB, at any phase; with the weight pipeline
+       reading throughout, which no update does, one result loses 1 bin.
+     - ``+test=malformed`` (case ``write_storms``), the cycle model (specification,
+       section Worst backlog)

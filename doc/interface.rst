@@ -215,7 +215,8 @@ STATUS.busy is 1 while an update is queued or any unit is working, the averager 
 open burst included, up to the acceptance of the last update's tap 15. STATUS.ifft_busy is 1 while the
 IFFT buffers are held by an update, from its weight start until its window has been
 read. STATUS[3:2] is the number of queued updates (0 to 2), and STATUS[4] is 1 while a
-burst is open.
+burst is open. A read returns STATUS as it stood one ``clk`` cycle before the read is
+performed in the core.
 
 AVG_FLAGS and TAPS_FLAGS show the two flags of each terminal. Both are cleared by the
 core reset. An averages flag is set when its terminal's burst completes, and a taps flag

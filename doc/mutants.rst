@@ -160,8 +160,9 @@ Weight reads at a shared bank
 The arbitration run folds whole bursts into the bank that the weight pipeline reads,
 where the weight pipeline stays in the arbitration and each of its reads waits behind at
 most two accesses of others. Each update of that run whose predecessor has completed
-before its bin 63 finds IFFT_X free, and must complete within 545 + 32 = 577 cycles
-(the specification, section Arbitration). With commit ``55c89a0`` the longest takes 540.
+before its bin 63 finds IFFT_X free, and must complete within 545 + 64 = 609 cycles
+(the specification, section Arbitration). With the weight pipeline's yield the longest
+takes 595.
 
 Counter clears
 --------------

@@ -14,11 +14,13 @@ Cases: workload (48 bursts at 400), random, backpressure (sink stalled),
 queue_removal (sink stalled, a queued update removed), close_bursts (128
 apart), arbitration (pairs on bank 0), malformed, broken_bursts (bursts
 broken at up to the peak bin rate), bank_storms (broken bursts at the peak
-rate while other requesters use the bank), config, reset_repeat, and the four
+rate while other requesters use the bank), config, reset_repeat, the four
 cases of the storms run: storms_a (weight reads behind one-bin bursts on their
 bank) and storms_b1 to storms_b3 (one pattern of one-bin bursts each, repeated
 once for every phase of the testbench's MEM_CMD reads, in b1 and b2 also
-behind weight reads).
+behind weight reads), and write_storms (rotations of short bursts through bank
+1 behind a bank 1 burst, each played from a core reset while the testbench
+writes one word of the rotation over MEM_CMD).
 """
 
 import argparse
@@ -116,6 +118,7 @@ class Case:
         self.contract = contract
         self.drops_known = drops_known
         self.averages = averages
+        self.trainer_class = model.Trainer
         self.events = []
 
     def ctrl(self, time, value):
@@ -144,8 +147,8 @@ class Case:
         if len(set(times)) != len(times):
             raise ValueError(f"{self.name}: two records in one cycle")
 
-        trainer = model.Trainer(window_taps=window_taps, sink_ready=self.sink_ready,
-                                sink_stalled=self.sink_stalled)
+        trainer = self.trainer_class(window_taps=window_taps, sink_ready=self.sink_ready,
+                                     sink_stalled=self.sink_stalled)
         records = []
         previous = 0
         for time, kind, payload in events:
@@ -606,6 +609,152 @@ def case_storms_b3():
     return storm_repeats("storms_b3", 7333, 3)
 
 
+class StartedTrainer(model.Trainer):
+    """Trainer for rotations that hold the terminal whose update runs on their bank. A bin 0 of that terminal that
+    comes after the update's latest start keeps the update, and it may fold while the weights read as long as the fold
+    leaves the average as it was, since the update then reads the same word whichever goes first."""
+
+    def _started(self, time, terminal):
+        updates = [u for u in self.queue if u.terminal == terminal]
+        return bool(updates) and all(time > u.start[1] for u in updates)
+
+    def _remove_queued(self, time, terminal):
+        if not self._started(time, terminal):
+            super()._remove_queued(time, terminal)
+
+    def _fold(self, time, index, i, q):
+        burst = self.burst
+        old = self.averages[burst.terminal][index]
+        h = model.strip_preamble(index, i, q)
+        self.fold_unchanged = model.fold(old, h, burst.avg_shift, burst.averages_valid) == old
+        super()._fold(time, index, i, q)
+
+    def _check_reads(self, time, terminal):
+        if not (self._started(time, terminal) and self.fold_unchanged):
+            super()._check_reads(time, terminal)
+
+
+class ResetSegments:
+    """Segments that the testbench plays each from a core reset. Each segment is run on a trainer of its own, and
+    the records, beats and counts are joined in order, so meta.hex gives the sums over one play of every segment.
+    Every terminal's bins carry the same samples wherever they come, so the segments leave the banks alike and one
+    image of the averages serves them all."""
+
+    def __init__(self, name, segments):
+        self.name = name
+        self.segments = segments
+        self.contract = False
+        self.drops_known = True
+        self.averages = True
+
+    def run(self, window_taps=WINDOW_TAPS):
+        self.records = []
+        self.beats = []
+        self.cycles = 0
+        for n, case in enumerate(self.segments):
+            case.run(window_taps)
+            gap = STORM_SPACING if n else 300
+            first = case.records[0] & ~(0xFFFF << 44) | gap << 44
+            self.records += [first] + case.records[1:-1]
+            self.beats += case.beats
+            self.cycles += gap + case.cycles
+        self.records.append(KIND_END << 60)
+        self.trainer = SegmentTotals(self.name, [case.trainer for case in self.segments])
+        return self.trainer
+
+
+class SegmentTotals:
+    """Counts summed over the segments and their joint image of the banks."""
+
+    def __init__(self, name, trainers):
+        self.name = name
+        self.trainers = trainers
+        self.err_count = sum(t.err_count for t in trainers)
+        self.drop_count = sum(t.drop_count for t in trainers)
+        self.update_count = sum(t.update_count for t in trainers)
+        self.drop_possible = any(t.drop_possible for t in trainers)
+
+    def bank_words(self):
+        words = [[(None, None)] * 256 for _ in range(4)]
+        for trainer in self.trainers:
+            for bank, image in enumerate(trainer.bank_words()):
+                for address, pair in enumerate(image):
+                    joined = []
+                    for half, (known, new) in enumerate(zip(words[bank][address], pair)):
+                        if known is not None and new is not None and known != new:
+                            raise ValueError(f"{self.name}: segments leave AVG{bank} word {address} half {half} "
+                                             f"at {known:08x} and {new:08x}")
+                        joined.append(new if new is not None else known)
+                    words[bank][address] = tuple(joined)
+        return words
+
+
+# Write storms: rotations of short bursts through bank 1, each right behind a burst of a bank 1 terminal, so that
+# its update's weights read bank 1 during the rotation. The testbench writes the word of the rotation's first bank 1
+# bin over MEM_CMD back to back meanwhile. The first segment is the rotation of bank 1's seven behind terminal 29,
+# and the others are the bank 1 rotations that lost bins to APB writes and weight reads together before the weight
+# pipeline yielded to the averager.
+BANK_ONE = [1, 5, 9, 13, 17, 21, 25, 29]
+WRITE_STORM_BINS = 300
+
+# Leading terminal and rotation, where a pair gives a terminal and its burst's length
+WRITE_STORMS = [
+    (29, [1, 5, 9, 13, 17, 21, 25]),
+    (29, [1, 5, 9, 13]),
+    (29, BANK_ONE),
+    (29, BANK_ONE + [0]),
+    (29, BANK_ONE + [0, 2]),
+    (29, BANK_ONE + [0, 2, 3, 4, 6, 7, 8, 10]),
+    (29, [1, 5, 9, 13, 17, 17, 21, 25, 29, 17, 5]),
+    (29, [1, 5, 13, 13]),
+    (13, [17, 9, (21, 2), 29, (9, 2), 25, 1, 5, 25, 25]),
+]
+
+# Bin 0 of the leading terminal in its own rotation comes this long after the model's latest push of its update,
+# so its weights have started and the bin cannot remove the update
+LEAD_MARGIN = 4
+
+
+def rotation_bins(rotation, count):
+    """Bins (terminal, index) of the rotation's bursts in turn, whole bursts until count bins are reached."""
+    bins = []
+    while len(bins) < count:
+        for entry in rotation:
+            terminal, length = entry if isinstance(entry, tuple) else (entry, 1)
+            bins += [(terminal, index) for index in range(length)]
+            if len(bins) >= count:
+                break
+    return bins
+
+
+def write_storm(name, samples, lead, rotation):
+    case = Case(name, contract=False, averages=True)
+    case.trainer_class = StartedTrainer
+    last = case.burst(0, lead, samples[lead])
+    bins = rotation_bins(rotation, WRITE_STORM_BINS)
+
+    # Right behind the burst, unless the leading terminal comes round before its update has surely started
+    start = last + 2
+    terminals = [terminal for terminal, _ in bins]
+    if lead in terminals:
+        start = max(start, last + model.PUSH_MAX + LEAD_MARGIN - 2 * terminals.index(lead))
+    for n, (terminal, index) in enumerate(bins):
+        case.bin(start + 2 * n, terminal, index, samples[terminal][index])
+    case.burst(start + 2 * len(bins), STORM_GOOD, samples[STORM_GOOD])
+    return case
+
+
+def case_write_storms():
+    """CTRL and NOISE_INIT keep their reset values. Each terminal has one set of 64 samples, so a one-bin burst of a
+    terminal whose averages flag is clear always leaves the same even half, and one of the leading terminal, whose
+    flag its burst has set, folds its own bin 0 into itself and leaves the average as it was."""
+    source = StormSource(7440)
+    samples = [source.samples(terminal) for terminal in range(model.TERMINALS)]
+    segments = [write_storm(f"write_storms segment {n}", samples, lead, rotation)
+                for n, (lead, rotation) in enumerate(WRITE_STORMS)]
+    return ResetSegments("write_storms", segments)
+
+
 def case_config():
     rng = random.Random(7007)
     case = Case("config")
@@ -686,7 +835,7 @@ def case_reset_repeat():
 
 CASES = [case_workload, case_random, case_backpressure, case_queue_removal, case_close_bursts,
          case_arbitration, case_malformed, case_broken_bursts, case_bank_storms, case_config, case_reset_repeat,
-         case_storms_a, case_storms_b1, case_storms_b2, case_storms_b3]
+         case_storms_a, case_storms_b1, case_storms_b2, case_storms_b3, case_write_storms]
 
 
 def generate(root, window_taps=WINDOW_TAPS, quiet=False):

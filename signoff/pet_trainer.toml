@@ -40,13 +40,40 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "the registers are word-aligned, so the byte address bits are ignored, and every protection type is accepted"
 
 # Registers without a partner
-# Synthesis left no register of these names, having merged each with an equal register or found it
-# constant, so what they feed is compared over the random runs.
+# What these registers feed is compared over the random runs.
 [[retimed]]
-registers = ["u_averager.record[6]", "u_averager.record[88]", "u_averager.record[170]", "u_averager.record[252]",
-  "u_averager.capture_tag[6]", "access_done",
-  "u_weight.seed6[15]", "u_weight.seed7[15]", "u_weight.seed8[15]", "u_weight.seed9[15]"]
-reason = "removed or merged by synthesis, so the netlist has no register of these names"
+registers = [
+  "access_done", "u_averager.difference_valid", "u_averager.operand_odd", "u_averager.product_odd",
+  "u_averager.last_read_forward", "u_averager.record[6]", "u_averager.record[88]", "u_averager.record[170]",
+  "u_averager.record[252]", "u_averager.record[334]"]
+reason = "merged by synthesis with an equal register (the pipeline valids, access_done, last_read_forward) or found constant (bit 0 of each record's folded mask), so the netlist has no register of these names"
+
+[[retimed]]
+registers = [
+  "u_compound.operand_prior[0]", "u_compound.operand_prior[1]", "u_compound.operand_prior[2]",
+  "u_compound.operand_prior[3]", "u_compound.operand_prior[4]", "u_compound.operand_prior[5]",
+  "u_compound.operand_prior[6]", "u_compound.operand_prior[7]", "u_compound.operand_prior[8]",
+  "u_compound.operand_prior[9]", "u_compound.operand_prior[10]", "u_compound.operand_prior[11]",
+  "u_compound.operand_prior[12]", "u_compound.operand_prior[13]", "u_compound.operand_prior[14]",
+  "u_compound.operand_prior[15]", "u_compound.operand_prior[16]", "u_compound.operand_prior[17]",
+  "u_compound.operand_prior[18]", "u_compound.operand_prior[19]", "u_compound.operand_prior[20]",
+  "u_compound.operand_prior[21]", "u_compound.operand_prior[22]", "u_compound.operand_prior[23]",
+  "u_compound.operand_prior[24]", "u_compound.operand_prior[25]", "u_compound.operand_prior[26]",
+  "u_compound.operand_prior[27]", "u_compound.operand_prior[28]", "u_compound.operand_prior[29]",
+  "u_compound.operand_prior[30]", "u_compound.operand_prior[31]", "u_ifft.partial_ic_low[24]",
+  "u_ifft.partial_qc_low[24]", "u_weight.seed6[15]", "u_weight.seed7[15]", "u_weight.seed8[15]",
+  "u_weight.seed9[15]", "u_weight.square_i[0]", "u_weight.square_q[0]", "u_weight.square_low_i[0]",
+  "u_weight.square_low_q[0]", "u_weight.square_low_i[24]", "u_weight.square_low_q[24]",
+  "u_weight.weight_high12_i[24]", "u_weight.weight_low12_i[24]", "u_weight.weight_low12_i[25]",
+  "u_weight.weight_low12_q[25]"]
+reason = "arithmetic pipeline bits and the compounding engine's prior operand, which synthesis found constant or equal to other registers, so the netlist has no register of these names"
+
+[[retimed]]
+registers = [
+  "g_bank[0].u_port.next[0]", "g_bank[0].u_port.next[1]", "g_bank[1].u_port.next[0]", "g_bank[1].u_port.next[1]",
+  "g_bank[2].u_port.next[0]", "g_bank[2].u_port.next[1]", "g_bank[3].u_port.next[0]", "g_bank[3].u_port.next[1]",
+  "u_apb_regs.engine_state[0]", "u_apb_regs.engine_state[1]", "u_apb_regs.engine_state[2]"]
+reason = "state machines recoded by synthesis: the bank ports' round-robin pointer and the register file's command engine are one-hot in the netlist (next[2:0], engine_state[3:0])"
 
 # Crossings
 [[crossing]]

@@ -2100,6 +2100,263 @@ module pet_trainer_tb;
       run_storms("B3", "storms_b3", 1'b1);
   endtask
 
+  // Write storms: case write_storms holds rotations of short bursts through bank 1, each right behind a burst on
+  // bank 1 whose update's weights read the bank during the rotation. Every trial plays one segment from a core
+  // reset while MEM_CMD writes the word of the rotation's first bank 1 bin back to back, the first write set up
+  // offset to offset + 1 clk cycles after the edge that takes the rotation's first bin. Segment 0 (bank 1's seven
+  // behind terminal 29) is run at every offset in one MEM_CMD period and more, the other segments at a few.
+  localparam int WRITE_CASE_OFFSETS = 64;
+  localparam int WRITE_ROW_OFFSETS [8] = '{0, 3, 7, 10, 14, 17, 21, 24};
+  localparam int WRITE_BANK = 1;
+
+  int write_commands = 0;
+  int write_waits = 0;
+  realtime write_longest = 0.0;
+
+  // MEM_CMD writes of the word in MEM_ADDR, back to back, the first with its setup edge offset to offset + 1 clk
+  // cycles after the edge that takes the segment's first bin, until record last is played
+  task automatic mem_write_phase(input int offset, input int last);
+    apb_result_t result;
+    realtime previous;
+    int lead;
+    poll_running++;
+    write_commands = 0;
+    write_waits = 0;
+    write_longest = 0.0;
+    apb_acquire(1'b1);
+    @(negedge apb_pclk);
+    lead = int'($ceil((offset + 3) * clk_period_ns / APB_PERIOD_NS)) + 1;
+    storm_setup_edge = $realtime + (lead + 0.5) * APB_PERIOD_NS;
+    storm_armed = 1'b1;
+    repeat (lead) @(negedge apb_pclk);
+    apb_post(KIND_TRANSFER, 1'b1, REG_MEM_CMD, 64'd2, 4'hF, CHECK_NONE, '0, "", APB_WAIT_LIMIT, 1'b1);
+    result = response;
+    apb_release();
+    previous = result.setup_time;
+    while (1'b1) begin
+      if (result.aborted || result.slverr)
+        fail($sformatf("case %s: MEM_CMD write of AVG%0d failed", case_name, WRITE_BANK));
+      else if (result.waits > bank_read_wait_limit())
+        fail($sformatf("case %s: MEM_CMD write of AVG%0d took %0d wait cycles, over %0d", case_name, WRITE_BANK,
+                       result.waits, bank_read_wait_limit()));
+      if (result.waits > write_waits)
+        write_waits = result.waits;
+      write_commands++;
+      if (result.setup_time - previous > write_longest)
+        write_longest = result.setup_time - previous;
+      previous = result.setup_time;
+      if (storm_record >= last)
+        break;
+      apb_access(1'b1, REG_MEM_CMD, 32'd2, 4'hF, result, 1'b1);
+    end
+    storm_armed = 1'b0;
+    poll_running--;
+  endtask
+
+  // Terminals with a complete burst in records first to last
+  function automatic logic [31:0] burst_terminals(input int first, input int last);
+    logic [31:0] mask;
+    mask = '0;
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_last_record[burst] >= first && burst_last_record[burst] <= last)
+        mask[burst_terminal[burst]] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic test_write_storms();
+    logic [31:0] value;
+    logic [63:0] data;
+    logic [63:0] image;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] complete;
+    logic [31:0] hot_data;
+    bit touched [32][64];
+    int skid;
+    int highest;
+    int overall;
+    int first;
+    int last;
+    int burst;
+    int bursts;
+    int pattern_first;
+    int good_first;
+    int lead_terminal;
+    int hot_terminal;
+    int hot_word;
+    int offsets;
+    int offset;
+    int target;
+    int errors_before;
+    int errors;
+    int failed;
+    longint latency;
+    longint slowest;
+    real aligned;
+    string label;
+    power_on_reset();
+    open_case("write_storms");
+    sink_mode = SINK_READY;
+    find_segments();
+    if (!case_has_averages || !case_exact) begin
+      fail("case write_storms must give the averages and an exact order");
+      return;
+    end
+    burst = 0;
+    overall = 0;
+    for (int segment = 0; segment < segment_first.size(); segment++) begin
+      first = segment_first[segment];
+      last = segment_last[segment];
+      bursts = 0;
+      while (burst + bursts < burst_count && burst_last_record[burst + bursts] <= last)
+        bursts++;
+      complete = burst_terminals(first, last);
+      if (bursts < 2 || burst_last_record[burst] != first + 63) begin
+        fail($sformatf("case write_storms: segment %0d does not open with a complete burst and end with one", segment));
+        break;
+      end
+      lead_terminal = burst_terminal[burst];
+      pattern_first = burst_last_record[burst] + 1;
+      good_first = burst_last_record[burst + bursts - 1] - 63;
+
+      // The written word is that of the rotation's first bank 1 bin. Its bins must all be bin 0s of one terminal
+      // with one sample and the averages flag clear, so that every fold and every APB write leave the even half
+      // alike, whatever their order, and only APB writes the odd half.
+      hot_terminal = -1;
+      for (int index = pattern_first; index < good_first && hot_terminal < 0; index++)
+        if (stim_mem[index][39:38] == 2'(WRITE_BANK)) begin
+          hot_terminal = stim_mem[index][42:38];
+          hot_word = 32 * (hot_terminal / 4) + stim_mem[index][37:33];
+          hot_data = stim_mem[index][31:0];
+        end
+      if (hot_terminal < 0 || complete[hot_terminal]) begin
+        fail($sformatf("case write_storms: segment %0d has no bank %0d word to write", segment, WRITE_BANK));
+        break;
+      end
+      for (int index = first; index <= last; index++)
+        if (stim_mem[index][42:38] == hot_terminal && stim_mem[index][37:33] == 5'(hot_word % 32) &&
+            (stim_mem[index][37:32] != 6'd0 || stim_mem[index][31:0] != hot_data))
+          fail($sformatf("case write_storms: record %0d meets the written word with another bin", index));
+      low = avg_mem[256 * WRITE_BANK + hot_word][31:0];
+
+      // Halves folded by the rotation's bins, for terminals without a complete burst
+      foreach (touched[t, b])
+        touched[t][b] = 1'b0;
+      for (int index = pattern_first; index < good_first; index++)
+        if (!complete[stim_mem[index][42:38]])
+          touched[stim_mem[index][42:38]][stim_mem[index][37:32]] = 1'b1;
+
+      target = 0;
+      for (int index = first + 1; index <= pattern_first; index++)
+        target += int'(stim_mem[index][59:44]);
+      offsets = segment == 0 ? WRITE_CASE_OFFSETS : $size(WRITE_ROW_OFFSETS);
+      highest = 0;
+      errors = segment_errors(first, last);
+      failed = 0;
+      slowest = 0;
+      for (int trial = 0; trial < offsets; trial++) begin
+        offset = segment == 0 ? trial : WRITE_ROW_OFFSETS[trial];
+        label = $sformatf("write storms, segment %0d behind terminal %0d, AVG%0d word %0d, offset %0d", segment,
+                          lead_terminal, WRITE_BANK, hot_word, offset);
+        errors_before = error_count;
+
+        // From reset, with the write data of this trial in place
+        power_on_reset();
+        case_active = 1'b0;
+        high = 32'hC3A5_0000 | 32'(segment << 8) | 32'(offset);
+        reg_write(REG_MEM_ADDR, mem_address(WRITE_BANK, hot_word));
+        reg_write(REG_MEM_WDATA_LO, low);
+        reg_write(REG_MEM_WDATA_HI, high);
+
+        // Writes from offset cycles after the rotation's first bin
+        storm_record = -1;
+        storm_armed = 1'b0;
+        fork
+          mem_write_phase(target + offset, good_first - 1);
+        join_none
+        wait (storm_armed);
+        @(negedge clk);
+        aligned = (storm_setup_edge - $realtime - clk_period_ns / 2.0) / clk_period_ns;
+        while (aligned >= target + offset + 1) begin
+          @(negedge clk);
+          aligned = (storm_setup_edge - $realtime - clk_period_ns / 2.0) / clk_period_ns;
+        end
+        if (aligned < target + offset)
+          fail($sformatf("%s: first MEM_CMD write set up %.2f clk cycles after the first bin, %0d wanted", label,
+                         aligned, target + offset));
+        aligned -= target;
+        play_records(first, last);
+
+        // Fill and errors right after the good burst's bin 63
+        repeat (20) @(negedge clk);
+        while (poll_running != 0)
+          @(negedge clk);
+        reg_read(REG_SKID_MAX, value);
+        skid = int'(value);
+        if (skid > highest)
+          highest = skid;
+        if (skid > SKID_LIMIT)
+          fail($sformatf("%s: SKID_MAX %0d, over the skid buffer's %0d bins", label, skid, SKID_LIMIT));
+        reg_read(REG_ERR_COUNT, value);
+        if (int'(value) != errors)
+          fail($sformatf("%s: ERR_COUNT %0d, expected %0d", label, value, errors));
+        $display("%s (%.2f): %0d MEM_CMD writes, at most %.1f clk cycles apart and %0d waits, SKID_MAX %0d, ERR_COUNT %0d",
+                 label, aligned, write_commands, write_longest / clk_period_ns, write_waits, skid, value);
+
+        // Updates against the model, in order
+        wait_idle(label);
+        if (rx_updates != bursts || rx_in_update != 0) begin
+          fail($sformatf("%s: %0d updates and %0d beats for %0d bursts", label, rx_updates, rx_count, bursts));
+        end else begin
+          mismatch_count = 0;
+          for (int beat = 0; beat < 16 * bursts; beat++)
+            if (rx_beat[beat] !== exp_mem[16 * burst + beat][41:0]) begin
+              mismatch_count++;
+              if (mismatch_count <= 4)
+                show_beat_mismatch(16 * burst + beat, exp_mem[16 * burst + beat][41:0], rx_beat[beat]);
+            end
+          if (mismatch_count != 0)
+            fail($sformatf("%s: %0d beats differ from the model", label, mismatch_count));
+          latency = rx_update_cycle[0] - record_cycle[burst_last_record[burst]];
+          if (latency > slowest)
+            slowest = latency;
+        end
+        reg_check(REG_UPDATE_COUNT, bursts, label);
+        reg_check(REG_DROP_COUNT, 32'd0, label);
+        reg_check(REG_AVG_FLAGS, complete, label);
+        reg_check(REG_TAPS_FLAGS, complete, label);
+        reg_check(REG_STATUS, 32'd0, label);
+
+        // Averages of the complete bursts, the rotation's halves and the written word
+        for (int t = 0; t < 32; t++)
+          if (complete[t])
+            for (int word = 0; word < 32; word++)
+              mem_check(t % 4, 32 * (t / 4) + word, avg_mem[256 * (t % 4) + 32 * (t / 4) + word],
+                        $sformatf("%s, terminal %0d averages", label, t));
+        for (int t = 0; t < 32; t++)
+          for (int word = 0; word < 32; word++)
+            if ((touched[t][2 * word] || touched[t][2 * word + 1]) &&
+                !(t % 4 == WRITE_BANK && 32 * (t / 4) + word == hot_word)) begin
+              mem_read(t % 4, 32 * (t / 4) + word, data);
+              image = avg_mem[256 * (t % 4) + 32 * (t / 4) + word];
+              if ((touched[t][2 * word] && data[31:0] !== image[31:0]) ||
+                  (touched[t][2 * word + 1] && data[63:32] !== image[63:32]))
+                fail($sformatf("%s: terminal %0d AVG%0d word %0d reads %016h, the model %016h", label, t, t % 4,
+                               32 * (t / 4) + word, data, image));
+            end
+        mem_check(WRITE_BANK, hot_word, {high, low}, $sformatf("%s, written word", label));
+        if (error_count != errors_before)
+          failed++;
+      end
+      $display("Write storms, segment %0d behind terminal %0d: %0d trials, %0d failed, highest SKID_MAX %0d, ERR_COUNT %0d, terminal %0d update after %0d cycles at most",
+               segment, lead_terminal, offsets, failed, highest, errors, lead_terminal, slowest);
+      if (highest > overall)
+        overall = highest;
+      burst += bursts;
+    end
+    $display("FIGURE write_storms_skid_high_water %0d", overall);
+  endtask
+
   task automatic test_arbitration();
     logic [31:0] value;
     int bank;
@@ -3300,7 +3557,7 @@ module pet_trainer_tb;
 
   // Main
 
-  localparam string TEST_NAMES [12] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer"};
+  localparam string TEST_NAMES [13] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer", "write_storms"};
 
   int selected = -1;
   bit test_done = 1'b0;
@@ -3316,13 +3573,14 @@ module pet_trainer_tb;
     case (test_name)
       "workload", "apb":                          watchdog_cycles = 150000;
       "random", "close_bursts", "arbitration":    watchdog_cycles = 100000;
-      "malformed":                                watchdog_cycles = 2600000;
+      "malformed":                                watchdog_cycles = 5900000;
       "reset_transfer":                           watchdog_cycles = 180000;
       "backpressure":                             watchdog_cycles = 50000;
+      "write_storms":                             watchdog_cycles = 3400000;
       default:                                    watchdog_cycles = 40000;
     endcase
 
-    for (int index = 0; index < 12; index++)
+    for (int index = 0; index < $size(TEST_NAMES); index++)
       if (test_name == TEST_NAMES[index])
         selected = index;
     if (selected < 0) begin
@@ -3369,6 +3627,7 @@ module pet_trainer_tb;
     wait (selected == 5);
     test_malformed();
     test_storms();
+    test_write_storms();
     test_done = 1'b1;
   end
 
@@ -3405,6 +3664,12 @@ module pet_trainer_tb;
   initial begin
     wait (selected == 11);
     test_reset_transfer();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_write_storms();
     test_done = 1'b1;
   end
 
