@@ -19,20 +19,14 @@ die is 2160.48 x 1440.18 um and the core 2140.32 x 1417.50 um, with the die's lo
 corner at (0, 0). The die, pin, supply strap, SRAM clock advance and scan chain figures
 are printed by ``scripts/integration_figures.tcl``.
 
-The delivered views are now those of run W7, the layout of the repaired RTL, which sign-off
-does not pass (``runs/w7_whole_run.rst``). The figures below were not measured again on it,
-except these from W7's sign-off (W7s): mean ``clk`` arrival 3.039, 1.922 and 1.304 ns and port
-skew 0.863, 0.539 and 0.352 ns at slow, typical and fast, where 0.5 ns is allowed (the earliest
-port register ``u_bin_skid/pin_data[14]``, 0.863 ns before the mean at slow); mean ``apb_pclk``
-arrival 0.552, 0.349 and 0.238 ns with port skew 0.013, 0.008 and 0.004 ns; the register clock
-spread that sign-off reports, 2.29 ns at slow; IR drop 0.20% on VDD and 0.16% on VSS. W7's die is
-2165.76 x 1443.96 um and its core 2145.60 x 1421.28 um, larger than the limit allows, since its
-floorplan sized the outline from the repaired netlist; the pins and straps were not measured on it.
-
-The RTL of ``main`` has since had the averager's second repair, which changes no port. Its
-layout, run W8, is not yet routed. Its floorplan takes the fixed outline, a die of 2160.48 x
-1440.18 um and a core of 2140.32 x 1417.50 um, as in E8, and its views will replace W7's once
-it is signed off.
+The delivered views are those of run W13, the layout of the current RTL, whose sign-off (W13s)
+leaves only the size bar open (``runs/w12_w13_bank_yield.rst``). The figures below were not all
+measured again on it. W13s gives a mean ``clk`` arrival of 2.859, 1.814 and 1.232 ns at slow,
+typical and fast, port skew 0.332 ns at slow, where 0.5 ns is allowed, a mean ``apb_pclk`` arrival
+of 0.328, 0.209 and 0.141 ns, the register clock spread that sign-off reports, 1.28 ns at slow, and
+IR drop 0.16%. W13's die is 2160.48 x 1440.18 um and its core 2140.32 x 1417.50 um, as in E8. The
+bank ports' arbitration changed in W13 and no port did. STATUS reads the units' state one ``clk``
+cycle old (interface specification, section Status and flags).
 
 
 Views

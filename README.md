@@ -7,11 +7,11 @@ terminal's current taps and streams 16 new taps out on AXI4-Stream. It runs at 1
 single-port SRAMs, configured over APB at 40 MHz, and is hardened flat as one level. It is the lead vehicle of
 the production flow on this kit.
 
-<img src="runs/w11_layout.png" alt="Layout of pet_trainer, run W11" width="640">
+<img src="runs/w13_layout.png" alt="Layout of pet_trainer, run W13" width="640">
 
-The picture shows the last routed layout (run W11, of the current RTL with row 4 on the core's bottom edge,
-`flow/scripts/layout_picture.py` on its GDS, Metal1 to TopMetal1): the eight SRAMs in four rows of two, the TopMetal1 supply straps and the logic bands between the
-rows. Release 1.0's layout is pictured in `runs/final_layout.png`.
+The picture shows main's layout (run W13, `flow/scripts/layout_picture.py` on its GDS, Metal1 to TopMetal1): the
+eight SRAMs in four rows of two, the TopMetal1 supply straps and the logic bands between the rows. Release
+1.0's layout is pictured in `runs/final_layout.png`.
 
 ## Release 1.0
 
@@ -99,74 +99,83 @@ flow for the next block, and `flow/lists/` holds the generated platform lists (`
 
 ## Status of main
 
-Closed on `main`: the global route of a clean checkout no longer overflows (run W11, flow of `787dfdb`), and
-W11's layout of the RTL `08d3976` reaches **SIGNOFF OPEN** (run W11s2, checkout `72bf1db`) with die area, port
-skew and SRAM output capacitance met. Open: the RTL comparison's register list, the size bar, the RC correlation
-and the stage margins (What is open, below); the design is not signed off. The RTL carries the averager's third
-repair for bursts that keep breaking at the peak rate while APB or the weight pipeline uses its bank (below), and
-the flow shares tie cells, takes the fixed outline with row 4 on the core's bottom edge, builds port registers
-their own clock leaves, removes clock cells left without loads and holds SRAM outputs under their capacitance
-limit.
+Main's layout is run W13: `make` of a clean checkout of `0fb4ecb` with an empty `build/` at 8 threads, then
+`make signoff` in the same checkout at `3b47b3a` (`runs/w12_w13_bank_yield.rst`). The commits between them
+add the testbench's case `write_storms`, the rebuilt `[[retimed]]` list, the pending rows and W13's views, and
+`make` rebuilt no stage for them (content stamps). Its sign-off W13s gave **SIGNOFF OPEN** with 28 passed and
+only `size` open: the RTL comparison, gate simulation (24 of 24), equivalence, DRC, LVS, IR drop, power and
+timing at every corner in both modes pass (setup +0.026 ns in shift and +0.072 ns in func at slow, hold +0.050
+ns). The own checks are given below (W13s's `scripts/signoff.sh`). The design is not signed off as a whole.
 
-Run W10 (`make grt` of `847b1c0` in a fresh clone, `runs/w10_w11_row4_edge.rst`) repeated W9 to the last digit
-and its global route failed as a clean checkout's `make signoff` does: GRT-0116, overflow 4 at the first route
-after the clock tree, all at the foot of the channel between PRIOR and STATE in the 77.2 um south band under row 4,
-where the placement had put 51,355 um2 of compounding cells beside the control's 22,000 um2. The floorplan now
-stands row 4 on the core's bottom edge, with no logic below it (`ffea602`), and the placement gives each SRAM's
-tied pins ties of their own (`787dfdb`, after W11's first placement broke a slew limit on a tie shared by four
-SRAMs). Run W11, the same netlist on this flow at 8 threads, passed the global route stage: placement +0.617 ns
-and scan stitching +0.703 ns (shift +2.577 ns) against 0.714 ns, clock tree +0.059 ns (TNS 0, hold +0.049 ns)
-against 0.428 ns, global route +0.138 ns (TNS 0, hold +0.050 ns) against 0.214 ns with no overflow at any of its
-routes. Placement, scan and global route are above W7's figures (+0.248, +0.212, -0.084 ns); the tree stage is
-below W7's +0.093 ns on one path, `u_averager/job_state[1]` into `u_apb_regs/access_rdata[0]` (next +0.407 ns).
-W11 then routed with 0 router markers and 0 antenna nets, and its ECO ended at +0.127 ns (TNS 0, shift +0.501 ns,
-hold +0.050 ns). Its sign-off W11s gave **SIGNOFF FAIL** with 23 passed (drc, lvs, ir, gatesim, equiv and timing
-at every corner among them: setup +0.127 ns, hold +0.044 ns, 52.3 mW): the failures were the set-up's, W7's
-committed views, a `[[retimed]]` register that this RTL no longer has, and the pending rows for die area, port
-skew and SRAM output capacitance, under which nothing fails any more. `72bf1db` commits W11's views, takes the
-stale entry off the list and removes the three rows. The RTL comparison then fails on its own (run W11r, below), so that is now a pending row.
-The second sign-off of W11 with these changes (W11s2, `scripts/signoff.sh` in W11's checkout at `72bf1db`) gave
-**SIGNOFF OPEN** with 27 passed, open `size` and `rtl` (`runs/signoff.csv`), and the own checks passed 9 of 10:
-the RC correlation missed (Metal2 +44.6%, Metal3 -5.6%, Metal4 +6.3% against 5%; WNS difference +0.011 ns, met),
-so `make signoff` exits 1 there. The design is not signed off.
-W11's placement picture is `runs/w11_place_layout.png`.
+The RTL of `0fb4ecb` mends the averager's bin losses under APB writes and weight reads. While the averager
+requests a bank, the bank port holds the weight pipeline back until two accesses of others have gone before it
+and then grants it first, so the weight pipeline takes at most one slot in four and every requester still waits
+behind at most two accesses of others (specification, section Arbitration). The cycle model loses no bin in any
+row with the weight pipeline's 32 words in 360 cycles, with or without APB at any phase (worst fill 6, run M2);
+only its stress column with the weight pipeline reading throughout, which no update can do, has one result
+that loses 1 bin. The testbench's case `write_storms` loses no bin in 128 trials (SKID_MAX at most 4) and
+overflows the skid buffer on the RTL before the mend (run TB1). STATUS is also registered in the register
+file, which took the tree stage's worst path off `u_apb_regs/access_rdata`.
 
-The previous routed layout is run W7 of the earlier RTL (`a507d17`, `runs/w7_whole_run.rst`), whose sign-off W7s
-(`make signoff` of `39020f1`) gave **SIGNOFF FAIL** with 26 passed. It missed three targets of the locked limits,
-each mended in the flow since; W11's sign-off (W11s) finds none of the three failing, and their rows are gone:
+W13's stages against W7's and W11's: placement +0.662 ns (W11 +0.617, W7 +0.248), scan stitching +0.709 ns
+(+0.703, +0.212), clock tree +0.429 ns, which holds its 0.428 ns margin (+0.059, +0.093), and global route
++0.086 ns (+0.138, -0.084) with no overflow. The global route is above W7's figure and below W11's, on one path
+into `u_weight/weight_high12_q[5]` (next endpoint +0.19 ns). Detailed routing ended with 0 markers and 0 antenna
+nets, and the ECO took the slow corner from -0.222 to +0.072 ns. Run W12, `make` of a clean checkout of
+`64c6d12` (the previous RTL), repeated W11's stages to the last digit through the global route with no
+overflow.
 
-- **Die area** 3,127,271 um2 against at most 3,111,500 um2: the floorplan then sized the outline from the
-  synthesized area. It now takes the fixed outline, 2160.48 x 1440.18 um.
-- **Port skew, `clk`**: 0.863 ns at slow and 0.539 ns at typical against 0.5 ns, at `u_bin_skid/pin_data[14]`,
-  because every ungated leaf near the west edge arrives about 0.4 ns before the gated subtrees. The clock-tap
-  step now builds a leaf of its own for such registers; on W7's tree database it took the worst offset from
-  -0.672 to +0.242 ns on placement estimates (trial PT1, not extracted).
-- **Capacitance** of `u_mem_avg3/u_macro/A_DOUT[63]`, 64.92 fF against 64 fF: the SRAM Liberty gives the limit
-  on the bus, which the flow's repair does not see. The global-route stage now holds SRAM outputs to 65% of the
-  limit and the ECO mends or fails on any left over (trial E10 took this pin to 6.43 fF).
+### Targets of W13
 
-The own checks of W7s passed 6 of 10. The views' check and the clock report stopped on eight leaf nets of
-`u_coef_writer`'s clock gate copies, which the tap step had emptied, so they hold only a buffer output and have
-no parasitics. Both checks now pass over unloaded nets and still stop on a loaded net without parasitics; on
-W7's data they gave LIBERTY PASS (1,746 arcs, the largest difference 0.9 ps) and CLOCK SLEW PASS (worst
-clock-pin slew 107 ps at slow). The tree stage now removes clock cells left without loads (20 on W7's tree
-database).
+"W13s" is the sign-off command on W13's final database with its own extraction (the slow corner's capacitance
+1.12 times the kit's nominal rules, the fast corner's 0.88).
+
+| Target (specification) | Limit | Measured | Reference | Run |
+|---|---|---|---|---|
+| Update interval, sustained workload | at most 400 cycles | 400 | sign-off's bench on the RTL | W13s |
+| Update latency, last bin to last tap | at most 720 cycles | 545 | sign-off's bench on the RTL | W13s |
+| Skid buffer, arbitration run / case `write_storms` | at most 9 bins | 1 / 4 | sign-off's bench | W13s |
+| Bench runs on the RTL / gate simulation of both netlists | all pass | 16 of 16 / 24 of 24 | sign-off | W13s |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 (survivors 23, 100, 108, 109, `doc/mutants.rst`) | sign-off | W13s |
+| Coverage, lines and branches | 90% | 99.4% / 98.1% | sign-off | W13s |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | sign-off | W13s |
+| Synthesis setup margin | 1.428 ns | +1.730 ns | synthesized netlist, slow | W13 |
+| Setup, func slow / typ / fast | 0 | +0.072 / +1.530 / +2.171 ns | sign-off's extraction | W13s |
+| Setup, shift slow / typ / fast | 0 | +0.026 / +2.783 / +4.364 ns | sign-off's extraction | W13s |
+| Hold, func slow / typ / fast | 0 | +0.092 / +0.065 / +0.050 ns | sign-off's extraction | W13s |
+| Hold, shift slow / typ / fast | 0 | +0.100 / +0.065 / +0.050 ns | sign-off's extraction | W13s |
+| Slew, capacitance, fanout, clock-pin slew | Liberty and SDC limits, 150 ps | pass, clock-pin slew 86 ps | sign-off's extraction | W13s |
+| Port-register skew, `clk` | 0.5 ns | 0.332 ns | sign-off's extraction | W13s |
+| Clock latency and skew (the command's figures) | report | 2.86 ns, skew 1.28 ns | sign-off's extraction, slow | W13s |
+| Antenna nets, router violations | none | 0, 0 | sign-off | W13s |
+| DRC / LVS | clean | 0 / pass | sign-off | W13s |
+| Static IR drop | 3% | 0.16% (1.92 mV) | sign-off | W13s |
+| Power on the bench workload, typical | report | 53.6 mW (clock network 31.4 mW) | sign-off | W13s |
+| Die area | at most 3,111,500 um2, 1.5:1 | 3,111,480 um2, die 2160.48 x 1440.18 um, core 2140.32 x 1417.50 um | sign-off | W13s |
+| Cells at synthesis, buffers and ties aside | about 32,000 (requirements), bar 48,000 | **67,371** | sign-off | W13s |
+| Utilization at sign-off | report | 66.0%, 84,041 placed cells | sign-off | W13s |
+
+The own checks of W13s (`scripts/signoff.sh`) passed 9 of 10: scan shift through all eight chains, the
+four-state check, floorplan targets, routing layers, DC electromigration, stage margins against the pending
+list, views against flat timing and clock-pin slew. The RC correlation missed, so `make signoff` fails:
+
+| Target (specification) | Limit | Measured | Reference | Run |
+|---|---|---|---|---|
+| Wire capacitance, estimated against extracted | median within 5% per layer | **Metal2 +43.6%**, Metal3 -4.8%, **Metal4 +7.0%**, **Metal5 +5.6%** | global route against the slow extraction of the route stage's database | W13s |
+| Global-route WNS against extracted WNS | within 0.2 ns | **+0.086 against -0.222 ns, 0.308 ns apart** | the same two databases, one netlist, slow | W13s |
 
 ### RTL of main
 
 | Target (specification) | Limit | Measured | Reference | Run |
 |---|---|---|---|---|
-| Update interval, sustained workload | at most 400 cycles | 400 | sign-off's bench on the RTL | CI16 |
-| Update latency, last bin to last tap | at most 720 cycles | 545 | sign-off's bench on the RTL | CI16 |
-| Bench runs on the RTL | all pass | 16 of 16 | sign-off's bench | CI16 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 and 1 equivalent (survivors 23, 108, 109 answered by proofs, 100 open, `doc/mutants.rst`) | sign-off | CI16 |
-| Coverage, lines and branches | 90% | 99.4% / 98.1% | sign-off | CI16 |
-| Synthesis setup margin | 1.428 ns | +1.759 ns | synthesized netlist, slow | W9 |
-| Cells at synthesis, buffers and ties aside | bar 48,000 | **67,740** | synthesis | W9 |
+| Update interval, sustained workload | at most 400 cycles | 400 | sign-off's bench on the RTL | CI18 |
+| Update latency, last bin to last tap | at most 720 cycles | 545 | sign-off's bench on the RTL | CI18 |
+| Bench runs on the RTL | all pass | 16 of 16 | sign-off's bench | CI18 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 (survivors 23, 108, 109 answered by proofs, 100 open, `doc/mutants.rst`) | sign-off | CI18 |
+| Coverage, lines and branches | 90% | 99.4% / 98.1% | sign-off | CI18 |
 
-CI16 is the landing test (`make test`) of a clean clone of `08d3976` with an empty HOME; its function step is
-`signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants`.
-Gate simulation, equivalence, crossings and everything after synthesis wait for the new layout.
+CI18 is the landing test (`make test`) of a clean clone of `2d1e31a` with an empty HOME, 11 of 11 in 870 s; its
+function step is `signoff run signoff/pet_trainer.toml --only lock,design,bench,coverage,mutants`.
 
 ### Targets of the previous routed layout, W7
 
@@ -211,24 +220,21 @@ times 1.12 at slow, with the fitted resistance.
 
 ### Stage margins
 
-`scripts/margin_table.py` on W7's stage reports, slow corner, on the flow's layer RC:
+`scripts/margin_table.py` on W13's stage reports, slow corner, on the flow's layer RC:
 
 | Stage | Margin | WNS | TNS | Status |
 |---|---|---|---|---|
-| Synthesis | 20% = 1.428 ns | +1.667 ns | 0 | held |
-| Placement | 10% = 0.714 ns | +0.248 ns | 0 | **missed**, `margin_place` |
-| Scan stitching | 10% = 0.714 ns | +0.212 ns (shift +2.046 ns) | 0 | **missed**, `margin_place` |
-| Clock tree | 6% = 0.428 ns | +0.093 ns | 0 | **missed**, `margin_cts` |
-| Global route | 3% = 0.214 ns | -0.084 ns | -1.045 ns | **missed**, `margin_grt` |
+| Synthesis | 20% = 1.428 ns | +1.730 ns | 0 | held |
+| Placement | 10% = 0.714 ns | +0.662 ns | 0 | **missed**, `margin_place` |
+| Scan stitching | 10% = 0.714 ns | +0.709 ns (shift +1.808 ns) | 0 | **missed**, `margin_place` |
+| Clock tree | 6% = 0.428 ns | +0.429 ns | 0 | held |
+| Global route | 3% = 0.214 ns | +0.086 ns | 0 | **missed**, `margin_grt` |
 
-The ECO closes the block after them: W7's ECO, on its own slow extraction, went from -0.033 to +0.021 ns.
-The tree and global route stages' worst paths run from the averager's forwarding compare
-(`u_averager/difference_pointer`) through the bank port's grant for the register window into
-`u_apb_regs/access_rdata`, launched behind a copy of the averager's datapath clock gate about 1.2 ns after
-the capturing register's clock. Placement and scan are bound by the IFFT's twiddle products
-(`u_ifft/difference_q[15]` into `partial_qs_high[20]`).
+The ECO closes the block after them: on its own slow extraction, from -0.222 to +0.072 ns. Placement ends at
+`u_mem_avg2/wdata_q[14]`, scan stitching at `u_averager/square_q[29]`, and the global route at one path,
+`u_weight/step_product11[26]` into `weight_high12_q[5]`.
 
-### Where the cells went
+### Where the cells went (W7)
 
 `scripts/cell_budget.py` on W7's final database against its synthesized netlist: of 68,040 synthesized
 instances, the floorplan removed 4,570 (ABC's buffers), and 63,462 cells and the 8 SRAMs stay (9,085
@@ -250,47 +256,42 @@ resized). The flow added 23,881 cells, for 87,351 placed instances:
 
 Every row of `signoff/pending`, each with its figure and cause:
 
-- `margin_place`, `margin_cts`, `margin_grt`: the placement, tree and global route margins (W7's table above; W11 holds placement at +0.617 ns, scan at +0.703 ns, the tree at +0.059 ns and the global route at +0.138 ns),
-  each after at least three attempts.
-- `rc_correlation`: the global route's wire capacitance against the slow corner's extraction of the route
-  stage's database, the same netlist (run RC7): Metal2 +41.8%, from the global-route estimator's wire from
-  each pin to its gcell's centre, which no setting of the installed router changes (three attempts); and
-  Metal4 +5.9%, missed for the first time in W7 with no attempt yet. The WNS target is met.
-- `pet_trainer:size`: 67,740 cells at synthesis (W9), buffers and ties aside, against the bar of 48,000 that
+- `margin_place`, `margin_grt`: W13 holds placement at +0.662 ns and scan stitching at +0.709 ns against 0.714
+  ns, and the global route at +0.086 ns against 0.214 ns, each above W7's figure (the tree stage now holds its
+  margin, so its row is gone).
+- `rc_correlation`: W13s's own check: Metal2 +43.6%, from the global-route estimator's wire from each pin to
+  its gcell's centre, which no setting of the installed router changes (three attempts); Metal4 +7.0%; and,
+  new in W13, Metal5 +5.6% and the global route's WNS 0.308 ns from the extracted one (+0.086 against -0.222
+  ns, at `u_mem_ifft_y/wdata_q[23]`), neither looked into yet. Metal3 is within the target again (-4.8%, W11
+  -5.6%). A refit of the layer RC on W13's route database raises Metal3's capacitance per um by 3.1% and
+  lowers Metal4's by 8.4% (not taken into the flow; figures of the fit, not of a correlation run).
+- `pet_trainer:size`: 67,371 cells at synthesis in W13s, buffers and ties aside, against the bar of 48,000 that
   the requirements' 32,000 give; no logic is added or removed to reach a size.
-- `pet_trainer:rtl`: the RTL comparison of W11's layout (run W11r) finds 1,710 of 9,005 registers whose next
-  states differ, because the `[[retimed]]` list of `signoff/pet_trainer.toml` was written for an earlier RTL (62
-  registers of the RTL and 5 of the netlist have no partner). Equivalence and gate simulation pass (W11s).
 
 Open outside `signoff/pending`:
 
-- A layout of `main` signed off: W11's sign-off W11s2 is OPEN (size, rtl) and its RC correlation misses; no
-  `make signoff` of a clean checkout with an empty build has run on this flow (W11 took W10's synthesis).
-- **The averager still loses bins in some patterns.** The cycle model of the final RTL (specification, section
-  Worst backlog, 222,453 settings) loses none alone or with APB alone (worst fill 2), but with the weight
-  pipeline's 32 words in 360 cycles one row loses a bin (bin 0s of bank 1's eight terminals and eight others in
-  turn: sixteen words against twelve copies), and with APB writes of a rotation's word at their peak rate and
-  the weight pipeline together, bank 1 rotations lose up to 11 bins (up to 77 with the weight pipeline reading
-  throughout, which an update's IFFT_X hold does not allow). Each APB write ends a copy, and the record then
-  needs a bank read in the weight update's window. The bench's storms, with MEM_CMD reads at every phase and
-  weight updates, read SKID_MAX at most 2. More copies would need area that the fixed outline does not have
-  (W11's floorplan is at 57.1% against the 57.5% that the floorplan check allows).
+- W13's global route stage (+0.086 ns) is below W11's +0.138 ns on one path, and no attempt was made on it.
+- The cycle model's stress column with the weight pipeline reading throughout (a rate that no update reaches)
+  still has one result that loses 1 bin: bin 0s of bank 1's eight and eight others with APB writes every 14
+  cycles (run M2), so the model exits with an error. The random search over rotations and the cycle-by-cycle
+  comparison of the model with the RTL's traces were made before the yield and not repeated.
+- The RTL comparison's random cycles never changed the yield's counters (`others_granted`); the bench and gate
+  simulation exercise them.
 - No run opens a burst of a terminal while its started update reads its words (design review D8), and no run
   tests an APB write that meets a word still being folded.
-- Mutant 100 of CI16's draw inverts bit 3 of the copies' ring pointer, so the ring keeps fewer copies; it folds
+- Mutant 100 of the draw inverts bit 3 of the copies' ring pointer, so the ring keeps fewer copies; it folds
   the same words and no bench run checks the ring's capacity closely enough to catch it (`doc/mutants.rst`).
-  The other survivors are answered by proofs. A held averager read dropped for a cycle (mutant 109 of the draw of `592a01d`) still has
-  no test that reaches it.
+  The other survivors are answered by proofs. A held averager read dropped for a cycle (mutant 109 of the draw
+  of `592a01d`) still has no test that reaches it.
 - The own checks' selftest keeps two margin-table cases whose bad values sit in stages that the table does not
-  read (with two cases on the global route stage beside them that reject). The clock-report and Liberty cases
-  take their inputs from `SPEF_DIR` and `VIEWS_DIR`, and on W7's data each rejects its bad input.
+  read (with two cases on the global route stage beside them that reject).
 
 The design is not signed off as a whole while these stand.
 
 ### RTL since release 1.0
 
 **RTL freeze is declared at commit `2be8789`**: an RTL change needs a reason from a report, a review finding
-or a failing test. Since release 1.0 the RTL has four repairs, each for a failing case, and the changes that
+or a failing test. Since release 1.0 the RTL has five repairs, each for a failing case, and the changes that
 kept synthesis at its margin after them:
 
 - The averager takes one bin every two cycles whatever the pattern of bursts: a record takes the folded word
@@ -318,6 +319,11 @@ kept synthesis at its margin after them:
   with the storms parts, which failed before the repair (an update 1120 cycles late, the skid buffer's
   assertion), and the register file clears a command's response data as it starts, which takes the bank grant
   off `u_apb_regs/access_rdata`.
+
+- The averager takes every bin while the weight pipeline and APB use its banks: the bank port lets the weight
+  pipeline yield to the averager for up to two accesses of others, and STATUS is registered in the register
+  file (`0fb4ecb`, `runs/w12_w13_bank_yield.rst`). The malformed run ends with case `write_storms`, which
+  overflowed the skid buffer before the repair.
 
 ### Flow since release 1.0
 
@@ -370,7 +376,7 @@ Two scripts in `flow/trials/` are outside the build and the landing test. `eco_c
 ECO's clock-pin slew check alone on a database, with the procedures of `flow/scripts/eco.tcl` (since
 `0884726`; run at that commit on trial SK6's ECO database, where it exited 1, and on W3's, where it exited 0).
 `router_trial.tcl` routes the global route stage's database again with other router settings, for the RC
-correlation (runs RC3 and RC4, at `160d784`). W7 needs neither.
+correlation (runs RC3 and RC4, at `160d784`). W13 needs neither.
 
 ## Building and testing
 
