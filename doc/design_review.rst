@@ -260,6 +260,9 @@ and flow runs by their stage or their name in the run records.
        one slot in four and the averager keeps about 68% of the bank (specification,
        section Arbitration). The cycle model loses no bin with the weight pipeline's 32
        words in 360 cycles, with or without APB, at any phase; with the weight pipeline
-       reading throughout, which no update does, one result loses 1 bin.
+       reading throughout, which no update does, one result loses 1 bin. Open: a random
+       search on the model (run BS1) loses up to 4 bins with APB writes alone, in
+       rotations of bin 0s where the written word's terminal comes twice in a row
+       (specification, section Worst backlog).
      - ``+test=malformed`` (case ``write_storms``), the cycle model (specification,
        section Worst backlog)

@@ -392,9 +392,11 @@ that rule, the block promises its latency and rate for bins that keep this contr
 Under the contract, with the coefficient sink always ready, every update completes
 within 720 cycles of its last bin and none is dropped. Outside it, bursts are still
 folded and their updates are served in order, but they may wait longer or be dropped
-and counted. Nothing stalls the input. The averager takes every bin in any pattern of
-bins and bursts at up to the peak rate, while the weight pipeline and APB use its banks
-(section Worst backlog).
+and counted. Nothing stalls the input. The averager must take every bin in any pattern
+of bins and bursts at up to the peak rate, while the weight pipeline and APB use its
+banks. The design does not yet do so in every pattern: with APB writing a word of a
+terminal whose bin 0s come twice in a row in a rotation of bank 1 bin 0s, the cycle model
+loses bins (section Worst backlog). This is an open defect.
 
 The 400 cycles are the sustained rate of the requirement. The 136 cycles are the 126
 that 64 bins take at the peak rate plus 10 cycles for gaps. Without a bound on the
@@ -644,8 +646,8 @@ start every 45 cycles), and with both. Terminal 5 folds into bank 1, and every p
 ends with a good burst. The rows of 1, 5, 13 and 13, of 1, 1, 9 and 5, of the bins of
 17, 9, 21+ and the rest, and of 1, 5, 9, 13, 17, 17, 21, 25, 29, 17 and 5 are the worst
 patterns that a random search over rotations of bursts of one to six bins, most of them
-on bank 1, found with plain round-robin (+ marks a burst of bins 0 and 1). That search
-has not been repeated with the yield. In the last row, 300 bin 0s of 1, 5, 9, 13, 17, 21
+on bank 1, found with plain round-robin (+ marks a burst of bins 0 and 1). The search
+repeated with the yield is described after the table. In the last row, 300 bin 0s of 1, 5, 9, 13, 17, 21
 and 25 in turn follow terminal 29's burst at once, and APB writes AVG1 word 0. A figure
 with "lost" gives the most bins lost over all phases.
 
@@ -696,6 +698,24 @@ of bank 1's eight and eight others with APB writes every 14 cycles from cycle 1.
 check passed on every run. The model's run of 230,692 settings took 252 s on six
 processes, and it exits with an error while any row loses bins or breaks a rule, so it
 exits with an error on that one stress result.
+
+A random search over such rotations on the same model (``model/burst_search.py``, seed
+39, run BS1) drew 2,800 patterns of 2 to 16 terminals, most of them on bank 1, in bursts
+of one to six bins, a quarter of them behind a bank 1 terminal's full burst, each with a
+good burst at the end. It ran each pattern alone, with the weight pipeline's 32 words in
+360 cycles, and with 150 of the APB settings of the table drawn at random (reads or writes
+of word 0 of the first bank 1 terminal), and then the 40 worst patterns at every APB
+phase. The weight pipeline alone never takes the fill above 3, but APB writes alone lose
+up to 4 bins, and 5 with the weight pipeline as well. Every losing pattern is a rotation
+of bin 0s in which the terminal whose word APB writes comes twice in a row, with the
+write period one cycle longer than the rotation, or than two rotations, so that the write
+slips by a cycle each turn. For example, 300 bin 0s of 1, 1, 13, 17, 17, 25 and 14 in
+turn with APB writing AVG1 word 0 every 15 cycles reach a fill of 10 at cycle 331 and lose
+4 bins. APB reads at the same times keep the fill at 1. These patterns keep the input
+contract and the APB bound of one access in 14 cycles, so they are an open defect of the
+design. They have not been played on the RTL, and the model was last compared with the
+RTL's traces before the yield. The search drew only part of the APB phases for most
+patterns and writes one word of bank 1, so its fills are lower bounds.
 
 Before the yield, the model was checked against the RTL on traces from a copy of the
 testbench, cycle by cycle, in the skid buffer's fill, the averager's issue, grants and skipped reads, its
