@@ -114,7 +114,9 @@ behind at most two accesses of others (specification, section Arbitration). The 
 row with the weight pipeline's 32 words in 360 cycles, with or without APB at any phase (worst fill 6, run M2);
 only its stress column with the weight pipeline reading throughout, which no update can do, has one result
 that loses 1 bin. The testbench's case `write_storms` loses no bin in 128 trials (SKID_MAX at most 4) and
-overflows the skid buffer on the RTL before the mend (run TB1). STATUS is also registered in the register
+overflows the skid buffer on the RTL before the mend (run TB1). A random search on the same model (run BS1)
+still finds rotations of bank 1 bin 0s that lose up to 4 bins under APB writes alone, so the averager's bin
+losses are not mended in every pattern (What is open). STATUS is also registered in the register
 file, which took the tree stage's worst path off `u_apb_regs/access_rdata`.
 
 W13's stages against W7's and W11's: placement +0.662 ns (W11 +0.617, W7 +0.248), scan stitching +0.709 ns
@@ -262,19 +264,26 @@ Every row of `signoff/pending`, each with its figure and cause:
 - `rc_correlation`: W13s's own check: Metal2 +43.6%, from the global-route estimator's wire from each pin to
   its gcell's centre, which no setting of the installed router changes (three attempts); Metal4 +7.0%; and,
   new in W13, Metal5 +5.6% and the global route's WNS 0.308 ns from the extracted one (+0.086 against -0.222
-  ns, at `u_mem_ifft_y/wdata_q[23]`), neither looked into yet. Metal3 is within the target again (-4.8%, W11
-  -5.6%). A refit of the layer RC on W13's route database raises Metal3's capacitance per um by 3.1% and
-  lowers Metal4's by 8.4% (not taken into the flow; figures of the fit, not of a correlation run).
+  ns, at `u_mem_ifft_y/wdata_q[23]`). Metal3 is within the target again (-4.8%, W11 -5.6%). Causes
+  (`runs/w14_w15_rc_refit.rst`): the file's joint fit spreads capacitance between layers, and one IFFT
+  write-data path through weak gates at 0.85 to 0.95 ns slews on long Metal5 nets reads 0.616 ns slower
+  extracted than estimated. Layer capacitance taken as each layer's median on W13's route would give Metal3
+  -2.5%, Metal4 +1.1% and Metal5 +1.3% on W13's tables, but with it the tree stage fell to +0.139 ns against
+  its 0.428 ns margin (run W15), and to -0.057 ns with repair to 0.75 ns slews as well (W14), so neither is in
+  the flow.
 - `pet_trainer:size`: 67,371 cells at synthesis in W13s, buffers and ties aside, against the bar of 48,000 that
   the requirements' 32,000 give; no logic is added or removed to reach a size.
 
 Open outside `signoff/pending`:
 
 - W13's global route stage (+0.086 ns) is below W11's +0.138 ns on one path, and no attempt was made on it.
-- The cycle model's stress column with the weight pipeline reading throughout (a rate that no update reaches)
-  still has one result that loses 1 bin: bin 0s of bank 1's eight and eight others with APB writes every 14
-  cycles (run M2), so the model exits with an error. The random search over rotations and the cycle-by-cycle
-  comparison of the model with the RTL's traces were made before the yield and not repeated.
+- Bin losses under APB writes, an open defect of the design: the random search on the cycle model (run BS1,
+  `model/burst_search.py`, exit 1) loses up to 4 bins with APB writes alone and 5 with the weight pipeline's
+  reads as well, in rotations of bank 1 bin 0s where the written word's terminal comes twice in a row and the
+  write period is one cycle longer than the rotation (300 bin 0s of 1, 1, 13, 17, 17, 25, 14 in turn, AVG1 word
+  0 written every 15 cycles). Not yet played on the RTL, and no mend made. The model's stress column with the
+  weight pipeline reading throughout also has one result that loses 1 bin (run M2), and the cycle-by-cycle
+  comparison of the model with the RTL's traces was made before the yield and not repeated.
 - The RTL comparison's random cycles never changed the yield's counters (`others_granted`); the bench and gate
   simulation exercise them.
 - No run opens a burst of a terminal while its started update reads its words (design review D8), and no run
@@ -312,7 +321,7 @@ kept synthesis at its margin after them:
   holds at most one waiting bin (`592a01d` to `55c89a0`, `runs/a2_bank_storms.rst`). The bank port asserts
   that a waiting request is held. The malformed run ends with case `bank_storms`, which tripped the skid
   buffer's assertion before the repair. The third repair below replaced the weight pipeline's join rule.
-- The averager takes every bin while APB and the weight pipeline use its banks within the two-access bound: a
+- Fewer bin losses while APB and the weight pipeline use the averager's banks within the two-access bound: a
   one-bin record writes only its even half and takes it from a ring of twelve copies, a read and a write for
   different banks go out together, a read can follow a one-bin record's read in the next cycle, and the bank
   ports are plain round-robin again (`5e4447d` to `08d3976`, `runs/a3_copy_ring.rst`). The malformed run ends
@@ -320,7 +329,7 @@ kept synthesis at its margin after them:
   assertion), and the register file clears a command's response data as it starts, which takes the bank grant
   off `u_apb_regs/access_rdata`.
 
-- The averager takes every bin while the weight pipeline and APB use its banks: the bank port lets the weight
+- No bin loss in the specification's backlog table with the weight pipeline's traffic: the bank port lets the weight
   pipeline yield to the averager for up to two accesses of others, and STATUS is registered in the register
   file (`0fb4ecb`, `runs/w12_w13_bank_yield.rst`). The malformed run ends with case `write_storms`, which
   overflowed the skid buffer before the repair.
