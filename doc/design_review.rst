@@ -262,7 +262,7 @@ and flow runs by their stage or their name in the run records.
        words in 360 cycles, with or without APB, at any phase; with the weight pipeline
        reading throughout, which no update does, one result loses 1 bin. Open: a random
        search on the model (run BS1) loses up to 4 bins with APB writes alone, in
-       rotations of bin 0s where the written word's terminal comes twice in a row
-       (specification, section Worst backlog).
+       rotations of bin 0s where the written word's terminal comes twice in a row, and
+       the RTL loses bins in case ``slip_storms`` (specification, section Worst backlog).
      - ``+test=malformed`` (case ``write_storms``), the cycle model (specification,
        section Worst backlog)

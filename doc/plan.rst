@@ -713,9 +713,16 @@ slips by a cycle each turn. For example, 300 bin 0s of 1, 1, 13, 17, 17, 25 and 
 turn with APB writing AVG1 word 0 every 15 cycles reach a fill of 10 at cycle 331 and lose
 4 bins. APB reads at the same times keep the fill at 1. These patterns keep the input
 contract and the APB bound of one access in 14 cycles, so they are an open defect of the
-design. They have not been played on the RTL, and the model was last compared with the
-RTL's traces before the yield. The search drew only part of the APB phases for most
-patterns and writes one word of bank 1, so its fills are lower bounds.
+design. The search drew only part of the APB phases for most patterns and writes one word
+of bank 1, so its fills are lower bounds.
+
+The testbench's case ``slip_storms`` plays such rotations on the RTL from a core reset,
+with back-to-back MEM_CMD writes of AVG1 word 0 at 30 offsets and a good burst at the end.
+It is run by hand (``+test=slip_storms``), since sign-off takes twelve bench runs. At the
+bench's 25 ns ``apb_pclk`` the writes reach the bank 24 or 25 cycles apart, and the three
+rotations of 1,200 bin 0s (6, 8 and 12 terminals) overflow the skid buffer in every trial,
+with SKID_MAX up to 15. The 300-bin rotations reach 7 there and overflow with
+``+apb_period_ns=25.5``, which paces the writes at 25 cycles.
 
 Before the yield, the model was checked against the RTL on traces from a copy of the
 testbench, cycle by cycle, in the skid buffer's fill, the averager's issue, grants and skipped reads, its
@@ -727,8 +734,10 @@ patterns above with MEM_CMD reads or writes of a bank 1 word back to back, some 
 weight update (52,560 cycles), matched in every cycle. None of them overflowed. The
 highest fill was 8 in the RTL and in the model alike (three-bin bursts through bank 1's
 eight). The same traces replayed on the model of the previous RTL, with sixteen copies
-and a dropped source, mismatched in 30,229 cycles of the malformed run. This trace
-comparison has not been repeated since the yield was added to the RTL and the model.
+and a dropped source, mismatched in 30,229 cycles of the malformed run. Since the yield,
+the comparison was repeated only on 1,250 traced trials of ``slip_storms`` (APB alone, no
+weight reads), where the grants matched in every trial and the fill in every cycle up to
+the first overflow, which came in the same cycle in both.
 
 The testbench's arbitration run puts all three requesters on one bank, prints
 ``FIGURE skid_high_water`` from SKID_MAX, and fails if it exceeds the depth. It reads 1.

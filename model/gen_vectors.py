@@ -755,6 +755,40 @@ def case_write_storms():
     return ResetSegments("write_storms", segments)
 
 
+# Slip storms: rotations of bin 0s in which the terminal of the written word comes twice in a row, from a core
+# reset with no weight update, so that only APB shares bank 1 with the averager. A gap is the cycles to the next bin.
+SLIP_GOOD = 3
+SLIP_STORMS = [
+    ([1, 1, 13, 17, 17, 25, 14], None),
+    ([1, 1, 13, 17, 17, 25], None),
+    ([1, 1, 13, 17, 17, 25, 14, 9], None),
+    ([1, 1, 13, 17, 17, 25, 14, 9, 21, 29, 5, 2], None),
+    ([1, 1, 13, 17, 17, 25, 14, 9, 21, 29, 5, 2, 6], None),
+    ([1, 1, 13, 17, 17, 25], None, 1200),
+    ([1, 1, 13, 17, 17, 25, 14, 9], None, 1200),
+    ([1, 1, 13, 17, 17, 25, 14, 9, 21, 29, 5, 2], None, 1200),
+]
+
+
+def slip_storm(name, samples, rotation, gaps, count=WRITE_STORM_BINS):
+    case = Case(name, contract=False, averages=True)
+    gaps = gaps or [2] * len(rotation)
+    time = 0
+    for n in range(count):
+        terminal = rotation[n % len(rotation)]
+        case.bin(time, terminal, 0, samples[terminal][0])
+        time += gaps[n % len(rotation)]
+    case.burst(time, SLIP_GOOD, samples[SLIP_GOOD])
+    return case
+
+
+def case_slip_storms():
+    source = StormSource(7440)
+    samples = [source.samples(terminal) for terminal in range(model.TERMINALS)]
+    segments = [slip_storm(f"slip_storms segment {n}", samples, *row) for n, row in enumerate(SLIP_STORMS)]
+    return ResetSegments("slip_storms", segments)
+
+
 def case_config():
     rng = random.Random(7007)
     case = Case("config")
@@ -835,7 +869,8 @@ def case_reset_repeat():
 
 CASES = [case_workload, case_random, case_backpressure, case_queue_removal, case_close_bursts,
          case_arbitration, case_malformed, case_broken_bursts, case_bank_storms, case_config, case_reset_repeat,
-         case_storms_a, case_storms_b1, case_storms_b2, case_storms_b3, case_write_storms]
+         case_storms_a, case_storms_b1, case_storms_b2, case_storms_b3, case_write_storms,
+         case_slip_storms]
 
 
 def generate(root, window_taps=WINDOW_TAPS, quiet=False):

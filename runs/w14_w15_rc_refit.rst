@@ -1,6 +1,6 @@
-=================================================
-W14, W15 and BS1: layer RC refit and burst search
-=================================================
+===================================================
+W14, W15, BS1 and TB2: layer RC refit, burst search
+===================================================
 
 Two whole-flow trials took W13's RTL (``0fb4ecb``) with a new layer RC, to bring the RC
 correlation's Metal5 and WNS misses of W13s back within target, and a random search
@@ -84,10 +84,39 @@ cycle longer than the rotation, or than two, so each write drops that word's cop
 same point of the rotation, one cycle later each turn. APB reads at the same times keep the
 fill at 1. A run with the skid depth set to 1 (``--depth 1``) exits 1, as it should. The
 search sampled 150 APB settings for most patterns and writes one word, so its fills are
-lower bounds. The patterns were not played on the RTL.
+lower bounds.
+
+On the RTL (TB2)
+================
+
+The testbench's new case ``slip_storms`` (eight rotations of bin 0s from a core reset,
+the terminal of AVG1 word 0 twice in a row, back-to-back MEM_CMD writes of that word from
+30 offsets, a good burst of terminal 3 at the end) was run by hand on the bench that
+sign-off built for this commit:
+
+===========================================  ==========  ===========================  ============
+Rotation of bin 0s                           apb_pclk    Trials that overflow         SKID_MAX
+===========================================  ==========  ===========================  ============
+300 bins, 6 to 13 terminals (segments 0-4)   25 ns       0 of 150                     7
+1,200 bins, 6 terminals                      25 ns       30 of 30                     15
+1,200 bins, 8 terminals                      25 ns       30 of 30                     15
+1,200 bins, 12 terminals                     25 ns       30 of 30                     10
+300 bins, segments 1 and 3                   25.5 ns     4 and 1 of 10                10
+===========================================  ==========  ===========================  ============
+
+The bench prints ``BENCH FAIL`` (``FIGURE slip_storms_skid_high_water 15``). At 25 ns the
+writes reach the bank 24 or 25 cycles apart, alternately, and at 25.5 ns every 25 cycles,
+one more than the 12-bin rotation. A copy of the bench with a trace monitor (not kept,
+since gate simulation cannot name the RTL's signals) logged 1,250 trials at 25, 25.5,
+27.54 and 29.58 ns. Fed each trial's bins and APB request cycles, the model gave the same
+grants in every trial and the same fill in every cycle up to the first overflow, which came
+in the same cycle. After it the two part: the RTL's FIFO overwrites its oldest unread bin
+and reads the new one twice, and its fill count climbs past 9, so ERR_COUNT alone does not
+count the loss.
 
 Not done
 ========
 
 No correlation was run on W14 or W15, and no trial reached routing. The RTL was not
-changed for the search's losses, and the model was not compared with the RTL's traces.
+changed for the losses, no run combined them with weight reads on the RTL, and the trace
+comparison with weight reads was not repeated.

@@ -143,9 +143,10 @@ module pet_trainer_tb;
   end
 
   // apb_pclk starts 1.003 ns late so that none of its edges meets an edge of the 7.14 ns clk.
-  localparam real APB_PERIOD_NS = 25.0;
+  real APB_PERIOD_NS = 25.0;
 
   initial begin
+    void'($value$plusargs("apb_period_ns=%f", APB_PERIOD_NS));
     #1.003;
     forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
   end
@@ -159,11 +160,13 @@ module pet_trainer_tb;
   bit core_checks_on = 1'b0;
   bit apb_checks_on = 1'b0;
 
+  int error_print_limit = 40;
+
   function automatic void fail(input string message);
     error_count++;
     if (error_count == 1)
       first_error = message;
-    if (error_count <= 40)
+    if (error_count <= error_print_limit)
       $display("ERROR at %t: %s", $realtime, message);
   endfunction
 
@@ -2163,7 +2166,7 @@ module pet_trainer_tb;
     return mask;
   endfunction
 
-  task automatic test_write_storms();
+  task automatic test_write_storms(input string storm_case = "write_storms", input int storm_offsets = 0);
     logic [31:0] value;
     logic [63:0] data;
     logic [63:0] image;
@@ -2195,11 +2198,11 @@ module pet_trainer_tb;
     real aligned;
     string label;
     power_on_reset();
-    open_case("write_storms");
+    open_case(storm_case);
     sink_mode = SINK_READY;
     find_segments();
     if (!case_has_averages || !case_exact) begin
-      fail("case write_storms must give the averages and an exact order");
+      fail($sformatf("case %s must give the averages and an exact order", storm_case));
       return;
     end
     burst = 0;
@@ -2211,12 +2214,17 @@ module pet_trainer_tb;
       while (burst + bursts < burst_count && burst_last_record[burst + bursts] <= last)
         bursts++;
       complete = burst_terminals(first, last);
-      if (bursts < 2 || burst_last_record[burst] != first + 63) begin
-        fail($sformatf("case write_storms: segment %0d does not open with a complete burst and end with one", segment));
+      if (bursts < 1) begin
+        fail($sformatf("case %s: segment %0d does not end with a complete burst", storm_case, segment));
         break;
       end
-      lead_terminal = burst_terminal[burst];
-      pattern_first = burst_last_record[burst] + 1;
+      if (bursts >= 2 && burst_last_record[burst] == first + 63) begin
+        lead_terminal = burst_terminal[burst];
+        pattern_first = burst_last_record[burst] + 1;
+      end else begin
+        lead_terminal = -1;
+        pattern_first = first;
+      end
       good_first = burst_last_record[burst + bursts - 1] - 63;
 
       // The written word is that of the rotation's first bank 1 bin. Its bins must all be bin 0s of one terminal
@@ -2250,13 +2258,15 @@ module pet_trainer_tb;
       for (int index = first + 1; index <= pattern_first; index++)
         target += int'(stim_mem[index][59:44]);
       offsets = segment == 0 ? WRITE_CASE_OFFSETS : $size(WRITE_ROW_OFFSETS);
+      if (storm_offsets != 0)
+        offsets = storm_offsets;
       highest = 0;
       errors = segment_errors(first, last);
       failed = 0;
       slowest = 0;
       for (int trial = 0; trial < offsets; trial++) begin
-        offset = segment == 0 ? trial : WRITE_ROW_OFFSETS[trial];
-        label = $sformatf("write storms, segment %0d behind terminal %0d, AVG%0d word %0d, offset %0d", segment,
+        offset = (segment == 0 || storm_offsets != 0) ? trial : WRITE_ROW_OFFSETS[trial];
+        label = $sformatf("%s, segment %0d behind terminal %0d, AVG%0d word %0d, offset %0d", storm_case, segment,
                           lead_terminal, WRITE_BANK, hot_word, offset);
         errors_before = error_count;
 
@@ -2348,13 +2358,13 @@ module pet_trainer_tb;
         if (error_count != errors_before)
           failed++;
       end
-      $display("Write storms, segment %0d behind terminal %0d: %0d trials, %0d failed, highest SKID_MAX %0d, ERR_COUNT %0d, terminal %0d update after %0d cycles at most",
-               segment, lead_terminal, offsets, failed, highest, errors, lead_terminal, slowest);
+      $display("%s, segment %0d behind terminal %0d: %0d trials, %0d failed, highest SKID_MAX %0d, ERR_COUNT %0d, terminal %0d update after %0d cycles at most",
+               storm_case, segment, lead_terminal, offsets, failed, highest, errors, lead_terminal, slowest);
       if (highest > overall)
         overall = highest;
       burst += bursts;
     end
-    $display("FIGURE write_storms_skid_high_water %0d", overall);
+    $display("FIGURE %s_skid_high_water %0d", storm_case, overall);
   endtask
 
   task automatic test_arbitration();
@@ -3557,7 +3567,7 @@ module pet_trainer_tb;
 
   // Main
 
-  localparam string TEST_NAMES [13] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer", "write_storms"};
+  localparam string TEST_NAMES [14] = '{"workload", "random", "backpressure", "close_bursts", "arbitration", "malformed", "config", "apb", "reset_core", "reset_apb", "reset_min", "reset_transfer", "write_storms", "slip_storms"};
 
   int selected = -1;
   bit test_done = 1'b0;
@@ -3577,6 +3587,7 @@ module pet_trainer_tb;
       "reset_transfer":                           watchdog_cycles = 180000;
       "backpressure":                             watchdog_cycles = 50000;
       "write_storms":                             watchdog_cycles = 3400000;
+      "slip_storms":                              watchdog_cycles = 20000000;
       default:                                    watchdog_cycles = 40000;
     endcase
 
@@ -3670,6 +3681,16 @@ module pet_trainer_tb;
   initial begin
     wait (selected == 12);
     test_write_storms();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    int slip_offsets;
+    wait (selected == 13);
+    slip_offsets = 30;
+    void'($value$plusargs("slip_offsets=%d", slip_offsets));
+    void'($value$plusargs("error_print_limit=%d", error_print_limit));
+    test_write_storms("slip_storms", slip_offsets);
     test_done = 1'b1;
   end
 

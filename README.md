@@ -115,8 +115,9 @@ row with the weight pipeline's 32 words in 360 cycles, with or without APB at an
 only its stress column with the weight pipeline reading throughout, which no update can do, has one result
 that loses 1 bin. The testbench's case `write_storms` loses no bin in 128 trials (SKID_MAX at most 4) and
 overflows the skid buffer on the RTL before the mend (run TB1). A random search on the same model (run BS1)
-still finds rotations of bank 1 bin 0s that lose up to 4 bins under APB writes alone, so the averager's bin
-losses are not mended in every pattern (What is open). STATUS is also registered in the register
+still finds rotations of bank 1 bin 0s that lose up to 4 bins under APB writes alone, and the testbench's case
+`slip_storms` shows the RTL losing bins the same way (run TB2), so the averager's bin losses are not mended in
+every pattern (What is open). STATUS is also registered in the register
 file, which took the tree stage's worst path off `u_apb_regs/access_rdata`.
 
 W13's stages against W7's and W11's: placement +0.662 ns (W11 +0.617, W7 +0.248), scan stitching +0.709 ns
@@ -281,9 +282,14 @@ Open outside `signoff/pending`:
   `model/burst_search.py`, exit 1) loses up to 4 bins with APB writes alone and 5 with the weight pipeline's
   reads as well, in rotations of bank 1 bin 0s where the written word's terminal comes twice in a row and the
   write period is one cycle longer than the rotation (300 bin 0s of 1, 1, 13, 17, 17, 25, 14 in turn, AVG1 word
-  0 written every 15 cycles). Not yet played on the RTL, and no mend made. The model's stress column with the
-  weight pipeline reading throughout also has one result that loses 1 bin (run M2), and the cycle-by-cycle
-  comparison of the model with the RTL's traces was made before the yield and not repeated.
+  0 written every 15 cycles). The RTL fails too: the testbench's case `slip_storms` (`+test=slip_storms`, run by
+  hand, not among sign-off's bench runs) plays such rotations under back-to-back MEM_CMD writes, and at the
+  bench's 25 ns `apb_pclk` its three 1,200-bin rotations overflow the skid buffer in all 90 trials (SKID_MAX up
+  to 15, run TB2); the 300-bin ones do so with `+apb_period_ns=25.5`. No mend is made yet. The model, fed the
+  RTL's bins and APB requests from 1,250 traced trials, matched its fill and grants in every cycle up to the
+  first overflow (TB2, APB alone, no weight reads); with weight reads the comparison was made only before the
+  yield. The model's stress column with the weight pipeline reading throughout also has one result that loses
+  1 bin (run M2).
 - The RTL comparison's random cycles never changed the yield's counters (`others_granted`); the bench and gate
   simulation exercise them.
 - No run opens a burst of a terminal while its started update reads its words (design review D8), and no run
@@ -408,6 +414,7 @@ committed.
 | `make lists`, `make check-lists` | the platform lists in `flow/lists/` and their check against a fresh set-up |
 | `make picture`, `make layout-picture` | the placement picture and the final layout picture in `runs/` |
 | `tests/checks/selftest.sh` | runs the own layout, EM, margin and tie checks on bad inputs that each must reject |
+| `build/signoff/pet_trainer/bench/obj/bench +test=slip_storms +period_ns=7.14 [+apb_period_ns=25.5] [+slip_offsets=30]`, from the bench built by `make bench` | the case `slip_storms`, outside sign-off's twelve bench runs: rotations of bank 1 bin 0s under back-to-back MEM_CMD writes, which the RTL fails (listed under What is open) |
 
 The flow runs at 8 threads; the same commit placed twice gave the same DEF. A stage is redone when the content
 of its inputs changes (stamps in `build/pet_trainer/stamps/`).
