@@ -402,7 +402,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `1b3788e` with an empty HOME and nothing else running took 1,396 s (11 of 11 passed), and CI passed its landing in 1,472 s. Clean clones of `38c6f55` and `85ee22e` with an empty HOME, each beside the layout run W8 at 8 threads, passed 11 of 11 in 1,522 s and 2,110 s (placement 1,016 s and 1,346 s, scan 475 s and 732 s), one of `208fa36` with nothing else running in 1,884 s (placement 1,160 s, scan 685 s), one of `08d3976` (CI16) beside the layout run W9 in 1,747 s (placement 1,170 s, scan 532 s), one of `02ba3fa` (CI16b) beside W9's global route in 1,378 s (placement 922 s, scan 428 s), and ones of `38272ce` (CI17) in 927 s, `72bf1db` (CI17b) in 876 s and `fdb2c84` (CI17c, the commits after it change only records) in 999 s, each beside a run of W11. The aim is 20 minutes, which these miss; placement and scan stitching take most of the time, longer with the fixed outline's higher utilization and the larger netlist, though the causes were not measured apart |
+| `make test` | the landing test that CI runs (`.ci/run`): model checks, vectors, bench, coverage and mutants, the four-state check, the flow through scan stitching, the early sign-off and the floorplan and scan-chain check. A clean clone of `1b3788e` with an empty HOME and nothing else running took 1,396 s (11 of 11 passed), and CI passed its landing in 1,472 s. Clean clones of `38c6f55` and `85ee22e` with an empty HOME, each beside the layout run W8 at 8 threads, passed 11 of 11 in 1,522 s and 2,110 s (placement 1,016 s and 1,346 s, scan 475 s and 732 s), one of `208fa36` with nothing else running in 1,884 s (placement 1,160 s, scan 685 s), one of `08d3976` (CI16) beside the layout run W9 in 1,747 s (placement 1,170 s, scan 532 s), one of `02ba3fa` (CI16b) beside W9's global route in 1,378 s (placement 922 s, scan 428 s), and ones of `38272ce` (CI17) in 927 s, `72bf1db` (CI17b) in 876 s and `fdb2c84` (CI17c, the commits after it change only records) in 999 s, each beside a run of W11, and ones of `745c959` (CI19) in 1,101 s and `cd1ee99` (CI19b) in 1,059 s, each beside the trials W14 and W15. The aim is 20 minutes, which these miss; placement and scan stitching take most of the time, longer with the fixed outline's higher utilization and the larger netlist, though the causes were not measured apart |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks (`scripts/signoff.sh`): scan shift, four-state check, floorplan and chain targets, layer use, DC electromigration, stage margin table, RC correlation |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants` | the bench, or the bench with coverage and mutants, on the RTL through `signoff` |
